@@ -1,0 +1,231 @@
+{
+  "top": "msl_top",
+  "files": [
+    "rtl/msl_pkg.sv",
+    "rtl/msl_top.sv",
+    "rtl/msl_clock_reset.sv",
+    "rtl/msl_cfg_regs.sv",
+    "rtl/msl_status.sv",
+    "rtl/msl_tx_calendar.sv",
+    "rtl/msl_tx_credit.sv",
+    "rtl/msl_tx_buffer.sv",
+    "rtl/msl_rx_buffer.sv",
+    "rtl/msl_rx_align.sv",
+    "rtl/msl_rx_demap.sv",
+    "rtl/msl_sram_64x256.sv",
+    "rtl/msl_section.sv",
+    "rtl/msl_rx_framer.sv",
+    "rtl/msl_tx_framer.sv",
+    "rtl/msl_tx_prefetch.sv",
+    "rtl/msl_rx_pack.sv",
+    "rtl/msl_lane_fifo.sv",
+    "rtl/msl_lane_clocks.sv",
+    "rtl/msl_clock_gate.sv",
+    "rtl/msl_clock_mux.sv",
+    "rtl/msl_sync.sv",
+    "rtl/msl_reset_sync.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.853333,
+      "target_ns": 0.853333
+    },
+    {
+      "port": "tx_clk0",
+      "period_ns": 1.28,
+      "target_ns": 1.28
+    },
+    {
+      "port": "tx_clk1",
+      "period_ns": 1.28,
+      "target_ns": 1.28
+    },
+    {
+      "port": "tx_clk2",
+      "period_ns": 1.28,
+      "target_ns": 1.28
+    },
+    {
+      "port": "tx_clk3",
+      "period_ns": 1.28,
+      "target_ns": 1.28
+    },
+    {
+      "port": "tx_clk4",
+      "period_ns": 1.28,
+      "target_ns": 1.28
+    },
+    {
+      "port": "tx_clk5",
+      "period_ns": 1.28,
+      "target_ns": 1.28
+    },
+    {
+      "port": "tx_clk6",
+      "period_ns": 1.28,
+      "target_ns": 1.28
+    },
+    {
+      "port": "tx_clk7",
+      "period_ns": 1.28,
+      "target_ns": 1.28
+    },
+    {
+      "port": "rx_clk0",
+      "period_ns": 1.28,
+      "target_ns": 1.28
+    },
+    {
+      "port": "rx_clk1",
+      "period_ns": 1.28,
+      "target_ns": 1.28
+    },
+    {
+      "port": "rx_clk2",
+      "period_ns": 1.28,
+      "target_ns": 1.28
+    },
+    {
+      "port": "rx_clk3",
+      "period_ns": 1.28,
+      "target_ns": 1.28
+    },
+    {
+      "port": "rx_clk4",
+      "period_ns": 1.28,
+      "target_ns": 1.28
+    },
+    {
+      "port": "rx_clk5",
+      "period_ns": 1.28,
+      "target_ns": 1.28
+    },
+    {
+      "port": "rx_clk6",
+      "period_ns": 1.28,
+      "target_ns": 1.28
+    },
+    {
+      "port": "rx_clk7",
+      "period_ns": 1.28,
+      "target_ns": 1.28
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_cfg_n",
+      "active": "low"
+    },
+    {
+      "port": "rst_tx_n0",
+      "active": "low"
+    },
+    {
+      "port": "rst_tx_n1",
+      "active": "low"
+    },
+    {
+      "port": "rst_tx_n2",
+      "active": "low"
+    },
+    {
+      "port": "rst_tx_n3",
+      "active": "low"
+    },
+    {
+      "port": "rst_tx_n4",
+      "active": "low"
+    },
+    {
+      "port": "rst_tx_n5",
+      "active": "low"
+    },
+    {
+      "port": "rst_tx_n6",
+      "active": "low"
+    },
+    {
+      "port": "rst_tx_n7",
+      "active": "low"
+    },
+    {
+      "port": "rst_rx_n0",
+      "active": "low"
+    },
+    {
+      "port": "rst_rx_n1",
+      "active": "low"
+    },
+    {
+      "port": "rst_rx_n2",
+      "active": "low"
+    },
+    {
+      "port": "rst_rx_n3",
+      "active": "low"
+    },
+    {
+      "port": "rst_rx_n4",
+      "active": "low"
+    },
+    {
+      "port": "rst_rx_n5",
+      "active": "low"
+    },
+    {
+      "port": "rst_rx_n6",
+      "active": "low"
+    },
+    {
+      "port": "rst_rx_n7",
+      "active": "low"
+    }
+  ],
+  "bench": {
+    "top": "msl_tb",
+    "files": [
+      "model/msl_model_pkg.sv",
+      "tb/msl_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/msl_model_pkg.sv",
+  "macros": [
+    "fakeram7_64x256",
+    "msl_section"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/msl_top/config.mk",
+    "sdc": [
+      "flow/msl_top/constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_tx_blocks_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

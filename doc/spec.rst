@@ -1,0 +1,678 @@
+.. ===========================================================================
+.. spec.rst : Lahn-MSL block specification
+.. ===========================================================================
+
+=====================================
+Lahn-MSL section-layer block
+=====================================
+
+1 Design
+========
+
+Lahn-MSL is the 400G MTN section-layer adaptation block of a metro edge
+router chip. It bonds eight 50GBASE-R PHY lanes into one group of 80
+calendar slots of 5G and maps up to 16 path clients onto those slots, in
+both directions. The chip carries four copies, one per bonded group. The
+block is built in ASAP7 with a core clock of 1.171875 GHz and is signed off
+at the SS corner (0.63 V, 100 C) with 5% OCV, and for hold also at FF.
+
+The block is hardened in two levels, listed in the table below.
+
+========== ============== ========== ============== =====================================
+level      module         instances  placed cells   contents
+========== ============== ========== ============== =====================================
+top        ``msl_top``    1          20,000 (plan)  calendar, credit, 16 SRAMs and their
+                                                    controllers, receive alignment and
+                                                    demapping, registers, clocks, resets
+partition  ``msl_section`` 8         21,000 (plan)  framing of one section, overhead,
+                                                    padding, lane FIFOs
+========== ============== ========== ============== =====================================
+
+The partitions are named ``u_section0`` to ``u_section7``. Section ``s``
+carries PHY lane ``s`` and the group slots ``10*s`` to ``10*s + 9``. The
+lane FIFO depth (parameter ``LANE_FIFO_DEPTH``, 8, accepted 6 to 16) is the
+sizing parameter, and every partition uses the same value.
+
+1.1 Rates
+---------
+
+A lane carries one 66-bit block per lane clock (781.25 M blocks/s). The
+core clock is exactly 1.5 times the lane rate, so each section moves one
+block on two core cycles in three, and the group moves 16/3 blocks per
+core cycle in each direction. A frame is one overhead block followed by
+``10 * spacing`` data blocks, where ``spacing`` is the SPACING register
+(1023 by default). At the default spacing the router side therefore
+carries 16/3 x 10,230/10,231 = 5.3328 blocks per core cycle in each
+direction, against a goal of at least 5.33.
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The block has the clocks listed below. SDC clock names equal the source
+port names.
+
+============= ================================ =========== ==============================
+clock         source                           period      relation
+============= ================================ =========== ==============================
+``core_clk``  port, top's northwest corner     853.333 ps  chip PLL
+``cfg_clk``   divide-by-2 at the top,          1706.667 ps synchronous to ``core_clk``,
+              forwarded on ``cfg_clk_out``                 timed both ways
+``tx_clk<s>`` port, south edge under section s 1280 ps     asynchronous to core and to
+                                                           each other
+``rx_clk<s>`` port, south edge under section s 1280 ps     asynchronous, +/-100 ppm,
+                                               +/-100 ppm  timed at 1279.872 ps
+``scan_clk``  port, west edge                  5 ns        scan shift only
+============= ================================ =========== ==============================
+
+The ``cfg_clk`` rising edge coincides with a ``core_clk`` rising edge. The
+divider register toggles on every core edge, and its value is visible to
+core logic as the divider phase. Phase 1 is the core cycle that ends on a
+``cfg_clk`` rising edge.
+
+2.2 Modes
+---------
+
+Two modes are signed off. In ``func`` all functional clocks run. In
+``shift`` the ports ``scan_mode`` and ``scan_en`` are held at 1, and every
+register is clocked from ``scan_clk`` through a clock mux at its domain's
+root (core and cfg at the top's root, tx and rx inside each partition).
+``scan_mode`` must be 0 in functional operation. ``scan_en`` also drives
+the test enable of every clock gate.
+
+2.3 Resets
+----------
+
+Each clock domain has its own reset, asserted asynchronously and released
+synchronously through a reset synchronizer. Functional registers use a
+synchronous reset from that synchronizer, because no kit scan flop has an
+asynchronous reset. The resets are listed below with their minimum
+asserted length, which covers every clock, pipeline and handshake that
+the reset must clear.
+
+============= =========== ============ ===================================================
+top port      partition   domain       minimum asserted length
+============= =========== ============ ===================================================
+rst_core_n    core_rst_n  core         48 core cycles and 16 cycles of every lane clock
+rst_cfg_n     none        cfg          8 cfg cycles
+rst_tx_n<s>   tx_rst_n    tx lane s    16 tx_clk<s> cycles and 16 core cycles
+rst_rx_n<s>   rx_rst_n    rx lane s    16 rx_clk<s> cycles and 16 core cycles
+============= =========== ============ ===================================================
+
+The partition's ``core_rst_n`` is already synchronous to ``core_clk``. The
+lane resets reach the partition unsynchronized and are synchronized there.
+Every reset may be asserted at any time, alone or with others. What each
+reset does alone is stated below, and the outcomes add up when several are
+asserted together.
+
+``rst_core_n`` alone
+  Every core-domain register of the top and of all partitions is reset,
+  including the event bits and counters of the status block (section
+  9.3). Each lane FIFO is emptied at both ends, because the core reset is
+  also synchronized into each lane domain and resets the FIFO's read or
+  write side there. While the FIFO is empty the transmit lane sends the
+  error block. Router data beats that arrive while the core is in reset
+  are discarded, and no request is issued. After release the transmit side
+  waits for every lane to be ready and starts at a frame start (section
+  6.8). The receive side searches for overhead afresh. The configuration
+  registers and maps keep their values, and AXI transfers continue.
+
+``rst_cfg_n`` alone
+  The AXI slave and every configuration register and map return to their
+  reset values, which disables both directions (CONTROL is 0). While it is
+  in reset the slave holds ``cfg_awready``, ``cfg_wready`` and
+  ``cfg_arready`` low and ``cfg_bvalid`` and ``cfg_rvalid`` low. A
+  transfer in progress is abandoned. Core-domain status is kept.
+
+``rst_tx_n<s>`` alone
+  The transmit lane side of section ``s`` is reset and its lane FIFO is
+  emptied at both ends (the lane reset is synchronized into the core
+  domain and resets the FIFO's write side there). The section reports
+  itself not ready, so the top stops and flushes the transmit direction of
+  all eight sections and restarts them together at a frame start once
+  every lane is ready again (section 6.8). The lane sends the error block
+  while its FIFO is empty.
+
+``rst_rx_n<s>`` alone
+  The receive lane side of section ``s`` is reset, its lane FIFO is
+  emptied at both ends, and the section's framer returns to overhead
+  search, so ``sts_rx_lock`` falls. The top clears the section's recorded
+  frame start, and if the group was aligned it realigns (section 7.6).
+  Data on ``lane<s>_rx_data`` is not taken while the reset is asserted.
+
+No port accepts a transfer while the logic behind it is in reset. The
+first cycle after a reset ends is an ordinary cycle, and a transfer offered
+in it is accepted.
+
+3 Formats
+=========
+
+3.1 Blocks
+----------
+
+A block has 66 bits. Bits [65:64] are the sync header (2'b01 for a data
+block, 2'b10 for a control block) and bits [63:0] the payload, whose
+bits [7:0] hold the block type of a control block. The block uses the
+fixed blocks listed below.
+
+============ ======== =============================================== ====================
+block        sync     payload                                         use
+============ ======== =============================================== ====================
+pad          2'b10    56'h0, type 8'h1E                               unused transmit slot
+error        2'b10    eight 7-bit codes 7'h1E, type 8'h1E             transmit lane FIFO
+                                                                      empty or in reset
+overhead     2'b10    see section 4.2                                 one per frame
+============ ======== =============================================== ====================
+
+The error block is ``{2'b10, {8{7'h1E}}, 8'h1E}``.
+
+3.2 Buffer entries and words
+----------------------------
+
+A buffer entry holds one block with its sync header folded to one bit. An
+entry has 85 bits: the payload in bits [63:0], the control bit in bit 64
+(1 for sync 2'b10, 0 for sync 2'b01) and a 20-bit tag in bits [84:65].
+A 256-bit buffer word holds three entries, entry ``j`` in bits
+``[85*j+84 : 85*j]``, with bit 255 written as zero. The tag fields are
+listed below. Tag bits not listed are written as zero, and the fields
+marked "frame start only" are zero in entries that are not a frame start.
+
+======= ============== ============================ ==================================
+bits    name           transmit meaning             receive meaning
+======= ============== ============================ ==================================
+[3:0]   slot           round position k (0 to 9)    round position k (0 to 9)
+4       frame start    first data block of a frame  first data block of a frame
+5       calendar       C of the frame               C received (frame start only)
+6       used / good    slot used                    overhead CRC good (frame start
+                                                    only)
+7       request        CR of the frame              CR received (frame start only)
+8       acknowledge    CA of the frame              CA received (frame start only)
+9       bad sync       zero                         sync header was 2'b00 or 2'b11
+======= ============== ============================ ==================================
+
+On receive the control bit of an entry with a bad sync header is bit 65
+of the received block.
+
+3.3 Data blocks on the router ports
+-----------------------------------
+
+A router beat carries eight blocks, one per section, in slot order: block
+``s`` occupies bits ``[66*s+65 : 66*s]`` and belongs to group slot
+``10*s + k`` of the round position ``k`` that the beat carries. Client
+numbers are four bits each, in the same order (``[4*s+3 : 4*s]``).
+
+4 Frame and overhead
+====================
+
+4.1 Frame
+---------
+
+On each lane a frame is one overhead block followed by ``10 * spacing``
+data blocks. Data block ``i`` of a frame (counted from 0) belongs to round
+``i / 10`` at round position ``k = i mod 10``, so it carries group slot
+``10*s + k`` of section ``s``. Because ``10 * spacing`` is a multiple of
+three, every frame starts on a buffer word boundary.
+
+4.2 Overhead block
+------------------
+
+The overhead block is a control block (sync 2'b10) with the payload fields
+listed below.
+
+========= ============ ================================================
+bits      field        content
+========= ============ ================================================
+[7:0]     type         8'h4B
+[11:8]    O code       4'h5
+12        C            calendar in use for this frame (0 map A, 1 map B)
+13        CR           calendar switch request
+14        CA           calendar switch acknowledge
+15        reserved     zero
+[23:16]   group        group number (GROUP register)
+[31:24]   PHY          PHY number of this section (PHY register)
+[47:32]   management   management channel (TX_MGMT register)
+[63:48]   CRC-16       over payload bits [47:0]
+========= ============ ================================================
+
+The CRC-16 has the polynomial x^16 + x^12 + x^5 + 1 (16'h1021) and the
+initial value 16'hFFFF, with no reflection and no final inversion. The
+payload bits are taken in ascending order, bit 0 first. For each bit
+``d`` the register is updated as ``feedback = crc[15] ^ d``, then
+``crc = {crc[14:0], 1'b0}``, then ``crc ^= 16'h1021`` when ``feedback``
+is 1. The function ``oh_crc`` of the package ``msl_pkg`` is this
+definition.
+
+A block is an overhead candidate when its sync header is 2'b10, its type
+is 8'h4B and its O code is 4'h5. A candidate is good when its CRC field
+equals the CRC of its bits [47:0].
+
+4.3 Spacing register
+--------------------
+
+SPACING accepts multiples of 3 from 36 to 1023. A write of any other value
+is ignored, the register keeps its value and EVENTS.SPACING_REJECT is set.
+The lower limit keeps a frame (at least 361 blocks) longer than the skew
+limit plus the buffer depth (141 + 192 = 333 blocks), so that frame starts
+of different frames cannot be paired without overflowing a buffer. A new
+value takes effect on transmit at the next frame start and on receive at
+the next overhead that the framer expects, which in practice loses lock
+until the far end uses the same spacing.
+
+5 Ports
+=======
+
+Every port is listed with its timing in the interface description
+(section "Ports" of the interface document). The groups and their
+prefixes are listed below.
+
+=========== ================ ============= ============================================
+prefix      edge             clock         content
+=========== ================ ============= ============================================
+rtr_txq\_   north, centre    core_clk      request valid, 8 client numbers, 8 used bits
+rtr_txd\_   north, column s  core_clk      data valid, 8 blocks
+rtr_rxd\_   north, column s  core_clk      valid, 8 client numbers, 8 used bits,
+                                           8 blocks, 8 bad-sync flags
+cfg\_       west             cfg_clk       AXI4-Lite slave, interrupt, forwarded clock
+lane<s>\_   south, section s tx_clk<s>,    ``lane<s>_tx_data[65:0]``,
+                             rx_clk<s>     ``lane<s>_rx_data[65:0]``
+clocks,     west; lane clocks              core_clk, scan_clk, scan_mode, scan_en,
+rst\_,      and resets south               scan_in[25:0], scan_out[25:0], resets
+scan\_
+=========== ================ ============= ============================================
+
+The partition has its lane ports, lane clocks and lane resets on its south
+side and every other port on its north side. Its groups are ``txb_``
+(read request, read valid, 256-bit read data), ``rxb_`` (write strobe and
+256-bit word), ``oh_`` (management channel to send, received overhead
+fields), ``ctl_`` (settings), ``sts_`` (status and events), ``core_clk``,
+``core_rst_n`` and the scan ports. Every partition output is driven by a
+register on ``core_clk`` or the lane clock.
+
+6 Transmit path
+===============
+
+6.1 Calendar and requests
+-------------------------
+
+The transmit calendar (``msl_tx_calendar``) steps through the round
+positions k = 0 to 9 and the rounds 0 to ``spacing - 1`` of a frame. Each
+request asks the router for the eight blocks of one round position, one
+for each section, in slot order. Its client numbers and used bits are read
+from the active transmit map (A or B) at the group slots ``10*s + k``.
+Round 0, position 0 is the frame start. A request is one cycle of
+``rtr_txq_valid`` with ``rtr_txq_client`` and ``rtr_txq_used``. The
+calendar in use, CR and CA are decided at each frame start and hold for
+the whole frame (section 8).
+
+6.2 Credit
+----------
+
+A request is issued in a cycle only when every one of the eight path
+buffers has room for one more block after all requests in flight, and the
+tag queue has a free entry. The occupancy of column ``s`` in blocks is
+the number of requests issued since the last flush less three times the
+number of words that section ``s`` has read. A request may issue when
+every occupancy is at most 191. The decision takes one cycle: it is made
+from the read pointers of the eight columns and the request count, and is
+registered. Requests are issued in every cycle that credit allows, so the
+buffers stay close to full and the lanes set the rate.
+
+6.3 Router protocol
+-------------------
+
+The router answers every request with exactly one data beat
+(``rtr_txd_valid`` with ``rtr_txd_data``), in request order, at least 2
+and at most 24 core cycles after the request's cycle on the port. The
+block never stalls a beat. A beat that arrives with no request in flight,
+or while the core is in reset or the transmit direction is flushing, is
+discarded. The contents of a block in an unused slot are ignored.
+
+6.4 Tag queue
+-------------
+
+A tag queue of 32 entries holds, for each request in flight, its round
+position, frame start, calendar, CR, CA and eight used bits. The column
+packers take each block's tag from the queue's oldest entry when the beat
+arrives, so a map that is rewritten while requests are in flight does not
+change them.
+
+6.5 Path buffer
+---------------
+
+Each column (``msl_tx_buffer``) packs three blocks into one word, entry 0
+first, and writes it into its path buffer SRAM (64 words, 192 blocks). The
+first block after a flush is a frame start and goes into entry 0. The
+buffer has a write pointer and a read pointer, both word addresses.
+
+The section reads words through ``txb_``. It raises ``txb_req`` for one
+cycle for each word it wants, and it never has more than two words
+requested and held together. The column queues up to two requests. It
+reads the SRAM for the oldest queued request in the first cycle in which
+the buffer holds an unread word and no write takes the single port. A
+write always wins the port, so a read that meets a write comes one cycle
+later. The column asserts ``txb_valid`` with ``txb_data`` in exactly the
+cycle in which the section's input register must capture the word. A
+request waits while the buffer is empty.
+
+The read takes four cycles from the request to the data in hand when no
+write intervenes, and five when one does. With a request issued in cycle
+1, the column registers it in cycle 2 and reads the SRAM, the SRAM drives
+``txb_data`` with ``txb_valid`` in cycle 3, and the section uses the word
+in cycle 4. With the two-word prefetch this gives a section at most
+6 blocks in 8 core cycles, 12.5% above the lane rate.
+
+6.6 Section transmit path
+-------------------------
+
+The section holds up to two prefetched words and unpacks them one entry
+per cycle. The transmit framer (``msl_tx_framer``) writes one block per
+cycle into the lane FIFO while the FIFO has room, as follows:
+
+- before an entry that carries a frame start it first writes the overhead
+  block, built from the entry's calendar, CR and CA, the GROUP and PHY
+  settings and the management channel on ``oh_tx_mgmt``;
+- an entry whose slot is unused is replaced by the pad block;
+- every other entry is written with its sync header restored (2'b10 when
+  the control bit is 1, else 2'b01).
+
+6.7 Transmit lane FIFO
+----------------------
+
+The lane FIFO (``msl_lane_fifo``) holds ``LANE_FIFO_DEPTH`` blocks and
+crosses from ``core_clk`` to ``tx_clk``. Its pointers are Gray-coded and
+synchronized by two-stage synchronizers. The lane side reads one block in
+every ``tx_clk`` cycle onto ``lane_tx_data``. When the FIFO is empty, or
+the lane side is in reset, the lane sends the error block, and the start
+of each such underflow (after the lane has sent data) raises the event
+``sts_tx_underflow`` in the core domain.
+
+6.8 Start, flush and restart
+----------------------------
+
+The transmit direction runs only while CONTROL.TX_ENABLE is 1 and every
+section reports ``sts_tx_ready``. A section is ready when its transmit lane
+is out of reset and its lane FIFO is empty as seen from the core side.
+
+When TX_ENABLE falls or any section is not ready, the top stops issuing
+requests, discards every beat still in flight until the tag queue is
+empty, then asserts ``ctl_tx_flush`` to all eight sections for 8 core
+cycles and empties every path buffer and read queue. ``ctl_tx_flush``
+clears the section's prefetch and framer. The sections' lane FIFOs drain
+onto their lanes. When TX_ENABLE is 1 and all eight sections are ready,
+the calendar starts again at a frame start with the current calendar, so
+all sections restart together and no section keeps a lag from the event.
+
+7 Receive path
+==============
+
+7.1 Receive lane FIFO
+---------------------
+
+Each section takes one block per ``rx_clk`` into its receive lane FIFO,
+which crosses to ``core_clk``. The core side reads a block in every cycle
+in which the FIFO is not empty. The core side is never stalled, so the
+FIFO cannot overflow.
+
+7.2 Overhead lock
+-----------------
+
+The receive framer (``msl_rx_framer``) searches the block stream for the
+overhead. The frame length is ``10 * spacing + 1`` blocks. Its states and
+rules are listed below.
+
+=========== ======================================= ===================================
+state       at each block checked                   outcome
+=========== ======================================= ===================================
+SEARCH      every block                             a good candidate: VERIFY, next
+                                                    overhead expected one frame later
+VERIFY      the expected overhead position          a good candidate: LOCKED (this is
+                                                    the second good overhead in a row);
+                                                    anything else: SEARCH
+LOCKED      the expected overhead position          a candidate resets the miss count;
+                                                    a non-candidate adds one, and the
+                                                    third in a row returns to SEARCH
+=========== ======================================= ===================================
+
+While LOCKED, the block at each expected overhead position is removed from
+the data stream whether or not it is a candidate. A candidate whose CRC
+fails raises ``sts_rx_crc_error`` and marks the frame's overhead as not
+good. A non-candidate raises ``sts_rx_oh_missing``. A good overhead
+updates ``oh_rx_group``, ``oh_rx_phy`` and ``oh_rx_mgmt`` and pulses
+``oh_rx_update``. The overhead that completes VERIFY is handled as in
+LOCKED. ``sts_rx_lock`` is 1 in LOCKED.
+
+7.3 Data, sync fold and tags
+----------------------------
+
+In LOCKED, every data block is folded into an entry and tagged with its
+round position. The first data block after each overhead is the frame
+start, and its tag carries the frame's received C, CR and CA and whether
+the overhead was good. A block whose sync header is 2'b00 or 2'b11 is
+tagged with bad sync and raises ``sts_rx_sync_error``.
+
+7.4 Packing and the receive port
+--------------------------------
+
+The receive packer (``msl_rx_pack``) packs three entries into a word,
+entry 0 first, starting at the first frame start after lock. When a word
+is complete it drives the word on ``rxb_data`` and pulses ``rxb_wr`` for
+one cycle. ``rxb_data`` then holds until the next word, which is at least
+three cycles later. When lock is lost, a partly filled word is dropped and
+packing starts again at the next frame start after lock.
+
+7.5 Deskew buffer and frame starts
+----------------------------------
+
+Each column (``msl_rx_buffer``) captures the word at ``rxb_wr`` and writes
+it into its deskew buffer SRAM at the write pointer in the first cycle
+that no lockstep read takes the single port. The lockstep read always
+wins, and because lockstep reads are at least three cycles apart a word is
+written at most one cycle late.
+
+When a word whose entry 0 is a frame start is written, the column records
+its address and starts the record's age at 0. The age counts core cycles.
+A record expires when its age reaches 224 core cycles (191 ns, the skew
+limit of 180 ns plus pipeline margin). A record is cleared when the
+section's ``sts_rx_lock`` is 0, when its receive lane is in reset, and
+whenever alignment restarts. A newer frame start replaces an older record.
+
+7.6 Alignment
+-------------
+
+The alignment unit (``msl_rx_align``) runs while CONTROL.RX_ENABLE is 1.
+In ACQUIRE it waits until all eight columns hold a record that has not
+expired. It then sets each column's read pointer to its recorded address,
+stores the skew (the largest record age less the smallest, in core
+cycles) in the SKEW register, and enters ALIGNED.
+
+In ALIGNED it issues a lockstep read of all eight buffers when every
+buffer holds an unread word and no lockstep read was issued in the two
+previous cycles. Each lockstep read yields three output beats.
+
+Alignment restarts (all records cleared, back to ACQUIRE, EVENTS.
+ALIGN_LOST set) when any of these happens in ALIGNED:
+
+- the eight entries 0 of a lockstep read disagree on frame start;
+- a column's write would overwrite a word that has not been read;
+- any section's ``sts_rx_lock`` falls, or RX_ENABLE falls.
+
+EVENTS.SKEW_ALARM is set when, in ACQUIRE with all eight sections locked,
+a record expires. With a skew within 180 ns the group aligns at the first
+frame in which all sections hold a record. With a skew beyond the record
+expiry the group never aligns and the alarm is raised once per frame.
+
+7.7 Receive calendar and demapping
+----------------------------------
+
+The receive calendar is decided once for each aligned frame, when the
+lockstep read takes the frame-start words. C, CR and CA are taken from
+the lowest-numbered section whose overhead was good. When no section's
+overhead was good, the previous frame's values are kept. The frame is
+demapped with the decided C, so all eight sections use one calendar.
+
+The demapper (``msl_rx_demap``) drives one beat per entry position of the
+lockstep read: ``rtr_rxd_valid``, the eight blocks with their sync headers
+restored, the client number and used bit of each slot from the decided
+receive map at ``10*s + k``, and ``rtr_rxd_error[s]`` for a bad sync
+header. The router accepts every beat. A block in an unused slot is still
+driven, with its used bit 0 and client 0.
+
+8 Calendar switchover
+=====================
+
+8.1 Handshake
+-------------
+
+Software prepares the inactive transmit map and writes SWITCH. The
+transmit side then sets CR in the overhead of every following frame. The
+far end's receive side sees CR and its transmit side answers with CA. When
+the local receive side decides CA = 1 for a received frame, the local
+transmit side changes C at its next frame start and clears CR. That frame
+and every later one carries the new C in its overhead and is mapped with
+the new map, on all eight sections at the same block. The far end demaps
+each frame with the C of that frame's overhead.
+
+The transmit switch states are listed below.
+
+============ ==== ========= ========================================== ================
+state        CR   pending   leaves when                                next
+============ ==== ========= ========================================== ================
+IDLE         0    0         SWITCH is written                          REQUEST
+REQUEST      1    1         the receive side decides CA = 1            WAIT_CA_LOW, C
+                                                                       changes at the
+                                                                       next frame start
+WAIT_CA_LOW  0    1         the receive side decides CA = 0            IDLE
+============ ==== ========= ========================================== ================
+
+The CA sent in every frame equals the CR that the local receive side
+decided last (0 while it is not aligned). A SWITCH write while the switch
+is pending is ignored and sets EVENTS.SWITCH_REJECT. The change of C sets
+EVENTS.TX_SWITCHED, and a change of the decided receive C sets
+EVENTS.RX_SWITCHED. A core reset returns the transmit side to IDLE with
+calendar A.
+
+8.2 Lost overhead
+-----------------
+
+Because every section's overhead of a frame carries the same C, a frame
+is demapped correctly when at least one section's overhead is good. When
+every overhead of the switch frame fails, that frame is demapped with the
+previous calendar. This is a stated limit.
+
+9 Registers
+===========
+
+9.1 AXI4-Lite slave
+-------------------
+
+The configuration port is an AXI4-Lite slave on ``cfg_clk`` with 12-bit
+byte addresses and 32-bit data. Registers are 32 bits wide at word
+addresses. The slave accepts a write when both ``cfg_awvalid`` and
+``cfg_wvalid`` are high, honours ``cfg_wstrb`` per byte, and answers with
+``cfg_bvalid``, which holds until ``cfg_bready``. It accepts a read when
+no read response is waiting and answers with ``cfg_rvalid``, which holds
+until ``cfg_rready``. One write and one read may be outstanding. When a
+write and a read are accepted in the same cycle, the write takes effect
+first and the read returns the new value. An address that is not in the
+map answers SLVERR (2'b10), reads as 0 and ignores writes. Every other
+access answers OKAY.
+
+9.2 Register map
+----------------
+
+The registers are listed below. RW registers read back what was written
+(within their fields), unused bits read as 0, and reset values are 0
+unless stated.
+
+========== ============== ====== ===================================================
+address    name           access fields
+========== ============== ====== ===================================================
+12'h000    ID             RO     32'h4D53_4C01
+12'h004    CONTROL        RW     [0] TX_ENABLE, [1] RX_ENABLE
+12'h008    GROUP          RW     [7:0] group number sent in every overhead
+12'h00C    SPACING        RW     [9:0] overhead spacing in rounds, reset 1023;
+                                 section 4.3
+12'h010    SWITCH         RW     write [0] = 1 requests a transmit switch; read [0]
+                                 pending, [1] transmit C, [2] receive C
+12'h014    STATUS         RO     [7:0] receive lock per section, [8] aligned,
+                                 [23:16] transmit ready per section, [24] transmit
+                                 running
+12'h018    EVENTS         W1C    [0] SKEW_ALARM, [1] ALIGN_LOST, [2] CRC_ERROR,
+                                 [3] OH_MISSING, [4] LOCK_LOSS, [5] SYNC_ERROR,
+                                 [6] TX_UNDERFLOW, [7] SPACING_REJECT,
+                                 [8] MAP_REJECT, [9] SWITCH_REJECT,
+                                 [10] TX_SWITCHED, [11] RX_SWITCHED,
+                                 [12] MGMT_RECEIVED
+12'h01C    IRQ_ENABLE     RW     one enable per EVENTS bit
+12'h020    SKEW           RO     [8:0] skew at the last alignment, core cycles
+12'h024    TX_MGMT        RW     [15:0] management channel sent in every overhead
+12'h040+4s PHY[s]         RW     [7:0] PHY number sent by section s
+12'h060+4s RX_OH[s]       RO     [7:0] group and [15:8] PHY of section s's last good
+                                 overhead
+12'h080+4s RX_MGMT[s]     RO     [15:0] management channel of section s's last good
+                                 overhead
+12'h0A0+4s CRC_COUNT[s]   RO/W   [15:0] CRC errors of section s, saturating; any
+                                 write clears it
+12'h400+4n TX_MAP_A[n]    RW     n = 0 to 79: [3:0] client, [4] used
+12'h600+4n TX_MAP_B[n]    RW     as TX_MAP_A
+12'h800+4n RX_MAP_A[n]    RW     as TX_MAP_A
+12'h A00+4n RX_MAP_B[n]   RW     as TX_MAP_A
+========== ============== ====== ===================================================
+
+``cfg_irq`` is high while any EVENTS bit and its IRQ_ENABLE bit are both
+1. A write to the transmit map in use while TX_ENABLE is 1, or to the
+receive map in use while RX_ENABLE is 1, is ignored and sets
+EVENTS.MAP_REJECT. An EVENTS bit that is set by an event in the same cycle
+as a write of 1 clears it stays set.
+
+9.3 Events, counters and strobes
+--------------------------------
+
+Events from the core (CRC errors, alarms, lock loss) set the EVENTS bits
+and counters on ``core_clk``, in the core-domain status block, which the
+register file reads. A one-cycle core event is therefore never lost. The
+register file's strobes into the core (the EVENTS clear, the SWITCH
+request, the CRC_COUNT clear) last one cfg cycle and act only in divider
+phase 1, so each acts exactly once. Settings that cross into the sections
+are held on ``core_clk``.
+
+10 Units and pipeline
+=====================
+
+The units are listed below, hardest first. Every module has its own file,
+and SRAMs, clock gates, clock muxes and synchronizers sit behind wrappers.
+
+=================== ========= ===============================================
+unit                level     function
+=================== ========= ===============================================
+msl_rx_framer       partition overhead search, lock and loss, CRC-16 check,
+                              field capture, strip, sync fold, slot tags
+msl_rx_align        top       frame-start records, lockstep read, skew, alarm,
+                              realignment, receive calendar decision
+msl_tx_calendar     top       round and frame counters, switchover, requests
+msl_tx_credit       top       one-cycle credit decision, requests in flight
+msl_tx_buffer (8)   top       packing, path buffer SRAM, pointers, arbitration
+msl_rx_buffer (8)   top       deskew buffer SRAM, pointers, frame-start records
+msl_rx_demap        top       unpack, slot-to-client lookup with maps A and B
+msl_tx_framer       partition overhead build and insertion, pad, sync restore
+msl_tx_prefetch     partition read requests, two-word prefetch, unpack
+msl_rx_pack         partition three blocks per word, buffer port
+msl_lane_fifo (2)   partition asynchronous FIFO of LANE_FIFO_DEPTH blocks
+msl_cfg_regs        top       AXI4-Lite slave, register file, maps
+msl_status          top       core-domain events, counters, status
+msl_clock_reset     top       divider, reset synchronizers, scan clock muxes
+msl_lane_clocks     partition lane clock muxes, lane reset synchronizers
+wrappers            both      msl_sram_64x256, msl_clock_gate, msl_clock_mux,
+                              msl_sync, msl_reset_sync
+=================== ========= ===============================================
+
+Clock gates are placed on wide registers that load once per word (pack,
+prefetch, unpack) and on map and FIFO storage rows.
+
+Two latencies are fixed by the architecture and are closed with placement
+and scheduled clock skew, not with pipeline stages: the one-cycle credit
+decision (eight read pointers to the decision register) and the section's
+read (request register in the section, request register in the column,
+SRAM read, section input register).
