@@ -1,0 +1,254 @@
+// ============================================================================
+// msl_rx_align.sv : receive alignment and calendar decision
+// ============================================================================
+module msl_rx_align
+  import msl_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          rx_enable,
+
+  // Column status
+  input  logic [7:0]    section_lock,
+  input  logic [7:0]    record_valid,
+  input  logic [63:0]   record_age,
+  input  logic [7:0]    word_available,
+  input  logic [7:0]    overflow,
+  input  logic [2047:0] read_data,
+
+  // Column control
+  output logic          clear_record,
+  output logic          read_start,
+  output logic          read_enable,
+
+  // Demapper
+  output logic          words_valid,
+  output logic          frame_calendar,
+
+  // Status and events
+  output logic          aligned,
+  output logic [8:0]    skew,
+  output logic          skew_alarm,
+  output logic          align_lost,
+
+  // Decided overhead fields
+  output logic          frame_decided,
+  output logic          rx_calendar,
+  output logic          rx_request,
+  output logic          rx_acknowledge
+);
+
+  localparam int FRAME_START_BIT = ENTRY_TAG_LSB + TAG_FRAME_START;
+  localparam int CALENDAR_BIT    = ENTRY_TAG_LSB + TAG_CALENDAR;
+  localparam int GOOD_BIT        = ENTRY_TAG_LSB + TAG_OH_GOOD;
+  localparam int REQUEST_BIT     = ENTRY_TAG_LSB + TAG_REQUEST;
+  localparam int ACKNOWLEDGE_BIT = ENTRY_TAG_LSB + TAG_ACKNOWLEDGE;
+
+  function automatic logic [7:0] larger(input logic [7:0] a, input logic [7:0] b);
+    return (a > b) ? a : b;
+  endfunction
+
+  logic        aligned_q;
+  logic        clear_record_q;
+  logic        read_start_q;
+  logic        read_enable_q;
+  logic        read_previous_q;
+  logic        words_valid_q;
+  logic        mismatch_q;
+  logic        align_lost_q;
+  logic        skew_alarm_q;
+  logic        frame_decided_q;
+  logic        calendar_q;
+  logic        request_q;
+  logic        acknowledge_q;
+
+  logic        acquire;
+  logic        lost;
+  logic        read_next;
+
+  logic [7:0]  frame_start;
+  logic [7:0]  overhead_good;
+  logic        decide;
+  logic        chosen_calendar;
+  logic        chosen_request;
+  logic        chosen_acknowledge;
+
+  // Acquire and loss
+  // The records read in the cycle of clear_record are the old ones, so
+  // acquisition waits for the cycle after it.
+  assign acquire = ~aligned_q & rx_enable & ~clear_record_q & (&section_lock) & (&record_valid);
+  assign lost    = aligned_q & (~rx_enable | ~(&section_lock) | (|overflow) | mismatch_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aligned_q      <= 1'b0;
+      clear_record_q <= 1'b0;
+      read_start_q   <= 1'b0;
+      align_lost_q   <= 1'b0;
+    end else begin
+      aligned_q      <= lost ? 1'b0 : (aligned_q | acquire);
+      clear_record_q <= lost | ~rx_enable;
+      read_start_q   <= acquire;
+      align_lost_q   <= lost;
+    end
+  end
+
+  // Lockstep read
+  // The read pointers load in the read_start cycle, so word_available is
+  // stale then and no read may follow it directly.
+  assign read_next = aligned_q & ~lost & (&word_available)
+                   & ~read_start_q & ~read_enable_q & ~read_previous_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_enable_q   <= 1'b0;
+      read_previous_q <= 1'b0;
+      words_valid_q   <= 1'b0;
+    end else begin
+      read_enable_q   <= read_next;
+      read_previous_q <= read_enable_q;
+      words_valid_q   <= read_enable_q;
+    end
+  end
+
+  // Skew measurement
+  // The newest record is the one written just before acquisition, so its
+  // age is 0 and the largest age is the skew. All ages count up together,
+  // so the maximum is taken over three pipeline stages.
+  logic [7:0] pair_max_q [4];
+  logic [7:0] quad_max_q [2];
+  logic       skew_load_q;
+  logic [7:0] skew_q;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      pair_max_q[i] <= larger(record_age[16*i +: 8], record_age[16*i+8 +: 8]);
+    end
+    for (int i = 0; i < 2; i++) begin
+      quad_max_q[i] <= larger(pair_max_q[2*i], pair_max_q[2*i+1]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skew_load_q <= 1'b0;
+      skew_q      <= '0;
+    end else begin
+      skew_load_q <= read_start_q;
+      if (skew_load_q) begin
+        skew_q <= larger(quad_max_q[0], quad_max_q[1]);
+      end
+    end
+  end
+
+  assign skew = {1'b0, skew_q};
+
+  // Skew alarm
+  // The first expiry in each column after records are cleared raises no
+  // alarm. A restart that falls between the frame starts of one frame
+  // leaves only the later sections' records, and these expire without any
+  // skew fault. A real skew fault repeats every frame.
+  logic [7:0] record_expired;
+  logic [7:0] expired_before_q;
+  logic       alarm_window;
+
+  always_comb begin
+    for (int s = 0; s < SECTIONS; s++) begin
+      record_expired[s] = record_age[8*s +: 8] == 8'(START_EXPIRY);
+    end
+  end
+
+  assign alarm_window = ~aligned_q & rx_enable & ~clear_record_q & (&section_lock);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      expired_before_q <= '0;
+      skew_alarm_q     <= 1'b0;
+    end else begin
+      if (clear_record_q) begin
+        expired_before_q <= '0;
+      end else if (alarm_window) begin
+        expired_before_q <= expired_before_q | record_expired;
+      end
+      skew_alarm_q <= alarm_window & (|(record_expired & expired_before_q));
+    end
+  end
+
+  // Frame-start agreement
+  always_comb begin
+    for (int s = 0; s < SECTIONS; s++) begin
+      frame_start[s]   = read_data[WORD_BITS*s + FRAME_START_BIT];
+      overhead_good[s] = read_data[WORD_BITS*s + GOOD_BIT];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mismatch_q <= 1'b0;
+    end else begin
+      mismatch_q <= words_valid_q & (|frame_start) & ~(&frame_start);
+    end
+  end
+
+  // Calendar decision
+  always_comb begin
+    chosen_calendar    = 1'b0;
+    chosen_request     = 1'b0;
+    chosen_acknowledge = 1'b0;
+    for (int s = SECTIONS - 1; s >= 0; s--) begin
+      if (overhead_good[s]) begin
+        chosen_calendar    = read_data[WORD_BITS*s + CALENDAR_BIT];
+        chosen_request     = read_data[WORD_BITS*s + REQUEST_BIT];
+        chosen_acknowledge = read_data[WORD_BITS*s + ACKNOWLEDGE_BIT];
+      end
+    end
+  end
+
+  assign decide = words_valid_q & aligned_q & ~lost & (&frame_start);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_decided_q <= 1'b0;
+      calendar_q      <= 1'b0;
+      request_q       <= 1'b0;
+      acknowledge_q   <= 1'b0;
+    end else begin
+      frame_decided_q <= decide;
+      if (lost) begin
+        request_q     <= 1'b0;
+        acknowledge_q <= 1'b0;
+      end else if (decide && |overhead_good) begin
+        calendar_q    <= chosen_calendar;
+        request_q     <= chosen_request;
+        acknowledge_q <= chosen_acknowledge;
+      end
+    end
+  end
+
+  // Outputs
+  assign clear_record   = clear_record_q;
+  assign read_start     = read_start_q;
+  assign read_enable    = read_enable_q;
+  assign words_valid    = words_valid_q;
+  assign frame_calendar = calendar_q;
+  assign aligned        = aligned_q;
+  assign skew_alarm     = skew_alarm_q;
+  assign align_lost     = align_lost_q;
+  assign frame_decided  = frame_decided_q;
+  assign rx_calendar    = calendar_q;
+  assign rx_request     = request_q;
+  assign rx_acknowledge = acknowledge_q;
+
+  // Protocol checks
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(read_enable_q && (read_previous_q || $past(read_previous_q))));
+      assert (!words_valid_q || $past(read_enable_q));
+      assert (!acquire || record_age[7:0] == 8'd0 || record_age[15:8] == 8'd0
+              || record_age[23:16] == 8'd0 || record_age[31:24] == 8'd0
+              || record_age[39:32] == 8'd0 || record_age[47:40] == 8'd0
+              || record_age[55:48] == 8'd0 || record_age[63:56] == 8'd0);
+    end
+  end
+
+endmodule
