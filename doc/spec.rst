@@ -676,3 +676,409 @@ and scheduled clock skew, not with pipeline stages: the one-cycle credit
 decision (eight read pointers to the decision register) and the section's
 read (request register in the section, request register in the column,
 SRAM read, section input register).
+
+11 Derived sizes, margins and budgets
+=====================================
+
+11.1 Buffers and queues
+-----------------------
+
+The sizes fixed by the architecture are set against their needs in the
+table below. The derivations follow it.
+
+===================== ============ ======================= ====================
+item                  size         need                    margin
+===================== ============ ======================= ====================
+transmit path buffer  192 blocks   about 52 blocks         about 140 blocks
+receive deskew buffer 192 blocks   141 blocks (180 ns)     51 blocks (17 words)
+frame-start record    224 cycles   211 cycles (180 ns)     13 cycles
+tag queue             32 requests  27 requests             5 requests
+lane FIFO             8 blocks     6 blocks                2 blocks
+===================== ============ ======================= ====================
+
+A request can be in flight for 27 core cycles: the credit decision, the
+request register, 24 cycles of router latency and the beat register. A word
+read from the path buffer returns as credit, a request, a beat and a
+written word in about 31 cycles, during which a section drains at most
+0.75 blocks per cycle (section 11.4). The path buffer therefore needs the 27
+blocks in flight, 2 blocks of a partial word and about 23 blocks drained in
+the loop. The buffer is one macro, so the rest is margin, and it also
+covers the difference in prefetch state and lane phase between sections.
+
+The skew limit of 180 ns is 140.6 lane blocks (46.9 words), which leaves 51
+blocks of the deskew buffer for pipelines, FIFO fill and word rounding. A
+record lives 224 core cycles (191 ns), which is the 211 cycles of the skew
+limit plus 13 cycles for the spread in the write time of a frame-start word
+(FIFO synchronizer phase, packing and a deferred write). At the largest
+accepted skew the earliest section holds about 50 words when the group
+aligns, which leaves 14 words for the lockstep read cadence. A word is
+written every 4.5 core cycles, so a recorded word is overwritten after 288
+cycles at the earliest, and every record expires before its word is lost.
+
+The tag queue needs one entry per request in flight, 27 at most, and has
+32.
+
+11.2 Spacing and frame pairing
+------------------------------
+
+At the minimum spacing of 36 rounds a frame has 361 blocks. A record lives
+149 blocks, so with a skew within the limit (141 blocks) the frame start of
+the next frame is at least 220 blocks away and has always expired. The
+group therefore pairs only frame starts of one frame. A skew of more than
+one frame less the record life (212 blocks or 271 ns at spacing 36) can pair
+neighbouring frames without an alarm. This is a stated limit of short
+spacings, and at the default spacing it needs a skew above 12.9 us. At
+spacing 36, every skew between 191 ns and 271 ns raises SKEW_ALARM.
+
+11.3 Lane FIFO depth
+--------------------
+
+``LANE_FIFO_DEPTH`` is 8, and any value from 6 to 16 is accepted. The
+pointers count over the middle ``2 * LANE_FIFO_DEPTH`` codes of a reflected
+Gray code, which is symmetric, so the wrap also changes one bit and the
+depth need not be a power of two. On transmit the lane reads a block in
+every ``tx_clk`` cycle, and a freed entry is written again only after the
+read pointer crosses to the core side (up to 3 core cycles), the framer
+writes it (1 cycle) and the write pointer crosses back (up to 3 lane
+cycles). That loop lasts about 7.3 ns, or 5.7 lane blocks, so 6 entries are
+the least that keep the lane fed. The receive FIFO is read in every core
+cycle in which it is not empty and needs only about 2 entries. Above 6 the
+depth moves only the size (about 264 cells per entry in a partition) and
+the transmit latency, which is equal on every lane.
+
+11.4 Transmit read margin
+-------------------------
+
+A section keeps at most two words requested or held. A word arrives at
+most 5 cycles after its request and is unpacked in 3, so each of the two
+places turns over in 8 cycles, and a section receives at least 6 blocks in
+every 8 core cycles. The lane takes 2 blocks in 3 core cycles, so the read
+side has a margin of 12.5%. This covers a transmit lane that runs up to
+100 ppm fast.
+
+11.5 Throughput
+---------------
+
+The figure of section 1.1 (5.3328 blocks per core cycle) lies only 0.05%
+above the goal of 5.33. The workload therefore measures whole frames after
+alignment, at the default spacing, with the core and lane clocks in exactly
+2:3. A window that includes the start, a restart or a frame with a lost
+overhead reads lower.
+
+11.6 Minimum reset lengths
+--------------------------
+
+The minimum lengths of section 2.3 cover the paths listed below. Every
+synchronizer has two stages.
+
+============= ================================ ===============================================
+reset         minimum                          what it must clear
+============= ================================ ===============================================
+rst_core_n    48 core cycles, 16 cycles of     beats in flight (24 cycles of latency, 2
+              every lane clock                 register stages and 2 synchronizer stages,
+                                               28 cycles), and the lane sides of both FIFOs
+                                               with their pointer crossings (about 6 lane
+                                               cycles)
+rst_cfg_n     8 cfg cycles                     the synchronizer and the slave's read
+                                               pipeline of three stages
+rst_tx_n<s>   16 tx_clk<s> and 16 core cycles  the synchronizers into both domains and the
+                                               pointer crossings (about 6 cycles of each
+                                               clock)
+rst_rx_n<s>   16 rx_clk<s> and 16 core cycles  as for the transmit lane
+============= ================================ ===============================================
+
+The lane clocks must run during a core reset for it to clear the lane
+sides. The transmit flush that a lane reset starts (section 6.8) runs on
+its own after ``sts_tx_ready`` falls and does not lengthen the reset.
+
+11.7 Partition port budgets
+---------------------------
+
+The partition's ``core_clk`` pin is scheduled early by the partition's own
+insertion delay (section 13), so the partition's registers and the top's
+core registers share one mean arrival. Each budget splits one core or lane
+period between the top and the partition from that reference. The budgets
+are listed below with the path outside the partition that each must hold.
+The delays outside are estimates, and the SRAM figures rest on its
+typical-only view.
+
+==================== =========== ==============================================================
+ports                budget      path outside the partition (estimate)
+==================== =========== ==============================================================
+txb_data             60%, 512 ps SRAM clock 60 ps early, clock-to-output 240 ps with the 10%
+                                 derate, bus with repeaters and hold buffers about 120 ps,
+                                 OCV on the SRAM clock branch about 30 ps, about 330 ps in all
+rxb_wr, rxb_data     50%, 427 ps bus to the deskew buffer about 120 ps, SRAM setup 50 ps, SRAM
+                                 clock 60 ps early, about 230 ps in all
+other core inputs    45%, 384 ps top register clock-to-output about 50 ps and up to 450 um of
+                                 repeated wire about 250 ps, about 300 ps in all
+other core outputs   45%, 384 ps the same path towards the top, about 300 ps
+lane ports           38%, 486 ps the top's budget of 448 ps and about 38 ps for the top's port
+                                 buffer and the wire from the south edge
+==================== =========== ==============================================================
+
+``txb_data`` comes straight from the SRAM output, which is why it gets the
+largest share. The partition then keeps 315 ps (853.3 ps less 512 ps and
+26 ps of uncertainty) for a path of one buffer and a short wire to its
+input register. The other core ports leave the partition between 400 and
+443 ps for a register next to the pin. The lane ports leave it 756 ps.
+The lane resets are asynchronous and reach only synchronizers, within
+400 ps.
+
+11.8 Cell counts
+----------------
+
+The planned sizes are placed cell counts, listed below.
+
+============= ======= ================= ================
+level         copies  cells (placed)    total
+============= ======= ================= ================
+msl_section   8       21,000            168,000
+msl_top       1       20,000            20,000
+block                                   188,000 and 16 SRAMs
+============= ======= ================= ================
+
+Placement, repair and the clock tree add 8% to 24% to a synthesized count,
+so the count is taken at the first placement. ``LANE_FIFO_DEPTH`` is then
+set to bring the placed count of a partition nearest the plan. Where the
+design stays off the plan, this table is corrected from the first placement,
+and no logic is added or removed to meet it. The size limits of the sign-off
+configuration are a ceiling and not the plan.
+
+12 Floorplan
+============
+
+The die is about 430 um wide and 290 um high. The partitions stand in one
+row along the south edge, the two SRAM rows above them and the north band at
+the top. The bands are listed below from south to north.
+
+================= ============== ==================================================
+band              height         contents
+================= ============== ==================================================
+partition row     132 um         eight partitions of about 44 x 132 um, at a pitch
+                                 of about 54 um
+gap               at most 12 um
+path buffer row   46.8 um        eight transmit path buffers
+gap               at most 12 um
+deskew buffer row 46.8 um        eight receive deskew buffers
+gap               at most 12 um
+north band        about 40 um    router registers, calendar, credit, alignment
+                                 and demapping
+================= ============== ==================================================
+
+A partition of 21,000 cells at about 0.16 um2 each and 58% utilization
+needs about 5,800 um2, which gives 44 x 132 um at 1:3. Inside it, the lane
+logic and FIFOs sit at the south end, the framers in the middle and the
+512 bits of buffer ports at the north end, on M3 and M5.
+
+The path buffers sit next to the partitions because ``txb_data`` runs from
+the SRAM output to the partition without a register. The deskew buffers sit
+next to the north band, where the demapper takes their read data. Each
+SRAM (``fakeram7_64x256``, 33.25 x 46.8 um) has all its pins on its west
+edge on M4, and every SRAM has the same orientation.
+
+The SRAMs have their own pitch of at most 45.25 um, the macro width plus
+one 12 um channel, so every channel holds the pins of exactly one SRAM and no
+gap exceeds 12 um. The SRAM rows span about 350 um and are centred over the
+partition row, and the spare width of about 40 um at each end holds top
+logic. Because the two pitches differ, the SRAMs of column ``s`` sit up to
+about 31 um east or west of partition ``s``, and bus lengths and clock taps
+are derived from the placed positions.
+
+The pin escape of the 256 ``rd_out`` pins needs 256 vertical tracks, and a
+12 um channel has 333 on M3 and 250 on M5. The SRAMs block M1 to M4, so the
+256-bit buses between the partitions and the SRAM pins run over the macros
+on M5 to M7, which offer 693 M5 and 520 M7 tracks across a macro's width.
+Partitions route on M1 to M6, and the top on M1 to M7.
+
+The router pins are on the north edge, each column's ``rtr_txd_`` and
+``rtr_rxd_`` blocks above that column and ``rtr_txq_`` at the centre. The
+configuration port, ``core_clk``, the core and cfg resets and the scan ports
+are on the west edge, with the AXI slave and the clock root at the west end
+of the north band. The lane ports, lane clocks and lane resets are on the
+south edge under their partition.
+
+13 Clock tree and skew schedule
+===============================
+
+The core clock enters at the northwest corner. A buffered trunk runs east
+along the north band to the die centre and splits into a balanced tree with
+one tap per column. Each tap drives the column's top registers, its two
+SRAM clock pins and the partition's ``core_clk`` pin. The far partition is
+about 400 um from the clock pin, so the far column sets insertion and skew.
+The divider sits at the clock root and drives the cfg tree of the AXI slave
+and register file. Each lane clock enters under its partition and has a
+tree inside it.
+
+The reference for the schedule is the mean arrival of the top's core
+registers. The scheduled sinks are listed below. Each must land within
+15 ps of its planned offset.
+
+================== ===== =========================== ======================================
+sink               count offset                      reason
+================== ===== =========================== ======================================
+SRAM clock pins    16    early by about 60 ps        the read side starts with a 218 ps
+                         (estimate)                  clock-to-output (240 ps with the 10%
+                                                     derate), while the write side has
+                                                     slack and with an early capture needs
+                                                     no hold repair
+partition          8     early by the partition's    the partition's registers then land
+``core_clk`` pins        own insertion delay         with the top's, and the port budgets
+                                                     of section 11.7 share one reference
+================== ===== =========================== ======================================
+
+The offsets are derived again from the first placed timing, and this table
+then gives the measured offsets. The SRAM offset rests on the typical-only
+SRAM view and is an estimate until then.
+
+The insertion and skew targets are listed below. Core skew is counted
+across the hierarchy among the unscheduled sinks.
+
+============== ============================= ==============
+clock          insertion                     skew
+============== ============================= ==============
+core_clk       595 ps from the corner pin    100 ps
+cfg_clk        715 ps                        not set
+tx_clk<s>      350 ps                        80 ps
+rx_clk<s>      350 ps                        80 ps
+============== ============================= ==============
+
+14 Power
+========
+
+The grid is listed below by layer.
+
+=========== ============================================================
+layers      use
+=========== ============================================================
+M1, M2      standard-cell rails at both levels
+M5, M6      partition straps, with the partition's supply pins on M6
+M5 to M7    top straps over the top's own logic
+M8, M9      straps over the whole die
+=========== ============================================================
+
+The SRAM supply pins are M4 stripes across each macro, which the top's
+grid connects from above. The static drop limit of 3% per rail is
+shared between the levels, because their drops add, with 2% for the top and
+1% for the partition. Each SRAM is counted at 2 mW, an estimate, or 32 mW
+for the 16. The standard-cell power comes from the activity of the workload
+run.
+
+15 Scan
+=======
+
+Every functional register is a scan flop. The flops are swapped for their
+scan twins by a database script after the floorplan and are stitched by
+location after global placement. Each chain stays within one clock domain,
+so no lockup latch is needed. The flops of the reset synchronizers keep
+their asynchronous clear and stay off the chains. In shift mode
+``scan_mode`` and ``scan_en`` are 1, and every register is clocked from
+``scan_clk`` at 200 MHz through the clock mux at its domain's root.
+
+The 26 chains are listed below.
+
+=================== ================= ==================================
+top port bit        partition port    chain
+=================== ================= ==================================
+0                                     top core
+1                                     top cfg
+2 + 3*s             scan_in[0]        core of section s
+3 + 3*s             scan_in[1]        transmit lane of section s
+4 + 3*s             scan_in[2]        receive lane of section s
+=================== ================= ==================================
+
+A partition's chains run south through the west half of its flops and back
+north through the east half, so both ends lie near its scan ports on the
+north side. The top joins them to ``scan_in`` and ``scan_out`` on the west
+edge.
+
+16 Verification
+===============
+
+16.1 Testbench
+--------------
+
+The reference model (``msl_model_pkg``) is written from this specification
+before the RTL. The top-level testbench (``msl_tb``) is written from the
+specification by an engineer other than the RTL's author and tests the
+partitions where they stand. It drives the router, loops each lane back with
+its own delay to create skew, and checks every block, beat and register
+against the model. Its runs are selected with ``+test=NAME`` and are listed
+below.
+
+================== ======================================================================
+run                covers
+================== ======================================================================
+workload           sustained traffic at the default spacing with the clocks in exactly
+                   2:3, measured over whole frames after alignment, printing
+                   ``FIGURE tx_blocks_per_cycle`` and ``FIGURE rx_blocks_per_cycle``
+                   (router-side blocks per core cycle, at least 5.33), and giving
+                   the activity for power
+skew               spacing 36 with lane skews up to 180 ns, a skew from 191 to 271 ns
+                   that raises SKEW_ALARM, and lanes brought up in an order that
+                   differs from their skew order
+reset_core         a core reset in mid-traffic at its minimum length with the router at
+                   24 cycles, the first requests after release, and a transfer in the
+                   first cycle after the reset
+reset_lanes        a transmit lane reset in mid-traffic (all sections stop, flush and
+                   restart together with no lasting skew) and a receive lane reset
+                   (records cleared, realignment)
+reset_cfg_and_all  a configuration reset in mid-transfer, and every reset together at
+                   its minimum length from a random state and in each cycle of a
+                   transfer between clocks
+errors             CRC errors, missing overhead, bad sync headers and lock loss,
+                   including a CRC error on each section in turn in a switch frame
+switch             switchover in both directions, a rewrite of the inactive map just
+                   after a switch at 24 cycles of router latency, and SWITCH and map
+                   writes that are rejected
+rx_phases          the eight receive lanes at the worst phase arrangement and at random
+                   phases, with no word lost and bounded occupancy
+tx_collide         path buffer reads that meet writes on every section, and a start from
+                   an empty buffer after reset
+cfg_events         events, clears and SWITCH writes in both divider phases, counted,
+                   with an event and its clear in one cycle, a write and a read in one
+                   cycle, and rejected SPACING values
+tx_fast            transmit lanes 100 ppm fast, with no underflow
+================== ======================================================================
+
+16.2 Switchover model
+---------------------
+
+The calendar switchover handshake is model-checked in Murphi, with Rumur
+outside CI, before the calendar RTL. The model has the two ends of one
+link, two frames in flight in each direction, two sections at each end
+reduced to the receive decision (the lowest good section, or none), lost
+overhead and a reset of either end. It checks that the calendar never
+changes within a frame, that frames arrive in order, that a frame whose
+decision passed is demapped with its own calendar, that outside the
+settling time after a reset a switch is never taken on the acknowledge of an
+earlier request, and that a pending switch completes once faults end.
+
+Two results are part of this specification. After a reset of one end, a
+switch can complete on an acknowledge left from an earlier request, which
+is harmless because every frame is demapped with the C of its own overhead.
+When every overhead of a switch frame is lost, that frame is demapped with
+the old calendar (section 8.2). The model leaves out the cycle timing, the
+spacing, the skew between sections and the tag queue.
+
+16.3 Checks of the project's own
+--------------------------------
+
+Short scripts of the project cover what the sign-off command does not:
+
+- a scan shift simulation through every chain of the final netlist.
+- a four-state simulation in Icarus in which no control output is unknown
+  after reset, with both ``rst_core_n`` and ``rst_cfg_n`` asserted together
+  at the start so that the divider starts from a known phase.
+- flat timing of the top with every partition's netlist and parasitics.
+- the scheduled clock offsets, insertion delays and skew across the
+  hierarchy of section 13.
+- hold buffers under 8% of cell area in the partition and 10% at the top,
+  and SLVT cells at most 28% of cells.
+- the floorplan targets of section 12 (utilization, channels, pin sides,
+  macro orientation, routing layers and chains), checked on the placed
+  design in CI.
+
+Figures that rest on the typical-only SRAM view are estimates: the SRAM
+clock-to-output and its offset, the ``txb_data`` and ``rxb_`` budgets, the
+SRAM power and the static drop.

@@ -52,7 +52,6 @@ module msl_rx_align
   logic        clear_record_q;
   logic        read_start_q;
   logic        read_enable_q;
-  logic        read_previous_q;
   logic        words_valid_q;
   logic        mismatch_q;
   logic        align_lost_q;
@@ -94,27 +93,25 @@ module msl_rx_align
   end
 
   // Lockstep read
-  // The read pointers load in the read_start cycle, so word_available is
-  // stale then and no read may follow it directly.
-  assign read_next = aligned_q & ~lost & (&word_available)
-                   & ~read_start_q & ~read_enable_q & ~read_previous_q;
+  // words_valid_q marks a read in the previous cycle, so together with
+  // read_enable_q it keeps reads three cycles apart.
+  assign read_next = aligned_q & ~lost & (&word_available) & ~read_enable_q & ~words_valid_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_enable_q   <= 1'b0;
-      read_previous_q <= 1'b0;
-      words_valid_q   <= 1'b0;
+      read_enable_q <= 1'b0;
+      words_valid_q <= 1'b0;
     end else begin
-      read_enable_q   <= read_next;
-      read_previous_q <= read_enable_q;
-      words_valid_q   <= read_enable_q;
+      read_enable_q <= read_next;
+      words_valid_q <= read_enable_q;
     end
   end
 
   // Skew measurement
-  // The newest record is the one written just before acquisition, so its
-  // age is 0 and the largest age is the skew. All ages count up together,
-  // so the maximum is taken over three pipeline stages.
+  // The newest record was written in the cycle before acquisition, so its
+  // age is 0 and the largest age is the skew. The maximum of the ages in
+  // the acquisition cycle takes three stages, and SKEW loads two cycles
+  // after read_start.
   logic [7:0] pair_max_q [4];
   logic [7:0] quad_max_q [2];
   logic       skew_load_q;
@@ -144,10 +141,9 @@ module msl_rx_align
   assign skew = {1'b0, skew_q};
 
   // Skew alarm
-  // The first expiry in each column after records are cleared raises no
-  // alarm. A restart that falls between the frame starts of one frame
-  // leaves only the later sections' records, and these expire without any
-  // skew fault. A real skew fault repeats every frame.
+  // The first expiry in a column after a clear raises no alarm, because a
+  // restart between the frame starts of one frame leaves only the later
+  // sections' records, and these expire without any skew fault.
   logic [7:0] record_expired;
   logic [7:0] expired_before_q;
   logic       alarm_window;
@@ -242,8 +238,8 @@ module msl_rx_align
   // Protocol checks
   always @(posedge clk) begin
     if (rst_n) begin
-      assert (!(read_enable_q && (read_previous_q || $past(read_previous_q))));
-      assert (!words_valid_q || $past(read_enable_q));
+      assert (!(read_next && (read_enable_q || words_valid_q)));
+      assert (!(read_start_q && read_enable_q));
       assert (!acquire || record_age[7:0] == 8'd0 || record_age[15:8] == 8'd0
               || record_age[23:16] == 8'd0 || record_age[31:24] == 8'd0
               || record_age[39:32] == 8'd0 || record_age[47:40] == 8'd0

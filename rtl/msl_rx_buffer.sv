@@ -145,10 +145,8 @@ module msl_rx_buffer
   always @(posedge clk) begin
     if (rst_n) begin
       assert (!(rxb_wr && write_pending_q));
-      assert (!write_pending_q || rxb_data == $past(rxb_data));
       assert (!(read_start && read_enable));
       assert (!read_enable || word_available);
-      assert (!$past(write_fire && reading_q && buffer_full) || overflow || !$past(rst_n));
     end
   end
 

@@ -77,6 +77,8 @@ module msl_rx_demap
   end
 
   // Map lookup
+  // Beat 0 reaches this stage one cycle after words_valid, which is the
+  // first cycle in which frame_calendar holds the decision from its words.
   logic [MAP_ENTRY_BITS-1:0] map_entry [SECTIONS];
 
   always_comb begin

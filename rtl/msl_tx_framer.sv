@@ -55,7 +55,6 @@ module msl_tx_framer
   logic [15:0] management_q;
   logic [47:0] fixed_fields;
   logic [15:0] fixed_crc;
-  logic [15:0] fixed_crc_q;
   logic        overhead_sent_q;
 
   logic        frame_start;
@@ -70,19 +69,18 @@ module msl_tx_framer
   logic [65:0] data_block;
 
   // Fixed overhead fields
-  // Fields and their CRC are sampled together, so that an overhead built in
-  // the cycle after a settings change never pairs new fields with an old CRC.
-  assign fixed_fields = {management, phy, group, 4'h0, OH_OCODE, TYPE_ORDERED};
-
-  for (genvar j = 0; j < 16; j++) begin : g_crc
-    assign fixed_crc[j] = CRC_OF_ZERO[j] ^ (^(fixed_fields & CRC_MASKS[48*j +: 48]));
-  end
-
+  // The CRC is taken from the sampled fields, so that an overhead built just
+  // after a settings change never pairs new fields with an old CRC.
   always_ff @(posedge clk) begin
     group_q      <= group;
     phy_q        <= phy;
     management_q <= management;
-    fixed_crc_q  <= fixed_crc;
+  end
+
+  assign fixed_fields = {management_q, phy_q, group_q, 4'h0, OH_OCODE, TYPE_ORDERED};
+
+  for (genvar j = 0; j < 16; j++) begin : g_crc
+    assign fixed_crc[j] = CRC_OF_ZERO[j] ^ (^(fixed_fields & CRC_MASKS[48*j +: 48]));
   end
 
   // Entry fields
@@ -93,7 +91,7 @@ module msl_tx_framer
   assign used        = entry[ENTRY_TAG_LSB + TAG_USED];
 
   // Overhead block
-  assign overhead_crc = fixed_crc_q
+  assign overhead_crc = fixed_crc
                       ^ ({16{calendar}}    & CRC_OF_CALENDAR)
                       ^ ({16{request}}     & CRC_OF_REQUEST)
                       ^ ({16{acknowledge}} & CRC_OF_ACKNOWLEDGE);

@@ -17,7 +17,7 @@ SECTION_RTL   := $(RTL)/msl_lane_fifo.sv $(RTL)/msl_tx_prefetch.sv $(RTL)/msl_tx
 
 .PHONY: section $(SECTION_UNITS)
 
-section: $(SECTION_UNITS) msl_section_xcheck
+section: $(SECTION_UNITS) msl_section_depths msl_section_xcheck
 
 $(SECTION_UNITS):
 	mkdir -p $(SECTION_BUILD)
@@ -69,9 +69,34 @@ msl_top_smoke:
 	  || { tail -30 $(TOPTX_BUILD)/$@.build.log; exit 1; }
 	cd $(TOPTX_BUILD)/$@ && ./$@_tb
 
+# Section loopback at the smallest and largest lane FIFO depth, with the
+# lane 0.16% faster than two thirds of the core clock
+.PHONY: msl_section_depths
+msl_section_depths:
+	mkdir -p $(SECTION_BUILD)
+	for depth in 6 16; do \
+	  $(VERILATOR) --Mdir $(SECTION_BUILD)/$@_$$depth --top-module msl_section_tb -o msl_section_tb \
+	    -GLANE_FIFO_DEPTH=$$depth -GTX_HALF_PERIOD=639 $(WRAPPERS) $(SECTION_RTL) msl_section_tb.sv \
+	    > $(SECTION_BUILD)/$@_$$depth.build.log 2>&1 || exit 1; \
+	  $(SECTION_BUILD)/$@_$$depth/msl_section_tb || exit 1; \
+	done
+
 # Four-state check of the section outputs
 .PHONY: msl_section_xcheck
 msl_section_xcheck:
 	mkdir -p $(SECTION_BUILD)
 	iverilog -g2012 -o $(SECTION_BUILD)/$@.vvp -s $@_tb $(WRAPPERS) $(SECTION_RTL) $@_tb.sv
 	vvp -n $(SECTION_BUILD)/$@.vvp
+
+# Four-state runs of the receive path benches
+TOPRX_ICARUS := $(addsuffix _4state,$(TOPRX_UNITS))
+
+.PHONY: toprx_4state $(TOPRX_ICARUS)
+
+toprx_4state: $(TOPRX_ICARUS)
+
+$(TOPRX_ICARUS):
+	mkdir -p $(TOPRX_BUILD)
+	iverilog -g2012 -o $(TOPRX_BUILD)/$@.vvp $(RTL)/msl_pkg.sv $(TOPRX_RTL) $(@:_4state=)_tb.sv \
+	  > $(TOPRX_BUILD)/$@.build.log 2>&1 || { tail -30 $(TOPRX_BUILD)/$@.build.log; exit 1; }
+	vvp -n $(TOPRX_BUILD)/$@.vvp

@@ -112,6 +112,53 @@ module msl_rx_align_tb;
     .rtr_rxd_error  (rtr_rxd_error)
   );
 
+  // Alignment unit alone, driven directly
+  logic          alone_rx_enable = 1'b0;
+  logic [7:0]    alone_lock = '0;
+  logic [7:0]    alone_valid = '0;
+  logic [63:0]   alone_age = '0;
+  logic [7:0]    alone_available = '0;
+  logic [7:0]    alone_overflow = '0;
+  logic [2047:0] alone_data = '0;
+  logic          alone_clear;
+  logic          alone_start;
+  logic          alone_read;
+  logic          alone_words_valid;
+  logic          alone_frame_calendar;
+  logic          alone_aligned;
+  logic [8:0]    alone_skew;
+  logic          alone_alarm;
+  logic          alone_lost;
+  logic          alone_decided;
+  logic          alone_calendar;
+  logic          alone_request;
+  logic          alone_ack;
+
+  msl_rx_align u_align_alone (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .rx_enable      (alone_rx_enable),
+    .section_lock   (alone_lock),
+    .record_valid   (alone_valid),
+    .record_age     (alone_age),
+    .word_available (alone_available),
+    .overflow       (alone_overflow),
+    .read_data      (alone_data),
+    .clear_record   (alone_clear),
+    .read_start     (alone_start),
+    .read_enable    (alone_read),
+    .words_valid    (alone_words_valid),
+    .frame_calendar (alone_frame_calendar),
+    .aligned        (alone_aligned),
+    .skew           (alone_skew),
+    .skew_alarm     (alone_alarm),
+    .align_lost     (alone_lost),
+    .frame_decided  (alone_decided),
+    .rx_calendar    (alone_calendar),
+    .rx_request     (alone_request),
+    .rx_acknowledge (alone_ack)
+  );
+
   task automatic check(input bit condition, input string what);
     if (condition) begin
       passed++;
@@ -186,6 +233,8 @@ module msl_rx_align_tb;
   // Blocks arrive two in three core cycles from a start cycle set per
   // section (its skew). Lock comes with an overhead block, as the framer
   // declares it, and packing starts at the frame start that follows.
+  int   delays        [SECTIONS];
+  int   locks         [SECTIONS];
   int   start_cycle   [SECTIONS];
   logic lock_request  [SECTIONS];
   logic locked        [SECTIONS];
@@ -201,7 +250,7 @@ module msl_rx_align_tb;
   int   start_written [SECTIONS];
   logic sections_run = 1'b0;
 
-  task automatic start_sections(input int delays [SECTIONS]);
+  task automatic start_sections();
     for (int s = 0; s < SECTIONS; s++) begin
       start_cycle[s]   = cycle + 2 + delays[s];
       delivered[s]     = 0;
@@ -362,6 +411,7 @@ module msl_rx_align_tb;
         int f;
         int chosen;
         f = int'(read_data[55:40]);
+        check(read_data[39:24] == 16'd0, "decisions only for frame-start words");
         chosen = -1;
         for (int s = SECTIONS - 1; s >= 0; s--) begin
           if (overhead_good[s][f % TABLE_FRAMES]) chosen = s;
@@ -381,7 +431,7 @@ module msl_rx_align_tb;
   end
 
   // Scenario control
-  task automatic restart(input int delays [SECTIONS], input int lock_cycles [SECTIONS]);
+  task automatic restart();
     int longest;
     sections_run = 1'b0;
     rst_n = 1'b0;
@@ -395,11 +445,11 @@ module msl_rx_align_tb;
     decided_ack = 1'b0;
     step();
     rx_enable = 1'b1;
-    start_sections(delays);
+    start_sections();
     longest = 0;
-    for (int s = 0; s < SECTIONS; s++) if (lock_cycles[s] > longest) longest = lock_cycles[s];
+    for (int s = 0; s < SECTIONS; s++) if (locks[s] > longest) longest = locks[s];
     for (int t = 0; t <= longest; t++) begin
-      for (int s = 0; s < SECTIONS; s++) if (lock_cycles[s] == t) lock_request[s] = 1'b1;
+      for (int s = 0; s < SECTIONS; s++) if (locks[s] == t) lock_request[s] = 1'b1;
       step();
     end
   endtask
@@ -415,9 +465,227 @@ module msl_rx_align_tb;
     step(4);
   endtask
 
+  // Directed tests of the alignment unit alone
+  task automatic alone_acquire();
+    alone_valid = '1;
+    while (!alone_aligned) step();
+    alone_valid = '0;
+  endtask
+
+  function automatic logic [2047:0] alone_words(input logic [7:0] starts, input logic [7:0] good,
+                                                input logic [7:0] calendar, input logic [7:0] request,
+                                                input logic [7:0] ack);
+    logic [2047:0] data;
+    data = '0;
+    for (int s = 0; s < SECTIONS; s++) begin
+      data[256*s + ENTRY_TAG_LSB + TAG_FRAME_START] = starts[s];
+      data[256*s + ENTRY_TAG_LSB + TAG_OH_GOOD]     = good[s];
+      data[256*s + ENTRY_TAG_LSB + TAG_CALENDAR]    = calendar[s];
+      data[256*s + ENTRY_TAG_LSB + TAG_REQUEST]     = request[s];
+      data[256*s + ENTRY_TAG_LSB + TAG_ACKNOWLEDGE] = ack[s];
+    end
+    return data;
+  endfunction
+
+  // One read of the given words, returning whether a decision followed
+  task automatic alone_read_words(input logic [2047:0] data, output bit decided);
+    alone_data = data;
+    alone_available = '1;
+    while (!alone_read) step();
+    alone_available = '0;
+    decided = 1'b0;
+    repeat (3) begin
+      step();
+      decided |= alone_decided;
+    end
+  endtask
+
+  task automatic directed_alone();
+    int reads_seen;
+    int last;
+    int count;
+    bit decided;
+    logic expected_calendar;
+    logic expected_request;
+    logic expected_ack;
+
+    check((^{alone_clear, alone_start, alone_read, alone_words_valid, alone_frame_calendar,
+                       alone_aligned, alone_skew, alone_alarm, alone_lost, alone_decided,
+                       alone_calendar, alone_request, alone_ack}) !== 1'bx, "alone: outputs known after reset");
+    check((^{record_valid, record_age, word_available, overflow, rtr_rxd_valid,
+                       rtr_rxd_client, rtr_rxd_used, rtr_rxd_error}) !== 1'bx, "receive path control known after reset");
+    check(!alone_aligned && !alone_read && !alone_start && !alone_alarm, "alone: idle after reset");
+
+    // Acquisition waits for RX_ENABLE, lock and the cycle after a clear
+    alone_valid = '1;
+    alone_lock = '1;
+    step(3);
+    check(!alone_start && !alone_aligned && alone_clear, "alone: no acquisition while RX_ENABLE is low");
+    alone_rx_enable = 1'b1;
+    step();
+    check(!alone_start, "alone: no acquisition in the clear cycle");
+    alone_lock[6] = 1'b0;
+    step(3);
+    check(!alone_start, "alone: no acquisition with a section unlocked");
+    alone_lock[6] = 1'b1;
+    alone_valid[2] = 1'b0;
+    step(3);
+    check(!alone_start, "alone: no acquisition with a record missing");
+
+    // Skew is the largest age of the acquisition cycle
+    alone_age = {8'd3, 8'd0, 8'd17, 8'd150, 8'd201, 8'd9, 8'd0, 8'd77};
+    alone_valid = '1;
+    step();
+    alone_age = '0;
+    check(alone_start && alone_aligned, "alone: read_start with aligned");
+    step();
+    check(!alone_start, "alone: read_start lasts one cycle");
+    step(2);
+    check(alone_skew == 9'd201, $sformatf("alone: skew is the largest age (%0d)", alone_skew));
+    alone_valid = '0;
+
+    // Reads every third cycle while every column has a word
+    alone_available = '1;
+    reads_seen = 0;
+    last = -10;
+    count = 0;
+    repeat (60) begin
+      bit read_before;
+      read_before = alone_read;
+      if (alone_read) begin
+        reads_seen++;
+        count += (cycle - last == 3);
+        last = cycle;
+      end
+      step();
+      check(alone_words_valid == read_before, "alone: words_valid follows read_enable");
+    end
+    check(reads_seen == 20 && count == 19, $sformatf("alone: reads exactly three cycles apart (%0d)", reads_seen));
+    alone_available = 8'hFE;
+    step(2);
+    repeat (10) begin
+      check(!alone_read, "alone: no read while a column is empty");
+      step();
+    end
+    alone_available = '0;
+
+    // Each cause of a restart
+    for (int s = 0; s < SECTIONS; s++) begin
+      alone_overflow[s] = 1'b1;
+      step();
+      alone_overflow[s] = 1'b0;
+      check(alone_lost && alone_clear && !alone_aligned, $sformatf("alone: overflow of column %0d restarts", s));
+      step();
+      check(!alone_lost && !alone_clear, "alone: restart events last one cycle");
+      alone_acquire();
+      alone_lock[s] = 1'b0;
+      step();
+      alone_lock[s] = 1'b1;
+      check(alone_lost && !alone_aligned, $sformatf("alone: lock loss of section %0d restarts", s));
+      step();
+      alone_acquire();
+    end
+    alone_rx_enable = 1'b0;
+    step();
+    check(alone_lost && !alone_aligned, "alone: RX_ENABLE low restarts");
+    step(4);
+    check(alone_clear && !alone_lost, "alone: records held clear while RX_ENABLE is low");
+    alone_rx_enable = 1'b1;
+    step();
+    alone_acquire();
+
+    // Frame starts that disagree restart after the read
+    alone_read_words(alone_words(8'hEF, '1, '0, '0, '0), decided);
+    check(!decided && !alone_aligned, "alone: disagreeing frame starts restart without a decision");
+    alone_acquire();
+    alone_read_words(alone_words(8'h00, '1, '1, '1, '1), decided);
+    check(!decided && alone_aligned, "alone: words without frame starts make no decision");
+
+    // Calendar decision from the lowest-numbered good section
+    expected_calendar = alone_calendar;
+    expected_request  = 1'b0;
+    expected_ack      = 1'b0;
+    for (int n = 0; n < 64; n++) begin
+      logic [7:0] good;
+      logic [7:0] calendar;
+      logic [7:0] request;
+      logic [7:0] ack;
+      good     = (n % 8 == 5) ? 8'h00 : 8'($urandom) & 8'($urandom);
+      calendar = 8'($urandom);
+      request  = 8'($urandom);
+      ack      = 8'($urandom);
+      for (int s = SECTIONS - 1; s >= 0; s--) begin
+        if (good[s]) begin
+          expected_calendar = calendar[s];
+          expected_request  = request[s];
+          expected_ack      = ack[s];
+        end
+      end
+      alone_read_words(alone_words('1, good, calendar, request, ack), decided);
+      check(decided && alone_calendar == expected_calendar && alone_frame_calendar == expected_calendar
+            && alone_request == expected_request && alone_ack == expected_ack,
+            $sformatf("alone: decision for good sections %b", good));
+    end
+    alone_overflow[0] = 1'b1;
+    step();
+    alone_overflow[0] = 1'b0;
+    step();
+    check(!alone_request && !alone_ack && alone_calendar == expected_calendar,
+          "alone: restart clears request and acknowledge and keeps the calendar");
+
+    // A restart in the cycle of a frame-start read cancels its decision
+    alone_acquire();
+    alone_data = alone_words('1, '1, '1, '1, '1);
+    alone_available = '1;
+    while (!alone_read) step();
+    alone_available = '0;
+    alone_overflow[7] = 1'b1;
+    step();
+    alone_overflow[7] = 1'b0;
+    step();
+    check(!alone_decided && !alone_request && !alone_ack, "alone: no decision after the restart");
+    step(2);
+
+    // Skew alarm on the second expiry in a column, only with all sections locked
+    alone_valid = 8'h7F;
+    step(2);
+    count = 0;
+    for (int n = 0; n < 3; n++) begin
+      for (int s = 0; s < SECTIONS; s++) begin
+        alone_age[8*s +: 8] = 8'(START_EXPIRY);
+        step();
+        count += alone_alarm;
+        alone_age[8*s +: 8] = 8'd0;
+        step();
+      end
+    end
+    check(count == 16, $sformatf("alone: alarm from the second expiry on (%0d)", count));
+    alone_lock[4] = 1'b0;
+    alone_age[8*3 +: 8] = 8'(START_EXPIRY);
+    step();
+    check(!alone_alarm, "alone: no alarm with a section unlocked");
+    alone_age[8*3 +: 8] = 8'd0;
+    step();
+    alone_lock[4] = 1'b1;
+    alone_rx_enable = 1'b0;
+    step(2);
+    alone_rx_enable = 1'b1;
+    step(2);
+    alone_age[8*3 +: 8] = 8'(START_EXPIRY);
+    step();
+    check(!alone_alarm, "alone: first expiry after a clear raises no alarm");
+    alone_age[8*3 +: 8] = 8'd0;
+    step();
+    alone_age[8*3 +: 8] = 8'(START_EXPIRY);
+    step();
+    check(alone_alarm, "alone: second expiry after a clear raises the alarm");
+    alone_age[8*3 +: 8] = 8'd0;
+    step();
+    alone_rx_enable = 1'b0;
+    alone_valid = '0;
+  endtask
+
   initial begin
-    int delays [SECTIONS];
-    int locks [SECTIONS];
     int count;
     int frames_before;
 
@@ -436,11 +704,14 @@ module msl_rx_align_tb;
       rxb_data[s] = '0;
     end
     step(4);
+    rst_n = 1'b1;
+    step(2);
+    directed_alone();
 
     // Alignment with 211 cycles of skew, sections locking in another order
     delays = '{0, 37, 120, 5, 211, 90, 64, 150};
     locks  = '{700, 10, 300, 0, 0, 900, 40, 500};
-    restart(delays, locks);
+    restart();
     check(!aligned, "not aligned before every section holds a record");
     wait_aligned(2000, "aligned with 211 cycles of skew");
     check(skew == 9'(expected_skew) && expected_skew == 211, $sformatf("skew %0d measured as %0d", expected_skew, skew));
@@ -474,11 +745,25 @@ module msl_rx_align_tb;
     wait_aligned(2000, "realigned after RX_ENABLE");
     step(2 * 542);
 
+    // RX_ENABLE rising while every section holds a fresh frame start
+    // Section 4 has the largest delay, so its frame start is the last one.
+    rx_enable = 1'b0;
+    step(2);
+    count = start_written[4];
+    while (start_written[4] == count) step();
+    step(5);
+    rx_enable = 1'b1;
+    step(100);
+    check(!aligned, "records taken while RX_ENABLE was low are not used");
+    wait_aligned(2000, "realigned after RX_ENABLE rose inside a frame");
+    check(skew == 9'(expected_skew), "skew after RX_ENABLE rose inside a frame");
+    step(2 * 542);
+
     // One section slips by a word, so frame starts disagree
     count = beats_disagreeing;
     slip[3] = 1'b1;
     tolerate_disagreement = 1000;
-    while (losses == 2) step();
+    while (losses == 3) step();
     step(4);
     tolerate_disagreement = 0;
     check(beats_disagreeing - count == 3, $sformatf("only the disagreeing read reaches the port (%0d beats)", beats_disagreeing - count));
@@ -489,11 +774,11 @@ module msl_rx_align_tb;
     // One section stops writing, so the others overflow
     stalled[5] = 1'b1;
     count = 0;
-    while (losses == 3 && count < 600) begin
+    while (losses == 4 && count < 600) begin
       step();
       count++;
     end
-    check(losses == 4 && !aligned, "overflow restarts alignment");
+    check(losses == 5 && !aligned, "overflow restarts alignment");
     step(542);
     check(!aligned, "no alignment while one column is silent");
     stalled[5] = 1'b0;
@@ -517,7 +802,7 @@ module msl_rx_align_tb;
     alarms = 0;
     delays = '{0, 30, 60, 90, 120, 150, 180, 260};
     locks  = '{0, 0, 0, 0, 0, 0, 0, 0};
-    restart(delays, locks);
+    restart();
     step(6 * 542);
     check(!aligned, "no alignment with 260 cycles of skew");
     check(alarms >= 5, $sformatf("skew alarm raised every frame (%0d)", alarms));
@@ -532,7 +817,7 @@ module msl_rx_align_tb;
     // Skew just inside the limit
     delays = '{223, 0, 100, 100, 100, 100, 100, 100};
     locks  = '{0, 0, 0, 0, 0, 0, 0, 0};
-    restart(delays, locks);
+    restart();
     wait_aligned(2000, "aligned with 223 cycles of skew");
     check(skew == 9'(223), "skew of 223 measured");
     step(2 * 542);

@@ -143,6 +143,7 @@ module msl_rx_buffer_tb;
     // Reset state
     section_lock = 1'b1;
     reset_dut();
+    check((^{record_valid, record_age, word_available, overflow}) !== 1'bx, "outputs known after reset");
     check(!record_valid && record_age == 0 && !word_available && !overflow, "reset state");
 
     // Record and its age
@@ -263,6 +264,7 @@ module msl_rx_buffer_tb;
     for (int i = 0; i < 63; i++) send(1'b0);
     step(2);
     check(overflow_count == 0, "64 unread words fit");
+    check(word_available, "a full buffer has words available");
     send(1'b0);
     check(overflow_count == 1, "overflow on the 65th unread word");
 

@@ -180,7 +180,8 @@ module msl_rx_demap_tb;
     step(HISTORY + 4);
     rst_n = 1'b1;
     step(2);
-    check(!rtr_rxd_valid && rtr_rxd_used == 0 && rtr_rxd_error == 0, "outputs known after reset");
+    check((^{rtr_rxd_valid, rtr_rxd_client, rtr_rxd_used, rtr_rxd_error}) !== 1'bx, "outputs known after reset");
+    check(!rtr_rxd_valid && rtr_rxd_used == 0 && rtr_rxd_error == 0, "outputs quiet after reset");
 
     // Back-to-back reads
     for (int i = 0; i < 200; i++) issue(3);

@@ -3,7 +3,10 @@
 // ============================================================================
 `timescale 1ps/1ps
 
-module msl_section_tb;
+module msl_section_tb #(
+  parameter int LANE_FIFO_DEPTH = 8,
+  parameter int TX_HALF_PERIOD  = 640
+);
 
   import msl_pkg::*;
 
@@ -50,7 +53,7 @@ module msl_section_tb;
 
   // Clocks in 2:3, lane looped back on its own clock
   always #427 core_clk = !core_clk;
-  always #640 tx_clk = !tx_clk;
+  always #(TX_HALF_PERIOD) tx_clk = !tx_clk;
   assign rx_clk = tx_clk;
 
   logic [65:0] loop_delay [3];
@@ -63,7 +66,9 @@ module msl_section_tb;
 
   assign lane_rx_data = loop_delay[2];
 
-  msl_section u_dut (
+  msl_section #(
+    .LANE_FIFO_DEPTH (LANE_FIFO_DEPTH)
+  ) u_dut (
     .core_clk          (core_clk),
     .core_rst_n        (core_rst_n),
     .tx_clk            (tx_clk),
@@ -321,6 +326,27 @@ module msl_section_tb;
     check(txb_req, "request in the first cycle after core reset");
     start_transmit();
     run_clean(1000);
+
+    // Every reset together, released in a random order at random phases
+    for (int i = 0; i < 4; i++) begin
+      #($urandom_range(0, 1500));
+      core_rst_n = 1'b0;
+      tx_rst_n = 1'b0;
+      rx_rst_n = 1'b0;
+      disturb();
+      supplying = 1'b0;
+      supply.delete();
+      repeat (48) @(negedge core_clk);
+      fork
+        begin #($urandom_range(0, 3000)) core_rst_n = 1'b1; end
+        begin #($urandom_range(0, 3000)) tx_rst_n = 1'b1; end
+        begin #($urandom_range(0, 3000)) rx_rst_n = 1'b1; end
+      join
+      repeat (10) @(negedge core_clk);
+      check(lane_tx_data == ERROR_BLOCK && !sts_rx_lock, "idle after every reset");
+      start_transmit();
+      run_clean(800);
+    end
 
     $display("FIGURE words %0d updates %0d underflows %0d", words_checked, updates, underflows);
     check(words_checked > 1500, "words checked");

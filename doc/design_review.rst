@@ -1,0 +1,218 @@
+.. ===========================================================================
+.. design_review.rst : faults found in the plan and their fixes
+.. ===========================================================================
+
+=============================
+Lahn-MSL design review
+=============================
+
+1 Review
+========
+
+The plan was reviewed before design work by engineers who had no part in
+it and had only the requirements and the plan. They worked concrete cases
+through it and reported only faults that they could show, each with its
+failing case. A second review of the corrected plan found three more
+faults, and writing the specification found the rest. Section numbers refer
+to the specification (Lahn-MSL section-layer block).
+
+A fix is in the specification unless the row says otherwise. No covering
+run has been completed yet, so every run named below is planned. The
+testbench runs are selected with ``+test=NAME``.
+
+2 Findings
+==========
+
+The findings are listed below, with the failing case, its severity, the fix
+or the reason for none, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - no.
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - R1
+     - Each section writes a deskew word on 2 of every 9 core cycles at a
+       phase set by its own ``rx_clk``, and a lockstep read needs all eight
+       ports free in one cycle. With the sections at phases 0 to 7 no cycle
+       is free, and the 17-word margin is gone in about 200 cycles.
+     - serious
+     - The lockstep read always wins the port. The section holds each word
+       for at least three cycles, and the column writes it in the first
+       free cycle, at most one cycle late (7.4, 7.5).
+     - run ``rx_phases``
+   * - R2
+     - Sections lock at different times, and a recorded frame start can be
+       a frame old when the last section locks. At a spacing of 3 rounds a
+       skew of 180 ns looks like 21 ns and raises no alarm.
+     - serious
+     - A record expires after 224 core cycles, and SPACING accepts
+       multiples of 3 from 36 to 1023 (4.3, 7.5, 11.2).
+     - run ``skew``
+   * - R3
+     - A one-cycle core event launched on an edge shared with ``cfg_clk``
+       is gone before the next cfg edge, so half of isolated events are
+       lost. A one-cycle cfg strobe lasts two core cycles and acts twice.
+     - serious
+     - Events set sticky bits and counters on ``core_clk``. Strobes act only
+       in divider phase 1, and the partition has no cfg clock (9.3).
+     - run ``cfg_events``
+   * - R4
+     - Client 4 moves from slots 20 to 24 to slots 50 to 54 at frame F, and
+       section 5's overhead in F fails its CRC. Section 5 keeps map A, so
+       5,115 blocks of the client are demapped wrongly for 13.1 us.
+     - serious
+     - The receive calendar is decided once per aligned frame from the
+       sections whose overhead passed its CRC and applied to all eight
+       (7.7).
+     - run ``errors`` and the switchover model
+   * - R5
+     - With 24 cycles of router latency and an 8-cycle core reset, a beat
+       for a request from before the reset is taken as the answer to a new
+       one. Every later beat goes to the wrong request.
+     - serious
+     - The core reset lasts at least 48 cycles, and beats that arrive in
+       reset are discarded (2.3, 6.3, 11.6).
+     - run ``reset_core``
+   * - R6
+     - A read that meets a write comes a cycle late. A section that
+       captures on a fixed cycle repeats or drops three blocks, or takes an
+       unwritten word with a false frame start.
+     - serious
+     - ``txb_valid`` marks the read data, and a request waits while the
+       buffer is empty (6.5).
+     - run ``tx_collide``
+   * - R7
+     - The packers need tags decided at request time. Reading the map again
+       when the beat returns gives wrong pad decisions if map A is
+       rewritten just after a switch.
+     - minor
+     - A tag queue of 32 entries holds the tags of every request in flight
+       (6.4).
+     - run ``switch``
+   * - R8
+     - The router-side figure is 5.3328 at the default spacing and 5.161 at
+       3 rounds. The two-word prefetch gives 12.5% of read margin and not
+       the 50% that the plan claimed.
+     - minor
+     - The workload runs at the default spacing with the clocks in exactly
+       2:3 and measures after alignment. The margin is stated as 12.5%
+       (11.4, 11.5).
+     - runs ``workload`` and ``tx_fast``
+   * - R9
+     - The plan gave each SRAM column a 20 um channel against the limit of
+       12 um.
+     - serious
+     - No gap between macros or partitions exceeds 12 um, and the 256-bit
+       buses run over the SRAMs on M5 to M7 (12).
+     - floorplan check, global route overflow at the columns
+   * - R10
+     - 21,000 cells is a placed count, and placement, repair and the clock
+       tree add 8% to 24%, while one FIFO entry is worth about 264 cells.
+     - minor
+     - Cells are counted at the first synthesis, and ``LANE_FIFO_DEPTH`` is
+       set from the first placed count (11.8).
+     - first placed run
+   * - R11
+     - A clock at +100 ppm has a period of 1.279872 ns, not 1.28 ns. The
+       forwarded clock ``cfg_clk_out`` did not match the cfg entry.
+     - minor
+     - The ``rx_clk`` entries give 1.279872 ns and the cfg entry matches
+       ``cfg_clk*``. The partition has no cfg clock and no cfg entry.
+     - ``signoff validate`` on both limits files (passes), the sdc check of
+       the first sign-off run
+   * - R12
+     - The locked cell counts of 42,000 and 40,000 allow synthesized
+       netlists of 63,000 and 60,000 cells.
+     - none
+     - Not changed. The size check is only a ceiling, and synthesis
+       settings alone move the count by about half. The plan is tracked
+       against the placed count (11.8).
+     - first placed run
+   * - R13
+     - A reset of transmit lane 7 stops section 7 while the other sections
+       keep draining. After release section 7 lags for good, and the lag
+       can exceed 180 ns.
+     - serious
+     - Any transmit lane that is not ready stops every section. Requests in
+       flight are drained, the path buffers are flushed, and all sections
+       restart together at a frame start (6.8).
+     - run ``reset_lanes``
+   * - R14
+     - A stopped section writes no words, so a frame start whose age counts
+       written words never expires, and the group aligns to stale data.
+     - serious
+     - The age counts core cycles and a record expires at 224 (7.5).
+     - run ``reset_lanes``
+   * - R15
+     - At a column pitch of 54 um the gap between the SRAMs of neighbouring
+       columns is about 21 um against the limit of 12 um.
+     - serious
+     - The SRAMs have their own pitch of at most 45.25 um, centred over the
+       partition row with the spare width at the ends. Bus lengths and
+       clock taps follow from their positions (12).
+     - floorplan check
+   * - R16
+     - A receive lane is reset just after a frame start, and the section
+       keeps a record younger than 224 cycles. The group can align on it,
+       and the words after it stop at the reset.
+     - serious
+     - Records are cleared while the section is out of lock, while its
+       receive lane is in reset and at every restart of alignment (7.5).
+     - run ``reset_lanes``
+   * - R17
+     - The AXI master cannot know the phase of the block's divider, which
+       may differ by one core period, nor its 715 ps of insertion, so AXI
+       ports timed on the inner ``cfg_clk`` have no common reference with
+       the master.
+     - serious
+     - ``cfg_clk`` is forwarded on ``cfg_clk_out``, a generated clock on
+       that port, and the AXI ports are timed against it. The divider is
+       cleared only while both core and cfg resets are asserted, so the
+       clock runs through either reset alone (2.1, 2.3).
+     - sdc check of the first sign-off run, run ``reset_cfg_and_all``
+   * - R18
+     - If a section is ready only while its lane FIFO is empty, readiness
+       falls as soon as the first blocks are written, and the direction
+       stops again at once.
+     - serious
+     - Ready rises once the FIFO has drained outside a flush and holds until
+       a flush or a lane reset. The restart also waits for the flush to end
+       (6.8).
+     - runs ``workload`` and ``reset_lanes``
+   * - R19
+     - Alignment restarts after sections 0 to 3 have written the frame start
+       of a frame and before 4 to 7 have. The records of 4 to 7 then expire
+       while 0 to 3 wait a whole frame, and SKEW_ALARM is raised with no
+       skew fault.
+     - minor
+     - The first expiry in each column after records are cleared raises no
+       alarm. A real skew fault repeats every frame (7.6).
+     - run ``skew``
+   * - R20
+     - At a spacing of 36 a skew above 271 ns pairs neighbouring frames
+       without an alarm.
+     - minor
+     - None. It is a stated limit of short spacings, and the default
+       spacing needs a skew above 12.9 us (11.2).
+     - run ``skew``, alarm cases between 191 and 271 ns
+   * - R21
+     - Gray-coded FIFO pointers change more than one bit at the wrap when
+       the depth is not a power of two, as at depths 6, 10, 12 and 14.
+     - serious
+     - The pointers count over the middle codes of a reflected Gray code,
+       twice the depth, so every depth from 6 to 16 serves (11.3).
+     - lane FIFO unit testbench at depths 6, 8, 11 and 16
+   * - R22
+     - Two receive lanes of one group at +100 ppm and -100 ppm drift apart by
+       about 156,000 blocks a second, and the 51-block deskew margin is gone
+       in 0.33 ms.
+     - serious
+     - None in the block. The eight receive lanes of a group must share one
+       frequency, and so must the eight transmit lanes, which the
+       integration notes require.
+     - none, a condition of use
