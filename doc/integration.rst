@@ -50,7 +50,7 @@ registers, which is about 595 ps after the ``core_clk`` pin. The Liberty view
 carries this insertion, and the chip's clock tree balances the block's
 ``core_clk`` pin against the router's registers with it.
 
-The AXI ports are timed against ``cfg_clk_out`` at the block's pins, with
+The AXI ports are timed against ``cfg_clk`` at the block's boundary, with
 40% of the cfg period (683 ps) outside the block in each direction. The
 AXI master's interface must therefore run on ``cfg_clk_out`` and not on a
 divided clock of its own, whose phase could differ by one core period.
@@ -108,9 +108,9 @@ default in service.
 group's SerDes, with one 66-bit block in each cycle of that lane's clock.
 Lane ``s`` carries group slots ``10*s`` to ``10*s + 9``, so the lanes must be
 wired in the same order at both ends of the link. Bits [65:64] hold the sync
-header and bits [63:0] the payload (section 3.1). The order in which the
-bits are sent on the line is set by the SerDes interface and must be agreed
-with it. The lane ports, lane clocks and lane resets of section ``s`` are on
+header and bits [63:0] the payload. The sync header is sent first, bit 65
+then bit 64, followed by payload bits 0 to 63 (section 3.1), and the
+SerDes interface must keep that order. The lane ports, lane clocks and lane resets of section ``s`` are on
 the south edge under partition ``s``, and their timing is on the lane's own
 clock.
 

@@ -41,8 +41,8 @@ port            dir width clock        description
 core_clk        in  1     (clock)      core clock, 1.171875 GHz, northwest corner
 rst_core_n      in  1     asynchronous core reset, active low
 rst_cfg_n       in  1     asynchronous configuration reset, active low
-cfg_clk_out     out 1     (clock)      ``cfg_clk`` forwarded, the reference of every
-                                       ``cfg_`` port
+cfg_clk_out     out 1     (clock)      ``cfg_clk`` forwarded, the clock on which the
+                                       AXI master runs
 tx_clk<s>       in  1     (clock)      transmit lane clock of section s, 781.25 MHz
 rx_clk<s>       in  1     (clock)      receive lane clock of section s, 781.25 MHz
                                        +/-100 ppm
@@ -60,9 +60,11 @@ scan_out        out 26    scan_clk     chain outputs, one per chain
 ----------------
 
 The router ports are listed below. They are on ``core_clk`` with a budget of
-45% of the core period (384 ps) in both directions. Block ``s`` of a beat is
-in bits ``[66*s+65 : 66*s]``, its client number in ``[4*s+3 : 4*s]`` and its
-used bit in bit ``s``.
+45% of the core period (384 ps) in both directions, and every output is
+driven by a register. Block ``s`` of a beat is in bits ``[66*s+65 : 66*s]``,
+its client number in ``[4*s+3 : 4*s]`` and its used bit in bit ``s``.
+``rtr_txq_client`` and ``rtr_txq_used`` are meaningful only in a cycle with
+``rtr_txq_valid``.
 
 =============== === ===== ===================================================
 port            dir width description
@@ -83,9 +85,11 @@ rtr_rxd_error   out 8     block received with a bad sync header, one bit per
 1.4 Configuration ports
 -----------------------
 
-The AXI4-Lite slave and its interrupt are listed below. They are timed on
-the forwarded clock ``cfg_clk_out`` with a budget of 40% of the cfg period
-(683 ps) in both directions. Their behaviour is given in section 4.
+The AXI4-Lite slave and its interrupt are listed below. They are timed
+against ``cfg_clk`` at the block boundary with a budget of 40% of the cfg
+period (683 ps) in both directions. ``cfg_clk`` is forwarded on
+``cfg_clk_out``, and the AXI master must run on ``cfg_clk_out``. The
+behaviour of these ports is given in section 4.
 
 =============== === ===== ===================================================
 port            dir width description
@@ -129,8 +133,10 @@ lane<s>_rx_data    in  66    rx_clk<s>   block received on PHY lane s
 
 The ports of ``msl_section`` are listed below. Their budgets are derived in
 section 11.7 of the specification (Lahn-MSL section-layer block). Every
-output is driven by a register. The lane ports and lane clocks and resets are on the
-south side, and every other port is on the north side.
+output other than ``scan_out`` is driven by a register. The scan chains are
+stitched in the layout, so in the RTL ``scan_out`` is tied low and
+``scan_in`` is left unread. The lane ports and lane clocks and resets are on
+the south side, and every other port is on the north side.
 
 ================== ==== ====== ========== ============= ==================================
 port               dir  width  clock      budget        description
@@ -178,8 +184,11 @@ sts_rx_sync_error  out  1      core_clk   45%, 384 ps   bad sync header, one cyc
 A reset ends at the second rising edge of its clock after the reset port is
 released, when its two-stage synchronizer releases the domain. The cycle
 that begins on that edge is the first cycle after the reset and is an
-ordinary cycle. The ports behave as listed below while the logic behind
-them is in reset.
+ordinary cycle. After ``rst_core_n`` and ``rst_cfg_n`` have been asserted
+together, the cfg reset ends at the third ``cfg_clk`` rising edge after the
+divider starts again, or later if ``rst_cfg_n`` is released later (section
+2.3 of the specification). The ports behave as listed below while the logic
+behind them is in reset.
 
 =================== ==================================================================
 reset               ports
@@ -189,7 +198,8 @@ rst_core_n          ``rtr_txq_valid`` and ``rtr_rxd_valid`` are 0, beats on
                     block
 rst_cfg_n           ``cfg_awready``, ``cfg_wready``, ``cfg_arready``,
                     ``cfg_bvalid`` and ``cfg_rvalid`` fall as the reset is
-                    asserted and stay 0, and ``cfg_irq`` is 0
+                    asserted and stay 0, and ``cfg_irq`` falls at the first
+                    ``cfg_clk`` rising edge in reset
 rst_tx_n<s>         ``lane<s>_tx_data`` carries the error block
 rst_rx_n<s>         ``lane<s>_rx_data`` is not taken
 =================== ==================================================================
@@ -227,11 +237,12 @@ requests issued before a stop.
 -----------------
 
 ``rtr_rxd_valid`` marks a beat, and the router must take every beat. Beats
-come only while the group is aligned. Each lockstep read of the eight deskew
-buffers gives three beats, from entries 0, 1 and 2, in three consecutive
-cycles. Reads are at least three cycles apart, so beats come in groups of
-three with gaps of zero or more cycles. At the nominal rate a read comes on
-average every 4.5 cycles.
+come while the group is aligned, and the beats of lockstep reads already in
+flight (at most five) still come after the group leaves alignment. Each
+lockstep read of the eight deskew buffers gives three beats, from entries 0,
+1 and 2, in three consecutive cycles. Reads are at least three cycles apart,
+so beats come in groups of three with gaps of zero or more cycles. At the
+nominal rate a read comes on average every 4.5 cycles.
 
 The table below shows two lockstep reads, the second one 5 cycles after the
 first.
@@ -247,8 +258,9 @@ In a beat, block ``s`` carries group slot ``10*s + k``, and its client
 number and used bit are read from the decided receive map. A block in an
 unused slot is still driven, with used 0 and client 0. A block received with
 a bad sync header has ``rtr_rxd_error[s]`` set and keeps the header as
-received (2'b00 or 2'b11). Outside a beat the other ``rtr_rxd_`` outputs
-carry no meaning.
+received (2'b00 or 2'b11). A slot tag above 9 also gives used 0 and client
+0. Between beats ``rtr_rxd_client``, ``rtr_rxd_used`` and ``rtr_rxd_error``
+read 0, and ``rtr_rxd_data`` holds the last block.
 
 3 Section buffer ports
 ======================
@@ -401,9 +413,10 @@ GROUP         [7:0]   GROUP          RW     0        group number in every overh
 SPACING       [9:0]   SPACING        RW     1023     rounds per frame, multiples of 3 from 36
                                                      to 1023, any other merged value is ignored
                                                      and sets SPACING_REJECT
-SWITCH        [0]     request        W      none     a write with bit 0 at 1 requests a
-                                                     transmit switch, ignored with
-                                                     SWITCH_REJECT while one is pending
+SWITCH        [0]     request        W      none     a write with bit 0 at 1 and
+                                                     ``cfg_wstrb[0]`` requests a transmit
+                                                     switch, ignored with SWITCH_REJECT
+                                                     while one is pending
 SWITCH        [0]     pending        RO     0        a transmit switch is pending
 SWITCH        [1]     TX_C           RO     0        calendar in use on transmit (0 map A)
 SWITCH        [2]     RX_C           RO     0        decided receive calendar
@@ -413,8 +426,9 @@ STATUS        [23:16] TX_READY       RO     0        transmit lane ready, one bi
 STATUS        [24]    TX_RUNNING     RO     0        the transmit direction is running
 EVENTS        [12:0]  events         W1C    0        section 5.3, a write of 1 clears a bit
 IRQ_ENABLE    [12:0]  enables        RW     0        one enable per EVENTS bit
-SKEW          [8:0]   SKEW           RO     0        largest less smallest record age at
-                                                     the last alignment, in core cycles
+SKEW          [8:0]   SKEW           RO     0        largest record age at the last
+                                                     alignment, in core cycles (the
+                                                     smallest is 0)
 TX_MGMT       [15:0]  TX_MGMT        RW     0        management channel in every overhead sent
 PHY[s]        [7:0]   PHY            RW     0        PHY number in section s's overhead
 RX_OH[s]      [7:0]   group          RO     0        group of section s's last good overhead
@@ -429,8 +443,8 @@ map entry     [4]     used           RW     0        the slot is used
 
 The transmit settings GROUP, PHY and TX_MGMT are read by each section when
 it builds an overhead block. A new SPACING takes effect on transmit at the
-calendar's next frame start and on receive at the next overhead that each
-framer expects.
+calendar's next frame start, and on receive for the frame after the next
+overhead that each framer expects.
 
 5.3 Events
 ----------
@@ -443,8 +457,8 @@ and its IRQ_ENABLE bit are both 1.
 bit  name             set when
 ==== ================ ===================================================================
 0    SKEW_ALARM       a frame-start record expires in ACQUIRE with all sections locked,
-                      other than the first record of its column since records were
-                      cleared
+                      other than the first record of its column to expire under these
+                      conditions since the records were cleared
 1    ALIGN_LOST       alignment restarts from ALIGNED
 2    CRC_ERROR        a locked section finds a candidate whose CRC fails at an expected
                       overhead
@@ -452,8 +466,9 @@ bit  name             set when
 4    LOCK_LOSS        any section's lock falls
 5    SYNC_ERROR       a locked section receives a data block with sync header 2'b00 or
                       2'b11
-6    TX_UNDERFLOW     a transmit lane FIFO runs empty after its lane has sent data,
-                      which includes the drain after every stop
+6    TX_UNDERFLOW     a transmit lane changes from sending FIFO blocks to sending error
+                      blocks, which includes the drain after every stop or flush, and
+                      entering a reset raises none
 7    SPACING_REJECT   a SPACING write is ignored
 8    MAP_REJECT       a map write is ignored
 9    SWITCH_REJECT    a SWITCH request is ignored
@@ -496,7 +511,8 @@ write to the map in use while its ignored, MAP_REJECT is set
 direction is enabled
 write to the inactive transmit    order free, the write is either taken or rejected,
 map in the cycle in which C       and a taken entry can apply from any request of
-changes                           the switch frame
+changes                           the switch frame, so software must not write that
+                                  map while a switch is pending
 event and a W1C clear of its bit  the event wins and the bit stays set
 in one core cycle
 CRC error and CRC_COUNT clear in  the count is 1 after the cycle
@@ -515,9 +531,14 @@ flight
 core strobe (SWITCH, clears)      answered OKAY, no effect
 while the core is in reset
 transmit lane reset of one        every section stops and flushes, and all restart
-section while transmit runs       together at a frame start once every lane is ready
+section while transmit runs       together at a frame start once every lane is ready,
+                                  and entries that the section still holds when the
+                                  reset ends go out on its lane until the flush
 receive lane reset or lock loss   alignment restarts and ALIGN_LOST is set
 of one section while aligned
+frame-start word written in the   the clear wins, and no record is kept
+cycle in which the records are
+cleared
 TX_ENABLE falls and rises before  the restart waits until the flush has ended
 the flush ends
 ================================= ===================================================

@@ -18,15 +18,15 @@ at the SS corner (0.63 V, 100 C) with 5% OCV, and for hold also at FF.
 
 The block is hardened in two levels, listed in the table below.
 
-========== ============== ========== ============== =====================================
-level      module         instances  placed cells   contents
-========== ============== ========== ============== =====================================
-top        ``msl_top``    1          20,000 (plan)  calendar, credit, 16 SRAMs and their
-                                                    controllers, receive alignment and
-                                                    demapping, registers, clocks, resets
-partition  ``msl_section`` 8         21,000 (plan)  framing of one section, overhead,
-                                                    padding, lane FIFOs
-========== ============== ========== ============== =====================================
+========== ================= ========= ============== =====================================
+level      module            instances placed cells   contents
+========== ================= ========= ============== =====================================
+top        ``msl_top``       1         20,000 (plan)  calendar, credit, 16 SRAMs and their
+                                                      controllers, receive alignment and
+                                                      demapping, registers, clocks, resets
+partition  ``msl_section``   8         21,000 (plan)  framing of one section, overhead,
+                                                      padding, lane FIFOs
+========== ================= ========= ============== =====================================
 
 The partitions are named ``u_section0`` to ``u_section7``. Section ``s``
 carries PHY lane ``s`` and the group slots ``10*s`` to ``10*s + 9``. The
@@ -37,13 +37,13 @@ sizing parameter, and every partition uses the same value.
 ---------
 
 A lane carries one 66-bit block per lane clock (781.25 M blocks/s). The
-core clock is exactly 1.5 times the lane rate, so each section moves one
-block on two core cycles in three, and the group moves 16/3 blocks per
-core cycle in each direction. A frame is one overhead block followed by
-``10 * spacing`` data blocks, where ``spacing`` is the SPACING register
-(1023 by default). At the default spacing the router side therefore
-carries 16/3 x 10,230/10,231 = 5.3328 blocks per core cycle in each
-direction, against a goal of at least 5.33.
+core clock is 1.5 times the nominal lane rate, and the transmit lanes run
+from the same reference. Each section therefore moves one block on two core
+cycles in three, and the group moves 16/3 blocks per core cycle in each
+direction. A frame is one overhead block followed by ``10 * spacing`` data
+blocks, where ``spacing`` is the SPACING register (1023 by default). At the
+default spacing the router side carries 16/3 x 10,230/10,231 = 5.3328
+blocks per core cycle in each direction, against a goal of at least 5.33.
 
 2 Clocks, resets and modes
 ==========================
@@ -54,23 +54,34 @@ direction, against a goal of at least 5.33.
 The block has the clocks listed below. SDC clock names equal the source
 port names.
 
-============= ================================ =========== ==============================
-clock         source                           period      relation
-============= ================================ =========== ==============================
-``core_clk``  port, top's northwest corner     853.333 ps  chip PLL
-``cfg_clk``   divide-by-2 at the top,          1706.667 ps synchronous to ``core_clk``,
-              forwarded on ``cfg_clk_out``                 timed both ways
-``tx_clk<s>`` port, south edge under section s 1280 ps     asynchronous to core and to
-                                                           each other
-``rx_clk<s>`` port, south edge under section s 1280 ps     asynchronous, +/-100 ppm,
-                                               +/-100 ppm  timed at 1279.872 ps
-``scan_clk``  port, west edge                  5 ns        scan shift only
-============= ================================ =========== ==============================
+============= ================================= ============== ================================
+clock         source                            period         relation
+============= ================================= ============== ================================
+``core_clk``  port, northwest corner of the top 853.333 ps     chip PLL
+``cfg_clk``   divide-by-2 at the top, forwarded 1706.667 ps    synchronous to ``core_clk``,
+              on ``cfg_clk_out``                               timed both ways
+``tx_clk<s>`` port, south edge under section s  1280 ps        asynchronous, one frequency
+                                                               across the group from the
+                                                               SerDes reference, any phase
+``rx_clk<s>`` port, south edge under section s  1280 ps,       asynchronous, one frequency
+                                                +/-100 ppm     across the group (the far
+                                                               end's) within +/-100 ppm, any
+                                                               phase, timed at 1279.872 ps
+``scan_clk``  port, west edge                   5 ns           scan shift only
+============= ================================= ============== ================================
 
-The ``cfg_clk`` rising edge coincides with a ``core_clk`` rising edge. The
-divider register toggles on every core edge, and its value is visible to
-core logic as the divider phase. Phase 1 is the core cycle that ends on a
-``cfg_clk`` rising edge.
+The receive lanes must share one frequency because a difference between
+them drifts through the deskew buffers. Two receive lanes 200 ppm apart
+would use up the 51-block deskew margin (section 11.1) in 0.33 ms.
+
+Every ``cfg_clk`` rising edge coincides with a ``core_clk`` rising edge. A
+register beside the divider holds its complement, which core logic reads
+as the divider phase. Phase 1 is the core cycle that ends on a ``cfg_clk``
+rising edge.
+
+``cfg_clk`` is forwarded on ``cfg_clk_out``. Every ``cfg_`` port is timed
+against ``cfg_clk`` at the block boundary, and the AXI master must run on
+``cfg_clk_out``.
 
 2.2 Modes
 ---------
@@ -86,34 +97,41 @@ the test enable of every clock gate.
 ----------
 
 Each clock domain has its own reset, asserted asynchronously and released
-synchronously through a reset synchronizer. Functional registers use a
-synchronous reset from that synchronizer, because no kit scan flop has an
-asynchronous reset. The resets are listed below with their minimum
-asserted length, which covers every clock, pipeline and handshake that
-the reset must clear.
+synchronously through a two-stage reset synchronizer. Functional registers
+use a synchronous reset from that synchronizer, because no kit scan flop
+has an asynchronous reset. The resets are listed below with their minimum
+asserted length, which covers every clock, pipeline and handshake that the
+reset must clear (section 11.6).
 
 ============= =========== ============ ===================================================
 top port      partition   domain       minimum asserted length
 ============= =========== ============ ===================================================
 rst_core_n    core_rst_n  core         48 core cycles and 16 cycles of every lane clock
-rst_cfg_n     none        cfg          8 cfg cycles
+rst_cfg_n     none        cfg          16 core cycles
 rst_tx_n<s>   tx_rst_n    tx lane s    16 tx_clk<s> cycles and 16 core cycles
 rst_rx_n<s>   rx_rst_n    rx lane s    16 rx_clk<s> cycles and 16 core cycles
 ============= =========== ============ ===================================================
 
 The partition's ``core_rst_n`` is already synchronous to ``core_clk``. The
-lane resets reach the partition unsynchronized and are synchronized there.
+lane resets reach the partition unsynchronized and are synchronized there
+into the lane domain and into the core domain. A reset ends at the second
+rising edge of its clock after the port is released. The cycle that begins
+on that edge is the first cycle after the reset. It is an ordinary cycle,
+and a transfer offered in it is accepted. No port accepts a transfer while
+the logic behind it is in reset. The lane clocks must run during a core
+reset.
+
 Every reset may be asserted at any time, alone or with others. What each
 reset does alone is stated below, and the outcomes add up when several are
 asserted together.
 
 ``rst_core_n`` alone
   Every core-domain register of the top and of all partitions is reset,
-  including the event bits and counters of the status block (section
-  9.3). Each lane FIFO is emptied at both ends, because the core reset is
-  also synchronized into each lane domain and resets the FIFO's read or
-  write side there. While the FIFO is empty the transmit lane sends the
-  error block. Router data beats that arrive while the core is in reset
+  including every register that section 9.2 lists as reset by
+  ``rst_core_n``. Each lane FIFO is emptied at both ends, because the core
+  reset is also synchronized into each lane domain and resets the FIFO's
+  read or write side there. While the FIFO is empty the transmit lane sends
+  the error block. Router data beats that arrive while the core is in reset
   are discarded, and no request is issued. After release the transmit side
   waits for every lane to be ready and starts at a frame start (section
   6.8). The receive side searches for overhead afresh. The configuration
@@ -121,30 +139,37 @@ asserted together.
 
 ``rst_cfg_n`` alone
   The AXI slave and every configuration register and map return to their
-  reset values, which disables both directions (CONTROL is 0). While it is
-  in reset the slave holds ``cfg_awready``, ``cfg_wready`` and
-  ``cfg_arready`` low and ``cfg_bvalid`` and ``cfg_rvalid`` low. A
-  transfer in progress is abandoned. Core-domain status is kept.
+  reset values, which disables both directions (CONTROL is 0). The slave's
+  ``cfg_awready``, ``cfg_wready``, ``cfg_arready``, ``cfg_bvalid`` and
+  ``cfg_rvalid`` drop at once when the reset is asserted and stay low until
+  it ends, and ``cfg_irq`` falls at the first ``cfg_clk`` rising edge in
+  reset. A transfer in progress is abandoned. Core-domain status is kept.
 
 ``rst_tx_n<s>`` alone
   The transmit lane side of section ``s`` is reset and its lane FIFO is
   emptied at both ends (the lane reset is synchronized into the core
-  domain and resets the FIFO's write side there). The section reports
-  itself not ready, so the top stops and flushes the transmit direction of
-  all eight sections and restarts them together at a frame start once
-  every lane is ready again (section 6.8). The lane sends the error block
-  while its FIFO is empty.
+  domain and resets the FIFO's write side there). The lane sends the error
+  block while its FIFO is empty. ``sts_tx_ready`` falls, so the top stops
+  and flushes the transmit direction of all eight sections and restarts
+  them together at a frame start once every lane is ready again (section
+  6.8).
 
 ``rst_rx_n<s>`` alone
   The receive lane side of section ``s`` is reset, its lane FIFO is
   emptied at both ends, and the section's framer returns to overhead
-  search, so ``sts_rx_lock`` falls. The top clears the section's recorded
-  frame start, and if the group was aligned it realigns (section 7.6).
-  Data on ``lane<s>_rx_data`` is not taken while the reset is asserted.
+  search, so ``sts_rx_lock`` falls. The top clears the section's frame-start
+  record, and if the group was aligned it realigns (section 7.6). Data on
+  ``lane<s>_rx_data`` is not taken while the reset is asserted. The
+  received overhead fields are kept.
 
-No port accepts a transfer while the logic behind it is in reset. The
-first cycle after a reset ends is an ordinary cycle, and a transfer offered
-in it is accepted.
+The divider that makes ``cfg_clk`` is cleared only while ``rst_core_n`` and
+``rst_cfg_n`` are both asserted, so ``cfg_clk`` runs through either reset
+alone. Both must be asserted together once at power-up, each for at least
+its minimum length, so that the divider starts from a known phase. While
+both are asserted ``cfg_clk`` stops. The divider starts again at the second
+``core_clk`` rising edge after the first of the two ports is released. The
+cfg reset then ends at the third ``cfg_clk`` rising edge after the divider
+starts, or at the second after ``rst_cfg_n`` is released if that is later.
 
 3 Formats
 =========
@@ -154,8 +179,10 @@ in it is accepted.
 
 A block has 66 bits. Bits [65:64] are the sync header (2'b01 for a data
 block, 2'b10 for a control block) and bits [63:0] the payload, whose
-bits [7:0] hold the block type of a control block. The block uses the
-fixed blocks listed below.
+bits [7:0] hold the block type of a control block. On the line the sync
+header is sent first, bit 65 then bit 64, followed by payload bits 0 to
+63, so the data header 2'b01 is sent as 0 then 1. Lahn-MSL sends the fixed
+blocks listed below.
 
 ============ ======== =============================================== ====================
 block        sync     payload                                         use
@@ -171,9 +198,13 @@ The error block is ``{2'b10, {8{7'h1E}}, 8'h1E}``.
 3.2 Buffer entries and words
 ----------------------------
 
-A buffer entry holds one block with its sync header folded to one bit. An
-entry has 85 bits: the payload in bits [63:0], the control bit in bit 64
-(1 for sync 2'b10, 0 for sync 2'b01) and a 20-bit tag in bits [84:65].
+A buffer entry holds one block with its sync header folded to one control
+bit. An entry has 85 bits, with the payload in bits [63:0], the control bit
+in bit 64 (1 for sync 2'b10, 0 for sync 2'b01) and a 20-bit tag in bits
+[84:65]. The control bit is bit 65 of the block. On transmit this is bit 65
+of the router's block, whose sync header is not checked, and on receive it
+is bit 65 of the received block, also when its sync header is bad.
+
 A 256-bit buffer word holds three entries, entry ``j`` in bits
 ``[85*j+84 : 85*j]``, with bit 255 written as zero. The tag fields are
 listed below. Tag bits not listed are written as zero, and the fields
@@ -192,16 +223,14 @@ bits    name           transmit meaning             receive meaning
 9       bad sync       zero                         sync header was 2'b00 or 2'b11
 ======= ============== ============================ ==================================
 
-On receive the control bit of an entry with a bad sync header is bit 65
-of the received block.
-
 3.3 Data blocks on the router ports
 -----------------------------------
 
-A router beat carries eight blocks, one per section, in slot order: block
+A router beat carries eight blocks, one per section, in slot order. Block
 ``s`` occupies bits ``[66*s+65 : 66*s]`` and belongs to group slot
 ``10*s + k`` of the round position ``k`` that the beat carries. Client
-numbers are four bits each, in the same order (``[4*s+3 : 4*s]``).
+numbers are four bits each, in the same order (``[4*s+3 : 4*s]``), and the
+used and error flags have one bit per section (bit ``s``).
 
 4 Frame and overhead
 ====================
@@ -251,14 +280,18 @@ equals the CRC of its bits [47:0].
 4.3 Spacing register
 --------------------
 
-SPACING accepts multiples of 3 from 36 to 1023. A write of any other value
-is ignored, the register keeps its value and EVENTS.SPACING_REJECT is set.
+SPACING accepts multiples of 3 from 36 to 1023. The check applies to the
+value after the byte strobes are merged. A write of any other value is
+ignored, the register keeps its value and EVENTS.SPACING_REJECT is set. A
+new value takes effect on transmit at the calendar's next frame start, and
+on receive for the frame after the next overhead that the framer expects,
+which in practice loses lock until the far end uses the same spacing.
+
 The lower limit keeps a frame (at least 361 blocks) longer than the skew
-limit plus the buffer depth (141 + 192 = 333 blocks), so that frame starts
-of different frames cannot be paired without overflowing a buffer. A new
-value takes effect on transmit at the next frame start and on receive at
-the next overhead that the framer expects, which in practice loses lock
-until the far end uses the same spacing.
+limit plus the record life (141 + 149 blocks), so that within the skew
+limit only frame starts of one frame can pair. A skew above one frame less
+the record life (271 ns at spacing 36) can pair neighbouring frames
+without an alarm. This is a stated limit (section 11.2).
 
 5 Ports
 =======
@@ -267,28 +300,35 @@ Every port is listed with its timing in the interface description
 (section "Ports" of the interface document). The groups and their
 prefixes are listed below.
 
-=========== ================ ============= ============================================
-prefix      edge             clock         content
-=========== ================ ============= ============================================
-rtr_txq\_   north, centre    core_clk      request valid, 8 client numbers, 8 used bits
-rtr_txd\_   north, column s  core_clk      data valid, 8 blocks
-rtr_rxd\_   north, column s  core_clk      valid, 8 client numbers, 8 used bits,
-                                           8 blocks, 8 bad-sync flags
-cfg\_       west             cfg_clk       AXI4-Lite slave, interrupt, forwarded clock
-lane<s>\_   south, section s tx_clk<s>,    ``lane<s>_tx_data[65:0]``,
-                             rx_clk<s>     ``lane<s>_rx_data[65:0]``
-clocks,     west; lane clocks              core_clk, scan_clk, scan_mode, scan_en,
-rst\_,      and resets south               scan_in[25:0], scan_out[25:0], resets
-scan\_
-=========== ================ ============= ============================================
+=========== ================== ==================== ============================================
+prefix      edge               clock                content
+=========== ================== ==================== ============================================
+rtr_txq\_   north, centre      core_clk             request valid, 8 client numbers, 8 used bits
+rtr_txd\_   north, column s    core_clk             data valid, 8 blocks
+rtr_rxd\_   north, column s    core_clk             valid, 8 client numbers, 8 used bits,
+                                                    8 blocks, 8 bad-sync flags
+cfg\_       west               cfg_clk (forwarded   AXI4-Lite slave, interrupt, forwarded clock
+                               on cfg_clk_out)
+lane<s>\_   south, section s   tx_clk<s>,           ``lane<s>_tx_data[65:0]``,
+                               rx_clk<s>            ``lane<s>_rx_data[65:0]``
+clocks      west, lane clocks  (clock)              core_clk, scan_clk, tx_clk<s>, rx_clk<s>
+            south
+rst\_       west, lane resets  asynchronous         rst_core_n, rst_cfg_n, rst_tx_n<s>,
+            south                                   rst_rx_n<s>
+scan\_      west               scan_clk, static     scan_mode, scan_en, scan_in[25:0],
+                                                    scan_out[25:0]
+=========== ================== ==================== ============================================
 
-The partition has its lane ports, lane clocks and lane resets on its south
-side and every other port on its north side. Its groups are ``txb_``
-(read request, read valid, 256-bit read data), ``rxb_`` (write strobe and
-256-bit word), ``oh_`` (management channel to send, received overhead
-fields), ``ctl_`` (settings), ``sts_`` (status and events), ``core_clk``,
-``core_rst_n`` and the scan ports. Every partition output is driven by a
-register on ``core_clk`` or the lane clock.
+Every ``rtr_`` output is driven by a register. The partition has its lane
+ports, lane clocks and lane resets on its south side and every other port
+on its north side. Its groups are ``txb_`` (read request, read valid,
+256-bit read data), ``rxb_`` (write strobe and 256-bit word), ``oh_``
+(management channel to send, received overhead fields), ``ctl_``
+(settings), ``sts_`` (status and events), ``core_clk``, ``core_rst_n`` and
+the scan ports. Every partition output other than ``scan_out`` is driven
+by a register on ``core_clk`` or the lane clock. The scan chains are
+stitched in the layout (section 15), so in the RTL every ``scan_out`` of
+both levels is tied low and ``scan_in`` is left unread.
 
 6 Transmit path
 ===============
@@ -302,22 +342,24 @@ request asks the router for the eight blocks of one round position, one
 for each section, in slot order. Its client numbers and used bits are read
 from the active transmit map (A or B) at the group slots ``10*s + k``.
 Round 0, position 0 is the frame start. A request is one cycle of
-``rtr_txq_valid`` with ``rtr_txq_client`` and ``rtr_txq_used``. The
-calendar in use, CR and CA are decided at each frame start and hold for
-the whole frame (section 8).
+``rtr_txq_valid``, and ``rtr_txq_client`` and ``rtr_txq_used`` are
+meaningful only in that cycle. The calendar in use, CR and CA are decided
+at each frame start and hold for the whole frame (section 8).
 
 6.2 Credit
 ----------
 
 A request is issued in a cycle only when every one of the eight path
 buffers has room for one more block after all requests in flight, and the
-tag queue has a free entry. The occupancy of column ``s`` in blocks is
-the number of requests issued since the last flush less three times the
-number of words that section ``s`` has read. A request may issue when
-every occupancy is at most 191. The decision takes one cycle: it is made
-from the read pointers of the eight columns and the request count, and is
-registered. Requests are issued in every cycle that credit allows, so the
-buffers stay close to full and the lanes set the rate.
+tag queue has a free entry. The occupancy of column ``s`` in blocks is the
+number of requests issued since the last flush less three times the number
+of words that the column has read for section ``s``. A word counts as read
+in the cycle of its ``txb_valid``. The decision is registered at the end of
+each cycle, counts the request issued in that cycle and applies to the next
+cycle. A request may therefore issue in a cycle when, at the end of the
+previous cycle, every occupancy was at most 191 and the tag queue held at
+most 31 requests. Requests are issued in every cycle that credit
+allows, so the buffers stay close to full and the lanes set the rate.
 
 6.3 Router protocol
 -------------------
@@ -326,42 +368,46 @@ The router answers every request with exactly one data beat
 (``rtr_txd_valid`` with ``rtr_txd_data``), in request order, at least 2
 and at most 24 core cycles after the request's cycle on the port. The
 block never stalls a beat. A beat that arrives with no request in flight,
-or while the core is in reset or the transmit direction is flushing, is
-discarded. The contents of a block in an unused slot are ignored.
+or while the core is in reset or the transmit direction is stopping or
+flushing, is discarded. The contents of a block in an unused slot are
+ignored.
 
 6.4 Tag queue
 -------------
 
 A tag queue of 32 entries holds, for each request in flight, its round
-position, frame start, calendar, CR, CA and eight used bits. The column
-packers take each block's tag from the queue's oldest entry when the beat
-arrives, so a map that is rewritten while requests are in flight does not
-change them.
+position, frame start, calendar, CR, CA and eight used bits. A request
+stays in the queue until the end of the cycle after its beat arrives. The column packers
+take each block's tag from the queue's oldest entry when the beat arrives,
+so a map that is rewritten while requests are in flight does not change
+them.
 
 6.5 Path buffer
 ---------------
 
 Each column (``msl_tx_buffer``) packs three blocks into one word, entry 0
 first, and writes it into its path buffer SRAM (64 words, 192 blocks). The
-first block after a flush is a frame start and goes into entry 0. The
-buffer has a write pointer and a read pointer, both word addresses.
+first block after a flush is a frame start and goes into entry 0.
 
 The section reads words through ``txb_``. It raises ``txb_req`` for one
 cycle for each word it wants, and it never has more than two words
-requested and held together. The column queues up to two requests. It
-reads the SRAM for the oldest queued request in the first cycle in which
-the buffer holds an unread word and no write takes the single port. A
-write always wins the port, so a read that meets a write comes one cycle
+requested and held together. A word stops counting in the cycle in which
+its last entry is taken, and the request for the next word is on
+``txb_req`` in the following cycle. The column queues up to two requests.
+It reads the SRAM for the oldest queued request in the first cycle in
+which the buffer holds an unread word and no write takes the single port.
+A write always wins the port, so a read that meets a write comes one cycle
 later. The column asserts ``txb_valid`` with ``txb_data`` in exactly the
 cycle in which the section's input register must capture the word. A
 request waits while the buffer is empty.
 
 The read takes four cycles from the request to the data in hand when no
-write intervenes, and five when one does. With a request issued in cycle
-1, the column registers it in cycle 2 and reads the SRAM, the SRAM drives
-``txb_data`` with ``txb_valid`` in cycle 3, and the section uses the word
-in cycle 4. With the two-word prefetch this gives a section at most
-6 blocks in 8 core cycles, 12.5% above the lane rate.
+write intervenes, and five when one does. With a request on ``txb_req`` in
+cycle 1, the column registers it in cycle 2 and reads the SRAM, the SRAM
+drives ``txb_data`` with ``txb_valid`` in cycle 3, and the section uses
+the word in cycle 4. With the two-word prefetch a section receives at least
+6 blocks in every 8 core cycles, even when every read meets a write, which
+is 12.5% above the lane rate (section 11.4).
 
 6.6 Section transmit path
 -------------------------
@@ -370,39 +416,53 @@ The section holds up to two prefetched words and unpacks them one entry
 per cycle. The transmit framer (``msl_tx_framer``) writes one block per
 cycle into the lane FIFO while the FIFO has room, as follows:
 
-- before an entry that carries a frame start it first writes the overhead
-  block, built from the entry's calendar, CR and CA, the GROUP and PHY
-  settings and the management channel on ``oh_tx_mgmt``;
-- an entry whose slot is unused is replaced by the pad block;
-- every other entry is written with its sync header restored (2'b10 when
-  the control bit is 1, else 2'b01).
+- Before an entry that carries a frame start, it first writes the overhead
+  block, built from the entry's calendar, CR and CA.
+- An entry whose slot is unused is replaced by the pad block.
+- Every other entry is written with its sync header restored, 2'b10 when
+  the control bit is 1 and 2'b01 when it is 0.
+
+The overhead's group, PHY and management fields are taken from the
+settings at the section's pins (``ctl_group``, ``ctl_phy`` and
+``oh_tx_mgmt``), and its CRC is computed over exactly the values sent.
 
 6.7 Transmit lane FIFO
 ----------------------
 
 The lane FIFO (``msl_lane_fifo``) holds ``LANE_FIFO_DEPTH`` blocks and
-crosses from ``core_clk`` to ``tx_clk``. Its pointers are Gray-coded and
-synchronized by two-stage synchronizers. The lane side reads one block in
-every ``tx_clk`` cycle onto ``lane_tx_data``. When the FIFO is empty, or
-the lane side is in reset, the lane sends the error block, and the start
-of each such underflow (after the lane has sent data) raises the event
-``sts_tx_underflow`` in the core domain.
+crosses from ``core_clk`` to ``tx_clk``. Its pointers count over the middle
+``2 * LANE_FIFO_DEPTH`` codes of a reflected Gray code and cross through
+two-stage synchronizers, so any depth from 6 to 16 serves. The lane side
+reads one block in every ``tx_clk`` cycle onto ``lane_tx_data``. When the
+FIFO is empty, or the lane side is in reset, the lane sends the error
+block.
+
+The event ``sts_tx_underflow`` fires in the core domain on each change from
+sending FIFO blocks to sending error blocks, which includes the drain after
+every stop or flush. Entering a reset raises none.
 
 6.8 Start, flush and restart
 ----------------------------
 
 The transmit direction runs only while CONTROL.TX_ENABLE is 1 and every
-section reports ``sts_tx_ready``. A section is ready when its transmit lane
-is out of reset and its lane FIFO is empty as seen from the core side.
+section reports ``sts_tx_ready``. ``sts_tx_ready`` rises once the lane is
+out of reset and its FIFO has drained outside a flush, and holds until the
+next flush or lane reset. TX_ENABLE and the all-ready condition act one
+cycle after they change.
 
 When TX_ENABLE falls or any section is not ready, the top stops issuing
 requests, discards every beat still in flight until the tag queue is
 empty, then asserts ``ctl_tx_flush`` to all eight sections for 8 core
 cycles and empties every path buffer and read queue. ``ctl_tx_flush``
-clears the section's prefetch and framer. The sections' lane FIFOs drain
-onto their lanes. When TX_ENABLE is 1 and all eight sections are ready,
-the calendar starts again at a frame start with the current calendar, so
-all sections restart together and no section keeps a lag from the event.
+clears the section's prefetch and framer, and the lane FIFOs drain onto
+their lanes. The calendar restarts when the flush has ended, TX_ENABLE is 1
+and all sections are ready. It starts at a frame start with the current
+calendar, so all sections restart together and no section keeps a lag
+from the event.
+
+The prefetch and framer are reset by the core reset and the flush, not by
+a lane reset. Entries that they still hold when a lane reset ends therefore
+go out on the lane until the flush clears them.
 
 7 Receive path
 ==============
@@ -412,8 +472,8 @@ all sections restart together and no section keeps a lag from the event.
 
 Each section takes one block per ``rx_clk`` into its receive lane FIFO,
 which crosses to ``core_clk``. The core side reads a block in every cycle
-in which the FIFO is not empty. The core side is never stalled, so the
-FIFO cannot overflow.
+in which the FIFO is not empty. Because the core side is never stalled,
+the FIFO cannot overflow.
 
 7.2 Overhead lock
 -----------------
@@ -422,35 +482,43 @@ The receive framer (``msl_rx_framer``) searches the block stream for the
 overhead. The frame length is ``10 * spacing + 1`` blocks. Its states and
 rules are listed below.
 
-=========== ======================================= ===================================
-state       at each block checked                   outcome
-=========== ======================================= ===================================
-SEARCH      every block                             a good candidate: VERIFY, next
-                                                    overhead expected one frame later
-VERIFY      the expected overhead position          a good candidate: LOCKED (this is
-                                                    the second good overhead in a row);
-                                                    anything else: SEARCH
-LOCKED      the expected overhead position          a candidate resets the miss count;
-                                                    a non-candidate adds one, and the
-                                                    third in a row returns to SEARCH
-=========== ======================================= ===================================
+=========== ================================ ==========================================
+state       block checked                    outcome
+=========== ================================ ==========================================
+SEARCH      every block                      a good candidate moves to VERIFY, and the
+                                             next overhead is expected one frame later
+VERIFY      the expected overhead position   a good candidate moves to LOCKED (the
+                                             second good overhead in a row), and
+                                             anything else returns to SEARCH
+LOCKED      the expected overhead position   a candidate clears the miss count, a
+                                             non-candidate adds one, and the third
+                                             miss in a row returns to SEARCH
+=========== ================================ ==========================================
 
 While LOCKED, the block at each expected overhead position is removed from
 the data stream whether or not it is a candidate. A candidate whose CRC
 fails raises ``sts_rx_crc_error`` and marks the frame's overhead as not
-good. A non-candidate raises ``sts_rx_oh_missing``. A good overhead
-updates ``oh_rx_group``, ``oh_rx_phy`` and ``oh_rx_mgmt`` and pulses
-``oh_rx_update``. The overhead that completes VERIFY is handled as in
-LOCKED. ``sts_rx_lock`` is 1 in LOCKED.
+good. A non-candidate raises ``sts_rx_oh_missing``. These two events fire
+only in LOCKED, and a failed VERIFY raises nothing. ``sts_rx_lock`` is 1 in
+LOCKED.
+
+A good overhead at an expected position, in VERIFY or in LOCKED, updates
+``oh_rx_group``, ``oh_rx_phy`` and ``oh_rx_mgmt`` and pulses
+``oh_rx_update``. The candidate that ends SEARCH does not. The overhead
+that completes VERIFY starts the first frame whose data are taken. The
+received fields reset to 0 on a core reset and are kept through a receive
+lane reset.
 
 7.3 Data, sync fold and tags
 ----------------------------
 
 In LOCKED, every data block is folded into an entry and tagged with its
-round position. The first data block after each overhead is the frame
-start, and its tag carries the frame's received C, CR and CA and whether
-the overhead was good. A block whose sync header is 2'b00 or 2'b11 is
-tagged with bad sync and raises ``sts_rx_sync_error``.
+round position. The first data block after each expected overhead is the
+frame start, and its tag carries the frame's received C, CR and CA and
+whether the overhead was good. When the overhead was not good, the tag's
+C, CR and CA are 0. A data block whose sync header is 2'b00 or 2'b11 is
+tagged with bad sync and raises ``sts_rx_sync_error``, which fires only
+for data blocks in LOCKED.
 
 7.4 Packing and the receive port
 --------------------------------
@@ -459,65 +527,94 @@ The receive packer (``msl_rx_pack``) packs three entries into a word,
 entry 0 first, starting at the first frame start after lock. When a word
 is complete it drives the word on ``rxb_data`` and pulses ``rxb_wr`` for
 one cycle. ``rxb_data`` then holds until the next word, which is at least
-three cycles later. When lock is lost, a partly filled word is dropped and
-packing starts again at the next frame start after lock.
+three cycles later. Because every frame holds a multiple of three entries
+and lock is lost only at a frame boundary, a partly filled word cannot
+occur on lock loss.
 
 7.5 Deskew buffer and frame starts
 ----------------------------------
 
-Each column (``msl_rx_buffer``) captures the word at ``rxb_wr`` and writes
-it into its deskew buffer SRAM at the write pointer in the first cycle
-that no lockstep read takes the single port. The lockstep read always
-wins, and because lockstep reads are at least three cycles apart a word is
-written at most one cycle late.
+Each column (``msl_rx_buffer``) writes the word straight from ``rxb_data``
+into its deskew buffer SRAM at the write pointer, in the cycle of
+``rxb_wr`` or, when a lockstep read takes the single port in that cycle,
+in the next cycle. The lockstep read always wins. Because lockstep reads
+are at least three cycles apart and the section holds ``rxb_data`` for at
+least three cycles, a word is written at most one cycle late.
 
 When a word whose entry 0 is a frame start is written, the column records
-its address and starts the record's age at 0. The age counts core cycles.
-A record expires when its age reaches 224 core cycles (191 ns, the skew
-limit of 180 ns plus pipeline margin). A record is cleared when the
-section's ``sts_rx_lock`` is 0, when its receive lane is in reset, and
-whenever alignment restarts. A newer frame start replaces an older record.
+the address at which it was written and starts the record's age at 0. The
+age counts core cycles and saturates. A record is valid while its age is
+below 224 core cycles (191 ns, the skew limit of 180 ns plus pipeline
+margin) and expires when its age reaches 224. A newer frame start replaces
+an older record.
+
+A record is cleared while the section's ``sts_rx_lock`` is 0, which
+includes every reset of its receive lane, while RX_ENABLE is 0, and
+whenever alignment restarts. A clear wins over a frame-start write in the
+same cycle.
 
 7.6 Alignment
 -------------
 
 The alignment unit (``msl_rx_align``) runs while CONTROL.RX_ENABLE is 1.
-In ACQUIRE it waits until all eight columns hold a record that has not
-expired. It then sets each column's read pointer to its recorded address,
-stores the skew (the largest record age less the smallest, in core
-cycles) in the SKEW register, and enters ALIGNED.
+In ACQUIRE it waits until all eight sections are locked and all eight
+columns hold a valid record. It then sets each column's read pointer to
+its recorded address, stores the skew in the SKEW register, and enters
+ALIGNED. The skew is the largest record age at acquisition, in core
+cycles. The smallest age is 0 by construction, because acquisition happens
+in the cycle after the last record is written.
 
-In ALIGNED it issues a lockstep read of all eight buffers when every
-buffer holds an unread word and no lockstep read was issued in the two
-previous cycles. Each lockstep read yields three output beats.
+In ALIGNED it reads all eight buffers in lockstep when every buffer holds
+an unread word and no lockstep read was made in the two previous cycles.
+The words of a read leave the SRAMs in one cycle (the read cycle). Each
+read yields three beats, which leave in consecutive cycles 2 to 4 cycles
+after the read cycle.
 
-Alignment restarts (all records cleared, back to ACQUIRE, EVENTS.
-ALIGN_LOST set) when any of these happens in ALIGNED:
+Alignment restarts when any of these happens in ALIGNED:
 
-- the eight entries 0 of a lockstep read disagree on frame start;
-- a column's write would overwrite a word that has not been read;
-- any section's ``sts_rx_lock`` falls, or RX_ENABLE falls.
+- the eight entries 0 of a lockstep read disagree on frame start
+- a column's write would overwrite a word that has not been read
+- any section's ``sts_rx_lock`` falls, or RX_ENABLE falls
 
-EVENTS.SKEW_ALARM is set when, in ACQUIRE with all eight sections locked,
-a record expires. With a skew within 180 ns the group aligns at the first
-frame in which all sections hold a record. With a skew beyond the record
-expiry the group never aligns and the alarm is raised once per frame.
+On a restart the group leaves ALIGNED for ACQUIRE, every record is cleared
+in the cycle in which ALIGNED falls, and EVENTS.ALIGN_LOST is set. A read
+whose frame starts disagree still sends its three beats and makes no
+decision, and ALIGNED falls two cycles after its read cycle. Beats of reads
+already in flight still leave after ALIGNED falls, up to five beats in all.
+Before the alignment a column's
+write pointer runs freely over unread words, and overflow counts only from
+the alignment until the next clear.
+
+EVENTS.SKEW_ALARM is set when, in ACQUIRE with all eight sections locked, a
+record expires that is not the first record of its column to expire under
+these conditions since the records were cleared. The first expiry raises no alarm, because a
+restart between the frame starts of one frame leaves only the later
+sections' records, and these expire without any skew fault. With a skew
+within 180 ns the group aligns at the first frame in which all sections
+hold a record. With a skew beyond the record life the group never aligns,
+and the alarm is raised again in every frame.
 
 7.7 Receive calendar and demapping
 ----------------------------------
 
 The receive calendar is decided once for each aligned frame, when the
-lockstep read takes the frame-start words. C, CR and CA are taken from
-the lowest-numbered section whose overhead was good. When no section's
-overhead was good, the previous frame's values are kept. The frame is
-demapped with the decided C, so all eight sections use one calendar.
+lockstep read takes the frame-start words. A decision is made only for a
+read whose eight entries 0 are all frame starts. C, CR and CA are taken
+from the lowest-numbered section whose overhead was good. When no
+section's overhead was good, the previous values are kept. CR and CA are
+cleared when alignment restarts and on a core reset. C is kept across a
+restart and resets to map A. The frame is demapped with the decided C, so
+all eight sections use one calendar.
 
 The demapper (``msl_rx_demap``) drives one beat per entry position of the
-lockstep read: ``rtr_rxd_valid``, the eight blocks with their sync headers
-restored, the client number and used bit of each slot from the decided
-receive map at ``10*s + k``, and ``rtr_rxd_error[s]`` for a bad sync
-header. The router accepts every beat. A block in an unused slot is still
-driven, with its used bit 0 and client 0.
+lockstep read, with ``rtr_rxd_valid``, the eight blocks with their sync
+headers restored, the client number and used bit of each slot from the
+decided receive map at ``10*s + k``, and ``rtr_rxd_error[s]`` for a bad
+sync header. A bad sync header is restored as received, with both bits
+equal to the stored control bit. A block in an unused slot is still driven,
+with its used bit 0 and client 0, and a slot tag above 9 also gives used 0
+and client 0. Between beats the client, used and error outputs read 0 and
+the data outputs hold the last block. The router accepts every beat.
 
 8 Calendar switchover
 =====================
@@ -525,33 +622,40 @@ driven, with its used bit 0 and client 0.
 8.1 Handshake
 -------------
 
-Software prepares the inactive transmit map and writes SWITCH. The
-transmit side then sets CR in the overhead of every following frame. The
-far end's receive side sees CR and its transmit side answers with CA. When
-the local receive side decides CA = 1 for a received frame, the local
+Software prepares the inactive transmit map and requests a switch through
+SWITCH. The transmit side then sets CR in the overhead of every following
+frame. The far end's receive side sees CR and its transmit side answers
+with CA. When the local receive side has decided CA = 1, the local
 transmit side changes C at its next frame start and clears CR. That frame
 and every later one carries the new C in its overhead and is mapped with
 the new map, on all eight sections at the same block. The far end demaps
 each frame with the C of that frame's overhead.
 
-The transmit switch states are listed below.
+The transmit switch states are listed below. The CR column gives the CR
+sent in the frames that start in each state.
 
-============ ==== ========= ========================================== ================
-state        CR   pending   leaves when                                next
-============ ==== ========= ========================================== ================
-IDLE         0    0         SWITCH is written                          REQUEST
-REQUEST      1    1         the receive side decides CA = 1            WAIT_CA_LOW, C
-                                                                       changes at the
-                                                                       next frame start
-WAIT_CA_LOW  0    1         the receive side decides CA = 0            IDLE
-============ ==== ========= ========================================== ================
+============ ==== ========= ============================================ ==============
+state        CR   pending   leaves when                                  next
+============ ==== ========= ============================================ ==============
+IDLE         0    0         a SWITCH write with bit 0 at 1 (and          REQUEST
+                            ``cfg_wstrb[0]``) is taken
+REQUEST      1    1         a frame starts with the decided CA at 1,     WAIT_CA_LOW
+                            and C changes at that frame, which carries
+                            the new C and CR 0
+WAIT_CA_LOW  0    1         the decided CA is 0                          IDLE
+============ ==== ========= ============================================ ==============
 
 The CA sent in every frame equals the CR that the local receive side
-decided last (0 while it is not aligned). A SWITCH write while the switch
+decided last (0 while it is not aligned). A SWITCH request while the switch
 is pending is ignored and sets EVENTS.SWITCH_REJECT. The change of C sets
-EVENTS.TX_SWITCHED, and a change of the decided receive C sets
-EVENTS.RX_SWITCHED. A core reset returns the transmit side to IDLE with
+EVENTS.TX_SWITCHED. A core reset returns the transmit side to IDLE with
 calendar A.
+
+A write to the inactive map in the cycle in which C changes can apply from
+any request of the switch frame, so software must not write that map while
+a switch is pending. After a reset of either end, a pending switch can
+complete on an acknowledge left from an earlier request. This is harmless,
+because each frame is demapped with the C of its own overhead.
 
 8.2 Lost overhead
 -----------------
@@ -569,74 +673,104 @@ previous calendar. This is a stated limit.
 
 The configuration port is an AXI4-Lite slave on ``cfg_clk`` with 12-bit
 byte addresses and 32-bit data. Registers are 32 bits wide at word
-addresses. The slave accepts a write when both ``cfg_awvalid`` and
-``cfg_wvalid`` are high, honours ``cfg_wstrb`` per byte, and answers with
-``cfg_bvalid``, which holds until ``cfg_bready``. It accepts a read when
-no read response is waiting and answers with ``cfg_rvalid``, which holds
-until ``cfg_rready``. One write and one read may be outstanding. When a
-write and a read are accepted in the same cycle, the write takes effect
-first and the read returns the new value. An address that is not in the
-map answers SLVERR (2'b10), reads as 0 and ignores writes. Every other
-access answers OKAY.
+addresses, and address bits [1:0] are ignored.
+
+A write is accepted when ``cfg_awvalid`` and ``cfg_wvalid`` are both high
+and no write response is waiting. ``cfg_awready`` and ``cfg_wready`` rise
+together one cycle after both valids are seen. The write honours
+``cfg_wstrb`` per byte and is answered with ``cfg_bvalid``, which holds
+until ``cfg_bready``. A read is accepted with ``cfg_arready`` one cycle
+after ``cfg_arvalid`` is seen, when no earlier read is in progress. It
+samples the register two cycles after its handshake and is answered with
+``cfg_rvalid``, which holds until ``cfg_rready``.
+
+A read accepted in the same cycle as a write therefore returns the new
+value. A write waits while a read accepted in the two cycles before is
+still to be sampled, so results follow the order of acceptance. An address
+that is not in the map answers SLVERR (2'b10), reads as 0 and ignores
+writes. Every other access answers OKAY, and a write to a read-only
+register has no effect.
 
 9.2 Register map
 ----------------
 
 The registers are listed below. RW registers read back what was written
 (within their fields), unused bits read as 0, and reset values are 0
-unless stated.
+unless stated. The column "reset by" gives the reset that returns each
+register to its reset value.
 
-========== ============== ====== ===================================================
-address    name           access fields
-========== ============== ====== ===================================================
-12'h000    ID             RO     32'h4D53_4C01
-12'h004    CONTROL        RW     [0] TX_ENABLE, [1] RX_ENABLE
-12'h008    GROUP          RW     [7:0] group number sent in every overhead
-12'h00C    SPACING        RW     [9:0] overhead spacing in rounds, reset 1023;
-                                 section 4.3
-12'h010    SWITCH         RW     write [0] = 1 requests a transmit switch; read [0]
-                                 pending, [1] transmit C, [2] receive C
-12'h014    STATUS         RO     [7:0] receive lock per section, [8] aligned,
-                                 [23:16] transmit ready per section, [24] transmit
-                                 running
-12'h018    EVENTS         W1C    [0] SKEW_ALARM, [1] ALIGN_LOST, [2] CRC_ERROR,
-                                 [3] OH_MISSING, [4] LOCK_LOSS, [5] SYNC_ERROR,
-                                 [6] TX_UNDERFLOW, [7] SPACING_REJECT,
-                                 [8] MAP_REJECT, [9] SWITCH_REJECT,
-                                 [10] TX_SWITCHED, [11] RX_SWITCHED,
-                                 [12] MGMT_RECEIVED
-12'h01C    IRQ_ENABLE     RW     one enable per EVENTS bit
-12'h020    SKEW           RO     [8:0] skew at the last alignment, core cycles
-12'h024    TX_MGMT        RW     [15:0] management channel sent in every overhead
-12'h040+4s PHY[s]         RW     [7:0] PHY number sent by section s
-12'h060+4s RX_OH[s]       RO     [7:0] group and [15:8] PHY of section s's last good
-                                 overhead
-12'h080+4s RX_MGMT[s]     RO     [15:0] management channel of section s's last good
-                                 overhead
-12'h0A0+4s CRC_COUNT[s]   RO/W   [15:0] CRC errors of section s, saturating; any
-                                 write clears it
-12'h400+4n TX_MAP_A[n]    RW     n = 0 to 79: [3:0] client, [4] used
-12'h600+4n TX_MAP_B[n]    RW     as TX_MAP_A
-12'h800+4n RX_MAP_A[n]    RW     as TX_MAP_A
-12'h A00+4n RX_MAP_B[n]   RW     as TX_MAP_A
-========== ============== ====== ===================================================
+========== ============== ====== ========== ================================================
+address    name           access reset by   fields
+========== ============== ====== ========== ================================================
+12'h000    ID             RO     constant   32'h4D53_4C01
+12'h004    CONTROL        RW     rst_cfg_n  [0] TX_ENABLE, [1] RX_ENABLE
+12'h008    GROUP          RW     rst_cfg_n  [7:0] group number sent in every overhead
+12'h00C    SPACING        RW     rst_cfg_n  [9:0] overhead spacing in rounds, reset 1023
+                                            (section 4.3)
+12'h010    SWITCH         W, RO  rst_core_n write [0] = 1 requests a transmit switch, read
+                                            [0] pending, [1] transmit C, [2] receive C
+12'h014    STATUS         RO     rst_core_n [7:0] receive lock per section, [8] aligned,
+                                            [23:16] transmit ready per section,
+                                            [24] transmit running
+12'h018    EVENTS         W1C    rst_core_n [12:0] events of section 9.3
+12'h01C    IRQ_ENABLE     RW     rst_cfg_n  one enable per EVENTS bit
+12'h020    SKEW           RO     rst_core_n [8:0] skew at the last alignment, core cycles
+12'h024    TX_MGMT        RW     rst_cfg_n  [15:0] management channel sent in every overhead
+12'h040+4s PHY[s]         RW     rst_cfg_n  [7:0] PHY number sent by section s
+12'h060+4s RX_OH[s]       RO     rst_core_n [7:0] group and [15:8] PHY of section s's last
+                                            good overhead
+12'h080+4s RX_MGMT[s]     RO     rst_core_n [15:0] management channel of section s's last
+                                            good overhead
+12'h0A0+4s CRC_COUNT[s]   RO, W  rst_core_n [15:0] CRC errors of section s, saturating at
+                                            16'hFFFF, and any write clears it
+12'h400+4n TX_MAP_A[n]    RW     rst_cfg_n  n = 0 to 79, [3:0] client, [4] used
+12'h600+4n TX_MAP_B[n]    RW     rst_cfg_n  as TX_MAP_A
+12'h800+4n RX_MAP_A[n]    RW     rst_cfg_n  as TX_MAP_A
+12'hA00+4n RX_MAP_B[n]    RW     rst_cfg_n  as TX_MAP_A
+========== ============== ====== ========== ================================================
 
-``cfg_irq`` is high while any EVENTS bit and its IRQ_ENABLE bit are both
-1. A write to the transmit map in use while TX_ENABLE is 1, or to the
-receive map in use while RX_ENABLE is 1, is ignored and sets
-EVENTS.MAP_REJECT. An EVENTS bit that is set by an event in the same cycle
-as a write of 1 clears it stays set.
+A SWITCH request is taken only when ``cfg_wstrb[0]`` is 1, and map entries
+are written only when ``cfg_wstrb[0]`` is 1. A write to the transmit map in
+use while TX_ENABLE is 1, or to the receive map in use while RX_ENABLE is
+1, is ignored and sets EVENTS.MAP_REJECT.
 
 9.3 Events, counters and strobes
 --------------------------------
 
-Events from the core (CRC errors, alarms, lock loss) set the EVENTS bits
-and counters on ``core_clk``, in the core-domain status block, which the
-register file reads. A one-cycle core event is therefore never lost. The
-register file's strobes into the core (the EVENTS clear, the SWITCH
-request, the CRC_COUNT clear) last one cfg cycle and act only in divider
-phase 1, so each acts exactly once. Settings that cross into the sections
-are held on ``core_clk``.
+The EVENTS bits are set by the events listed below and stay set until a
+write of 1 clears them. ``cfg_irq`` is 1 one cfg cycle after any EVENTS
+bit and its IRQ_ENABLE bit are both 1.
+
+==== ================ ===================================================================
+bit  name             set when
+==== ================ ===================================================================
+0    SKEW_ALARM       a record expires as section 7.6 states
+1    ALIGN_LOST       alignment restarts from ALIGNED
+2    CRC_ERROR        any section raises ``sts_rx_crc_error``
+3    OH_MISSING       any section raises ``sts_rx_oh_missing``
+4    LOCK_LOSS        any section's ``sts_rx_lock`` falls
+5    SYNC_ERROR       any section raises ``sts_rx_sync_error``
+6    TX_UNDERFLOW     any section raises ``sts_tx_underflow``
+7    SPACING_REJECT   a SPACING write is ignored
+8    MAP_REJECT       a map write is ignored
+9    SWITCH_REJECT    a SWITCH request is ignored
+10   TX_SWITCHED      the transmit C changes
+11   RX_SWITCHED      the decided receive C changes
+12   MGMT_RECEIVED    a good overhead of section s carries a management value that
+                      differs from RX_MGMT[s]
+==== ================ ===================================================================
+
+The events, the counters and the received overhead fields are kept on
+``core_clk`` in the core-domain status block, which the register file
+reads, so a one-cycle core event is never lost. An EVENTS bit that is set
+by an event in the same cycle as a write of 1 clears it stays set. A CRC
+error in the same cycle as a CRC_COUNT clear leaves the count at 1.
+
+The register file's strobes into the core (the SWITCH request, the EVENTS
+clear, the CRC_COUNT clear and the SPACING and map reject events) last one
+cfg cycle and act only in divider phase 1, so each acts exactly once. While
+the core is in reset, SWITCH and clear writes have no effect. Settings that
+cross into the sections are held on ``core_clk``.
 
 10 Units and pipeline
 =====================
@@ -649,10 +783,10 @@ unit                level     function
 =================== ========= ===============================================
 msl_rx_framer       partition overhead search, lock and loss, CRC-16 check,
                               field capture, strip, sync fold, slot tags
-msl_rx_align        top       frame-start records, lockstep read, skew, alarm,
-                              realignment, receive calendar decision
+msl_rx_align        top       lockstep read, skew, alarm, realignment,
+                              receive calendar decision
 msl_tx_calendar     top       round and frame counters, switchover, requests
-msl_tx_credit       top       one-cycle credit decision, requests in flight
+msl_tx_credit       top       one-cycle credit decision, tag queue
 msl_tx_buffer (8)   top       packing, path buffer SRAM, pointers, arbitration
 msl_rx_buffer (8)   top       deskew buffer SRAM, pointers, frame-start records
 msl_rx_demap        top       unpack, slot-to-client lookup with maps A and B
@@ -672,10 +806,10 @@ Clock gates are placed on wide registers that load once per word (pack,
 prefetch, unpack) and on map and FIFO storage rows.
 
 Two latencies are fixed by the architecture and are closed with placement
-and scheduled clock skew, not with pipeline stages: the one-cycle credit
-decision (eight read pointers to the decision register) and the section's
-read (request register in the section, request register in the column,
-SRAM read, section input register).
+and scheduled clock skew, not with pipeline stages. They are the one-cycle
+credit decision (eight read pointers to the decision register) and the
+section's read (request register in the section, request register in the
+column, SRAM read, section input register).
 
 11 Derived sizes, margins and budgets
 =====================================
@@ -724,27 +858,25 @@ The tag queue needs one entry per request in flight, 27 at most, and has
 At the minimum spacing of 36 rounds a frame has 361 blocks. A record lives
 149 blocks, so with a skew within the limit (141 blocks) the frame start of
 the next frame is at least 220 blocks away and has always expired. The
-group therefore pairs only frame starts of one frame. A skew of more than
-one frame less the record life (212 blocks or 271 ns at spacing 36) can pair
-neighbouring frames without an alarm. This is a stated limit of short
-spacings, and at the default spacing it needs a skew above 12.9 us. At
-spacing 36, every skew between 191 ns and 271 ns raises SKEW_ALARM.
+group therefore pairs only frame starts of one frame. The stated limit of
+section 4.3 lies at one frame less the record life, which is 212 blocks
+(271 ns) at spacing 36 and 12.9 us at the default spacing. At spacing 36,
+every skew between 191 ns and 271 ns raises SKEW_ALARM.
 
 11.3 Lane FIFO depth
 --------------------
 
 ``LANE_FIFO_DEPTH`` is 8, and any value from 6 to 16 is accepted. The
-pointers count over the middle ``2 * LANE_FIFO_DEPTH`` codes of a reflected
-Gray code, which is symmetric, so the wrap also changes one bit and the
-depth need not be a power of two. On transmit the lane reads a block in
-every ``tx_clk`` cycle, and a freed entry is written again only after the
-read pointer crosses to the core side (up to 3 core cycles), the framer
-writes it (1 cycle) and the write pointer crosses back (up to 3 lane
-cycles). That loop lasts about 7.3 ns, or 5.7 lane blocks, so 6 entries are
-the least that keep the lane fed. The receive FIFO is read in every core
-cycle in which it is not empty and needs only about 2 entries. Above 6 the
-depth moves only the size (about 264 cells per entry in a partition) and
-the transmit latency, which is equal on every lane.
+reflected Gray code of section 6.7 is symmetric about its middle, so the
+wrap also changes one bit and the depth need not be a power of two. On
+transmit the lane reads a block in every ``tx_clk`` cycle, and a freed entry
+is written again only after the read pointer crosses to the core side (up to
+3 core cycles), the framer writes it (1 cycle) and the write pointer crosses
+back (up to 3 lane cycles). That loop lasts about 7.3 ns, or 5.7 lane
+blocks, so 6 entries are the least that keep the lane fed. The receive FIFO
+is read in every core cycle in which it is not empty and needs only about 2
+entries. Above 6 the depth moves only the size (about 264 cells per entry in
+a partition) and the transmit latency, which is equal on every lane.
 
 11.4 Transmit read margin
 -------------------------
@@ -779,17 +911,20 @@ rst_core_n    48 core cycles, 16 cycles of     beats in flight (24 cycles of lat
                                                28 cycles), and the lane sides of both FIFOs
                                                with their pointer crossings (about 6 lane
                                                cycles)
-rst_cfg_n     8 cfg cycles                     the synchronizer and the slave's read
-                                               pipeline of three stages
+rst_cfg_n     16 core cycles                   the synchronizer and the slave's read
+                                               pipeline of three stages, counted on
+                                               ``core_clk`` because ``cfg_clk`` stops
+                                               while both resets are asserted
 rst_tx_n<s>   16 tx_clk<s> and 16 core cycles  the synchronizers into both domains and the
                                                pointer crossings (about 6 cycles of each
                                                clock)
 rst_rx_n<s>   16 rx_clk<s> and 16 core cycles  as for the transmit lane
 ============= ================================ ===============================================
 
-The lane clocks must run during a core reset for it to clear the lane
-sides. The transmit flush that a lane reset starts (section 6.8) runs on
-its own after ``sts_tx_ready`` falls and does not lengthen the reset.
+The core reset clears the lane sides through their own synchronizers, which
+is why the lane clocks must run during it. The transmit flush that a lane
+reset starts (section 6.8) runs on its own after ``sts_tx_ready`` falls and
+does not lengthen the reset.
 
 11.7 Partition port budgets
 ---------------------------
@@ -1054,12 +1189,10 @@ decision passed is demapped with its own calendar, that outside the
 settling time after a reset a switch is never taken on the acknowledge of an
 earlier request, and that a pending switch completes once faults end.
 
-Two results are part of this specification. After a reset of one end, a
-switch can complete on an acknowledge left from an earlier request, which
-is harmless because every frame is demapped with the C of its own overhead.
-When every overhead of a switch frame is lost, that frame is demapped with
-the old calendar (section 8.2). The model leaves out the cycle timing, the
-spacing, the skew between sections and the tag queue.
+Its two findings, a switch completed on an old acknowledge after a reset and
+a switch frame demapped with the old calendar when all its overhead is lost,
+are stated in sections 8.1 and 8.2. The model leaves out the cycle timing,
+the spacing, the skew between sections and the tag queue.
 
 16.3 Checks of the project's own
 --------------------------------
