@@ -665,6 +665,300 @@ is demapped correctly when at least one section's overhead is good. When
 every overhead of the switch frame fails, that frame is demapped with the
 previous calendar. This is a stated limit.
 
+8.3 Model check of the switchover
+---------------------------------
+
+The calendar switchover handshake is checked with an explicit-state model
+in Murphi (``model/switchover/switchover.m``), which Rumur turns into a
+verifier. The model holds two link ends, A and B. Each end has a
+transmitter with the states IDLE, REQUEST and WAIT_CA_LOW, and a receiver
+that decides C, CR and CA once per frame. A's transmitter feeds B's
+receiver over sections 0 and 1, and B feeds A in the same way.
+
+8.3.1 Model
+~~~~~~~~~~~
+
+Frames are atomic messages on a link of one frame per direction. A
+transmitter can be part way through its next frame while the link is full,
+so two frames can be in flight in each direction. The transmitter fixes C,
+CR and CA at the frame start and the data is mapped at the frame end. An
+acknowledge decided while a frame is being sent therefore falls between
+the two.
+
+Every section of a frame carries the same C, CR and CA, so the receiver
+only needs to know the lowest section whose overhead passed its CRC. A
+frame therefore arrives with one of three outcomes: section 0 passed,
+section 0 failed and section 1 passed, or both failed. Overhead errors and
+resets of either end can occur at any step until a single step ends them
+for good. Software can request a switch at either end at any time.
+
+The model is built from the following rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Rule
+     - Step
+   * - switch request
+     - Software request, accepted in IDLE
+   * - frame start
+     - Switch on a decided CA in REQUEST, then C, CR and CA fixed for the frame
+   * - frame end
+     - Data mapped with the calendar in use, frame placed on the link
+   * - frame received
+     - Receive decision, demapping and the exit from WAIT_CA_LOW
+   * - reset
+     - Reset of one end
+   * - faults end
+     - Overhead errors and resets stop
+
+8.3.2 Decisions
+~~~~~~~~~~~~~~~
+
+The handshake leaves the points below open. The model decides them as
+shown, and the calendar RTL must make the same choices.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Point
+     - Decision
+   * - Exit from REQUEST
+     - The transmitter samples the decided CA at its frame start. A CA that
+       rises and falls again between two frame starts is not acted on.
+   * - Exit from WAIT_CA_LOW
+     - Taken at the receive decision that gives CA=0, without waiting for a
+       frame start.
+   * - Realignment
+     - The receiver aligns on the first frame with a passing overhead. The
+       lock count is not modelled. A good frame discarded before lock looks
+       the same as a frame whose overhead failed on every section.
+   * - Frames before alignment
+     - Discarded. They are neither decided nor demapped.
+   * - Own frame at a reset
+     - The frame that the reset end was sending is never delivered.
+   * - Far frame at a reset
+     - The frame that the far end started before the reset reaches the
+       reset end with its overhead lost.
+   * - Rejected request
+     - Not modelled, because it changes no state.
+
+8.3.3 Properties
+~~~~~~~~~~~~~~~~
+
+Each property is an assertion at the step where it applies, so a
+violation names the step. The properties are listed below with the message
+that the verifier prints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Property
+     - Check
+   * - Ownership
+     - Each transmitter holds exactly one calendar, and at the frame end it
+       must equal the C fixed at the frame start ("calendar changed within
+       a frame").
+   * - Data
+     - A frame that reaches an aligned receiver with at least one passing
+       overhead must be demapped with the calendar that its data was mapped
+       with ("frame demapped with the wrong calendar").
+   * - Acknowledge
+     - A switch must be taken on an acknowledge of the end's current
+       request ("switch taken on the acknowledge of an earlier request").
+       Every CR and CA in flight carries a mark that is cleared when a new
+       request is accepted. After a reset the check is suspended until
+       neither end has a switch pending and no CR or CA is left on the link
+       (see 8.3.4).
+   * - Order
+     - Frames carry a sequence number that the receiver checks ("frame
+       received out of order"). Decisions are made in the receive step, so
+       they follow the frames.
+   * - Deadlock
+     - Rumur reports any reachable state without an enabled rule.
+   * - Progress
+     - From every reachable state, a state must be reachable in which
+       faults have ended and neither end has a switch pending.
+
+Rumur's liveness property means that a matching state is reachable from
+every reachable state. It is not a check under fairness, and it bounds no
+number of frames, because the model has no time. Faults cannot return once
+they have ended, so a switch pending at that point must complete through
+the handshake and not through a reset. On a finite model the result also
+means that a run which picks among enabled steps at random reaches such a
+state with probability one.
+
+Four cover statements must each be hit, or the run fails. They show that
+the model reaches requests at both ends at once, a switch completed in both
+directions, a frame demapped with the old calendar, and a switch taken on a
+stale acknowledge.
+
+8.3.4 Counterexamples
+~~~~~~~~~~~~~~~~~~~~~
+
+The model passes with two exemptions, which are limits of the handshake as
+specified. A variant of the model without the exemption fails for each of
+them, and its log keeps the counterexample. The traces are written out as
+testbench cases SW1 to SW5 in ``tests/cases/switchover_counterexamples.txt``.
+The limits found are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - Case
+     - Variant
+     - Result
+   * - SW1
+     - lost_switch_frame
+     - When the overhead of the switch frame fails on every section, the
+       receiver keeps the old C and demaps that frame with the old
+       calendar. The next frame with a passing overhead is demapped
+       correctly.
+   * - SW2
+     - lost_frame_after_reset
+     - A reset returns the end's transmitter to map A without a handshake.
+       The far receiver follows at the next frame with a passing overhead.
+       If the overhead of that frame fails on every section, it is
+       demapped with the old calendar, as in SW1.
+   * - SW3
+     - stale_ack
+     - A CR sent before a reset can still be on the link, or held by the
+       far receiver, when the reset end makes a new request. The far end's
+       CA for the old request then completes the new one.
+   * - SW4
+     - stale_ack_far_end
+     - The reset end sends CA=0 while its receiver is not aligned. A far
+       end in WAIT_CA_LOW takes this as the end of its handshake. The reset
+       end can then align on an old CR=1 and acknowledge it, which
+       completes the far end's next request early.
+   * - SW5
+     - stale_ack_gated
+     - Accepting a request only while the local receiver is aligned with
+       CA=0 does not remove SW3.
+
+SW1 and SW2 are accepted as a known limit. They corrupt one frame of each
+client whose slots moved, and only when the overhead of that one frame
+fails on all eight sections. The data property therefore covers frames with at least
+one passing overhead. Software at a reset end must expect map A in use
+after the reset.
+
+SW3 to SW5 are accepted as a known limit because every frame carries C and
+the receiver follows it, so the data is not affected. For a while after a
+reset, CA no longer means that the far end has seen this request. That
+window lasts until every CR and CA level sent before the reset has been
+replaced, which the model cannot express in frames. If CA must keep that
+meaning, the overhead needs a request number.
+
+Five broken variants show that each property can fail. The testbench cases
+SW6 to SW10 follow their traces. The variants and the properties they
+violate are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 42 30
+
+   * - Case
+     - Variant
+     - Change
+     - Violation
+   * - SW6
+     - rx_section0
+     - Receiver decides from section 0 only
+     - Data
+   * - SW7
+     - flip_on_ack
+     - Calendar switched when CA is decided, not at the frame start
+     - Ownership
+   * - SW8
+     - no_flush
+     - Frames in flight are kept across a reset of the receiving end
+     - Order
+   * - SW9
+     - defer_to_far
+     - An end in REQUEST waits while it sees the far end's CR
+     - Progress, when requests collide
+   * - SW10
+     - rx_needs_align
+     - Receiver takes frames only while aligned
+     - Deadlock
+
+8.3.5 Omissions
+~~~~~~~~~~~~~~~
+
+The model leaves out the following.
+
+* Time. The frame period, lane delay, section skew and receive lock count
+  are absent, so no result is given in frames or nanoseconds.
+* Overhead fields other than C, CR and CA, and the CRC itself. A failed
+  CRC is one of the receive outcomes.
+* Section pairing. Frames are atomic, so sections from different frames
+  are never paired. The skew alarm covers that case.
+* Map contents. A calendar is only named A or B, and rewriting the
+  inactive map is not modelled.
+* Status bits and the rejected-request flag.
+* More than two sections. The receive rule depends only on the lowest
+  passing section, so two sections give every case of it.
+* A link of two frames per direction. With a depth of two the safety
+  properties held (see 8.3.6), but the liveness proof had not finished
+  after 30 minutes. The run therefore uses a depth of one.
+
+8.3.6 Run figures
+~~~~~~~~~~~~~~~~~
+
+The model runs outside CI with the command below. It generates the
+verifier with Rumur 2025.02.02 for 4 threads with stuck-state detection,
+compiles it with ``gcc -O2 -mcx16`` and fails on any violation, unhit cover
+or time-out of 300 s.
+
+.. code-block:: sh
+
+   make -C model/switchover run mutants limits
+
+The results of the runs are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 18 18 10 14
+
+   * - Run
+     - Depth
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - run, all properties
+     - 1
+     - 1,608,810
+     - 9,685,215
+     - 37 s
+     - No error
+   * - safety only, without liveness
+     - 2
+     - 82,244,862
+     - 565,653,039
+     - 436 s
+     - No error
+   * - mutants, five variants
+     - 1
+     -
+     -
+     -
+     - Each fails as listed
+   * - limits, five variants
+     - 1
+     -
+     -
+     -
+     - Each fails as listed
+
+The three targets together take 105 s on 4 threads. The depth-two run is
+not part of any target. It was run once by hand on a copy of the model with
+``DEPTH`` set to 2 and the liveness property removed.
+
 9 Registers
 ===========
 

@@ -1,0 +1,177 @@
+# ============================================================================
+# Makefile : Lahn-MSL implementation flow and checks
+# ============================================================================
+
+SHELL           := /bin/bash
+.SHELLFLAGS     := -o pipefail -c
+.DEFAULT_GOAL   := ci-flow
+
+NUM_CORES       ?= 4
+LANE_FIFO_DEPTH ?= $(shell sed -n 's/^ *parameter int LANE_FIFO_DEPTH *= *\([0-9]*\).*/\1/p' rtl/msl_section.sv)
+
+FLOW_HOME       ?= /opt/orfs/flow
+export FLOW_HOME
+
+FLOW_DIR        := build/flow
+RTL_FILES       := $(sort $(wildcard rtl/*.sv))
+
+# The platform overwrites a list set in a config file, so the whole list is
+# given on the command line. DFFHQx4 has no scan twin.
+DONT_USE_CELLS  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS            := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+                   LANE_FIFO_DEPTH=$(LANE_FIFO_DEPTH)
+
+.PHONY: FORCE
+FORCE:
+
+# ============================================================================
+# Stage records
+# ============================================================================
+# A stage reruns when the hash of its inputs changes, not when their dates
+# do. $(1) is the record, $(2) the record of the stage before, $(3) the
+# input files and $(4) the settings.
+define stage_inputs
+$(FLOW_DIR)/$(1).hash: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ echo '$(4)'; cat $(2) $(3); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+# ============================================================================
+# Level flow
+# ============================================================================
+# $(1) is the level. Synthesis, floorplan, placement and the placed report
+# each keep their database under $(FLOW_DIR)/$(1), as the flow names them.
+#
+# The constraints are copied in again ahead of the floorplan, so that a
+# change to them reruns the floorplan and not synthesis. The timer's own copy
+# after the floorplan loses every exception on a flop that the scan swap
+# rebuilt, so the project's file replaces it.
+define level_flow
+$(1)_DIR     := $(FLOW_DIR)/$(1)
+$(1)_RESULTS := $(FLOW_DIR)/$(1)/results/asap7/$(1)/base
+$(1)_LOGS    := $(FLOW_DIR)/$(1)/logs/asap7/$(1)/base
+$(1)_SDC     := flow/$(1)/constraints/func.sdc
+$(1)_ORFS    := $(ORFS) DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(FLOW_DIR)/$(1)
+
+$(FLOW_DIR)/$(1)/synth.done: $(FLOW_DIR)/$(1)/synth.hash
+	rm -f $$($(1)_RESULTS)/clock_period.txt
+	$$($(1)_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	touch $$@
+
+$(FLOW_DIR)/$(1)/floorplan.done: $(FLOW_DIR)/$(1)/floorplan.hash $(FLOW_DIR)/$(1)/synth.done
+	cp $$($(1)_SDC) $$($(1)_RESULTS)/1_2_yosys.sdc
+	$$($(1)_ORFS) do-1_synth do-2_1_floorplan
+	cp $$($(1)_SDC) $$($(1)_RESULTS)/2_1_floorplan.sdc
+	$$($(1)_ORFS) do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn \
+	  do-2_floorplan do-2_floorplan.sdc
+	touch $$@
+
+$(FLOW_DIR)/$(1)/place.done: $(FLOW_DIR)/$(1)/place.hash $(FLOW_DIR)/$(1)/floorplan.done
+	$$($(1)_ORFS) do-place
+	touch $$@
+
+$(FLOW_DIR)/$(1)/report.done: $(FLOW_DIR)/$(1)/report.hash $(FLOW_DIR)/$(1)/place.done
+	$$($(1)_ORFS) run RUN_SCRIPT=flow/common/report_place.tcl RUN_LOG_NAME_STEM=3_report
+	touch $$@
+
+.PHONY: check-flow-$(1)
+check-flow-$(1): $(FLOW_DIR)/$(1)/report.done
+	@! grep -H -E "WARNING STA-[0-9]+\] ((port|pin|instance|net|clock|cell|lib cell|library) '[^']*' not found|no valid objects)" \
+	  $$($(1)_LOGS)/2_1_floorplan.log $$($(1)_LOGS)/3_report.log
+	@grep -q '^== check_setup' $$($(1)_LOGS)/3_report.log
+	@! sed -n '/^== check_setup/,/^== check_placement/p' $$($(1)_LOGS)/3_report.log \
+	  | grep -E 'unconstrained|no clock|multiple clocks|loop|generated clock'
+	@grep -q '^placement violations: 0$$$$' $$($(1)_LOGS)/3_report.log
+	@! grep -H -E '(ERROR|WARNING) (PSM|PDN)-[0-9]+' $$($(1)_LOGS)/2_4_floorplan_pdn.log $$($(1)_LOGS)/3_report.log
+	@echo "check-flow-$(1): passed"
+
+.PHONY: check-floorplan-$(1)
+check-floorplan-$(1): $(FLOW_DIR)/$(1)/place.done
+	$$($(1)_ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+endef
+
+COMMON_SYNTH     := $(RTL_FILES) flow/common/config.mk
+COMMON_FLOORPLAN := flow/common/scan_swap.tcl
+COMMON_PLACE     := flow/common/scan_stitch.tcl
+
+# ============================================================================
+# msl_section
+# ============================================================================
+$(eval $(call level_flow,msl_section))
+
+$(eval $(call stage_inputs,msl_section/synth,, \
+  $(COMMON_SYNTH) flow/msl_section/config.mk, \
+  LANE_FIFO_DEPTH=$(LANE_FIFO_DEPTH) DONT_USE_CELLS=$(DONT_USE_CELLS)))
+$(eval $(call stage_inputs,msl_section/floorplan,$(FLOW_DIR)/msl_section/synth.hash, \
+  $(COMMON_FLOORPLAN) $(msl_section_SDC) flow/msl_section/floorplan.tcl flow/msl_section/pdn.tcl,))
+$(eval $(call stage_inputs,msl_section/place,$(FLOW_DIR)/msl_section/floorplan.hash, \
+  $(COMMON_PLACE) flow/msl_section/pins.tcl,))
+$(eval $(call stage_inputs,msl_section/report,$(FLOW_DIR)/msl_section/place.hash, \
+  flow/common/report_place.tcl,))
+$(eval $(call stage_inputs,msl_section/views,$(FLOW_DIR)/msl_section/place.hash, \
+  flow/common/write_views.tcl,))
+
+.PHONY: synth-section floorplan-section place-section views-section
+
+synth-section: $(msl_section_DIR)/synth.done
+floorplan-section: $(msl_section_DIR)/floorplan.done
+place-section: $(msl_section_DIR)/report.done
+views-section: $(msl_section_DIR)/views.done
+
+# Abstract and timing views for the top, one corner a session, from the
+# placed partition until the routed one takes over
+$(msl_section_DIR)/views.done: $(msl_section_DIR)/views.hash $(msl_section_DIR)/place.done
+	for corner in slow fast; do \
+	  $(msl_section_ORFS) run RUN_SCRIPT=flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    VIEW_CORNER=$$corner VIEW_SOURCE=3_place VIEW_DIR=$(msl_section_DIR)/views TIMING_VIEWS=1 \
+	    || exit 1; \
+	done
+	touch $@
+
+# ============================================================================
+# msl_top
+# ============================================================================
+$(eval $(call level_flow,msl_top))
+
+$(eval $(call stage_inputs,msl_top/synth,$(FLOW_DIR)/msl_section/views.hash, \
+  $(COMMON_SYNTH) flow/msl_top/config.mk, \
+  DONT_USE_CELLS=$(DONT_USE_CELLS)))
+$(eval $(call stage_inputs,msl_top/floorplan,$(FLOW_DIR)/msl_top/synth.hash, \
+  $(COMMON_FLOORPLAN) $(msl_top_SDC) flow/msl_top/plan.tcl flow/msl_top/floorplan.tcl \
+  flow/msl_top/macros.tcl flow/msl_top/pdn.tcl,))
+$(eval $(call stage_inputs,msl_top/place,$(FLOW_DIR)/msl_top/floorplan.hash, \
+  $(COMMON_PLACE) flow/msl_top/pins.tcl flow/msl_top/scan_stitch.tcl,))
+$(eval $(call stage_inputs,msl_top/report,$(FLOW_DIR)/msl_top/place.hash, \
+  flow/common/report_place.tcl,))
+
+.PHONY: synth-top floorplan-top place-top
+
+$(msl_top_DIR)/synth.done: $(msl_section_DIR)/views.done
+
+synth-top: $(msl_top_DIR)/synth.done
+floorplan-top: $(msl_top_DIR)/floorplan.done
+place-top: $(msl_top_DIR)/report.done
+
+# ============================================================================
+# Checks
+# ============================================================================
+.PHONY: check-floorplan early-section ci-flow
+
+check-floorplan: check-floorplan-msl_section
+
+early-section: $(msl_section_DIR)/place.done
+	signoff run signoff/msl_section.toml --early $(msl_section_RESULTS)/3_place.odb
+
+# The partition through placement, held to its constraints, floorplan and
+# scan targets
+ci-flow: check-flow-msl_section check-floorplan-msl_section early-section
+
+# ============================================================================
+# Switchover model check (outside CI)
+# ============================================================================
+.PHONY: model
+model:
+	$(MAKE) -C model/switchover run mutants limits
