@@ -199,11 +199,23 @@
       "model/msl_model_pkg.sv",
       "tb/msl_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=skew",
+      "+test=reset_core",
+      "+test=reset_lanes",
+      "+test=reset_cfg_and_all",
+      "+test=errors",
+      "+test=switch",
+      "+test=rx_phases",
+      "+test=tx_collide",
+      "+test=cfg_events",
+      "+test=tx_fast"
     ],
     "timescale": "1ns/1ps"
   },

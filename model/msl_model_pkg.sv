@@ -12,7 +12,6 @@ package msl_model_pkg;
   localparam int CLIENTS         = 16;
   localparam int SPACING_RESET   = 1023;
   localparam int SPACING_LOWEST  = 36;
-  localparam int MISSES_TO_LOSE  = 3;
   localparam int ROUTER_LATENCY_MIN = 2;
   localparam int ROUTER_LATENCY_MAX = 24;
 
@@ -21,8 +20,8 @@ package msl_model_pkg;
   localparam logic [7:0]  TYPE_IDLE     = 8'h1E;
   localparam logic [7:0]  TYPE_OVERHEAD = 8'h4B;
   localparam logic [3:0]  O_CODE        = 4'h5;
-  localparam logic [65:0] PAD_BLOCK     = {2'b10, 56'h0, 8'h1E};
-  localparam logic [65:0] ERROR_BLOCK   = {2'b10, {8{7'h1E}}, 8'h1E};
+  localparam logic [65:0] PAD_BLOCK     = {SYNC_CONTROL, 56'h0, TYPE_IDLE};
+  localparam logic [65:0] ERROR_BLOCK   = {SYNC_CONTROL, {8{7'h1E}}, TYPE_IDLE};
 
   // ==========================================================================
   // Register map
@@ -56,6 +55,8 @@ package msl_model_pkg;
   localparam int TX_B = 1;
   localparam int RX_A = 2;
   localparam int RX_B = 3;
+
+  localparam logic [11:0] MAP_BASE [4] = '{ADDR_TX_MAP_A, ADDR_TX_MAP_B, ADDR_RX_MAP_A, ADDR_RX_MAP_B};
 
   // EVENTS bits
   localparam int EV_SKEW_ALARM     = 0;
@@ -272,8 +273,8 @@ package msl_model_pkg;
       if (address <= ADDR_TX_MGMT) return 1;
       if (address >= ADDR_PHY && address < ADDR_CRC_COUNT + 32) return 1;
       for (int m = 0; m < 4; m++) begin
-        base = int'(ADDR_TX_MAP_A) + m * 12'h200;
-        if (address >= base && address < base + 4 * GROUP_SLOTS) return 1;
+        base = int'(MAP_BASE[m]);
+        if (int'(address) >= base && int'(address) < base + 4 * GROUP_SLOTS) return 1;
       end
       return 0;
     endfunction
@@ -285,8 +286,8 @@ package msl_model_pkg;
       slot = 0;
       for (int m = 0; m < 4; m++) begin
         int base;
-        base = int'(ADDR_TX_MAP_A) + m * 12'h200;
-        if (address >= base && address < base + 4 * GROUP_SLOTS) begin
+        base = int'(MAP_BASE[m]);
+        if (int'(address) >= base && int'(address) < base + 4 * GROUP_SLOTS) begin
           slot = (int'(address) - base) / 4;
           return m;
         end
@@ -510,8 +511,9 @@ package msl_model_pkg;
       return state != SWITCH_IDLE;
     endfunction
 
-    // CR values decided from early to late around a frame start
-    function void acknowledge_values(input longint cycle, output bit may_be_0, output bit may_be_1);
+    // CR values that the receive side decided around a frame start, which
+    // the frame sends back as CA
+    function void sent_acknowledge(input longint cycle, output bit may_be_0, output bit may_be_1);
       decision_t last;
       last     = 0;
       may_be_0 = 0;
@@ -529,30 +531,49 @@ package msl_model_pkg;
         may_be_0 = 1;
     endfunction
 
+    // CA values that the receive side may hold at a frame start, counting
+    // only decisions made since the request
+    function void received_acknowledge(input longint cycle, output bit may_be_0, output bit may_be_1);
+      decision_t last;
+      last     = 0;
+      may_be_0 = 0;
+      may_be_1 = 0;
+      foreach (decisions[i]) begin
+        if (decisions[i].cycle <= request_cycle) continue;
+        if (decisions[i].cycle <= cycle - WINDOW) last = decisions[i].value;
+        else if (decisions[i].cycle <= cycle + 2) begin
+          if (decisions[i].value.ca) may_be_1 = 1;
+          else may_be_0 = 1;
+        end
+      end
+      if (last.ca) may_be_1 = 1;
+      else may_be_0 = 1;
+    endfunction
+
     // Checks the fields of the frame that starts with the request at cycle.
     // Returns an empty string when they are allowed.
     function string frame(input longint cycle, input logic c, input logic cr, input logic ca);
-      bit   ca_0;
-      bit   ca_1;
+      bit   sent_0;
+      bit   sent_1;
+      bit   taken_0;
+      bit   taken_1;
       bit   acknowledged_early;
       bit   acknowledged_late;
       string problem;
       problem = "";
 
-      acknowledge_values(cycle, ca_0, ca_1);
-      if ((ca && !ca_1) || (!ca && !ca_0))
+      sent_acknowledge(cycle, sent_0, sent_1);
+      if ((ca && !sent_1) || (!ca && !sent_0))
         problem = $sformatf("CA %0d differs from the CR that the receive side decided", ca);
 
+      // The frame start samples the decided CA
       settle(cycle - WINDOW);
       acknowledged_early = 0;
       acknowledged_late  = 0;
       if (state == SWITCH_REQUEST) begin
-        foreach (decisions[i]) begin
-          if (decisions[i].cycle > request_cycle && decisions[i].value.ca) begin
-            if (decisions[i].cycle <= cycle - WINDOW) acknowledged_early = 1;
-            if (decisions[i].cycle <= cycle + 2) acknowledged_late = 1;
-          end
-        end
+        received_acknowledge(cycle, taken_0, taken_1);
+        acknowledged_early = taken_1 && !taken_0;
+        acknowledged_late  = taken_1;
       end
 
       if (c != calendar) begin
@@ -567,7 +588,7 @@ package msl_model_pkg;
         if (cr) problem = "CR still set in the frame that changes C";
       end else begin
         if (acknowledged_early)
-          problem = $sformatf("C stayed %0d after the receive side decided CA = 1", c);
+          problem = $sformatf("C stayed %0d with CA = 1 decided at the frame start", c);
         if (state == SWITCH_REQUEST && !cr && request_cycle <= cycle - WINDOW)
           problem = "CR clear while a switch is requested";
         if (state == SWITCH_REQUEST && cr && request_cycle > cycle + 2)
@@ -629,6 +650,7 @@ package msl_model_pkg;
     bit              lane_oh_sent  [SECTIONS];
     bit              lane_flush    [SECTIONS];
     bit              lane_lost     [SECTIONS];
+    bit              lane_leftover [SECTIONS];
     longint          lane_checked  [SECTIONS];
     real             lane_start_ps [SECTIONS];
 
@@ -664,6 +686,7 @@ package msl_model_pkg;
         lane_oh_sent[s]  = 0;
         lane_flush[s]    = 1;
         lane_lost[s]     = 0;
+        lane_leftover[s] = 0;
         lane_checked[s]  = 0;
         lane_start_ps[s] = 0.0;
         phy_before[s]    = 0;
@@ -721,6 +744,37 @@ package msl_model_pkg;
 
     function void core_reset();
       calendar = 0;
+    endfunction
+
+    // The prefetch and framer of section s keep their entries through its
+    // own lane reset, so they may go out on the lane until the flush.
+    function void lane_reset_ended(input int s);
+      lane_leftover[s] = 1;
+    endfunction
+
+    // Continues the stopped stream of lane s from a later request
+    function bit leftover_block(input int s, input logic [65:0] block, input longint cycle,
+                                output byte kind, output int unsigned id);
+      int unsigned r;
+      for (r = lane_next[s]; r < lane_next[s] + 64 && known(r); r++) begin
+        if (requests[r % REQUESTS].epoch != lane_epoch[s]) break;
+        if (requests[r % REQUESTS].frame_start == r && overhead_candidate(block)) begin
+          check_overhead(s, block, r, cycle);
+          lane_next[s]    = r;
+          lane_oh_sent[s] = 1;
+          kind = KIND_OVERHEAD;
+          id   = r;
+          return 1;
+        end
+        if (block == sent_block(r, s)) begin
+          lane_next[s]    = r + 1;
+          lane_oh_sent[s] = 0;
+          kind = KIND_DATA;
+          id   = r;
+          return 1;
+        end
+      end
+      return 0;
     endfunction
 
     // One request seen on the port; returns its id
@@ -841,9 +895,13 @@ package msl_model_pkg;
         return;
       end
 
+      // The first overhead of a new start ends whatever the lane was doing
+      first = epoch_first[epoch % 1024];
+      if (lane_flush[s] && epoch > lane_epoch[s] && known(first) && overhead_candidate(block))
+        lane_running[s] = 0;
+
       if (!lane_running[s]) begin
         if (block == ERROR_BLOCK) return;
-        first = epoch_first[epoch % 1024];
         if (epoch > lane_epoch[s] && known(first) && overhead_candidate(block)) begin
           check_overhead(s, block, first, cycle);
           lane_running[s]  = 1;
@@ -852,9 +910,14 @@ package msl_model_pkg;
           lane_oh_sent[s]  = 1;
           lane_flush[s]    = 0;
           lane_lost[s]     = 0;
+          lane_leftover[s] = 0;
           lane_start_ps[s] = now_ps;
           kind = KIND_OVERHEAD;
           id   = first;
+          return;
+        end
+        if (lane_leftover[s] && lane_flush[s] && leftover_block(s, block, cycle, kind, id)) begin
+          lane_running[s] = 1;
           return;
         end
         if (!lane_lost[s])
@@ -961,7 +1024,6 @@ package msl_model_pkg;
     int                switches;
     longint            expect_frame;
     int unsigned       align_frame;
-    longint            align_cycle;
     real               align_spread_ns;
     longint            unaligned_from;
     logic [15:0]       mgmt_taken [SECTIONS];
@@ -991,7 +1053,6 @@ package msl_model_pkg;
       switches        = 0;
       expect_frame    = -1;
       align_frame     = 0;
-      align_cycle     = -1;
       align_spread_ns = 0.0;
       unaligned_from  = -1;
       mgmt_changed    = 0;
@@ -1099,17 +1160,17 @@ package msl_model_pkg;
       if (expect_frame >= 0 && longint'(frame) != expect_frame)
         problems.push_back($sformatf("realigned at frame %0d, expected frame %0d", frame, expect_frame));
       expect_frame    = -1;
+      decided.cr      = 0;
+      decided.ca      = 0;
       align_spread_ns = (latest - earliest) / 1000.0;
       align_frame     = frame;
-      align_cycle     = cycle;
       tracking        = 1;
 
-      // A frame sent before the far end restarted can still come through,
-      // and its stream will end without warning.
-      if (!phantom || tx.request(frame).epoch > phantom_epoch) begin
-        phantom    = 0;
-        realign_ok = 0;
-      end
+      // After the far end restarts, a framer still locked to the old
+      // positions can pair with the new frames until it misses three
+      // overheads, so the phantom period ends only once a frame of the new
+      // stream has been followed into the next.
+      if (!phantom) realign_ok = 0;
       aligns++;
       if (unaligned_from >= 0) switchover.unaligned(unaligned_from, cycle);
       unaligned_from  = -1;
@@ -1161,6 +1222,10 @@ package msl_model_pkg;
       why    = difference(id, begins ? frame_decision(id).c : decided.c, data, client, used, error);
       if (why == "") begin
         if (begins) accept_frame(id, cycle);
+        if (begins && phantom && tx.request(id).epoch > phantom_epoch) begin
+          phantom    = 0;
+          realign_ok = 0;
+        end
         flagged += $countones(error);
         next_id++;
         last_id = id;

@@ -1,0 +1,900 @@
+// ============================================================================
+// msl_tb_runs.svh : the bench runs, one per +test name
+// ============================================================================
+
+  // ==========================================================================
+  // workload
+  // ==========================================================================
+  // Default spacing with lanes locked 2:3 to the core. The throughput window
+  // is one frame's worth of requests and one frame of beats after alignment.
+  task automatic run_workload();
+    longint deadline;
+    watchdog_ns = 60000;
+    clocks_locked();
+    for (int s = 0; s < SECTIONS; s++) delay_blocks[s] = random.range(2, 9);
+    power_on();
+    program_block(SPACING_RESET);
+    measure_on = 1'b1;
+    enable_block();
+    wait_aligned(3.0, "workload");
+
+    deadline = cycle + 2 * frame_cycles();
+    while ((tx_figure == 0.0 || rx_figure == 0.0) && cycle < deadline) @(negedge core_clk);
+    if (tx_figure == 0.0 || rx_figure == 0.0) fail("throughput window did not close");
+    $display("FIGURE tx_blocks_per_cycle %.4f", tx_figure);
+    $display("FIGURE rx_blocks_per_cycle %.4f", rx_figure);
+
+    expect_flowing("workload");
+    expect_running();
+    expect_skew(6);
+    expect_events(13'h0);
+    expect_crc_counts();
+    expect_received_overhead();
+    expect_switch_state(1'b0, 1'b0, 1'b0);
+  endtask
+
+  // ==========================================================================
+  // skew
+  // ==========================================================================
+  // Lanes delayed in a random order across the spread; the receive resets
+  // are released in the reverse order, latest lane first.
+  task automatic spread_lanes(input int order [SECTIONS], input real spread_ns);
+    for (int position = 0; position < SECTIONS; position++)
+      set_lane_delay(order[position], 2500.0 + real'(position) * spread_ns * 1000.0 / 7.0);
+  endtask
+
+  task automatic run_skew();
+    int          order [SECTIONS];
+    int          aligns;
+    longint      beats;
+    logic [31:0] status;
+    watchdog_ns = 40000;
+    clocks_free(37.0);
+    for (int s = 0; s < SECTIONS; s++) order[s] = s;
+    order.shuffle();
+    spread_lanes(order, 180.0);
+
+    bring_up(SPACING_LOWEST, 1'b1);
+    wait_transmit_started(2.0, "skew bring-up");
+    wait_frames(1.0);
+    for (int position = SECTIONS - 1; position >= 0; position--) begin
+      rst_rx_n[order[position]] = 1'b1;
+      wait_core(290);
+    end
+    wait_aligned(6.0, "180 ns of skew");
+    wait_frames(2.0);
+    expect_skew(6);
+    expect_running();
+    expect_events(13'h0);
+    expect_flowing("180 ns of skew");
+
+    // Beyond the record expiry
+    rst_rx_n = 8'h00;
+    receive_disturbed(1'b0);
+    spread_lanes(order, 250.0);
+    wait_core(40);
+    rst_rx_n = 8'hFF;
+    wait_frames(3.0);
+    clear_events();
+    beats = rx_beats;
+    aligns = receive.aligns;
+    wait_frames(3.0);
+    if (rx_beats != beats || receive.aligns != aligns) fail("group aligned with 250 ns of skew");
+    expect_events(13'(1 << EV_SKEW_ALARM));
+    axi_read(ADDR_STATUS, status);
+    if (status[8:0] != 9'h0FF) fail($sformatf("STATUS %h with 250 ns of skew, expected lock FF and not aligned", status));
+  endtask
+
+  // ==========================================================================
+  // reset_core
+  // ==========================================================================
+  task automatic core_reset_in_traffic(input int latency);
+    logic [31:0] value;
+    router_latency = latency;
+    wait_core(40);
+
+    @(negedge core_clk);
+    rst_core_n = 1'b0;
+    core_reset_asserted();
+    axi_read(ADDR_GROUP, value);
+    if (value != 32'(regs.group)) fail($sformatf("GROUP reads %h during core reset", value));
+    while (cycle < core_reset_from + CORE_RESET_CYCLES - 1) @(negedge core_clk);
+
+    // Router beats from the cycle of release until the first request
+    // answer nothing, so the block must drop them all.
+    filler_first = cycle + 1;
+    filler_last  = cycle + 4;
+    @(negedge core_clk);
+    rst_core_n = 1'b1;
+    release_if_free();
+
+    wait_core(24);
+    expect_events(13'h0);
+    expect_crc_counts();
+    wait_transmit_started(2.0, "after core reset");
+    wait_core(40);
+    router_latency = base_latency;
+    wait_aligned(5.0, "after core reset");
+    wait_frames(1.0);
+    expect_running();
+    expect_switch_state(1'b0, 1'b0, 1'b0);
+    expect_known(ADDR_CONTROL);
+    expect_known(ADDR_GROUP);
+    expect_known(ADDR_TX_MAP_A + 12'(4 * random.range(0, GROUP_SLOTS - 1)));
+    expect_known(ADDR_RX_MAP_B + 12'(4 * random.range(0, GROUP_SLOTS - 1)));
+    expect_events(13'h0);
+    expect_flowing("after core reset");
+  endtask
+
+  task automatic run_reset_core();
+    watchdog_ns = 40000;
+    clocks_free(-23.0);
+    for (int s = 0; s < SECTIONS; s++) delay_blocks[s] = random.range(2, 9);
+    bring_up(SPACING_LOWEST);
+    wait_frames(1.5);
+    core_reset_in_traffic(ROUTER_LATENCY_MAX);
+    wait_core(random.range(0, 600));
+    core_reset_in_traffic(0);
+
+    // A switch still completes after the receiver realigned on its own
+    calendar_switch(8'h00, 1'b0, 1'b0);
+  endtask
+
+  // ==========================================================================
+  // reset_lanes
+  // ==========================================================================
+  localparam logic [12:0] EVENTS_FROM_RESTART = 13'((1 << EV_LOCK_LOSS) | (1 << EV_OH_MISSING) |
+                                                    (1 << EV_ALIGN_LOST) | (1 << EV_TX_UNDERFLOW) |
+                                                    (1 << EV_SKEW_ALARM));
+
+  task automatic run_reset_lanes();
+    int     order [SECTIONS];
+    int     aligns;
+    longint skew_cycles;
+    watchdog_ns = 60000;
+    clocks_free(13.0);
+    for (int s = 0; s < SECTIONS; s++) begin
+      delay_blocks[s] = random.range(2, 9);
+      order[s] = s;
+    end
+    order.shuffle();
+    bring_up(SPACING_LOWEST);
+    wait_frames(1.0);
+
+    // Each transmit lane alone
+    for (int n = 0; n < SECTIONS; n++) begin
+      aligns = receive.aligns;
+      wait_core(random.range(0, 400));
+      tx_lane_reset(order[n]);
+      wait_transmit_started(2.0, $sformatf("after transmit reset of lane %0d", order[n]));
+      expect_lanes_together();
+      if (n == 0 || n == SECTIONS - 1) begin
+        wait_realigned(aligns, 9.0, $sformatf("after transmit reset of lane %0d", order[n]));
+        wait_frames(1.0);
+        expect_skew(6);
+        skew_cycles = longint'(receive.align_spread_ns * 1000.0 / core_period_ps);
+        if (skew_cycles >= 60) fail($sformatf("skew of %0d cycles after a transmit restart", skew_cycles));
+        expect_flowing($sformatf("after transmit reset of lane %0d", order[n]));
+      end else begin
+        wait_frames(0.5);
+      end
+    end
+    expect_events(13'h0, EVENTS_FROM_RESTART);
+    clear_events();
+
+    // Each receive lane alone: one asserted 30 blocks into a frame, the
+    // others released onto an overhead
+    order.shuffle();
+    for (int n = 0; n < SECTIONS; n++) begin
+      aligns = receive.aligns;
+      wait_core(random.range(0, 300));
+      if (n == 0) begin
+        rx_reset_after_data[order[n]] = 30;
+        while (rst_rx_n[order[n]]) @(negedge core_clk);
+        repeat (LANE_RESET_CYCLES) @(negedge rx_clk[order[n]]);
+        rst_rx_n[order[n]] = 1'b1;
+      end else begin
+        rx_lane_reset_to_overhead(order[n]);
+      end
+      wait_realigned(aligns, 5.0, $sformatf("after receive reset of lane %0d", order[n]));
+      wait_frames(0.5);
+      expect_flowing($sformatf("after receive reset of lane %0d", order[n]));
+    end
+    expect_events(13'((1 << EV_ALIGN_LOST) | (1 << EV_LOCK_LOSS)), EVENTS_FROM_RESTART);
+    expect_running();
+  endtask
+
+  // ==========================================================================
+  // reset_cfg_and_all
+  // ==========================================================================
+  // A write accepted, its response held, then the configuration reset
+  task automatic cfg_reset_abandoning_write();
+    axi_claim();
+    cfg_drive_edge();
+    cfg_awvalid = 1'b1;
+    cfg_awaddr  = ADDR_TX_MGMT;
+    cfg_wvalid  = 1'b1;
+    cfg_wdata   = 32'h0000_A5A5;
+    cfg_wstrb   = 4'hF;
+    cfg_bready  = 1'b0;
+    do cfg_sample_edge();
+    while (!(cfg_awready && cfg_wready));
+    registers_written(ADDR_TX_MGMT, 32'h0000_A5A5, 4'hF, cycle + 1);
+    cfg_drive_edge();
+    cfg_awvalid = 1'b0;
+    cfg_wvalid  = 1'b0;
+    while (!cfg_bvalid) cfg_sample_edge();
+    cfg_drive_edge();
+    rst_cfg_n = 1'b0;
+    cfg_reset_asserted();
+    cfg_bready = 1'b1;
+    repeat (CFG_RESET_CYCLES) cfg_drive_edge();
+
+    // A write offered in the first cycle after the reset ends, which is the
+    // cycle that begins on the second cfg rising edge after release. The
+    // slave raises its readies in the cycle after it sees the valids.
+    rst_cfg_n = 1'b1;
+    cfg_drive_edge();
+    cfg_drive_edge();
+    cfg_awvalid = 1'b1;
+    cfg_awaddr  = ADDR_GROUP;
+    cfg_wvalid  = 1'b1;
+    cfg_wdata   = 32'h0000_005C;
+    cfg_sample_edge();
+    if (!(cfg_awready && cfg_wready)) begin
+      cfg_sample_edge();
+      if (!(cfg_awready && cfg_wready))
+        fail("write offered in the first cycle after the configuration reset not accepted in the next");
+    end
+    while (!(cfg_awready && cfg_wready) && cycle < cfg_reset_from + 400) cfg_sample_edge();
+    registers_written(ADDR_GROUP, 32'h0000_005C, 4'hF, cycle + 1);
+    cfg_drive_edge();
+    cfg_awvalid = 1'b0;
+    cfg_wvalid  = 1'b0;
+    while (!cfg_bvalid) cfg_sample_edge();
+    if (cfg_bresp != RESP_OKAY) fail($sformatf("write after configuration reset answered %b", cfg_bresp));
+    cfg_sample_edge();
+    axi_busy = 1'b0;
+  endtask
+
+  task automatic expect_configuration_reset();
+    expect_known(ADDR_CONTROL);
+    expect_known(ADDR_GROUP);
+    expect_known(ADDR_SPACING);
+    expect_known(ADDR_IRQ_ENABLE);
+    expect_known(ADDR_TX_MGMT);
+    for (int s = 0; s < SECTIONS; s++) expect_known(ADDR_PHY + 12'(4 * s));
+    for (int m = 0; m < 4; m++) expect_known(MAP_BASE[m] + 12'(4 * random.range(0, GROUP_SLOTS - 1)));
+  endtask
+
+  // The framers go on expecting overhead at the spacing they last used, so
+  // after a configuration reset the receive lanes are reset once the
+  // spacing is written again, rather than waiting out a default-length frame.
+  task automatic restart_block(input string what);
+    int aligns;
+    aligns = receive.aligns;
+    program_block(SPACING_LOWEST);
+    rst_rx_n = 8'h00;
+    receive_disturbed(1'b0);
+    wait_core(CORE_RESET_CYCLES);
+    rst_rx_n = 8'hFF;
+    enable_block();
+    wait_transmit_started(2.0, what);
+    wait_realigned(aligns, 9.0, what);
+    wait_frames(1.0);
+    expect_flowing(what);
+  endtask
+
+  // Asserted at a time in the given core cycle when clock holds level
+  task automatic assert_at_level(input int kind, input int s, input bit level);
+    int steps;
+    @(posedge core_clk);
+    #0.05;
+    steps = 0;
+    while ((kind == 1 ? rx_clk[s] : tx_clk[s]) != level && steps < 14) begin
+      #0.05;
+      steps++;
+    end
+    if (kind == 0) begin
+      rst_tx_n[s] = 1'b0;
+      transmit.stopped(cycle, 12);
+      events_must[EV_TX_UNDERFLOW] = 1'b1;
+      receive_disturbed(1'b1);
+    end else if (kind == 1) begin
+      rst_rx_n[s] = 1'b0;
+      receive_disturbed(1'b0);
+    end else begin
+      rst_core_n = 1'b0;
+      core_reset_asserted();
+    end
+  endtask
+
+  task automatic run_reset_cfg_and_all();
+    longint reference;
+    int     s;
+    watchdog_ns = 60000;
+    clocks_locked();
+    for (int n = 0; n < SECTIONS; n++) delay_blocks[n] = random.range(2, 9);
+    bring_up(SPACING_LOWEST);
+    wait_frames(1.0);
+
+    // Configuration reset alone; core status kept
+    crc_faults[2] = 1;
+    wait_frames(1.5);
+    expect_events(13'(1 << EV_CRC_ERROR));
+    cfg_reset_abandoning_write();
+    expect_configuration_reset();
+    wait_frames(1.0);
+    expect_events(13'(1 << EV_CRC_ERROR), EVENTS_FROM_RESTART);
+    expect_crc_counts();
+    clear_events();
+    restart_block("after configuration reset");
+
+    // Every reset at once, at a random point of the traffic
+    wait_core(random.range(0, 1200));
+    all_resets();
+    restart_block("after every reset at once");
+
+    // Each reset in each of three core cycles and both lane clock levels
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int offset = 0; offset < 3; offset++) begin
+        for (int level = 0; level < 2; level++) begin
+          s = random.range(0, SECTIONS - 1);
+          do @(negedge core_clk); while (cycle % 3 != 0);
+          reference = cycle;
+          while (cycle < reference + offset) @(negedge core_clk);
+          assert_at_level(kind, s, level[0]);
+          if (kind == 0) begin
+            repeat (LANE_RESET_CYCLES) @(negedge tx_clk[s]);
+            rst_tx_n[s] = 1'b1;
+            transmit.lane_reset_ended(s);
+          end else if (kind == 1) begin
+            repeat (LANE_RESET_CYCLES) @(negedge rx_clk[s]);
+            rst_rx_n[s] = 1'b1;
+          end else begin
+            wait_core(CORE_RESET_CYCLES);
+            rst_core_n = 1'b1;
+          end
+          release_if_free();
+          if (kind == 1) wait_core(40);
+          else wait_transmit_started(2.0, $sformatf("reset sweep kind %0d offset %0d level %0d", kind, offset, level));
+        end
+      end
+    end
+    wait_aligned(9.0, "after the reset sweep");
+    wait_frames(1.5);
+    expect_flowing("after the reset sweep");
+  endtask
+
+  // ==========================================================================
+  // errors
+  // ==========================================================================
+  task automatic run_errors();
+    int     aligns;
+    longint flagged;
+    watchdog_ns = 40000;
+    clocks_free(-100.0);
+    for (int s = 0; s < SECTIONS; s++) delay_blocks[s] = random.range(2, 9);
+    bring_up(SPACING_LOWEST);
+    wait_frames(1.0);
+    expect_events(13'h0);
+
+    // Overhead CRC errors keep lock
+    for (int s = 0; s < SECTIONS; s++) crc_faults[s] = s % 4;
+    wait_frames(4.5);
+    expect_crc_counts();
+    expect_events(13'(1 << EV_CRC_ERROR));
+    expect_running();
+    expect_flowing("CRC errors");
+    for (int s = 0; s < SECTIONS; s += 2) begin
+      axi_write(ADDR_CRC_COUNT + 12'(4 * s), 32'h0);
+    end
+    expect_crc_counts();
+    clear_events();
+
+    // Bad sync headers
+    flagged = receive.flagged;
+    sync_faults[1] = 2;
+    sync_faults[4] = 1;
+    sync_faults[6] = 3;
+    wait_frames(1.5);
+    expect_events(13'(1 << EV_SYNC_ERROR));
+    expect_flowing("bad sync headers");
+    if (receive.flagged - flagged != 6)
+      fail($sformatf("%0d receive beats flagged a bad sync header, 6 were sent", receive.flagged - flagged));
+    clear_events();
+
+    // Overhead lost twice keeps lock
+    missing_faults[3] = 2;
+    wait_frames(3.0);
+    expect_events(13'(1 << EV_OH_MISSING));
+    expect_running();
+    clear_events();
+
+    // Overhead lost three times in a row loses lock, then regains it
+    aligns = receive.aligns;
+    receive_disturbed(1'b0);
+    missing_faults[5] = 3;
+    wait_realigned(aligns, 9.0, "after three lost overheads");
+    wait_frames(1.0);
+    expect_events(13'((1 << EV_OH_MISSING) | (1 << EV_LOCK_LOSS) | (1 << EV_ALIGN_LOST)));
+    expect_running();
+    expect_flowing("after lock loss");
+  endtask
+
+  // ==========================================================================
+  // switch
+  // ==========================================================================
+  // One switch, with the CRC of the switch frame's overhead corrupted on the
+  // sections in faults.
+  task automatic calendar_switch(input logic [7:0] faults, input bit twice, input bit rewrite);
+    logic        from;
+    longint      deadline;
+    logic [31:0] value;
+    map_entry_t  map [GROUP_SLOTS];
+
+    deadline = cycle + 20 * frame_cycles();
+    do begin
+      axi_read(ADDR_SWITCH, value);
+      wait_core(40);
+    end while (value[0] && cycle < deadline);
+    if (value[0]) fail("switch still pending before a new request");
+    wait_frames(0.5);
+
+    from = transmit.calendar;
+    for (int s = 0; s < SECTIONS; s++) switch_faults[s] = faults[s];
+    if (rewrite) router_latency = ROUTER_LATENCY_MAX;
+    axi_write(ADDR_SWITCH, 32'h1);
+    if (twice) axi_write(ADDR_SWITCH, 32'h1);
+
+    while (transmit.calendar == from && cycle < deadline) @(negedge core_clk);
+    if (transmit.calendar == from) begin
+      fail("transmit calendar did not change");
+      return;
+    end
+
+    // The old map, now inactive, rewritten while its requests are in flight
+    if (rewrite) begin
+      random_map(random, 20, map);
+      if (map[0].client == regs.map[TX_B - int'(from)][0].client) map[0].client = map[0].client + 4'h1;
+      for (int n = 0; n < GROUP_SLOTS; n++) plan_map[TX_A + int'(from)][n] = map[n];
+      write_map(TX_A + int'(from));
+      router_latency = base_latency;
+    end
+
+    do begin
+      wait_core(40);
+      axi_read(ADDR_SWITCH, value);
+    end while ((value[0] || value[2] != !from) && cycle < deadline);
+    expect_switch_state(1'b0, !from, !from);
+    wait_frames(1.0);
+    for (int s = 0; s < SECTIONS; s++) switch_faults[s] = 1'b0;
+    expect_events(13'((1 << EV_TX_SWITCHED) | (1 << EV_RX_SWITCHED) |
+                      (faults != 0 ? (1 << EV_CRC_ERROR) : 0) | (twice ? (1 << EV_SWITCH_REJECT) : 0)));
+    expect_crc_counts();
+    expect_flowing("after a calendar switch");
+    clear_events();
+  endtask
+
+  task automatic run_switch();
+    int          order [SECTIONS];
+    logic [31:0] value;
+    watchdog_ns = 60000;
+    clocks_free(50.0);
+    for (int s = 0; s < SECTIONS; s++) begin
+      delay_blocks[s] = random.range(2, 9);
+      order[s] = s;
+    end
+    order.shuffle();
+    bring_up(SPACING_LOWEST);
+    wait_frames(1.0);
+
+    // Maps in use refuse writes
+    axi_read(ADDR_TX_MAP_A + 12'(4 * 5), value);
+    axi_write(ADDR_TX_MAP_A + 12'(4 * 5), value ^ 32'h1F);
+    axi_read(ADDR_RX_MAP_A + 12'(4 * 7), value);
+    axi_write(ADDR_RX_MAP_A + 12'(4 * 7), value ^ 32'h1F);
+    expect_known(ADDR_TX_MAP_A + 12'(4 * 5));
+    expect_known(ADDR_RX_MAP_A + 12'(4 * 7));
+    expect_events(13'(1 << EV_MAP_REJECT));
+    clear_events();
+
+    calendar_switch(8'(1 << order[0]), 1'b1, 1'b1);
+    for (int n = 1; n < SECTIONS; n++) calendar_switch(8'(1 << order[n]), 1'b0, 1'b0);
+    calendar_switch(8'hFF, 1'b0, 1'b0);
+    expect_running();
+  endtask
+
+  // ==========================================================================
+  // rx_phases
+  // ==========================================================================
+  // Receive word writes of the eight sections spread over the 4.5 core
+  // cycles between words, so every core cycle holds a write.
+  task automatic run_rx_phases();
+    int aligns;
+    watchdog_ns = 40000;
+    clocks_locked();
+    for (int s = 0; s < SECTIONS; s++) set_lane_delay(s, 3200.0 + real'(s) * 480.0);
+    bring_up(SPACING_LOWEST);
+    wait_frames(3.0);
+    expect_events(13'h0);
+    expect_flowing("worst receive phases");
+
+    aligns = receive.aligns;
+    rst_rx_n = 8'h00;
+    receive_disturbed(1'b0);
+    for (int s = 0; s < SECTIONS; s++) set_lane_delay(s, 2000.0 + real'(random.range(0, 12000)));
+    wait_core(40);
+    rst_rx_n = 8'hFF;
+    wait_realigned(aligns, 5.0, "random receive phases");
+    clear_events();
+    wait_frames(3.0);
+    expect_events(13'h0);
+    expect_running();
+    expect_flowing("random receive phases");
+  endtask
+
+  // ==========================================================================
+  // tx_collide
+  // ==========================================================================
+  // Router latency 2 fills the path buffers from empty with a write every
+  // third cycle while the sections read.
+  task automatic run_tx_collide();
+    watchdog_ns = 40000;
+    clocks_free(0.0, 1'b1);
+    router_latency = ROUTER_LATENCY_MIN;
+    for (int s = 0; s < SECTIONS; s++) delay_blocks[s] = random.range(2, 9);
+    bring_up(SPACING_LOWEST);
+    wait_frames(1.0);
+    for (int n = 0; n < 3; n++) begin
+      enable_block(2'b10);
+      wait_core(150 + random.range(0, 100));
+      enable_block(2'b11);
+      wait_transmit_started(2.0, "restart from empty buffers");
+      wait_frames(0.6);
+    end
+    wait_aligned(9.0, "after restarts");
+    wait_frames(1.0);
+    expect_flowing("tx_collide");
+  endtask
+
+  // ==========================================================================
+  // cfg_events
+  // ==========================================================================
+  longint irq_rise       = -1;
+  longint irq_fall       = -1;
+  logic   irq_level      = 1'b0;
+  bit     irq_fine       = 1'b0;
+  longint cfg_phase_zero = 0;
+
+  // cfg_irq edges, and whether it ever moves at a core edge that is not a
+  // cfg rising edge. Divider phase 0 cycles see cfg_clk_out high.
+  always @(negedge core_clk) begin
+    if (monitors_on && cfg_irq != irq_level) begin
+      if (cfg_irq) irq_rise = cycle;
+      else irq_fall = cycle;
+      if (!cfg_clk_out) irq_fine = 1'b1;
+    end
+    irq_level = cfg_irq;
+    if (cfg_clk_out) cfg_phase_zero = cycle;
+  end
+
+  // Write and read of one register accepted in the same cycle
+  task automatic write_and_read(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] value;
+    longint      started;
+    bit          read_done;
+    bit          write_done;
+    axi_claim();
+    cfg_drive_edge();
+    cfg_awvalid = 1'b1;
+    cfg_awaddr  = address;
+    cfg_wvalid  = 1'b1;
+    cfg_wdata   = data;
+    cfg_wstrb   = 4'hF;
+    cfg_arvalid = 1'b1;
+    cfg_araddr  = address;
+    cfg_bready  = 1'b1;
+    cfg_rready  = 1'b1;
+    started = cycle;
+    do cfg_sample_edge();
+    while (!(cfg_awready || cfg_wready || cfg_arready) && cycle < started + 200);
+    if (!(cfg_awready && cfg_wready && cfg_arready))
+      fail("write and read offered together were not accepted in the same cycle");
+    registers_written(address, data, 4'hF, cycle + 1);
+    cfg_drive_edge();
+    cfg_awvalid = 1'b0;
+    cfg_wvalid  = 1'b0;
+    cfg_arvalid = 1'b0;
+    read_done   = 1'b0;
+    write_done  = 1'b0;
+    while (!(read_done && write_done) && cycle < started + 200) begin
+      cfg_sample_edge();
+      if (cfg_rvalid && !read_done) begin
+        value     = cfg_rdata;
+        read_done = 1'b1;
+      end
+      if (cfg_bvalid) write_done = 1'b1;
+    end
+    if (!(read_done && write_done)) fail("no responses to a write and read offered together");
+    cfg_sample_edge();
+    axi_busy = 1'b0;
+    if (value != data) fail($sformatf("read with a write to %h returns %h, expected the new %h", address, value, data));
+  endtask
+
+  // One bad sync header on lane s, delivered after at least blocks blocks
+  task automatic inject_sync(input int s, input int blocks, output bit done);
+    int     injected_before;
+    longint deadline;
+    injected_before  = sync_injected[s];
+    sync_fault_at[s] = rx_count[s] + blocks;
+    deadline         = cycle + 200;
+    while (sync_fault_at[s] >= 0 && cycle < deadline) @(negedge core_clk);
+    sync_fault_at[s] = -1;
+    done = sync_injected[s] != injected_before;
+  endtask
+
+  // cfg_irq is a cfg register, so a rise seen in cycle r means that an
+  // event set EVENTS in cycle r - 3 (divider phase 1) or r - 2 (phase 0).
+  // Two faults 2 lane cycles apart land 3 core cycles apart, in opposite
+  // phases, and together fix the latency from delivery to event. A clear
+  // acts in a phase 1 cycle and shows as a fall 3 cycles later.
+  longint event_latency [SECTIONS][2];
+  longint clear_latency = -1;
+  longint write_lag     = -1;
+
+  task automatic measure_event(input int s, output longint index, output longint lowest);
+    bit done;
+    lowest = -1;
+    index  = -1;
+    clear_events(13'(1 << EV_SYNC_ERROR));
+    wait_core(20 + random.range(0, 5));
+    if (cfg_irq) fail("cfg_irq high after SYNC_ERROR was cleared");
+    inject_sync(s, 1, done);
+    wait_core(30);
+    if (!done || irq_rise <= sync_fault_cycle[s]) return;
+    index  = sync_fault_index[s];
+    lowest = irq_rise - 3 - sync_fault_cycle[s];
+  endtask
+
+  task automatic calibrate_event(input int s);
+    longint index;
+    longint lowest;
+    longint seen_low  [2];
+    longint seen_high [2];
+    for (int parity = 0; parity < 2; parity++) begin
+      seen_low[parity]  = NEVER;
+      seen_high[parity] = -1;
+    end
+    for (int attempt = 0; attempt < 24; attempt++) begin
+      measure_event(s, index, lowest);
+      if (index < 0) continue;
+      if (lowest < seen_low[index % 2]) seen_low[index % 2] = lowest;
+      if (lowest > seen_high[index % 2]) seen_high[index % 2] = lowest;
+      if (seen_high[0] == seen_low[0] + 1 && seen_high[1] == seen_low[1] + 1) break;
+    end
+    for (int parity = 0; parity < 2; parity++) begin
+      event_latency[s][parity] = seen_high[parity];
+      if (seen_high[parity] != seen_low[parity] + 1) begin
+        fail($sformatf("lane %0d: event latency not resolved (%0d to %0d)", s, seen_low[parity], seen_high[parity]));
+        event_latency[s][parity] = -1;
+      end
+    end
+  endtask
+
+  task automatic calibrate_clear();
+    bit     done;
+    longint started;
+    inject_sync(1, 2, done);
+    wait_core(40);
+    started = cycle;
+    clear_events(13'(1 << EV_SYNC_ERROR));
+    write_lag = axi_accepted - started;
+    wait_core(20);
+    clear_latency = irq_fall - 3 - axi_accepted;
+    if (!done || irq_fall < axi_accepted) fail("clear of SYNC_ERROR not seen on cfg_irq");
+  endtask
+
+  // One clear aimed at target cycles before the event that meets it
+  task automatic clear_against_event(input int s, input int target, output longint distance,
+                                     output bit event_phase);
+    bit          done;
+    logic [31:0] value;
+    longint      index;
+    longint      planned;
+    longint      event_cycle;
+    longint      clear_cycle;
+    distance = NEVER;
+    inject_sync(s, 2, done);
+    wait_core(40);
+    if (!cfg_irq) begin
+      fail("SYNC_ERROR not set before a clear trial");
+      return;
+    end
+
+    index = rx_count[s] + 40;
+    planned = cycle + longint'(real'(index - rx_count[s]) * 1.5);
+    sync_fault_at[s] = index;
+    while (cycle < planned + event_latency[s][index % 2] - clear_latency - target - write_lag)
+      @(negedge core_clk);
+    axi_write(ADDR_EVENTS, 32'(1 << EV_SYNC_ERROR));
+    clear_cycle = axi_accepted + clear_latency;
+    while (sync_fault_at[s] >= 0) @(negedge core_clk);
+    wait_core(30);
+    index = sync_fault_index[s];
+    if (event_latency[s][index % 2] < 0) return;
+
+    event_cycle = sync_fault_cycle[s] + event_latency[s][index % 2];
+    distance    = event_cycle - clear_cycle;
+    event_phase = (event_cycle - cfg_phase_zero) % 2 != 0;
+    if ((clear_cycle - cfg_phase_zero) % 2 == 0)
+      fail("EVENTS clear acted in divider phase 0");
+    axi_read(ADDR_EVENTS, value);
+    if (value[EV_SYNC_ERROR] != (distance >= 0))
+      fail($sformatf("SYNC_ERROR reads %0d after an event %0d cycles from its clear",
+                     value[EV_SYNC_ERROR], distance));
+    if (value[EV_SYNC_ERROR] != cfg_irq) fail("cfg_irq disagrees with EVENTS");
+  endtask
+
+  task automatic run_cfg_events();
+    logic [31:0] value;
+    logic [1:0]  response;
+    logic [11:0] unmapped [10];
+    int          bad_spacing [8];
+    int          same_cycle;
+    bit          phases [2];
+    longint      distance;
+    bit          event_phase;
+    watchdog_ns = 50000;
+    clocks_locked();
+    for (int s = 0; s < SECTIONS; s++) set_lane_delay(s, s < 4 ? 2600.0 : 3000.0);
+    bring_up(SPACING_LOWEST);
+    expect_events(13'h0);
+
+    // Read-only and unmapped addresses
+    note("registers");
+    axi_write(ADDR_ID, 32'h1234_5678);
+    expect_known(ADDR_ID);
+    unmapped = '{12'h028, 12'h03C, 12'h0C0, 12'h3FC, 12'h540, 12'h5FC, 12'h740, 12'h940, 12'hB40, 12'hFFC};
+    foreach (unmapped[i]) begin
+      axi_read_response(unmapped[i], value, response);
+      if (response != RESP_SLVERR || value != 0)
+        fail($sformatf("unmapped read of %h answered %b with %h", unmapped[i], response, value));
+      axi_write_response(unmapped[i], 32'hFFFF_FFFF, 4'hF, response);
+      if (response != RESP_SLVERR) fail($sformatf("unmapped write to %h answered %b", unmapped[i], response));
+    end
+
+    // Byte strobes
+    axi_write(ADDR_GROUP, 32'hAABB_CC5D, 4'b0001);
+    expect_known(ADDR_GROUP);
+    axi_write(ADDR_TX_MGMT, 32'h1122_3344, 4'b0010);
+    expect_known(ADDR_TX_MGMT);
+    axi_write(ADDR_PHY + 12'(4 * 3), 32'h0000_00EE, 4'b0000);
+    expect_known(ADDR_PHY + 12'(4 * 3));
+    axi_write(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF, 4'b0010);
+    expect_known(ADDR_IRQ_ENABLE);
+    axi_write(ADDR_IRQ_ENABLE, 32'h0);
+
+    // SPACING keeps its value on a bad write
+    bad_spacing = '{35, 37, 1024, 0, 33, 1022, 2049, 1061};
+    foreach (bad_spacing[i]) begin
+      clear_events(13'(1 << EV_SPACING_REJECT));
+      axi_write(ADDR_SPACING, 32'(bad_spacing[i]));
+      expect_known(ADDR_SPACING);
+      expect_events(13'(1 << EV_SPACING_REJECT));
+    end
+    axi_write(ADDR_SPACING, 32'(SPACING_LOWEST));
+    expect_known(ADDR_SPACING);
+
+    // A write and a read together return the new value
+    write_and_read(ADDR_TX_MGMT, 32'(random.range(0, 65535)));
+    write_and_read(ADDR_IRQ_ENABLE, 32'h0000_0000);
+
+    // cfg_irq follows EVENTS and IRQ_ENABLE
+    wait_core(8);
+    if (cfg_irq) fail("cfg_irq high with IRQ_ENABLE 0");
+    axi_write(ADDR_IRQ_ENABLE, 32'(1 << EV_SPACING_REJECT));
+    wait_core(8);
+    if (!cfg_irq) fail("cfg_irq low with SPACING_REJECT set and enabled");
+    clear_events(13'(1 << EV_SPACING_REJECT));
+    wait_core(8);
+    if (cfg_irq) fail("cfg_irq high after SPACING_REJECT was cleared");
+    expect_events(13'h0);
+
+    // CRC errors on every lane in one frame, then two more each, counted once
+    note("CRC counts");
+    for (int s = 0; s < SECTIONS; s++) crc_faults[s] = 1;
+    wait_frames(1.5);
+    expect_events(13'(1 << EV_CRC_ERROR));
+    expect_crc_counts();
+    for (int s = 0; s < SECTIONS; s++) crc_faults[s] = 2;
+    wait_frames(2.5);
+    expect_crc_counts();
+    for (int s = 0; s < SECTIONS; s++) axi_write(ADDR_CRC_COUNT + 12'(4 * s), 32'hFFFF_FFFF);
+    expect_crc_counts();
+    clear_events();
+
+    // A clear against a SYNC_ERROR in each core cycle around it; in the
+    // same cycle the event must win.
+    axi_write(ADDR_IRQ_ENABLE, 32'(1 << EV_SYNC_ERROR));
+    note("clears against events");
+    calibrate_event(1);
+    calibrate_event(6);
+    note($sformatf("event latency %0d %0d and %0d %0d cycles, clear latency %0d", event_latency[1][0],
+                   event_latency[1][1], event_latency[6][0], event_latency[6][1], clear_latency));
+    calibrate_clear();
+    if (irq_fine) fail("cfg_irq moved between cfg clock edges");
+    same_cycle = 0;
+    phases = '{1'b0, 1'b0};
+    for (int target = -4; target <= 4; target++) begin
+      for (int pick = 0; pick < 2; pick++) begin
+        clear_against_event(pick == 0 ? 1 : 6, target, distance, event_phase);
+        if (distance == NEVER) continue;
+        if (distance == 0) same_cycle++;
+        phases[int'(event_phase)] = 1'b1;
+      end
+    end
+    if (same_cycle == 0) fail("no trial put an event in the cycle of its clear");
+    if (!phases[0] || !phases[1]) fail("SYNC_ERROR trials did not cover both divider phases");
+    note($sformatf("%0d trials put an event in the cycle of its clear", same_cycle));
+    events_must = 13'h0;
+    events_may  = 13'h0;
+    clear_events();
+    axi_write(ADDR_IRQ_ENABLE, 32'h0);
+
+    // SWITCH acts once per write: a second action would be refused
+    note("switch");
+    calendar_switch(8'h00, 1'b0, 1'b0);
+    expect_running();
+  endtask
+
+  // ==========================================================================
+  // tx_fast
+  // ==========================================================================
+  task automatic run_tx_fast();
+    watchdog_ns = 40000;
+    clocks_free(100.0);
+    for (int s = 0; s < SECTIONS; s++) delay_blocks[s] = random.range(2, 9);
+    bring_up(SPACING_LOWEST);
+    wait_frames(3.0);
+    router_latency = ROUTER_LATENCY_MAX;
+    wait_frames(3.0);
+    expect_events(13'h0);
+    expect_running();
+    expect_flowing("lanes 100 ppm fast");
+  endtask
+
+  // ==========================================================================
+  // Run selection
+  // ==========================================================================
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.853333;
+    if (!$value$plusargs("latency=%d", base_latency)) base_latency = 0;
+    router_latency = base_latency;
+    random     = new(seed);
+    regs       = new();
+    switchover = new();
+    transmit   = new(regs, switchover, seed);
+    receive    = new(transmit, regs, switchover);
+
+    case (test_name)
+      "workload":          run_workload();
+      "skew":              run_skew();
+      "reset_core":        run_reset_core();
+      "reset_lanes":       run_reset_lanes();
+      "reset_cfg_and_all": run_reset_cfg_and_all();
+      "errors":            run_errors();
+      "switch":            run_switch();
+      "rx_phases":         run_rx_phases();
+      "tx_collide":        run_tx_collide();
+      "cfg_events":        run_cfg_events();
+      "tx_fast":           run_tx_fast();
+      default: begin
+        clocks_ready = 1'b1;
+        fail($sformatf("no run named %s", test_name));
+      end
+    endcase
+    finish_run();
+  end
