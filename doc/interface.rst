@@ -277,7 +277,11 @@ last word read until the next read.
 
 A read waits while the buffer holds no complete word, and a read that meets
 a word write goes one cycle later because the write wins the single port.
-The two tables below show a read alone and a read that meets a write.
+After a reset and after every flush, reads also wait until the column has
+received a start fill of 8 words (24 blocks). The first read can be made in
+the cycle after the eighth word is written, and all eight columns reach
+that cycle together. The two tables below show a read alone and a read that
+meets a write.
 
 =============== ======= ======= ======== ========
 cycle           1       2       3        4
@@ -298,7 +302,8 @@ section                                 captures uses
 =============== ======= ======= ======= ======== ========
 
 While ``ctl_tx_flush`` is 1 the column drops its queued requests and empties
-the buffer, and the section drops every word requested or held.
+the buffer, and the section drops every word requested or held. The column
+then waits for a new start fill.
 
 3.2 Deskew buffer write
 -----------------------
@@ -360,8 +365,10 @@ written only when ``cfg_wstrb[0]`` is 1.
 
 A write that acts on the core (the SWITCH request, an EVENTS clear, a
 CRC_COUNT clear, and the SPACING and map reject events) reaches the core as
-a strobe that acts once, in divider phase 1. The read of a register held in
-the core returns its state after every strobe of an earlier accepted write.
+a strobe that acts once, in divider phase 1. It acts in the phase 1 cycle
+that ends one cfg cycle after the write handshake. The read of a register
+held in the core returns its state after every strobe of an earlier
+accepted write.
 While the core is in reset such a write is answered OKAY and has no effect.
 
 5 Registers
@@ -450,8 +457,7 @@ overhead that each framer expects.
 ----------
 
 Each EVENTS bit is set by the condition listed below and stays set until a
-write of 1 clears it. ``cfg_irq`` is 1 one cfg cycle after any EVENTS bit
-and its IRQ_ENABLE bit are both 1.
+write of 1 clears it.
 
 ==== ================ ===================================================================
 bit  name             set when
@@ -477,6 +483,26 @@ bit  name             set when
 12   MGMT_RECEIVED    a good overhead carries a management channel that differs from
                       RX_MGMT of its section
 ==== ================ ===================================================================
+
+An event sets its EVENTS bit at the end of the core cycle in which its
+condition holds, and a clear acts in a divider phase 1 cycle (section 4.3).
+``cfg_irq`` is a ``cfg_clk`` register that samples the EVENTS bits, masked
+by IRQ_ENABLE, as they stand in divider phase 1. It therefore changes at
+the end of the first phase 1 cycle in which EVENTS shows the change. The
+table below gives the first cycle in which EVENTS and ``cfg_irq`` show an
+event or a clear, counted from the core cycle of the event or of the acting
+clear (cycle 0).
+
+=================== ======= ======= ======= =======
+cycle               0       1       2       3
+=================== ======= ======= ======= =======
+event in phase 0    event   EVENTS  cfg_irq
+event in phase 1    event   EVENTS          cfg_irq
+clear               clear   EVENTS          cfg_irq
+=================== ======= ======= ======= =======
+
+A write of IRQ_ENABLE changes ``cfg_irq`` one cfg cycle after the register
+takes the new value.
 
 5.4 Maps
 --------

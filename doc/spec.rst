@@ -395,11 +395,20 @@ requested and held together. A word stops counting in the cycle in which
 its last entry is taken, and the request for the next word is on
 ``txb_req`` in the following cycle. The column queues up to two requests.
 It reads the SRAM for the oldest queued request in the first cycle in
-which the buffer holds an unread word and no write takes the single port.
-A write always wins the port, so a read that meets a write comes one cycle
-later. The column asserts ``txb_valid`` with ``txb_data`` in exactly the
-cycle in which the section's input register must capture the word. A
-request waits while the buffer is empty.
+which the start fill is in, the buffer holds an unread word and no write
+takes the single port. A write always wins the port, so a read that meets
+a write comes one cycle later. The column asserts ``txb_valid`` with
+``txb_data`` in exactly the cycle in which the section's input register
+must capture the word. A request waits while the buffer is empty.
+
+After a reset and after every flush, the column holds all reads until its
+buffer has received a start fill of 8 words (24 blocks). Requests wait
+meanwhile as for an empty buffer. The first read can be made in the cycle
+after the eighth word is written, and from then on reads are served as
+above until the next flush, also when the buffer runs empty again. Every
+column receives the same beats in the same cycles, so all eight complete
+their start fill in the same cycle and the sections start together. The
+start fill is derived in section 11.4.
 
 The read takes four cycles from the request to the data in hand when no
 write intervenes, and five when one does. With a request on ``txb_req`` in
@@ -458,7 +467,8 @@ clears the section's prefetch and framer, and the lane FIFOs drain onto
 their lanes. The calendar restarts when the flush has ended, TX_ENABLE is 1
 and all sections are ready. It starts at a frame start with the current
 calendar, so all sections restart together and no section keeps a lag
-from the event.
+from the event. The sections then receive no word until the start fill of
+section 6.5 is in.
 
 The prefetch and framer are reset by the core reset and the flush, not by
 a lane reset. Entries that they still hold when a lane reset ends therefore
@@ -1032,8 +1042,7 @@ use while TX_ENABLE is 1, or to the receive map in use while RX_ENABLE is
 --------------------------------
 
 The EVENTS bits are set by the events listed below and stay set until a
-write of 1 clears them. ``cfg_irq`` is 1 one cfg cycle after any EVENTS
-bit and its IRQ_ENABLE bit are both 1.
+write of 1 clears them.
 
 ==== ================ ===================================================================
 bit  name             set when
@@ -1059,6 +1068,11 @@ The events, the counters and the received overhead fields are kept on
 reads, so a one-cycle core event is never lost. An EVENTS bit that is set
 by an event in the same cycle as a write of 1 clears it stays set. A CRC
 error in the same cycle as a CRC_COUNT clear leaves the count at 1.
+
+``cfg_irq`` is a ``cfg_clk`` register that follows the enabled EVENTS bits
+as they stand in divider phase 1, so it lags EVENTS by one or two core
+cycles. The cycles are given in section 5.3 of the interface description
+(Lahn-MSL interface).
 
 The register file's strobes into the core (the SWITCH request, the EVENTS
 clear, the CRC_COUNT clear and the SPACING and map reject events) last one
@@ -1172,8 +1186,8 @@ is read in every core cycle in which it is not empty and needs only about 2
 entries. Above 6 the depth moves only the size (about 264 cells per entry in
 a partition) and the transmit latency, which is equal on every lane.
 
-11.4 Transmit read margin
--------------------------
+11.4 Transmit read margin and start fill
+----------------------------------------
 
 A section keeps at most two words requested or held. A word arrives at
 most 5 cycles after its request and is unpacked in 3, so each of the two
@@ -1181,6 +1195,18 @@ places turns over in 8 cycles, and a section receives at least 6 blocks in
 every 8 core cycles. The lane takes 2 blocks in 3 core cycles, so the read
 side has a margin of 12.5%. This covers a transmit lane that runs up to
 100 ppm fast.
+
+After a start the path buffers are empty, while the router latency can
+differ by 22 cycles from one request to the next (2 to 24 cycles, section
+6.3). A request answered after 2 cycles can be followed by one answered
+after 24, so the beats can pause for 22 cycles while the lane keeps
+draining. The start fill of 8 words (24 blocks) lasts 36 core cycles of
+lane drain, which covers the pause with 14 cycles to spare, before the
+two prefetched words and the lane FIFO are counted. After the start fill,
+requests issue in every cycle that credit allows, and the buffer fills
+towards its 192 blocks. The start fill delays the first overhead after a
+start by the 24 requests and one router latency, about 30 to 50 core
+cycles.
 
 11.5 Throughput
 ---------------

@@ -39,6 +39,7 @@ module msl_cfg_regs
   output logic [399:0] tx_map_b,
   output logic [399:0] rx_map_a,
   output logic [399:0] rx_map_b,
+  output logic [12:0]  irq_enable,
 
   // Strobes, one cfg cycle each
   output logic         switch_strobe,
@@ -48,6 +49,7 @@ module msl_cfg_regs
   output logic [7:0]   crc_clear,
 
   // Core-domain images
+  input  logic         irq_request,
   input  logic [12:0]  events,
   input  logic [31:0]  status,
   input  logic [8:0]   skew,
@@ -238,11 +240,12 @@ module msl_cfg_regs
     end
   end
 
-  assign tx_enable = control_q[0];
-  assign rx_enable = control_q[1];
-  assign group     = group_q;
-  assign spacing   = spacing_q;
-  assign tx_mgmt   = tx_mgmt_q;
+  assign tx_enable  = control_q[0];
+  assign rx_enable  = control_q[1];
+  assign group      = group_q;
+  assign spacing    = spacing_q;
+  assign tx_mgmt    = tx_mgmt_q;
+  assign irq_enable = irq_enable_q;
 
   for (genvar s = 0; s < SECTIONS; s++) begin : g_phy
     assign phy[8*s +: 8] = phy_q[s];
@@ -391,7 +394,7 @@ module msl_cfg_regs
     if (!rst_n) begin
       cfg_irq <= 1'b0;
     end else begin
-      cfg_irq <= |(events & irq_enable_q);
+      cfg_irq <= irq_request;
     end
   end
 

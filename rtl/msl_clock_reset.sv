@@ -78,11 +78,13 @@ module msl_clock_reset (
   // Configuration reset release
   // The configuration domain stays in reset for three cfg edges after the
   // divider starts, because its synchronizer has no clock while the divider
-  // is held and may not yet show the reset.
+  // is held and may not yet show the reset. The count steps on the core edge
+  // between two cfg edges, so that no cfg register samples it on the edge
+  // that changes it.
   always_ff @(posedge core_clock) begin
     if (divider_clear) begin
       release_count_q <= 2'd0;
-    end else if (phase_q && release_count_q != 2'd3) begin
+    end else if (!phase_q && release_count_q != 2'd3) begin
       release_count_q <= release_count_q + 2'd1;
     end
   end

@@ -36,8 +36,10 @@ module msl_status
   input  logic         map_reject,
   input  logic [12:0]  events_clear,
   input  logic [7:0]   crc_clear,
+  input  logic [12:0]  irq_enable,
 
   // Register images
+  output logic         irq_request,
   output logic [12:0]  events,
   output logic [31:0]  status,
   output logic [127:0] rx_oh,
@@ -49,6 +51,7 @@ module msl_status
   logic        rx_calendar_q;
   logic [7:0]  mgmt_changed;
   logic [12:0] events_set;
+  logic [12:0] events_next;
   logic [12:0] clear;
   logic [7:0]  count_clear;
   logic [7:0]  group_q [SECTIONS];
@@ -81,6 +84,8 @@ module msl_status
 
   // Events and status
   // An event in the same cycle as its clear leaves the bit set.
+  assign events_next = (events & ~clear) | events_set;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       events        <= 13'd0;
@@ -88,10 +93,23 @@ module msl_status
       lock_q        <= 8'd0;
       rx_calendar_q <= 1'b0;
     end else begin
-      events        <= (events & ~clear) | events_set;
+      events        <= events_next;
       status        <= {7'd0, tx_running, tx_ready, 7'd0, aligned, rx_lock};
       lock_q        <= rx_lock;
       rx_calendar_q <= rx_calendar;
+    end
+  end
+
+  // Interrupt request
+  // Loaded only on the core edge between two cfg_clk edges, with the EVENTS
+  // value of the next cycle, so that cfg_irq never samples a core register
+  // on the edge that changes it. In simulation the divided clock's edge comes
+  // after the core registers update and would see the new value.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      irq_request <= 1'b0;
+    end else if (!divider_phase) begin
+      irq_request <= |(events_next & irq_enable);
     end
   end
 

@@ -154,6 +154,7 @@ module msl_top
   logic                 map_reject;
   logic [12:0]          events_clear;
   logic [7:0]           crc_clear;
+  logic [12:0]          irq_enable;
 
   // Settings on core_clk
   logic                 tx_enable_q;
@@ -164,6 +165,7 @@ module msl_top
   logic [15:0]          oh_tx_mgmt_q;
 
   // Status
+  logic                 irq_request;
   logic [12:0]          events;
   logic [31:0]          status;
   logic [127:0]         rx_oh;
@@ -270,11 +272,13 @@ module msl_top
     .tx_map_b       (tx_map_b),
     .rx_map_a       (rx_map_a),
     .rx_map_b       (rx_map_b),
+    .irq_enable     (irq_enable),
     .switch_strobe  (switch_strobe),
     .spacing_reject (spacing_reject),
     .map_reject     (map_reject),
     .events_clear   (events_clear),
     .crc_clear      (crc_clear),
+    .irq_request    (irq_request),
     .events         (events),
     .status         (status),
     .skew           (skew),
@@ -329,6 +333,8 @@ module msl_top
     .map_reject     (map_reject),
     .events_clear   (events_clear),
     .crc_clear      (crc_clear),
+    .irq_enable     (irq_enable),
+    .irq_request    (irq_request),
     .events         (events),
     .status         (status),
     .rx_oh          (rx_oh),

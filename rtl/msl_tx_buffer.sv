@@ -27,6 +27,8 @@ module msl_tx_buffer
   output logic [255:0] txb_data
 );
 
+  localparam int START_FILL_WORDS = 8;
+
   logic [65:0]          block_q;
   logic [ENTRY_BITS-1:0] entry;
   logic [ENTRY_BITS-1:0] entries_q [3];
@@ -36,6 +38,7 @@ module msl_tx_buffer
   logic [ADDR_BITS:0]   write_ptr_q;
   logic [ADDR_BITS:0]   read_ptr_q;
   logic [1:0]           pending_q;
+  logic                 filled_q;
   logic                 unread;
   logic                 read_go;
   logic                 sram_enable;
@@ -95,19 +98,26 @@ module msl_tx_buffer
 
   // Port arbitration
   // A word write always takes the port, and a waiting read goes a cycle
-  // later.
+  // later. Reads also wait after a flush or reset until the start fill of
+  // eight words is in, so that router latency jitter cannot starve the lane
+  // at the start.
   assign unread  = write_ptr_q != read_ptr_q;
-  assign read_go = pending_q != 2'd0 && unread && !word_write_q;
+  assign read_go = pending_q != 2'd0 && unread && !word_write_q && filled_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n || tx_flush) begin
       write_ptr_q <= '0;
       read_ptr_q  <= '0;
       pending_q   <= 2'd0;
+      filled_q    <= 1'b0;
       txb_valid   <= 1'b0;
     end else begin
       pending_q <= pending_q + 2'(txb_req) - 2'(read_go);
       txb_valid <= read_go;
+
+      if (word_write_q && write_ptr_q == (ADDR_BITS+1)'(START_FILL_WORDS - 1)) begin
+        filled_q <= 1'b1;
+      end
 
       if (word_write_q) begin
         write_ptr_q <= write_ptr_q + 1'b1;

@@ -42,6 +42,8 @@ module msl_cfg_regs_tb;
   logic         map_reject;
   logic [12:0]  events_clear;
   logic [7:0]   crc_clear;
+  logic [12:0]  irq_enable;
+  logic         irq_request = 1'b0;
   logic [12:0]  events = '0;
   logic [31:0]  status = 32'h0107_01A5;
   logic [8:0]   skew = 9'd77;
@@ -109,6 +111,8 @@ module msl_cfg_regs_tb;
     .map_reject     (map_reject),
     .events_clear   (events_clear),
     .crc_clear      (crc_clear),
+    .irq_enable     (irq_enable),
+    .irq_request    (irq_request),
     .events         (events),
     .status         (status),
     .skew           (skew),
@@ -294,15 +298,17 @@ module msl_cfg_regs_tb;
     write_ok(12'h0AC, 32'h0);
     check(crc_clear_seen == 8'h08, "CRC_COUNT[3] clear strobe");
 
-    // Interrupt follows events and enables
+    // Interrupt enables go to the core, and cfg_irq registers its request
     write_ok(12'h01C, 32'h0000_0004);
-    events = 13'h0002;
-    repeat (3) @(negedge clk);
-    check(!cfg_irq, "no interrupt for a masked event");
+    check(irq_enable == 13'h0004, "interrupt enables to the core");
     events = 13'h0006;
-    repeat (3) @(negedge clk);
-    check(cfg_irq, "interrupt for an enabled event");
+    irq_request = 1'b1;
+    @(negedge clk);
+    check(cfg_irq, "interrupt one edge after the request");
     read_expect(12'h018, 32'h6, 2'b00);
+    irq_request = 1'b0;
+    @(negedge clk);
+    check(!cfg_irq, "interrupt falls with the request");
     events = 13'h0;
 
     // Write and read accepted in the same cycle: the read sees the write

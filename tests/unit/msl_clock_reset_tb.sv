@@ -88,7 +88,7 @@ module msl_clock_reset_tb;
     repeat (12) @(negedge core_clk);
     check(cfg_edges == 5 || cfg_edges == 4, $sformatf("cfg clock at half rate (%0d)", cfg_edges));
     check(cfg_rst_n && !core_rst_n, "cfg reset released alone");
-    check(cfg_reset_edges >= 2, $sformatf("cfg edges in reset after the divider starts (%0d)", cfg_reset_edges));
+    check(cfg_reset_edges == 3, $sformatf("cfg edges in reset after the divider starts (%0d)", cfg_reset_edges));
     rst_core_n = 1'b1;
     repeat (3) @(negedge core_clk);
     check(core_rst_n, "core reset released after two edges");

@@ -31,6 +31,8 @@ module msl_status_tb;
   logic         map_reject = 1'b0;
   logic [12:0]  events_clear = '0;
   logic [7:0]   crc_clear = '0;
+  logic [12:0]  irq_enable = '0;
+  logic         irq_request;
   logic [12:0]  events;
   logic [31:0]  status;
   logic [127:0] rx_oh;
@@ -80,6 +82,8 @@ module msl_status_tb;
     .map_reject     (map_reject),
     .events_clear   (events_clear),
     .crc_clear      (crc_clear),
+    .irq_enable     (irq_enable),
+    .irq_request    (irq_request),
     .events         (events),
     .status         (status),
     .rx_oh          (rx_oh),
@@ -96,6 +100,27 @@ module msl_status_tb;
     repeat (2) @(negedge clk);
     events_clear = '0;
   endtask
+
+  // Enables change on a cfg edge, the end of a phase 1 cycle
+  task automatic set_irq_enable(input logic [12:0] bits);
+    @(negedge clk);
+    while (!divider_phase) @(negedge clk);
+    irq_enable = bits;
+  endtask
+
+  // Interrupt request against EVENTS
+  // In phase 1 the request equals the enabled EVENTS, and it never changes
+  // on the edge that ends phase 1.
+  logic irq_before = 1'b0;
+  int   irq_errors = 0;
+
+  always @(negedge clk) begin
+    if (rst_n) begin
+      if (divider_phase && irq_request != |(events & irq_enable)) irq_errors++;
+      if (!divider_phase && irq_request != irq_before) irq_errors++;
+    end
+    irq_before = irq_request;
+  end
 
   task automatic pulse_crc(input int section, input int count);
     repeat (count) begin
@@ -127,6 +152,25 @@ module msl_status_tb;
       @(negedge clk);
       check(events[0] == 1'b0 && events[5] == 1'b0, "clear acts");
     end
+
+    // Interrupt request one cfg edge after the event, from either phase
+    set_irq_enable(13'h0020);
+    for (int phase = 0; phase < 2; phase++) begin
+      @(negedge clk);
+      while (divider_phase != 1'(phase)) @(negedge clk);
+      rx_sync_error[5] = 1'b1;
+      @(negedge clk);
+      rx_sync_error[5] = 1'b0;
+      check(irq_request == (phase == 0), $sformatf("request in the cycle after a phase %0d event", phase));
+      @(negedge clk);
+      check(irq_request, $sformatf("request two cycles after a phase %0d event", phase));
+      cfg_strobe_clear(13'h0020);
+      @(negedge clk);
+      check(!events[5], "event cleared");
+      @(negedge clk);
+      check(!irq_request, "request falls after the clear");
+    end
+    set_irq_enable(13'h1FFF);
 
     // Event in the cycle of its clear stays set
     @(negedge clk);
@@ -227,6 +271,7 @@ module msl_status_tb;
     rst_n = 1'b1;
     @(negedge clk);
     check(events == '0 && crc_count == '0 && rx_mgmt == '0, "reset clears status");
+    check(irq_errors == 0, $sformatf("request follows the enabled events (%0d errors)", irq_errors));
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "msl_status_tb failed");

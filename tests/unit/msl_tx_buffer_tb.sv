@@ -7,6 +7,8 @@ module msl_tx_buffer_tb;
 
   import msl_pkg::*;
 
+  localparam int START_FILL_WORDS = 8;
+
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
   logic         tx_flush = 1'b0;
@@ -178,13 +180,25 @@ module msl_tx_buffer_tb;
     repeat (48) @(negedge clk);
     rst_n = 1'b1;
 
+    // Reads wait for the start fill after reset
+    request_word();
+    put_block_stream(3 * (START_FILL_WORDS - 1));
+    repeat (10) @(negedge clk);
+    check(words_out == 0, "no read before the start fill");
+    put_block_stream(3);
+    repeat (6) @(negedge clk);
+    check(words_out == 1, "waiting read served once the start fill is in");
+    request_stream(START_FILL_WORDS - 1);
+    repeat (10) @(negedge clk);
+    check(words_out == START_FILL_WORDS && expected.size() == 0, "start fill read back");
+
     // Read of an empty buffer waits
     request_word();
     repeat (10) @(negedge clk);
-    check(words_out == 0, "no read while empty");
+    check(words_out == START_FILL_WORDS, "no read while empty");
     put_block_stream(3);
     repeat (6) @(negedge clk);
-    check(words_out == 1, "waiting read served after the write");
+    check(words_out == START_FILL_WORDS + 1, "waiting read served after the write");
 
     // Quiet read takes cycle 1 to cycle 3
     latency_seen.delete();
@@ -247,9 +261,15 @@ module msl_tx_buffer_tb;
     request_word();
     repeat (8) @(negedge clk);
     check(words_out == request_at, "flushed buffer is empty");
+    put_block_stream(3 * (START_FILL_WORDS - 1));
+    repeat (6) @(negedge clk);
+    check(words_out == request_at, "no read before the start fill after a flush");
     put_block_stream(3);
     repeat (6) @(negedge clk);
     check(words_out == request_at + 1, "first word after flush");
+    request_stream(START_FILL_WORDS - 1);
+    repeat (10) @(negedge clk);
+    check(expected.size() == 0, "start fill after flush read back");
 
     // Reset in mid-traffic, then a block in the first cycle after it
     put_burst(4);
@@ -260,11 +280,11 @@ module msl_tx_buffer_tb;
     rst_n = 1'b1;
     request_at = words_out;
     fork
-      put_burst(3);
+      put_burst(3 * START_FILL_WORDS);
       request_word();
     join
     repeat (8) @(negedge clk);
-    check(words_out == request_at + 1 && expected.size() == 0, "word after reset");
+    check(words_out == request_at + 1 && expected.size() == 3 * (START_FILL_WORDS - 1), "word after reset");
 
     $display("FIGURE words %0d", words_out);
     $display("%0d passed, %0d failed", passed, failed);
