@@ -35,8 +35,8 @@ FORCE:
 define stage_inputs
 $(FLOW_DIR)/$(1).hash: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ echo '$(4)'; cat $(2) $(3); } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+	@new=$$$$(mktemp -p $$(@D)); { echo '$(4)'; cat $(2) $(3); } | sha256sum > $$$$new; \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "$(1): inputs changed"; fi
 endef
 
 # ============================================================================
@@ -44,6 +44,9 @@ endef
 # ============================================================================
 # $(1) is the level. Synthesis, floorplan, placement and the placed report
 # each keep their database under $(FLOW_DIR)/$(1), as the flow names them.
+# check-flow-$(1) fails on an unconstrained endpoint, a constraint that
+# matches nothing, an illegal placement, an unconnected supply or more than
+# 28% SLVT cells.
 #
 # The constraints are copied in again ahead of the floorplan, so that a
 # change to them reruns the floorplan and not synthesis. The timer's own copy
@@ -83,9 +86,11 @@ check-flow-$(1): $(FLOW_DIR)/$(1)/report.done
 	  $$($(1)_LOGS)/2_1_floorplan.log $$($(1)_LOGS)/3_report.log
 	@grep -q '^== check_setup' $$($(1)_LOGS)/3_report.log
 	@! sed -n '/^== check_setup/,/^== check_placement/p' $$($(1)_LOGS)/3_report.log \
-	  | grep -E 'unconstrained|no clock|multiple clocks|loop|generated clock'
+	  | grep -E 'Warning|unconstrained|unclocked|multiple clocks|loop|generated clock'
 	@grep -q '^placement violations: 0$$$$' $$($(1)_LOGS)/3_report.log
 	@! grep -H -E '(ERROR|WARNING) (PSM|PDN)-[0-9]+' $$($(1)_LOGS)/2_4_floorplan_pdn.log $$($(1)_LOGS)/3_report.log
+	@awk '/^SLVT cells:/ { found = 1; share = $$$$4; gsub(/[(]/, "", share); over = share + 0 > 28 } \
+	  END { exit !found || over }' $$($(1)_LOGS)/3_report.log
 	@echo "check-flow-$(1): passed"
 
 .PHONY: check-floorplan-$(1)
@@ -175,3 +180,9 @@ ci-flow: check-flow-msl_section check-floorplan-msl_section early-section
 .PHONY: model
 model:
 	$(MAKE) -C model/switchover run mutants limits
+
+# ============================================================================
+# Own checks: scan shift and four-state reset simulation
+# ============================================================================
+include scripts/checks.mk
+

@@ -65,9 +65,13 @@ ports                         clock     input delay  output delay share of
 
 Every input and output has a minimum delay of 0 ps, so that hold is
 checked at the partition against the earliest arrival that the top can
-produce. The lane resets ``tx_rst_n`` and
-``rx_rst_n`` are asynchronous and reach only reset synchronizers. They
-are bounded to one core period from the port, with no hold check.
+produce. The lane resets ``tx_rst_n`` and ``rx_rst_n`` are asynchronous
+and reach only reset synchronizers. They are bounded to one core period
+from the port, with no hold check. The core reset ``core_rst_n`` also
+clears the lane reset synchronizers asynchronously, and that path is
+bounded in the same way. The partition's timing view keeps only a setup
+check of ``core_rst_n`` against each lane clock, so the top bounds the
+path through that pin to the lane clocks itself.
 
 In shift mode every port is timed on the scan clock that reaches it, with
 input and output delays of 2000 ps (40% of the 5 ns period). Core ports

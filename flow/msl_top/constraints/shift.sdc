@@ -1,0 +1,92 @@
+# ============================================================================
+# shift.sdc : msl_top constraints, scan shift mode
+# ============================================================================
+# Times in ps, loads in fF. Every register of the top and of the sections
+# is clocked from scan_clk in this mode.
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+set shift_period 5000.0
+set core_period  853.333
+
+create_clock -name scan_clk -period $shift_period [get_ports scan_clk]
+
+# Forwarded configuration clock, which carries the scan clock in this mode
+create_generated_clock -name cfg_clk_out -source [get_pins u_clock_reset.u_cfg_clock_mux.u_mux/Y] \
+  -divide_by 1 [get_ports cfg_clk_out]
+
+set_clock_uncertainty -setup 150 [all_clocks]
+set_clock_uncertainty -hold    8 [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# Shift mode: the root clock muxes and the sections' lane clock muxes pass
+# scan_clk
+set_case_analysis 1 [get_ports scan_mode]
+
+# Shift mode: scan flops capture SI
+set_case_analysis 1 [get_ports scan_en]
+
+set tied_bits {}
+foreach {high low} {84 75 169 160 255 245} {
+  for {set bit $low} {$bit <= $high} {incr bit} {
+    lappend tied_bits "u_section*/rxb_data\[$bit\]"
+  }
+}
+
+# The word format writes the unused tag bits of each entry and bit 255 as
+# zero, so these section outputs are tied and the deskew buffer pins that
+# they feed see no path.
+set_case_analysis 0 [get_pins $tied_bits]
+
+# ----------------------------------------------------------------------------
+# Derates, drivers and loads
+# ----------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM has a typical view only.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# scan_clk ports
+# ----------------------------------------------------------------------------
+set scan_clock [at_mean_arrival scan_clk]
+set shift_inputs  [get_ports {rtr_txd_* cfg_awvalid cfg_awaddr* cfg_wvalid cfg_wdata* cfg_wstrb*
+                              cfg_bready cfg_arvalid cfg_araddr* cfg_rready lane*_rx_data* scan_in*}]
+set shift_outputs [get_ports {rtr_txq_* rtr_rxd_* cfg_awready cfg_wready cfg_bvalid cfg_bresp*
+                              cfg_arready cfg_rvalid cfg_rdata* cfg_rresp* cfg_irq lane*_tx_data*
+                              scan_out* cfg_clk_out}]
+
+set_input_delay  {*}$scan_clock -max 2000.0 $shift_inputs
+set_input_delay  {*}$scan_clock -min    0.0 $shift_inputs
+set_output_delay {*}$scan_clock -max 2000.0 $shift_outputs
+set_output_delay {*}$scan_clock -min    0.0 $shift_outputs
+
+# The forwarded clock is among the outputs above. No data path ends on it,
+# so its delay only marks the port as constrained.
+
+# ----------------------------------------------------------------------------
+# Asynchronous inputs
+# ----------------------------------------------------------------------------
+# Resets have a zero input delay on the scan clock, so that the synchronizer
+# pins of the section views count as constrained. The bound below is what
+# times them.
+set_input_delay {*}$scan_clock 0.0 [get_ports {rst_core_n rst_cfg_n rst_tx_n* rst_rx_n*}]
+
+# Resets are asserted asynchronously and reach only reset synchronizers, at
+# the top and inside the sections: bound the wire to them to one core
+# period and drop the hold check.
+set reset_ports [get_ports {rst_core_n rst_cfg_n rst_tx_n* rst_rx_n*}]
+set_max_delay $core_period -ignore_clock_latency -from $reset_ports
+set_false_path -hold -from $reset_ports
