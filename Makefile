@@ -80,6 +80,20 @@ $(FLOW_DIR)/$(1)/report.done: $(FLOW_DIR)/$(1)/report.hash $(FLOW_DIR)/$(1)/plac
 	$$($(1)_ORFS) run RUN_SCRIPT=flow/common/report_place.tcl RUN_LOG_NAME_STEM=3_report
 	touch $$@
 
+$(FLOW_DIR)/$(1)/cts.done: $(FLOW_DIR)/$(1)/cts.hash $(FLOW_DIR)/$(1)/place.done
+	$$($(1)_ORFS) do-cts
+	touch $$@
+
+$(FLOW_DIR)/$(1)/route.done: $(FLOW_DIR)/$(1)/route.hash $(FLOW_DIR)/$(1)/cts.done
+	$$($(1)_ORFS) do-route
+	touch $$@
+
+# Fill, extraction, the final report and the GDS (6_final.gds)
+$(FLOW_DIR)/$(1)/final.done: $(FLOW_DIR)/$(1)/final.hash $(FLOW_DIR)/$(1)/route.done
+	$$($(1)_ORFS) do-finish
+	$$($(1)_ORFS) do-gds
+	touch $$@
+
 .PHONY: check-flow-$(1)
 check-flow-$(1): $(FLOW_DIR)/$(1)/report.done
 	@! grep -H -E "WARNING STA-[0-9]+\] ((port|pin|instance|net|clock|cell|lib cell|library) '[^']*' not found|no valid objects)" \
@@ -101,6 +115,7 @@ endef
 COMMON_SYNTH     := $(RTL_FILES) flow/common/config.mk
 COMMON_FLOORPLAN := flow/common/scan_swap.tcl
 COMMON_PLACE     := flow/common/scan_stitch.tcl
+COMMON_CTS       := flow/common/cts_tree.tcl flow/common/post_cts.tcl
 
 # ============================================================================
 # msl_section
@@ -116,22 +131,30 @@ $(eval $(call stage_inputs,msl_section/place,$(FLOW_DIR)/msl_section/floorplan.h
   $(COMMON_PLACE) flow/msl_section/pins.tcl,))
 $(eval $(call stage_inputs,msl_section/report,$(FLOW_DIR)/msl_section/place.hash, \
   flow/common/report_place.tcl,))
-$(eval $(call stage_inputs,msl_section/views,$(FLOW_DIR)/msl_section/place.hash, \
-  flow/common/write_views.tcl,))
+$(eval $(call stage_inputs,msl_section/cts,$(FLOW_DIR)/msl_section/place.hash, \
+  $(COMMON_CTS),))
+$(eval $(call stage_inputs,msl_section/route,$(FLOW_DIR)/msl_section/cts.hash,,))
+$(eval $(call stage_inputs,msl_section/final,$(FLOW_DIR)/msl_section/route.hash,,))
+$(eval $(call stage_inputs,msl_section/views,$(FLOW_DIR)/msl_section/final.hash, \
+  flow/common/write_views.tcl flow/msl_section/constraints/func.sdc,))
 
-.PHONY: synth-section floorplan-section place-section views-section
+.PHONY: synth-section floorplan-section place-section cts-section route-section \
+  final-section views-section
 
 synth-section: $(msl_section_DIR)/synth.done
 floorplan-section: $(msl_section_DIR)/floorplan.done
 place-section: $(msl_section_DIR)/report.done
+cts-section: $(msl_section_DIR)/cts.done
+route-section: $(msl_section_DIR)/route.done
+final-section: $(msl_section_DIR)/final.done
 views-section: $(msl_section_DIR)/views.done
 
-# Abstract and timing views for the top, one corner a session, from the
-# placed partition until the routed one takes over
-$(msl_section_DIR)/views.done: $(msl_section_DIR)/views.hash $(msl_section_DIR)/place.done
-	for corner in slow fast; do \
+# Abstract and timing views for the top from the routed partition and its
+# extracted parasitics, one corner a session
+$(msl_section_DIR)/views.done: $(msl_section_DIR)/views.hash $(msl_section_DIR)/final.done
+	for corner in slow fast typical; do \
 	  $(msl_section_ORFS) run RUN_SCRIPT=flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    VIEW_CORNER=$$corner VIEW_SOURCE=3_place VIEW_DIR=$(msl_section_DIR)/views TIMING_VIEWS=1 \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(msl_section_DIR)/views TIMING_VIEWS=1 \
 	    || exit 1; \
 	done
 	touch $@
@@ -186,3 +209,10 @@ model:
 # ============================================================================
 include scripts/checks.mk
 
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+.PHONY: ci
+ci:
+	NUM_CORES=$(NUM_CORES) scripts/ci.sh

@@ -1,0 +1,21 @@
+.. ===========================================================================
+.. runs.rst : table of decisive runs
+.. ===========================================================================
+
+Runs
+====
+
+Every run that decided something is listed below, with the stage it
+reached and its main figures (setup at SS, hold at FF, placed standard
+cells). A record of each run stands beside this table.
+
+==== ================== ============ ========== ========= ======== ========== ===== ============= ===================
+run  level              stage        WNS (ps)   TNS (ns)  hold     overflow   DRC   area (um2)    record
+==== ================== ============ ========== ========= ======== ========== ===== ============= ===================
+01   msl_section        placed       +93.1      0         ideal    n/a        n/a   1,252         01-first-placement
+01   msl_top            placed       -221.3     n/r       ideal    n/a        n/a   4,834         01-first-placement
+02   msl_top bench      RTL sim      n/a        n/a       n/a      n/a        n/a   n/a           02-first-bench
+==== ================== ============ ========== ========= ======== ========== ===== ============= ===================
+
+Placed figures are with ideal clocks, so hold is not judged there. "n/r"
+marks a figure the run did not report.

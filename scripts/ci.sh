@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh : checks run on every landing
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+cores="${NUM_CORES:-8}"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name="$1"
+  shift
+  echo "==== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "==== $name: PASS"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "==== $name: FAIL"
+  fi
+}
+
+# A sign-off run passes only on its own verdict line
+verdict() {
+  local log="$1"
+  shift
+  signoff run "$@" -j "$cores" 2>&1 | tee "$log"
+  grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN) ' "$log"
+}
+
+mkdir -p build/ci
+
+# Function at both levels
+step "signoff top lock,design,bench" \
+  verdict build/ci/top_bench.log signoff/msl_top.toml --only lock,design,bench --out build/ci/top_bench
+step "signoff section lock,design,bench" \
+  verdict build/ci/section_bench.log signoff/msl_section.toml --only lock,design,bench --out build/ci/section_bench
+
+# Partition through global placement, with its flow, floorplan and early checks
+step "flow msl_section" make ci-flow NUM_CORES="$cores"
+
+# Top: constraints on the synthesized netlist, against the placed partition's views
+step "flow msl_top synthesis and partition views" make synth-top views-section NUM_CORES="$cores"
+step "signoff top early" \
+  verdict build/ci/top_early.log signoff/msl_top.toml --early build/flow/msl_top/results/asap7/msl_top/base/1_2_yosys.v --out build/ci/top_early
+
+# Four-state reset check
+step "four-state reset" make check-xprop
+
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
