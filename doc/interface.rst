@@ -184,11 +184,11 @@ sts_rx_sync_error  out  1      core_clk   45%, 384 ps   bad sync header, one cyc
 A reset ends at the second rising edge of its clock after the reset port is
 released, when its two-stage synchronizer releases the domain. The cycle
 that begins on that edge is the first cycle after the reset and is an
-ordinary cycle. After ``rst_core_n`` and ``rst_cfg_n`` have been asserted
-together, the cfg reset ends at the third ``cfg_clk`` rising edge after the
-divider starts again, or later if ``rst_cfg_n`` is released later (section
-2.3 of the specification). The ports behave as listed below while the logic
-behind them is in reset.
+ordinary cycle. While ``rst_core_n`` and ``rst_cfg_n`` are both asserted,
+``cfg_clk_out`` stays high, and it rises again at the fourth ``core_clk``
+rising edge after the first of the two is released (section 2.3 of the
+specification). The ports behave as listed below while the logic behind them
+is in reset.
 
 =================== ==================================================================
 reset               ports
@@ -197,9 +197,9 @@ rst_core_n          ``rtr_txq_valid`` and ``rtr_rxd_valid`` are 0, beats on
                     ``rtr_txd_`` are discarded, and every lane sends the error
                     block
 rst_cfg_n           ``cfg_awready``, ``cfg_wready``, ``cfg_arready``,
-                    ``cfg_bvalid`` and ``cfg_rvalid`` fall as the reset is
-                    asserted and stay 0, and ``cfg_irq`` falls at the first
-                    ``cfg_clk`` rising edge in reset
+                    ``cfg_bvalid``, ``cfg_rvalid`` and ``cfg_irq`` fall at
+                    the first ``cfg_clk`` rising edge after ``rst_cfg_n`` is
+                    asserted and stay 0
 rst_tx_n<s>         ``lane<s>_tx_data`` carries the error block
 rst_rx_n<s>         ``lane<s>_rx_data`` is not taken
 =================== ==================================================================
@@ -340,7 +340,10 @@ and ``cfg_wready`` together for one cycle in the cycle after it sees them.
 A read is taken with ``cfg_arready`` in the cycle after ``cfg_arvalid`` when
 no earlier read is still in progress, and ``cfg_rvalid`` rises three cycles
 after the handshake and holds until ``cfg_rready``. One write and one read
-can be outstanding.
+can be outstanding. Every output of the slave is driven by a ``cfg_clk``
+register. A write or read whose address handshake falls on the first
+``cfg_clk`` rising edge after ``rst_cfg_n`` is asserted is abandoned and
+gets no response.
 
 The values of registers and the effect of writes are those of the order in
 which transfers are accepted. A write and a read accepted in the same cycle
@@ -535,10 +538,13 @@ SWITCH request while a switch is  ignored, SWITCH_REJECT is set
 pending
 write to the map in use while its ignored, MAP_REJECT is set
 direction is enabled
-write to the inactive transmit    order free, the write is either taken or rejected,
-map in the cycle in which C       and a taken entry can apply from any request of
-changes                           the switch frame, so software must not write that
+write to a transmit map within    order free, the write is either taken or rejected,
+one cfg cycle after C changes     and a taken entry can apply from any request of
+                                  the switch frame, so software must not write that
                                   map while a switch is pending
+write to a receive map within one order free, the write is either taken or rejected
+cfg cycle after the decided
+receive C changes
 event and a W1C clear of its bit  the event wins and the bit stays set
 in one core cycle
 CRC error and CRC_COUNT clear in  the count is 1 after the cycle

@@ -30,7 +30,7 @@ partition  ``msl_section``   8         21,000 (plan)  framing of one section, ov
 
 The partitions are named ``u_section0`` to ``u_section7``. Section ``s``
 carries PHY lane ``s`` and the group slots ``10*s`` to ``10*s + 9``. The
-lane FIFO depth (parameter ``LANE_FIFO_DEPTH``, 8, accepted 6 to 16) is the
+lane FIFO depth (parameter ``LANE_FIFO_DEPTH``, 16, accepted 6 to 16) is the
 sizing parameter, and every partition uses the same value.
 
 1.1 Rates
@@ -121,6 +121,13 @@ and a transfer offered in it is accepted. No port accepts a transfer while
 the logic behind it is in reset. The lane clocks must run during a core
 reset.
 
+In the core domain of the partition, each lane's reset is combined with
+``core_rst_n`` in one more register, which resets the core side of that
+lane's FIFO, the ``sts_tx_ready`` and ``sts_tx_underflow`` outputs, and the
+receive framer and packer. These enter and leave a core reset one core
+cycle after the rest of the core domain, and leave a lane reset at the
+third ``core_clk`` rising edge after the port is released.
+
 Every reset may be asserted at any time, alone or with others. What each
 reset does alone is stated below, and the outcomes add up when several are
 asserted together.
@@ -140,10 +147,12 @@ asserted together.
 ``rst_cfg_n`` alone
   The AXI slave and every configuration register and map return to their
   reset values, which disables both directions (CONTROL is 0). The slave's
-  ``cfg_awready``, ``cfg_wready``, ``cfg_arready``, ``cfg_bvalid`` and
-  ``cfg_rvalid`` drop at once when the reset is asserted and stay low until
-  it ends, and ``cfg_irq`` falls at the first ``cfg_clk`` rising edge in
-  reset. A transfer in progress is abandoned. Core-domain status is kept.
+  ``cfg_awready``, ``cfg_wready``, ``cfg_arready``, ``cfg_bvalid``,
+  ``cfg_rvalid`` and ``cfg_irq`` fall at the first ``cfg_clk`` rising edge
+  after ``rst_cfg_n`` is asserted and stay low until the reset ends. A
+  transfer in progress is abandoned, and a write or read whose address
+  handshake falls on that edge gets no response. Core-domain status is
+  kept.
 
 ``rst_tx_n<s>`` alone
   The transmit lane side of section ``s`` is reset and its lane FIFO is
@@ -162,14 +171,19 @@ asserted together.
   ``lane<s>_rx_data`` is not taken while the reset is asserted. The
   received overhead fields are kept.
 
-The divider that makes ``cfg_clk`` is cleared only while ``rst_core_n`` and
+The divider that makes ``cfg_clk`` stops only while ``rst_core_n`` and
 ``rst_cfg_n`` are both asserted, so ``cfg_clk`` runs through either reset
 alone. Both must be asserted together once at power-up, each for at least
-its minimum length, so that the divider starts from a known phase. While
-both are asserted ``cfg_clk`` stops. The divider starts again at the second
-``core_clk`` rising edge after the first of the two ports is released. The
-cfg reset then ends at the third ``cfg_clk`` rising edge after the divider
-starts, or at the second after ``rst_cfg_n`` is released if that is later.
+its minimum length, so that the divider starts from a known phase. Once
+both are asserted, ``cfg_clk`` is low after the first ``core_clk`` rising
+edge and rises at the second. That edge is the one at which the cfg
+domain takes its reset, also from an unknown power-up state, and
+``cfg_clk`` then stays high while both are asserted. After the first of the
+two ports is released, ``cfg_clk`` falls at the third ``core_clk`` rising
+edge and rises again at the fourth. The cfg reset ends at the second
+``cfg_clk`` rising edge after ``rst_cfg_n`` is released, as every reset
+does, so it ends at the second edge after the restart when ``rst_cfg_n`` is
+released first.
 
 3 Formats
 =========
@@ -319,7 +333,8 @@ scan\_      west               scan_clk, static     scan_mode, scan_en, scan_in[
                                                     scan_out[25:0]
 =========== ================== ==================== ============================================
 
-Every ``rtr_`` output is driven by a register. The partition has its lane
+Every ``rtr_`` output is driven by a ``core_clk`` register, and every
+``cfg_`` output by a ``cfg_clk`` register. The partition has its lane
 ports, lane clocks and lane resets on its south side and every other port
 on its north side. Its groups are ``txb_`` (read request, read valid,
 256-bit read data), ``rxb_`` (write strobe and 256-bit word), ``oh_``
@@ -344,7 +359,10 @@ from the active transmit map (A or B) at the group slots ``10*s + k``.
 Round 0, position 0 is the frame start. A request is one cycle of
 ``rtr_txq_valid``, and ``rtr_txq_client`` and ``rtr_txq_used`` are
 meaningful only in that cycle. The calendar in use, CR and CA are decided
-at each frame start and hold for the whole frame (section 8).
+at each frame start and hold for the whole frame (section 8). A request's
+contents are prepared in the cycle before it issues, so they follow the
+maps, the switch state and the receive decisions as they stand in that
+cycle.
 
 6.2 Credit
 ----------
@@ -1135,7 +1153,7 @@ transmit path buffer  192 blocks   about 52 blocks         about 140 blocks
 receive deskew buffer 192 blocks   141 blocks (180 ns)     51 blocks (17 words)
 frame-start record    224 cycles   211 cycles (180 ns)     13 cycles
 tag queue             32 requests  27 requests             5 requests
-lane FIFO             8 blocks     6 blocks                2 blocks
+lane FIFO             16 blocks    6 blocks                10 blocks
 ===================== ============ ======================= ====================
 
 A request can be in flight for 27 core cycles: the credit decision, the
@@ -1174,7 +1192,7 @@ every skew between 191 ns and 271 ns raises SKEW_ALARM.
 11.3 Lane FIFO depth
 --------------------
 
-``LANE_FIFO_DEPTH`` is 8, and any value from 6 to 16 is accepted. The
+``LANE_FIFO_DEPTH`` is 16, and any value from 6 to 16 is accepted. The
 reflected Gray code of section 6.7 is symmetric about its middle, so the
 wrap also changes one bit and the depth need not be a power of two. On
 transmit the lane reads a block in every ``tx_clk`` cycle, and a freed entry
@@ -1184,7 +1202,10 @@ back (up to 3 lane cycles). That loop lasts about 7.3 ns, or 5.7 lane
 blocks, so 6 entries are the least that keep the lane fed. The receive FIFO
 is read in every core cycle in which it is not empty and needs only about 2
 entries. Above 6 the depth moves only the size (about 264 cells per entry in
-a partition) and the transmit latency, which is equal on every lane.
+a partition) and the transmit latency, which is equal on every lane. The
+first placement of the partition at a depth of 8 came out far below the
+planned size, so the depth is set to 16, the accepted value nearest the plan
+(section 11.8).
 
 11.4 Transmit read margin and start fill
 ----------------------------------------
@@ -1231,13 +1252,13 @@ rst_core_n    48 core cycles, 16 cycles of     beats in flight (24 cycles of lat
                                                28 cycles), and the lane sides of both FIFOs
                                                with their pointer crossings (about 6 lane
                                                cycles)
-rst_cfg_n     16 core cycles                   the synchronizer and the slave's read
-                                               pipeline of three stages, counted on
-                                               ``core_clk`` because ``cfg_clk`` stops
-                                               while both resets are asserted
-rst_tx_n<s>   16 tx_clk<s> and 16 core cycles  the synchronizers into both domains and the
-                                               pointer crossings (about 6 cycles of each
-                                               clock)
+rst_cfg_n     16 core cycles                   the synchronizer and one ``cfg_clk`` edge
+                                               in reset, which clears every cfg register,
+                                               counted on ``core_clk`` because ``cfg_clk``
+                                               stops while both resets are asserted
+rst_tx_n<s>   16 tx_clk<s> and 16 core cycles  the synchronizers into both domains, the
+                                               registered core side and the pointer
+                                               crossings (about 7 core and 6 lane cycles)
 rst_rx_n<s>   16 rx_clk<s> and 16 core cycles  as for the transmit lane
 ============= ================================ ===============================================
 

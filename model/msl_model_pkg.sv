@@ -611,6 +611,13 @@ package msl_model_pkg;
   localparam byte KIND_OVERHEAD = 1;
   localparam byte KIND_DATA     = 2;
 
+  // A place in a lane's stream: the next request, and whether the overhead
+  // of its frame start has gone out
+  typedef struct {
+    int unsigned next;
+    bit          oh_sent;
+  } place_t;
+
   typedef struct {
     int unsigned id;
     longint      cycle;
@@ -651,6 +658,8 @@ package msl_model_pkg;
     bit              lane_flush    [SECTIONS];
     bit              lane_lost     [SECTIONS];
     bit              lane_leftover [SECTIONS];
+    bit              leftover_open [SECTIONS];
+    place_t          leftover_places [SECTIONS][$];
     longint          lane_checked  [SECTIONS];
     real             lane_start_ps [SECTIONS];
 
@@ -687,6 +696,7 @@ package msl_model_pkg;
         lane_flush[s]    = 1;
         lane_lost[s]     = 0;
         lane_leftover[s] = 0;
+        leftover_open[s] = 0;
         lane_checked[s]  = 0;
         lane_start_ps[s] = 0.0;
         phy_before[s]    = 0;
@@ -750,31 +760,83 @@ package msl_model_pkg;
     // own lane reset, so they may go out on the lane until the flush.
     function void lane_reset_ended(input int s);
       lane_leftover[s] = 1;
+      leftover_open[s] = 0;
+      leftover_places[s].delete();
     endfunction
 
-    // Continues the stopped stream of lane s from a later request
+    // Steps place over block when the block is the next one of lane s
+    function bit follows(input int s, input logic [65:0] block, inout place_t place,
+                         output byte kind, output int unsigned id);
+      kind = KIND_NONE;
+      id   = place.next;
+      if (!known(place.next) || requests[place.next % REQUESTS].epoch != lane_epoch[s]) return 0;
+      if (requests[place.next % REQUESTS].frame_start == place.next && !place.oh_sent) begin
+        if (!overhead_candidate(block)) return 0;
+        place.oh_sent = 1;
+        kind = KIND_OVERHEAD;
+        return 1;
+      end
+      if (block != sent_block(place.next, s)) return 0;
+      place.next++;
+      place.oh_sent = 0;
+      kind = KIND_DATA;
+      return 1;
+    endfunction
+
+    // Entries left over from a lane reset start at an unknown place after
+    // the last block seen, and a pad block fits every unused slot. Every
+    // place that the blocks so far fit is kept until only one is left.
     function bit leftover_block(input int s, input logic [65:0] block, input longint cycle,
                                 output byte kind, output int unsigned id);
-      int unsigned r;
-      for (r = lane_next[s]; r < lane_next[s] + 64 && known(r); r++) begin
-        if (requests[r % REQUESTS].epoch != lane_epoch[s]) break;
-        if (requests[r % REQUESTS].frame_start == r && overhead_candidate(block)) begin
-          check_overhead(s, block, r, cycle);
-          lane_next[s]    = r;
-          lane_oh_sent[s] = 1;
-          kind = KIND_OVERHEAD;
-          id   = r;
-          return 1;
-        end
-        if (block == sent_block(r, s)) begin
-          lane_next[s]    = r + 1;
-          lane_oh_sent[s] = 0;
-          kind = KIND_DATA;
-          id   = r;
-          return 1;
+      localparam int REACH = 64;
+      place_t      place;
+      place_t      kept [$];
+      byte         place_kind;
+      int unsigned place_id;
+      bit          agree;
+      kind = KIND_NONE;
+      id   = 0;
+
+      if (!leftover_open[s]) begin
+        leftover_open[s] = 1;
+        for (int unsigned r = lane_next[s]; r < lane_next[s] + REACH && known(r); r++) begin
+          if (requests[r % REQUESTS].epoch != lane_epoch[s]) break;
+          place.next    = r;
+          place.oh_sent = 0;
+          leftover_places[s].push_back(place);
+          if (requests[r % REQUESTS].frame_start == r) begin
+            place.oh_sent = 1;
+            leftover_places[s].push_back(place);
+          end
         end
       end
-      return 0;
+
+      agree = 1;
+      foreach (leftover_places[s][i]) begin
+        place = leftover_places[s][i];
+        if (!follows(s, block, place, place_kind, place_id)) continue;
+        if (kept.size() == 0) begin
+          kind = place_kind;
+          id   = place_id;
+        end else if (place_kind != kind || place_id != id) begin
+          agree = 0;
+        end
+        kept.push_back(place);
+      end
+      leftover_places[s] = kept;
+      if (kept.size() == 0) return 0;
+
+      if (!agree) begin
+        kind = KIND_NONE;
+        id   = 0;
+        return 1;
+      end
+      if (kind == KIND_OVERHEAD) check_overhead(s, block, id, cycle);
+      if (kept.size() == 1) begin
+        lane_next[s]    = kept[0].next;
+        lane_oh_sent[s] = kept[0].oh_sent;
+      end
+      return 1;
     endfunction
 
     // One request seen on the port; returns its id
@@ -916,8 +978,12 @@ package msl_model_pkg;
           id   = first;
           return;
         end
-        if (lane_leftover[s] && lane_flush[s] && leftover_block(s, block, cycle, kind, id)) begin
-          lane_running[s] = 1;
+        if (lane_leftover[s] && lane_flush[s]) begin
+          if (leftover_block(s, block, cycle, kind, id)) return;
+          problems.push_back($sformatf("lane %0d: block %h after the lane reset is no next entry of the lane's stream",
+                                       s, block));
+          lane_leftover[s] = 0;
+          lane_lost[s]     = 1;
           return;
         end
         if (!lane_lost[s])
@@ -1012,8 +1078,9 @@ package msl_model_pkg;
     // Checker state
     bit                tracking;
     bit                phantom;
-    int                phantom_epoch;
+    int unsigned       phantom_frame;
     bit                realign_ok;
+    bit                unconfirmed;
     int unsigned       next_id;
     bit                any;
     int unsigned       last_id;
@@ -1042,8 +1109,9 @@ package msl_model_pkg;
       end
       tracking        = 0;
       phantom         = 0;
-      phantom_epoch   = 0;
+      phantom_frame   = 0;
       realign_ok      = 0;
+      unconfirmed     = 0;
       next_id         = 0;
       any             = 0;
       last_id         = 0;
@@ -1065,6 +1133,7 @@ package msl_model_pkg;
       tracking       = 0;
       realign_ok     = 0;
       phantom        = 0;
+      unconfirmed    = 0;
       unaligned_from = cycle;
       for (int s = 0; s < SECTIONS; s++) mgmt_taken[s] = 0;
     endfunction
@@ -1082,16 +1151,24 @@ package msl_model_pkg;
     endfunction
 
     // Alignment may restart at a later frame start. Phantom is set when
-    // the far transmitter restarted: framers still locked to the old
-    // positions then give beats that no frame matches until they lose lock.
+    // the far transmitter moved its frames (a restart or a new spacing):
+    // framers still locked to the old positions then give beats that no
+    // frame matches until they lose lock. It ends on a frame that starts
+    // after the move.
     function void disturbed(input longint cycle, input bit far_restart);
       realign_ok = 1;
       if (far_restart) begin
         phantom       = 1;
-        phantom_epoch = tx.epoch;
+        phantom_frame = tx.frame_starts.size() > 0 ? tx.frame_starts[$] : 0;
       end
       if (unaligned_from < 0) unaligned_from = cycle;
       switchover.unaligned(unaligned_from, NEVER);
+    endfunction
+
+    function bit overhead_delivered(input int unsigned frame);
+      for (int s = 0; s < SECTIONS; s++)
+        if (oh_tag[s][frame % REQUESTS] != frame + 1) return 0;
+      return 1;
     endfunction
 
     function bit all_delivered(input int unsigned id);
@@ -1148,6 +1225,20 @@ package msl_model_pkg;
       frame_began = 1;
     endfunction
 
+    // Beats follow the sent stream from a counted alignment
+    function bit following();
+      return tracking && !phantom && !unconfirmed;
+    endfunction
+
+    // Counts the alignment that tracking started at align_frame
+    function void confirm();
+      if (expect_frame >= 0 && longint'(align_frame) != expect_frame)
+        problems.push_back($sformatf("realigned at frame %0d, expected frame %0d", align_frame, expect_frame));
+      expect_frame = -1;
+      unconfirmed  = 0;
+      aligns++;
+    endfunction
+
     function void start_tracking(input int unsigned frame, input longint cycle);
       real earliest;
       real latest;
@@ -1157,23 +1248,25 @@ package msl_model_pkg;
         if (oh_ps[s][frame % REQUESTS] < earliest) earliest = oh_ps[s][frame % REQUESTS];
         if (oh_ps[s][frame % REQUESTS] > latest) latest = oh_ps[s][frame % REQUESTS];
       end
-      if (expect_frame >= 0 && longint'(frame) != expect_frame)
-        problems.push_back($sformatf("realigned at frame %0d, expected frame %0d", frame, expect_frame));
-      expect_frame    = -1;
       decided.cr      = 0;
       decided.ca      = 0;
       align_spread_ns = (latest - earliest) / 1000.0;
       align_frame     = frame;
       tracking        = 1;
-
-      // After the far end restarts, a framer still locked to the old
-      // positions can pair with the new frames until it misses three
-      // overheads, so the phantom period ends only once a frame of the new
-      // stream has been followed into the next.
-      if (!phantom) realign_ok = 0;
-      aligns++;
       if (unaligned_from >= 0) switchover.unaligned(unaligned_from, cycle);
       unaligned_from  = -1;
+
+      // After the far end moves its frames, framers still locked to the old
+      // positions go on for up to three frames, and the group can stay
+      // aligned on them. Their beats can match a new frame start until the old
+      // overhead position comes by, so a match found then is counted only
+      // once a frame of the new stream has been followed into the next.
+      if (phantom) begin
+        unconfirmed = 1;
+        return;
+      end
+      realign_ok = 0;
+      confirm();
     endfunction
 
     function void seek(input longint cycle, input logic [527:0] data, input logic [31:0] client,
@@ -1222,9 +1315,10 @@ package msl_model_pkg;
       why    = difference(id, begins ? frame_decision(id).c : decided.c, data, client, used, error);
       if (why == "") begin
         if (begins) accept_frame(id, cycle);
-        if (begins && phantom && tx.request(id).epoch > phantom_epoch) begin
+        if (begins && phantom && id > phantom_frame) begin
           phantom    = 0;
           realign_ok = 0;
+          if (unconfirmed) confirm();
         end
         flagged += $countones(error);
         next_id++;

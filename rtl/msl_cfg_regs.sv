@@ -153,6 +153,8 @@ module msl_cfg_regs
   logic [31:0] write_merged;
   logic [31:0] write_ones;
   logic        write_phy;
+  logic        tx_calendar_q;
+  logic        rx_calendar_q;
   logic        map_in_use;
   logic        map_write;
   logic [31:0] read_value;
@@ -187,11 +189,9 @@ module msl_cfg_regs
     end
   end
 
-  // Outputs are cleared at once with the reset, because the configuration
-  // clock stops while both resets are asserted.
-  assign cfg_awready = write_accept_q && rst_n;
-  assign cfg_wready  = write_accept_q && rst_n;
-  assign cfg_bvalid  = write_response_q && rst_n;
+  assign cfg_awready = write_accept_q;
+  assign cfg_wready  = write_accept_q;
+  assign cfg_bvalid  = write_response_q;
   assign cfg_bresp   = write_resp_q;
 
   // Write decode
@@ -252,13 +252,20 @@ module msl_cfg_regs
   end
 
   // Map write and reject
-  // The map in use follows the core's transmit C and decided receive C.
+  // The map in use follows the core's transmit C and decided receive C,
+  // copied into cfg registers first so that the map row enables start from
+  // this clock and have its whole period.
+  always_ff @(posedge clk) begin
+    tx_calendar_q <= tx_calendar;
+    rx_calendar_q <= rx_calendar;
+  end
+
   always_comb begin
     case (write_decode.map)
-      MAP_TX_A: map_in_use = tx_enable && !tx_calendar;
-      MAP_TX_B: map_in_use = tx_enable && tx_calendar;
-      MAP_RX_A: map_in_use = rx_enable && !rx_calendar;
-      default:  map_in_use = rx_enable && rx_calendar;
+      MAP_TX_A: map_in_use = tx_enable && !tx_calendar_q;
+      MAP_TX_B: map_in_use = tx_enable && tx_calendar_q;
+      MAP_RX_A: map_in_use = rx_enable && !rx_calendar_q;
+      default:  map_in_use = rx_enable && rx_calendar_q;
     endcase
   end
 
@@ -343,8 +350,8 @@ module msl_cfg_regs
     end
   end
 
-  assign cfg_arready = read_accept_q && rst_n;
-  assign cfg_rvalid  = read_response_q && rst_n;
+  assign cfg_arready = read_accept_q;
+  assign cfg_rvalid  = read_response_q;
 
   // Read value
   assign read_decode = decode(read_word_q);

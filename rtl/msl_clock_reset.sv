@@ -14,12 +14,11 @@ module msl_clock_reset (
   output logic divider_phase
 );
 
-  logic       divider_q;
-  logic       phase_q;
-  logic       divider_rst_n;
-  logic       divider_clear;
-  logic [1:0] release_count_q;
-  logic       cfg_sync_rst_n;
+  logic divider_q;
+  logic phase_q;
+  logic divider_rst_n;
+  logic stop_request;
+  logic stop_seen_q;
 
   // Core root
   msl_clock_mux u_core_clock_mux (
@@ -36,7 +35,7 @@ module msl_clock_reset (
   );
 
   // Divider
-  // The divider is cleared only while both resets are asserted, so that the
+  // The divider stops only while both resets are asserted, so that the
   // configuration clock keeps running through a core reset alone and a
   // configuration reset alone, and still starts from a known phase.
   msl_reset_sync u_divider_reset_sync (
@@ -45,11 +44,19 @@ module msl_clock_reset (
     .sync_rst_n  (divider_rst_n)
   );
 
-  assign divider_clear = !core_rst_n && !divider_rst_n;
+  assign stop_request = !core_rst_n && !divider_rst_n;
 
   always_ff @(posedge core_clock) begin
-    if (divider_clear) begin
-      divider_q <= 1'b0;
+    stop_seen_q <= stop_request;
+  end
+
+  // A stop drives the divider low on the first core edge and high on the
+  // second, and then holds it high. The cfg domain so gets exactly one
+  // rising edge in reset, which clears its registered AXI outputs also from
+  // an unknown power-up state.
+  always_ff @(posedge core_clock) begin
+    if (stop_request) begin
+      divider_q <= stop_seen_q;
       phase_q   <= 1'b1;
     end else begin
       divider_q <= !divider_q;
@@ -72,28 +79,12 @@ module msl_clock_reset (
   msl_reset_sync u_cfg_reset_sync (
     .clk         (cfg_clock),
     .async_rst_n (rst_cfg_n),
-    .sync_rst_n  (cfg_sync_rst_n)
+    .sync_rst_n  (cfg_rst_n)
   );
-
-  // Configuration reset release
-  // The configuration domain stays in reset for three cfg edges after the
-  // divider starts, because its synchronizer has no clock while the divider
-  // is held and may not yet show the reset. The count steps on the core edge
-  // between two cfg edges, so that no cfg register samples it on the edge
-  // that changes it.
-  always_ff @(posedge core_clock) begin
-    if (divider_clear) begin
-      release_count_q <= 2'd0;
-    end else if (!phase_q && release_count_q != 2'd3) begin
-      release_count_q <= release_count_q + 2'd1;
-    end
-  end
-
-  assign cfg_rst_n = cfg_sync_rst_n && release_count_q == 2'd3;
 
   // Phase copy
   always @(posedge core_clock) begin
-    if (!divider_clear) begin
+    if (!stop_request && !stop_seen_q) begin
       assert (phase_q == !divider_q);
     end
   end

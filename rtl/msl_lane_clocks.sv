@@ -85,9 +85,15 @@ module msl_lane_clocks (
   );
 
   // Combined resets
+  // The core side resets are registered, so that the core_rst_n pin feeds
+  // flops only and leaves the whole cycle to its fanout. They assert and
+  // release one core cycle after core_rst_n.
   assign tx_lane_rst_n = tx_own_rst_n && tx_core_seen_rst_n;
   assign rx_lane_rst_n = rx_own_rst_n && rx_core_seen_rst_n;
-  assign tx_core_rst_n = core_rst_n && tx_seen_in_core_rst_n;
-  assign rx_core_rst_n = core_rst_n && rx_seen_in_core_rst_n;
+
+  always_ff @(posedge core_clk) begin
+    tx_core_rst_n <= core_rst_n && tx_seen_in_core_rst_n;
+    rx_core_rst_n <= core_rst_n && rx_seen_in_core_rst_n;
+  end
 
 endmodule

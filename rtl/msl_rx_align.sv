@@ -44,8 +44,19 @@ module msl_rx_align
   localparam int REQUEST_BIT     = ENTRY_TAG_LSB + TAG_REQUEST;
   localparam int ACKNOWLEDGE_BIT = ENTRY_TAG_LSB + TAG_ACKNOWLEDGE;
 
+  typedef struct packed {
+    logic good;
+    logic calendar;
+    logic request;
+    logic acknowledge;
+  } choice_t;
+
   function automatic logic [7:0] larger(input logic [7:0] a, input logic [7:0] b);
     return (a > b) ? a : b;
+  endfunction
+
+  function automatic choice_t first_good(input choice_t low, input choice_t high);
+    return low.good ? low : high;
   endfunction
 
   logic        aligned_q;
@@ -68,9 +79,9 @@ module msl_rx_align
   logic [7:0]  frame_start;
   logic [7:0]  overhead_good;
   logic        decide;
-  logic        chosen_calendar;
-  logic        chosen_request;
-  logic        chosen_acknowledge;
+  choice_t     choice_pair [SECTIONS/2];
+  choice_t     choice_quad [SECTIONS/4];
+  choice_t     chosen;
 
   // Acquire and loss
   // The records read in the cycle of clear_record are the old ones, so
@@ -187,17 +198,25 @@ module msl_rx_align
   end
 
   // Calendar decision
+  // The lowest-numbered section with a good overhead is found by a tree of
+  // pairwise choices, so that the read data of the eight SRAMs, which span
+  // the die, meet in three levels and not in a chain. The fields chosen
+  // when no overhead is good are never loaded.
   always_comb begin
-    chosen_calendar    = 1'b0;
-    chosen_request     = 1'b0;
-    chosen_acknowledge = 1'b0;
-    for (int s = SECTIONS - 1; s >= 0; s--) begin
-      if (overhead_good[s]) begin
-        chosen_calendar    = read_data[WORD_BITS*s + CALENDAR_BIT];
-        chosen_request     = read_data[WORD_BITS*s + REQUEST_BIT];
-        chosen_acknowledge = read_data[WORD_BITS*s + ACKNOWLEDGE_BIT];
-      end
+    choice_t choice [SECTIONS];
+    for (int s = 0; s < SECTIONS; s++) begin
+      choice[s] = {overhead_good[s],
+                   read_data[WORD_BITS*s + CALENDAR_BIT],
+                   read_data[WORD_BITS*s + REQUEST_BIT],
+                   read_data[WORD_BITS*s + ACKNOWLEDGE_BIT]};
     end
+    for (int s = 0; s < SECTIONS / 2; s++) begin
+      choice_pair[s] = first_good(choice[2*s], choice[2*s+1]);
+    end
+    for (int s = 0; s < SECTIONS / 4; s++) begin
+      choice_quad[s] = first_good(choice_pair[2*s], choice_pair[2*s+1]);
+    end
+    chosen = first_good(choice_quad[0], choice_quad[1]);
   end
 
   assign decide = words_valid_q & aligned_q & ~lost & (&frame_start);
@@ -213,10 +232,10 @@ module msl_rx_align
       if (lost) begin
         request_q     <= 1'b0;
         acknowledge_q <= 1'b0;
-      end else if (decide && |overhead_good) begin
-        calendar_q    <= chosen_calendar;
-        request_q     <= chosen_request;
-        acknowledge_q <= chosen_acknowledge;
+      end else if (decide && chosen.good) begin
+        calendar_q    <= chosen.calendar;
+        request_q     <= chosen.request;
+        acknowledge_q <= chosen.acknowledge;
       end
     end
   end

@@ -35,7 +35,7 @@ module msl_rx_demap
   logic [PAYLOAD_BITS-1:0] stage_payload_q  [SECTIONS];
   logic                    stage_control_q  [SECTIONS];
   logic                    stage_bad_sync_q [SECTIONS];
-  logic [3:0]              stage_slot_q     [SECTIONS];
+  logic [SLOTS-1:0]        stage_select_q   [SECTIONS];
 
   // Beat sequence
   always_ff @(posedge clk) begin
@@ -67,29 +67,41 @@ module msl_rx_demap
     end
   end
 
+  // The stage keeps the slot as a one-hot select, which is all zero for a
+  // slot tag above 9, so that the lookup below is a flat AND-OR.
   always_ff @(posedge clk) begin
     for (int s = 0; s < SECTIONS; s++) begin
       stage_payload_q[s]  <= entry[s][PAYLOAD_BITS-1:0];
       stage_control_q[s]  <= entry[s][ENTRY_CTL];
       stage_bad_sync_q[s] <= entry[s][BAD_SYNC_BIT];
-      stage_slot_q[s]     <= entry[s][SLOT_LSB +: 4];
+      for (int k = 0; k < SLOTS; k++) begin
+        stage_select_q[s][k] <= entry[s][SLOT_LSB +: 4] == 4'(k);
+      end
     end
   end
 
   // Map lookup
   // Beat 0 reaches this stage one cycle after words_valid, which is the
   // first cycle in which frame_calendar holds the decision from its words.
+  // Both maps are looked up and frame_calendar selects last, because it
+  // arrives late from the alignment unit.
+  logic [MAP_ENTRY_BITS-1:0] entry_a   [SECTIONS];
+  logic [MAP_ENTRY_BITS-1:0] entry_b   [SECTIONS];
   logic [MAP_ENTRY_BITS-1:0] map_entry [SECTIONS];
 
   always_comb begin
     for (int s = 0; s < SECTIONS; s++) begin
-      map_entry[s] = '0;
+      entry_a[s] = '0;
+      entry_b[s] = '0;
       for (int k = 0; k < SLOTS; k++) begin
-        if (stage_slot_q[s] == 4'(k)) begin
-          map_entry[s] = frame_calendar ? map_b[MAP_ENTRY_BITS*(SLOTS*s + k) +: MAP_ENTRY_BITS]
-                                        : map_a[MAP_ENTRY_BITS*(SLOTS*s + k) +: MAP_ENTRY_BITS];
-        end
+        int n;
+        n = SLOTS * s + k;
+        entry_a[s] = entry_a[s]
+                   | ({MAP_ENTRY_BITS{stage_select_q[s][k]}} & map_a[MAP_ENTRY_BITS*n +: MAP_ENTRY_BITS]);
+        entry_b[s] = entry_b[s]
+                   | ({MAP_ENTRY_BITS{stage_select_q[s][k]}} & map_b[MAP_ENTRY_BITS*n +: MAP_ENTRY_BITS]);
       end
+      map_entry[s] = frame_calendar ? entry_b[s] : entry_a[s];
     end
   end
 
@@ -129,6 +141,11 @@ module msl_rx_demap
   always @(posedge clk) begin
     if (rst_n) begin
       assert (!(words_valid && (second_beat_q || third_beat_q)));
+      for (int s = 0; s < SECTIONS; s++) begin
+        if (stage_valid_q) begin
+          assert ((stage_select_q[s] & (stage_select_q[s] - 1'b1)) == '0);
+        end
+      end
     end
   end
 

@@ -4,7 +4,7 @@
 module msl_section
   import msl_pkg::*;
 #(
-  parameter int LANE_FIFO_DEPTH = 8
+  parameter int LANE_FIFO_DEPTH = 16
 ) (
   // Core clock and reset
   input  logic         core_clk,

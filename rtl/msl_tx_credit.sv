@@ -39,11 +39,12 @@ module msl_tx_credit
   logic [TAG_QUEUE_DEPTH-1:0] row_clk;
   logic [QUEUE_BITS-1:0] write_ptr_q;
   logic [QUEUE_BITS-1:0] read_ptr_q;
+  logic [QUEUE_BITS-1:0] read_ptr_next;
   logic [QUEUE_BITS:0]   count_q;
   logic [QUEUE_BITS:0]   count_next;
   logic                  beat_valid_q;
   logic                  pop;
-  logic [15:0]           head;
+  logic [15:0]           head_q;
 
   logic [7:0]            room_q [SECTIONS];
   logic [7:0]            room_delta [SECTIONS];
@@ -70,9 +71,10 @@ module msl_tx_credit
   // Tag queue pointers
   // A beat pops the oldest tag whether or not it is written, so that beats
   // still in flight at a stop drain the queue.
-  assign pop         = beat_valid_q && count_q != '0;
-  assign count_next  = count_q + (QUEUE_BITS+1)'(issue) - (QUEUE_BITS+1)'(pop);
-  assign queue_empty = count_q == '0;
+  assign pop           = beat_valid_q && count_q != '0;
+  assign count_next    = count_q + (QUEUE_BITS+1)'(issue) - (QUEUE_BITS+1)'(pop);
+  assign queue_empty   = count_q == '0;
+  assign read_ptr_next = pop ? read_ptr_q + 1'b1 : read_ptr_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -84,25 +86,30 @@ module msl_tx_credit
       beat_valid_q <= rtr_txd_valid;
       count_q      <= count_next;
 
+      read_ptr_q   <= read_ptr_next;
+
       if (issue) begin
         write_ptr_q <= write_ptr_q + 1'b1;
-      end
-
-      if (pop) begin
-        read_ptr_q <= read_ptr_q + 1'b1;
       end
     end
   end
 
   // Oldest tag to the columns
-  assign head              = queue_rows[read_ptr_q];
+  // The head is read one cycle ahead into a register, so that the columns
+  // load from a flop. A row is written at the end of its issue cycle and its
+  // beat pops it four cycles later at the earliest, so the head has followed
+  // the write by then.
+  always_ff @(posedge clk) begin
+    head_q <= queue_rows[read_ptr_next];
+  end
+
   assign block_write       = pop && tx_running;
-  assign block_slot        = head[3:0];
-  assign block_frame_start = head[4];
-  assign block_calendar    = head[5];
-  assign block_request     = head[6];
-  assign block_acknowledge = head[7];
-  assign block_used        = head[15:8];
+  assign block_slot        = head_q[3:0];
+  assign block_frame_start = head_q[4];
+  assign block_calendar    = head_q[5];
+  assign block_request     = head_q[6];
+  assign block_acknowledge = head_q[7];
+  assign block_used        = head_q[15:8];
 
   // Room per column
   // Room counts blocks that a column can still take after every request
@@ -146,6 +153,7 @@ module msl_tx_credit
       assert (!(issue && count_q == (QUEUE_BITS+1)'(TAG_QUEUE_DEPTH)));
       assert (!(pop && count_q == '0));
       assert (!(beat_valid_q && count_q == '0 && block_write));
+      assert (!pop || head_q == queue_rows[read_ptr_q]);
       for (int s = 0; s < SECTIONS; s++) begin
         assert (room_q[s] <= ROOM_FULL);
         assert (!(issue && room_q[s] == 8'd0 && !words_read[s]));

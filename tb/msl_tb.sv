@@ -15,7 +15,9 @@ module msl_tb;
   logic [7:0]   rx_clk         = 8'h00;
   logic [7:0]   rst_tx_n       = 8'h00;
   logic [7:0]   rst_rx_n       = 8'h00;
-  logic         scan_clk       = 1'b0;
+  // Held high, so that a scan path leaking into a functional clock root
+  // stops that clock at once
+  logic         scan_clk       = 1'b1;
   logic         scan_mode      = 1'b0;
   logic         scan_en        = 1'b0;
   logic [25:0]  scan_in        = 26'h0;
@@ -198,15 +200,17 @@ module msl_tb;
   // ==========================================================================
   // Clocks
   // ==========================================================================
-  real lane_half_ps [SECTIONS];
-  real tx_offset_ps [SECTIONS];
-  real rx_phase_ps  [SECTIONS];
-  bit  clocks_ready = 1'b0;
+  real lane_half_ps  [SECTIONS];
+  real tx_offset_ps  [SECTIONS];
+  real rx_phase_ps   [SECTIONS];
+  real lane_pause_ps [SECTIONS];
+  bit  clocks_ready  = 1'b0;
 
   initial for (int s = 0; s < SECTIONS; s++) begin
-    lane_half_ps[s] = LANE_PERIOD_PS / 2.0;
-    tx_offset_ps[s] = 0.0;
-    rx_phase_ps[s]  = LANE_PERIOD_PS / 2.0;
+    lane_half_ps[s]  = LANE_PERIOD_PS / 2.0;
+    tx_offset_ps[s]  = 0.0;
+    rx_phase_ps[s]   = LANE_PERIOD_PS / 2.0;
+    lane_pause_ps[s] = 0.0;
   end
 
   // Edges fall on whole picoseconds nearest to n half periods, so a core
@@ -239,7 +243,7 @@ module msl_tb;
       count   = 0;
       forever begin
         count++;
-        next_ps = longint'(tx_offset_ps[g] + real'(count) * lane_half_ps[g] + 0.5);
+        next_ps = longint'(tx_offset_ps[g] + lane_pause_ps[g] + real'(count) * lane_half_ps[g] + 0.5);
         if (next_ps <= edge_ps) next_ps = edge_ps + 1;
         #(real'(next_ps - edge_ps) / 1000.0);
         edge_ps   = next_ps;
@@ -257,7 +261,7 @@ module msl_tb;
       count   = 0;
       forever begin
         count++;
-        next_ps = longint'(tx_offset_ps[g] + rx_phase_ps[g] + real'(count) * lane_half_ps[g] + 0.5);
+        next_ps = longint'(tx_offset_ps[g] + lane_pause_ps[g] + rx_phase_ps[g] + real'(count) * lane_half_ps[g] + 0.5);
         if (next_ps <= edge_ps) next_ps = edge_ps + 1;
         #(real'(next_ps - edge_ps) / 1000.0);
         edge_ps   = next_ps;
@@ -343,6 +347,9 @@ module msl_tb;
   longint      rx_count   [SECTIONS];
   int          delay_blocks [SECTIONS];
   int          lane_reset_edges [SECTIONS];
+  longint      overhead_sent_at [SECTIONS];
+  bit          drain_counting   [SECTIONS];
+  int          drain_count      [SECTIONS];
 
   // Faults applied on delivery
   int          crc_faults       [SECTIONS];
@@ -367,6 +374,9 @@ module msl_tb;
     rx_count[s]               = 0;
     delay_blocks[s]           = 2;
     lane_reset_edges[s]       = 0;
+    overhead_sent_at[s]       = -1;
+    drain_counting[s]         = 1'b0;
+    drain_count[s]            = 0;
     crc_faults[s]             = 0;
     missing_faults[s]         = 0;
     sync_faults[s]            = 0;
@@ -392,9 +402,31 @@ module msl_tb;
     return block ^ (66'h1 << (48 + random.range(0, 15)));
   endfunction
 
-  // Receive side disturbed, so alignment may restart at a later frame start
+  // An overhead that is no longer a candidate: a data or invalid sync
+  // header, one bit of the type, or each bit of the O code in turn
+  int missing_variant = 0;
+
+  function automatic logic [65:0] missing_fault(input logic [65:0] block);
+    int flipped;
+    missing_variant = (missing_variant + 1) % 8;
+    case (missing_variant)
+      0:       block[65:64] = SYNC_DATA;
+      1:       flipped = 8;
+      3:       block[65:64] = 2'b11;
+      4, 5, 6: flipped = missing_variant + 5;
+      default: flipped = random.range(0, 7);
+    endcase
+    if (missing_variant != 0 && missing_variant != 3) block[flipped] = !block[flipped];
+    return block;
+  endfunction
+
+  // Receive side disturbed, so alignment may restart at a later frame
+  // start. Alignments are counted from here.
+  int aligns_disturbed = 0;
+
   task automatic receive_disturbed(input bit far_restart);
     receive.disturbed(cycle, far_restart);
+    aligns_disturbed = receive.aligns;
   endtask
 
   // Faults and receive resets applied to the block about to be delivered
@@ -432,7 +464,7 @@ module msl_tb;
         crc_faults[s]--;
         crc_expected[s]++;
       end else if (missing_faults[s] > 0) begin
-        block[65:64] = SYNC_DATA;
+        block = missing_fault(block);
         missing_faults[s]--;
       end
       last_c[s] = line_block[s][index % LINE][12];
@@ -463,6 +495,9 @@ module msl_tb;
       if (monitors_on && !finishing) begin
         transmit.lane_block(g, lane_tx_data[g], cycle, $realtime * 1000.0, lane_reset_edges[g] > 3, kind, id);
         report();
+        if (kind == KIND_OVERHEAD) overhead_sent_at[g] = tx_count[g];
+        if (drain_counting[g] && lane_tx_data[g] == ERROR_BLOCK && drain_count[g] > 0) drain_counting[g] = 1'b0;
+        if (drain_counting[g] && lane_tx_data[g] != ERROR_BLOCK) drain_count[g]++;
       end
       line_block[g][tx_count[g] % LINE] = lane_tx_data[g];
       line_kind[g][tx_count[g] % LINE]  = kind;
@@ -546,15 +581,51 @@ module msl_tb;
     end
   end
 
+  // cfg_clk while rst_core_n and rst_cfg_n are both asserted: low after
+  // the first core_clk rising edge and high from the second on. After the
+  // first release it falls at the third edge and rises at the fourth. The
+  // resets are sampled at the rising edges, where the bench never moves them.
+  int both_edges    = 0;
+  int release_edges = 0;
+
+  always @(posedge core_clk) begin
+    if (clocks_ready && !rst_core_n && !rst_cfg_n) begin
+      both_edges++;
+      release_edges = 0;
+    end else if (both_edges > 1 && release_edges < 4) begin
+      release_edges++;
+    end else begin
+      both_edges    = 0;
+      release_edges = 0;
+    end
+  end
+
+  always @(negedge core_clk) begin
+    if (both_edges == 1 && release_edges == 0 && cfg_clk_out !== 1'b0)
+      fail("cfg_clk_out not low after the first core edge with both resets asserted");
+    if (both_edges > 1 && release_edges < 3 && cfg_clk_out !== 1'b1)
+      fail($sformatf("cfg_clk_out not held high with both resets asserted (%0d edges, %0d after release)",
+                     both_edges, release_edges));
+    if (release_edges == 3 && cfg_clk_out !== 1'b0)
+      fail("cfg_clk_out not low at the third core edge after the resets were released");
+    if (release_edges == 4 && cfg_clk_out !== 1'b1)
+      fail("cfg_clk_out not high at the fourth core edge after the resets were released");
+  end
+
+  // The slave's outputs fall at the first cfg_clk rising edge in reset
+  int cfg_reset_edges = 0;
+
+  always @(posedge cfg_clk_out) cfg_reset_edges = rst_cfg_n ? 0 : cfg_reset_edges + 1;
+
   always @(negedge core_clk) begin
     if (!rst_cfg_n && cfg_reset_from == NEVER) cfg_reset_from = cycle;
     if (rst_cfg_n) cfg_reset_from = NEVER;
-    if (monitors_on && !rst_cfg_n && cycle > cfg_reset_from) begin
+    if (monitors_on && !rst_cfg_n && cfg_reset_edges > 0) begin
       if (cfg_awready || cfg_wready || cfg_arready)
         fail("AXI ready high while the configuration is in reset");
       if (cfg_bvalid || cfg_rvalid)
         fail("AXI response valid while the configuration is in reset");
-      if (cfg_irq && cycle > cfg_reset_from + 2)
+      if (cfg_irq)
         fail("cfg_irq high while the configuration is in reset");
     end
   end

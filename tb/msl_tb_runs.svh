@@ -43,9 +43,20 @@
       set_lane_delay(order[position], 2500.0 + real'(position) * spread_ns * 1000.0 / 7.0);
   endtask
 
+  // Newest frame start whose overhead reached receive lane s
+  function automatic int unsigned newest_overhead(input int s);
+    int unsigned frame;
+    for (int n = transmit.frame_starts.size() - 1; n >= 0; n--) begin
+      frame = transmit.frame_starts[n];
+      if (receive.oh_tag[s][frame % REQUESTS] == frame + 1) return frame;
+    end
+    return 0;
+  endfunction
+
   task automatic run_skew();
     int          order [SECTIONS];
     int          aligns;
+    int unsigned frame;
     longint      beats;
     logic [31:0] status;
     watchdog_ns = 40000;
@@ -67,6 +78,35 @@
     expect_running();
     expect_events(13'h0);
     expect_flowing("180 ns of skew");
+
+    // SPACING written while one frame's overhead is half way through the
+    // lanes, which arrive 30 core cycles apart in the skew order. The late
+    // lanes' framers take the new value one frame early, so their frame
+    // starts disagree with the others' and the group restarts at once, two
+    // frames before those lanes lose lock.
+    clear_events();
+    frame = newest_overhead(order[0]);
+    while (newest_overhead(order[0]) == frame) @(negedge core_clk);
+    wait_core(100);
+    aligns = receive.aligns;
+    receive_disturbed(1'b1);
+    axi_write(ADDR_SPACING, 32'(SPACING_LOWEST + 3));
+    wait_core(1100);
+    expect_events(13'(1 << EV_ALIGN_LOST), 13'((1 << EV_OH_MISSING) | (1 << EV_SKEW_ALARM)));
+    wait_realigned(aligns, 10.0, "after a SPACING change");
+    expect_flowing("after a SPACING change");
+    clear_events();
+
+    // Written after the latest lane took an overhead and before the
+    // calendar's next frame start, which leads the lanes by the path
+    // buffer, every framer takes the new value at the same frame.
+    frame = newest_overhead(order[SECTIONS - 1]);
+    while (newest_overhead(order[SECTIONS - 1]) == frame) @(negedge core_clk);
+    wait_core(10);
+    axi_write(ADDR_SPACING, 32'(SPACING_LOWEST));
+    wait_frames(3.0);
+    expect_events(13'h0);
+    expect_flowing("after a SPACING change between frames");
 
     // Beyond the record expiry
     rst_rx_n = 8'h00;
@@ -161,11 +201,11 @@
     bring_up(SPACING_LOWEST);
     wait_frames(1.0);
 
-    // Each transmit lane alone
+    // Each transmit lane alone. Alignments are counted from the reset on.
     for (int n = 0; n < SECTIONS; n++) begin
-      aligns = receive.aligns;
       wait_core(random.range(0, 400));
       tx_lane_reset(order[n]);
+      aligns = aligns_disturbed;
       wait_transmit_started(2.0, $sformatf("after transmit reset of lane %0d", order[n]));
       expect_lanes_together();
       if (n == 0 || n == SECTIONS - 1) begin
@@ -186,7 +226,6 @@
     // others released onto an overhead
     order.shuffle();
     for (int n = 0; n < SECTIONS; n++) begin
-      aligns = receive.aligns;
       wait_core(random.range(0, 300));
       if (n == 0) begin
         rx_reset_after_data[order[n]] = 30;
@@ -196,6 +235,7 @@
       end else begin
         rx_lane_reset_to_overhead(order[n]);
       end
+      aligns = aligns_disturbed;
       wait_realigned(aligns, 5.0, $sformatf("after receive reset of lane %0d", order[n]));
       wait_frames(0.5);
       expect_flowing($sformatf("after receive reset of lane %0d", order[n]));
@@ -209,6 +249,7 @@
   // ==========================================================================
   // A write accepted, its response held, then the configuration reset
   task automatic cfg_reset_abandoning_write();
+    longint released;
     axi_claim();
     cfg_drive_edge();
     cfg_awvalid = 1'b1;
@@ -234,6 +275,7 @@
     // cycle that begins on the second cfg rising edge after release. The
     // slave raises its readies in the cycle after it sees the valids.
     rst_cfg_n = 1'b1;
+    released  = cycle;
     cfg_drive_edge();
     cfg_drive_edge();
     cfg_awvalid = 1'b1;
@@ -246,7 +288,7 @@
       if (!(cfg_awready && cfg_wready))
         fail("write offered in the first cycle after the configuration reset not accepted in the next");
     end
-    while (!(cfg_awready && cfg_wready) && cycle < cfg_reset_from + 400) cfg_sample_edge();
+    while (!(cfg_awready && cfg_wready) && cycle < released + 400) cfg_sample_edge();
     registers_written(ADDR_GROUP, 32'h0000_005C, 4'hF, cycle + 1);
     cfg_drive_edge();
     cfg_awvalid = 1'b0;
@@ -380,7 +422,7 @@
     expect_events(13'h0);
 
     // Overhead CRC errors keep lock
-    for (int s = 0; s < SECTIONS; s++) crc_faults[s] = s % 4;
+    for (int s = 0; s < SECTIONS; s++) crc_faults[s] = 1 + s % 3;
     wait_frames(4.5);
     expect_crc_counts();
     expect_events(13'(1 << EV_CRC_ERROR));
@@ -392,17 +434,26 @@
     expect_crc_counts();
     clear_events();
 
-    // Bad sync headers
+    // Bad sync headers and lost overheads, one section at a time, so that
+    // each section's own event is seen
     flagged = receive.flagged;
-    sync_faults[1] = 2;
-    sync_faults[4] = 1;
-    sync_faults[6] = 3;
-    wait_frames(1.5);
-    expect_events(13'(1 << EV_SYNC_ERROR));
+    for (int s = 0; s < SECTIONS; s++) begin
+      sync_faults[s] = 1 + s % 3;
+      wait_core(150);
+      expect_events(13'(1 << EV_SYNC_ERROR));
+      clear_events();
+    end
+    wait_core(100);
     expect_flowing("bad sync headers");
-    if (receive.flagged - flagged != 6)
-      fail($sformatf("%0d receive beats flagged a bad sync header, 6 were sent", receive.flagged - flagged));
-    clear_events();
+    if (receive.flagged - flagged != 15)
+      fail($sformatf("%0d receive beats flagged a bad sync header, 15 were sent", receive.flagged - flagged));
+
+    for (int s = 0; s < SECTIONS; s++) begin
+      missing_faults[s] = 1;
+      wait_frames(1.2);
+      expect_events(13'(1 << EV_OH_MISSING));
+      clear_events();
+    end
 
     // Overhead lost twice keeps lock
     missing_faults[3] = 2;
@@ -508,10 +559,21 @@
   // ==========================================================================
   // rx_phases
   // ==========================================================================
+  // Newest frame start whose overhead reached every receive lane
+  function automatic int unsigned newest_frame_delivered();
+    int unsigned frame;
+    for (int n = transmit.frame_starts.size() - 1; n >= 0; n--) begin
+      frame = transmit.frame_starts[n];
+      if (receive.overhead_delivered(frame)) return frame;
+    end
+    return 0;
+  endfunction
+
   // Receive word writes of the eight sections spread over the 4.5 core
   // cycles between words, so every core cycle holds a write.
   task automatic run_rx_phases();
-    int aligns;
+    int          aligns;
+    int unsigned frame;
     watchdog_ns = 40000;
     clocks_locked();
     for (int s = 0; s < SECTIONS; s++) set_lane_delay(s, 3200.0 + real'(s) * 480.0);
@@ -532,6 +594,24 @@
     expect_events(13'h0);
     expect_running();
     expect_flowing("random receive phases");
+
+    // RX_ENABLE off from just before one frame's start words are written
+    // until just after, so their records are still young when it returns.
+    // Records are cleared while RX_ENABLE is 0, so the group waits for the
+    // frame after.
+    frame = newest_frame_delivered();
+    while (newest_frame_delivered() == frame) @(negedge core_clk);
+    wait_core(frame_cycles() - 60);
+    aligns = receive.aligns;
+    enable_block(2'b01);
+    frame = newest_frame_delivered() + SLOTS * int'(regs.spacing);
+    while (!receive.overhead_delivered(frame)) @(negedge core_clk);
+    wait_core(40);
+    enable_block(2'b11);
+    receive.expect_frame = longint'(frame) + SLOTS * int'(regs.spacing);
+    wait_realigned(aligns, 4.0, "after RX_ENABLE off and on");
+    expect_events(13'(1 << EV_ALIGN_LOST));
+    expect_flowing("after RX_ENABLE off and on");
   endtask
 
   // ==========================================================================
@@ -540,15 +620,53 @@
   // Router latency 2 fills the path buffers from empty with a write every
   // third cycle while the sections read.
   task automatic run_tx_collide();
+    logic [31:0] status;
+    int          paused;
+    int          lane_held;
     watchdog_ns = 40000;
     clocks_free(0.0, 1'b1);
     router_latency = ROUTER_LATENCY_MIN;
     for (int s = 0; s < SECTIONS; s++) delay_blocks[s] = random.range(2, 9);
     bring_up(SPACING_LOWEST);
     wait_frames(1.0);
+    lane_held = 9;
     for (int n = 0; n < 3; n++) begin
+      // One lane paused just as its framer writes an overhead, so that the
+      // FIFO fills and the framer holds the frame start entry with its
+      // overhead sent when the flush comes. That is as many blocks ahead of
+      // the overhead on the lane as the lane side holds when full, taken as
+      // 9 (a FIFO of 8 and the output register) until the first stop, where
+      // the paused lane drains exactly that many.
+      paused = random.range(0, SECTIONS - 1);
+      while (tx_count[paused] != overhead_sent_at[paused] + SLOTS * int'(regs.spacing) + 1 - lane_held)
+        @(negedge tx_clk[paused]);
+      lane_pause_ps[paused] += 48.0 * LANE_PERIOD_PS;
       enable_block(2'b10);
+      drain_count[paused]    = 0;
+      drain_counting[paused] = 1'b1;
+
+      // With the router at 2 cycles the flush starts within a few cycles of
+      // the stop, so this read lands in it and every section is not ready.
+      axi_read(ADDR_STATUS, status);
+      if (status[24:16] != 9'h0)
+        fail($sformatf("STATUS %h during the flush, expected transmit ready and running 0", status));
       wait_core(150 + random.range(0, 100));
+      drain_counting[paused] = 1'b0;
+      if (n == 0) lane_held = drain_count[paused];
+
+      // The drain after the stop raised TX_UNDERFLOW once, and a lane reset
+      // while the lanes send error blocks raises none
+      if (n == 0) begin
+        clear_events();
+        wait_core(30);
+        expect_events(13'h0, EVENTS_FROM_RESTART & ~13'(1 << EV_TX_UNDERFLOW));
+        rst_tx_n = 8'h00;
+        repeat (LANE_RESET_CYCLES + 4) @(negedge tx_clk[0]);
+        rst_tx_n = 8'hFF;
+        for (int s = 0; s < SECTIONS; s++) transmit.lane_reset_ended(s);
+        wait_core(40);
+        expect_events(13'h0, EVENTS_FROM_RESTART & ~13'(1 << EV_TX_UNDERFLOW));
+      end
       enable_block(2'b11);
       wait_transmit_started(2.0, "restart from empty buffers");
       wait_frames(0.6);
@@ -556,16 +674,36 @@
     wait_aligned(9.0, "after restarts");
     wait_frames(1.0);
     expect_flowing("tx_collide");
+    clear_events();
+
+    // Each lane's clocks paused in turn, and then every other lane's, so
+    // that the lanes end in step. While one lane lags, its column is the
+    // fullest and alone holds back the requests, and its receive FIFO runs
+    // empty.
+    for (int lane = 0; lane < SECTIONS; lane++) begin
+      lane_pause_ps[lane] += 48.0 * LANE_PERIOD_PS;
+      wait_core(200);
+      for (int other = 0; other < SECTIONS; other++)
+        if (other != lane) lane_pause_ps[other] += 48.0 * LANE_PERIOD_PS;
+      wait_core(200);
+    end
+    wait_frames(1.0);
+    expect_events(13'h0);
+    expect_flowing("after lane clock pauses");
   endtask
 
   // ==========================================================================
   // cfg_events
   // ==========================================================================
+  localparam int HISTORY = 128;
+
   longint irq_rise       = -1;
   longint irq_fall       = -1;
   logic   irq_level      = 1'b0;
   bit     irq_fine       = 1'b0;
   longint cfg_phase_zero = 0;
+  logic   irq_history    [HISTORY];
+  bit     phase_history  [HISTORY];
 
   // cfg_irq edges, and whether it ever moves at a core edge that is not a
   // cfg rising edge. Divider phase 0 cycles see cfg_clk_out high.
@@ -577,7 +715,37 @@
     end
     irq_level = cfg_irq;
     if (cfg_clk_out) cfg_phase_zero = cycle;
+    irq_history[cycle % HISTORY]   = cfg_irq;
+    phase_history[cycle % HISTORY] = !cfg_clk_out;
   end
+
+  // EVENTS bit in cycle c: set from before, cleared by a clear acting in
+  // cycle clear_at, and set again by an event in cycle event_at unless that
+  // event came before the clear
+  function automatic bit events_bit(input longint c, input bit set_before, input longint clear_at,
+                                    input longint event_at);
+    return (set_before && c <= clear_at) || (c > event_at && event_at >= clear_at);
+  endfunction
+
+  // cfg_irq shows EVENTS as they stood in the last divider phase 1 cycle
+  task automatic expect_irq_trace(input longint first, input longint last, input bit set_before,
+                                  input longint clear_at, input longint event_at, input string what);
+    longint sampled;
+    bit     expected;
+    if (first <= cycle - HISTORY + 2 || last >= cycle) begin
+      fail($sformatf("bench: cfg_irq trace %0d to %0d not held", first, last));
+      return;
+    end
+    for (longint c = first; c <= last; c++) begin
+      sampled  = phase_history[(c - 1) % HISTORY] ? c - 1 : c - 2;
+      expected = events_bit(sampled, set_before, clear_at, event_at);
+      if (irq_history[c % HISTORY] != expected) begin
+        fail($sformatf("%s: cfg_irq %0d in cycle %0d, expected %0d (clear in %0d, event in %0d)", what,
+                       irq_history[c % HISTORY], c, expected, clear_at, event_at));
+        return;
+      end
+    end
+  endtask
 
   // Write and read of one register accepted in the same cycle
   task automatic write_and_read(input logic [11:0] address, input logic [31:0] data);
@@ -622,6 +790,57 @@
     if (value != data) fail($sformatf("read with a write to %h returns %h, expected the new %h", address, value, data));
   endtask
 
+  // A read accepted before a write of the same register returns the old
+  // value, and holds it while cfg_rready is low
+  task automatic read_before_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] old_value;
+    logic [31:0] value;
+    longint      started;
+    if (!regs.read_known(address, old_value)) begin
+      fail($sformatf("bench: register %h has no known value", address));
+      return;
+    end
+    axi_claim();
+    started = cycle;
+    cfg_drive_edge();
+    cfg_arvalid = 1'b1;
+    cfg_araddr  = address;
+    cfg_rready  = 1'b0;
+    do cfg_sample_edge();
+    while (!cfg_arready && cycle < started + 200);
+    cfg_drive_edge();
+    cfg_arvalid = 1'b0;
+    cfg_awvalid = 1'b1;
+    cfg_awaddr  = address;
+    cfg_wvalid  = 1'b1;
+    cfg_wdata   = data;
+    cfg_wstrb   = 4'hF;
+    cfg_bready  = 1'b1;
+    do cfg_sample_edge();
+    while (!(cfg_awready && cfg_wready) && cycle < started + 200);
+    registers_written(address, data, 4'hF, cycle + 1);
+    cfg_drive_edge();
+    cfg_awvalid = 1'b0;
+    cfg_wvalid  = 1'b0;
+    while (!cfg_bvalid && cycle < started + 200) cfg_sample_edge();
+    if (!cfg_rvalid) fail("read response not waiting for cfg_rready");
+    value = cfg_rdata;
+    repeat (4) begin
+      cfg_sample_edge();
+      if (!cfg_rvalid || cfg_rdata != value) fail("read response changed while cfg_rready was low");
+    end
+    cfg_drive_edge();
+    cfg_rready = 1'b1;
+    cfg_sample_edge();
+    value = cfg_rdata;
+    cfg_sample_edge();
+    if (cfg_rvalid) fail("read response held after cfg_rready");
+    axi_busy = 1'b0;
+    if (value != old_value)
+      fail($sformatf("read of %h before a write returns %h, expected the old %h", address, value, old_value));
+    expect_known(address);
+  endtask
+
   // One bad sync header on lane s, delivered after at least blocks blocks
   task automatic inject_sync(input int s, input int blocks, output bit done);
     int     injected_before;
@@ -634,23 +853,27 @@
     done = sync_injected[s] != injected_before;
   endtask
 
-  // cfg_irq is a cfg register, so a rise seen in cycle r means that an
-  // event set EVENTS in cycle r - 3 (divider phase 1) or r - 2 (phase 0).
-  // Two faults 2 lane cycles apart land 3 core cycles apart, in opposite
-  // phases, and together fix the latency from delivery to event. A clear
-  // acts in a phase 1 cycle and shows as a fall 3 cycles later.
+  // The event of a bad sync header comes a fixed number of cycles after its
+  // delivery, which depends only on the lane index modulo 2 with the lanes
+  // locked 2:3. A rise of cfg_irq in cycle r fixes the event only to cycle
+  // r - 2 or r - 3, so each parity is measured in both divider phases: index
+  // modulo 4 picks the phase. The two values must differ by exactly one, and
+  // the larger is the latency.
   longint event_latency [SECTIONS][2];
   longint clear_latency = -1;
   longint write_lag     = -1;
 
-  task automatic measure_event(input int s, output longint index, output longint lowest);
-    bit done;
+  task automatic measure_event(input int s, input int index_class, output longint index, output longint lowest);
+    bit     done;
+    longint target;
     lowest = -1;
     index  = -1;
     clear_events(13'(1 << EV_SYNC_ERROR));
-    wait_core(20 + random.range(0, 5));
+    wait_core(20);
     if (cfg_irq) fail("cfg_irq high after SYNC_ERROR was cleared");
-    inject_sync(s, 1, done);
+    target = rx_count[s] + 2;
+    target = target + (longint'(index_class) - target % 4 + 4) % 4;
+    inject_sync(s, int'(target - rx_count[s]), done);
     wait_core(30);
     if (!done || irq_rise <= sync_fault_cycle[s]) return;
     index  = sync_fault_index[s];
@@ -660,28 +883,32 @@
   task automatic calibrate_event(input int s);
     longint index;
     longint lowest;
-    longint seen_low  [2];
-    longint seen_high [2];
-    for (int parity = 0; parity < 2; parity++) begin
-      seen_low[parity]  = NEVER;
-      seen_high[parity] = -1;
-    end
-    for (int attempt = 0; attempt < 24; attempt++) begin
-      measure_event(s, index, lowest);
+    longint seen [4];
+    int     samples [4];
+    for (int c = 0; c < 4; c++) samples[c] = 0;
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      measure_event(s, attempt % 4, index, lowest);
       if (index < 0) continue;
-      if (lowest < seen_low[index % 2]) seen_low[index % 2] = lowest;
-      if (lowest > seen_high[index % 2]) seen_high[index % 2] = lowest;
-      if (seen_high[0] == seen_low[0] + 1 && seen_high[1] == seen_low[1] + 1) break;
+      if (samples[index % 4] > 0 && seen[index % 4] != lowest)
+        fail($sformatf("lane %0d: event latency of index class %0d varies (%0d and %0d)", s, index % 4,
+                       seen[index % 4], lowest));
+      seen[index % 4] = lowest;
+      samples[index % 4]++;
+      if (samples[0] >= 2 && samples[1] >= 2 && samples[2] >= 2 && samples[3] >= 2) break;
     end
     for (int parity = 0; parity < 2; parity++) begin
-      event_latency[s][parity] = seen_high[parity];
-      if (seen_high[parity] != seen_low[parity] + 1) begin
-        fail($sformatf("lane %0d: event latency not resolved (%0d to %0d)", s, seen_low[parity], seen_high[parity]));
-        event_latency[s][parity] = -1;
-      end
+      event_latency[s][parity] = -1;
+      if (samples[parity] == 0 || samples[parity + 2] == 0)
+        fail($sformatf("lane %0d: event latency of parity %0d not measured in both phases", s, parity));
+      else if (seen[parity] != seen[parity + 2] + 1 && seen[parity + 2] != seen[parity] + 1)
+        fail($sformatf("lane %0d: event latency not resolved (%0d and %0d)", s, seen[parity], seen[parity + 2]));
+      else
+        event_latency[s][parity] = seen[parity] > seen[parity + 2] ? seen[parity] : seen[parity + 2];
     end
   endtask
 
+  // A clear acts in the phase 1 cycle that ends one cfg cycle after the
+  // handshake, which is the cycle after axi_accepted.
   task automatic calibrate_clear();
     bit     done;
     longint started;
@@ -693,6 +920,8 @@
     wait_core(20);
     clear_latency = irq_fall - 3 - axi_accepted;
     if (!done || irq_fall < axi_accepted) fail("clear of SYNC_ERROR not seen on cfg_irq");
+    else if (clear_latency != 1) fail($sformatf("EVENTS clear acted %0d cycles after the handshake, not 1", clear_latency));
+    clear_latency = 1;
   endtask
 
   // One clear aimed at target cycles before the event that meets it
@@ -727,13 +956,13 @@
     event_cycle = sync_fault_cycle[s] + event_latency[s][index % 2];
     distance    = event_cycle - clear_cycle;
     event_phase = (event_cycle - cfg_phase_zero) % 2 != 0;
-    if ((clear_cycle - cfg_phase_zero) % 2 == 0)
-      fail("EVENTS clear acted in divider phase 0");
+    expect_irq_trace((event_cycle < clear_cycle ? event_cycle : clear_cycle) - 4,
+                     (event_cycle > clear_cycle ? event_cycle : clear_cycle) + 6, 1'b1, clear_cycle,
+                     event_cycle, $sformatf("event %0d cycles from its clear", distance));
     axi_read(ADDR_EVENTS, value);
     if (value[EV_SYNC_ERROR] != (distance >= 0))
       fail($sformatf("SYNC_ERROR reads %0d after an event %0d cycles from its clear",
                      value[EV_SYNC_ERROR], distance));
-    if (value[EV_SYNC_ERROR] != cfg_irq) fail("cfg_irq disagrees with EVENTS");
   endtask
 
   task automatic run_cfg_events();
@@ -789,15 +1018,20 @@
     // A write and a read together return the new value
     write_and_read(ADDR_TX_MGMT, 32'(random.range(0, 65535)));
     write_and_read(ADDR_IRQ_ENABLE, 32'h0000_0000);
+    read_before_write(ADDR_GROUP, 32'(regs.group ^ 8'(random.range(1, 255))));
 
-    // cfg_irq follows EVENTS and IRQ_ENABLE
+    // cfg_irq follows EVENTS and IRQ_ENABLE. IRQ_ENABLE takes the new value
+    // at the handshake, and cfg_irq follows one cfg cycle later.
     wait_core(8);
     if (cfg_irq) fail("cfg_irq high with IRQ_ENABLE 0");
     axi_write(ADDR_IRQ_ENABLE, 32'(1 << EV_SPACING_REJECT));
     wait_core(8);
     if (!cfg_irq) fail("cfg_irq low with SPACING_REJECT set and enabled");
+    if (irq_history[(axi_accepted + 1) % HISTORY] || !irq_history[(axi_accepted + 2) % HISTORY])
+      fail($sformatf("cfg_irq rose %0d cycles after the IRQ_ENABLE handshake, expected 2", irq_rise - axi_accepted));
     clear_events(13'(1 << EV_SPACING_REJECT));
     wait_core(8);
+    expect_irq_trace(axi_accepted - 2, axi_accepted + 6, 1'b1, axi_accepted + 1, NEVER, "SPACING_REJECT clear");
     if (cfg_irq) fail("cfg_irq high after SPACING_REJECT was cleared");
     expect_events(13'h0);
 
@@ -820,9 +1054,9 @@
     note("clears against events");
     calibrate_event(1);
     calibrate_event(6);
+    calibrate_clear();
     note($sformatf("event latency %0d %0d and %0d %0d cycles, clear latency %0d", event_latency[1][0],
                    event_latency[1][1], event_latency[6][0], event_latency[6][1], clear_latency));
-    calibrate_clear();
     if (irq_fine) fail("cfg_irq moved between cfg clock edges");
     same_cycle = 0;
     phases = '{1'b0, 1'b0};

@@ -253,7 +253,7 @@
   endtask
 
   task automatic wait_aligned(input real frames, input string what);
-    if (receive.tracking) return;
+    if (receive.following()) return;
     wait_realigned(receive.aligns, frames, what);
   endtask
 
@@ -318,7 +318,7 @@
   endtask
 
   task automatic expect_flowing(input string what);
-    if (!receive.tracking || cycle - rx_last_beat > 64)
+    if (!receive.following() || cycle - rx_last_beat > 64)
       fail($sformatf("receive beats not flowing: %s", what));
     for (int s = 0; s < SECTIONS; s++)
       if (!transmit.lane_running[s]) fail($sformatf("transmit lane %0d not running: %s", s, what));

@@ -81,40 +81,48 @@ module msl_lane_clocks_tb;
 
     // Transmit lane reset alone
     #333 tx_rst_n = 1'b0;
-    #1 check(!tx_lane_rst_n && !tx_core_rst_n, "transmit reset asserts at once on both sides");
+    #1 check(!tx_lane_rst_n, "transmit reset asserts at once on the lane side");
+    @(posedge core_clk);
+    #1 check(!tx_core_rst_n, "and at the next core edge on the core side");
     check(rx_lane_rst_n && rx_core_rst_n, "receive side kept through a transmit reset");
     repeat (16) @(posedge tx_clk);
     #100 tx_rst_n = 1'b1;
     fork
       expect_release("transmit lane side", tx_lane_rst_n, tx_lane_clk, 2);
-      expect_release("transmit core side", tx_core_rst_n, core_clk, 2);
+      expect_release("transmit core side", tx_core_rst_n, core_clk, 3);
     join
 
     // Receive lane reset alone
     #217 rx_rst_n = 1'b0;
-    #1 check(!rx_lane_rst_n && !rx_core_rst_n, "receive reset asserts at once on both sides");
+    #1 check(!rx_lane_rst_n, "receive reset asserts at once on the lane side");
+    @(posedge core_clk);
+    #1 check(!rx_core_rst_n, "and at the next core edge on the core side");
     check(tx_lane_rst_n && tx_core_rst_n, "transmit side kept through a receive reset");
     repeat (16) @(posedge rx_clk);
     #100 rx_rst_n = 1'b1;
     fork
       expect_release("receive lane side", rx_lane_rst_n, rx_lane_clk, 2);
-      expect_release("receive core side", rx_core_rst_n, core_clk, 2);
+      expect_release("receive core side", rx_core_rst_n, core_clk, 3);
     join
 
     // Core reset alone
     @(posedge core_clk);
     #50 core_rst_n = 1'b0;
-    #1 check(!tx_lane_rst_n && !rx_lane_rst_n && !tx_core_rst_n && !rx_core_rst_n,
-             "core reset asserts every side");
-    repeat (48) @(posedge core_clk);
+    #1 check(!tx_lane_rst_n && !rx_lane_rst_n, "core reset asserts both lane sides at once");
+    check(tx_core_rst_n && rx_core_rst_n, "core sides hold until the next core edge");
+    @(posedge core_clk);
+    #1 check(!tx_core_rst_n && !rx_core_rst_n, "core sides follow the core reset one edge later");
+    repeat (47) @(posedge core_clk);
     #50 core_rst_n = 1'b1;
-    #1 check(tx_core_rst_n && rx_core_rst_n, "core sides follow the core reset");
+    expect_release("core sides after core reset", tx_core_rst_n, core_clk, 1);
+    check(rx_core_rst_n, "receive core side released with the transmit core side");
     fork
       expect_release("transmit lane side after core reset", tx_lane_rst_n, tx_lane_clk, 2);
       expect_release("receive lane side after core reset", rx_lane_rst_n, rx_lane_clk, 2);
     join
 
     // Scan clock select
+    @(negedge core_clk);
     scan_mode = 1'b1;
     repeat (4) @(posedge scan_clk);
     scan_mode = 1'b0;

@@ -4,7 +4,7 @@
 `timescale 1ps/1ps
 
 module msl_section_tb #(
-  parameter int LANE_FIFO_DEPTH = 8,
+  parameter int LANE_FIFO_DEPTH = 16,
   parameter int TX_HALF_PERIOD  = 640
 );
 

@@ -79,10 +79,14 @@ module msl_tx_calendar_tb;
 
   // Maps
   // Map A gives slot n client n mod 16, map B client 15 - n mod 16, and the
-  // used bits differ between the maps.
+  // used bits differ between the maps. A rewrite of a map XORs its clients
+  // with a new mask.
+  logic [3:0] mask_a = 4'd0;
+  logic [3:0] mask_b = 4'd0;
+
   for (genvar n = 0; n < GROUP_SLOTS; n++) begin : g_map
-    assign map_a[5*n +: 5] = {n % 3 != 0, 4'(n % 16)};
-    assign map_b[5*n +: 5] = {n % 4 != 0, 4'(15 - n % 16)};
+    assign map_a[5*n +: 5] = {n % 3 != 0, 4'(n % 16) ^ mask_a};
+    assign map_b[5*n +: 5] = {n % 4 != 0, 4'(15 - n % 16) ^ mask_b};
   end
 
   // Tag queue stand-in, five cycles per request
@@ -134,7 +138,8 @@ module msl_tx_calendar_tb;
         for (int s = 0; s < SECTIONS; s++) begin
           int n;
           n = SLOTS * s + last_position;
-          check(rtr_txq_client[4*s +: 4] == (last_calendar ? 4'(15 - n % 16) : 4'(n % 16)), "client from map");
+          check(rtr_txq_client[4*s +: 4] == (last_calendar ? 4'(15 - n % 16) ^ mask_b : 4'(n % 16) ^ mask_a),
+                "client from map");
           check(rtr_txq_used[s] == (last_calendar ? n % 4 != 0 : n % 3 != 0), "used from map");
         end
       end
@@ -186,8 +191,14 @@ module msl_tx_calendar_tb;
     while (frames < target) @(negedge clk);
   endtask
 
-  int pulses;
-  int start;
+  // Waits until the next issue is the last request of a frame
+  task automatic wait_last_request();
+    do @(negedge clk); while (!(position == SLOTS - 1 && round == frame_rounds - 1));
+  endtask
+
+  int   pulses;
+  int   start;
+  logic calendar_before;
 
   initial begin
     repeat (48) @(negedge clk);
@@ -256,6 +267,8 @@ module msl_tx_calendar_tb;
     tx_enable = 1'b0;
     repeat (4) @(negedge clk);
     check(!tx_running && !rtr_txq_valid, "requests stop");
+    mask_a = 4'h5;
+    mask_b = 4'hA;
     repeat (30) @(negedge clk);
     check(flush_cycles == 8, $sformatf("flush for 8 cycles (%0d)", flush_cycles));
     expect_frame_start = 1'b1;
@@ -273,6 +286,35 @@ module msl_tx_calendar_tb;
     tx_ready = 8'hFF;
     repeat (100) @(negedge clk);
     check(tx_running, "restart when all sections are ready");
+
+    // Acknowledge sampling point
+    // The frame decision is registered in the cycle before the frame start
+    // issues. A CA that rises in the frame-start cycle acts one frame later,
+    // and one that rises in the cycle before acts at once.
+    calendar_before = frame_calendar;
+    write_switch();
+    wait_frames(1);
+    wait_last_request();
+    @(negedge clk);
+    rx_acknowledge = 1'b1;
+    wait_frames(1);
+    check(frame_request && frame_calendar == calendar_before, "CA of the frame-start cycle not yet taken");
+    wait_frames(1);
+    check(!frame_request && frame_calendar != calendar_before, "CA taken at the next frame start");
+    rx_acknowledge = 1'b0;
+    repeat (2) @(negedge clk);
+    check(!switch_pending, "idle again once CA falls");
+
+    calendar_before = frame_calendar;
+    write_switch();
+    wait_frames(1);
+    check(frame_request, "CR sent for the second switch");
+    wait_last_request();
+    rx_acknowledge = 1'b1;
+    wait_frames(1);
+    check(!frame_request && frame_calendar != calendar_before, "CA of the cycle before the frame start taken");
+    rx_acknowledge = 1'b0;
+    repeat (2) @(negedge clk);
 
     // Reset returns to calendar A, then a request soon after it
     @(negedge clk);
