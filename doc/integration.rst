@@ -63,8 +63,9 @@ inside the block through a synchronizer. The minimum lengths and the effect
 of each reset alone are given in section 2.3. A core reset also clears the
 lane sides of every partition, so the lane clocks must run during it.
 
-The divider that makes ``cfg_clk`` is cleared only while ``rst_core_n`` and
-``rst_cfg_n`` are both asserted. Both must therefore be asserted together at
+The divider that makes ``cfg_clk`` stops, with ``cfg_clk`` high, only while
+``rst_core_n`` and ``rst_cfg_n`` are both asserted (section 2.3 of the
+specification). Both must therefore be asserted together at
 power-up, after which the configuration clock runs through either reset
 alone. The power-up order is as follows:
 
