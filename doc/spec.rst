@@ -21,10 +21,10 @@ The block is hardened in two levels, listed in the table below.
 ========== ================= ========= ============== =====================================
 level      module            instances placed cells   contents
 ========== ================= ========= ============== =====================================
-top        ``msl_top``       1         20,000 (plan)  calendar, credit, 16 SRAMs and their
+top        ``msl_top``       1         32,887         calendar, credit, 16 SRAMs and their
                                                       controllers, receive alignment and
                                                       demapping, registers, clocks, resets
-partition  ``msl_section``   8         21,000 (plan)  framing of one section, overhead,
+partition  ``msl_section``   8         10,356         framing of one section, overhead,
                                                       padding, lane FIFOs
 ========== ================= ========= ============== =====================================
 
@@ -1304,22 +1304,28 @@ The lane resets are asynchronous and reach only synchronizers, within
 11.8 Cell counts
 ----------------
 
-The planned sizes are placed cell counts, listed below.
+The plan sized the partition at 21,000 placed cells and the top at
+20,000, about 188,000 in all. The first placement (commit ``58e5655``,
+run 01 of the run records) gave 6,976 cells for a partition and 32,609
+for the top. ``LANE_FIFO_DEPTH`` was then set to 16, the accepted value
+nearest the plan, because one FIFO entry costs only about 264 cells. The
+placed counts with that setting (commit ``55341b1``, run 03) replace the
+plan as the design's size, as listed below.
 
-============= ======= ================= ================
-level         copies  cells (placed)    total
-============= ======= ================= ================
-msl_section   8       21,000            168,000
-msl_top       1       20,000            20,000
-block                                   188,000 and 16 SRAMs
-============= ======= ================= ================
+============= ======= ============ ================ =====================
+level         copies  plan         placed (run 03)  total placed
+============= ======= ============ ================ =====================
+msl_section   8       21,000       10,356           82,848
+msl_top       1       20,000       32,887           32,887
+block                 188,000                       115,735 and 16 SRAMs
+============= ======= ============ ================ =====================
 
-Placement, repair and the clock tree add 8% to 24% to a synthesized count,
-so the count is taken at the first placement. ``LANE_FIFO_DEPTH`` is then
-set to bring the placed count of a partition nearest the plan. Where the
-design stays off the plan, this table is corrected from the first placement,
-and no logic is added or removed to meet it. The size limits of the sign-off
-configuration are a ceiling and not the plan.
+The partition stays below the plan because its function needs about 3,400
+flops (two lane FIFOs of 16 blocks, the prefetch and packing words and
+the framers) and little logic between them. The top is above the plan
+because the four calendar maps, the tag queue and the demapper stage are
+held in flops. Nothing was added or removed to approach the plan. The
+size limits of the sign-off configuration are a ceiling and not the plan.
 
 12 Floorplan
 ============

@@ -15,6 +15,8 @@ run  level              stage        WNS (ps)   TNS (ns)  hold     overflow   DR
 01   msl_section        placed       +93.1      0         ideal    n/a        n/a   1,252         01-first-placement
 01   msl_top            placed       -221.3     n/r       ideal    n/a        n/a   4,834         01-first-placement
 02   msl_top bench      RTL sim      n/a        n/a       n/a      n/a        n/a   n/a           02-first-bench
+03   msl_section        placed       +137.7     0         ideal    n/a        n/a   n/r           03-timing-rtl-depth16
+03   msl_top            placed       +35.2      0         ideal    n/a        n/a   n/r           03-timing-rtl-depth16
 ==== ================== ============ ========== ========= ======== ========== ===== ============= ===================
 
 Placed figures are with ideal clocks, so hold is not judged there. "n/r"
