@@ -9,16 +9,18 @@ Lahn-MSL design review
 1 Review
 ========
 
-The plan was reviewed before design work by engineers who had no part in
-it and had only the requirements and the plan. They worked concrete cases
-through it and reported only faults that they could show, each with its
-failing case. A second review of the corrected plan found three more
-faults, and writing the specification found the rest. Section numbers refer
-to the specification (Lahn-MSL section-layer block).
+The plan was reviewed before design work against the requirements alone,
+by working concrete cases through it, and only faults that could be shown
+with a failing case were reported. A second review of the corrected plan
+found three more faults, and writing the specification found the rest.
+Section numbers refer to the specification (Lahn-MSL section-layer block).
 
-A fix is in the specification unless the row says otherwise. No covering
-run has been completed yet, so every run named below is planned. The
-testbench runs are selected with ``+test=NAME``.
+A fix is in the specification unless the row says otherwise. The testbench
+runs are selected with ``+test=NAME``, and every run named below passes at
+commit ``55341b1`` (``signoff run --only design,bench`` at both levels).
+The floorplan check passes on both placed levels (run 01 of the run
+records), and the first placement sets the sizing parameter (runs 01 and
+03).
 
 2 Findings
 ==========
