@@ -115,15 +115,19 @@ endef
 COMMON_SYNTH     := $(RTL_FILES) flow/common/config.mk
 COMMON_FLOORPLAN := flow/common/scan_swap.tcl
 COMMON_PLACE     := flow/common/scan_stitch.tcl
-COMMON_CTS       := flow/common/cts_tree.tcl flow/common/post_cts.tcl
+COMMON_CTS       := flow/common/cts_tree.tcl flow/common/post_cts.tcl flow/common/port_hold.tcl
 
 # ============================================================================
 # msl_section
 # ============================================================================
 $(eval $(call level_flow,msl_section))
 
+# The partition's synthesis follows only its own RTL, which
+# designs/msl_section.json lists.
+SECTION_RTL := $(shell python3 -c 'import json; print(*json.load(open("designs/msl_section.json"))["files"])')
+
 $(eval $(call stage_inputs,msl_section/synth,, \
-  $(COMMON_SYNTH) flow/msl_section/config.mk, \
+  $(SECTION_RTL) flow/common/config.mk flow/msl_section/config.mk, \
   LANE_FIFO_DEPTH=$(LANE_FIFO_DEPTH) DONT_USE_CELLS=$(DONT_USE_CELLS)))
 $(eval $(call stage_inputs,msl_section/floorplan,$(FLOW_DIR)/msl_section/synth.hash, \
   $(COMMON_FLOORPLAN) $(msl_section_SDC) flow/msl_section/floorplan.tcl flow/msl_section/pdn.tcl,))
@@ -174,14 +178,22 @@ $(eval $(call stage_inputs,msl_top/place,$(FLOW_DIR)/msl_top/floorplan.hash, \
   $(COMMON_PLACE) flow/msl_top/pins.tcl flow/msl_top/scan_stitch.tcl,))
 $(eval $(call stage_inputs,msl_top/report,$(FLOW_DIR)/msl_top/place.hash, \
   flow/common/report_place.tcl,))
+$(eval $(call stage_inputs,msl_top/cts,$(FLOW_DIR)/msl_top/place.hash, \
+  $(COMMON_CTS) flow/msl_top/cts_macros.tcl flow/msl_top/clock_schedule.tcl,))
+$(eval $(call stage_inputs,msl_top/route,$(FLOW_DIR)/msl_top/cts.hash,,))
+$(eval $(call stage_inputs,msl_top/final,$(FLOW_DIR)/msl_top/route.hash, \
+  flow/msl_top/final_rc.tcl,))
 
-.PHONY: synth-top floorplan-top place-top
+.PHONY: synth-top floorplan-top place-top cts-top route-top final-top
 
 $(msl_top_DIR)/synth.done: $(msl_section_DIR)/views.done
 
 synth-top: $(msl_top_DIR)/synth.done
 floorplan-top: $(msl_top_DIR)/floorplan.done
 place-top: $(msl_top_DIR)/report.done
+cts-top: $(msl_top_DIR)/cts.done
+route-top: $(msl_top_DIR)/route.done
+final-top: $(msl_top_DIR)/final.done
 
 # ============================================================================
 # Checks
@@ -208,6 +220,7 @@ model:
 # Own checks: scan shift and four-state reset simulation
 # ============================================================================
 include scripts/checks.mk
+include scripts/ci.mk
 
 
 # ============================================================================

@@ -43,10 +43,8 @@ step "signoff section lock,design,bench" \
 # Partition through global placement, with its flow, floorplan and early checks
 step "flow msl_section" make ci-flow NUM_CORES="$cores"
 
-# Top: constraints on the synthesized netlist, against the placed partition's views
-step "flow msl_top synthesis and partition views" make synth-top views-section NUM_CORES="$cores"
-step "signoff top early" \
-  verdict build/ci/top_early.log signoff/msl_top.toml --early build/flow/msl_top/results/asap7/msl_top/base/1_2_yosys.v --out build/ci/top_early
+# Top: constraints on its synthesized netlist, the partition a black box
+step "signoff top early" make early-top-ci NUM_CORES="$cores"
 
 # Four-state reset check
 step "four-state reset" make check-xprop

@@ -12,9 +12,11 @@ set core_period  853.333
 
 create_clock -name scan_clk -period $shift_period [get_ports scan_clk]
 
-# Forwarded configuration clock, which carries the scan clock in this mode
+# Forwarded configuration clock, which carries the scan clock in this mode.
+# The master is named because the timer's own search for it through the
+# mux fan-in does not end on this netlist.
 create_generated_clock -name cfg_clk_out -source [get_pins u_clock_reset.u_cfg_clock_mux.u_mux/Y] \
-  -divide_by 1 [get_ports cfg_clk_out]
+  -master_clock scan_clk -divide_by 1 [get_ports cfg_clk_out]
 
 set_clock_uncertainty -setup 150 [all_clocks]
 set_clock_uncertainty -hold    8 [all_clocks]

@@ -1,0 +1,24 @@
+# ============================================================================
+# msl_top.common.toml : top-level settings shared by both configurations
+# ============================================================================
+design   = "designs/msl_top.json"
+patience = 4
+
+[[mode]]
+name = "func"
+sdc  = ["flow/msl_top/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/msl_top/constraints/shift.sdc"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+# Scan shift ports, 40% of the scan period
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
