@@ -1,0 +1,47 @@
+# ============================================================================
+# flat_timing.tcl : worst slack per clock across the hierarchy
+# ============================================================================
+# One mode and corner a session: setup at the slow corner, hold at the
+# fast one.
+
+source scripts/flat_timing/read_flat.tcl
+
+set side [dict get {slow max fast min} $corner]
+set check [dict get {max setup min hold} $side]
+set failed 0
+
+# Worst path of each path group, kept under the clock that captures it
+set worst {}
+foreach path_end [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+  set clock [$path_end target_clk]
+  set name [expr {$clock eq "NULL" ? "unclocked" : [get_name $clock]}]
+  set slack [sta::time_sta_ui [$path_end slack]]
+  if {![dict exists $worst $name] || $slack < [lindex [dict get $worst $name] 0]} {
+    dict set worst $name [list $slack [get_full_name [$path_end pin]]]
+  }
+}
+
+foreach name [lsort [dict keys $worst]] {
+  lassign [dict get $worst $name] slack endpoint
+  puts [format "%-5s %-6s %-4s %-12s %8.1f ps  %s" $check $mode $corner $name $slack $endpoint]
+}
+
+set total [worst_slack -$side]
+if {![llength $worst] || $total eq "" || abs($total) > 1e6} {
+  puts "FAIL $check $mode $corner: no constrained path"
+  set failed 1
+} elseif {$total < 0} {
+  puts [format "FAIL %s %s %s: worst slack %.1f ps" $check $mode $corner $total]
+  set failed 1
+} else {
+  puts [format "PASS %s %s %s: worst slack %.1f ps" $check $mode $corner $total]
+}
+
+# Worst endpoints of each path group, for the record
+report_checks -path_delay $side -format end -digits 1
+
+if {$failed} {
+  puts "flat $mode $corner: FAIL"
+  exit 1
+}
+puts "flat $mode $corner: PASS"

@@ -1,0 +1,120 @@
+# ============================================================================
+# read_flat.tcl : top and partition netlists linked, one corner
+# ============================================================================
+# Sourced by sta from the project root, with the mode, corner, Liberty
+# list, netlists and SPEF files in the environment (flat.sh).
+
+set corner   $::env(FLAT_CORNER)
+set mode     $::env(FLAT_MODE)
+set sections {0 1 2 3 4 5 6 7}
+
+proc need_file {path} {
+  if {![file readable $path]} {
+    puts "FAIL input $path: missing"
+    puts "flat $::mode $::corner: FAIL"
+    exit 1
+  }
+  return $path
+}
+
+# ============================================================================
+# Libraries and netlists
+# ============================================================================
+# The partition's timing view is left out, so that its netlist links in.
+foreach library $::env(FLAT_LIBS) {
+  if {[string match msl_section* [file tail $library]]} continue
+  read_liberty [need_file $library]
+}
+read_verilog [need_file $::env(FLAT_SECTION_NETLIST)]
+read_verilog [need_file $::env(FLAT_TOP_NETLIST)]
+link_design msl_top
+
+# ============================================================================
+# Parasitics
+# ============================================================================
+read_spef [need_file $::env(FLAT_TOP_SPEF)]
+foreach section $sections {
+  read_spef -path u_section$section [need_file $::env(FLAT_SECTION_SPEF)]
+}
+
+# A net that neither file annotates would be timed without its wire.
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated drivers} $annotation -> missing partial]} {
+  puts "FAIL parasitic annotation not understood: $annotation"
+  puts "flat $mode $corner: FAIL"
+  exit 1
+}
+puts "note: $missing unannotated and $partial partially annotated drivers"
+if {$missing > 0} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set unannotated [lrange [split [sta::redirect_string_end] \n] 1 8]
+  puts "FAIL parasitics: $missing drivers without a net in the SPEF files, [join $unannotated {}]"
+  puts "flat $mode $corner: FAIL"
+  exit 1
+}
+
+# ============================================================================
+# Constraints
+# ============================================================================
+set ::clock_tree_built 1
+read_sdc [need_file flow/msl_top/constraints/$mode.sdc]
+
+# The partition's own crossings are exceptions on its cells, applied here
+# inside each copy. Its clocks, port delays and exceptions from its ports
+# are left out, because the top's constraints time the same paths from the
+# top's ports.
+set file [open [need_file flow/msl_section/constraints/$mode.sdc]]
+set text [read $file]
+close $file
+set kept {}
+set port_variables {}
+set command ""
+foreach line [split $text \n] {
+  append command $line \n
+  if {![info complete $command]} continue
+  set command [string trim $command]
+  if {$command eq "" || [string index $command 0] eq "#"} {
+    set command ""
+    continue
+  }
+  regexp {^\S+} $command name
+  switch -- $name {
+    set_max_delay - set_min_delay - set_false_path - set_multicycle_path - set_disable_timing - set - set_case_analysis {
+      set outside [regexp {get_ports|all_inputs|all_outputs|get_clocks|all_clocks|at_mean_arrival} $command]
+      foreach variable $port_variables {
+        if {[string first "\$$variable" $command] >= 0} {
+          set outside 1
+        }
+      }
+      if {!$outside} {
+        lappend kept $command
+      } elseif {$name eq "set"} {
+        lappend port_variables [lindex [regexp -inline {^set\s+(\S+)} $command] 1]
+      } else {
+        puts "note: left to the top's constraints: [lindex [split $command \n] 0]"
+      }
+    }
+    create_clock - create_generated_clock - set_clock_uncertainty - set_timing_derate - set_driving_cell -
+    set_load - set_input_delay - set_output_delay - source - if {
+    }
+    default {
+      puts "FAIL partition constraint not understood: [lindex [split $command \n] 0]"
+      puts "flat $mode $corner: FAIL"
+      exit 1
+    }
+  }
+  set command ""
+}
+foreach section $sections {
+  current_instance u_section$section
+  foreach command $kept {
+    uplevel #0 $command
+  }
+}
+current_instance
+puts "note: [llength $kept] partition constraints applied in each of [llength $sections] copies"
+
+set_propagated_clock [all_clocks]

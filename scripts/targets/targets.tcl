@@ -1,0 +1,449 @@
+# ============================================================================
+# targets.tcl : clock, cell and floorplan targets of one level
+# ============================================================================
+# Run in openroad from the project root, one mode and corner a session.
+# Only the clock-path slew is judged in every session, the rest in func at
+# the slow corner. scripts/targets.mk sets the environment.
+
+set level  $::env(TARGETS_LEVEL)
+set mode   $::env(TARGETS_MODE)
+set corner $::env(TARGETS_CORNER)
+set main   [expr {$mode eq "func" && $corner eq "slow"}]
+set failed 0
+
+proc report {ok item {detail ""}} {
+  global failed
+  if {$ok} {
+    puts "PASS $item"
+  } else {
+    puts "FAIL $item: $detail"
+    set failed 1
+  }
+}
+
+proc need_file {path} {
+  if {![file readable $path]} {
+    report 0 "input $path" "missing"
+    puts "targets $::level $::mode $::corner: FAIL"
+    exit 1
+  }
+  return $path
+}
+
+# Fill, taps and decaps have no signal pins and are left out of the counts.
+proc physical_only {master} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Nominal arrival of a clock pin, midway between early and late
+proc arrival {pin} {
+  if {![llength [get_property $pin clocks]]} {
+    return ""
+  }
+  set late  [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {$late eq "" || $early eq "" || abs($late) > 1e6} {
+    return ""
+  }
+  return [expr {0.5 * ($late + $early)}]
+}
+
+# ============================================================================
+# Clock-path slew limits
+# ============================================================================
+# A session that judges only the clock-path slew ends here when its mode's
+# SDC sets no limit on clock paths.
+set sdc [need_file flow/$level/constraints/$mode.sdc]
+set file [open $sdc]
+set text [read $file]
+close $file
+set commands {}
+set command ""
+foreach line [split $text \n] {
+  append command $line \n
+  if {![info complete $command]} continue
+  if {[regexp {^\s*set_max_transition\M} $command] && [string match *-clock_path* $command]} {
+    lappend commands [string trim $command]
+  }
+  set command ""
+}
+if {!$main && ![llength $commands]} {
+  puts "N/A clock-path slew, $mode at $corner: $sdc sets no set_max_transition -clock_path"
+  puts "targets $level $mode $corner: PASS"
+  exit 0
+}
+
+# ============================================================================
+# Database, libraries and parasitics
+# ============================================================================
+define_corners $corner
+foreach library $::env(TARGETS_LIBS) {
+  read_liberty -corner $corner [need_file $library]
+}
+read_db [need_file $::env(TARGETS_DB)]
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+if {[$block getName] ne $level} {
+  report 0 "design name" "the database holds [$block getName], not $level"
+}
+
+# Without extracted parasitics the tree is timed on placement estimates, as
+# the flow does before routing. Clock wires are then taken on M5, where the
+# tree step routes them.
+if {$::env(TARGETS_SPEF) ne ""} {
+  read_spef -corner $corner [need_file $::env(TARGETS_SPEF)]
+  puts "note: parasitics from $::env(TARGETS_SPEF)"
+} else {
+  source [need_file $::env(TARGETS_RC)]
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  puts "note: parasitics estimated from placement"
+}
+
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# ============================================================================
+# Cells
+# ============================================================================
+set cells      {}
+set macros     {}
+set cell_area  0.0
+set hold_area  0.0
+set hold_count 0
+set slvt_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+    continue
+  }
+  if {[physical_only $master]} continue
+  lappend cells $inst
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match hold* [$inst getName]]} {
+    set hold_area [expr {$hold_area + $area}]
+    incr hold_count
+  }
+  if {[string match *_SL [$master getName]]} {
+    incr slvt_count
+  }
+}
+
+if {$main} {
+  # ----------------------------------------------------------------------------
+  # Hold buffers
+  # ----------------------------------------------------------------------------
+  # The flow's hold repair names every buffer it adds hold<N>.
+  set hold_limit [dict get {msl_section 8.0 msl_top 10.0} $level]
+  set hold_share [expr {100.0 * $hold_area / $cell_area}]
+  report [expr {$hold_share < $hold_limit}] \
+    [format "hold buffers %d cells, %.1f of %.1f um2, %.2f%% of cell area (under %.0f%%)" \
+       $hold_count $hold_area $cell_area $hold_share $hold_limit] "over the limit"
+
+  # ----------------------------------------------------------------------------
+  # Threshold mix
+  # ----------------------------------------------------------------------------
+  set slvt_share [expr {100.0 * $slvt_count / [llength $cells]}]
+  report [expr {$slvt_share <= 28.0}] \
+    [format "SLVT %d of %d cells, %.1f%% (at most 28%%)" $slvt_count [llength $cells] $slvt_share] \
+    "over the limit"
+}
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+if {$main && $level eq "msl_section"} {
+  # Cells over core area, on the database as the floorplan left it
+  set floorplan_db [odb::dbDatabase_create]
+  odb::read_db $floorplan_db [need_file $::env(TARGETS_FLOORPLAN_DB)]
+  set floorplan_block [[$floorplan_db getChip] getBlock]
+  set floorplan_area 0.0
+  foreach inst [$floorplan_block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [physical_only $master]} continue
+    set floorplan_area [expr {$floorplan_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  set core [$floorplan_block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  set utilization [expr {100.0 * $floorplan_area / $core_area}]
+  report [expr {abs($utilization - 58.0) <= 2.0}] \
+    [format "starting utilization %.1f%% (%.0f of %.0f um2, 58%% +/- 2)" $utilization $floorplan_area $core_area] \
+    "off the plan"
+}
+
+if {$main && $level eq "msl_top"} {
+  # Gap to the nearest macro on each side whose extent overlaps
+  set widest 0.0
+  set channels 0
+  foreach macro $macros {
+    set box [$macro getBBox]
+    foreach side {west east south north} {
+      set gap ""
+      foreach other $macros {
+        if {$other eq $macro} continue
+        set other_box [$other getBBox]
+        switch $side {
+          west  { set overlap [expr {[$other_box yMax] > [$box yMin] && [$other_box yMin] < [$box yMax]}]
+                  set distance [expr {[$box xMin] - [$other_box xMax]}] }
+          east  { set overlap [expr {[$other_box yMax] > [$box yMin] && [$other_box yMin] < [$box yMax]}]
+                  set distance [expr {[$other_box xMin] - [$box xMax]}] }
+          south { set overlap [expr {[$other_box xMax] > [$box xMin] && [$other_box xMin] < [$box xMax]}]
+                  set distance [expr {[$box yMin] - [$other_box yMax]}] }
+          north { set overlap [expr {[$other_box xMax] > [$box xMin] && [$other_box xMin] < [$box xMax]}]
+                  set distance [expr {[$other_box yMin] - [$box yMax]}] }
+        }
+        if {$overlap && $distance >= 0 && ($gap eq "" || $distance < $gap)} {
+          set gap $distance
+          set neighbour [$other getName]
+        }
+      }
+      if {$gap eq ""} continue
+      set gap [expr {double($gap) / $dbu}]
+      set widest [expr {max($widest, $gap)}]
+      incr channels
+      if {$gap > 12.0} {
+        report 0 [format "channel %s of %s to %s %.2f um" $side [$macro getName] $neighbour $gap] "over 12 um"
+      }
+    }
+  }
+  report [expr {$channels > 0 && $widest <= 12.0}] \
+    [format "channels: widest of %d gaps between %d macros %.2f um (at most 12 um)" \
+       $channels [llength $macros] $widest] "see above"
+}
+
+# ============================================================================
+# Clock tree of the level
+# ============================================================================
+# Sinks are register clock pins. Clock gates and the SRAM and partition
+# clock pins are not among them.
+set macro_masters {}
+foreach macro $macros {
+  lappend macro_masters [[$macro getMaster] getName]
+}
+
+proc sinks {clock} {
+  set pins {}
+  foreach pin [all_registers -edge_triggered -clock_pins -clock $clock] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in $::macro_masters} continue
+    lappend pins $pin
+  }
+  return $pins
+}
+
+proc spread {pins} {
+  set times {}
+  set unclocked {}
+  foreach pin $pins {
+    set time [arrival $pin]
+    if {$time eq ""} {
+      lappend unclocked [get_full_name $pin]
+      continue
+    }
+    lappend times $time
+  }
+  if {[llength $unclocked]} {
+    report 0 "clock arrivals" "[llength $unclocked] register clock pins without one, [lrange $unclocked 0 3]"
+  }
+  if {![llength $times]} {
+    return {}
+  }
+  set low  [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  return [list [llength $times] $low $high $mean]
+}
+
+if {$main} {
+  foreach {clock limit} [dict get {
+      msl_section {core_clk {} tx_clk 80.0 rx_clk 80.0}
+      msl_top     {core_clk {} cfg_clk {}}
+    } $level] {
+    set measured [spread [sinks $clock]]
+    if {![llength $measured]} {
+      report 0 "$clock tree" "no register is clocked through a built tree"
+      continue
+    }
+    lassign $measured count low high mean
+    set skew [expr {$high - $low}]
+    set line [format "%s at %d sinks: insertion %.1f to %.1f ps, skew %.1f ps" $clock $count $low $high $skew]
+    if {$limit eq ""} {
+      puts "INFO $line (judged flat, across the hierarchy)"
+      continue
+    }
+    # A lane clock of the partition is judged here, and again from the
+    # top's pin once the levels are joined.
+    report [expr {$skew <= $limit && $high <= 350.0}] "$line (skew at most $limit, insertion at most 350)" \
+      "over the limit"
+  }
+}
+
+# ============================================================================
+# Skew schedule
+# ============================================================================
+# Offsets count from the mean arrival of the top's core registers. The
+# planned ones are those the flow used: the SRAM offset set in the schedule
+# script and the partition's insertion from its timing views.
+if {$main && $level eq "msl_top"} {
+  set file [open [need_file flow/msl_top/clock_schedule.tcl]]
+  set schedule [read $file]
+  close $file
+  if {![regexp -line {^\s*set\s+sram_offset\s+([0-9.]+)\s*$} $schedule -> sram_offset]} {
+    report 0 "SRAM offset" "no 'set sram_offset' line in flow/msl_top/clock_schedule.tcl"
+    set sram_offset ""
+  }
+  set partition_offset ""
+  set insertion_file $::env(TARGETS_SECTION_INSERTION)
+  set lines {}
+  if {[file readable $insertion_file]} {
+    set file [open $insertion_file]
+    set lines [split [read $file] \n]
+    close $file
+  }
+  foreach line $lines {
+    if {[string trim $line] eq ""} continue
+    if {![regexp {^(\S+)\s+([0-9.]+)$} $line -> clock value]} {
+      report 0 "insertion file line '$line'" "not understood"
+      continue
+    }
+    if {$clock eq "core_clk"} {
+      set partition_offset $value
+    }
+  }
+  if {$partition_offset eq ""} {
+    report 0 "partition offset" "no core_clk line in $insertion_file"
+  }
+
+  set register_mean [lindex [spread [sinks core_clk]] 3]
+  if {$register_mean eq ""} {
+    report 0 "scheduled pins" "no register mean, the tree is not built"
+  } elseif {$sram_offset ne "" && $partition_offset ne ""} {
+    puts [format "register mean %.1f ps, planned offsets: SRAM -%.1f ps, partition -%.1f ps" \
+            $register_mean $sram_offset $partition_offset]
+    puts [format "%-40s %9s %9s %9s %7s" pin arrival offset planned error]
+    set worst 0.0
+    set count 0
+    foreach macro $macros {
+      switch [[$macro getMaster] getName] {
+        fakeram7_64x256 { set pin_name clk;      set planned [expr {-$sram_offset}] }
+        msl_section     { set pin_name core_clk; set planned [expr {-$partition_offset}] }
+        default         { continue }
+      }
+      set pin  [get_pins "[$macro getName]/$pin_name"]
+      set time [arrival $pin]
+      if {$time eq ""} {
+        report 0 "[get_full_name $pin]" "no propagated clock"
+        continue
+      }
+      set offset [expr {$time - $register_mean}]
+      set error  [expr {$offset - $planned}]
+      set worst  [expr {max($worst, abs($error))}]
+      incr count
+      puts [format "%-40s %9.1f %9.1f %9.1f %7.1f" [get_full_name $pin] $time $offset $planned $error]
+    }
+    report [expr {$count == 24 && $worst <= 15.0}] \
+      [format "scheduled pins: %d of 24 clocked, worst %.1f ps from plan (at most 15)" $count $worst] \
+      "off the schedule"
+  }
+}
+
+# ============================================================================
+# Clock-path slew
+# ============================================================================
+# Judged where the mode's SDC limits the slew on clock paths. Every pin of
+# the tree is walked from the clock sources through buffers, gates and muxes
+# to the clock pins of registers and macros.
+if {![llength $commands]} {
+  puts "N/A clock-path slew, $mode at $corner: $sdc sets no set_max_transition -clock_path"
+} else {
+  set limits {}
+  foreach command $commands {
+    set words [uplevel #0 [list subst $command]]
+    set value ""
+    set objects {}
+    foreach word [lrange $words 1 end] {
+      if {$word in {-clock_path -rise -fall}} continue
+      if {$value eq "" && [string is double -strict $word]} {
+        set value $word
+      } else {
+        lappend objects {*}$word
+      }
+    }
+    set names {}
+    foreach object $objects {
+      if {[catch {get_name $object} name] || [get_clocks -quiet $name] eq ""} {
+        set names {}
+        break
+      }
+      lappend names $name
+    }
+    if {$value eq "" || ![llength $names]} {
+      report 0 "clock-path slew limit '$command'" "not understood"
+      continue
+    }
+    foreach name $names {
+      if {![dict exists $limits $name] || $value < [dict get $limits $name]} {
+        dict set limits $name $value
+      }
+    }
+  }
+
+  dict for {clock_name limit} $limits {
+    # The timer finds no net of a port, so a port's net comes from the
+    # database.
+    set pending {}
+    foreach source [get_property [get_clocks $clock_name] sources] {
+      set name [get_full_name $source]
+      if {[llength [get_ports -quiet $name]]} {
+        lappend pending [get_nets [[[$block findBTerm $name] getNet] getName]]
+      } else {
+        lappend pending [get_nets -of_objects $source]
+      }
+    }
+    set seen {}
+    set worst 0.0
+    set worst_pin ""
+    set count 0
+    while {[llength $pending]} {
+      set pending [lassign $pending net]
+      if {$net eq "NULL" || $net eq ""} continue
+      if {[dict exists $seen [get_full_name $net]]} continue
+      dict set seen [get_full_name $net] 1
+      foreach pin [get_pins -quiet -of_objects $net] {
+        if {![sta::is_clock $pin]} continue
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        incr count
+        if {$slew > $worst} {
+          set worst $slew
+          set worst_pin [get_full_name $pin]
+        }
+        if {[get_property $pin direction] ne "input"} continue
+        foreach output [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+          if {[sta::is_clock $output]} {
+            lappend pending [get_nets -of_objects $output]
+          }
+        }
+      }
+    }
+    report [expr {$count > 0 && $worst <= $limit}] \
+      [format "clock-path slew %s %s at %s: %d pins, worst %.1f ps at %s (at most %s)" \
+         $clock_name $mode $corner $count $worst $worst_pin $limit] "over the limit"
+  }
+}
+
+# ============================================================================
+# Verdict
+# ============================================================================
+if {$failed} {
+  puts "targets $level $mode $corner: FAIL"
+  exit 1
+}
+puts "targets $level $mode $corner: PASS"
