@@ -88,10 +88,12 @@ $(FLOW_DIR)/$(1)/route.done: $(FLOW_DIR)/$(1)/route.hash $(FLOW_DIR)/$(1)/cts.do
 	$$($(1)_ORFS) do-route
 	touch $$@
 
-# Fill, extraction, the final report and the GDS (6_final.gds)
+# Fill, extraction, the final report, the GDS (6_final.gds) and a picture
 $(FLOW_DIR)/$(1)/final.done: $(FLOW_DIR)/$(1)/final.hash $(FLOW_DIR)/$(1)/route.done
 	$$($(1)_ORFS) do-finish
 	$$($(1)_ORFS) do-gds
+	klayout -zz -r flow/common/layout_image.py -rd gds=$$($(1)_RESULTS)/6_final.gds \
+	  -rd image=$(FLOW_DIR)/$(1)/layout.png
 	touch $$@
 
 .PHONY: check-flow-$(1)
@@ -221,6 +223,7 @@ model:
 # ============================================================================
 include scripts/checks.mk
 include scripts/ci.mk
+include scripts/targets.mk
 
 
 # ============================================================================

@@ -1,24 +1,28 @@
 # ============================================================================
 # msl_top.toml : sign-off configuration of the top level
 # ============================================================================
-include  = "signoff/msl_top.limits.toml"
-design   = "designs/msl_top.json"
-patience = 4
+include  = ["signoff/msl_top.limits.toml", "signoff/msl_top.common.toml"]
 
-[[mode]]
-name = "func"
-sdc  = ["flow/msl_top/constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["flow/msl_top/constraints/shift.sdc"]
-
-[[macro]]
-name  = "fakeram7_64x256"
-model = ["rtl/macros/fakeram7_64x256.sv"]
-
-# Hardened partition, views from its own build
+# Hardened partition, routed views from its own build
 [[macro]]
 name = "msl_section"
 lef  = "build/flow/msl_section/views/msl_section.lef"
-lib  = { slow = "build/flow/msl_section/views/msl_section_slow.lib", fast = "build/flow/msl_section/views/msl_section_fast.lib" }
+gds  = "build/flow/msl_section/results/asap7/msl_section/base/6_final.gds"
+lib  = { slow = "build/flow/msl_section/views/msl_section_slow.lib", fast = "build/flow/msl_section/views/msl_section_fast.lib", typical = "build/flow/msl_section/views/msl_section_typical.lib" }
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+[files]
+synth = "build/flow/msl_top/results/asap7/msl_top/base/1_2_yosys.v"
+odb   = "build/flow/msl_top/results/asap7/msl_top/base/6_final.odb"
+gds   = "build/flow/msl_top/results/asap7/msl_top/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "Flops are swapped for scan flops after the floorplan and stitched after global placement, so the synthesized netlist has no chains."

@@ -17,6 +17,7 @@ export CORNER                    = WC
 export CORNERS                   = slow fast
 export SLOW_LIB_FILES            = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES            = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_FAST_LIBS)
+export TYPICAL_LIB_FILES         = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_TYPICAL_LIBS)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -58,4 +59,7 @@ export SKIP_REPORT_METRICS       = 1
 export SKIP_CTS_REPAIR_TIMING    = 1
 export POST_CTS_TCL              = flow/common/post_cts.tcl
 export SETUP_SLACK_MARGIN        = 0
-export HOLD_SLACK_MARGIN         = 10
+# Scan shift paths between neighbouring flops on different gated branches
+# sit 4 to 10 ps over hold, and a margin of 10 ps put a buffer on 2,500 of
+# them in the partition.
+export HOLD_SLACK_MARGIN         = 5

@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS)
 estimate_parasitics -placement
 
+source flow/common/port_hold.tcl
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -8,21 +8,38 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 
+# ----------------------------------------------------------------------------
+# Routed block and its parasitics
+# ----------------------------------------------------------------------------
 set corner $::env(VIEW_CORNER)
 foreach library $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $library
 }
-read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
-read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+read_db $::env(RESULTS_DIR)/6_final.odb
+read_spef $::env(RESULTS_DIR)/6_final.spef
 
-# The model counts from the block's clock pins.
+# Port budgets count from the built tree.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+# The model counts from the block's clock pins, so each arc holds the
+# block's own insertion delay.
 set_clock_latency -source 0 [all_clocks]
 
 file mkdir $::env(VIEW_DIR)
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
   $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
+# The top schedules each clock pin early by the block's own insertion.
+set insertion [open $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.insertion w]
+foreach clock [all_clocks] {
+  puts $insertion [format "%s %.1f" [get_full_name $clock] [mean_clock_arrival $clock]]
+}
+close $insertion
+
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
 }

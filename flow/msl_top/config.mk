@@ -25,6 +25,9 @@ export ADDITIONAL_LIBS           = $(LIB_DIR)/fakeram7_64x256.lib \
                                    $(SECTION_VIEWS)/msl_section_slow.lib
 export ADDITIONAL_FAST_LIBS      = $(LIB_DIR)/fakeram7_64x256.lib \
                                    $(SECTION_VIEWS)/msl_section_fast.lib
+export ADDITIONAL_TYPICAL_LIBS   = $(LIB_DIR)/fakeram7_64x256.lib \
+                                   $(SECTION_VIEWS)/msl_section_typical.lib
+export ADDITIONAL_GDS            = build/flow/msl_section/results/asap7/msl_section/base/6_final.gds
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -46,7 +49,27 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/msl_top/scan_stitch.tcl
 export SCAN_CHAINS               = 0 core_clk 1 cfg_clk
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The tree builder takes the top's registers and clock gates only. The SRAM
+# and partition clock pins hang on a trunk of their own afterwards, at the
+# offsets of the skew schedule.
+export PRE_CTS_TCL               = flow/msl_top/cts_macros.tcl
+export POST_CTS_TCL              = flow/msl_top/clock_schedule.tcl
+export SECTION_INSERTION         = $(SECTION_VIEWS)/msl_section_slow.insertion
+export CTS_ARGS                  = -sink_clustering_enable -repair_clock_nets \
+                                   -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+                                   -root_buf BUFx12f_ASAP7_75t_L \
+                                   -buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L"
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 export MIN_ROUTING_LAYER         = M2
 export MAX_ROUTING_LAYER         = M7
+
+# ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+# The platform gives M8 and M9 no resistance, which stops the drop analysis.
+export PRE_FINAL_REPORT_TCL      = flow/msl_top/final_rc.tcl

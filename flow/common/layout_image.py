@@ -1,0 +1,19 @@
+# ============================================================================
+# layout_image.py : small PNG of a routed layout
+# ============================================================================
+# klayout -zz -r flow/common/layout_image.py -rd gds=GDS -rd image=PNG
+
+import pya
+
+view = pya.LayoutView()
+view.load_layout(gds, 0)
+view.max_hier()
+view.zoom_fit()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+
+# The long side gets 1000 pixels.
+box = view.active_cellview().layout().top_cell().dbbox()
+scale = 1000.0 / max(box.width(), box.height())
+view.save_image(image, max(200, int(box.width() * scale)), max(200, int(box.height() * scale)))

@@ -1,0 +1,71 @@
+# ============================================================================
+# port_hold.tcl : hold delay at input ports ahead of repair
+# ============================================================================
+# An input port's hold check counts from the early arrival at the mean
+# register and ends on the late arrival at each flop, so every port misses
+# hold by about a tenth of the insertion. The repair would mend each load on
+# its own (over 3,000 buffers in the partition), so chains of BUFx2 stages
+# go after the port's input buffer instead, ahead of all its loads.
+
+set block  [ord::get_db_block]
+set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set margin $::env(HOLD_SLACK_MARGIN)
+
+proc port_hold_slack {port} {
+  set worst 1e9
+  foreach corner {slow fast} {
+    foreach path [find_timing_paths -from $port -path_delay min -corner $corner -group_path_count 1] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+
+# The first round sizes each chain from a stage of about 15 ps at SS, and
+# the later rounds top it up.
+set added 0
+for {set round 0} {$round < 4} {incr round} {
+  set short {}
+  foreach port [all_inputs -no_clocks] {
+    set slack [port_hold_slack $port]
+    if {$slack < $margin} {
+      lappend short [get_full_name $port] [expr {$round == 0 ? int(ceil(($margin - $slack) / 15.0)) : 1}]
+    }
+  }
+  if {[llength $short] == 0} {
+    break
+  }
+
+  foreach {port_name stages} $short {
+    set net [[$block findBTerm $port_name] getNet]
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    if {[llength $loads] == 1 && [string match input* [[[lindex $loads 0] getInst] getName]]} {
+      set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+      set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    }
+    if {[llength $loads] == 0} {
+      continue
+    }
+    lassign [[[lindex $loads 0] getInst] getLocation] x y
+
+    # A net may not share its driver's name in the Verilog netlist.
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set name "port_hold_${added}"
+      set inst [odb::dbInst_create $block $master $name]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      set new_net [odb::dbNet_create $block ${name}_out]
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+      [$inst findITerm A] connect $net
+      [$inst findITerm Y] connect $new_net
+      set loads [list [$inst findITerm A]]
+      incr added
+    }
+  }
+  estimate_parasitics -placement
+  utl::info FLW 951 "Hold round $round: [expr {[llength $short] / 2}] input ports below the margin."
+}
+utl::info FLW 952 "Added $added hold stages at input ports."
