@@ -35,10 +35,10 @@ verdict() {
 mkdir -p build/ci
 
 # Function at both levels
-step "signoff top lock,design,bench" \
-  verdict build/ci/top_bench.log signoff/msl_top.toml --only lock,design,bench --out build/ci/top_bench
-step "signoff section lock,design,bench" \
-  verdict build/ci/section_bench.log signoff/msl_section.toml --only lock,design,bench --out build/ci/section_bench
+step "signoff top lock,design,bench,mutants" \
+  verdict build/ci/top_bench.log signoff/msl_top.toml --only lock,design,bench,mutants --out build/ci/top_bench
+step "signoff section lock,design,bench,mutants" \
+  verdict build/ci/section_bench.log signoff/msl_section.toml --only lock,design,bench,mutants --out build/ci/section_bench
 
 # Partition through global placement, with its flow, floorplan and early checks
 step "flow msl_section" make ci-flow NUM_CORES="$cores"
