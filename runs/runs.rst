@@ -17,6 +17,7 @@ run  level              stage        WNS (ps)   TNS (ns)  hold     overflow   DR
 02   msl_top bench      RTL sim      n/a        n/a       n/a      n/a        n/a   n/a           02-first-bench
 03   msl_section        placed       +137.7     0         ideal    n/a        n/a   n/r           03-timing-rtl-depth16
 03   msl_top            placed       +35.2      0         ideal    n/a        n/a   n/r           03-timing-rtl-depth16
+04   msl_section        detail route +79.6      0         +5.0     0          2     2,113         04-partition-tree-route
 ==== ================== ============ ========== ========= ======== ========== ===== ============= ===================
 
 Placed figures are with ideal clocks, so hold is not judged there. "n/r"
