@@ -488,7 +488,8 @@ bit  name             set when
 ==== ================ ===================================================================
 
 An event sets its EVENTS bit at the end of the core cycle in which its
-condition holds, and a clear acts in a divider phase 1 cycle (section 4.3).
+condition holds (MGMT_RECEIVED one core cycle later, because its comparison
+is registered), and a clear acts in a divider phase 1 cycle (section 4.3).
 ``cfg_irq`` is a ``cfg_clk`` register that samples the EVENTS bits, masked
 by IRQ_ENABLE, as they stand in divider phase 1. It therefore changes at
 the end of the first phase 1 cycle in which EVENTS shows the change. The

@@ -50,6 +50,7 @@ module msl_status
   logic [7:0]  lock_q;
   logic        rx_calendar_q;
   logic [7:0]  mgmt_changed;
+  logic [7:0]  mgmt_changed_q;
   logic [12:0] events_set;
   logic [12:0] events_next;
   logic [12:0] clear;
@@ -80,23 +81,28 @@ module msl_status
   assign events_set[9]  = switch_reject;
   assign events_set[10] = tx_switched;
   assign events_set[11] = rx_calendar != rx_calendar_q;
-  assign events_set[12] = |mgmt_changed;
+  assign events_set[12] = |mgmt_changed_q;
 
   // Events and status
   // An event in the same cycle as its clear leaves the bit set.
   assign events_next = (events & ~clear) | events_set;
 
+  // The management compare is registered, so MGMT_RECEIVED is set one
+  // cycle after the overhead's update, to keep the 16-bit compare of eight
+  // sections out of the interrupt path.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      events        <= 13'd0;
-      status        <= 32'd0;
-      lock_q        <= 8'd0;
-      rx_calendar_q <= 1'b0;
+      events         <= 13'd0;
+      status         <= 32'd0;
+      lock_q         <= 8'd0;
+      rx_calendar_q  <= 1'b0;
+      mgmt_changed_q <= 8'd0;
     end else begin
-      events        <= events_next;
-      status        <= {7'd0, tx_running, tx_ready, 7'd0, aligned, rx_lock};
-      lock_q        <= rx_lock;
-      rx_calendar_q <= rx_calendar;
+      mgmt_changed_q <= mgmt_changed;
+      events         <= events_next;
+      status         <= {7'd0, tx_running, tx_ready, 7'd0, aligned, rx_lock};
+      lock_q         <= rx_lock;
+      rx_calendar_q  <= rx_calendar;
     end
   end
 

@@ -2,6 +2,7 @@
 # draw.py : small PNG of a placed level from its outlines
 # ============================================================================
 # klayout -zz -r scripts/picture/draw.py -rd boxes=BOXES -rd image=PNG
+# (optional -rd width=W -rd height=H, 800 x 460 by default)
 import pya
 
 layout = pya.Layout()
@@ -33,4 +34,5 @@ view.max_hier()
 view.zoom_fit()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-view.save_image(image, 800, 460)
+size = (int(globals().get("width", 800)), int(globals().get("height", 460)))
+view.save_image(image, *size)
