@@ -12,7 +12,7 @@ are in [doc/integration.rst](doc/integration.rst).
 
 ![Placed top: standard cells blue, SRAMs orange, partitions green](doc/images/msl_top_placed.png)
 
-*The placed top of run 03 (commit `55341b1`): the eight partitions along the south edge, the 16 SRAMs in two rows at their own 45.2 um pitch, and the top's logic in the channels and the north band.*
+*The placed top of run 05 (commit `9178d97`): the eight partitions along the south edge, the 16 SRAMs in two rows at their own 45.2 um pitch, and the top's logic in the channels and the north band. The placed partition is in [doc/images/msl_section_placed.png](doc/images/msl_section_placed.png).*
 
 ## Status
 
@@ -33,21 +33,21 @@ its `core_clk` pin (run 04), so its GDS and views are not written; the
 top's clock tree with the skew schedule, its routing and GDS have not run;
 every whole sign-off run, flat timing, IR drop and the clock targets that
 need a built top tree. `signoff/pending` lists each open item with its
-reason. The figures below come from commit `55341b1` (RTL) and the runs
-named in the table; `runs/runs.rst` holds the run records.
+reason. The figures below come from commits `55341b1` and `9178d97` (RTL) and
+the runs named in the table; `runs/runs.rst` holds the run records.
 
 The table below compares each target of the specification with the latest
 measured figure, and names the commit and run that produced it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 853.333 ps, WNS >= 0 | partition +137.7 ps, top +35.2 ps (placed, ideal clocks) | 03 |
+| core clock, setup at SS | 853.333 ps, WNS >= 0 | partition +137.7 ps (run 03), top +9.0 ps with the depth-16 partition's placed views (placed, ideal clocks) | 03, 05 |
 | lane clocks, setup at SS | 1280 ps | partition +313 ps (tx and rx) | 03 |
 | throughput, workload | >= 5.33 blocks per cycle | tx 5.3326, rx 5.3330 | bench, commit `55341b1` |
-| placed cells | plan 21,000 partition, 20,000 top (corrected) | 10,356 partition (LANE_FIFO_DEPTH 16), 32,887 top | 03 |
+| placed cells | plan 21,000 partition, 20,000 top (corrected) | 10,356 partition (LANE_FIFO_DEPTH 16), 32,859 top | 03, 05 |
 | partition starting utilization | 58% | 58.0% at floorplan | 03, 04 |
 | top channels | at most 12 um | widest 11.97 um | 03 |
-| SLVT | at most 28% of cells | partition 5.4%, top 2.4% | 03 |
+| SLVT | at most 28% of cells | partition 5.4%, top 3.3% | 03, 05 |
 | hold buffers | under 8% partition, 10% top | partition 6.5% after global route; top not built | 04 |
 | lane clock skew and insertion | 80 ps, 350 ps | tx 5 ps at 152 ps, rx 8 ps at 265 ps (partition tree, estimated) | 04 |
 | core and cfg insertion | 595 ps, 715 ps | not measured: no top tree | open |
