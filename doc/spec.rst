@@ -1330,26 +1330,26 @@ size limits of the sign-off configuration are a ceiling and not the plan.
 12 Floorplan
 ============
 
-The die is about 430 um wide and 290 um high. The partitions stand in one
-row along the south edge, the two SRAM rows above them and the north band at
-the top. The bands are listed below from south to north.
+The top's core is 393.8 um wide and 233.3 um high (run 05 of the run
+records). The partitions stand in one row along the south edge, the two
+SRAM rows above them and the north band at the top. The bands are listed
+below from south to north.
 
 ================= ============== ==================================================
 band              height         contents
 ================= ============== ==================================================
-partition row     132 um         eight partitions of about 44 x 132 um, at a pitch
-                                 of about 54 um
+partition row     99.4 um        eight partitions of 34.6 x 99.4 um, 10.7 um apart
 gap               at most 12 um
 path buffer row   46.8 um        eight transmit path buffers
 gap               at most 12 um
 deskew buffer row 46.8 um        eight receive deskew buffers
 gap               at most 12 um
-north band        about 40 um    router registers, calendar, credit, alignment
+north band        about 35 um    router registers, calendar, credit, alignment
                                  and demapping
 ================= ============== ==================================================
 
-A partition of 21,000 cells at about 0.16 um2 each and 58% utilization
-needs about 5,800 um2, which gives 44 x 132 um at 1:3. Inside it, the lane
+A partition of 10,356 placed cells (about 1,830 um2 after the scan swap)
+at 58% utilization and 1:3 gives a core of 32.4 x 97.2 um. Inside it, the lane
 logic and FIFOs sit at the south end, the framers in the middle and the
 512 bits of buffer ports at the north end, on M3 and M5.
 
@@ -1361,11 +1361,11 @@ edge on M4, and every SRAM has the same orientation.
 
 The SRAMs have their own pitch of at most 45.25 um, the macro width plus
 one 12 um channel, so every channel holds the pins of exactly one SRAM and no
-gap exceeds 12 um. The SRAM rows span about 350 um and are centred over the
-partition row, and the spare width of about 40 um at each end holds top
-logic. Because the two pitches differ, the SRAMs of column ``s`` sit up to
-about 31 um east or west of partition ``s``, and bus lengths and clock taps
-are derived from the placed positions.
+gap exceeds 12 um. The SRAM rows (45.22 um pitch, 349.8 um) are centred
+over the partition row (45.22 um pitch, 351.1 um), so the SRAMs of column
+``s`` sit within about 1 um of partition ``s``, and the spare width of
+about 21 um at each end of the core holds top logic. Bus lengths and clock
+taps are derived from the placed positions.
 
 The pin escape of the 256 ``rd_out`` pins needs 256 vertical tracks, and a
 12 um channel has 333 on M3 and 250 on M5. The SRAMs block M1 to M4, so the
