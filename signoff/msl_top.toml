@@ -26,3 +26,23 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "Flops are swapped for scan flops after the floorplan and stitched after global placement, so the synthesized netlist has no chains."
+
+# ----------------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_cfg_n"]
+modes  = ["func"]
+reason = "The core and cfg resets are asserted asynchronously and released through their reset synchronizers, one on each clock."
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_cfg_n"]
+modes  = ["shift"]
+reason = "In shift mode both domains run on scan_clk, and the resets still reach only their reset synchronizers."
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_tx_n*", "rst_rx_n*"]
+reason = "Each lane reset goes straight to its partition, whose lane reset synchronizers release it on the lane clock."
