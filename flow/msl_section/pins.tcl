@@ -41,9 +41,16 @@ set_io_pin_constraint -region [format "top:0-%.3f" $middle] \
 set_io_pin_constraint -region [format "top:%.3f-%.3f" $middle $die_width] \
   -pin_names $write_port
 
-# Clock at the middle of the north edge
-set_io_pin_constraint -region [format "top:%.3f-%.3f" [expr {$middle - 1.0}] [expr {$middle + 1.0}]] \
-  -pin_names core_clk
+# Clock at the middle of the north edge, on M5 and fixed ahead of the other
+# pins. The tree builder gives the clock's root wire double spacing, and
+# with data pins on the next M3 tracks (36 nm) the router was left with two
+# spacing markers at this pin that no iteration removed (run 04). The other
+# pins keep 0.5 um clear on each side.
+set die_top [expr {double([$die yMax]) / $dbu}]
+place_pin -pin_name core_clk -layer M5 -location [list $middle $die_top] \
+  -pin_size {0.048 0.384} -force_to_die_boundary
+append ::env(PLACE_PINS_ARGS) [format " -exclude top:%.3f-%.3f" \
+  [expr {$middle - 0.5}] [expr {$middle + 0.5}]]
 
 # Settings, status, overhead fields, core reset and scan
 set placed [concat $transmit_lane $receive_lane $read_port $write_port core_clk]
