@@ -11,14 +11,15 @@ set block  [ord::get_db_block]
 set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set margin $::env(HOLD_SLACK_MARGIN)
 
+# The port's own slack is the worst of every path from it, over both
+# corners, and comes from one pass of required times. A path query per port
+# and corner took over ten minutes a round at the top's 554 ports.
 proc port_hold_slack {port} {
-  set worst 1e9
-  foreach corner {slow fast} {
-    foreach path [find_timing_paths -from $port -path_delay min -corner $corner -group_path_count 1] {
-      set worst [expr {min($worst, [get_property $path slack])}]
-    }
+  set slack [get_property $port slack_min]
+  if {$slack eq "" || $slack eq "INF"} {
+    return 1e9
   }
-  return $worst
+  return $slack
 }
 
 # The first round sizes each chain from a stage of about 15 ps at SS, and
