@@ -34,11 +34,11 @@ verdict() {
 
 mkdir -p build/ci
 
-# Function at both levels
-step "signoff top lock,design,bench,mutants" \
-  verdict build/ci/top_bench.log signoff/msl_top.toml --only lock,design,bench,mutants --out build/ci/top_bench
-step "signoff section lock,design,bench,mutants" \
-  verdict build/ci/section_bench.log signoff/msl_section.toml --only lock,design,bench,mutants --out build/ci/section_bench
+# Function at both levels: benches, coverage and mutants
+step "signoff top lock,design,bench,coverage,mutants" \
+  verdict build/ci/top_bench.log signoff/msl_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_bench
+step "signoff section lock,design,bench,coverage,mutants" \
+  verdict build/ci/section_bench.log signoff/msl_section.toml --only lock,design,bench,coverage,mutants --out build/ci/section_bench
 
 # Partition through global placement, with its flow, floorplan and early checks
 step "flow msl_section" make ci-flow NUM_CORES="$cores"

@@ -71,7 +71,7 @@ CI needs from Debian's packages.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs: the bench at both levels (`signoff run --only lock,design,bench`), the partition through global placement with its flow, floorplan and early sign-off checks, the top's early sign-off on its synthesized netlist, and the four-state reset check |
+| `make ci` | the test command that CI runs: the bench, its coverage and mutants at both levels (`signoff run --only lock,design,bench,coverage,mutants`), the partition through global placement with its flow, floorplan and early sign-off checks, the top's early sign-off on its synthesized netlist, and the four-state reset check |
 | `make place-section place-top` | both levels through placement |
 | `make final-section` | the partition through clock tree, routing and GDS |
 | `make check-scan check-xprop` | the scan shift simulation and the four-state reset check |
