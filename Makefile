@@ -232,3 +232,12 @@ include scripts/targets.mk
 .PHONY: ci
 ci:
 	NUM_CORES=$(NUM_CORES) scripts/ci.sh
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+# Both levels to GDS, the sign-off command at each and the own scripts.
+# Hours long, so outside CI.
+.PHONY: signoff
+signoff:
+	NUM_CORES=$(NUM_CORES) scripts/signoff.sh

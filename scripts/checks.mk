@@ -1,9 +1,9 @@
 # ============================================================================
 # checks.mk : scan shift and four-state reset checks
 # ============================================================================
-# The placed databases stand in until the routed ones (6_final.odb) exist.
-SCAN_SECTION_DB ?= build/flow/msl_section/results/asap7/msl_section/base/3_place.odb
-SCAN_TOP_DB     ?= build/flow/msl_top/results/asap7/msl_top/base/3_place.odb
+# The routed databases by default; an earlier stage can stand in.
+SCAN_SECTION_DB ?= build/flow/msl_section/results/asap7/msl_section/base/6_final.odb
+SCAN_TOP_DB     ?= build/flow/msl_top/results/asap7/msl_top/base/6_final.odb
 
 .PHONY: check-scan check-scan-bad check-xprop check-xprop-bad
 
