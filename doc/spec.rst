@@ -1383,14 +1383,32 @@ south edge under their partition.
 13 Clock tree and skew schedule
 ===============================
 
-The core clock enters at the northwest corner. A buffered trunk runs east
-along the north band to the die centre and splits into a balanced tree with
-one tap per column. Each tap drives the column's top registers, its two
-SRAM clock pins and the partition's ``core_clk`` pin. The far partition is
-about 400 um from the clock pin, so the far column sets insertion and skew.
-The divider sits at the clock root and drives the cfg tree of the AXI slave
-and register file. Each lane clock enters under its partition and has a
-tree inside it.
+The core clock enters at the northwest corner. The root mux and a root
+buffer sit next to the pin. From there two trees leave the root. The
+register tree is built by the tree builder over the top's own registers
+and clock gates, with delay stages between the root and its first buffer.
+The macro trunk is placed by script. One repeater in the north band feeds
+a centre buffer in the middle channel at the gap row between the two SRAM
+rows. The centre drives one buffer for each half of the row, each half
+buffer drives one buffer for each pair of columns above the partitions,
+and each pair buffer drives one tap for each column. A tap drives the
+partition's ``core_clk`` pin and, through a driver in the pin channel,
+each of the column's two SRAM clock pins. Every path from the root to a
+tap is about 490 um long, so the taps are balanced by construction. The
+trunk cells are SLVT, because the trunk's delay sets how early the far
+partition can be clocked. Each lane clock enters under its partition and
+has a tree inside it.
+
+The divider and the cfg clock mux sit next to the root, and the cfg tree
+of the AXI slave and register file starts at the mux. The divider cannot
+be clocked at the end of the register tree, because the core insertion
+would then add to the cfg insertion. It is clocked from the root or from
+one of the delay stages ahead of the register tree, whichever lets the cfg
+registers land closest to the core registers without passing them, and
+delay stages after the cfg mux close the rest. The crossings between the
+core and cfg domains so see little skew. The one cost is the hold path
+from the divider to its phase copy, which is clocked with the core
+registers, and which the hold repair delays.
 
 The reference for the schedule is the mean arrival of the top's core
 registers. The scheduled sinks are listed below. Each must land within

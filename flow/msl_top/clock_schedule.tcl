@@ -60,26 +60,48 @@ proc add_buffer {master_name loads location name} {
   return $inst
 }
 
-# Delay stages ahead of the loads until the measured time reaches the
-# target. The first stage gives the step, which sizes the rest, so that the
-# whole design is timed only a few times.
-proc pad {loads target label location measure {master BUFx2_ASAP7_75t_L}} {
-  set before [{*}$measure]
-  set step 15.0
-  set count 0
-  while {$before < $target - 4.0 && $count < 40} {
-    set stages [expr {$count == 0 ? 1 : max(1, int(($target - $before) / $step))}]
-    for {set i 0} {$i < $stages} {incr i} {
-      set buffer [add_buffer $master $loads $location ${label}_$count]
-      set loads [list [$buffer findITerm A]]
-      incr count
+# Delay stages ahead of each job's loads until its measured time reaches
+# its target. A job is {label loads target location measure}. The first
+# stage of a job gives its step, which sizes the rest, and all jobs share
+# each timing update, so that the whole design is timed only a few times.
+proc pad {jobs {master BUFx2_ASAP7_75t_L}} {
+  set open {}
+  foreach job $jobs {
+    lassign $job label loads target location measure
+    set state($label) [list $loads 0 15.0 [{*}$measure]]
+    set spec($label)  [list $target $location $measure]
+    lappend open $label
+  }
+  for {set round 0} {$round < 10} {incr round} {
+    set added {}
+    foreach label $open {
+      lassign $state($label) loads count step before
+      lassign $spec($label) target location measure
+      if {$before >= $target - 4.0 || $count >= 40} {
+        continue
+      }
+      set stages [expr {$count == 0 ? 1 : max(1, int(($target - $before) / $step))}]
+      for {set i 0} {$i < $stages} {incr i} {
+        set buffer [add_buffer $master $loads $location ${label}_$count]
+        set loads [list [$buffer findITerm A]]
+        incr count
+      }
+      set state($label) [list $loads $count $step $before]
+      dict set added $label $stages
+    }
+    if {[dict size $added] == 0} {
+      break
     }
     estimate_parasitics -placement
-    set after [{*}$measure]
-    set step [expr {max(5.0, ($after - $before) / $stages)}]
-    set before $after
+    set open {}
+    dict for {label stages} $added {
+      lassign $state($label) loads count step before
+      set after [{*}[lindex $spec($label) 2]]
+      set step [expr {max(5.0, ($after - $before) / $stages)}]
+      set state($label) [list $loads $count $step $after]
+      lappend open $label
+    }
   }
-  return $before
 }
 
 # ----------------------------------------------------------------------------
@@ -98,36 +120,63 @@ foreach entry $::macro_clock_pins {
     set partition_top [expr {max($partition_top, double([[$inst getBBox] yMax]) / $dbu)}]
   } elseif {[regexp {^u_(tx|rx)_buffer([0-7])\.} $inst_name -> side column]} {
     set sram_pin($column,$side) $iterm
+    set sram_box($column,$side) [$inst getBBox]
   }
 }
+
+# Channel c lies west of column c's SRAMs, where their pins are. The gap
+# row runs between the transmit and receive SRAM rows.
 set trunk_y [expr {$partition_top + 3.0}]
+set gap_y   [expr {0.5 * ([$sram_box(0,tx) yMax] + [$sram_box(0,rx) yMin]) / $dbu}]
+for {set column 0} {$column < 8} {incr column} {
+  set column_x($column) [lindex [centre $partition_pin($column)] 0]
+  if {$column == 0} {
+    set channel_x(0) [expr {[$sram_box(0,tx) xMin] / double($dbu) - 6.0}]
+  } else {
+    set channel_x($column) [expr {0.5 * ([$sram_box([expr {$column - 1}],tx) xMax] \
+                                         + [$sram_box($column,tx) xMin]) / $dbu}]
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Trunk
 # ----------------------------------------------------------------------------
-# From the root down the west band to the channel above the partitions, and
-# then one BUFx12f a column, each driving the next and its own column's pins.
-set all_pins {}
-for {set column 0} {$column < 8} {incr column} {
-  lappend all_pins $partition_pin($column) $sram_pin($column,tx) $sram_pin($column,rx)
-}
-set root_location [centre [[$block findInst clock_root] findITerm Y]]
-set west_x [lindex $root_location 0]
-set middle_y [expr {0.5 * ([lindex $root_location 1] + $trunk_y)}]
-add_buffer BUFx12f_ASAP7_75t_L $all_pins [list $west_x $middle_y] clock_trunk_west
-add_buffer BUFx12f_ASAP7_75t_L $all_pins [list $west_x $trunk_y] clock_trunk_corner
-
-for {set column 0} {$column < 8} {incr column} {
-  set loads {}
-  for {set later $column} {$later < 8} {incr later} {
-    lappend loads $partition_pin($later) $sram_pin($later,tx) $sram_pin($later,rx)
+# A tree from the root in the north band: one repeater east, a centre
+# buffer in the middle channel at the gap row, a half buffer for each half
+# of the row, a quarter buffer for each pair of columns above the
+# partitions, and a tap for each column. Every path from the root to a tap
+# is about 490 um long. The trunk is SLVT, since its delay sets how early
+# the far partition can be clocked.
+set trunk_master BUFx12f_ASAP7_75t_SL
+proc column_pins {first last} {
+  upvar partition_pin partition_pin sram_pin sram_pin
+  set pins {}
+  for {set column $first} {$column <= $last} {incr column} {
+    lappend pins $partition_pin($column) $sram_pin($column,tx) $sram_pin($column,rx)
   }
-  add_buffer BUFx12f_ASAP7_75t_L $loads [list [lindex [centre $partition_pin($column)] 0] $trunk_y] \
+  return $pins
+}
+
+set root_location [centre [[$block findInst clock_root] findITerm Y]]
+lassign $root_location root_x north_y
+add_buffer $trunk_master [column_pins 0 7] \
+  [list [expr {0.5 * ($root_x + $channel_x(4))}] $north_y] clock_trunk_north
+add_buffer $trunk_master [column_pins 0 7] [list $channel_x(4) $gap_y] clock_trunk_centre
+add_buffer $trunk_master [column_pins 0 3] [list $channel_x(2) $gap_y] clock_trunk_west
+add_buffer $trunk_master [column_pins 4 7] [list $channel_x(6) $gap_y] clock_trunk_east
+foreach pair {0 1 2 3} {
+  set first [expr {2 * $pair}]
+  set last  [expr {$first + 1}]
+  add_buffer $trunk_master [column_pins $first $last] [list $channel_x($last) $trunk_y] \
+    clock_trunk_pair_$pair
+}
+for {set column 0} {$column < 8} {incr column} {
+  add_buffer $trunk_master [column_pins $column $column] [list $column_x($column) $trunk_y] \
     clock_trunk_$column
 }
 
-# The SRAM pins lie 50 and 100 um north of the trunk: each gets a driver
-# beside it, in the pin channel.
+# The SRAM pins lie 10 to 100 um north of the taps: each gets a driver
+# beside it, in its channel.
 for {set column 0} {$column < 8} {incr column} {
   foreach side {tx rx} {
     set location [centre $sram_pin($column,$side)]
@@ -167,31 +216,79 @@ utl::info FLW 943 [format "Registers at %.1f ps, latest partition tap %.1f ps, p
 # insertion.
 set roots {}
 foreach iterm [$root_net getITerms] {
-  if {![$iterm isOutputSignal] && [[$iterm getInst] getName] ne "clock_trunk_west"} {
+  if {![$iterm isOutputSignal] && [[$iterm getInst] getName] ne "clock_trunk_north"} {
     lappend roots $iterm
   }
 }
-pad $roots $register_target clock_delay $root_location mean_arrival BUFx4_ASAP7_75t_L
+pad [list [list clock_delay $roots $register_target $root_location mean_arrival]] BUFx4_ASAP7_75t_L
+
+# Divider and cfg tree
+# The cfg tree hangs on the divider, and cfg_clk's insertion is held to
+# 715 ps, so the divider cannot sit at the end of the register tree. It is
+# clocked from the root or one of the delay stages, whichever lets the cfg
+# registers land closest to the core registers without passing them, and
+# the cfg tree is then delayed to meet them, so that the crossings between
+# the two domains see little skew.
+proc cfg_mean_arrival {} {
+  return [mean_clock_arrival cfg_clk slow]
+}
+lassign $::divider_clock_pin divider_name divider_terminal
+set divider_pin [[$block findInst $divider_name] findITerm $divider_terminal]
+$divider_pin connect $root_net
+estimate_parasitics -placement
+set register_mean [mean_arrival]
+set wanted [expr {[arrival $divider_pin] + $register_mean - [cfg_mean_arrival]}]
+
+set tap_net $root_net
+set tap_time [arrival [[$block findInst clock_root] findITerm Y]]
+for {set stage 0} {[$block findInst clock_delay_$stage] ne "NULL"} {incr stage} {
+  set output [[$block findInst clock_delay_$stage] findITerm Y]
+  set time [arrival $output]
+  if {$time <= $wanted && $time > $tap_time} {
+    set tap_net  [$output getNet]
+    set tap_time $time
+  }
+}
+$divider_pin disconnect
+$divider_pin connect $tap_net
+estimate_parasitics -placement
+set register_mean [mean_arrival]
+
+set cfg_mux [$block findInst u_clock_reset.u_cfg_clock_mux.u_mux]
+set cfg_loads {}
+foreach iterm [[[$cfg_mux findITerm Y] getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend cfg_loads $iterm
+  }
+}
+set cfg_location [centre [$cfg_mux findITerm Y]]
+utl::info FLW 946 [format "Divider clocked at %.1f ps on %s, cfg registers at %.1f ps before their delay stages." \
+                     $tap_time [$tap_net getName] [cfg_mean_arrival]]
+pad [list [list cfg_clock_delay $cfg_loads $register_mean $cfg_location cfg_mean_arrival]] BUFx4_ASAP7_75t_L
 set register_mean [mean_arrival]
 
 # Partition and SRAM pins
+set jobs {}
 for {set column 0} {$column < 8} {incr column} {
   set location [centre $partition_pin($column)]
   lset location 1 [expr {[lindex $location 1] + 1.0}]
-  pad [list $partition_pin($column)] [expr {$register_mean - $partition_offset}] \
-    clock_partition_pad_$column $location [list arrival $partition_pin($column)]
+  lappend jobs [list clock_partition_pad_$column [list $partition_pin($column)] \
+                  [expr {$register_mean - $partition_offset}] $location [list arrival $partition_pin($column)]]
   foreach side {tx rx} {
-    pad [list $sram_pin($column,$side)] [expr {$register_mean - $sram_offset}] \
-      clock_sram_${side}_pad_$column $sram_at($column,$side) [list arrival $sram_pin($column,$side)]
+    lappend jobs [list clock_sram_${side}_pad_$column [list $sram_pin($column,$side)] \
+                    [expr {$register_mean - $sram_offset}] $sram_at($column,$side) \
+                    [list arrival $sram_pin($column,$side)]]
   }
 }
+pad $jobs
 
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 set register_mean [mean_arrival]
-puts [format "== clock schedule (slow, placement parasitics): register mean %.1f ps" $register_mean]
+puts [format "== clock schedule (slow, placement parasitics): register mean %.1f ps, cfg register mean %.1f ps" \
+        $register_mean [cfg_mean_arrival]]
 puts [format "%-36s %9s %9s %9s" pin arrival offset planned]
 for {set column 0} {$column < 8} {incr column} {
   foreach {iterm planned} [list $partition_pin($column) [expr {-$partition_offset}] \
