@@ -84,8 +84,10 @@ $(FLOW_DIR)/$(1)/cts.done: $(FLOW_DIR)/$(1)/cts.hash $(FLOW_DIR)/$(1)/place.done
 	$$($(1)_ORFS) do-cts
 	touch $$@
 
+# The router stops after 12 iterations, and nets that it leaves with markers
+# are routed again on their own.
 $(FLOW_DIR)/$(1)/route.done: $(FLOW_DIR)/$(1)/route.hash $(FLOW_DIR)/$(1)/cts.done
-	$$($(1)_ORFS) do-route
+	$$($(1)_ORFS) do-route DETAILED_ROUTE_END_ITERATION=12 POST_DETAIL_ROUTE_TCL=$(COMMON_ROUTE)
 	touch $$@
 
 # Fill, extraction, the final report, the GDS (6_final.gds) and a picture
@@ -118,6 +120,7 @@ COMMON_SYNTH     := $(RTL_FILES) flow/common/config.mk
 COMMON_FLOORPLAN := flow/common/scan_swap.tcl
 COMMON_PLACE     := flow/common/scan_stitch.tcl
 COMMON_CTS       := flow/common/cts_tree.tcl flow/common/post_cts.tcl flow/common/port_hold.tcl
+COMMON_ROUTE     := flow/common/route_markers.tcl
 
 # ============================================================================
 # msl_section
@@ -139,7 +142,7 @@ $(eval $(call stage_inputs,msl_section/report,$(FLOW_DIR)/msl_section/place.hash
   flow/common/report_place.tcl,))
 $(eval $(call stage_inputs,msl_section/cts,$(FLOW_DIR)/msl_section/place.hash, \
   $(COMMON_CTS),))
-$(eval $(call stage_inputs,msl_section/route,$(FLOW_DIR)/msl_section/cts.hash,,))
+$(eval $(call stage_inputs,msl_section/route,$(FLOW_DIR)/msl_section/cts.hash,$(COMMON_ROUTE),))
 $(eval $(call stage_inputs,msl_section/final,$(FLOW_DIR)/msl_section/route.hash,,))
 $(eval $(call stage_inputs,msl_section/views,$(FLOW_DIR)/msl_section/final.hash, \
   flow/common/write_views.tcl flow/msl_section/constraints/func.sdc,))
@@ -182,7 +185,7 @@ $(eval $(call stage_inputs,msl_top/report,$(FLOW_DIR)/msl_top/place.hash, \
   flow/common/report_place.tcl,))
 $(eval $(call stage_inputs,msl_top/cts,$(FLOW_DIR)/msl_top/place.hash, \
   $(COMMON_CTS) flow/msl_top/cts_macros.tcl flow/msl_top/clock_schedule.tcl,))
-$(eval $(call stage_inputs,msl_top/route,$(FLOW_DIR)/msl_top/cts.hash,,))
+$(eval $(call stage_inputs,msl_top/route,$(FLOW_DIR)/msl_top/cts.hash,$(COMMON_ROUTE),))
 $(eval $(call stage_inputs,msl_top/final,$(FLOW_DIR)/msl_top/route.hash, \
   flow/msl_top/final_rc.tcl,))
 

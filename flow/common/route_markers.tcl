@@ -1,0 +1,44 @@
+# ============================================================================
+# route_markers.tcl : reroute nets left with router markers
+# ============================================================================
+# The router can stay at a few markers on one net for dozens of iterations
+# (three M3 spacing markers on one hold chain net of the partition, run 06).
+# The flow stops it after a few iterations instead, destroys the wires of
+# every signal net that a marker names and routes those nets again.
+
+proc marker_nets {report} {
+  set nets {}
+  if {![file exists $report]} {
+    return $nets
+  }
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS} && $name ni $nets} {
+          lappend nets $name
+        }
+      }
+    }
+  }
+  close $file
+  return $nets
+}
+
+set block  [ord::get_db_block]
+set report $::env(REPORTS_DIR)/5_route_drc.rpt
+for {set round 0} {$round < 3} {incr round} {
+  set names [marker_nets $report]
+  if {[llength $names] == 0} {
+    break
+  }
+  utl::info FLW 961 "Marker round $round: rerouting [llength $names] nets: [join $names { }]"
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/maze.log \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+}
