@@ -299,4 +299,30 @@ for {set column 0} {$column < 8} {incr column} {
   }
 }
 
-source flow/common/post_cts.tcl
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# As flow/common/post_cts.tcl, with one exception for the flow's session
+# only. With both corners loaded, OpenSTA gives the divided cfg_clk the
+# other corner's latency up to the divider (at FF the capture clock came out
+# 145 ps late on the trial placement), so every crossing between core_clk
+# and cfg_clk showed setup and hold misses that one corner alone does not,
+# and hold repair stopped at its buffer limit. The flow's repair leaves
+# these crossings out. The sign-off constraints keep them, and sign-off
+# times them one corner a session.
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS)
+set_false_path -from [get_clocks core_clk] -to [get_clocks {cfg_clk cfg_clk_out}]
+set_false_path -from [get_clocks {cfg_clk cfg_clk_out}] -to [get_clocks core_clk]
+estimate_parasitics -placement
+
+source flow/common/port_hold.tcl
+
+# A first pass goes on to routing even when the repair stops at its buffer
+# limit, so that every miss is seen on the routed top.
+if {[catch {repair_timing_helper} message]} {
+  utl::warn FLW 949 "Timing repair stopped: $message"
+}
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement

@@ -129,7 +129,7 @@ foreach inst [$block getInsts] {
   lappend cells $inst
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   set cell_area [expr {$cell_area + $area}]
-  if {[string match hold* [$inst getName]]} {
+  if {[string match hold* [$inst getName]] || [string match port_hold_* [$inst getName]]} {
     set hold_area [expr {$hold_area + $area}]
     incr hold_count
   }
@@ -142,7 +142,8 @@ if {$main} {
   # ----------------------------------------------------------------------------
   # Hold buffers
   # ----------------------------------------------------------------------------
-  # The flow's hold repair names every buffer it adds hold<N>.
+  # The flow's hold repair names every buffer it adds hold<N>, and the
+  # delay stages after the input ports are port_hold_<N>.
   set hold_limit [dict get {msl_section 8.0 msl_top 10.0} $level]
   set hold_share [expr {100.0 * $hold_area / $cell_area}]
   report [expr {$hold_share < $hold_limit}] \
