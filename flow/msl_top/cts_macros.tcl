@@ -164,3 +164,35 @@ foreach iterm [$cfg_mux_net getITerms] {
 [$cfg_root findITerm A] connect $cfg_mux_net
 [$cfg_root findITerm Y] connect $cfg_root_net
 utl::info FLW 947 "Divider and cfg clock mux at the root, $clock_master to the mux, cfg root buffer after it."
+
+# The divider is clocked about 450 ps before the core registers, so its
+# next-state logic follows it to the root: three levels of gates ahead of
+# its D pin, up to the first register, port or net of more than five
+# loads.
+proc fanin_gates {iterm depth} {
+  set gates {}
+  set net [$iterm getNet]
+  if {$depth == 0 || $net eq "NULL"} {
+    return $gates
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return $gates
+  }
+  set inst [$driver getInst]
+  if {[$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock] || [llength [$net getITerms]] > 6} {
+    return $gates
+  }
+  lappend gates $inst
+  foreach input [$inst getITerms] {
+    if {[$input isInputSignal]} {
+      lappend gates {*}[fanin_gates $input [expr {$depth - 1}]]
+    }
+  }
+  return [lsort -unique $gates]
+}
+set next_state [fanin_gates [$divider findITerm D] 3]
+foreach gate $next_state {
+  $gate setLocation [expr {$root_x + round(6.0 * $dbu)}] [expr {$root_y - round(1.0 * $dbu)}]
+}
+utl::info FLW 950 "Moved [llength $next_state] gates of the divider's next state to the root."
