@@ -196,3 +196,23 @@ foreach gate $next_state {
   $gate setLocation [expr {$root_x + round(6.0 * $dbu)}] [expr {$root_y - round(1.0 * $dbu)}]
 }
 utl::info FLW 950 "Moved [llength $next_state] gates of the divider's next state to the root."
+
+# The registers that start the stop request are clocked with the core
+# registers, up to 600 ps after the divider, so they and the request gate go
+# beside it, to keep those paths short.
+set stop_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_clock_reset\.(u_core_reset_sync\.|u_divider_reset_sync\.|stop_seen_q)} [$inst getName]]
+      && [$inst findITerm CLK] ne "NULL"} {
+    lappend stop_cells $inst
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "D"} {
+        lappend stop_cells {*}[fanin_gates $iterm 2]
+      }
+    }
+  }
+}
+foreach inst [lsort -unique $stop_cells] {
+  $inst setLocation [expr {$root_x + round(9.0 * $dbu)}] [expr {$root_y - round(1.0 * $dbu)}]
+}
+utl::info FLW 953 "Moved [llength [lsort -unique $stop_cells]] stop request cells to the root."
