@@ -406,8 +406,16 @@ module msl_cfg_regs
   end
 
   // Handshake rules
+  // Checks start once the reset has acted
+  logic checks_on = 1'b0;
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_on && rst_n) begin
       assert (!(write_accept_q && write_response_q));
       assert (32'(read_accept_q) + 32'(read_wait_q) + 32'(read_load_q) + 32'(read_response_q) <= 1);
       assert (!(read_accept_q && !cfg_arvalid));

@@ -83,8 +83,16 @@ module msl_clock_reset (
   );
 
   // Phase copy
+  // Checks start once a stop has set the phase
+  logic checks_on = 1'b0;
   always @(posedge core_clock) begin
-    if (!stop_request && !stop_seen_q) begin
+    if (stop_seen_q) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always @(posedge core_clock) begin
+    if (checks_on && !stop_request && !stop_seen_q) begin
       assert (phase_q == !divider_q);
     end
   end

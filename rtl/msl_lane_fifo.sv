@@ -159,8 +159,16 @@ module msl_lane_fifo
     return (int'(ahead) - int'(behind) + 2 * DEPTH) % (2 * DEPTH);
   endfunction
 
+  // Checks start once the reset has acted
+  logic write_checks_on = 1'b0;
   always @(posedge write_clk) begin
-    if (write_rst_n) begin
+    if (!write_rst_n) begin
+      write_checks_on <= 1'b1;
+    end
+  end
+
+  always @(posedge write_clk) begin
+    if (write_checks_on && write_rst_n) begin
       assert (!(write_enable && write_full));
       assert (occupancy(write_gray_q, read_gray_seen) <= DEPTH);
     end
@@ -169,8 +177,16 @@ module msl_lane_fifo
     end
   end
 
+  // Checks start once the reset has acted
+  logic read_checks_on = 1'b0;
   always @(posedge read_clk) begin
-    if (read_rst_n) begin
+    if (!read_rst_n) begin
+      read_checks_on <= 1'b1;
+    end
+  end
+
+  always @(posedge read_clk) begin
+    if (read_checks_on && read_rst_n) begin
       assert (occupancy(write_gray_seen, read_gray_q) <= DEPTH);
     end
   end

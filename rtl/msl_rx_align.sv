@@ -255,8 +255,16 @@ module msl_rx_align
   assign rx_acknowledge = acknowledge_q;
 
   // Protocol checks
+  // Checks start once the reset has acted
+  logic checks_on = 1'b0;
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_on && rst_n) begin
       assert (!(read_next && (read_enable_q || words_valid_q)));
       assert (!(read_start_q && read_enable_q));
       assert (!acquire || record_age[7:0] == 8'd0 || record_age[15:8] == 8'd0

@@ -142,8 +142,16 @@ module msl_rx_buffer
   assign record_age   = record_age_q;
 
   // Protocol checks
+  // Checks start once the reset has acted
+  logic checks_on = 1'b0;
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_on && rst_n) begin
       assert (!(rxb_wr && write_pending_q));
       assert (!(read_start && read_enable));
       assert (!read_enable || word_available);

@@ -138,8 +138,16 @@ module msl_rx_demap
   end
 
   // Protocol checks
+  // Checks start once the reset has acted
+  logic checks_on = 1'b0;
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_on && rst_n) begin
       assert (!(words_valid && (second_beat_q || third_beat_q)));
       for (int s = 0; s < SECTIONS; s++) begin
         if (stage_valid_q) begin

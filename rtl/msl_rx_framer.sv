@@ -238,8 +238,16 @@ module msl_rx_framer
   end
 
   // Frame checks
+  // Checks start once the reset has acted
+  logic checks_on = 1'b0;
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_on && rst_n) begin
       assert (2'(state_q) != 2'b11);
       assert (position_q <= 4'd9);
     end

@@ -78,8 +78,16 @@ module msl_rx_pack
   end
 
   // Frame alignment
+  // Checks start once the reset has acted
+  logic checks_on = 1'b0;
   always @(posedge clk) begin
-    if (rst_n && entry_valid && entry[ENTRY_TAG_LSB + TAG_FRAME_START]) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_on && rst_n && entry_valid && entry[ENTRY_TAG_LSB + TAG_FRAME_START]) begin
       assert (position_q == 2'd0);
     end
   end

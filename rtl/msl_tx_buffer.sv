@@ -144,8 +144,16 @@ module msl_tx_buffer
   );
 
   // Buffer and queue limits
+  // Checks start once the reset has acted
+  logic checks_on = 1'b0;
   always @(posedge clk) begin
-    if (rst_n && !tx_flush) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_on && rst_n && !tx_flush) begin
       assert (!(word_write_q && write_ptr_q == {!read_ptr_q[ADDR_BITS], read_ptr_q[ADDR_BITS-1:0]}));
       assert (!(txb_req && pending_q == 2'd2 && !read_go));
       assert (entry_index_q != 2'd3);

@@ -301,8 +301,16 @@ module msl_tx_calendar
   assign tx_calendar    = calendar_q;
 
   // Run state and lookahead invariants
+  // Checks start once the reset has acted
+  logic checks_on = 1'b0;
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_on && rst_n) begin
       assert (32'(running_q) + 32'(draining_q) + 32'(flush_q) <= 1);
       assert (position_q < 4'(SLOTS));
       for (int s = 0; s < SECTIONS; s++) begin

@@ -148,8 +148,16 @@ module msl_tx_credit
   end
 
   // Queue and room limits
+  // Checks start once the reset has acted
+  logic checks_on = 1'b0;
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_on && rst_n) begin
       assert (!(issue && count_q == (QUEUE_BITS+1)'(TAG_QUEUE_DEPTH)));
       assert (!(pop && count_q == '0));
       assert (!(beat_valid_q && count_q == '0 && block_write));

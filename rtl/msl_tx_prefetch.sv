@@ -98,8 +98,16 @@ module msl_tx_prefetch
   end
 
   // Prefetch limits
+  // Checks start once the reset has acted
+  logic checks_on = 1'b0;
   always @(posedge clk) begin
-    if (rst_n && !flush) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_on && rst_n && !flush) begin
       assert (words_q <= 2'd2);
       assert (!txb_valid || words_q > 2'(held_q[0]) + 2'(held_q[1]));
       assert (!txb_valid || !held_q[fill_slot_q]);

@@ -585,12 +585,26 @@ module msl_tb;
   // the first core_clk rising edge and high from the second on. After the
   // first release it falls at the third edge and rises at the fourth. The
   // resets are sampled at the rising edges, where the bench never moves them.
-  int both_edges    = 0;
-  int release_edges = 0;
+  // From power-up the reset synchronizers clear only at the first edge and
+  // the stop follows one edge later, so the first two edges of the power-up
+  // reset are not judged and the check joins it as at its second edge.
+  int both_edges     = 0;
+  int release_edges  = 0;
+  int power_up_edges = 0;
 
   always @(posedge core_clk) begin
+    if (rst_core_n || rst_cfg_n) begin
+      power_up_edges = 3;
+    end
     if (clocks_ready && !rst_core_n && !rst_cfg_n) begin
-      both_edges++;
+      if (power_up_edges < 2) begin
+        power_up_edges++;
+      end else if (power_up_edges == 2) begin
+        power_up_edges++;
+        both_edges = 2;
+      end else begin
+        both_edges++;
+      end
       release_edges = 0;
     end else if (both_edges > 1 && release_edges < 4) begin
       release_edges++;
