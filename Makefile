@@ -92,6 +92,7 @@ $(FLOW_DIR)/$(1)/route.done: $(FLOW_DIR)/$(1)/route.hash $(FLOW_DIR)/$(1)/cts.do
 
 # Fill, extraction, the final report, the GDS (6_final.gds) and a picture
 $(FLOW_DIR)/$(1)/final.done: $(FLOW_DIR)/$(1)/final.hash $(FLOW_DIR)/$(1)/route.done
+	$$($(1)_ORFS) run RUN_SCRIPT=$(COMMON_FINAL) RUN_LOG_NAME_STEM=6_0_pin_width
 	$$($(1)_ORFS) do-finish
 	$$($(1)_ORFS) do-gds
 	klayout -zz -r flow/common/layout_image.py -rd gds=$$($(1)_RESULTS)/6_final.gds \
@@ -121,6 +122,7 @@ COMMON_FLOORPLAN := flow/common/scan_swap.tcl
 COMMON_PLACE     := flow/common/scan_stitch.tcl
 COMMON_CTS       := flow/common/cts_tree.tcl flow/common/post_cts.tcl flow/common/port_hold.tcl
 COMMON_ROUTE     := flow/common/route_markers.tcl
+COMMON_FINAL     := flow/common/pin_width.tcl
 
 # ============================================================================
 # msl_section
@@ -143,7 +145,7 @@ $(eval $(call stage_inputs,msl_section/report,$(FLOW_DIR)/msl_section/place.hash
 $(eval $(call stage_inputs,msl_section/cts,$(FLOW_DIR)/msl_section/place.hash, \
   $(COMMON_CTS),))
 $(eval $(call stage_inputs,msl_section/route,$(FLOW_DIR)/msl_section/cts.hash,$(COMMON_ROUTE),))
-$(eval $(call stage_inputs,msl_section/final,$(FLOW_DIR)/msl_section/route.hash,,))
+$(eval $(call stage_inputs,msl_section/final,$(FLOW_DIR)/msl_section/route.hash,$(COMMON_FINAL),))
 $(eval $(call stage_inputs,msl_section/views,$(FLOW_DIR)/msl_section/final.hash, \
   flow/common/write_views.tcl flow/msl_section/constraints/func.sdc,))
 
@@ -187,7 +189,7 @@ $(eval $(call stage_inputs,msl_top/cts,$(FLOW_DIR)/msl_top/place.hash, \
   $(COMMON_CTS) flow/msl_top/cts_macros.tcl flow/msl_top/clock_schedule.tcl,))
 $(eval $(call stage_inputs,msl_top/route,$(FLOW_DIR)/msl_top/cts.hash,$(COMMON_ROUTE),))
 $(eval $(call stage_inputs,msl_top/final,$(FLOW_DIR)/msl_top/route.hash, \
-  flow/msl_top/final_rc.tcl,))
+  $(COMMON_FINAL) flow/msl_top/final_rc.tcl,))
 
 .PHONY: synth-top floorplan-top place-top cts-top route-top final-top
 

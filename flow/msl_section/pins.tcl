@@ -48,7 +48,7 @@ set_io_pin_constraint -region [format "top:%.3f-%.3f" $middle $die_width] \
 # pins keep 0.5 um clear on each side.
 set die_top [expr {double([$die yMax]) / $dbu}]
 place_pin -pin_name core_clk -layer M5 -location [list $middle $die_top] \
-  -pin_size {0.048 0.384} -force_to_die_boundary
+  -pin_size {0.024 0.384} -force_to_die_boundary
 append ::env(PLACE_PINS_ARGS) [format " -exclude top:%.3f-%.3f" \
   [expr {$middle - 0.5}] [expr {$middle + 0.5}]]
 
