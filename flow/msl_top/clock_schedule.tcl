@@ -60,15 +60,16 @@ proc add_buffer {master_name loads location name} {
   return $inst
 }
 
-# Delay stages ahead of each job's loads until its measured time reaches
-# its target. A job is {label loads target location measure}. The first
-# stage of a job gives its step, which sizes the rest, and all jobs share
-# each timing update, so that the whole design is timed only a few times.
+# Delay stages ahead of each job's loads until its measured time is within
+# half a stage of its target. A job is {label loads target location
+# measure}. The first stage of a job gives its step, which sizes the rest,
+# and all jobs share each timing update, so that the whole design is timed
+# only a few times.
 proc pad {jobs {master BUFx2_ASAP7_75t_L}} {
   set open {}
   foreach job $jobs {
     lassign $job label loads target location measure
-    set state($label) [list $loads 0 15.0 [{*}$measure]]
+    set state($label) [list $loads 0 25.0 [{*}$measure]]
     set spec($label)  [list $target $location $measure]
     lappend open $label
   }
@@ -77,10 +78,10 @@ proc pad {jobs {master BUFx2_ASAP7_75t_L}} {
     foreach label $open {
       lassign $state($label) loads count step before
       lassign $spec($label) target location measure
-      if {$before >= $target - 4.0 || $count >= 40} {
+      if {$target - $before <= 0.5 * $step || $count >= 40} {
         continue
       }
-      set stages [expr {$count == 0 ? 1 : max(1, int(($target - $before) / $step))}]
+      set stages [expr {$count == 0 ? 1 : max(1, round(($target - $before) / $step))}]
       for {set i 0} {$i < $stages} {incr i} {
         set buffer [add_buffer $master $loads $location ${label}_$count]
         set loads [list [$buffer findITerm A]]
@@ -102,6 +103,46 @@ proc pad {jobs {master BUFx2_ASAP7_75t_L}} {
       lappend open $label
     }
   }
+}
+
+# A stage of the weakest buffer adds 30 to 50 ps at SS, more than the
+# 15 ps that a scheduled pin may miss by. The stage next to each job's
+# loads then tries each master below, all jobs in one timing update a
+# master, and keeps the one that lands closest. A job is {label target
+# measure}.
+proc trim {jobs} {
+  set block [ord::get_db_block]
+  set masters {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_R
+               BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_L}
+  set open {}
+  foreach job $jobs {
+    lassign $job label target measure
+    set inst [$block findInst ${label}_0]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set best($label) [list [expr {abs([{*}$measure] - $target)}] [[$inst getMaster] getName]]
+    lappend open [list $inst $label $target $measure]
+  }
+  foreach master_name $masters {
+    set master [[ord::get_db] findMaster $master_name]
+    foreach entry $open {
+      [lindex $entry 0] swapMaster $master
+    }
+    estimate_parasitics -placement
+    foreach entry $open {
+      lassign $entry inst label target measure
+      set miss [expr {abs([{*}$measure] - $target)}]
+      if {$miss < [lindex $best($label) 0]} {
+        set best($label) [list $miss $master_name]
+      }
+    }
+  }
+  foreach entry $open {
+    lassign $entry inst label
+    $inst swapMaster [[ord::get_db] findMaster [lindex $best($label) 1]]
+  }
+  estimate_parasitics -placement
 }
 
 # ----------------------------------------------------------------------------
@@ -220,7 +261,10 @@ foreach iterm [$root_net getITerms] {
     lappend roots $iterm
   }
 }
-pad [list [list clock_delay $roots $register_target $root_location mean_arrival]] BUFx4_ASAP7_75t_L
+# The stages go beside the tree's first buffer, so that the root buffer
+# still drives the long wire and every stage adds about the same delay.
+pad [list [list clock_delay $roots $register_target [centre [lindex $roots 0]] mean_arrival]] BUFx4_ASAP7_75t_L
+trim [list [list clock_delay $register_target mean_arrival]]
 
 # Divider and cfg tree
 # The cfg tree hangs on the divider, and cfg_clk's insertion is held to
@@ -281,6 +325,7 @@ for {set column 0} {$column < 8} {incr column} {
   }
 }
 pad $jobs
+trim [lmap job $jobs {list [lindex $job 0] [lindex $job 2] [lindex $job 4]}]
 
 # ----------------------------------------------------------------------------
 # Report
