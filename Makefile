@@ -87,7 +87,7 @@ $(FLOW_DIR)/$(1)/cts.done: $(FLOW_DIR)/$(1)/cts.hash $(FLOW_DIR)/$(1)/place.done
 # The router stops after 12 iterations, and nets that it leaves with markers
 # are routed again on their own.
 $(FLOW_DIR)/$(1)/route.done: $(FLOW_DIR)/$(1)/route.hash $(FLOW_DIR)/$(1)/cts.done
-	$$($(1)_ORFS) do-route DETAILED_ROUTE_END_ITERATION=12 POST_DETAIL_ROUTE_TCL=$(COMMON_ROUTE)
+	$$($(1)_ORFS) do-route DETAILED_ROUTE_END_ITERATION=12 POST_DETAIL_ROUTE_TCL=$(COMMON_ROUTE) $$($(1)_ROUTE_ARGS)
 	touch $$@
 
 # Fill, extraction, the final report, the GDS (6_final.gds) and a picture
@@ -173,6 +173,13 @@ $(msl_section_DIR)/views.done: $(msl_section_DIR)/views.hash $(msl_section_DIR)/
 # ============================================================================
 # msl_top
 # ============================================================================
+# The top's global route ended with 493 overflowing edges in 2 regions, in
+# the pin channel between the partitions and the transmit SRAMs (run 07).
+# Its congestion rounds had taken the regions from 5,027 to 35 by the 15th
+# round and to 10 by the 20th, so it stops there and the detailed router
+# takes the rest.
+msl_top_ROUTE_ARGS := GLOBAL_ROUTE_ARGS='-congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose'
+
 $(eval $(call level_flow,msl_top))
 
 $(eval $(call stage_inputs,msl_top/synth,$(FLOW_DIR)/msl_section/views.hash, \

@@ -19,6 +19,7 @@ run  level              stage        WNS (ps)   TNS (ns)  hold     overflow   DR
 03   msl_top            placed       +35.2      0         ideal    n/a        n/a   n/r           03-timing-rtl-depth16
 04   msl_section        detail route +79.6      0         +5.0     0          2     2,113         04-partition-tree-route
 05   msl_top            placed       +9.0       0         ideal    n/a        n/a   n/r           05-top-depth16-views
+06   msl_section        signoff      +79.9      0         -8.4     0          0     2,110         06-partition-gds-signoff
 ==== ================== ============ ========== ========= ======== ========== ===== ============= ===================
 
 Placed figures are with ideal clocks, so hold is not judged there. "n/r"
