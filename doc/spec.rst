@@ -33,6 +33,9 @@ carries PHY lane ``s`` and the group slots ``10*s`` to ``10*s + 9``. The
 lane FIFO depth (parameter ``LANE_FIFO_DEPTH``, 16, accepted 6 to 16) is the
 sizing parameter, and every partition uses the same value.
 
+The RTL is frozen at commit ``f42979f``. A later change must give its
+reason from a report, a review or a failing test, and is listed here.
+
 1.1 Rates
 ---------
 
@@ -1427,9 +1430,18 @@ partition          8     early by the partition's    the partition's registers t
                                                      of section 11.7 share one reference
 ================== ===== =========================== ======================================
 
-The offsets are derived again from the first placed timing, and this table
-then gives the measured offsets. The SRAM offset rests on the typical-only
-SRAM view and is an estimate until then.
+The partition's insertion is read from its slow timing view, 171.2 ps
+from the routed partition of run 06. The SRAM offset rests on the
+typical-only SRAM view and stays an estimate. The landing measured on the
+top's tree of run 07 at SS with placement parasitics is listed below,
+against a core register mean of 506.6 ps.
+
+================== =========== =====================
+sink               planned     measured
+================== =========== =====================
+partition pins     -171.2 ps   -163.8 to -166.2 ps
+SRAM clock pins    -60.0 ps    -56.1 to -63.1 ps
+================== =========== =====================
 
 The insertion and skew targets are listed below. Core skew is counted
 across the hierarchy among the unscheduled sinks.
