@@ -12,51 +12,56 @@ are in [doc/integration.rst](doc/integration.rst).
 
 ![Placed top: standard cells blue, SRAMs orange, partitions green](doc/images/msl_top_placed.png)
 
-*The placed top of run 05 (commit `9178d97`): the eight partitions along the south edge, the 16 SRAMs in two rows at their own 45.2 um pitch, and the top's logic in the channels and the north band. The placed partition is in [doc/images/msl_section_placed.png](doc/images/msl_section_placed.png).*
+*The placed top of run 05 (commit `9178d97`): the eight partitions along the south edge, the 16 SRAMs in two rows at their own 45.2 um pitch, and the top's logic in the channels and the north band. The routed partition's GDS of run 06 is in [doc/images/msl_section_layout.png](doc/images/msl_section_layout.png).*
 
 ## Status
 
-The design is **not signed off**. No whole `signoff` run has been made at
-either level, because neither level has a routed database yet.
+The design is **not signed off**. The RTL is frozen at commit `f42979f`.
 
 Closed: the specification, interface description and review table; the
 model check of the calendar switchover; the RTL of both levels; the
 top-level testbench (eleven runs, all passing at both levels, 100% line
-and branch coverage, mutants within their bars); placement of both levels
-with positive setup slack at SS (ideal clocks); the early sign-off checks
-of both levels (constraints, exceptions, taps); the floorplan and scan
-check, the scan shift simulation of all 29 chains on the placed layouts,
-and the four-state reset check.
+and branch coverage, mutants within their bars, coverage in CI); the
+partition to GDS with its views (run 06); the partition's scan shift
+simulation on its routed netlist, its own targets (hold buffers, SLVT,
+utilization, lane clock skew and insertion) and the four-state reset
+check.
 
-Open: the partition's detailed routing stopped with two spacing markers at
-its `core_clk` pin (run 04), so its GDS and views are not written; the
-top's clock tree with the skew schedule, its routing and GDS have not run;
-every whole sign-off run, flat timing, IR drop and the clock targets that
-need a built top tree. `signoff/pending` lists each open item with its
-reason. The figures below come from commits `55341b1` and `9178d97` (RTL) and
-the runs named in the table; `runs/runs.rst` holds the run records.
+The partition's whole sign-off run (run 06, commit `82da1b1` for its
+constraints, layout of commits `c72c1cd` to `ef19af3`) gives `SIGNOFF
+OPEN`: 24 checks pass, and two stay open. Hold at FF misses by 1.0 ps in
+func (3 endpoints) and by up to 8.4 ps in shift (106 endpoints), and the
+scan-enable net has no buffer tree (3,440 pins at 55 ns of slew), because
+the flow's constraints hold scan_en at 0. Both need the partition rebuilt
+from its tree.
+
+Open: the top's routing, GDS and whole sign-off run (run 07 is routing),
+flat timing, the top's scan chains and the clock targets across the
+hierarchy. `signoff/pending` lists each open item with its figure or
+reason; `runs/runs.rst` holds the run records.
 
 The table below compares each target of the specification with the latest
 measured figure, and names the commit and run that produced it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 853.333 ps, WNS >= 0 | partition +137.7 ps (run 03), top +9.0 ps with the depth-16 partition's placed views (placed, ideal clocks) | 03, 05 |
-| lane clocks, setup at SS | 1280 ps | partition +313 ps (tx and rx) | 03 |
-| throughput, workload | >= 5.33 blocks per cycle | tx 5.3326, rx 5.3330 | bench, commit `55341b1` |
-| placed cells | plan 21,000 partition, 20,000 top (corrected) | 10,356 partition (LANE_FIFO_DEPTH 16), 32,859 top | 03, 05 |
-| partition starting utilization | 58% | 58.0% at floorplan | 03, 04 |
+| core clock, setup at SS | 853.333 ps, WNS >= 0 | partition +79.9 ps (sign-off, extracted); top +3.8 ps after its tree (flow session, placement parasitics, core-cfg crossings left to sign-off) | 06, 07 |
+| hold at FF | >= 0 | partition -1.0 ps func, -8.4 ps shift (sign-off) | 06 |
+| lane clocks, setup at SS | 1280 ps | partition met in sign-off (every lane path inside the +79.9 ps worst) | 06 |
+| throughput, workload | >= 5.33 blocks per cycle | tx 5.3326, rx 5.3330 | 06 (sign-off bench) |
+| placed cells | plan 10,356 partition, 32,887 top (corrected) | partition 12,841 routed (10,093 synthesized) | 06 |
+| partition starting utilization | 58% | 58.0% | 06 |
 | top channels | at most 12 um | widest 11.97 um | 03 |
-| SLVT | at most 28% of cells | partition 5.4%, top 3.3% | 03, 05 |
-| hold buffers | under 8% partition, 10% top | partition 6.5% after global route; top not built | 04 |
-| lane clock skew and insertion | 80 ps, 350 ps | tx 5 ps at 152 ps, rx 8 ps at 265 ps (partition tree, estimated) | 04 |
-| core and cfg insertion | 595 ps, 715 ps | not measured: no top tree | open |
-| core skew across the hierarchy | 100 ps | not measured: no top tree | open |
-| scheduled SRAM and partition clock pins | within 15 ps of plan | not measured: no top tree | open |
-| static IR drop | 3% (2% top, 1% partition) | not measured: no routed level | open |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | bench, commit `55341b1` |
-| mutants | 26 of 30 and 14 of 20 | top 30 and 20, partition 27 and 18 | bench, commit `55341b1` |
-| sign-off, both levels, func and shift | SIGNOFF PASS | not run whole; early checks pass | open |
+| SLVT | at most 28% of cells | partition 5.2%, top 3.3% placed | 06, 05 |
+| hold buffers | under 8% partition, 10% top | partition 6.34% of cell area | 06 |
+| lane clock skew and insertion | 80 ps, 350 ps | tx 7.3 ps at 125 to 132 ps, rx 11.2 ps at 234 to 245 ps (extracted) | 06 |
+| scheduled SRAM and partition clock pins | within 15 ps of plan | partitions 5 to 7 ps, SRAMs up to 3 ps from plan (top tree, placement parasitics) | 07 |
+| core and cfg insertion | 595 ps, 715 ps | core register mean 506.6 ps, cfg 519.7 ps (top tree, placement parasitics); latest sink not yet measured | 07 |
+| core skew across the hierarchy | 100 ps | not measured: top not routed | open |
+| static IR drop | 3% (2% top, 1% partition) | partition 0.27% | 06 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | 06, CI |
+| mutants | 26 of 30 and 14 of 20 | partition 27 and 18 of 20 (90%), top 30 and 20 | 06, commit `55341b1` |
+| sign-off, both levels, func and shift | SIGNOFF PASS | partition OPEN (slack, electrical); top not yet run whole | 06 |
 
 ## Tools
 
@@ -73,7 +78,10 @@ CI needs from Debian's packages.
 |---|---|
 | `make ci` | the test command that CI runs: the bench, its coverage and mutants at both levels (`signoff run --only lock,design,bench,coverage,mutants`), the partition through global placement with its flow, floorplan and early sign-off checks, the top's early sign-off on its synthesized netlist, and the four-state reset check |
 | `make place-section place-top` | both levels through placement |
-| `make final-section` | the partition through clock tree, routing and GDS |
+| `make final-section views-section` | the partition through clock tree, routing and GDS, and its views for the top |
+| `make final-top` | the top through clock tree, routing and GDS |
+| `make signoff` | both levels from RTL to GDS, `signoff run` at each, then the own scripts (hours, outside CI) |
+| `make check-targets-section check-targets-top check-flat` | the own target checks and flat timing across the hierarchy |
 | `make check-scan check-xprop` | the scan shift simulation and the four-state reset check |
 | `make model` | the switchover model check (outside CI) |
 | `make -C tests/unit` | the unit benches |
