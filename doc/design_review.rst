@@ -218,3 +218,38 @@ or the reason for none, and the test or run that covers it.
        frequency, and so must the eight transmit lanes, which the
        integration notes require.
      - none, a condition of use
+   * - R23
+     - With the divider clocked at the end of the core register tree, the
+       cfg registers are clocked 1,342 ps after the corner pin, against
+       715 ps of cfg insertion.
+     - serious
+     - The divider and the cfg clock mux sit beside the root and are
+       clocked ahead of the register tree's delay stages (section 13).
+     - run 07, cfg register mean 519.7 ps at SS after the tree
+   * - R24
+     - With both corners loaded in one session, OpenSTA gives the divided
+       cfg_clk the other corner's latency up to the divider, so the flow saw
+       145 ps hold misses on every core-to-cfg path that one corner alone
+       does not, and hold repair stopped at its buffer limit.
+     - serious
+     - The flow's repair leaves the core-cfg crossings out. Sign-off times
+       them one corner a session.
+     - run 07 trial placement; the top's whole sign-off run
+   * - R25
+     - The top's lane input budgets count from the lane clock at the top's
+       pin, while the partition's own budgets count from its registers, 120
+       to 208 ps behind the pin. Every lane input then needs that much hold
+       delay at the top.
+     - major
+     - None yet. The top's flow adds about 7,700 delay stages at its input
+       ports. The lane budgets should share one reference at both levels.
+     - run 07, ``FLW-0952`` in the tree step
+   * - R26
+     - RTL assertions and one bench check judged the design before the
+       reset had acted, which fails every gate-level run from a random
+       start.
+     - major
+     - Each assertion block starts once its reset has been seen, and the
+       bench skips the first two edges of the power-up reset.
+     - run 06, gatesim at the partition from three random starts and all
+       ones
