@@ -173,11 +173,11 @@ $(msl_section_DIR)/views.done: $(msl_section_DIR)/views.hash $(msl_section_DIR)/
 # ============================================================================
 # msl_top
 # ============================================================================
-# The top's global route ended with 493 overflowing edges in 2 regions, in
-# the pin channel between the partitions and the transmit SRAMs (run 07).
-# Its congestion rounds had taken the regions from 5,027 to 35 by the 15th
-# round and to 10 by the 20th, so it stops there and the detailed router
-# takes the rest.
+# The top's global route ends with overflow in the pin channel between the
+# partitions and the transmit SRAMs: 493 edges after 30 rounds (24 min),
+# and 639 edges after 20 rounds with congestion allowed (88 min, run 07),
+# where the repair's incremental route still stopped with GRT-0116. The
+# channel needs a floorplan change before the top can be routed.
 msl_top_ROUTE_ARGS := GLOBAL_ROUTE_ARGS='-congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose'
 
 $(eval $(call level_flow,msl_top))

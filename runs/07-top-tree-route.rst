@@ -88,3 +88,21 @@ meet the SRAM pins and the hold buffers of the write buses. The rounds
 had taken the congested regions from 5,027 to 35 by the 15th round and
 to 10 by the 20th, so the second attempt stops at 20 rounds and lets the
 detailed router take the rest.
+
+The second attempt did not get through either. After its rounds and the
+timing repair that follows global routing, it stopped with the same error
+after 88 minutes:
+
+.. code-block:: text
+
+   M4 ... 220   M5 ... 223   M6 ... 132   M7 ... 63   Total ... 639
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Allowing congestion and fewer rounds is not a fix. The top has no routed
+database, GDS or whole sign-off run from this run. The cause lies in the
+floorplan: the 8 um channel between the partitions and the transmit SRAMs
+carries each partition's 1,056 bus pins, the SRAM pins and the hold
+buffers of the write buses, and about 7,700 input delay stages crowd the
+lane side. The next attempt needs a wider partition-to-SRAM channel (or
+the buses split between M5 and M7 over the SRAMs) and the lane budgets of
+review finding R25 mended, which removes most of the input stages.

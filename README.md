@@ -35,10 +35,13 @@ scan-enable net has no buffer tree (3,440 pins at 55 ns of slew), because
 the flow's constraints hold scan_en at 0. Both need the partition rebuilt
 from its tree.
 
-Open: the top's routing, GDS and whole sign-off run (run 07 is routing),
-flat timing, the top's scan chains and the clock targets across the
-hierarchy. `signoff/pending` lists each open item with its figure or
-reason; `runs/runs.rst` holds the run records.
+Open: the top is not routed. Its clock tree with the skew schedule is
+built (run 07), but global routing stops with congestion in the 8 um
+channel between the partitions and the transmit SRAMs (639 overflowing
+edges), so the top has no GDS and no whole sign-off run, and flat timing,
+the top's scan chains on a routed netlist and the clock targets across the
+hierarchy are not measured. `signoff/pending` lists each open item with
+its figure or reason; `runs/runs.rst` holds the run records.
 
 The table below compares each target of the specification with the latest
 measured figure, and names the commit and run that produced it.
@@ -58,10 +61,11 @@ measured figure, and names the commit and run that produced it.
 | scheduled SRAM and partition clock pins | within 15 ps of plan | partitions 5 to 7 ps, SRAMs up to 3 ps from plan (top tree, placement parasitics) | 07 |
 | core and cfg insertion | 595 ps, 715 ps | core register mean 506.6 ps, cfg 519.7 ps (top tree, placement parasitics); latest sink not yet measured | 07 |
 | core skew across the hierarchy | 100 ps | not measured: top not routed | open |
+| top routing | no overflow, no markers | global route stops with 639 overflowing edges | 07 |
 | static IR drop | 3% (2% top, 1% partition) | partition 0.27% | 06 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | 06, CI |
 | mutants | 26 of 30 and 14 of 20 | partition 27 and 18 of 20 (90%), top 30 and 20 | 06, commit `55341b1` |
-| sign-off, both levels, func and shift | SIGNOFF PASS | partition OPEN (slack, electrical); top not yet run whole | 06 |
+| sign-off, both levels, func and shift | SIGNOFF PASS | partition OPEN (slack, electrical); top not run whole, not routed | 06, 07 |
 
 ## Tools
 
