@@ -88,10 +88,38 @@ $(FLOW_DIR)/$(1)/cts.done: $(FLOW_DIR)/$(1)/cts.hash $(FLOW_DIR)/$(1)/place.done
 # are routed again on their own.
 $(FLOW_DIR)/$(1)/route.done: $(FLOW_DIR)/$(1)/route.hash $(FLOW_DIR)/$(1)/cts.done
 	$$($(1)_ORFS) do-route DETAILED_ROUTE_END_ITERATION=12 POST_DETAIL_ROUTE_TCL=$(COMMON_ROUTE) $$($(1)_ROUTE_ARGS)
+	cp $$($(1)_RESULTS)/5_route.odb $$($(1)_RESULTS)/5_4_routed.odb
+	touch $$@
+
+# Last repairs on the routed database (flow/common/eco.tcl): each input
+# port's hold slack is measured on extracted parasitics in both modes, one
+# session a mode (and a corner, for a level that names $(1)_ECO_CORNERS),
+# then delay stages, the scan-enable buffers and the changed nets' routes
+# are added in one session. 5_route.odb is written anew from
+# the routed database of the step before.
+$(FLOW_DIR)/$(1)/eco.done: $(FLOW_DIR)/$(1)/eco.hash $(FLOW_DIR)/$(1)/route.done
+	rm -f $$($(1)_RESULTS)/eco_*.slack
+	for mode in func shift; do \
+	  if [ -z "$$($(1)_ECO_CORNERS)" ]; then \
+	    $$($(1)_ORFS) run RUN_SCRIPT=$(COMMON_ECO) RUN_LOG_NAME_STEM=5_4_eco_$$$$mode \
+	      ECO_STEP=measure ECO_MODE=$$$$mode ECO_SDC=flow/$(1)/constraints/$$$$mode.sdc $$($(1)_ECO_ARGS) || exit 1; \
+	    test -s $$($(1)_RESULTS)/eco_$$$$mode.slack || exit 1; \
+	  fi; \
+	  for corner in $$($(1)_ECO_CORNERS); do \
+	    $$($(1)_ORFS) run RUN_SCRIPT=$(COMMON_ECO) RUN_LOG_NAME_STEM=5_4_eco_$$$${mode}_$$$$corner \
+	      ECO_STEP=measure ECO_MODE=$$$$mode ECO_TAG=$$$${mode}_$$$$corner CORNERS=$$$$corner \
+	      ECO_SDC=flow/$(1)/constraints/$$$$mode.sdc $$($(1)_ECO_ARGS) || exit 1; \
+	    test -s $$($(1)_RESULTS)/eco_$$$${mode}_$$$$corner.slack || exit 1; \
+	  done; \
+	done
+	rm -f $$($(1)_RESULTS)/5_route.odb
+	$$($(1)_ORFS) run RUN_SCRIPT=$(COMMON_ECO) RUN_LOG_NAME_STEM=5_5_eco_repair \
+	  ECO_STEP=repair ECO_MODES='func shift' DETAILED_ROUTE_END_ITERATION=12 $$($(1)_ECO_ARGS)
+	test -s $$($(1)_RESULTS)/5_route.odb
 	touch $$@
 
 # Fill, extraction, the final report, the GDS (6_final.gds) and a picture
-$(FLOW_DIR)/$(1)/final.done: $(FLOW_DIR)/$(1)/final.hash $(FLOW_DIR)/$(1)/route.done
+$(FLOW_DIR)/$(1)/final.done: $(FLOW_DIR)/$(1)/final.hash $(FLOW_DIR)/$(1)/eco.done
 	$$($(1)_ORFS) run RUN_SCRIPT=$(COMMON_FINAL) RUN_LOG_NAME_STEM=6_0_pin_width
 	$$($(1)_ORFS) do-finish
 	$$($(1)_ORFS) do-gds
@@ -123,6 +151,7 @@ COMMON_PLACE     := flow/common/scan_stitch.tcl
 COMMON_CTS       := flow/common/cts_tree.tcl flow/common/post_cts.tcl flow/common/port_hold.tcl
 COMMON_ROUTE     := flow/common/route_markers.tcl
 COMMON_FINAL     := flow/common/pin_width.tcl
+COMMON_ECO       := flow/common/eco.tcl
 
 # ============================================================================
 # msl_section
@@ -145,18 +174,25 @@ $(eval $(call stage_inputs,msl_section/report,$(FLOW_DIR)/msl_section/place.hash
 $(eval $(call stage_inputs,msl_section/cts,$(FLOW_DIR)/msl_section/place.hash, \
   $(COMMON_CTS),))
 $(eval $(call stage_inputs,msl_section/route,$(FLOW_DIR)/msl_section/cts.hash,$(COMMON_ROUTE),))
-$(eval $(call stage_inputs,msl_section/final,$(FLOW_DIR)/msl_section/route.hash,$(COMMON_FINAL),))
+# Delay stages of BUFx2, about 12 ps each at FF, to 8 ps of hold margin:
+# flat timing reads hold inside a block some ps worse than the block alone.
+msl_section_ECO_ARGS := ECO_MARGIN=8 ECO_STAGE_MASTER=BUFx2_ASAP7_75t_L ECO_STAGE_PS=12
+$(eval $(call stage_inputs,msl_section/eco,$(FLOW_DIR)/msl_section/route.hash, \
+  $(COMMON_ECO) $(COMMON_ROUTE) flow/msl_section/constraints/func.sdc flow/msl_section/constraints/shift.sdc, \
+  $(msl_section_ECO_ARGS)))
+$(eval $(call stage_inputs,msl_section/final,$(FLOW_DIR)/msl_section/eco.hash,$(COMMON_FINAL),))
 $(eval $(call stage_inputs,msl_section/views,$(FLOW_DIR)/msl_section/final.hash, \
   flow/common/write_views.tcl flow/msl_section/constraints/func.sdc,))
 
 .PHONY: synth-section floorplan-section place-section cts-section route-section \
-  final-section views-section
+  eco-section final-section views-section
 
 synth-section: $(msl_section_DIR)/synth.done
 floorplan-section: $(msl_section_DIR)/floorplan.done
 place-section: $(msl_section_DIR)/report.done
 cts-section: $(msl_section_DIR)/cts.done
 route-section: $(msl_section_DIR)/route.done
+eco-section: $(msl_section_DIR)/eco.done
 final-section: $(msl_section_DIR)/final.done
 views-section: $(msl_section_DIR)/views.done
 
@@ -173,12 +209,10 @@ $(msl_section_DIR)/views.done: $(msl_section_DIR)/views.hash $(msl_section_DIR)/
 # ============================================================================
 # msl_top
 # ============================================================================
-# The top's global route ends with overflow in the pin channel between the
-# partitions and the transmit SRAMs: 493 edges after 30 rounds (24 min),
-# and 639 edges after 20 rounds with congestion allowed (88 min, run 07),
-# where the repair's incremental route still stopped with GRT-0116. The
-# channel needs a floorplan change before the top can be routed.
-msl_top_ROUTE_ARGS := GLOBAL_ROUTE_ARGS='-congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose'
+# With an 8 um channel between the partitions and the transmit SRAMs the
+# top's global route ended with overflow (GRT-0116, run 07). With 12 um
+# (flow/msl_top/plan.tcl) it finished without overflow on the stock
+# settings, in under 8 minutes (trial placement of run 08).
 
 $(eval $(call level_flow,msl_top))
 
@@ -195,10 +229,19 @@ $(eval $(call stage_inputs,msl_top/report,$(FLOW_DIR)/msl_top/place.hash, \
 $(eval $(call stage_inputs,msl_top/cts,$(FLOW_DIR)/msl_top/place.hash, \
   $(COMMON_CTS) flow/msl_top/cts_macros.tcl flow/msl_top/clock_schedule.tcl,))
 $(eval $(call stage_inputs,msl_top/route,$(FLOW_DIR)/msl_top/cts.hash,$(COMMON_ROUTE),))
-$(eval $(call stage_inputs,msl_top/final,$(FLOW_DIR)/msl_top/route.hash, \
+# With both corners in one session, OpenSTA gives the divided cfg_clk the
+# other corner's latency up to its divider, so the top measures one corner
+# a session.
+msl_top_ECO_ARGS := ECO_MARGIN=8 ECO_STAGE_MASTER=HB4xp67_ASAP7_75t_L ECO_STAGE_PS=30 \
+                    ECO_TCL=flow/msl_top/eco_root.tcl
+msl_top_ECO_CORNERS := slow fast
+$(eval $(call stage_inputs,msl_top/eco,$(FLOW_DIR)/msl_top/route.hash, \
+  $(COMMON_ECO) $(COMMON_ROUTE) flow/msl_top/eco_root.tcl flow/msl_top/constraints/func.sdc \
+  flow/msl_top/constraints/shift.sdc, $(msl_top_ECO_ARGS) $(msl_top_ECO_CORNERS)))
+$(eval $(call stage_inputs,msl_top/final,$(FLOW_DIR)/msl_top/eco.hash, \
   $(COMMON_FINAL) flow/msl_top/final_rc.tcl,))
 
-.PHONY: synth-top floorplan-top place-top cts-top route-top final-top
+.PHONY: synth-top floorplan-top place-top cts-top route-top eco-top final-top
 
 $(msl_top_DIR)/synth.done: $(msl_section_DIR)/views.done
 
@@ -207,6 +250,7 @@ floorplan-top: $(msl_top_DIR)/floorplan.done
 place-top: $(msl_top_DIR)/report.done
 cts-top: $(msl_top_DIR)/cts.done
 route-top: $(msl_top_DIR)/route.done
+eco-top: $(msl_top_DIR)/eco.done
 final-top: $(msl_top_DIR)/final.done
 
 # ============================================================================
