@@ -1333,7 +1333,7 @@ size limits of the sign-off configuration are a ceiling and not the plan.
 12 Floorplan
 ============
 
-The top's core is 393.8 um wide and 233.3 um high (run 05 of the run
+The top's core is 393.8 um wide and 237.3 um high (run 08 of the run
 records). The partitions stand in one row along the south edge, the two
 SRAM rows above them and the north band at the top. The bands are listed
 below from south to north.
@@ -1342,7 +1342,8 @@ below from south to north.
 band              height         contents
 ================= ============== ==================================================
 partition row     99.4 um        eight partitions of 34.6 x 99.4 um, 10.7 um apart
-gap               at most 12 um
+pin channel       12 um          the partitions' north-edge buses, sideways to
+                                 the column channels
 path buffer row   46.8 um        eight transmit path buffers
 gap               at most 12 um
 deskew buffer row 46.8 um        eight receive deskew buffers
@@ -1369,6 +1370,14 @@ over the partition row (45.22 um pitch, 351.1 um), so the SRAMs of column
 ``s`` sit within about 1 um of partition ``s``, and the spare width of
 about 21 um at each end of the core holds top logic. Bus lengths and clock
 taps are derived from the placed positions.
+
+Each partition's 608 north-edge pins span its whole width, while the SRAM
+pins face the 12 um column channel west of the SRAMs, so the buses run
+sideways along the pin channel between the partition row and the path
+buffer row before they turn north. With that channel 8 um high, global
+routing overflowed at the mouth of every column channel (493 edges after
+30 rounds, run 07); at 12 um, the most that any channel may have, it
+finished without overflow (run 08).
 
 The pin escape of the 256 ``rd_out`` pins needs 256 vertical tracks, and a
 12 um channel has 333 on M3 and 250 on M5. The SRAMs block M1 to M4, so the
@@ -1412,6 +1421,14 @@ delay stages after the cfg mux close the rest. The crossings between the
 core and cfg domains so see little skew. The one cost is the hold path
 from the divider to its phase copy, which is clocked with the core
 registers, and which the hold repair delays.
+
+The two reset synchronizers and the stop request register feed the
+divider's next state, and so have only the core period less the divider's
+lead to reach it. They stand beside the root and hang on a leaf buffer of
+their own, tapped on the nearby register tree buffer that clocks them
+closest to 10 ps before the register mean. On the tree builder's own leaf
+they were clocked about 200 ps after the mean and the divider's inputs
+missed setup by up to 228 ps (trial placement of run 08).
 
 The reference for the schedule is the mean arrival of the top's core
 registers. The scheduled sinks are listed below. Each must land within

@@ -4,11 +4,23 @@
 # An input port's hold check counts from the early arrival at the mean
 # register and ends on the late arrival at each flop, so every port misses
 # hold by about a tenth of the insertion. The repair would mend each load on
-# its own (over 3,000 buffers in the partition), so chains of BUFx2 stages
+# its own (over 3,000 buffers in the partition), so chains of delay stages
 # go after the port's input buffer instead, ahead of all its loads.
+#
+# The stage is BUFx2 (about 15 ps) unless the level names another master in
+# PORT_HOLD_MASTER, with its delay in PORT_HOLD_STAGE_PS.
 
 set block  [ord::get_db_block]
-set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set master_name BUFx2_ASAP7_75t_L
+set stage_ps 15.0
+if {[info exists ::env(PORT_HOLD_MASTER)]} {
+  set master_name $::env(PORT_HOLD_MASTER)
+  set stage_ps $::env(PORT_HOLD_STAGE_PS)
+}
+set master [[ord::get_db] findMaster $master_name]
+if {$master eq "NULL"} {
+  utl::error FLW 962 "Port hold stage $master_name is not in the loaded libraries."
+}
 set margin $::env(HOLD_SLACK_MARGIN)
 
 # The port's own slack is the worst of every path from it, over both
@@ -22,15 +34,15 @@ proc port_hold_slack {port} {
   return $slack
 }
 
-# The first round sizes each chain from a stage of about 15 ps at SS, and
-# the later rounds top it up.
+# The first round sizes each chain from the stage's delay, and the later
+# rounds top it up.
 set added 0
 for {set round 0} {$round < 4} {incr round} {
   set short {}
   foreach port [all_inputs -no_clocks] {
     set slack [port_hold_slack $port]
     if {$slack < $margin} {
-      lappend short [get_full_name $port] [expr {$round == 0 ? int(ceil(($margin - $slack) / 15.0)) : 1}]
+      lappend short [get_full_name $port] [expr {$round == 0 ? int(ceil(($margin - $slack) / $stage_ps)) : 1}]
     }
   }
   if {[llength $short] == 0} {

@@ -311,6 +311,66 @@ utl::info FLW 946 [format "Divider clocked at %.1f ps on %s, cfg registers at %.
 pad [list [list cfg_clock_delay $cfg_loads $register_mean $cfg_location cfg_mean_arrival]] BUFx4_ASAP7_75t_L
 set register_mean [mean_arrival]
 
+# Root registers
+# The reset synchronizers and the stop request register stand beside the
+# root (cts_macros.tcl). The tree builder put them on a leaf of 27 loads
+# spread over up to 60 um, which clocked them about 200 ps after the
+# register mean, and their paths into the divider, which is clocked at the
+# root, then missed setup by up to 228 ps (trial placement of run 08). They
+# get a leaf buffer of their own, tapped on a nearby register tree buffer
+# that leads the register mean. Tapped on the latest such buffer regardless
+# of distance, they were clocked at 634 ps, 115 ps after the mean.
+set root_flops {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_clock_reset\.(u_core_reset_sync\.|u_divider_reset_sync\.|stop_seen_q)} [$inst getName]]
+      && [$inst findITerm CLK] ne "NULL"} {
+    lappend root_flops [$inst findITerm CLK]
+  }
+}
+if {[llength $root_flops] == 0} {
+  utl::error FLW 963 "No root registers found."
+}
+lassign [centre [lindex $root_flops 0]] root_x root_y
+set candidates {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match clkbuf_*clock_root_out_regs $name] || [string match clkbuf_leaf_* $name]
+      || [string match *cfg_clock_root* $name]} continue
+  set output [$inst findITerm Y]
+  if {[arrival $output] >= $register_mean - 30.0} continue
+  lassign [centre $output] x y
+  lappend candidates [list [expr {abs($x - $root_x) + abs($y - $root_y)}] $output]
+}
+if {[llength $candidates] == 0} {
+  utl::error FLW 964 "No register tree buffer leads the register mean by 30 ps."
+}
+# The four nearest buffers are tried in turn, and the one that clocks the
+# root registers closest to 10 ps before the mean is kept.
+set root_leaf [add_buffer BUFx4_ASAP7_75t_L $root_flops [list $root_x $root_y] clock_root_regs_leaf]
+set best ""
+set best_error 1e9
+foreach candidate [lrange [lsort -real -index 0 $candidates] 0 3] {
+  set output [lindex $candidate 1]
+  [$root_leaf findITerm A] disconnect
+  [$root_leaf findITerm A] connect [$output getNet]
+  estimate_parasitics -placement
+  set time [arrival [lindex $root_flops 0]]
+  set error [expr {abs($time - ($register_mean - 10.0))}]
+  utl::info FLW 966 [format "Root registers from %s (%.0f um away): %.1f ps." \
+                       [[$output getInst] getName] [lindex $candidate 0] $time]
+  if {$error < $best_error} {
+    set best $output
+    set best_error $error
+  }
+}
+[$root_leaf findITerm A] disconnect
+[$root_leaf findITerm A] connect [$best getNet]
+estimate_parasitics -placement
+utl::info FLW 965 [format "%d root registers on their own leaf from %s: clocked at %.1f ps, register mean %.1f ps." \
+                     [llength $root_flops] [[$best getInst] getName] \
+                     [arrival [lindex $root_flops 0]] [mean_arrival]]
+set register_mean [mean_arrival]
+
 # Partition and SRAM pins
 set jobs {}
 for {set column 0} {$column < 8} {incr column} {
@@ -365,8 +425,17 @@ source flow/common/port_hold.tcl
 
 # A first pass goes on to routing even when the repair stops at its buffer
 # limit, so that every miss is seen on the routed top.
-if {[catch {repair_timing_helper} message]} {
-  utl::warn FLW 949 "Timing repair stopped: $message"
+#
+# Setup is repaired first with the platform's cell list. Hold is then
+# repaired with the delay cells HB1xp67 to HB4xp67 allowed as well (the
+# platform bars every *xp* cell): the SRAM write buses need about 50 ps of
+# hold at every corner, which took 6,744 BUFx2-sized buffers in run 07.
+if {[catch {repair_timing_helper -setup} message]} {
+  utl::warn FLW 949 "Setup repair stopped: $message"
+}
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+if {[catch {repair_timing_helper -hold} message]} {
+  utl::warn FLW 949 "Hold repair stopped: $message"
 }
 detailed_placement
 check_placement -verbose

@@ -57,6 +57,11 @@ export SCAN_CHAINS               = 0 core_clk 1 cfg_clk
 export PRE_CTS_TCL               = flow/msl_top/cts_macros.tcl
 export POST_CTS_TCL              = flow/msl_top/clock_schedule.tcl
 export SECTION_INSERTION         = $(SECTION_VIEWS)/msl_section_slow.insertion
+# The lane inputs need about 100 to 200 ps of hold delay ahead of the
+# partitions' lane registers (review R25). HB4xp67 gives about 32 ps at FF
+# for 0.10 um2, against 13 ps for BUFx2's 0.07 um2.
+export PORT_HOLD_MASTER          = HB4xp67_ASAP7_75t_L
+export PORT_HOLD_STAGE_PS        = 30
 export CTS_ARGS                  = -sink_clustering_enable -repair_clock_nets \
                                    -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
                                    -root_buf BUFx12f_ASAP7_75t_L \

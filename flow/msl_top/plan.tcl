@@ -43,7 +43,11 @@ set column_row       [expr {8 * $column_pitch}]
 set west_band        24.0
 set east_band        8.0
 set south_gap        2.16
-set partition_memory 8.0
+# The partition-to-memory channel carries each partition's north-edge buses
+# sideways to the column channel west of its SRAMs. At 8 um, global routing
+# overflowed at the mouth of every column channel (run 07). It is as wide
+# as any channel may be.
+set partition_memory 12.0
 set memory_gap       6.0
 set north_band       24.0
 set margin           4.32
