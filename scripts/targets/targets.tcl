@@ -129,7 +129,8 @@ foreach inst [$block getInsts] {
   lappend cells $inst
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   set cell_area [expr {$cell_area + $area}]
-  if {[string match hold* [$inst getName]] || [string match port_hold_* [$inst getName]]} {
+  if {[string match hold* [$inst getName]] || [string match port_hold_* [$inst getName]]
+      || [string match eco_hold_* [$inst getName]]} {
     set hold_area [expr {$hold_area + $area}]
     incr hold_count
   }
@@ -143,7 +144,8 @@ if {$main} {
   # Hold buffers
   # ----------------------------------------------------------------------------
   # The flow's hold repair names every buffer it adds hold<N>, and the
-  # delay stages after the input ports are port_hold_<N>.
+  # delay stages after the input ports are port_hold_<N>, and those of the
+  # routed-database ECO eco_hold_<N>.
   set hold_limit [dict get {msl_section 8.0 msl_top 10.0} $level]
   set hold_share [expr {100.0 * $hold_area / $cell_area}]
   report [expr {$hold_share < $hold_limit}] \
