@@ -213,6 +213,9 @@ $(msl_section_DIR)/views.done: $(msl_section_DIR)/views.hash $(msl_section_DIR)/
 # top's global route ended with overflow (GRT-0116, run 07). With 12 um
 # (flow/msl_top/plan.tcl) it finished without overflow on the stock
 # settings, in under 8 minutes (trial placement of run 08).
+# The repair after global routing is the flow's own, run from
+# flow/msl_top/global_route.tcl so that hold may use delay cells.
+msl_top_ROUTE_ARGS := SKIP_INCREMENTAL_REPAIR=1 POST_GLOBAL_ROUTE_TCL=flow/msl_top/global_route.tcl
 
 $(eval $(call level_flow,msl_top))
 
@@ -228,7 +231,7 @@ $(eval $(call stage_inputs,msl_top/report,$(FLOW_DIR)/msl_top/place.hash, \
   flow/common/report_place.tcl,))
 $(eval $(call stage_inputs,msl_top/cts,$(FLOW_DIR)/msl_top/place.hash, \
   $(COMMON_CTS) flow/msl_top/cts_macros.tcl flow/msl_top/clock_schedule.tcl,))
-$(eval $(call stage_inputs,msl_top/route,$(FLOW_DIR)/msl_top/cts.hash,$(COMMON_ROUTE),))
+$(eval $(call stage_inputs,msl_top/route,$(FLOW_DIR)/msl_top/cts.hash,$(COMMON_ROUTE) flow/msl_top/global_route.tcl,))
 # With both corners in one session, OpenSTA gives the divided cfg_clk the
 # other corner's latency up to its divider, so the top measures one corner
 # a session.
