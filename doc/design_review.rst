@@ -241,9 +241,12 @@ or the reason for none, and the test or run that covers it.
        to 208 ps behind the pin. Every lane input then needs that much hold
        delay at the top.
      - major
-     - None yet. The top's flow adds about 7,700 delay stages at its input
-       ports. The lane budgets should share one reference at both levels.
-     - run 07, ``FLW-0952`` in the tree step
+     - Not mended. The delay is real at the top, since the lane data may
+       change with the lane clock at the top's pin. It is now made of
+       HB4xp67 delay cells (about 32 ps at FF): 4,164 stages at 1,068 ports
+       in place of 7,700 BUFx2 stages. The lane budgets should still share
+       one reference at both levels.
+     - run 07, ``FLW-0952`` in the tree step; run 08
    * - R26
      - RTL assertions and one bench check judged the design before the
        reset had acted, which fails every gate-level run from a random
@@ -253,3 +256,34 @@ or the reason for none, and the test or run that covers it.
        bench skips the first two edges of the power-up reset.
      - run 06, gatesim at the partition from three random starts and all
        ones
+   * - R27
+     - The flow holds scan_en by case analysis, so its repair never
+       buffers the scan-enable net (3,440 pins at 55 ns of slew in the
+       partition), and OpenROAD's timer passes no edge through a clock
+       gate whose test enable is held at 1, so the flow left the lane FIFO
+       rows untimed in shift mode (hold -8.4 ps at sign-off).
+     - serious
+     - A routed-database ECO stage measures each port's hold in both modes
+       on extracted parasitics, without the scan_en case analysis, adds
+       delay stages and buffers the scan-enable net (flow/common/eco.tcl).
+     - run 08, partition SIGNOFF PASS
+   * - R28
+     - The port hold step of the tree stage reads a hold slack of 0 at a
+       port held by case analysis and gives it a delay stage (scan_en in
+       the partition).
+     - minor
+     - Not mended in the tree stage. The ECO stage skips ports without a
+       timed path, and the scan-enable net's repair resized the stage.
+     - run 08, ``port_hold_155`` on scan_en
+   * - R29
+     - The reset synchronizers and the stop request register beside the
+       top's root were clocked 200 ps after the register mean on the tree
+       builder's leaf, and the repair buffered their outputs into the reset
+       distribution, so the divider, clocked at the root, missed setup by
+       up to 342 ps.
+     - serious
+     - Their own leaf near the register mean (section 13), and the top's
+       ECO stage moves the divider's gate inputs back onto the
+       synchronizer outputs.
+     - run 08, trial placement and the tree step
+

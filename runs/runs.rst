@@ -21,6 +21,7 @@ run  level              stage        WNS (ps)   TNS (ns)  hold     overflow   DR
 05   msl_top            placed       +9.0       0         ideal    n/a        n/a   n/r           05-top-depth16-views
 06   msl_section        signoff      +79.9      0         -8.4     0          0     2,110         06-partition-gds-signoff
 07   msl_top            tree, GRT    +3.8       0         +5.0     639        n/a   n/r           07-top-tree-route
+08   msl_section        ECO, signoff +58.9      0         +1.7     0          0     2,144         08-eco-top-route
 ==== ================== ============ ========== ========= ======== ========== ===== ============= ===================
 
 Placed figures are with ideal clocks, so hold is not judged there. "n/r"

@@ -12,60 +12,55 @@ are in [doc/integration.rst](doc/integration.rst).
 
 ![Placed top: standard cells blue, SRAMs orange, partitions green](doc/images/msl_top_placed.png)
 
-*The placed top of run 05 (commit `9178d97`): the eight partitions along the south edge, the 16 SRAMs in two rows at their own 45.2 um pitch, and the top's logic in the channels and the north band. The routed partition's GDS of run 06 is in [doc/images/msl_section_layout.png](doc/images/msl_section_layout.png).*
+*The placed top of run 05 (commit `9178d97`): the eight partitions along the south edge, the 16 SRAMs in two rows at their own 45.2 um pitch, and the top's logic in the channels and the north band. The signed-off partition's GDS of run 08 is in [doc/images/msl_section_layout.png](doc/images/msl_section_layout.png).*
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit `f42979f`.
+The design is **not signed off** as a whole. The partition is signed off;
+the top is not. The RTL is frozen at commit `f42979f`.
 
 Closed: the specification, interface description and review table; the
 model check of the calendar switchover; the RTL of both levels; the
 top-level testbench (eleven runs, all passing at both levels, 100% line
 and branch coverage, mutants within their bars, coverage in CI); the
-partition to GDS with its views (run 06); the partition's scan shift
-simulation on its routed netlist, its own targets (hold buffers, SLVT,
-utilization, lane clock skew and insertion) and the four-state reset
-check.
+four-state reset check; and the partition. After a routed-database ECO
+that mends hold at its lane inputs in both modes and buffers its
+scan-enable net, the partition's whole sign-off run gives `SIGNOFF PASS
+msl_section` with 26 checks passing (run 08, commits `910b3e9` and
+`4a3829f`), and its own targets and scan shift simulation pass on the
+same database.
 
-The partition's whole sign-off run (run 06, commit `82da1b1` for its
-constraints, layout of commits `c72c1cd` to `ef19af3`) gives `SIGNOFF
-OPEN`: 24 checks pass, and two stay open. Hold at FF misses by 1.0 ps in
-func (3 endpoints) and by up to 8.4 ps in shift (106 endpoints), and the
-scan-enable net has no buffer tree (3,440 pins at 55 ns of slew), because
-the flow's constraints hold scan_en at 0. Both need the partition rebuilt
-from its tree.
-
-Open: the top is not routed. Its clock tree with the skew schedule is
-built (run 07), but global routing stops with congestion in the 8 um
-channel between the partitions and the transmit SRAMs (639 overflowing
-edges), so the top has no GDS and no whole sign-off run, and flat timing,
-the top's scan chains on a routed netlist and the clock targets across the
-hierarchy are not measured. `signoff/pending` lists each open item with
-its figure or reason; `runs/runs.rst` holds the run records.
+Open: the top. Its floorplan now routes globally without overflow (the
+partition-to-SRAM channel is 12 um, run 08), and its clock tree, hold
+repair and divider paths were reworked in run 08, but the top has no GDS
+and no whole sign-off run yet, so flat timing, the top's scan chains on a
+routed netlist and the clock targets across the hierarchy are not
+measured. `signoff/pending` lists each open item with its figure or
+reason; `runs/runs.rst` holds the run records.
 
 The table below compares each target of the specification with the latest
-measured figure, and names the commit and run that produced it.
+measured figure, and names the run that produced it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 853.333 ps, WNS >= 0 | partition +79.9 ps (sign-off, extracted); top +3.8 ps after its tree (flow session, placement parasitics, core-cfg crossings left to sign-off) | 06, 07 |
-| hold at FF | >= 0 | partition -1.0 ps func, -8.4 ps shift (sign-off) | 06 |
-| lane clocks, setup at SS | 1280 ps | partition met in sign-off (every lane path inside the +79.9 ps worst) | 06 |
-| throughput, workload | >= 5.33 blocks per cycle | tx 5.3326, rx 5.3330 | 06 (sign-off bench) |
-| placed cells | plan 10,356 partition, 32,887 top (corrected) | partition 12,841 routed (10,093 synthesized) | 06 |
-| partition starting utilization | 58% | 58.0% | 06 |
-| top channels | at most 12 um | widest 11.97 um | 03 |
-| SLVT | at most 28% of cells | partition 5.2%, top 3.3% placed | 06, 05 |
-| hold buffers | under 8% partition, 10% top | partition 6.34% of cell area | 06 |
-| lane clock skew and insertion | 80 ps, 350 ps | tx 7.3 ps at 125 to 132 ps, rx 11.2 ps at 234 to 245 ps (extracted) | 06 |
-| scheduled SRAM and partition clock pins | within 15 ps of plan | partitions 5 to 7 ps, SRAMs up to 3 ps from plan (top tree, placement parasitics) | 07 |
-| core and cfg insertion | 595 ps, 715 ps | core register mean 506.6 ps, cfg 519.7 ps (top tree, placement parasitics); latest sink not yet measured | 07 |
+| core clock, setup at SS | 853.333 ps, WNS >= 0 | partition +58.9 ps (sign-off, extracted); top not yet timed on a routed database | 08 |
+| hold at FF | >= 0 | partition +1.7 ps, func and shift (sign-off) | 08 |
+| lane clocks, setup at SS | 1280 ps | partition met in sign-off | 08 |
+| throughput, workload | >= 5.33 blocks per cycle | tx 5.3326, rx 5.3330 | 08 (sign-off bench) |
+| placed cells | plan 10,356 partition, 32,887 top (corrected) | partition 13,011 routed (10,093 synthesized) | 08 |
+| partition starting utilization | 58% | 58.0% | 08 |
+| top channels | at most 12 um | widest 12 um by plan (pin channel), 11.97 um measured in run 03 | 08, 03 |
+| SLVT | at most 28% of cells | partition 5.1%, top 3.3% placed | 08, 05 |
+| hold buffers | under 8% partition, 10% top | partition 6.62% of cell area | 08 |
+| lane clock skew and insertion | 80 ps, 350 ps | tx 7.5 ps at 125 to 132 ps, rx 11.2 ps at 235 to 246 ps (extracted) | 08 |
+| scheduled SRAM and partition clock pins | within 15 ps of plan | partitions 0.7 to 3.0 ps, SRAMs up to 3.3 ps from plan (top tree, placement parasitics) | 08 |
+| core and cfg insertion | 595 ps, 715 ps | core register mean 520.6 ps, cfg register mean 558.1 ps (top tree, placement parasitics); latest sink not yet measured | 08 |
 | core skew across the hierarchy | 100 ps | not measured: top not routed | open |
-| top routing | no overflow, no markers | global route stops with 639 overflowing edges | 07 |
-| static IR drop | 3% (2% top, 1% partition) | partition 0.27% | 06 |
+| top routing | no overflow, no markers | global route without overflow; detailed route not yet run | 08 |
+| static IR drop | 3% (2% top, 1% partition) | partition within its limit (sign-off ir PASS) | 08 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | 06, CI |
-| mutants | 26 of 30 and 14 of 20 | partition 27 and 18 of 20 (90%), top 30 and 20 | 06, commit `55341b1` |
-| sign-off, both levels, func and shift | SIGNOFF PASS | partition OPEN (slack, electrical); top not run whole, not routed | 06, 07 |
+| mutants | 26 of 30 and 14 of 20 | partition passes its bars (sign-off), top 30 and 20 | 08, commit `55341b1` |
+| sign-off, both levels, func and shift | SIGNOFF PASS | partition PASS; top not run whole | 08 |
 
 ## Tools
 
@@ -82,8 +77,8 @@ CI needs from Debian's packages.
 |---|---|
 | `make ci` | the test command that CI runs: the bench, its coverage and mutants at both levels (`signoff run --only lock,design,bench,coverage,mutants`), the partition through global placement with its flow, floorplan and early sign-off checks, the top's early sign-off on its synthesized netlist, and the four-state reset check |
 | `make place-section place-top` | both levels through placement |
-| `make final-section views-section` | the partition through clock tree, routing and GDS, and its views for the top |
-| `make final-top` | the top through clock tree, routing and GDS |
+| `make final-section views-section` | the partition through clock tree, routing, the routed-database ECO and GDS, and its views for the top |
+| `make final-top` | the top through clock tree, routing, the routed-database ECO and GDS |
 | `make signoff` | both levels from RTL to GDS, `signoff run` at each, then the own scripts (hours, outside CI) |
 | `make check-targets-section check-targets-top check-flat` | the own target checks and flat timing across the hierarchy |
 | `make check-scan check-xprop` | the scan shift simulation and the four-state reset check |
