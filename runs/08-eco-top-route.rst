@@ -133,6 +133,50 @@ and 1,108 edges still overflowed there after 20 rounds. That attempt was
 stopped. The route stage now runs the flow's repair itself
 (``flow/msl_top/global_route.tcl``) with the delay cells allowed for hold.
 
+Top global route and repair
+---------------------------
+
+With the stock settings and the 12 um channel, the real placement routed
+globally without overflow after 735 s (3 edges were left after 20 rounds,
+0 at the end). The repair that follows, run from
+``flow/msl_top/global_route.tcl``:
+
+.. code-block:: text
+
+   Took 286 seconds: repair_design          (479 buffers in 239 nets)
+   [INFO RSZ-0094] Found 524 endpoints with setup violations.
+       final | ... | -341.040 | ... | -1363.5 | 21 | u_clock_reset.divider_q$_DFF_P_/D
+   Took 362 seconds: repair_timing -setup
+   [INFO RSZ-0046] Found 1391 endpoints with hold violations.
+           0 | ... | -130.425 | -36072.379 | u_tx_buffer2.block_q[57]$_DFF_P_/SI
+       final | ... |  -37.815 |  -1995.244 | u_clock_reset.divider_phase$_SDFF_PP1_/D
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   Took 999 seconds: repair_timing -hold
+
+Setup is left with 21 endpoints, the divider's D pin worst (the reset
+distribution path above, which the ECO edit addresses). Hold is left at
+-37.8 ps, worst on the path from the divider to its phase copy, with
+1.995 ns of total negative slack, on global-route parasitics.
+
+Top detailed route
+------------------
+
+Detailed routing ran at 14 threads (restarted from the global route's
+database, which the 6-thread run had written) and reached 0 markers in
+its 7th iteration after 5,333 s:
+
+.. code-block:: text
+
+   iteration   0      1     2     3    4    5    6    7
+   markers     19095  2925  1820  89   16   9    9    0
+
+The antenna checks after routing found no net or pin over its ratio. The
+top's ECO stage was not run in this run, for lack of time: its edits (the
+divider's reset inputs, the scan-enable net and the port hold of shift
+mode) are open, and the final stage ran on the routed database directly.
+The scan-enable net of the top is driven by one HB4xp67 port hold stage
+with 7,528 loads (review R28).
+
 How this top was built
 ----------------------
 

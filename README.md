@@ -30,12 +30,14 @@ msl_section` with 26 checks passing (run 08, commits `910b3e9` and
 `4a3829f`), and its own targets and scan shift simulation pass on the
 same database.
 
-Open: the top. Its floorplan now routes globally without overflow (the
-partition-to-SRAM channel is 12 um, run 08), and its clock tree, hold
-repair and divider paths were reworked in run 08, but the top has no GDS
-and no whole sign-off run yet, so flat timing, the top's scan chains on a
-routed netlist and the clock targets across the hierarchy are not
-measured. `signoff/pending` lists each open item with its figure or
+Open: the top. With the partition-to-SRAM channel at 12 um it routes
+globally without overflow, and detailed routing reached 0 markers (run
+08). Its clock tree, hold repair and divider paths were reworked in run
+08, but its routed-database ECO was not run, and after the repair hold
+was still 37.8 ps short and the divider's D pin 341 ps short of setup on
+global-route parasitics. The top has no whole sign-off run on record yet,
+so flat timing, the top's scan chains on a routed netlist and the clock
+targets across the hierarchy are not measured. `signoff/pending` lists each open item with its figure or
 reason; `runs/runs.rst` holds the run records.
 
 The table below compares each target of the specification with the latest
@@ -56,7 +58,7 @@ measured figure, and names the run that produced it.
 | scheduled SRAM and partition clock pins | within 15 ps of plan | partitions 0.7 to 3.0 ps, SRAMs up to 3.3 ps from plan (top tree, placement parasitics) | 08 |
 | core and cfg insertion | 595 ps, 715 ps | core register mean 520.6 ps, cfg register mean 558.1 ps (top tree, placement parasitics); latest sink not yet measured | 08 |
 | core skew across the hierarchy | 100 ps | not measured: top not routed | open |
-| top routing | no overflow, no markers | global route without overflow; detailed route not yet run | 08 |
+| top routing | no overflow, no markers | global route without overflow, detailed route 0 markers after 7 iterations | 08 |
 | static IR drop | 3% (2% top, 1% partition) | partition within its limit (sign-off ir PASS) | 08 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | 06, CI |
 | mutants | 26 of 30 and 14 of 20 | partition passes its bars (sign-off), top 30 and 20 | 08, commit `55341b1` |
