@@ -10,9 +10,9 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and chip integration notes
 are in [doc/integration.rst](doc/integration.rst).
 
-![Placed top: standard cells blue, SRAMs orange, partitions green](doc/images/msl_top_placed.png)
+![Routed top from its GDS: the eight partitions along the south edge, the 16 SRAMs in two rows above them](doc/images/msl_top_layout.png)
 
-*The placed top of run 05 (commit `9178d97`): the eight partitions along the south edge, the 16 SRAMs in two rows at their own 45.2 um pitch, and the top's logic in the channels and the north band. The signed-off partition's GDS of run 08 is in [doc/images/msl_section_layout.png](doc/images/msl_section_layout.png).*
+*The routed top of run 08 from its GDS (drawn by flow/common/layout_image.py; the power grid on M8 and M9 covers the core): the eight partitions along the south edge and the 16 SRAMs in two rows at their own 45.2 um pitch. The signed-off partition's GDS of run 08 is in [doc/images/msl_section_layout.png](doc/images/msl_section_layout.png).*
 
 ## Status
 
