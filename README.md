@@ -12,7 +12,7 @@ are in [doc/integration.rst](doc/integration.rst).
 
 ![Routed top from its GDS: the eight partitions along the south edge, the 16 SRAMs in two rows above them](doc/images/msl_top_layout.png)
 
-*The routed top of run 08 from its GDS (drawn by flow/common/layout_image.py; the power grid on M8 and M9 covers the core): the eight partitions along the south edge and the 16 SRAMs in two rows at their own 45.2 um pitch. The signed-off partition's GDS of run 08 is in [doc/images/msl_section_layout.png](doc/images/msl_section_layout.png).*
+*The routed top of run 08 from its GDS (drawn by flow/common/layout_image.py, where the boundary layer 235/0 covers the whole die and hides the cells): the eight partitions along the south edge and the 16 SRAMs in two rows at their own 45.2 um pitch. The signed-off partition's GDS of run 08 is in [doc/images/msl_section_layout.png](doc/images/msl_section_layout.png).*
 
 ## Status
 
