@@ -189,3 +189,39 @@ arcs (smaller) and its scan-enable pin, so the top's repair was made
 against a partition that needed more hold delay than the final one. A
 rebuild from a clean checkout builds the top with the final views from
 the start.
+
+Top final stage and first whole sign-off run
+--------------------------------------------
+
+The final stage (pin widths, fill, extraction, GDS merge) ran on the
+routed database in about 5 minutes at 14 threads. ``signoff run
+signoff/msl_top.toml --record -j 10`` was then run whole. Its items as
+far as they had finished when this record was written:
+
+.. code-block:: text
+
+   FAIL/OPEN slack       setup/func/SS -0.21047 ns, 163 of 20977 endpoints
+                         hold/func/FF -0.12806 ns, 865 of 20961 endpoints
+                         hold/shift/SS -0.28434 ns, 74 endpoints
+   OPEN  electrical      slew/func/SS: 7599 pins over; worst .../SE 227.6 ns
+   OPEN  clocks          port_skew/func/SS/core_clk 0.17085 ns (at most 0.042667)
+                         slew/func/TT 249.68 ps (at most 60), 266 pins
+   OPEN  gatesim         0 of 22: every test fails from the all-ones start,
+                         "CR set with no switch requested" near cycle 2,100
+   OPEN  rtl, equiv      24 partition scan_in pins; 252 demapper registers (rtl)
+   OPEN  structure       6 constant outputs, 30 unread inputs not listed
+   OPEN  crossings       8 core reset crossings into the partitions unlisted
+   FAIL  constrained     shift: 16 lane clock inputs have no clock
+   FAIL  sdc             func scan ports have no [[timing.port]] budget
+   PASS  design, size, bench (31 of 31), coverage, mutants, exceptions
+   grid, placement, parasitics, corners, macros, power, lvs, ir, routing and
+   antenna pass apart from their pending rows, which named the top as
+   unrouted and are removed.
+
+The own checks on the same database: ``check-targets-top`` FAIL (hold
+buffers 14.34% of cell area against 10%; scheduled pins up to 77.6 ps from
+plan against 15 ps; channels 12.00 um and SLVT 2.5% pass). Its flat clock
+step and ``check-flat`` stop before timing on 2,909 port drivers with no
+SPEF net (unread inputs such as ``cfg_araddr[0]``), which the scripts
+count as unannotated: a fault of the scripts, listed in signoff/pending.
+

@@ -31,13 +31,18 @@ msl_section` with 26 checks passing (run 08, commits `910b3e9` and
 same database.
 
 Open: the top. With the partition-to-SRAM channel at 12 um it routes
-globally without overflow, and detailed routing reached 0 markers (run
-08). Its clock tree, hold repair and divider paths were reworked in run
-08, but its routed-database ECO was not run, and after the repair hold
-was still 37.8 ps short and the divider's D pin 341 ps short of setup on
-global-route parasitics. The top has no whole sign-off run on record yet,
-so flat timing, the top's scan chains on a routed netlist and the clock
-targets across the hierarchy are not measured. `signoff/pending` lists each open item with its figure or
+globally without overflow, detailed routing reached 0 markers, and it has
+a GDS (run 08). Its first whole sign-off run (run 08, `signoff run
+signoff/msl_top.toml`) is **not** signed off: slack (setup -210 ps at SS,
+hold -128 ps at FF), electrical (the scan-enable net is unbuffered,
+because the top's routed-database ECO was not run), clocks (port-register
+skew and clock-pin slew), gate-level simulation (every test fails from
+the all-ones start), rtl and equiv (the partitions' scan pins and 252
+demapper registers), structure, crossings, constrained and sdc entries
+stay open. The own target check finds hold buffers at 14.34% of the top's
+cell area (limit 10%) and scheduled pins up to 77.6 ps from plan (limit
+15); flat timing stops on unloaded port drivers, a fault of the script.
+`signoff/pending` lists each open item with its figure or
 reason; `runs/runs.rst` holds the run records.
 
 The table below compares each target of the specification with the latest
@@ -45,24 +50,24 @@ measured figure, and names the run that produced it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 853.333 ps, WNS >= 0 | partition +58.9 ps (sign-off, extracted); top not yet timed on a routed database | 08 |
-| hold at FF | >= 0 | partition +1.7 ps, func and shift (sign-off) | 08 |
+| core clock, setup at SS | 853.333 ps, WNS >= 0 | partition +58.9 ps; top -210 ps, 163 endpoints (sign-off, extracted) | 08 |
+| hold at FF | >= 0 | partition +1.7 ps, func and shift; top -128 ps func, 865 endpoints (sign-off) | 08 |
 | lane clocks, setup at SS | 1280 ps | partition met in sign-off | 08 |
 | throughput, workload | >= 5.33 blocks per cycle | tx 5.3326, rx 5.3330 | 08 (sign-off bench) |
 | placed cells | plan 10,356 partition, 32,887 top (corrected) | partition 13,011 routed (10,093 synthesized) | 08 |
 | partition starting utilization | 58% | 58.0% | 08 |
-| top channels | at most 12 um | widest 12 um by plan (pin channel), 11.97 um measured in run 03 | 08, 03 |
-| SLVT | at most 28% of cells | partition 5.1%, top 3.3% placed | 08, 05 |
-| hold buffers | under 8% partition, 10% top | partition 6.62% of cell area | 08 |
+| top channels | at most 12 um | widest 12.00 um of 74 gaps (routed top) | 08 |
+| SLVT | at most 28% of cells | partition 5.1%, top 2.5% (routed) | 08 |
+| hold buffers | under 8% partition, 10% top | partition 6.62%, top 14.34% of cell area (missed) | 08 |
 | lane clock skew and insertion | 80 ps, 350 ps | tx 7.5 ps at 125 to 132 ps, rx 11.2 ps at 235 to 246 ps (extracted) | 08 |
-| scheduled SRAM and partition clock pins | within 15 ps of plan | partitions 0.7 to 3.0 ps, SRAMs up to 3.3 ps from plan (top tree, placement parasitics) | 08 |
+| scheduled SRAM and partition clock pins | within 15 ps of plan | up to 3.3 ps on placement parasitics, up to 77.6 ps on the routed top (missed) | 08 |
 | core and cfg insertion | 595 ps, 715 ps | core register mean 520.6 ps, cfg register mean 558.1 ps (top tree, placement parasitics); latest sink not yet measured | 08 |
 | core skew across the hierarchy | 100 ps | not measured: top not routed | open |
 | top routing | no overflow, no markers | global route without overflow, detailed route 0 markers after 7 iterations | 08 |
 | static IR drop | 3% (2% top, 1% partition) | partition within its limit (sign-off ir PASS) | 08 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | 06, CI |
 | mutants | 26 of 30 and 14 of 20 | partition passes its bars (sign-off), top 30 and 20 | 08, commit `55341b1` |
-| sign-off, both levels, func and shift | SIGNOFF PASS | partition PASS; top not run whole | 08 |
+| sign-off, both levels, func and shift | SIGNOFF PASS | partition PASS; top not signed off (first whole run, run 08) | 08 |
 
 ## Tools
 
