@@ -195,8 +195,18 @@ Top final stage and first whole sign-off run
 
 The final stage (pin widths, fill, extraction, GDS merge) ran on the
 routed database in about 5 minutes at 14 threads. ``signoff run
-signoff/msl_top.toml --record -j 10`` was then run whole. Its items as
-far as they had finished when this record was written:
+signoff/msl_top.toml --record -j 10`` was then run whole. It ended with
+
+.. code-block:: text
+
+   SIGNOFF FAIL msl_top (not signed off): 8 passed; failed: placement, macros,
+   grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, sdc,
+   constrained, levels, record; open: gatesim, equiv, rtl, structure,
+   crossings, slack, clocks, electrical
+
+where every failed item but sdc and constrained failed only on its
+pending row, which named the top as unrouted (those rows are removed).
+The items in detail:
 
 .. code-block:: text
 
@@ -214,9 +224,11 @@ far as they had finished when this record was written:
    FAIL  constrained     shift: 16 lane clock inputs have no clock
    FAIL  sdc             func scan ports have no [[timing.port]] budget
    PASS  design, size, bench (31 of 31), coverage, mutants, exceptions
-   grid, placement, parasitics, corners, macros, power, lvs, ir, routing and
-   antenna pass apart from their pending rows, which named the top as
-   unrouted and are removed.
+   grid, placement, parasitics, corners, macros, power, lvs, ir, routing,
+   antenna, drc (205 of 1025 windows), levels and record pass apart from
+   their pending rows.
+   figures: synth_cells=28583 die_area_um2=98980 cell_area_um2=6580.6
+   power_mw=134.77 setup_slack_ns=-0.21047 hold_slack_ns=-0.28434
 
 The own checks on the same database: ``check-targets-top`` FAIL (hold
 buffers 14.34% of cell area against 10%; scheduled pins up to 77.6 ps from
@@ -225,3 +237,4 @@ step and ``check-flat`` stop before timing on 2,909 port drivers with no
 SPEF net (unread inputs such as ``cfg_araddr[0]``), which the scripts
 count as unannotated: a fault of the scripts, listed in signoff/pending.
 
+The scan shift simulation on the routed top passed all 26 chains (1,183 s).

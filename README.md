@@ -33,7 +33,7 @@ same database.
 Open: the top. With the partition-to-SRAM channel at 12 um it routes
 globally without overflow, detailed routing reached 0 markers, and it has
 a GDS (run 08). Its first whole sign-off run (run 08, `signoff run
-signoff/msl_top.toml`) is **not** signed off: slack (setup -210 ps at SS,
+signoff/msl_top.toml`) ends `SIGNOFF FAIL msl_top`: slack (setup -210 ps at SS,
 hold -128 ps at FF), electrical (the scan-enable net is unbuffered,
 because the top's routed-database ECO was not run), clocks (port-register
 skew and clock-pin slew), gate-level simulation (every test fails from
@@ -42,6 +42,7 @@ demapper registers), structure, crossings, constrained and sdc entries
 stay open. The own target check finds hold buffers at 14.34% of the top's
 cell area (limit 10%) and scheduled pins up to 77.6 ps from plan (limit
 15); flat timing stops on unloaded port drivers, a fault of the script.
+The top's 26 scan chains pass the shift simulation on its routed netlist.
 `signoff/pending` lists each open item with its figure or
 reason; `runs/runs.rst` holds the run records.
 
