@@ -6,37 +6,39 @@
 TARGETS_SECTION_RESULTS := build/flow/msl_section/results/asap7/msl_section/base
 TARGETS_TOP_RESULTS     := build/flow/msl_top/results/asap7/msl_top/base
 
-SECTION_DB ?= $(TARGETS_SECTION_RESULTS)/6_final.odb
-TOP_DB     ?= $(TARGETS_TOP_RESULTS)/6_final.odb
+SECTION_DB   ?= $(TARGETS_SECTION_RESULTS)/6_final.odb
+TOP_DB       ?= $(TARGETS_TOP_RESULTS)/6_final.odb
+TARGETS_WORK ?= build/targets
 
-.PHONY: check-targets-section check-targets-top check-targets-bad check-flat
+.PHONY: check-targets-section check-targets-top check-targets-bad check-flat check-flat-bad
 
 # ============================================================================
 # Targets
 # ============================================================================
 check-targets-section:
-	scripts/targets/targets.sh msl_section $(SECTION_DB)
+	NUM_CORES=$(NUM_CORES) scripts/targets/targets.sh msl_section $(SECTION_DB) $(TARGETS_WORK)/msl_section
 
 # The top's own database, then its clocks joined with the partitions
 check-targets-top:
 	@status=0; \
-	scripts/targets/targets.sh msl_top $(TOP_DB) || status=1; \
-	scripts/flat_timing/flat.sh clocks $(TOP_DB) $(SECTION_DB) build/targets/flat || status=1; \
+	export NUM_CORES=$(NUM_CORES); \
+	scripts/targets/targets.sh msl_top $(TOP_DB) $(TARGETS_WORK)/msl_top || status=1; \
+	scripts/flat_timing/flat.sh clocks $(TOP_DB) $(SECTION_DB) $(TARGETS_WORK)/flat || status=1; \
 	exit $$status
 
 # Must fail on the lane skew: the partition with its largest rx_clk leaf
 # buffer swapped for a delay cell. The target passes only if the bad input
 # got through.
 check-targets-bad:
-	rm -rf build/targets/bad
-	mkdir -p build/targets/bad
-	BAD_DB=$(SECTION_DB) BAD_OUT=build/targets/bad/msl_section.odb \
-	  openroad -exit -no_init -no_splash -threads 4 scripts/targets/plant_slow_leaf.tcl \
-	  > build/targets/bad/plant.log 2>&1
-	@grep '^planted' build/targets/bad/plant.log
-	@scripts/targets/targets.sh msl_section build/targets/bad/msl_section.odb build/targets/bad \
-	  | tee build/targets/bad/targets.log; \
-	caught=$$(grep -c '^FAIL rx_clk' build/targets/bad/targets.log); \
+	rm -rf $(TARGETS_WORK)/bad
+	mkdir -p $(TARGETS_WORK)/bad
+	BAD_DB=$(SECTION_DB) BAD_OUT=$(TARGETS_WORK)/bad/msl_section.odb \
+	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/targets/plant_slow_leaf.tcl \
+	  > $(TARGETS_WORK)/bad/plant.log 2>&1
+	@grep '^planted' $(TARGETS_WORK)/bad/plant.log
+	@NUM_CORES=$(NUM_CORES) scripts/targets/targets.sh msl_section $(TARGETS_WORK)/bad/msl_section.odb \
+	  $(TARGETS_WORK)/bad | tee $(TARGETS_WORK)/bad/targets.log; \
+	caught=$$(grep -c '^FAIL rx_clk' $(TARGETS_WORK)/bad/targets.log); \
 	echo "check-targets-bad: $$caught of 1 bad inputs failed the check"; \
 	test $$caught -ne 1
 
@@ -44,4 +46,26 @@ check-targets-bad:
 # Flat timing
 # ============================================================================
 check-flat:
-	scripts/flat_timing/flat.sh timing $(TOP_DB) $(SECTION_DB) build/targets/flat
+	NUM_CORES=$(NUM_CORES) scripts/flat_timing/flat.sh timing $(TOP_DB) $(SECTION_DB) $(TARGETS_WORK)/flat
+
+# Must fail on the parasitics: the top's SPEF with the net of one SRAM read
+# bit, which a register loads, taken out. The copied database is newer than
+# the SPEF beside it, so flat.sh reads that copy.
+FLAT_BAD_NET := u_rx_buffer0\\.read_data\\[40\\]
+
+check-flat-bad:
+	rm -rf $(TARGETS_WORK)/flat_bad
+	mkdir -p $(TARGETS_WORK)/flat_bad
+	cp $(TOP_DB) $(TARGETS_WORK)/flat_bad/6_final.odb
+	@spef=$(dir $(TOP_DB))6_final.spef; \
+	index=$$(awk '$$1 ~ /^\*[0-9]+$$/ && $$2 == "$(FLAT_BAD_NET)" {print $$1; exit}' $$spef); \
+	test -n "$$index" || { echo "check-flat-bad: $(FLAT_BAD_NET) not in $$spef"; exit 1; }; \
+	awk -v net="$$index" '$$1 == "*D_NET" && $$2 == net {skip = 1} !skip {print} skip && $$1 == "*END" {skip = 0}' \
+	  $$spef > $(TARGETS_WORK)/flat_bad/6_final.spef; \
+	echo "planted: $(FLAT_BAD_NET) ($$index) taken out of $$spef,"\
+	  "$$(grep -c '^\*D_NET' $(TARGETS_WORK)/flat_bad/6_final.spef) of $$(grep -c '^\*D_NET' $$spef) nets left"
+	@NUM_CORES=$(NUM_CORES) scripts/flat_timing/flat.sh clocks $(TARGETS_WORK)/flat_bad/6_final.odb $(SECTION_DB) \
+	  $(TARGETS_WORK)/flat_bad | tee $(TARGETS_WORK)/flat_bad/flat.log; \
+	caught=$$(grep -c '^FAIL parasitics: 1 loaded drivers' $(TARGETS_WORK)/flat_bad/flat.log); \
+	echo "check-flat-bad: $$caught of 1 bad inputs failed the check"; \
+	test $$caught -ne 1

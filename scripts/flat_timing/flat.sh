@@ -5,6 +5,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+threads=${NUM_CORES:-4}
 
 fail() {
   echo "flat: FAIL: $*"
@@ -37,7 +38,9 @@ mkdir -p "$work"
 # otherwise the flow's own beside a final database
 spef() {
   local level=$1 db=$2 corner=$3
-  local signoff_spef=build/signoff/$level/OUT/parasitics/$corner.spef
+  local name
+  case $corner in slow) name=SS ;; fast) name=FF ;; *) name=TT ;; esac
+  local signoff_spef=build/signoff/$level/parasitics/$name.spef
   local flow_spef=$(dirname "$db")/6_final.spef
   if [[ -f $signoff_spef && $signoff_spef -nt $db ]]; then
     echo "$signoff_spef"
@@ -67,12 +70,12 @@ done
 # otherwise one written from the database
 netlist() {
   local level=$1 db=$2 out=$work/$1.v
-  local signoff_netlist=build/signoff/$level/OUT/layout/final.v
+  local signoff_netlist=build/signoff/$level/layout/final.v
   if [[ -f $signoff_netlist && $signoff_netlist -nt $db ]]; then
     echo "$signoff_netlist"
     return
   fi
-  NETLIST_DB=$db NETLIST_OUT=$out timeout 600 openroad -exit -no_init -no_splash -threads 4 \
+  NETLIST_DB=$db NETLIST_OUT=$out timeout 600 openroad -exit -no_init -no_splash -threads $threads \
     scripts/flat_timing/write_netlist.tcl > "$work/$level.netlist.log" 2>&1 || return 1
   grep -q '^\[ERROR' "$work/$level.netlist.log" && return 1
   echo "$out"
@@ -96,7 +99,7 @@ for session in $sessions; do
   FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_LIBS=$libs \
   FLAT_TOP_NETLIST=$top_netlist FLAT_SECTION_NETLIST=$section_netlist \
   FLAT_TOP_SPEF=$top_spef FLAT_SECTION_SPEF=$section_spef \
-    timeout 1200 sta -no_splash -exit -threads 4 "$script" > "$log" 2>&1
+    timeout 1200 sta -no_splash -exit -threads $threads "$script" > "$log" 2>&1
   status=$?
 
   grep -E '^(PASS|FAIL|INFO|N/A|note:|setup |hold )' "$log" | grep -v '^note: left to'

@@ -31,7 +31,8 @@ if {![llength $worst] || $total eq "" || abs($total) > 1e6} {
   puts "FAIL $check $mode $corner: no constrained path"
   set failed 1
 } elseif {$total < 0} {
-  puts [format "FAIL %s %s %s: worst slack %.1f ps" $check $mode $corner $total]
+  puts [format "FAIL %s %s %s: worst slack %.1f ps, total %.1f ps, %d failing endpoints" $check $mode $corner \
+          $total [total_negative_slack -$side] [sta::endpoint_violation_count $side]]
   set failed 1
 } else {
   puts [format "PASS %s %s %s: worst slack %.1f ps" $check $mode $corner $total]

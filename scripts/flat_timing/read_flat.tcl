@@ -38,20 +38,42 @@ foreach section $sections {
 }
 
 # A net that neither file annotates would be timed without its wire.
+# Drivers with no load (unread inputs and SRAM outputs, dummy clock loads)
+# have no net in the SPEF either, and the report lists them too, so only
+# loaded ones fail the run.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated drivers} $annotation -> missing partial]} {
-  puts "FAIL parasitic annotation not understood: $annotation"
+set names {}
+if {[regexp {^Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers} \
+      $annotation -> missing listing partial]} {
+  set names [lmap name [split [string trim $listing] \n] {string trim $name}]
+}
+if {![info exists partial] || [llength $names] != $missing} {
+  puts "FAIL parasitic annotation not understood: [string range $annotation 0 200]"
   puts "flat $mode $corner: FAIL"
   exit 1
 }
-puts "note: $missing unannotated and $partial partially annotated drivers"
-if {$missing > 0} {
-  sta::redirect_string_begin
-  report_parasitic_annotation -report_unannotated
-  set unannotated [lrange [split [sta::redirect_string_end] \n] 1 8]
-  puts "FAIL parasitics: $missing drivers without a net in the SPEF files, [join $unannotated {}]"
+
+set unloaded 0
+set loaded {}
+foreach name $names {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    puts "FAIL parasitics: unannotated driver $name not found in the netlist"
+    puts "flat $mode $corner: FAIL"
+    exit 1
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || $net eq "NULL" || ![llength [sta::net_load_pins $net]]} {
+    incr unloaded
+  } else {
+    lappend loaded $name
+  }
+}
+puts "note: $missing unannotated drivers, $unloaded of them with no load, and $partial partially annotated"
+if {[llength $loaded]} {
+  puts "FAIL parasitics: [llength $loaded] loaded drivers without a net in the SPEF files, [join [lrange $loaded 0 7] {, }]"
   puts "flat $mode $corner: FAIL"
   exit 1
 }

@@ -5,6 +5,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+threads=${NUM_CORES:-4}
 
 fail() {
   echo "targets: FAIL: $*"
@@ -39,7 +40,9 @@ flow_libs() {
 # otherwise the flow's own beside a final database. Without either the
 # tree is timed on placement estimates.
 spef() {
-  local signoff_spef=build/signoff/$level/OUT/parasitics/$1.spef
+  local name
+  case $1 in slow) name=SS ;; fast) name=FF ;; *) name=TT ;; esac
+  local signoff_spef=build/signoff/$level/parasitics/$name.spef
   local flow_spef=$(dirname "$db")/6_final.spef
   if [[ -f $signoff_spef && $signoff_spef -nt $db ]]; then
     echo "$signoff_spef"
@@ -62,7 +65,7 @@ for mode in func shift; do
     TARGETS_LEVEL=$level TARGETS_MODE=$mode TARGETS_CORNER=$corner TARGETS_DB=$db \
     TARGETS_LIBS=$libs TARGETS_SPEF=$(spef "$corner") TARGETS_RC=$FLOW_HOME/platforms/asap7/setRC.tcl \
     TARGETS_FLOORPLAN_DB=$floorplan_db TARGETS_SECTION_INSERTION=$section_insertion \
-      timeout 900 openroad -exit -no_init -no_splash -threads 4 scripts/targets/targets.tcl > "$log" 2>&1
+      timeout 900 openroad -exit -no_init -no_splash -threads $threads scripts/targets/targets.tcl > "$log" 2>&1
     status=$?
 
     grep -E '^(PASS|FAIL|INFO|N/A|note:)|^register mean' "$log"
