@@ -27,6 +27,13 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "Flops are swapped for scan flops after the floorplan and stitched after global placement, so the synthesized netlist has no chains."
 
+# The section scan inputs are compared as tied, because the section's own
+# sign-off shows that they change nothing while scan_en is 0.
+[[inserted]]
+hold   = { "u_section*/scan_in*" = 0 }
+stage  = "layout"
+reason = "The section chains are joined to the block's scan ports when the top is stitched after global placement, so the synthesized netlist ties the section scan inputs to 0."
+
 # ----------------------------------------------------------------------------
 # Clock domain crossings
 # ----------------------------------------------------------------------------
@@ -42,7 +49,47 @@ from   = ["rst_core_n", "rst_cfg_n"]
 modes  = ["shift"]
 reason = "In shift mode both domains run on scan_clk, and the resets still reach only their reset synchronizers."
 
+# The section pins below are no flip-flops at this level. The section's own
+# sign-off checks the reset synchronizers behind them.
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from   = ["rst_tx_n*", "rst_rx_n*"]
-reason = "Each lane reset goes straight to its partition, whose lane reset synchronizers release it on the lane clock."
+to     = ["u_section*.tx_rst_n", "u_section*.rx_rst_n"]
+reason = "Each lane reset goes straight to its section, where reset synchronizers release it on the lane clock and on core_clk."
+
+[[crossing]]
+scheme = "other"
+from   = ["u_clock_reset.u_core_reset_sync.sync_rst_n"]
+to     = ["u_section*.core_rst_n"]
+reason = "The synchronized core reset also clears each section's lane side reset synchronizers asynchronously, and each releases it on its own lane clock."
+
+# ----------------------------------------------------------------------------
+# Constant outputs and unread inputs
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["cfg_bresp[0]", "cfg_rresp[0]"]
+reason = "The slave answers only OKAY (2'b00) or SLVERR (2'b10), so bit 0 of each response is 0 (specification section 9.1)."
+
+[[allow]]
+what   = "constant_output"
+names  = ["cfg_rdata[25]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[31]"]
+reason = "No register has a field above bit 24 but ID, whose value 32'h4D53_4C01 has these bits at 0, and unused bits read as 0 (specification section 9.2)."
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_araddr[0]", "cfg_araddr[1]"]
+reason = "Registers sit at word addresses and address bits [1:0] are ignored (specification section 9.1)."
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]",
+          "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]",
+          "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]", "cfg_wstrb[2]", "cfg_wstrb[3]"]
+reason = "No writable field lies above bit 15, unused bits ignore writes, and the strobes of bytes 2 and 3 therefore select nothing (specification section 9.2, Lahn-MSL interface section 5.2)."
+
+[[allow]]
+what   = "unread_input"
+names  = ["rtr_txd_data[64]", "rtr_txd_data[130]", "rtr_txd_data[196]", "rtr_txd_data[262]",
+          "rtr_txd_data[328]", "rtr_txd_data[394]", "rtr_txd_data[460]", "rtr_txd_data[526]"]
+reason = "The transmit path keeps bit 65 of each router block as its control bit and does not check the sync header, so bit 64 of each block is not read (specification section 3.2)."

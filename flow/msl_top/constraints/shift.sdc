@@ -12,6 +12,15 @@ set core_period  853.333
 
 create_clock -name scan_clk -period $shift_period [get_ports scan_clk]
 
+# Each section's lane clock muxes pass scan_clk in this mode, but the
+# section's timing view relates its lane side pins to tx_clk and rx_clk.
+# The lane clock ports therefore carry the scan clock's waveform here, so
+# that those pins are timed at the shift period.
+for {set section 0} {$section < 8} {incr section} {
+  create_clock -name tx_clk$section -period $shift_period [get_ports tx_clk$section]
+  create_clock -name rx_clk$section -period $shift_period [get_ports rx_clk$section]
+}
+
 # Forwarded configuration clock, which carries the scan clock in this mode.
 # The master is named because the timer's own search for it through the
 # mux fan-in does not end on this netlist.
@@ -64,11 +73,18 @@ source /opt/signoff/sdc.tcl
 # scan_clk ports
 # ----------------------------------------------------------------------------
 set scan_clock [at_mean_arrival scan_clk]
-set shift_inputs  [get_ports {rtr_txd_* cfg_awvalid cfg_awaddr* cfg_wvalid cfg_wdata* cfg_wstrb*
-                              cfg_bready cfg_arvalid cfg_araddr* cfg_rready lane*_rx_data* scan_in*}]
-set shift_outputs [get_ports {rtr_txq_* rtr_rxd_* cfg_awready cfg_wready cfg_bvalid cfg_bresp*
-                              cfg_arready cfg_rvalid cfg_rdata* cfg_rresp* cfg_irq lane*_tx_data*
-                              scan_out* cfg_clk_out}]
+set shift_input_names  {rtr_txd_* cfg_awvalid cfg_awaddr* cfg_wvalid cfg_wdata* cfg_wstrb*
+                        cfg_bready cfg_arvalid cfg_araddr* cfg_rready scan_in[0] scan_in[1]}
+set shift_output_names {rtr_txq_* rtr_rxd_* cfg_awready cfg_wready cfg_bvalid cfg_bresp*
+                        cfg_arready cfg_rvalid cfg_rdata* cfg_rresp* cfg_irq
+                        scan_out[0] scan_out[1] cfg_clk_out}
+for {set section 0} {$section < 8} {incr section} {
+  set chain [expr {2 + 3 * $section}]
+  lappend shift_input_names  "scan_in\[$chain\]"
+  lappend shift_output_names "scan_out\[$chain\]"
+}
+set shift_inputs  [get_ports $shift_input_names]
+set shift_outputs [get_ports $shift_output_names]
 
 set_input_delay  {*}$scan_clock -max 2000.0 $shift_inputs
 set_input_delay  {*}$scan_clock -min    0.0 $shift_inputs
@@ -77,6 +93,33 @@ set_output_delay {*}$scan_clock -min    0.0 $shift_outputs
 
 # The forwarded clock is among the outputs above. No data path ends on it,
 # so its delay only marks the port as constrained.
+
+# ----------------------------------------------------------------------------
+# Lane clock ports
+# ----------------------------------------------------------------------------
+# Lane ports and the lane chains' scan ports count from their lane domain,
+# as in functional mode, because that domain's registers sit behind the
+# section's own scan clock mux.
+for {set section 0} {$section < 8} {incr section} {
+  set transmit_clock [at_mean_arrival tx_clk$section]
+  set receive_clock  [at_mean_arrival rx_clk$section]
+  set transmit_chain [expr {3 + 3 * $section}]
+  set receive_chain  [expr {4 + 3 * $section}]
+
+  set transmit_inputs  [get_ports "scan_in\[$transmit_chain\]"]
+  set transmit_outputs [get_ports "lane${section}_tx_data* scan_out\[$transmit_chain\]"]
+  set receive_inputs   [get_ports "lane${section}_rx_data* scan_in\[$receive_chain\]"]
+  set receive_outputs  [get_ports "scan_out\[$receive_chain\]"]
+
+  set_input_delay  {*}$transmit_clock -max 2000.0 $transmit_inputs
+  set_input_delay  {*}$transmit_clock -min    0.0 $transmit_inputs
+  set_output_delay {*}$transmit_clock -max 2000.0 $transmit_outputs
+  set_output_delay {*}$transmit_clock -min    0.0 $transmit_outputs
+  set_input_delay  {*}$receive_clock  -max 2000.0 $receive_inputs
+  set_input_delay  {*}$receive_clock  -min    0.0 $receive_inputs
+  set_output_delay {*}$receive_clock  -max 2000.0 $receive_outputs
+  set_output_delay {*}$receive_clock  -min    0.0 $receive_outputs
+}
 
 # ----------------------------------------------------------------------------
 # Asynchronous inputs
