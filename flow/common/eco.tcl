@@ -8,21 +8,37 @@
 # flow, so never repaired). This stage mends both on the routed database and
 # routes only what it changed.
 #
+# ECO_STEP=edit, where the level has edits of its own ahead of the
+# measurement (ECO_EDIT_TCL, scripts separated by colons) or a clock-pin
+# slew limit (ECO_CLOCK_SLEW, with the slow sinks measured first, in
+# eco_TAG.clock): the edits are made, clock sinks over the slew limit get a
+# leaf buffer of their own, and the result is routed as 5_4_edited.odb.
+#
 # ECO_STEP=measure, one session a mode (ECO_MODE, ECO_SDC) and, where the
-# level asks for it, a corner (CORNERS): the routed database is extracted
-# and each input port's hold slack over the loaded corners is written to
-# eco_TAG.slack (ECO_TAG, by default the mode).
+# level asks for it, a corner (CORNERS): the database (ECO_INPUT) is
+# extracted and each input port's hold slack over the loaded corners is
+# written to eco_TAG.slack (ECO_TAG, by default the mode). With
+# ECO_ENDPOINTS, the hold slack of every endpoint below ECO_MARGIN goes to
+# eco_TAG.hold and the setup slack of every endpoint below
+# ECO_SETUP_WINDOW to eco_TAG.setup.
 #
 # ECO_STEP=repair: delay stages go after the input buffer of every port
 # below ECO_MARGIN in any measured mode (ECO_STAGE_MASTER, about
-# ECO_STAGE_PS each at FF), the level's own edits (ECO_TCL) are made, the
-# scan-enable net is buffered, the new cells are legalized with every other
-# cell locked, and the changed nets are routed again.
+# ECO_STAGE_PS each at FF), and with ECO_ENDPOINTS ahead of every endpoint
+# below it, as far as its setup slack allows; the level's own edits
+# (ECO_TCL) are made, the scan-enable net is buffered, the new cells are
+# legalized with every other cell locked, and the changed nets are routed
+# again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set results $::env(RESULTS_DIR)
 set step    $::env(ECO_STEP)
+set input   5_4_routed.odb
+if {[info exists ::env(ECO_INPUT)]} {
+  set input $::env(ECO_INPUT)
+}
+set endpoints [expr {[info exists ::env(ECO_ENDPOINTS)] && $::env(ECO_ENDPOINTS)}]
 
 proc input_ports {} {
   set ports {}
@@ -30,6 +46,237 @@ proc input_ports {} {
     lappend ports [get_full_name $port]
   }
   return $ports
+}
+
+# Endpoints are named as the database names them: INSTANCE/PIN or a port.
+proc db_pin_name {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm ne "NULL" && $iterm ne ""} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [get_full_name $pin]
+}
+
+proc write_endpoints {path kind limit} {
+  set file [open $path w]
+  set count 0
+  foreach timing_path [find_timing_paths -path_delay $kind -group_path_count 1000000 \
+                         -endpoint_path_count 1 -slack_max $limit] {
+    set slack [get_property $timing_path slack]
+    puts $file [format "%s %.2f" [db_pin_name [get_property $timing_path endpoint]] $slack]
+    incr count
+  }
+  close $file
+  return $count
+}
+
+# Worst slack of each name over a list of files of "NAME SLACK" lines
+proc read_worst {paths} {
+  set worst [dict create]
+  foreach path $paths {
+    set file [open $path]
+    foreach line [split [read $file] \n] {
+      if {$line eq ""} continue
+      if {![regexp {^(\S+) (-?[0-9.]+)$} $line -> name slack]} {
+        utl::error FLW 984 "Unparsed line in $path: $line"
+      }
+      if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
+        dict set worst $name $slack
+      }
+    }
+    close $file
+  }
+  return $worst
+}
+
+# One set of extraction rules serves both corners. Read without -corner,
+# the fast corner's hold came out about 10 ps worse than sign-off's on the
+# partition of run 06.
+proc extract_corners {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc instance_masters {block} {
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# New and resized cells are legalized with every other cell locked, the
+# nets on them and the nets that the edits name lose their wires, and
+# those are routed again.
+proc route_changes {block before output} {
+  set new_insts {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      lappend new_insts $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  utl::info FLW 988 "[llength $new_insts] new or resized cells after the repair."
+
+  set rerouted 0
+  foreach inst $new_insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+      }
+    }
+  }
+  foreach name [lsort -unique $::eco_touched_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  utl::info FLW 989 "Wires of $rerouted nets destroyed for routing."
+
+  global_route -end_incremental
+
+  # As the flow's detailed route, then the marker rounds of route_markers.tcl
+  set route_args {}
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args OR_SEED -or_seed 1
+  append_env_var route_args OR_K -or_k 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze.log {*}$route_args -verbose 1
+  source flow/common/route_markers.tcl
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  write_db $::env(RESULTS_DIR)/$output
+}
+
+# ----------------------------------------------------------------------------
+# Edit
+# ----------------------------------------------------------------------------
+if {$step eq "edit"} {
+  set ::clock_tree_built 1
+  file copy -force $::env(CONSTRAINTS) $results/eco_edit.sdc
+  load_design $input eco_edit.sdc
+  set_propagated_clock [all_clocks]
+  set block [ord::get_db_block]
+  set before [instance_masters $block]
+  set ::eco_touched_nets {}
+
+  remove_fillers
+  global_route -start_incremental
+
+  # Clock sinks over the slew limit, as the measure step found them on the
+  # extracted layout (eco_*.clock), get a clone of their leaf buffer placed
+  # at their centre, driven from the same net. The edit session itself is
+  # not extracted: after extract_parasitics the detailed router took the
+  # whole top as unrouted (run 09).
+  if {[info exists ::env(ECO_CLOCK_SLEW)]} {
+    set clock_paths [glob -nocomplain $results/eco_*.clock]
+    if {[llength $clock_paths] == 0} {
+      utl::error FLW 969 "No measured clock slew in $results."
+    }
+    set slow_sinks [dict create]
+    foreach path $clock_paths {
+      set file [open $path]
+      foreach line [split [read $file] \n] {
+        if {$line eq ""} continue
+        if {![regexp {^(\S+)/(\S+) (-?[0-9.]+)$} $line -> inst_name pin_name slew]} {
+          utl::error FLW 968 "Unparsed line in $path: $line"
+        }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+          utl::error FLW 967 "Clock sink $inst_name/$pin_name is not in the database."
+        }
+        set iterm [$inst findITerm $pin_name]
+        dict lappend slow_sinks [[$iterm getNet] getName] $iterm
+      }
+      close $file
+    }
+    set cloned 0
+    dict for {name sinks} $slow_sinks {
+      set net [$block findNet $name]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+        utl::warn FLW 995 "Clock net $name over the slew limit has no buffer driver; left as it is."
+        continue
+      }
+      set leaf [$driver getInst]
+      # Where every sink is slow, the farther half moves, so that the leaf
+      # keeps a load.
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {[llength $sinks] == $loads && $loads > 1} {
+        lassign [$driver getAvgXY] ok leaf_x leaf_y
+        set ranked {}
+        foreach iterm $sinks {
+          lassign [$iterm getAvgXY] ok x y
+          lappend ranked [list [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}] $iterm]
+        }
+        set ranked [lsort -integer -index 0 -decreasing $ranked]
+        set sinks [lmap item [lrange $ranked 0 [expr {$loads / 2 - 1}]] { lindex $item 1 }]
+      }
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $sinks {
+        lassign [$iterm getAvgXY] ok x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set clone [odb::dbInst_create $block [$leaf getMaster] eco_clock_${cloned}]
+      $clone setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+      $clone setPlacementStatus PLACED
+      set clone_net [odb::dbNet_create $block eco_clock_${cloned}_out]
+      $clone_net setSigType CLOCK
+      [$clone findITerm A] connect [[$leaf findITerm A] getNet]
+      [$clone findITerm Y] connect $clone_net
+      foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $clone_net
+      }
+      lappend ::eco_touched_nets $name [[[$leaf findITerm A] getNet] getName]
+      utl::info FLW 996 "Clock net $name over the slew limit: [llength $sinks] sinks moved to eco_clock_${cloned}."
+      incr cloned
+    }
+    utl::info FLW 997 "$cloned leaf buffers cloned for clock slew."
+  }
+
+  if {[info exists ::env(ECO_EDIT_TCL)]} {
+    foreach script [split $::env(ECO_EDIT_TCL) :] {
+      source $script
+    }
+  }
+  global_connect
+  route_changes $block $before 5_4_edited.odb
+  exit
 }
 
 # ----------------------------------------------------------------------------
@@ -58,17 +305,9 @@ if {$step eq "measure"} {
   set file [open $results/eco_$tag.sdc w]
   puts $file [join $kept \n]
   close $file
-  load_design 5_4_routed.odb eco_$tag.sdc
+  load_design $input eco_$tag.sdc
   set_propagated_clock [all_clocks]
-  # One set of extraction rules serves both corners. Read without -corner,
-  # the fast corner's hold came out about 10 ps worse than sign-off's on the
-  # partition of run 06.
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $results/eco_$tag.spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $results/eco_$tag.spef
-  }
+  extract_corners $results/eco_$tag.spef
 
   set file [open $results/eco_$tag.slack w]
   set count 0
@@ -88,6 +327,23 @@ if {$step eq "measure"} {
   }
   close $file
   utl::info FLW 981 "ECO measure $tag: hold slack of $count input ports written."
+  if {[info exists ::env(ECO_CLOCK_SLEW)]} {
+    set file [open $results/eco_$tag.clock w]
+    set slow 0
+    foreach pin [get_pins -hierarchical */CLK] {
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew <= $::env(ECO_CLOCK_SLEW)} continue
+      puts $file [format "%s %.1f" [db_pin_name $pin] $slew]
+      incr slow
+    }
+    close $file
+    utl::info FLW 966 "ECO measure $tag: $slow clock pins over $::env(ECO_CLOCK_SLEW) ps."
+  }
+  if {$endpoints} {
+    set held [write_endpoints $results/eco_$tag.hold min $::env(ECO_MARGIN)]
+    set tight [write_endpoints $results/eco_$tag.setup max $::env(ECO_SETUP_WINDOW)]
+    utl::info FLW 998 "ECO measure $tag: $held endpoints below the hold margin, $tight below the setup window."
+  }
   exit
 }
 
@@ -100,12 +356,11 @@ if {$step ne "repair"} {
 # ----------------------------------------------------------------------------
 set ::clock_tree_built 1
 file copy -force $::env(CONSTRAINTS) $results/eco_repair.sdc
-load_design 5_4_routed.odb eco_repair.sdc
+load_design $input eco_repair.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # Worst measured slack of each port over the modes
-set worst {}
 set paths {}
 foreach mode $::env(ECO_MODES) {
   set found [glob -nocomplain $results/eco_$mode.slack $results/eco_${mode}_*.slack]
@@ -114,24 +369,9 @@ foreach mode $::env(ECO_MODES) {
   }
   lappend paths {*}$found
 }
-foreach path $paths {
-  set file [open $path]
-  foreach line [split [read $file] \n] {
-    if {$line eq ""} continue
-    if {![regexp {^(\S+) (-?[0-9.]+)$} $line -> name slack]} {
-      utl::error FLW 984 "Unparsed line in $path: $line"
-    }
-    if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
-      dict set worst $name $slack
-    }
-  }
-  close $file
-}
+set worst [read_worst $paths]
 
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
+set before [instance_masters $block]
 
 remove_fillers
 global_route -start_incremental
@@ -175,6 +415,81 @@ dict for {name slack} $worst {
 }
 utl::info FLW 987 "Added $added delay stages at $ports input ports."
 
+# Delay stages ahead of each endpoint below the hold margin, as many as its
+# setup slack at the slow corner allows. An endpoint's stages delay every
+# path into it, so one whose short and long paths leave no window between
+# them keeps part of its miss, and is listed.
+if {$endpoints} {
+  set hold_paths [glob -nocomplain $results/eco_*.hold]
+  set setup_paths [glob -nocomplain $results/eco_*.setup]
+  if {[llength $hold_paths] == 0 || [llength $setup_paths] == 0} {
+    utl::error FLW 999 "No measured endpoint slack in $results."
+  }
+  set hold [read_worst $hold_paths]
+  set setup [read_worst $setup_paths]
+  set endpoint_master [[ord::get_db] findMaster $::env(ECO_ENDPOINT_MASTER)]
+  if {$endpoint_master eq "NULL"} {
+    utl::error FLW 980 "ECO stage $::env(ECO_ENDPOINT_MASTER) is not in the loaded libraries."
+  }
+  set staged 0
+  set short 0
+  set stage_count 0
+  dict for {name slack} $hold {
+    if {$slack >= $margin} continue
+    if {[regexp {^(.+)/([^/]+)$} $name -> inst_name pin_name]} {
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+        utl::error FLW 979 "Endpoint $name is not in the database."
+      }
+      set load [$inst findITerm $pin_name]
+      lassign [$load getAvgXY] ok x y
+    } else {
+      set load [$block findBTerm $name]
+      if {$load eq "NULL"} {
+        utl::error FLW 979 "Endpoint $name is not in the database."
+      }
+      lassign [$load getFirstPinLocation] ok x y
+    }
+    set net [$load getNet]
+    if {$net eq "NULL"} continue
+    set needed [expr {int(ceil(($margin - $slack) / $::env(ECO_ENDPOINT_PS)))}]
+    set allowed $needed
+    if {[dict exists $setup $name]} {
+      set room [expr {[dict get $setup $name] - $::env(ECO_SETUP_MARGIN)}]
+      set allowed [expr {max(0, int(floor($room / $::env(ECO_ENDPOINT_SLOW_PS))))}]
+    }
+    set stages [expr {min($needed, $allowed, $::env(ECO_ENDPOINT_MAX))}]
+    if {$stages < $needed} {
+      utl::info FLW 978 [format "Endpoint %s: %.2f ps of hold slack, %d of %d stages within its setup slack." \
+                           $name $slack $stages $needed]
+      incr short
+    }
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set inst_name "eco_endpoint_${stage_count}"
+      set inst [odb::dbInst_create $block $endpoint_master $inst_name]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      set new_net [odb::dbNet_create $block ${inst_name}_out]
+      if {$stage == 0} {
+        $load disconnect
+        $load connect $new_net
+      }
+      [$inst findITerm A] connect $net
+      [$inst findITerm Y] connect $new_net
+      if {$stage > 0} {
+        [$previous findITerm A] disconnect
+        [$previous findITerm A] connect $new_net
+      }
+      set previous $inst
+      incr stage_count
+    }
+    if {$stages > 0} {
+      incr staged
+    }
+  }
+  utl::info FLW 977 "Added $stage_count endpoint stages at $staged endpoints; $short endpoints short of the margin."
+}
+
 # Edits of the level's own (ECO_TCL), which name the nets they reconnect in
 # ::eco_touched_nets.
 set ::eco_touched_nets {}
@@ -189,65 +504,4 @@ unset_case_analysis [get_ports scan_en]
 repair_design_helper
 global_connect
 
-# Only new and resized cells move.
-set new_insts {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
-    lappend new_insts $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-utl::info FLW 988 "[llength $new_insts] new or resized cells after the repair."
-
-# Nets on a new or resized cell lose their wires and are routed again.
-set rerouted 0
-foreach inst $new_insts {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
-    }
-  }
-}
-foreach name [lsort -unique $::eco_touched_nets] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-utl::info FLW 989 "Wires of $rerouted nets destroyed for routing."
-
-global_route -end_incremental
-
-# As the flow's detailed route, then the marker rounds of route_markers.tcl
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-  -output_maze $results/maze.log {*}$route_args -verbose 1
-source flow/common/route_markers.tcl
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-write_db $results/5_route.odb
+route_changes $block $before 5_route.odb
