@@ -287,3 +287,19 @@ or the reason for none, and the test or run that covers it.
        synchronizer outputs.
      - run 08, trial placement and the tree step
 
+   * - R30
+     - The stop registers of the divider (``stop_seen_q``, ``divider_q``)
+       have no reset. From power-up both can start at 1, the stop then
+       holds ``cfg_clk`` high and gives the cfg domain no edge, and the
+       core, released two edges before the first cfg edge, took the cfg
+       domain's power-up strobes: every gate-level test failed from the
+       all-ones start ("CR set with no switch requested").
+     - serious
+     - ``core_rst_n`` is held through the first cfg edge after every stop
+       by a second stop register (``stop_ended_q``) in msl_clock_reset
+       (section 2.3). The AXI outputs stay undefined during a power-up
+       reset until that edge, which is listed as open.
+     - top bench with a power-on probe that clears the held reset
+       synchronizers at time 0, as the cell models do: 11 of 11 tests pass
+       from zeros, ones and three random starts; gatesim on a synthesized
+       top netlist from ones and three seeds

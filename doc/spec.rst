@@ -118,7 +118,8 @@ rst_rx_n<s>   rx_rst_n    rx lane s    16 rx_clk<s> cycles and 16 core cycles
 The partition's ``core_rst_n`` is already synchronous to ``core_clk``. The
 lane resets reach the partition unsynchronized and are synchronized there
 into the lane domain and into the core domain. A reset ends at the second
-rising edge of its clock after the port is released. The cycle that begins
+rising edge of its clock after the port is released (the core reset after
+a stop of the divider is the one exception, given below). The cycle that begins
 on that edge is the first cycle after the reset. It is an ordinary cycle,
 and a transfer offered in it is accepted. No port accepts a transfer while
 the logic behind it is in reset. The lane clocks must run during a core
@@ -178,15 +179,26 @@ The divider that makes ``cfg_clk`` stops only while ``rst_core_n`` and
 ``rst_cfg_n`` are both asserted, so ``cfg_clk`` runs through either reset
 alone. Both must be asserted together once at power-up, each for at least
 its minimum length, so that the divider starts from a known phase. Once
-both are asserted, ``cfg_clk`` is low after the first ``core_clk`` rising
-edge and rises at the second. That edge is the one at which the cfg
-domain takes its reset, also from an unknown power-up state, and
-``cfg_clk`` then stays high while both are asserted. After the first of the
-two ports is released, ``cfg_clk`` falls at the third ``core_clk`` rising
-edge and rises again at the fourth. The cfg reset ends at the second
-``cfg_clk`` rising edge after ``rst_cfg_n`` is released, as every reset
-does, so it ends at the second edge after the restart when ``rst_cfg_n`` is
-released first.
+both are asserted with the divider running, ``cfg_clk`` is low after the
+first ``core_clk`` rising edge and rises at the second. That edge is the one
+at which the cfg domain takes its reset, and ``cfg_clk`` then stays high
+while both are asserted. After the first of the two ports is released,
+``cfg_clk`` falls at the third ``core_clk`` rising edge and rises again at
+the fourth. The cfg reset ends at the second ``cfg_clk`` rising edge after
+``rst_cfg_n`` is released, as every reset does, so it ends at the second
+edge after the restart when ``rst_cfg_n`` is released first.
+
+The stop registers have no reset, so at power-up the stop may hold
+``cfg_clk`` high from the start and give the cfg domain no edge. Its
+registers then keep their power-up values until the fourth ``core_clk``
+rising edge after the release, the first ``cfg_clk`` edge of the restart,
+where they take their reset. The AXI outputs are therefore undefined during
+the power-up reset until that edge. The core domain stays in reset through
+that edge after every stop, so that it never acts on a strobe or request
+that the cfg domain held from power-up. After a reset in which both ports
+were asserted, the core reset therefore ends at the later of the second
+``core_clk`` rising edge after ``rst_core_n`` is released and the fourth
+after the first of the two ports is released.
 
 3 Formats
 =========

@@ -16,9 +16,11 @@ module msl_clock_reset (
 
   logic divider_q;
   logic phase_q;
+  logic core_sync_rst_n;
   logic divider_rst_n;
   logic stop_request;
   logic stop_seen_q;
+  logic stop_ended_q;
 
   // Core root
   msl_clock_mux u_core_clock_mux (
@@ -31,7 +33,7 @@ module msl_clock_reset (
   msl_reset_sync u_core_reset_sync (
     .clk         (core_clock),
     .async_rst_n (rst_core_n),
-    .sync_rst_n  (core_rst_n)
+    .sync_rst_n  (core_sync_rst_n)
   );
 
   // Divider
@@ -44,16 +46,17 @@ module msl_clock_reset (
     .sync_rst_n  (divider_rst_n)
   );
 
-  assign stop_request = !core_rst_n && !divider_rst_n;
+  assign stop_request = !core_sync_rst_n && !divider_rst_n;
 
   always_ff @(posedge core_clock) begin
-    stop_seen_q <= stop_request;
+    stop_seen_q  <= stop_request;
+    stop_ended_q <= stop_seen_q;
   end
 
   // A stop drives the divider low on the first core edge and high on the
-  // second, and then holds it high. The cfg domain so gets exactly one
-  // rising edge in reset, which clears its registered AXI outputs also from
-  // an unknown power-up state.
+  // second, and then holds it high. After a running divider the cfg domain
+  // so gets exactly one rising edge in reset, which clears its registered
+  // AXI outputs.
   always_ff @(posedge core_clock) begin
     if (stop_request) begin
       divider_q <= stop_seen_q;
@@ -63,6 +66,14 @@ module msl_clock_reset (
       phase_q   <= divider_q;
     end
   end
+
+  // Core release after a stop
+  // From power-up, stop_seen_q and divider_q can both start high, and the
+  // stop then gives the cfg domain no edge, so its registers and strobes keep
+  // their power-up values until the first cfg_clk edge after the restart.
+  // The core domain stays in reset through that edge, the fourth after the
+  // release, so that it never acts on those values.
+  assign core_rst_n = core_sync_rst_n && !stop_seen_q && !stop_ended_q;
 
   // Phase 1 is the core cycle that ends on a cfg_clk rising edge. It is a
   // copy of the divider so that the divider output carries no data load.

@@ -59,9 +59,9 @@ reason = "Each lane reset goes straight to its section, where reset synchronizer
 
 [[crossing]]
 scheme = "other"
-from   = ["u_clock_reset.u_core_reset_sync.sync_rst_n"]
+from   = ["u_clock_reset.u_core_reset_sync.sync_rst_n", "u_clock_reset.stop_seen_q", "u_clock_reset.stop_ended_q"]
 to     = ["u_section*.core_rst_n"]
-reason = "The synchronized core reset also clears each section's lane side reset synchronizers asynchronously, and each releases it on its own lane clock."
+reason = "The core reset, the synchronizer output held through the first cfg edge after a divider stop by the two stop registers, also clears each section's lane side reset synchronizers asynchronously, and each releases it on its own lane clock. The AND of the three core_clk registers rises only when its last input rises, so it cannot glitch."
 
 # ----------------------------------------------------------------------------
 # Constant outputs and unread inputs

@@ -13,6 +13,11 @@ export CONSTRAINTS               = $(SDC_FILE)
 export VERILOG_FILES             = rtl/msl_pkg.sv \
                                    $(filter-out rtl/msl_pkg.sv rtl/msl_section.sv,$(sort $(wildcard rtl/*.sv)))
 
+# Eight-entry register arrays are read as memories and widened otherwise
+# (mgmt_q 8x16 became 2x64), so their flops carry the names of other
+# elements and sign-off pairs 252 of them with the wrong RTL register.
+export SYNTH_SLANG_ARGS          = --no-implicit-memories
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
