@@ -97,19 +97,16 @@ $(FLOW_DIR)/$(1)/route.done: $(FLOW_DIR)/$(1)/route.hash $(FLOW_DIR)/$(1)/cts.do
 # then delay stages, the scan-enable buffers and the changed nets' routes
 # are added in one session. 5_route.odb is written anew from
 # the routed database of the step before. A level that sets
-# $(1)_ECO_EDIT_ARGS first makes its own edits and routes them
-# (5_4_edited.odb), and measures and repairs that database.
+# $(1)_ECO_SLEW_ARGS first measures its clock pins' slew in a session of
+# its own, and its repair gives the slow ones a leaf buffer of their own.
 $(FLOW_DIR)/$(1)/eco.done: $(FLOW_DIR)/$(1)/eco.hash $(FLOW_DIR)/$(1)/route.done
 	rm -f $$($(1)_RESULTS)/eco_*.slack $$($(1)_RESULTS)/eco_*.hold $$($(1)_RESULTS)/eco_*.setup \
 	  $$($(1)_RESULTS)/eco_*.clock
-	if [ -n "$$($(1)_ECO_EDIT_ARGS)" ]; then \
-	  rm -f $$($(1)_RESULTS)/5_4_edited.odb; \
+	if [ -n "$$($(1)_ECO_SLEW_ARGS)" ]; then \
 	  $$($(1)_ORFS) run RUN_SCRIPT=$(COMMON_ECO) RUN_LOG_NAME_STEM=5_4_eco_slew \
 	    ECO_STEP=measure ECO_MODE=func ECO_TAG=slew ECO_SDC=flow/$(1)/constraints/func.sdc \
-	    $$($(1)_ECO_EDIT_ARGS) || exit 1; \
-	  $$($(1)_ORFS) run RUN_SCRIPT=$(COMMON_ECO) RUN_LOG_NAME_STEM=5_4_eco_edit \
-	    ECO_STEP=edit DETAILED_ROUTE_END_ITERATION=12 $$($(1)_ECO_EDIT_ARGS) || exit 1; \
-	  test -s $$($(1)_RESULTS)/5_4_edited.odb || exit 1; \
+	    $$($(1)_ECO_ARGS) $$($(1)_ECO_SLEW_ARGS) || exit 1; \
+	  test -e $$($(1)_RESULTS)/eco_slew.clock || exit 1; \
 	fi
 	for mode in func shift; do \
 	  if [ -z "$$($(1)_ECO_CORNERS)" ]; then \
@@ -243,26 +240,28 @@ $(eval $(call stage_inputs,msl_top/report,$(FLOW_DIR)/msl_top/place.hash, \
   flow/common/report_place.tcl,))
 $(eval $(call stage_inputs,msl_top/cts,$(FLOW_DIR)/msl_top/place.hash, \
   $(COMMON_CTS) flow/msl_top/cts_macros.tcl flow/msl_top/clock_schedule.tcl,))
-$(eval $(call stage_inputs,msl_top/route,$(FLOW_DIR)/msl_top/cts.hash,$(COMMON_ROUTE) flow/msl_top/global_route.tcl,))
-# The top's own edits come first (flow/msl_top/eco_root.tcl,
-# eco_scan_clock.tcl), with clock sinks over 50 ps of slew at TT (the limit
-# is 60, measured in a session of its own) given a leaf buffer of their
-# own; both move clock arrivals, so the hold slack is measured after them. With both corners in one session,
-# OpenSTA gives the divided cfg_clk the other corner's latency up to its
-# divider, so the top measures one corner a session. Endpoints below the
-# hold margin get HB2xp67 stages (about 15 ps each at FF and 35 ps at SS,
-# Liberty tables at light load) as far as their setup slack allows.
-msl_top_ECO_EDIT_ARGS := CORNERS=typical ECO_CLOCK_SLEW=50 ECO_MARGIN=8 \
-                         ECO_EDIT_TCL=flow/msl_top/eco_root.tcl:flow/msl_top/eco_scan_clock.tcl
-msl_top_ECO_ARGS := ECO_INPUT=5_4_edited.odb ECO_MARGIN=8 \
+$(eval $(call stage_inputs,msl_top/route,$(FLOW_DIR)/msl_top/cts.hash,$(COMMON_ROUTE) flow/msl_top/global_route.tcl \
+  flow/msl_top/eco_root.tcl flow/msl_top/eco_scan_clock.tcl,))
+# Clock pins over 50 ps of slew at TT (the limit is 60) get a leaf buffer
+# of their own, from a measurement at TT in a session of its own. With
+# both corners in one session, OpenSTA gives the divided cfg_clk the other
+# corner's latency up to its divider, so the top measures hold one corner
+# a session. Endpoints below 3 ps of hold slack get HB2xp67 stages (about
+# 15 ps each at FF and 35 ps at SS, Liberty tables at light load) as far as
+# their setup slack allows. The margin is smaller than the ports' 8 ps,
+# because the top's hold buffers are already over their share of the area
+# (14.34% in run 08), and the measure read the partition's lane ports
+# within about 3 ps of sign-off (run 08).
+msl_top_ECO_SLEW_ARGS := CORNERS=typical ECO_CLOCK_MEASURE=1 ECO_ENDPOINTS=0
+msl_top_ECO_ARGS := ECO_MARGIN=8 ECO_CLOCK_SLEW=50 \
                     ECO_STAGE_MASTER=HB4xp67_ASAP7_75t_L ECO_STAGE_PS=30 \
-                    ECO_ENDPOINTS=1 ECO_ENDPOINT_MASTER=HB2xp67_ASAP7_75t_L ECO_ENDPOINT_PS=15 \
-                    ECO_ENDPOINT_SLOW_PS=35 ECO_ENDPOINT_MAX=6 ECO_SETUP_MARGIN=10 ECO_SETUP_WINDOW=300
+                    ECO_ENDPOINTS=1 ECO_ENDPOINT_MARGIN=3 ECO_ENDPOINT_MASTER=HB2xp67_ASAP7_75t_L \
+                    ECO_ENDPOINT_PS=15 ECO_ENDPOINT_SLOW_PS=35 ECO_ENDPOINT_MAX=6 \
+                    ECO_SETUP_MARGIN=10 ECO_SETUP_WINDOW=300
 msl_top_ECO_CORNERS := slow fast
 $(eval $(call stage_inputs,msl_top/eco,$(FLOW_DIR)/msl_top/route.hash, \
-  $(COMMON_ECO) $(COMMON_ROUTE) flow/msl_top/eco_root.tcl flow/msl_top/eco_scan_clock.tcl \
-  flow/msl_top/constraints/func.sdc flow/msl_top/constraints/shift.sdc, \
-  $(msl_top_ECO_EDIT_ARGS) $(msl_top_ECO_ARGS) $(msl_top_ECO_CORNERS)))
+  $(COMMON_ECO) $(COMMON_ROUTE) flow/msl_top/constraints/func.sdc flow/msl_top/constraints/shift.sdc, \
+  $(msl_top_ECO_SLEW_ARGS) $(msl_top_ECO_ARGS) $(msl_top_ECO_CORNERS)))
 $(eval $(call stage_inputs,msl_top/final,$(FLOW_DIR)/msl_top/eco.hash, \
   $(COMMON_FINAL) flow/msl_top/final_rc.tcl,))
 

@@ -303,3 +303,44 @@ or the reason for none, and the test or run that covers it.
        synchronizers at time 0, as the cell models do: 11 of 11 tests pass
        from zeros, ones and three random starts; gatesim on a synthesized
        top netlist from ones and three seeds
+   * - R31
+     - scan_clk is data in the flow's constraints, so the repair buffered
+       it towards the partitions and left the cfg clock mux, 3 um from the
+       core clock mux, at the end of that chain: in shift mode the cfg
+       registers were clocked about 400 ps after the core registers, and
+       the crossings between them missed hold by up to 380 ps at SS.
+     - serious
+     - The cfg mux's scan input is moved onto the core mux's scan clock
+       net after the repair that follows global routing
+       (flow/msl_top/eco_scan_clock.tcl).
+     - run 09, made on the routed top by the ECO stage
+   * - R32
+     - The receive lane budget (section 12) counts from a different point
+       in each session: from the clock port in the flow (no receive
+       register at the top), from the partition's clock pin in the top's
+       sign-off on the timing views, whose hold arcs include the
+       partition's receive insertion (208 ps at SS), and from a partition
+       register in flat timing. The flow therefore gave each receive lane
+       input seven HB4xp67 stages (about 700 ps at SS) that flat timing
+       does not need, and flat setup misses by 143 to 215 ps.
+     - serious
+     - Open. One reference must serve both levels: either the views are
+       written with ideal lane clocks, so that the lane arcs count from
+       the register mean as flat timing does, or the constraints name the
+       partition's clock pin as the reference and flat timing follows.
+       ``port_hold.tcl`` must also size each corner's shortfall with that
+       corner's stage delay.
+     - run 08, flat timing and sessions on the top's tree database
+   * - R33
+     - The top's core port registers spread over 171 ps after routing
+       (203 of 1,141 more than 42.7 ps from the register mean), 197 of
+       them on one register tree branch whose nets the router detoured
+       (363 um of wire for pins 78 um apart), and 91 were already over
+       on the tree's own placement parasitics.
+     - serious
+     - Port registers get leaves of their own at the tree stage, tapped
+       on a register tree buffer that leads the mean and padded to it
+       (flow/msl_top/clock_schedule.tcl). The detour after routing is
+       open.
+     - run 08, the routed top's arrivals at SS; trial of the tree stage on
+       run 08's placement

@@ -8,36 +8,28 @@
 # flow, so never repaired). This stage mends both on the routed database and
 # routes only what it changed.
 #
-# ECO_STEP=edit, where the level has edits of its own ahead of the
-# measurement (ECO_EDIT_TCL, scripts separated by colons) or a clock-pin
-# slew limit (ECO_CLOCK_SLEW, with the slow sinks measured first, in
-# eco_TAG.clock): the edits are made, clock sinks over the slew limit get a
-# leaf buffer of their own, and the result is routed as 5_4_edited.odb.
-#
 # ECO_STEP=measure, one session a mode (ECO_MODE, ECO_SDC) and, where the
-# level asks for it, a corner (CORNERS): the database (ECO_INPUT) is
-# extracted and each input port's hold slack over the loaded corners is
-# written to eco_TAG.slack (ECO_TAG, by default the mode). With
-# ECO_ENDPOINTS, the hold slack of every endpoint below ECO_MARGIN goes to
-# eco_TAG.hold and the setup slack of every endpoint below
-# ECO_SETUP_WINDOW to eco_TAG.setup.
+# level asks for it, a corner (CORNERS): the routed database is extracted
+# and each input port's hold slack over the loaded corners is written to
+# eco_TAG.slack (ECO_TAG, by default the mode). With ECO_ENDPOINTS, the hold
+# slack of every endpoint below ECO_ENDPOINT_MARGIN goes to eco_TAG.hold and
+# the setup slack of every endpoint below ECO_SETUP_WINDOW to eco_TAG.setup.
+# With ECO_CLOCK_MEASURE, every clock pin over ECO_CLOCK_SLEW goes to
+# eco_TAG.clock.
 #
-# ECO_STEP=repair: delay stages go after the input buffer of every port
+# ECO_STEP=repair: clock pins over the slew limit get a leaf buffer of their
+# own (ECO_CLOCK_SLEW), delay stages go after the input buffer of every port
 # below ECO_MARGIN in any measured mode (ECO_STAGE_MASTER, about
 # ECO_STAGE_PS each at FF), and with ECO_ENDPOINTS ahead of every endpoint
-# below it, as far as its setup slack allows; the level's own edits
-# (ECO_TCL) are made, the scan-enable net is buffered, the new cells are
-# legalized with every other cell locked, and the changed nets are routed
-# again.
+# below ECO_ENDPOINT_MARGIN, as far as its setup slack allows; the level's
+# own edits (ECO_TCL) are made, the scan-enable net is buffered, the new
+# cells are legalized with every other cell locked, and the changed nets are
+# routed again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set results $::env(RESULTS_DIR)
 set step    $::env(ECO_STEP)
-set input   5_4_routed.odb
-if {[info exists ::env(ECO_INPUT)]} {
-  set input $::env(ECO_INPUT)
-}
 set endpoints [expr {[info exists ::env(ECO_ENDPOINTS)] && $::env(ECO_ENDPOINTS)}]
 
 proc input_ports {} {
@@ -57,13 +49,18 @@ proc db_pin_name {pin} {
   return [get_full_name $pin]
 }
 
-proc write_endpoints {path kind limit} {
+# Outside shift mode the scan inputs of the scan flops carry no data, and
+# sign-off holds scan_en at 0, so their paths are left to the shift
+# session.
+proc write_endpoints {path kind limit mode} {
   set file [open $path w]
   set count 0
   foreach timing_path [find_timing_paths -path_delay $kind -group_path_count 1000000 \
                          -endpoint_path_count 1 -slack_max $limit] {
     set slack [get_property $timing_path slack]
-    puts $file [format "%s %.2f" [db_pin_name [get_property $timing_path endpoint]] $slack]
+    set name [db_pin_name [get_property $timing_path endpoint]]
+    if {$mode ne "shift" && [regexp {/(SI|SE)$} $name]} continue
+    puts $file [format "%s %.2f" $name $slack]
     incr count
   }
   close $file
@@ -175,108 +172,83 @@ proc route_changes {block before output} {
   write_db $::env(RESULTS_DIR)/$output
 }
 
-# ----------------------------------------------------------------------------
-# Edit
-# ----------------------------------------------------------------------------
-if {$step eq "edit"} {
-  set ::clock_tree_built 1
-  file copy -force $::env(CONSTRAINTS) $results/eco_edit.sdc
-  load_design $input eco_edit.sdc
-  set_propagated_clock [all_clocks]
-  set block [ord::get_db_block]
-  set before [instance_masters $block]
-  set ::eco_touched_nets {}
-
-  remove_fillers
-  global_route -start_incremental
-
-  # Clock sinks over the slew limit, as the measure step found them on the
-  # extracted layout (eco_*.clock), get a clone of their leaf buffer placed
-  # at their centre, driven from the same net. The edit session itself is
-  # not extracted: after extract_parasitics the detailed router took the
-  # whole top as unrouted (run 09).
-  if {[info exists ::env(ECO_CLOCK_SLEW)]} {
-    set clock_paths [glob -nocomplain $results/eco_*.clock]
-    if {[llength $clock_paths] == 0} {
-      utl::error FLW 969 "No measured clock slew in $results."
+# Clock pins over the slew limit, as the measure step found them on the
+# extracted layout (eco_*.clock), get a clone of their leaf buffer placed
+# at their centre and driven from the same net. The repair session itself
+# is not extracted: after extract_parasitics the detailed router took the
+# whole top as unrouted (run 09).
+proc clone_slow_leaves {block results} {
+  set clock_paths [glob -nocomplain $results/eco_*.clock]
+  if {[llength $clock_paths] == 0} {
+    utl::error FLW 969 "No measured clock slew in $results."
+  }
+  set slow_sinks [dict create]
+  foreach path $clock_paths {
+    set file [open $path]
+    foreach line [split [read $file] \n] {
+      if {$line eq ""} continue
+      if {![regexp {^(\S+)/(\S+) (-?[0-9.]+)$} $line -> inst_name pin_name slew]} {
+        utl::error FLW 968 "Unparsed line in $path: $line"
+      }
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+        utl::error FLW 975 "Clock sink $inst_name/$pin_name is not in the database."
+      }
+      set iterm [$inst findITerm $pin_name]
+      dict lappend slow_sinks [[$iterm getNet] getName] $iterm
     }
-    set slow_sinks [dict create]
-    foreach path $clock_paths {
-      set file [open $path]
-      foreach line [split [read $file] \n] {
-        if {$line eq ""} continue
-        if {![regexp {^(\S+)/(\S+) (-?[0-9.]+)$} $line -> inst_name pin_name slew]} {
-          utl::error FLW 968 "Unparsed line in $path: $line"
-        }
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
-          utl::error FLW 967 "Clock sink $inst_name/$pin_name is not in the database."
-        }
-        set iterm [$inst findITerm $pin_name]
-        dict lappend slow_sinks [[$iterm getNet] getName] $iterm
-      }
-      close $file
+    close $file
+  }
+  set cloned 0
+  dict for {name sinks} $slow_sinks {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+      utl::warn FLW 995 "Clock net $name over the slew limit has no buffer driver; left as it is."
+      continue
     }
-    set cloned 0
-    dict for {name sinks} $slow_sinks {
-      set net [$block findNet $name]
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
-        utl::warn FLW 995 "Clock net $name over the slew limit has no buffer driver; left as it is."
-        continue
+    set leaf [$driver getInst]
+    # Where every sink is slow, the farther half moves, so that the leaf
+    # keeps a load.
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
       }
-      set leaf [$driver getInst]
-      # Where every sink is slow, the farther half moves, so that the leaf
-      # keeps a load.
-      set loads 0
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-          incr loads
-        }
-      }
-      if {[llength $sinks] == $loads && $loads > 1} {
-        lassign [$driver getAvgXY] ok leaf_x leaf_y
-        set ranked {}
-        foreach iterm $sinks {
-          lassign [$iterm getAvgXY] ok x y
-          lappend ranked [list [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}] $iterm]
-        }
-        set ranked [lsort -integer -index 0 -decreasing $ranked]
-        set sinks [lmap item [lrange $ranked 0 [expr {$loads / 2 - 1}]] { lindex $item 1 }]
-      }
-      set sum_x 0
-      set sum_y 0
+    }
+    if {[llength $sinks] == $loads && $loads > 1} {
+      lassign [$driver getAvgXY] ok leaf_x leaf_y
+      set ranked {}
       foreach iterm $sinks {
         lassign [$iterm getAvgXY] ok x y
-        incr sum_x $x
-        incr sum_y $y
+        lappend ranked [list [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}] $iterm]
       }
-      set clone [odb::dbInst_create $block [$leaf getMaster] eco_clock_${cloned}]
-      $clone setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
-      $clone setPlacementStatus PLACED
-      set clone_net [odb::dbNet_create $block eco_clock_${cloned}_out]
-      $clone_net setSigType CLOCK
-      [$clone findITerm A] connect [[$leaf findITerm A] getNet]
-      [$clone findITerm Y] connect $clone_net
-      foreach iterm $sinks {
-        $iterm disconnect
-        $iterm connect $clone_net
-      }
-      lappend ::eco_touched_nets $name [[[$leaf findITerm A] getNet] getName]
-      utl::info FLW 996 "Clock net $name over the slew limit: [llength $sinks] sinks moved to eco_clock_${cloned}."
-      incr cloned
+      set ranked [lsort -integer -index 0 -decreasing $ranked]
+      set sinks [lmap item [lrange $ranked 0 [expr {$loads / 2 - 1}]] { lindex $item 1 }]
     }
-    utl::info FLW 997 "$cloned leaf buffers cloned for clock slew."
-  }
-
-  if {[info exists ::env(ECO_EDIT_TCL)]} {
-    foreach script [split $::env(ECO_EDIT_TCL) :] {
-      source $script
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] ok x y
+      incr sum_x $x
+      incr sum_y $y
     }
+    set clone [odb::dbInst_create $block [$leaf getMaster] eco_clock_${cloned}]
+    $clone setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+    $clone setPlacementStatus PLACED
+    set clone_net [odb::dbNet_create $block eco_clock_${cloned}_out]
+    $clone_net setSigType CLOCK
+    [$clone findITerm A] connect [[$leaf findITerm A] getNet]
+    [$clone findITerm Y] connect $clone_net
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    lappend ::eco_touched_nets $name [[[$leaf findITerm A] getNet] getName]
+    utl::info FLW 996 "Clock net $name over the slew limit: [llength $sinks] sinks moved to eco_clock_${cloned}."
+    incr cloned
   }
-  global_connect
-  route_changes $block $before 5_4_edited.odb
-  exit
+  utl::info FLW 997 "$cloned leaf buffers cloned for clock slew."
 }
 
 # ----------------------------------------------------------------------------
@@ -305,7 +277,7 @@ if {$step eq "measure"} {
   set file [open $results/eco_$tag.sdc w]
   puts $file [join $kept \n]
   close $file
-  load_design $input eco_$tag.sdc
+  load_design 5_4_routed.odb eco_$tag.sdc
   set_propagated_clock [all_clocks]
   extract_corners $results/eco_$tag.spef
 
@@ -327,7 +299,7 @@ if {$step eq "measure"} {
   }
   close $file
   utl::info FLW 981 "ECO measure $tag: hold slack of $count input ports written."
-  if {[info exists ::env(ECO_CLOCK_SLEW)]} {
+  if {[info exists ::env(ECO_CLOCK_MEASURE)] && $::env(ECO_CLOCK_MEASURE)} {
     set file [open $results/eco_$tag.clock w]
     set slow 0
     foreach pin [get_pins -hierarchical */CLK] {
@@ -337,11 +309,11 @@ if {$step eq "measure"} {
       incr slow
     }
     close $file
-    utl::info FLW 966 "ECO measure $tag: $slow clock pins over $::env(ECO_CLOCK_SLEW) ps."
+    utl::info FLW 974 "ECO measure $tag: $slow clock pins over $::env(ECO_CLOCK_SLEW) ps."
   }
   if {$endpoints} {
-    set held [write_endpoints $results/eco_$tag.hold min $::env(ECO_MARGIN)]
-    set tight [write_endpoints $results/eco_$tag.setup max $::env(ECO_SETUP_WINDOW)]
+    set held [write_endpoints $results/eco_$tag.hold min $::env(ECO_ENDPOINT_MARGIN) $mode]
+    set tight [write_endpoints $results/eco_$tag.setup max $::env(ECO_SETUP_WINDOW) $mode]
     utl::info FLW 998 "ECO measure $tag: $held endpoints below the hold margin, $tight below the setup window."
   }
   exit
@@ -356,7 +328,7 @@ if {$step ne "repair"} {
 # ----------------------------------------------------------------------------
 set ::clock_tree_built 1
 file copy -force $::env(CONSTRAINTS) $results/eco_repair.sdc
-load_design $input eco_repair.sdc
+load_design 5_4_routed.odb eco_repair.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -375,6 +347,11 @@ set before [instance_masters $block]
 
 remove_fillers
 global_route -start_incremental
+set ::eco_touched_nets {}
+
+if {[info exists ::env(ECO_CLOCK_SLEW)]} {
+  clone_slow_leaves $block $results
+}
 
 # Delay stages at ports, ahead of all the port's loads, as in port_hold.tcl
 set master [[ord::get_db] findMaster $::env(ECO_STAGE_MASTER)]
@@ -434,8 +411,9 @@ if {$endpoints} {
   set staged 0
   set short 0
   set stage_count 0
+  set endpoint_margin $::env(ECO_ENDPOINT_MARGIN)
   dict for {name slack} $hold {
-    if {$slack >= $margin} continue
+    if {$slack >= $endpoint_margin} continue
     if {[regexp {^(.+)/([^/]+)$} $name -> inst_name pin_name]} {
       set inst [$block findInst $inst_name]
       if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
@@ -452,7 +430,7 @@ if {$endpoints} {
     }
     set net [$load getNet]
     if {$net eq "NULL"} continue
-    set needed [expr {int(ceil(($margin - $slack) / $::env(ECO_ENDPOINT_PS)))}]
+    set needed [expr {int(ceil(($endpoint_margin - $slack) / $::env(ECO_ENDPOINT_PS)))}]
     set allowed $needed
     if {[dict exists $setup $name]} {
       set room [expr {[dict get $setup $name] - $::env(ECO_SETUP_MARGIN)}]
@@ -492,7 +470,6 @@ if {$endpoints} {
 
 # Edits of the level's own (ECO_TCL), which name the nets they reconnect in
 # ::eco_touched_nets.
-set ::eco_touched_nets {}
 if {[info exists ::env(ECO_TCL)] && $::env(ECO_TCL) ne ""} {
   source $::env(ECO_TCL)
 }

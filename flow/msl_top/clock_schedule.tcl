@@ -371,6 +371,173 @@ utl::info FLW 965 [format "%d root registers on their own leaf from %s: clocked 
                      [arrival [lindex $root_flops 0]] [mean_arrival]]
 set register_mean [mean_arrival]
 
+# Port registers
+# Sign-off holds every register on a port path to within 5% of the period
+# (42.7 ps) of the register mean. The tree builder spread them over 70 ps
+# after the tree and 171 ps after routing (run 08, 203 of 1,141 over), most
+# of them on one branch. Each group of port registers within about 25 um
+# gets a leaf of its own, and a driver beside the nearest register tree
+# buffer that leads the mean by 40 ps, so that the tree itself takes only
+# one short load. Delay stages then bring the group's mean arrival to the
+# register mean.
+proc group_arrival {pins} {
+  set total 0.0
+  foreach iterm $pins {
+    set total [expr {$total + [arrival $iterm]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+set port_pins [dict create]
+foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] {
+  if {[$pin is_top_level_port]} continue
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[$inst findITerm CLK] ne "NULL"} {
+    dict set port_pins [$inst getName] [$inst findITerm CLK]
+  }
+}
+foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+  if {[$pin is_top_level_port]} continue
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[$inst findITerm CLK] ne "NULL"} {
+    dict set port_pins [$inst getName] [$inst findITerm CLK]
+  }
+}
+set root_names [lmap iterm $root_flops {[$iterm getInst] getName}]
+set groups [dict create]
+dict for {name iterm} $port_pins {
+  if {$name in $root_names} continue
+  set net [$iterm getNet]
+  if {$net eq "NULL" || ![string match *clock_root_out_regs [$net getName]]
+      || [string match *cfg_clock_root* [$net getName]]} continue
+  lassign [centre $iterm] x y
+  dict lappend groups "[expr {int($x / 25.0)}] [expr {int($y / 25.0)}]" $iterm
+}
+
+set taps {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match clkbuf_*clock_root_out_regs $name] || [string match clkbuf_leaf_* $name]
+      || [string match *cfg_clock_root* $name]} continue
+  set output [$inst findITerm Y]
+  set time [arrival $output]
+  if {$time < $register_mean - 40.0} {
+    lappend taps [list $output $time]
+  }
+}
+if {[llength $taps] == 0} {
+  utl::error FLW 905 "No register tree buffer leads the register mean by 40 ps."
+}
+
+# The nearest tap that leads a group by at least the given time
+proc nearest_tap {taps location latest} {
+  set nearest ""
+  set distance 1e9
+  foreach tap $taps {
+    lassign $tap output time
+    if {$time > $latest} continue
+    lassign [centre $output] x y
+    set d [expr {abs($x - [lindex $location 0]) + abs($y - [lindex $location 1])}]
+    if {$d < $distance} {
+      set nearest $tap
+      set distance $d
+    }
+  }
+  return $nearest
+}
+
+set port_groups {}
+set count 0
+dict for {cell pins} $groups {
+  for {set first 0} {$first < [llength $pins]} {incr first 24} {
+    set members [lrange $pins $first [expr {$first + 23}]]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $members {
+      lassign [centre $iterm] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set location [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+    set tap [nearest_tap $taps $location [expr {$register_mean - 40.0}]]
+    set leaf [add_buffer BUFx4_ASAP7_75t_L $members $location clock_port_leaf_$count]
+    set driver [add_buffer BUFx4_ASAP7_75t_L [list [$leaf findITerm A]] [centre [lindex $tap 0]] \
+                  clock_port_driver_$count]
+    [$driver findITerm A] disconnect
+    [$driver findITerm A] connect [[lindex $tap 0] getNet]
+    lappend port_groups [list $count $driver $members $location $tap]
+    incr count
+  }
+}
+
+# A group that the nearest tap clocks after the mean moves to a nearer
+# root by the time it is late, in rounds that share one timing update.
+estimate_parasitics -placement
+for {set round 0} {$round < 4} {incr round} {
+  set moved 0
+  set updated {}
+  foreach group $port_groups {
+    lassign $group index driver members location tap
+    set late [expr {[group_arrival $members] - ($register_mean - 5.0)}]
+    if {$late > 0} {
+      set earlier [nearest_tap $taps $location [expr {[lindex $tap 1] - $late - 10.0}]]
+      if {$earlier ne ""} {
+        [$driver findITerm A] disconnect
+        [$driver findITerm A] connect [[lindex $earlier 0] getNet]
+        lassign [centre [lindex $earlier 0]] x y
+        $driver setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        set tap $earlier
+        incr moved
+      }
+    }
+    lappend updated [list $index $driver $members $location $tap]
+  }
+  set port_groups $updated
+  if {$moved == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+set port_jobs [lmap group $port_groups {
+  lassign $group index driver members location
+  set leaf [$block findInst clock_port_leaf_$index]
+  list clock_port_pad_$index [list [$leaf findITerm A]] $register_mean $location [list group_arrival $members]
+}]
+
+# Leaf buffers that gave all their registers away
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_*clock_root_out_regs [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+    odb::dbNet_destroy $net
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+estimate_parasitics -placement
+utl::info FLW 906 [format "%d port registers on %d leaves of their own, %d emptied leaves removed; before delay stages they arrive from %.1f to %.1f ps." \
+                     [dict size $port_pins] $count $removed \
+                     [tcl::mathfunc::min {*}[lmap job $port_jobs {{*}[lindex $job 4]}]] \
+                     [tcl::mathfunc::max {*}[lmap job $port_jobs {{*}[lindex $job 4]}]]]
+pad $port_jobs
+trim [lmap job $port_jobs {list [lindex $job 0] [lindex $job 2] [lindex $job 4]}]
+set register_mean [mean_arrival]
+set port_times {}
+foreach group $port_groups {
+  foreach iterm [lindex $group 2] {
+    lappend port_times [arrival $iterm]
+  }
+}
+set over 0
+foreach time $port_times {
+  if {abs($time - $register_mean) > 42.7} {
+    incr over
+  }
+}
+utl::info FLW 907 [format "Port registers at %.1f to %.1f ps, %d more than 42.7 ps from the register mean %.1f ps." \
+                     [tcl::mathfunc::min {*}$port_times] [tcl::mathfunc::max {*}$port_times] $over $register_mean]
+
 # Partition and SRAM pins
 set jobs {}
 for {set column 0} {$column < 8} {incr column} {

@@ -1,9 +1,9 @@
 # ============================================================================
 # eco_root.tcl : the divider's reset inputs back on their synchronizers
 # ============================================================================
-# Sourced by flow/common/eco.tcl on the routed top. The divider's next state
-# and the stop request register read both reset synchronizers, which stand
-# beside them at the root. The timing repair buffered the synchronizer
+# Sourced after the repair that follows global routing. The divider's next
+# state and the stop request register read both reset synchronizers, which
+# stand beside them at the root. The timing repair buffered the synchronizer
 # outputs into the reset distribution, and the gates at the root were left
 # at the end of its buffer chains: about 470 ps from the synchronizer to the
 # divider at SS, against 350 ps that the divider's lead leaves (setup miss

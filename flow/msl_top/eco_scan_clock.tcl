@@ -1,14 +1,14 @@
 # ============================================================================
 # eco_scan_clock.tcl : scan clock into both root muxes from one net
 # ============================================================================
-# Sourced by flow/common/eco.tcl on the routed top. scan_clk is data in the
-# flow's constraints, so the timing repair buffered it as a net towards the
-# partitions, and the cfg clock mux, 3 um from the core clock mux, was left
-# at the end of that chain: in shift mode the cfg registers were clocked
-# about 400 ps after the core registers, and the crossings between them
-# missed hold by up to 380 ps at SS (run 08). The cfg mux's scan clock
-# input is moved onto the net that feeds the core mux, and the buffers
-# that fed only it are removed.
+# Sourced after the repair that follows global routing. scan_clk is data in
+# the flow's constraints, so the timing repair buffered it as a net towards
+# the partitions, and the cfg clock mux, 3 um from the core clock mux, was
+# left at the end of that chain: in shift mode the cfg registers were
+# clocked about 400 ps after the core registers, and the crossings between
+# them missed hold by up to 380 ps at SS (run 08). The cfg mux's scan clock
+# input is moved onto the net that feeds the core mux, and the buffers that
+# fed only it are removed.
 
 set block [ord::get_db_block]
 
@@ -31,7 +31,7 @@ proc scan_input {block name scan_net} {
       return $iterm
     }
   }
-  utl::error FLW 971 "No input of $name reaches scan_clk through buffers."
+  utl::error FLW 976 "No input of $name reaches scan_clk through buffers."
 }
 
 set core_input [scan_input $block u_clock_reset.u_core_clock_mux.u_mux $scan_net]
@@ -42,7 +42,7 @@ if {$old_net ne $new_net} {
   lappend ::eco_touched_nets [$old_net getName] [$new_net getName]
   $cfg_input disconnect
   $cfg_input connect $new_net
-  utl::info FLW 972 "cfg clock mux scan input moved from [$old_net getName] to [$new_net getName]."
+  utl::info FLW 900 "cfg clock mux scan input moved from [$old_net getName] to [$new_net getName]."
 
   # Buffers left without a load
   set net $old_net

@@ -24,7 +24,15 @@ if {[catch {repair_timing_helper -hold} message]} {
 }
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Root edits
+# The repair buffers the reset synchronizer outputs and scan_clk as data,
+# and both edits undo what it did at the root (eco_root.tcl,
+# eco_scan_clock.tcl). Made on the routed top of run 09 by the ECO stage,
+# they cost a detailed route of their own there.
 global_route -start_incremental
+set ::eco_touched_nets {}
+source flow/msl_top/eco_root.tcl
+source flow/msl_top/eco_scan_clock.tcl
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 estimate_parasitics -global_routing
