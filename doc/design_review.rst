@@ -324,13 +324,15 @@ or the reason for none, and the test or run that covers it.
        input seven HB4xp67 stages (about 700 ps at SS) that flat timing
        does not need, and flat setup misses by 143 to 215 ps.
      - serious
-     - Open. One reference must serve both levels: either the views are
-       written with ideal lane clocks, so that the lane arcs count from
-       the register mean as flat timing does, or the constraints name the
-       partition's clock pin as the reference and flat timing follows.
-       ``port_hold.tcl`` must also size each corner's shortfall with that
-       corner's stage delay.
-     - run 08, flat timing and sessions on the top's tree database
+     - The partition's views are written with ideal lane clocks
+       (flow/common/write_views.tcl), so that the lane arcs count as flat
+       timing counts them: at ``lane_rx_data[49]`` at SS, hold 122.4 ps
+       and setup -73.4 ps become -97.9 ps and 128.4 ps. The top's lane
+       stages follow on its next build. ``port_hold.tcl`` still sizes the
+       slow corner's shortfall with the fast corner's stage delay, which
+       is open.
+     - run 08, flat timing and sessions on the top's tree database; a
+       view of the routed partition written with the change
    * - R33
      - The top's core port registers spread over 171 ps after routing
        (203 of 1,141 more than 42.7 ps from the register mean), 197 of
