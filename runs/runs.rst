@@ -23,9 +23,11 @@ run  level              stage        WNS (ps)   TNS (ns)  hold     overflow   DR
 07   msl_top            tree, GRT    +3.8       0         +5.0     639        n/a   n/r           07-top-tree-route
 08   msl_section        ECO, signoff +58.9      0         +1.7     0          0     2,144         08-eco-top-route
 08   msl_top            detail route -341.0     -1.4      -37.8    0          0     n/r           08-eco-top-route
+09   msl_top            ECO trial    n/r        n/r       n/r      n/a        1,447 n/r           09-top-diagnosis-eco-trial
 ==== ================== ============ ========== ========= ======== ========== ===== ============= ===================
 
 Placed figures are with ideal clocks, so hold is not judged there. "n/r"
 marks a figure the run did not report. The top's row of run 08 gives
 setup (endpoint TNS) and hold after the repair on global-route parasitics;
-DRC is the detailed router's marker count.
+DRC is the detailed router's marker count; run 09's is after the second
+iteration of the ECO trial's route, which stopped in its third.
