@@ -17,7 +17,10 @@ are in [doc/integration.rst](doc/integration.rst).
 ## Status
 
 The design is **not signed off** as a whole. The partition is signed off;
-the top is not. The RTL is frozen at commit `f42979f`.
+the top is not. The RTL was frozen at commit `f42979f`; one change has
+been made since, at commit `59878bf`, because the top's gate-level tests
+failed from the all-ones start (review R30 in
+[doc/design_review.rst](doc/design_review.rst)).
 
 Closed: the specification, interface description and review table; the
 model check of the calendar switchover; the RTL of both levels; the
@@ -30,21 +33,40 @@ msl_section` with 26 checks passing (run 08, commits `910b3e9` and
 `4a3829f`), and its own targets and scan shift simulation pass on the
 same database.
 
-Open: the top. With the partition-to-SRAM channel at 12 um it routes
-globally without overflow, detailed routing reached 0 markers, and it has
-a GDS (run 08). Its first whole sign-off run (run 08, `signoff run
-signoff/msl_top.toml`) ends `SIGNOFF FAIL msl_top`: slack (setup -210 ps at SS,
-hold -128 ps at FF), electrical (the scan-enable net is unbuffered,
-because the top's routed-database ECO was not run), clocks (port-register
-skew and clock-pin slew), gate-level simulation (every test fails from
-the all-ones start), rtl and equiv (the partitions' scan pins and 252
-demapper registers), structure, crossings, constrained and sdc entries
-stay open. The own target check finds hold buffers at 14.34% of the top's
-cell area (limit 10%) and scheduled pins up to 77.6 ps from plan (limit
-15); flat timing stops on unloaded port drivers, a fault of the script.
-The top's 26 scan chains pass the shift simulation on its routed netlist.
-`signoff/pending` lists each open item with its figure or
-reason; `runs/runs.rst` holds the run records.
+Open: the top. It routes without overflow and to 0 markers and has a GDS
+(run 08). Its first whole sign-off run (run 08, `signoff run
+signoff/msl_top.toml`) ends `SIGNOFF FAIL msl_top`. Run 09 read the
+causes on that layout and mended what the configuration and the flow can
+mend. None of it has been routed yet.
+
+The table below gives each open sign-off check of the top with its run 08
+figure and the state of its fix.
+
+| check | run 08 | cause and state |
+|---|---|---|
+| slack, setup | -210 ps at SS, 163 endpoints | Status reads into `cfg_rdata` cross from the core registers to a cfg tree that leads them by about 150 ps, and the same crossing holds short copies that miss hold, so the read path must shorten. Open. |
+| slack, hold | -128 ps at FF in func, -284 ps in shift | In shift the scan clock reached the cfg clock mux 400 ps late. The flow now mends it after global routing. |
+| clocks | port registers spread over 171 ps (limit 42.7 ps), 266 clock pins over 60 ps of slew | The tree stage now gives port registers leaves of their own, which puts all of them within 42.7 ps on run 08's placement. The router's detour of one branch and the slew of routed leaves remain open. |
+| electrical | scan-enable net unbuffered | The top's ECO stage buffers it. Its trial on the routed top stopped in detailed routing. |
+| gatesim, rtl | every test fails from the all-ones start; 252 registers paired wrongly | Mended in the RTL (review R30) and in the top's synthesis settings, for the next build. |
+
+The configuration entries that run 08 found missing (structure,
+crossings, equiv, sdc and constrained) now pass on its build with
+`--only`.
+
+On run 08's top, flat timing across the hierarchy misses setup at SS by
+255 ps (7,842 endpoints). Most of them are receive lane inputs behind
+about 700 ps of hold stages that the partition's timing views asked for
+(review R32), and the views are now written with ideal lane clocks. Flat
+hold misses by 128 ps at FF in func and by 195 ps in shift. Core skew
+across the hierarchy is 602.9 ps against 100 ps (231.2 ps without the
+root registers), and hold buffers take 14.34% of the top's cell area
+against 10%. The top's 26 scan chains pass the shift simulation on its
+routed netlist. `signoff/pending` lists each open item with its figure or
+reason, and `runs/runs.rst` holds the run records.
+
+The next build of the top, with all of the above, was started after run 09
+and had not reached routing when these figures were written.
 
 The table below compares each target of the specification with the latest
 measured figure, and names the run that produced it.
@@ -62,13 +84,14 @@ measured figure, and names the run that produced it.
 | hold buffers | under 8% partition, 10% top | partition 6.62%, top 14.34% of cell area (missed) | 08 |
 | lane clock skew and insertion | 80 ps, 350 ps | tx 7.5 ps at 125 to 132 ps, rx 11.2 ps at 235 to 246 ps (extracted) | 08 |
 | scheduled SRAM and partition clock pins | within 15 ps of plan | up to 3.3 ps on placement parasitics, up to 77.6 ps on the routed top (missed) | 08 |
-| core and cfg insertion | 595 ps, 715 ps | core register mean 520.6 ps, cfg register mean 558.1 ps (top tree, placement parasitics); latest sink not yet measured | 08 |
-| core skew across the hierarchy | 100 ps | not measured: top not routed | open |
+| core and cfg insertion | 595 ps, 715 ps | core 655.8 ps (missed), cfg 670.6 ps (routed top, flat clock check) | 08, measured in 09 |
+| core skew across the hierarchy | 100 ps | 602.9 ps among 23,297 unscheduled sinks, 231.2 ps without the root registers (missed) | 08, measured in 09 |
 | top routing | no overflow, no markers | global route without overflow, detailed route 0 markers after 7 iterations | 08 |
 | static IR drop | 3% (2% top, 1% partition) | partition within its limit (sign-off ir PASS) | 08 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | 06, CI |
 | mutants | 26 of 30 and 14 of 20 | partition passes its bars (sign-off), top 30 and 20 | 08, commit `55341b1` |
-| sign-off, both levels, func and shift | SIGNOFF PASS | partition PASS; top not signed off (first whole run, run 08) | 08 |
+| sign-off, both levels, func and shift | SIGNOFF PASS | partition PASS; top not signed off (first whole run, run 08; causes read in run 09) | 08, 09 |
+| flat timing across the hierarchy | setup at SS, hold at FF, both modes | setup -255.0 ps func; hold -128.1 ps func, -195.3 ps shift (missed) | 08, measured in 09 |
 
 ## Tools
 
