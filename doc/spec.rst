@@ -35,6 +35,16 @@ sizing parameter, and every partition uses the same value.
 
 The RTL is frozen at commit ``f42979f``. A later change must give its
 reason from a report, a review or a failing test, and is listed here.
+One change has been made since:
+
+========= ================ ===================================================
+commit    module           reason
+========= ================ ===================================================
+59878bf   msl_clock_reset  every gate-level test of the top failed from the
+                           all-ones start (review R30); the core reset is held
+                           through the first cfg_clk edge after a divider stop
+                           (section 2.3)
+========= ================ ===================================================
 
 1.1 Rates
 ---------
