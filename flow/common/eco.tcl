@@ -170,11 +170,11 @@ proc route_changes {block before output} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
                          -output_maze $::env(RESULTS_DIR)/maze.log {*}$route_args -verbose 1} message]
-    set output [utl::teeStringEnd]
+    set route_log [utl::teeStringEnd]
     if {!$failed} {
       break
     }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
     if {[llength $pins] == 0 || $attempt == 2} {
       error $message
     }
