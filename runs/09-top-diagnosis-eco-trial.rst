@@ -160,11 +160,22 @@ leaf wires loaded the tree, the register mean moved from 520.6 to 590.6 ps
 and 547 port registers were over. The detour of the routed branch is not
 addressed yet.
 
+Next build
+----------
+
+The next build was started with ``make cts-top NUM_CORES=8`` on the
+committed flow. The changes to the ECO stage reran the partition's ECO, at
+the 8 threads of run 08: it added the same 111 stages at 109 ports, routed
+to 0 markers, and wrote a routed database bit for bit equal to run 08's
+(``5_route.odb``, md5 ``59494a44``). Its GDS has the same geometry as run
+08's (klayout ``LayoutDiff``; the files differ only in their dates), so
+the partition's sign-off of run 08 stands. The views were then written
+again with ideal lane clocks, and the top went on from synthesis.
+
 Not done
 --------
 
 The top was not routed again and has no new sign-off run: its figures in
 the README remain those of run 08. The RTL change of review R30 and the
 synthesis setting for the register arrays reach the layout only with the
-next build, which was started after this run (partition ECO again at
-8 threads, views with ideal lane clocks, then the top from synthesis).
+next build.
