@@ -170,12 +170,35 @@ to 0 markers, and wrote a routed database bit for bit equal to run 08's
 (``5_route.odb``, md5 ``59494a44``). Its GDS has the same geometry as run
 08's (klayout ``LayoutDiff``; the files differ only in their dates), so
 the partition's sign-off of run 08 stands. The views were then written
-again with ideal lane clocks, and the top went on from synthesis.
+again with ideal lane clocks, and the top went on from synthesis of the
+mended RTL through its tree stage (stopped there with this session):
+
+.. code-block:: text
+
+   [INFO FLW-0906] 1221 port registers on 87 leaves of their own, 2 emptied leaves removed; before delay stages they arrive from 401.1 to 556.1 ps.
+   [INFO FLW-0907] Port registers at 496.0 to 556.5 ps, 17 more than 42.7 ps from the register mean 512.3 ps.
+   [INFO FLW-0952] Added 777 hold stages at input ports.
+   [INFO RSZ-0032] Inserted 3701 hold buffers.
+
+========================================= ============ ============
+tree stage, placement parasitics          run 08       next build
+========================================= ============ ============
+port registers over 42.7 ps from the mean 91           17
+port hold stages                          4,164        777
+hold buffers after the tree               3,427        3,701
+scheduled pins, worst miss of plan        3.3 ps       2.3 ps
+setup after the repair, SS                n/r          -123.0 ps, 2 endpoints
+========================================= ============ ============
+
+The port stages fell with the views written with ideal lane clocks. The
+17 late port registers lie in groups for which no earlier tree buffer was
+found, and the two setup endpoints are the core reset synchronizer's,
+whose paths the edits after global routing shorten.
 
 Not done
 --------
 
-The top was not routed again and has no new sign-off run: its figures in
-the README remain those of run 08. The RTL change of review R30 and the
+The top of the next build was not routed, and the top has no new sign-off
+run: its figures in the README remain those of run 08. The RTL change of review R30 and the
 synthesis setting for the register arrays reach the layout only with the
 next build.

@@ -66,7 +66,11 @@ routed netlist. `signoff/pending` lists each open item with its figure or
 reason, and `runs/runs.rst` holds the run records.
 
 The next build of the top, with all of the above, was started after run 09
-and had not reached routing when these figures were written.
+and reached the end of its tree stage: 17 of 1,221 port registers lie
+more than 42.7 ps from the register mean (91 in run 08), and the input
+ports take 777 hold stages (4,164 in run 08). It has not been routed.
+The partition's ECO, rerun by that build, gave run 08's routed database
+bit for bit, so the partition's sign-off stands.
 
 The table below compares each target of the specification with the latest
 measured figure, and names the run that produced it.
