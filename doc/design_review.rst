@@ -346,3 +346,23 @@ or the reason for none, and the test or run that covers it.
        open.
      - run 08, the routed top's arrivals at SS; trial of the tree stage on
        run 08's placement
+   * - R34
+     - Reads of the registers held in the core (SWITCH, STATUS, EVENTS,
+       SKEW, RX_OH, RX_MGMT, CRC_COUNT) ran from the status registers
+       through the read multiplexer into ``cfg_rdata`` in one core period,
+       with the cfg tree about 150 ps ahead of the core registers, and
+       missed setup by 210.5 ps at SS in func on the routed top of run 08.
+       Short paths of the same crossing missed hold, so no clock offset
+       could mend both.
+     - serious
+     - The core words have their own multiplexer into a ``core_clk``
+       register beside the slave, loaded at the core edge in the middle of
+       the sampling cycle, and ``cfg_rdata`` takes either it or the cfg
+       multiplexer. Each path fits one core period with no timing
+       exception, and the read latency is unchanged (section 9.1). An
+       assertion checks that the read address holds from the handshake
+       through the sampling cycle.
+     - msl_cfg_regs unit testbench (a STATUS that counts core cycles reads
+       the first core cycle of the sampling cycle, and the address changes
+       after each handshake); top bench, 11 of 11 runs; timing on the next
+       routed top

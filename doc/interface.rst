@@ -345,6 +345,23 @@ register. A write or read whose address handshake falls on the first
 ``cfg_clk`` rising edge after ``rst_cfg_n`` is asserted is abandoned and
 gets no response.
 
+The table below shows a read at the shortest latency, in ``cfg_clk``
+cycles. The handshake is in cycle 1, and the register is sampled in cycle
+3.
+
+=============== ==== ==== ==== ==== ====
+cycle           0    1    2    3    4
+=============== ==== ==== ==== ==== ====
+cfg_arvalid     1    1    0    0    0
+cfg_arready     0    1    0    0    0
+cfg_rvalid      0    0    0    0    1
+=============== ==== ==== ==== ==== ====
+
+A register of the configuration domain is returned as it stands in the
+sampling cycle. A register held in the core (SWITCH, STATUS, EVENTS, SKEW,
+RX_OH, RX_MGMT and CRC_COUNT) is returned as it stands in the first core
+cycle of the sampling cycle, which is a divider phase 0 cycle.
+
 The values of registers and the effect of writes are those of the order in
 which transfers are accepted. A write and a read accepted in the same cycle
 act write first, so the read returns the new value. A read accepted before

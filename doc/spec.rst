@@ -35,16 +35,22 @@ sizing parameter, and every partition uses the same value.
 
 The RTL is frozen at commit ``f42979f``. A later change must give its
 reason from a report, a review or a failing test, and is listed here.
-One change has been made since:
+Two changes have been made since:
 
-========= ================ ===================================================
-commit    module           reason
-========= ================ ===================================================
-59878bf   msl_clock_reset  every gate-level test of the top failed from the
-                           all-ones start (review R30); the core reset is held
-                           through the first cfg_clk edge after a divider stop
-                           (section 2.3)
-========= ================ ===================================================
+=========== ================ ===================================================
+commit      module           reason
+=========== ================ ===================================================
+59878bf     msl_clock_reset  every gate-level test of the top failed from the
+                             all-ones start (review R30); the core reset is held
+                             through the first cfg_clk edge after a divider stop
+                             (section 2.3)
+this change msl_cfg_regs,    run 08's report: setup -210.5 ps at SS func on
+            msl_top          status reads into cfg_rdata, where the same
+                             crossing's short copies miss hold, so no clock
+                             offset mends both. The core-domain words are
+                             registered on core_clk beside the slave (review
+                             R34, section 9.1).
+=========== ================ ===================================================
 
 1.1 Rates
 ---------
@@ -1029,7 +1035,8 @@ together one cycle after both valids are seen. The write honours
 until ``cfg_bready``. A read is accepted with ``cfg_arready`` one cycle
 after ``cfg_arvalid`` is seen, when no earlier read is in progress. It
 samples the register two cycles after its handshake and is answered with
-``cfg_rvalid``, which holds until ``cfg_rready``.
+``cfg_rvalid``, which rises three ``cfg_clk`` cycles after the handshake
+cycle and holds until ``cfg_rready``.
 
 A read accepted in the same cycle as a write therefore returns the new
 value. A write waits while a read accepted in the two cycles before is
@@ -1037,6 +1044,20 @@ still to be sampled, so results follow the order of acceptance. An address
 that is not in the map answers SLVERR (2'b10), reads as 0 and ignores
 writes. Every other access answers OKAY, and a write to a read-only
 register has no effect.
+
+The registers held in the core domain (SWITCH, STATUS, EVENTS, SKEW, RX_OH,
+RX_MGMT and CRC_COUNT) are read through a ``core_clk`` register beside the
+slave. It takes the word that ``read_word_q`` addresses at the core edge in
+the middle of the sampling cycle, and ``cfg_rdata`` takes either this
+register or the multiplexer of the cfg registers and maps at the end of
+that cycle. A read of a core register therefore returns its value in the
+first core cycle of the sampling cycle (divider phase 0). Each path of a
+read fits one core period by its structure, with no timing exception. The
+paths run from ``read_word_q`` to the core read register, from the status
+registers to the core read register, and from the core read register to
+``cfg_rdata``. ``read_word_q`` loads only while no read is in progress, so
+it holds from the handshake through the sampling cycle, and an assertion in
+msl_cfg_regs checks this.
 
 9.2 Register map
 ----------------

@@ -7,6 +7,8 @@ module msl_cfg_regs
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         core_clk,
+  input  logic         divider_phase,
 
   // AXI4-Lite slave
   input  logic         cfg_awvalid,
@@ -138,6 +140,9 @@ module msl_cfg_regs
   logic        read_load_q;
   logic        read_response_q;
   logic [9:0]  read_word_q;
+  logic        read_in_core;
+  logic [31:0] core_read_value;
+  logic [31:0] core_read_q;
 
   logic [1:0]  control_q;
   logic [7:0]  group_q;
@@ -353,7 +358,7 @@ module msl_cfg_regs
   assign cfg_arready = read_accept_q;
   assign cfg_rvalid  = read_response_q;
 
-  // Read value
+  // Read value of the cfg registers and maps
   assign read_decode = decode(read_word_q);
   assign map_value   = {27'd0, map_rows[read_decode.map][read_decode.entry]};
 
@@ -367,22 +372,49 @@ module msl_cfg_regs
         WORD_CONTROL:    read_value = {30'd0, control_q};
         WORD_GROUP:      read_value = {24'd0, group_q};
         WORD_SPACING:    read_value = {22'd0, spacing_q};
-        WORD_SWITCH:     read_value = {29'd0, rx_calendar, tx_calendar, switch_pending};
-        WORD_STATUS:     read_value = status;
-        WORD_EVENTS:     read_value = {19'd0, events};
         WORD_IRQ_ENABLE: read_value = {19'd0, irq_enable_q};
-        WORD_SKEW:       read_value = {23'd0, skew};
         WORD_TX_MGMT:    read_value = {16'd0, tx_mgmt_q};
         default: begin
           case (read_word_q[9:3])
-            BLOCK_PHY:       read_value = {24'd0, phy_q[read_word_q[2:0]]};
-            BLOCK_RX_OH:     read_value = {16'd0, rx_oh[16*read_word_q[2:0] +: 16]};
-            BLOCK_RX_MGMT:   read_value = {16'd0, rx_mgmt[16*read_word_q[2:0] +: 16]};
-            BLOCK_CRC_COUNT: read_value = {16'd0, crc_count[16*read_word_q[2:0] +: 16]};
-            default:         read_value = 32'd0;
+            BLOCK_PHY: read_value = {24'd0, phy_q[read_word_q[2:0]]};
+            default:   read_value = 32'd0;
           endcase
         end
       endcase
+    end
+  end
+
+  // Read value of the core registers
+  assign read_in_core = read_word_q == WORD_SWITCH
+                     || read_word_q == WORD_STATUS
+                     || read_word_q == WORD_EVENTS
+                     || read_word_q == WORD_SKEW
+                     || (read_word_q[9:3] >= BLOCK_RX_OH && read_word_q[9:3] <= BLOCK_CRC_COUNT);
+
+  always_comb begin
+    case (read_word_q[9:3])
+      BLOCK_RX_OH:     core_read_value = {16'd0, rx_oh[16*read_word_q[2:0] +: 16]};
+      BLOCK_RX_MGMT:   core_read_value = {16'd0, rx_mgmt[16*read_word_q[2:0] +: 16]};
+      BLOCK_CRC_COUNT: core_read_value = {16'd0, crc_count[16*read_word_q[2:0] +: 16]};
+      default: begin
+        case (read_word_q[2:0])
+          WORD_SWITCH[2:0]: core_read_value = {29'd0, rx_calendar, tx_calendar, switch_pending};
+          WORD_STATUS[2:0]: core_read_value = status;
+          WORD_EVENTS[2:0]: core_read_value = {19'd0, events};
+          default:          core_read_value = {23'd0, skew};
+        endcase
+      end
+    endcase
+  end
+
+  // Core read register
+  // Loaded only on the core edge between two cfg_clk edges, so that
+  // cfg_rdata never samples it on an edge that changes it. read_word_q holds
+  // from the read's acceptance until its response, so the load in the
+  // sampling cycle sees the read's own address.
+  always_ff @(posedge core_clk) begin
+    if (!divider_phase) begin
+      core_read_q <= core_read_value;
     end
   end
 
@@ -391,7 +423,7 @@ module msl_cfg_regs
       cfg_rdata <= 32'd0;
       cfg_rresp <= RESP_OKAY;
     end else if (read_load_q) begin
-      cfg_rdata <= read_value;
+      cfg_rdata <= read_in_core ? core_read_q : read_value;
       cfg_rresp <= read_decode.mapped ? RESP_OKAY : RESP_SLVERR;
     end
   end
@@ -414,8 +446,15 @@ module msl_cfg_regs
     end
   end
 
+  // The core read register samples read_word_q in the sampling cycle
+  logic [9:0] checked_word;
+  always @(posedge clk) begin
+    checked_word <= read_word_q;
+  end
+
   always @(posedge clk) begin
     if (checks_on && rst_n) begin
+      assert (!((read_wait_q || read_load_q) && read_word_q != checked_word));
       assert (!(write_accept_q && write_response_q));
       assert (32'(read_accept_q) + 32'(read_wait_q) + 32'(read_load_q) + 32'(read_response_q) <= 1);
       assert (!(read_accept_q && !cfg_arvalid));

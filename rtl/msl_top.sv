@@ -244,6 +244,8 @@ module msl_top
     .clk            (cfg_clock),
     .rst_n          (cfg_rst_n),
     .scan_en        (scan_en),
+    .core_clk       (core_clock),
+    .divider_phase  (divider_phase),
     .cfg_awvalid    (cfg_awvalid),
     .cfg_awready    (cfg_awready),
     .cfg_awaddr     (cfg_awaddr),

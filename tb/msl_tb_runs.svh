@@ -645,8 +645,11 @@
       drain_count[paused]    = 0;
       drain_counting[paused] = 1'b1;
 
-      // With the router at 2 cycles the flush starts within a few cycles of
-      // the stop, so this read lands in it and every section is not ready.
+      // With the router at 2 cycles STATUS shows the flush from 10 core
+      // cycles after the write for at least the 8 cycles of ctl_tx_flush.
+      // A read that starts 6 cycles after the write is sampled 4 cycles into
+      // it, while no section is ready.
+      wait_core(6);
       axi_read(ADDR_STATUS, status);
       if (status[24:16] != 9'h0)
         fail($sformatf("STATUS %h during the flush, expected transmit ready and running 0", status));

@@ -7,7 +7,9 @@ module msl_cfg_regs_tb;
 
   import msl_pkg::*;
 
+  logic         core_clk = 1'b0;
   logic         clk = 1'b0;
+  logic         divider_phase = 1'b0;
   logic         rst_n = 1'b0;
   logic         cfg_awvalid = 1'b0;
   logic         cfg_awready;
@@ -53,6 +55,7 @@ module msl_cfg_regs_tb;
   logic [127:0] rx_oh;
   logic [127:0] rx_mgmt;
   logic [127:0] crc_count;
+  logic         status_counting = 1'b0;
 
   int passed = 0;
   int failed = 0;
@@ -66,7 +69,19 @@ module msl_cfg_regs_tb;
     end
   endtask
 
-  always #853 clk = !clk;
+  // Core clock, divider and phase copy as in the top
+  always #427 core_clk = !core_clk;
+
+  always @(posedge core_clk) begin
+    clk           <= !clk;
+    divider_phase <= clk;
+  end
+
+  always @(posedge core_clk) begin
+    if (status_counting) begin
+      status <= status + 32'd1;
+    end
+  end
 
   for (genvar s = 0; s < SECTIONS; s++) begin : g_images
     assign rx_oh[16*s +: 16]     = 16'(16'h1100 * s + 16'h0022);
@@ -78,6 +93,8 @@ module msl_cfg_regs_tb;
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (1'b0),
+    .core_clk       (core_clk),
+    .divider_phase  (divider_phase),
     .cfg_awvalid    (cfg_awvalid),
     .cfg_awready    (cfg_awready),
     .cfg_awaddr     (cfg_awaddr),
@@ -169,6 +186,7 @@ module msl_cfg_regs_tb;
     do @(posedge clk); while (!cfg_arready);
     @(negedge clk);
     cfg_arvalid = 1'b0;
+    cfg_araddr  = ~address;
     while (!cfg_rvalid) @(negedge clk);
     data     = cfg_rdata;
     response = cfg_rresp;
@@ -192,6 +210,7 @@ module msl_cfg_regs_tb;
 
   logic [1:0]  response;
   logic [31:0] data;
+  logic [31:0] expected;
   int          count;
 
   initial begin
@@ -368,6 +387,29 @@ module msl_cfg_regs_tb;
     cfg_rready = 1'b0;
     cfg_bready = 1'b0;
     read_expect(12'h008, 32'hA5, 2'b00);
+
+    // A core word is taken at the core edge in the middle of the cfg cycle
+    // two after the handshake, so it returns the value of that cycle's first
+    // core cycle. STATUS counts core cycles here.
+    status_counting = 1'b1;
+    for (int trial = 0; trial < 4; trial++) begin
+      repeat (trial) @(negedge clk);
+      @(negedge clk);
+      cfg_arvalid = 1'b1;
+      cfg_araddr  = 12'h014;
+      cfg_rready  = 1'b1;
+      do @(posedge clk); while (!cfg_arready);
+      @(negedge core_clk);
+      expected = status + 32'd2;
+      @(negedge clk);
+      cfg_arvalid = 1'b0;
+      while (!cfg_rvalid) @(negedge clk);
+      check(cfg_rdata == expected, $sformatf("STATUS read %08h, expected %08h from the sampling cycle",
+                                             cfg_rdata, expected));
+      @(negedge clk);
+      cfg_rready = 1'b0;
+    end
+    status_counting = 1'b0;
 
     // Reset in mid-transfer, then a write in the first cycle after it
     @(negedge clk);
