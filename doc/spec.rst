@@ -44,7 +44,7 @@ commit      module           reason
                              all-ones start (review R30); the core reset is held
                              through the first cfg_clk edge after a divider stop
                              (section 2.3)
-this change msl_cfg_regs,    run 08's report: setup -210.5 ps at SS func on
+6a70eb6     msl_cfg_regs,    run 08's report: setup -210.5 ps at SS func on
             msl_top          status reads into cfg_rdata, where the same
                              crossing's short copies miss hold, so no clock
                              offset mends both. The core-domain words are
