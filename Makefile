@@ -156,7 +156,7 @@ endef
 
 COMMON_SYNTH     := $(RTL_FILES) flow/common/config.mk
 COMMON_FLOORPLAN := flow/common/scan_swap.tcl
-COMMON_PLACE     := flow/common/scan_stitch.tcl
+COMMON_PLACE     := flow/common/scan_stitch.tcl flow/common/scan_enable.tcl
 COMMON_CTS       := flow/common/cts_tree.tcl flow/common/post_cts.tcl flow/common/port_hold.tcl
 COMMON_ROUTE     := flow/common/route_markers.tcl
 COMMON_FINAL     := flow/common/pin_width.tcl

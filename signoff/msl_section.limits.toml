@@ -42,3 +42,9 @@ uncertainty_ns = [0.008, 0.150]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# Outline at RTL freeze: 34.56 x 99.36 um, the 1:3 partition at 58% starting
+# utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3434.0

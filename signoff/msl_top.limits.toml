@@ -79,3 +79,9 @@ min = 5.33
 [[goal]]
 figure = "bench_rx_blocks_per_cycle"
 min = 5.33
+
+# Outline at RTL freeze: the partition row, two SRAM rows at their own pitch
+# with channels of at most 12 um, and the north and west bands
+[[goal]]
+figure = "die_area_um2"
+max = 99000.0

@@ -45,6 +45,7 @@ export POST_FLOORPLAN_TCL        = flow/common/scan_swap.tcl
 # Placement
 # ----------------------------------------------------------------------------
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/common/scan_stitch.tcl
+export POST_RESIZE_TCL           = flow/common/scan_enable.tcl
 export PLACE_DENSITY_LB_ADDON    = 0.20
 
 # A clock mux select is a port ahead of the -reference_pin of the port

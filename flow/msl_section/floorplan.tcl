@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan.tcl : msl_section die and core from synthesized area
+# floorplan.tcl : msl_section die and core at the frozen outline
 # ============================================================================
 
 set db    [ord::get_db]
@@ -24,18 +24,12 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Core and die
 # ----------------------------------------------------------------------------
-# Width is a whole number of sites and height a whole number of rows. The
-# margin of four rows holds the pins and keeps cells off the die edge.
-set site_width  0.054
-set row_height  0.270
+# The outline is fixed at the RTL freeze (34.56 x 99.36 um, 1:3 at 58%
+# starting utilization), since the top's floorplan rests on it. The margin
+# of four rows holds the pins and keeps cells off the die edge.
 set margin      1.080
-
-set core_area   [expr {$cell_area * 100.0 / $::env(CORE_UTILIZATION)}]
-set core_width  [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}]
-set core_height [expr {$core_width * $::env(CORE_ASPECT_RATIO)}]
-set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-
+set core_width  32.400
+set core_height 97.200
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
 
@@ -44,5 +38,6 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
                         [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 unset ::env(CORE_UTILIZATION)
 
-utl::info FLW 921 [format "Cells %.1f um2 after scan, core %.3f x %.3f um, die %.3f x %.3f um" \
-                     $cell_area $core_width $core_height $die_width $die_height]
+set utilization [expr {100.0 * $cell_area / ($core_width * $core_height)}]
+utl::info FLW 921 [format "Cells %.1f um2 after scan, core %.3f x %.3f um (%.1f%% utilization), die %.3f x %.3f um" \
+                     $cell_area $core_width $core_height $utilization $die_width $die_height]
