@@ -224,7 +224,8 @@ $(msl_section_DIR)/views.done: $(msl_section_DIR)/views.hash $(msl_section_DIR)/
 # settings, in under 8 minutes (trial placement of run 08).
 # The repair after global routing is the flow's own, run from
 # flow/msl_top/global_route.tcl so that hold may use delay cells.
-msl_top_ROUTE_ARGS := SKIP_INCREMENTAL_REPAIR=1 POST_GLOBAL_ROUTE_TCL=flow/msl_top/global_route.tcl
+msl_top_ROUTE_ARGS := SKIP_INCREMENTAL_REPAIR=1 PRE_GLOBAL_ROUTE_TCL=flow/msl_top/clock_routing.tcl \
+                      POST_GLOBAL_ROUTE_TCL=flow/msl_top/global_route.tcl
 
 $(eval $(call level_flow,msl_top))
 
@@ -240,7 +241,7 @@ $(eval $(call stage_inputs,msl_top/report,$(FLOW_DIR)/msl_top/place.hash, \
   flow/common/report_place.tcl,))
 $(eval $(call stage_inputs,msl_top/cts,$(FLOW_DIR)/msl_top/place.hash, \
   $(COMMON_CTS) flow/msl_top/cts_macros.tcl flow/msl_top/clock_schedule.tcl,))
-$(eval $(call stage_inputs,msl_top/route,$(FLOW_DIR)/msl_top/cts.hash,$(COMMON_ROUTE) flow/msl_top/global_route.tcl \
+$(eval $(call stage_inputs,msl_top/route,$(FLOW_DIR)/msl_top/cts.hash,$(COMMON_ROUTE) flow/msl_top/global_route.tcl flow/msl_top/clock_routing.tcl \
   flow/msl_top/eco_root.tcl flow/msl_top/eco_scan_clock.tcl,))
 # Clock pins over 50 ps of slew at TT (the limit is 60) get a leaf buffer
 # of their own, from a measurement at TT in a session of its own. With

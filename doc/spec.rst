@@ -1562,7 +1562,17 @@ top port bit        partition port    chain
 A partition's chains run south through the west half of its flops and back
 north through the east half, so both ends lie near its scan ports on the
 north side. The top joins them to ``scan_in`` and ``scan_out`` on the west
-edge.
+edge. The top's own two chains run east through the north half of their
+flops and back west through the south half, so that they start and end
+near the west edge.
+
+In functional mode the scan ports carry no data, because ``scan_en`` holds
+every flop on its D input and no receiver samples ``scan_out``. Each scan
+port is then timed on its chain's clock with the whole period as its
+budget (input and output delays of 0), which keeps a setup and a hold
+check on the wire from the far partitions to the west edge without the
+interface shares of section 11.7. In shift mode they have 40% of the scan
+period, as every other port.
 
 16 Verification
 ===============

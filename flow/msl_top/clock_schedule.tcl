@@ -375,11 +375,11 @@ set register_mean [mean_arrival]
 # Sign-off holds every register on a port path to within 5% of the period
 # (42.7 ps) of the register mean. The tree builder spread them over 70 ps
 # after the tree and 171 ps after routing (run 08, 203 of 1,141 over), most
-# of them on one branch. Each group of port registers within about 25 um
-# gets a leaf of its own, and a driver beside the nearest register tree
-# buffer that leads the mean by 40 ps, so that the tree itself takes only
-# one short load. Delay stages then bring the group's mean arrival to the
-# register mean.
+# of them on one branch. Each group of up to 16 port registers within
+# about 25 um gets a leaf of its own, small for clock-pin slew, and a
+# driver beside the nearest register tree buffer that leads the mean by
+# 40 ps, so that the tree itself takes only one short load. Delay stages
+# then bring the group's mean arrival to the register mean.
 proc group_arrival {pins} {
   set total 0.0
   foreach iterm $pins {
@@ -449,8 +449,8 @@ proc nearest_tap {taps location latest} {
 set port_groups {}
 set count 0
 dict for {cell pins} $groups {
-  for {set first 0} {$first < [llength $pins]} {incr first 24} {
-    set members [lrange $pins $first [expr {$first + 23}]]
+  for {set first 0} {$first < [llength $pins]} {incr first 16} {
+    set members [lrange $pins $first [expr {$first + 15}]]
     set sum_x 0.0
     set sum_y 0.0
     foreach iterm $members {

@@ -67,16 +67,22 @@ export SECTION_INSERTION         = $(SECTION_VIEWS)/msl_section_slow.insertion
 # for 0.10 um2, against 13 ps for BUFx2's 0.07 um2.
 export PORT_HOLD_MASTER          = HB4xp67_ASAP7_75t_L
 export PORT_HOLD_STAGE_PS        = 30
+# The top's registers are spread thinly, and leaves of 30 sinks within
+# 60 um spanned up to 140 um and reached 250 ps of clock-pin slew at TT
+# on the routed top (limit 60, run 08). Leaves of 20 within 40 um.
 export CTS_ARGS                  = -sink_clustering_enable -repair_clock_nets \
-                                   -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+                                   -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
                                    -root_buf BUFx12f_ASAP7_75t_L \
                                    -buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L"
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
+# Clock nets route on M5 to M7, the layers that the tree is estimated on,
+# and the branches above the leaves with double spacing (clock_routing.tcl).
 export MIN_ROUTING_LAYER         = M2
 export MAX_ROUTING_LAYER         = M7
+export MIN_CLK_ROUTING_LAYER     = M5
 
 # ----------------------------------------------------------------------------
 # Final report

@@ -5,6 +5,80 @@
 source flow/common/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------
+# Top chains
+# ----------------------------------------------------------------------------
+# The shared order ends both chains near the north edge, while the top's
+# scan ports are on the west edge. Chains 0 and 1 are stitched again, east
+# through the north half of their flops in strips that alternate direction
+# and back west through the south half, so that both ends lie near the
+# west edge.
+set strip_width [expr {5.0 * [$block getDbUnitsPerMicron]}]
+
+proc strip_order {flops strip_width westward} {
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    lappend keyed [list [expr {int($x / $strip_width)}] $y $inst]
+  }
+  set strips [lsort -integer -unique [lmap item $keyed {lindex $item 0}]]
+  if {$westward} {
+    set strips [lreverse $strips]
+  }
+  set result {}
+  set southward 0
+  foreach strip $strips {
+    set members [lsearch -all -inline -exact -integer -index 0 $keyed $strip]
+    lappend result {*}[lsort -integer -index 1 [expr {$southward ? "-decreasing" : "-increasing"}] $members]
+    set southward [expr {!$southward}]
+  }
+  return [lmap item $result {lindex $item 2}]
+}
+
+foreach index {0 1} {
+  set flops [dict get $chain_flops $index]
+  set ys [lsort -integer [lmap inst $flops {lindex [$inst getLocation] 1}]]
+  set middle [lindex $ys [expr {[llength $ys] / 2}]]
+  set north {}
+  set south {}
+  foreach inst $flops {
+    if {[lindex [$inst getLocation] 1] >= $middle} {
+      lappend north $inst
+    } else {
+      lappend south $inst
+    }
+  }
+  set chain [concat [strip_order $north $strip_width 0] [strip_order $south $strip_width 1]]
+
+  if {[is_first_stage [lindex $chain end] $clock_of_inst]} {
+    for {set i [expr {[llength $chain] - 2}]} {$i >= 0} {incr i -1} {
+      set candidate [lindex $chain $i]
+      if {![is_first_stage $candidate $clock_of_inst]} {
+        set chain [concat [lreplace $chain $i $i] [list $candidate]]
+        break
+      }
+    }
+  }
+
+  set previous_net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  foreach inst $chain {
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous_net
+    set previous_net [[$inst findITerm QN] getNet]
+  }
+  set scan_out [$block findBTerm "scan_out\[$index\]"]
+  $scan_out disconnect
+  $scan_out connect $previous_net
+
+  lassign [[lindex $chain 0] getLocation] first_x first_y
+  lassign [[lindex $chain end] getLocation] last_x last_y
+  set dbu [$block getDbUnitsPerMicron]
+  utl::info FLW 938 [format "Scan chain %d stitched again: %d flops, first at (%.1f, %.1f) um, last at (%.1f, %.1f) um." \
+                       $index [llength $chain] [expr {double($first_x) / $dbu}] [expr {double($first_y) / $dbu}] \
+                       [expr {double($last_x) / $dbu}] [expr {double($last_y) / $dbu}]]
+}
+
+# ----------------------------------------------------------------------------
 # Section chains
 # ----------------------------------------------------------------------------
 # Chain 2 + 3s + k of the top is chain k of section s. The RTL ties the

@@ -71,18 +71,11 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # ----------------------------------------------------------------------------
-# core_clk ports: router and core scan chains
+# core_clk ports: router
 # ----------------------------------------------------------------------------
 set core_clock [at_mean_arrival core_clk]
-set core_input_names  {rtr_txd_* scan_in[0]}
-set core_output_names {rtr_txq_* rtr_rxd_* scan_out[0]}
-for {set section 0} {$section < 8} {incr section} {
-  set chain [expr {2 + 3 * $section}]
-  lappend core_input_names  "scan_in\[$chain\]"
-  lappend core_output_names "scan_out\[$chain\]"
-}
-set core_inputs  [get_ports $core_input_names]
-set core_outputs [get_ports $core_output_names]
+set core_inputs  [get_ports rtr_txd_*]
+set core_outputs [get_ports {rtr_txq_* rtr_rxd_*}]
 
 set_input_delay  {*}$core_clock -max 384.0 $core_inputs
 set_input_delay  {*}$core_clock -min   0.0 $core_inputs
@@ -94,9 +87,9 @@ set_output_delay {*}$core_clock -min   0.0 $core_outputs
 # ----------------------------------------------------------------------------
 set cfg_clock [at_mean_arrival cfg_clk]
 set cfg_inputs  [get_ports {cfg_awvalid cfg_awaddr* cfg_wvalid cfg_wdata* cfg_wstrb* cfg_bready
-                            cfg_arvalid cfg_araddr* cfg_rready scan_in[1]}]
+                            cfg_arvalid cfg_araddr* cfg_rready}]
 set cfg_outputs [get_ports {cfg_awready cfg_wready cfg_bvalid cfg_bresp* cfg_arready
-                            cfg_rvalid cfg_rdata* cfg_rresp* cfg_irq scan_out[1] cfg_clk_out}]
+                            cfg_rvalid cfg_rdata* cfg_rresp* cfg_irq cfg_clk_out}]
 
 set_input_delay  {*}$cfg_clock -max 683.0 $cfg_inputs
 set_input_delay  {*}$cfg_clock -min   0.0 $cfg_inputs
@@ -113,22 +106,38 @@ set_output_delay {*}$cfg_clock -min   0.0 $cfg_outputs
 for {set section 0} {$section < 8} {incr section} {
   set transmit_clock [at_mean_arrival tx_clk$section]
   set receive_clock  [at_mean_arrival rx_clk$section]
-  set transmit_chain [expr {3 + 3 * $section}]
-  set receive_chain  [expr {4 + 3 * $section}]
+  set transmit_outputs [get_ports "lane${section}_tx_data*"]
+  set receive_inputs   [get_ports "lane${section}_rx_data*"]
 
-  set transmit_inputs  [get_ports "scan_in\[$transmit_chain\]"]
-  set transmit_outputs [get_ports "lane${section}_tx_data* scan_out\[$transmit_chain\]"]
-  set receive_inputs   [get_ports "lane${section}_rx_data* scan_in\[$receive_chain\]"]
-  set receive_outputs  [get_ports "scan_out\[$receive_chain\]"]
-
-  set_input_delay  {*}$transmit_clock -max 448.0 $transmit_inputs
-  set_input_delay  {*}$transmit_clock -min   0.0 $transmit_inputs
   set_output_delay {*}$transmit_clock -max 448.0 $transmit_outputs
   set_output_delay {*}$transmit_clock -min   0.0 $transmit_outputs
   set_input_delay  {*}$receive_clock  -max 448.0 $receive_inputs
   set_input_delay  {*}$receive_clock  -min   0.0 $receive_inputs
-  set_output_delay {*}$receive_clock  -max 448.0 $receive_outputs
-  set_output_delay {*}$receive_clock  -min   0.0 $receive_outputs
+}
+
+# ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+# In functional mode the scan ports carry no data: scan_en holds every flop
+# on D, and scan_out shows the last flop of its chain to no receiver. Each
+# is timed on its chain's clock with the whole period as its budget, so that
+# the wire from a far partition to the west edge keeps a setup and a hold
+# check without the interface share of the functional ports.
+proc scan_ports {clock_name chains} {
+  set clock [at_mean_arrival $clock_name]
+  set inputs  [get_ports [lmap chain $chains {format "scan_in\[%d\]" $chain}]]
+  set outputs [get_ports [lmap chain $chains {format "scan_out\[%d\]" $chain}]]
+  set_input_delay  {*}$clock -max 0.0 $inputs
+  set_input_delay  {*}$clock -min 0.0 $inputs
+  set_output_delay {*}$clock -max 0.0 $outputs
+  set_output_delay {*}$clock -min 0.0 $outputs
+}
+
+scan_ports core_clk [list 0 2 5 8 11 14 17 20 23]
+scan_ports cfg_clk  [list 1]
+for {set section 0} {$section < 8} {incr section} {
+  scan_ports tx_clk$section [list [expr {3 + 3 * $section}]]
+  scan_ports rx_clk$section [list [expr {4 + 3 * $section}]]
 }
 
 # ----------------------------------------------------------------------------
