@@ -366,3 +366,52 @@ or the reason for none, and the test or run that covers it.
        the first core cycle of the sampling cycle, and the address changes
        after each handshake); top bench, 11 of 11 runs; timing on the next
        routed top
+   * - R35
+     - On the routed top of run 08, 266 register clock pins on 33 leaves
+       reached up to 250 ps of slew at TT (limit 60 ps). The tree
+       builder's leaves of 30 sinks within 60 um spanned up to 140 um on
+       the top's thinly spread registers, with BUFx8 drivers, and the tree
+       was estimated on M5 while its nets could route from M4 up, next to
+       signal wires at the default spacing.
+     - serious
+     - The top's leaves hold 20 sinks within 40 um, and the port-register
+       leaves 16. The clock nets route on M5 to M7, the layers that the
+       tree is estimated on, and every clock net above the leaves has
+       double spacing (flow/msl_top/clock_routing.tcl).
+     - run 10, clock-pin slew and scheduled-pin landing on the routed
+       top's extracted parasitics
+   * - R36
+     - In functional mode the scan ports had the interface shares of the
+       functional ports (45% of the core period for the core chains), and
+       the wire from the far partition's chain end to the west edge missed
+       setup by 162 ps at SS (``u_section7/scan_out[0]`` to
+       ``scan_out[23]``, run 08). The top's own chains ended near the
+       north edge, far from their ports on the west edge.
+     - minor
+     - Scan ports carry no data in functional mode, so each is timed on
+       its chain's clock with the whole period (section 15). The top's
+       chains are stitched again to start and end near the west edge
+       (flow/msl_top/scan_stitch.tcl).
+     - run 10, sign-off of the top in func
+   * - R37
+     - The scan-enable net is held at 0 by case analysis in the flow's
+       constraints, so no repair buffered it before routing: on the routed
+       top of run 08 it had 7,599 pins and up to 227.6 ns of slew.
+     - serious
+     - The placement's repair runs again with the case analysis released
+       (flow/common/scan_enable.tcl), at both levels, so the router gets
+       the net with its buffer tree (partition: 321 cells, run 10).
+     - run 10, electrical check of both levels
+   * - R38
+     - The divider register is clocked at the root, about 460 ps before
+       the register mean, and was counted among the unscheduled core sinks
+       (602.9 ps of skew across the hierarchy in run 08, 231.2 ps without
+       the root registers). In the same run the cfg registers led the core
+       registers by about 150 ps at the crossings.
+     - moderate
+     - The divider register is a scheduled sink (section 13), held through
+       the cfg registers, whose mean must land within 15 ps of the core
+       register mean. The flat clock check reports the spread of each
+       group (top, root and each partition's registers) and the divider's
+       offset.
+     - run 10, flat clock check on the routed top

@@ -1488,6 +1488,12 @@ SRAM clock pins    16    early by about 60 ps        the read side starts with a
 partition          8     early by the partition's    the partition's registers then land
 ``core_clk`` pins        own insertion delay         with the top's, and the port budgets
                                                      of section 11.7 share one reference
+divider register   1     early by the cfg tree's     the cfg registers then land on the
+                         delay from the divider to   core register mean, so the crossings
+                         the cfg register mean       between the two domains see little
+                                                     skew; checked as the cfg register
+                                                     mean within 15 ps of the core
+                                                     register mean
 ================== ===== =========================== ======================================
 
 The partition's insertion is read from its slow timing view, 171.2 ps
@@ -1504,7 +1510,9 @@ SRAM clock pins    -60.0 ps    -56.1 to -63.1 ps
 ================== =========== =====================
 
 The insertion and skew targets are listed below. Core skew is counted
-across the hierarchy among the unscheduled sinks.
+across the hierarchy among the unscheduled sinks, which include the reset
+synchronizers and the stop registers beside the root. Core insertion is
+the latest arrival of any register or SRAM clock pin.
 
 ============== ============================= ==============
 clock          insertion                     skew

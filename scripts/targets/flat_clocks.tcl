@@ -64,7 +64,15 @@ proc describe {sinks} {
 # The SRAM clock pins are scheduled early and are not registers, so they
 # count for insertion only. The partitions' scheduled core_clk pins are not
 # sinks in a flat netlist, and their registers are.
-set core_sinks [sinks core_clk]
+set core_sinks {}
+set divider_sinks {}
+foreach sink [sinks core_clk] {
+  if {[string match {u_clock_reset.divider_q*} [lindex $sink 0]]} {
+    lappend divider_sinks $sink
+  } else {
+    lappend core_sinks $sink
+  }
+}
 set memories {}
 foreach cell [get_cells -hierarchical * -filter "ref_name == fakeram7_64x256"] {
   set pin [get_pins [get_full_name $cell]/clk]
@@ -84,6 +92,23 @@ if {[llength $core_sinks] == 0} {
     dict incr counts [lindex $sink 2]
   }
   puts "core_clk sinks: [join [lmap {place count} $counts {format "%s %d" $place $count}] {, }]"
+
+  # Spread by group: the top's registers, the root registers of
+  # u_clock_reset, and each partition's registers through its pin
+  set groups {}
+  foreach sink $core_sinks {
+    lassign $sink name time place
+    if {$place eq "top" && [string match {u_clock_reset.*} $name]} {
+      set place root
+    }
+    dict lappend groups $place $time
+  }
+  dict for {place times} $groups {
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts [format "INFO core_clk group %-10s %6d sinks, %.1f to %.1f ps, mean %.1f ps, spread %.1f ps" \
+            $place [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+            $mean [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+  }
   report [expr {$skew <= 100.0}] \
     [format "core_clk skew across the hierarchy %.1f ps at %d unscheduled sinks, %.1f (%s) to %.1f (%s) (at most 100)" \
        $skew [llength $core_sinks] $early $early_pin $late $late_pin] "over the limit"
@@ -92,6 +117,9 @@ if {[llength $core_sinks] == 0} {
   report [expr {$latest <= 595.0 && [llength $memories] == 16}] \
     [format "core_clk insertion from the corner pin %.1f ps at %s, %d SRAM pins included (at most 595)" \
        $latest $latest_pin [llength $memories]] "over the limit, or SRAM pins missing"
+  set all_times [lmap sink $core_sinks {lindex $sink 1}]
+  puts [format "INFO core_clk register mean %.1f ps, latest register %.1f ps" \
+          [expr {[tcl::mathop::+ {*}$all_times] / [llength $all_times]}] [tcl::mathfunc::max {*}$all_times]]
 
   # Partition registers against the top's, the aim of the partition offsets
   set top_times {}
@@ -129,6 +157,23 @@ if {[llength $cfg_sinks] == 0} {
   report [expr {$late <= 715.0}] \
     [format "cfg_clk insertion from the corner pin %.1f ps at %s, %d sinks, skew %.1f ps (at most 715)" \
        $late $late_pin [llength $cfg_sinks] $skew] "over the limit"
+
+  # The divider register is a scheduled sink: its offset is planned so
+  # that the cfg registers land on the top's core register mean, within
+  # 15 ps as every scheduled pin.
+  if {[llength $divider_sinks] != 1} {
+    report 0 "divider register" "[llength $divider_sinks] core_clk sinks named u_clock_reset.divider_q*, expected 1"
+  } elseif {![info exists top_mean]} {
+    report 0 "divider register" "no top register mean"
+  } else {
+    set cfg_times [lmap sink $cfg_sinks {lindex $sink 1}]
+    set cfg_mean [expr {[tcl::mathop::+ {*}$cfg_times] / [llength $cfg_times]}]
+    set divider_time [lindex $divider_sinks 0 1]
+    report [expr {abs($cfg_mean - $top_mean) <= 15.0}] \
+      [format "divider register at %.1f ps (offset %.1f ps): cfg register mean %.1f ps, top core register mean %.1f ps, %+.1f ps apart (at most 15)" \
+         $divider_time [expr {$divider_time - $top_mean}] $cfg_mean $top_mean [expr {$cfg_mean - $top_mean}]] \
+      "the cfg registers are off the core register mean"
+  }
 }
 
 # ============================================================================
