@@ -408,7 +408,7 @@ or the reason for none, and the test or run that covers it.
        (602.9 ps of skew across the hierarchy in run 08, 231.2 ps without
        the root registers). In the same run the cfg registers led the core
        registers by about 150 ps at the crossings.
-     - moderate
+     - major
      - The divider register is a scheduled sink (section 13), held through
        the cfg registers, whose mean must land within 15 ps of the core
        register mean. The flat clock check reports the spread of each
