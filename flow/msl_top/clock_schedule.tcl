@@ -403,6 +403,36 @@ foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
     dict set port_pins [$inst getName] [$inst findITerm CLK]
   }
 }
+set port_count [dict size $port_pins]
+
+# The core registers at the crossings with cfg_clk join them. Settings
+# such as oh_tx_mgmt_q were clocked up to 165 ps after the register mean
+# on the tree of the build recorded in run 09 (SS, one corner a session),
+# and their short paths from the cfg registers missed hold at FF.
+set cfg_flops [all_registers -clock cfg_clk -edge_triggered]
+set crossing_pins {}
+foreach pin [get_fanout -from [get_pins -of_objects $cfg_flops -filter "direction == output"] -endpoints_only -flat] {
+  if {[$pin is_top_level_port]} continue
+  lappend crossing_pins $pin
+}
+set cfg_data_pins [lmap pin [get_pins -of_objects $cfg_flops -filter "direction == input"] {
+  if {[get_property $pin lib_pin_name] eq "D"} { set pin } else continue
+}]
+foreach pin [get_fanin -to $cfg_data_pins -startpoints_only -flat] {
+  if {[$pin is_top_level_port]} continue
+  lappend crossing_pins $pin
+}
+foreach pin $crossing_pins {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+  if {![string match *clock_root_out_regs [[$clock_pin getNet] getName]]
+      || [string match {u_clock_reset.divider_q*} [$inst getName]]} continue
+  dict set port_pins [$inst getName] $clock_pin
+}
+utl::info FLW 915 [format "%d port registers and %d core registers at the cfg_clk crossings." \
+                     $port_count [expr {[dict size $port_pins] - $port_count}]]
+
 set root_names [lmap iterm $root_flops {[$iterm getInst] getName}]
 set groups [dict create]
 dict for {name iterm} $port_pins {
