@@ -240,7 +240,8 @@ $(eval $(call stage_inputs,msl_top/place,$(FLOW_DIR)/msl_top/floorplan.hash, \
 $(eval $(call stage_inputs,msl_top/report,$(FLOW_DIR)/msl_top/place.hash, \
   flow/common/report_place.tcl,))
 $(eval $(call stage_inputs,msl_top/cts,$(FLOW_DIR)/msl_top/place.hash, \
-  $(COMMON_CTS) flow/msl_top/cts_macros.tcl flow/msl_top/clock_schedule.tcl flow/msl_top/scan_order.tcl,))
+  $(COMMON_CTS) flow/msl_top/cts_macros.tcl flow/msl_top/clock_schedule.tcl flow/msl_top/scan_order.tcl \
+  flow/msl_top/cfg_probe.tcl,))
 $(eval $(call stage_inputs,msl_top/route,$(FLOW_DIR)/msl_top/cts.hash,$(COMMON_ROUTE) flow/msl_top/global_route.tcl flow/msl_top/clock_routing.tcl \
   flow/msl_top/eco_root.tcl flow/msl_top/eco_scan_clock.tcl,))
 # Clock pins over 50 ps of slew at TT (the limit is 60) get a leaf buffer

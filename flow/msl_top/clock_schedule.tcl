@@ -273,14 +273,34 @@ trim [list [list clock_delay $register_target mean_arrival]]
 # registers land closest to the core registers without passing them, and
 # the cfg tree is then delayed to meet them, so that the crossings between
 # the two domains see little skew.
+#
+# With both corners loaded, OpenSTA gives cfg_clk's latency up to its mux
+# from the other corner. On the tree recorded in run 09 the cfg registers
+# read 7 ps after the core register mean in this session and 48 ps after
+# it in a session of the slow corner alone. The difference between the two
+# readings is measured once, in a session of the slow corner alone on a
+# copy of the database, and added to every cfg reading below. The delay
+# stages after the cfg mux do not change it.
+set ::cfg_bias 0.0
 proc cfg_mean_arrival {} {
-  return [mean_clock_arrival cfg_clk slow]
+  return [expr {[mean_clock_arrival cfg_clk slow] + $::cfg_bias}]
 }
 lassign $::divider_clock_pin divider_name divider_terminal
 set divider_pin [[$block findInst $divider_name] findITerm $divider_terminal]
 $divider_pin connect $root_net
 estimate_parasitics -placement
 set register_mean [mean_arrival]
+
+set probe_db $::env(RESULTS_DIR)/4_cfg_probe.odb
+write_db $probe_db
+set probe_output [exec env PROBE_DB=$probe_db openroad -no_init -no_splash -exit flow/msl_top/cfg_probe.tcl 2>@1]
+file delete $probe_db
+if {![regexp {PROBE ([0-9.]+) ([0-9.]+)} $probe_output -> probe_core probe_cfg]} {
+  utl::error FLW 916 "The slow-corner probe printed no means: [string range $probe_output end-400 end]"
+}
+set ::cfg_bias [expr {($probe_cfg - $probe_core) - ([mean_clock_arrival cfg_clk slow] - $register_mean)}]
+utl::info FLW 917 [format "Slow corner alone: core registers %.1f ps, cfg registers %.1f ps; cfg readings here corrected by %+.1f ps." \
+                     $probe_core $probe_cfg $::cfg_bias]
 set wanted [expr {[arrival $divider_pin] + $register_mean - [cfg_mean_arrival]}]
 
 set tap_net $root_net
@@ -589,7 +609,7 @@ trim [lmap job $jobs {list [lindex $job 0] [lindex $job 2] [lindex $job 4]}]
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 set register_mean [mean_arrival]
-puts [format "== clock schedule (slow, placement parasitics): register mean %.1f ps, cfg register mean %.1f ps" \
+puts [format "== clock schedule (slow, placement parasitics): register mean %.1f ps, cfg register mean %.1f ps (corrected)" \
         $register_mean [cfg_mean_arrival]]
 puts [format "%-36s %9s %9s %9s" pin arrival offset planned]
 for {set column 0} {$column < 8} {incr column} {
