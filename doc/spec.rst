@@ -1327,9 +1327,9 @@ typical-only view.
 ==================== =========== ==============================================================
 ports                budget      path outside the partition (estimate)
 ==================== =========== ==============================================================
-txb_data             60%, 512 ps SRAM clock 60 ps early, clock-to-output 240 ps with the 10%
+txb_data             60%, 512 ps SRAM clock 100 ps early, clock-to-output 240 ps with the 10%
                                  derate, bus with repeaters and hold buffers about 120 ps,
-                                 OCV on the SRAM clock branch about 30 ps, about 330 ps in all
+                                 OCV on the SRAM clock branch about 30 ps, about 290 ps in all
 rxb_wr, rxb_data     50%, 427 ps bus to the deskew buffer about 120 ps, SRAM setup 50 ps, SRAM
                                  clock 60 ps early, about 230 ps in all
 other core inputs    45%, 384 ps top register clock-to-output about 50 ps and up to 450 um of
@@ -1480,11 +1480,17 @@ registers. The scheduled sinks are listed below. Each must land within
 ================== ===== =========================== ======================================
 sink               count offset                      reason
 ================== ===== =========================== ======================================
-SRAM clock pins    16    early by about 60 ps        the read side starts with a 218 ps
-                         (estimate)                  clock-to-output (240 ps with the 10%
+receive SRAM       8     early by about 60 ps        the read side starts with a 218 ps
+clock pins               (estimate)                  clock-to-output (240 ps with the 10%
                                                      derate), while the write side has
                                                      slack and with an early capture needs
                                                      no hold repair
+transmit SRAM      8     early by about 100 ps       the SRAM wants 50 ps of hold, and at
+clock pins                                           60 ps early at SS the SLVT trunk
+                                                     clocked them on the register mean at
+                                                     FF, so their write buses needed about
+                                                     1,950 hold buffers, while their reads
+                                                     had 495 ps of setup slack
 partition          8     early by the partition's    the partition's registers then land
 ``core_clk`` pins        own insertion delay         with the top's, and the port budgets
                                                      of section 11.7 share one reference

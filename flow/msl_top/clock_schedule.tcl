@@ -3,7 +3,8 @@
 # ============================================================================
 # Offsets are set at the slow corner against the mean arrival of the top's
 # core registers: partition core_clk pins early by the partition's own
-# insertion, SRAM clock pins early by 60 ps.
+# insertion, receive SRAM clock pins early by 60 ps and transmit SRAM clock
+# pins early by 100 ps.
 
 source /opt/signoff/sdc.tcl
 
@@ -240,7 +241,13 @@ foreach line [split [read $file] \n] {
 }
 close $file
 set partition_offset [dict get $section_insertion core_clk]
-set sram_offset      60.0
+
+# At 60 ps the SLVT trunk brought the transmit SRAMs onto the register mean
+# at FF, where the SRAM wants 50 ps of hold, and their write buses took
+# about 1,950 of the tree stage's 3,701 hold buffers, while their reads had
+# 495 ps of setup slack at SS (tree recorded in run 09).
+set sram_offset(rx)  60.0
+set sram_offset(tx) 100.0
 
 set register_mean [mean_arrival]
 set latest_tap 0.0
@@ -597,7 +604,7 @@ for {set column 0} {$column < 8} {incr column} {
                   [expr {$register_mean - $partition_offset}] $location [list arrival $partition_pin($column)]]
   foreach side {tx rx} {
     lappend jobs [list clock_sram_${side}_pad_$column [list $sram_pin($column,$side)] \
-                    [expr {$register_mean - $sram_offset}] $sram_at($column,$side) \
+                    [expr {$register_mean - $sram_offset($side)}] $sram_at($column,$side) \
                     [list arrival $sram_pin($column,$side)]]
   }
 }
@@ -614,8 +621,8 @@ puts [format "== clock schedule (slow, placement parasitics): register mean %.1f
 puts [format "%-36s %9s %9s %9s" pin arrival offset planned]
 for {set column 0} {$column < 8} {incr column} {
   foreach {iterm planned} [list $partition_pin($column) [expr {-$partition_offset}] \
-                             $sram_pin($column,tx) [expr {-$sram_offset}] \
-                             $sram_pin($column,rx) [expr {-$sram_offset}]] {
+                             $sram_pin($column,tx) [expr {-$sram_offset(tx)}] \
+                             $sram_pin($column,rx) [expr {-$sram_offset(rx)}]] {
     set time [arrival $iterm]
     puts [format "%-36s %9.1f %9.1f %9.1f" [pin_name $iterm] $time [expr {$time - $register_mean}] $planned]
   }

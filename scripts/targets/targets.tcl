@@ -299,9 +299,14 @@ if {$main && $level eq "msl_top"} {
   set file [open [need_file flow/msl_top/clock_schedule.tcl]]
   set schedule [read $file]
   close $file
-  if {![regexp -line {^\s*set\s+sram_offset\s+([0-9.]+)\s*$} $schedule -> sram_offset]} {
-    report 0 "SRAM offset" "no 'set sram_offset' line in flow/msl_top/clock_schedule.tcl"
-    set sram_offset ""
+  set sram_offset ""
+  foreach side {tx rx} {
+    if {![regexp -line "^\\s*set\\s+sram_offset\\($side\\)\\s+(\[0-9.\]+)\\s*\$" $schedule -> offset($side)]} {
+      report 0 "SRAM offset" "no 'set sram_offset($side)' line in flow/msl_top/clock_schedule.tcl"
+    }
+  }
+  if {[info exists offset(tx)] && [info exists offset(rx)]} {
+    set sram_offset [list $offset(tx) $offset(rx)]
   }
   set partition_offset ""
   set insertion_file $::env(TARGETS_SECTION_INSERTION)
@@ -329,14 +334,17 @@ if {$main && $level eq "msl_top"} {
   if {$register_mean eq ""} {
     report 0 "scheduled pins" "no register mean, the tree is not built"
   } elseif {$sram_offset ne "" && $partition_offset ne ""} {
-    puts [format "register mean %.1f ps, planned offsets: SRAM -%.1f ps, partition -%.1f ps" \
-            $register_mean $sram_offset $partition_offset]
+    puts [format "register mean %.1f ps, planned offsets: transmit SRAM -%.1f ps, receive SRAM -%.1f ps, partition -%.1f ps" \
+            $register_mean {*}$sram_offset $partition_offset]
     puts [format "%-40s %9s %9s %9s %7s" pin arrival offset planned error]
     set worst 0.0
     set count 0
     foreach macro $macros {
       switch [[$macro getMaster] getName] {
-        fakeram7_64x256 { set pin_name clk;      set planned [expr {-$sram_offset}] }
+        fakeram7_64x256 {
+          set pin_name clk
+          set planned [expr {-[lindex $sram_offset [string match u_rx_* [$macro getName]]]}]
+        }
         msl_section     { set pin_name core_clk; set planned [expr {-$partition_offset}] }
         default         { continue }
       }
