@@ -279,6 +279,14 @@ route-top: $(msl_top_DIR)/route.done
 eco-top: $(msl_top_DIR)/eco.done
 final-top: $(msl_top_DIR)/final.done
 
+# Layout pictures of both levels from their GDS, drawn again on every call
+.PHONY: pictures
+pictures:
+	for level in msl_section msl_top; do \
+	  klayout -zz -r flow/common/layout_image.py -rd gds=$(FLOW_DIR)/$$level/results/asap7/$$level/base/6_final.gds \
+	    -rd image=$(FLOW_DIR)/$$level/layout.png || exit 1; \
+	done
+
 # ============================================================================
 # Checks
 # ============================================================================

@@ -8,6 +8,16 @@ import pya
 view = pya.LayoutView()
 view.load_layout(gds, 0)
 view.max_hier()
+
+# The boundary layer (235) covers the whole die and hides the cells under it.
+layer = view.begin_layers()
+while not layer.at_end():
+    properties = layer.current()
+    if properties.source_layer == 235:
+        properties.visible = False
+        view.set_layer_properties(layer, properties)
+    layer.next()
+
 view.zoom_fit()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
