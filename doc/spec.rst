@@ -1555,8 +1555,12 @@ run.
 
 Every functional register is a scan flop. The flops are swapped for their
 scan twins by a database script after the floorplan and are stitched by
-location after global placement. Each chain stays within one clock domain,
-so no lockup latch is needed. The flops of the reset synchronizers keep
+location after global placement. Each chain stays within one clock domain.
+The divider register is clocked at the root, about 450 ps before the
+registers around it, so its scan output reaches the next flop of the core
+chain through a lockup latch (``scan_lockup_divider``, DLLx1), which is open
+while the root clock is low. The top's chains are stitched again after the
+clock tree, leaf by leaf, so that most neighbours in a chain share a leaf. The flops of the reset synchronizers keep
 their asynchronous clear and stay off the chains. In shift mode
 ``scan_mode`` and ``scan_en`` are 1, and every register is clocked from
 ``scan_clk`` at 200 MHz through the clock mux at its domain's root.

@@ -64,6 +64,14 @@ to     = ["u_section*.core_rst_n"]
 reason = "The core reset, the synchronizer output held through the first cfg edge after a divider stop by the two stop registers, also clears each section's lane side reset synchronizers asynchronously, and each releases it on its own lane clock. The AND of the three core_clk registers rises only when its last input rises, so it cannot glitch."
 
 # ----------------------------------------------------------------------------
+# Lockup latch
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_divider"]
+reason = "The divider register is clocked at the root, about 450 ps before the registers that follow it in the core chain, so a lockup latch on its scan output hands the shift data on half a period later (specification section 15)."
+
+# ----------------------------------------------------------------------------
 # Constant outputs and unread inputs
 # ----------------------------------------------------------------------------
 [[allow]]

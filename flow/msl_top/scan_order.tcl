@@ -135,6 +135,32 @@ foreach index {0 1} {
   }
   $scan_out disconnect
   $scan_out connect $previous_net
+  # The divider register is clocked at the root, about 450 ps before the
+  # registers around it, and its successor in the chain missed hold by
+  # 139 ps at FF after the repair (run 10). A lockup latch, open while the
+  # divider's clock is low, passes its shift data half a period later.
+  set divider_index [lsearch -glob [lmap inst $order {$inst getName}] {u_clock_reset.divider_q*}]
+  if {$divider_index >= 0} {
+    set divider [lindex $order $divider_index]
+    set successor [lindex $order [expr {$divider_index + 1}]]
+    set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_L] scan_lockup_divider]
+    $latch setLocation {*}[$divider getLocation]
+    $latch setPlacementStatus PLACED
+    set latch_net [odb::dbNet_create $block scan_lockup_divider_out]
+    # The divider's QN also starts the cfg clock, so the latch takes the
+    # copy that the divider's data buffer drives (cts_macros.tcl).
+    set data_buffer [$block findInst divider_data_buffer]
+    if {$data_buffer eq "NULL"} {
+      utl::error FLW 919 "No divider_data_buffer beside the divider."
+    }
+    [$latch findITerm D] connect [[$data_buffer findITerm Y] getNet]
+    [$latch findITerm CLK] connect [[$divider findITerm CLK] getNet]
+    [$latch findITerm Q] connect $latch_net
+    [$successor findITerm SI] disconnect
+    [$successor findITerm SI] connect $latch_net
+    utl::info FLW 918 "Lockup latch between [$divider getName] and [$successor getName]."
+  }
+
   # Buffers of the old order that drive nothing now
   set removed 1
   while {$removed} {

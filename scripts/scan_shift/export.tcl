@@ -26,8 +26,8 @@ if {[info exists ::env(SCAN_SECTION_TABLE)]} {
 # ----------------------------------------------------------------------------
 # Trace
 # ----------------------------------------------------------------------------
-# Scan loads of a net through buffers and inverters, each with the number of
-# inversions on its way
+# Scan loads of a net through buffers, inverters and lockup latches, each
+# with the number of inversions on its way
 proc scan_loads {net} {
   set found {}
   set pending [list [list $net 0]]
@@ -47,7 +47,7 @@ proc scan_loads {net} {
         lappend found [list $iterm $inversions]
       } elseif {$master_name eq "msl_section" && [string match {scan_in*} $pin]} {
         lappend found [list $iterm $inversions]
-      } elseif {[regexp {^(BUF|INV|HB)} $master_name]} {
+      } elseif {[regexp {^(BUF|INV|HB|DLL)} $master_name]} {
         set step [string match INV* $master_name]
         foreach output [[$iterm getInst] getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
