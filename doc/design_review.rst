@@ -415,3 +415,53 @@ or the reason for none, and the test or run that covers it.
        group (top, root and each partition's registers) and the divider's
        offset.
      - run 10, flat clock check on the routed top
+   * - R39
+     - The top's chains were stitched by location before the tree, so
+       neighbours sat on different leaves and gated branches. The flop's
+       Liberty keeps an SI hold check whatever ``scan_en`` is, and 1,661 of
+       the tree stage's 3,701 hold buffers sat on scan inputs (tree stage
+       recorded in run 09). The divider register, clocked at the root, then
+       led its chain successor by about 450 ps.
+     - serious
+     - The top's chains are stitched again after the tree, leaf by leaf
+       (flow/msl_top/scan_order.tcl), and the divider's scan output passes
+       a lockup latch (section 15). On run 10's tree the scan-input hold
+       buffers fell to 318 and the divider's successor kept a 139 ps miss,
+       which the latch is for.
+     - run 10, tree stage; the latch on the next build
+   * - R40
+     - The transmit SRAMs were scheduled 60 ps early at SS, but the SLVT
+       trunk brought them onto the register mean at FF, where the SRAM
+       wants 50 ps of hold, and their write buses took about 1,950 hold
+       buffers, while their reads had 495 ps of setup slack.
+     - major
+     - The transmit SRAMs are scheduled 100 ps early (section 13). On run
+       10's tree they landed 105 ps early at SS and 23 ps early at FF, and
+       the write buses still took 1,650 buffers, about one a bit, because
+       the entry registers on their gated branches run 48 ps ahead of the
+       register mean at FF. This is the known cost of hold on the 256-bit
+       buses.
+     - run 10, tree stage (hold buffers by path class)
+   * - R41
+     - With both corners loaded, OpenSTA gives cfg_clk the other corner's
+       latency up to the cfg mux, so the tree stage read the cfg registers
+       7 ps after the core mean where a session of the slow corner alone
+       read 48 ps, and delay stages were added on the false reading. The
+       core registers at the crossings with cfg_clk were clocked up to
+       165 ps after the register mean.
+     - serious
+     - A probe session of the slow corner alone corrects every cfg reading
+       of the tree stage (flow/msl_top/cfg_probe.tcl), and the core
+       registers at the crossings get leaves at the register mean with the
+       port registers. On run 10's tree the cfg registers land 87 ps after
+       the core mean even with the divider at the root, because the cfg
+       tree itself is that deep, and this stays open.
+     - run 10, tree stage
+   * - R42
+     - In shift mode the partition's transmit lane outputs count from the
+       mean of every scan_clk register, which the receive tree sets, and
+       12 of them missed hold by up to 4.9 ps at FF (sign-off of run 10).
+     - minor
+     - The partition's ECO stages every endpoint below 3 ps of hold,
+       output ports among them, as the top's does.
+     - run 10, the partition's second sign-off run
