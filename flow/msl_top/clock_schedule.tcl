@@ -147,6 +147,66 @@ proc trim {jobs} {
 }
 
 # ----------------------------------------------------------------------------
+# Small cfg gates
+# ----------------------------------------------------------------------------
+# The tree builder gave each of the register map's 320 row gates, which
+# clock five flops each, two levels of four buffers (1,280 in all), and the
+# cfg registers landed 87 ps after the core register mean even with the
+# divider at the root (run 10). The flops of a cfg gate with at most 16 of
+# them hang on the gate itself.
+proc gated_subtree {net} {
+  set buffers {}
+  set sinks {}
+  set level [list $net]
+  while {[llength $level]} {
+    set next {}
+    foreach current $level {
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+          lappend buffers $inst
+          if {[[$inst findITerm Y] getNet] ne "NULL"} {
+            lappend next [[$inst findITerm Y] getNet]
+          }
+        } else {
+          lappend sinks $iterm
+        }
+      }
+    }
+    set level $next
+  }
+  return [list $buffers $sinks]
+}
+
+set unbuffered 0
+set freed 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || ![string match u_cfg_regs.* [$inst getName]]} continue
+  set gate_net [[$inst findITerm GCLK] getNet]
+  if {$gate_net eq "NULL"} continue
+  lassign [gated_subtree $gate_net] buffers sinks
+  if {[llength $buffers] == 0 || [llength $sinks] > 16} continue
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $gate_net
+  }
+  set nets [lmap buffer $buffers {[$buffer findITerm Y] getNet}]
+  foreach buffer $buffers {
+    odb::dbInst_destroy $buffer
+  }
+  foreach net $nets {
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  $gate_net setSigType CLOCK
+  incr unbuffered
+  incr freed [llength $buffers]
+}
+utl::info FLW 920 "$unbuffered cfg clock gates drive their flops directly; $freed tree buffers removed."
+
+# ----------------------------------------------------------------------------
 # Columns
 # ----------------------------------------------------------------------------
 set root_net [[[$block findInst clock_root] findITerm Y] getNet]
