@@ -375,9 +375,11 @@ or the reason for none, and the test or run that covers it.
        signal wires at the default spacing.
      - serious
      - The top's leaves hold 20 sinks within 40 um, and the port-register
-       leaves 16. The clock nets route on M5 to M7, the layers that the
-       tree is estimated on, and every clock net above the leaves has
-       double spacing (flow/msl_top/clock_routing.tcl).
+       leaves 16. Every clock net above the leaves has double spacing
+       (flow/msl_top/clock_routing.tcl), and the clock nets route on M4 to
+       M7, close to the M5 resistance that the tree is estimated on. Held
+       to M5 to M7 in a global-route trial on run 10's tree, the clock nets
+       of the register map's row gates overflowed the horizontal M6 tracks.
      - run 10, clock-pin slew and scheduled-pin landing on the routed
        top's extracted parasitics
    * - R36

@@ -3,7 +3,7 @@
 # ============================================================================
 
 # The tree is estimated on M5 at the default width (cts_tree.tcl), and the
-# clock nets route on M5 to M7 (MIN_CLK_ROUTING_LAYER). Every clock net
+# clock nets route on M4 to M7 (MIN_CLK_ROUTING_LAYER). Every clock net
 # above the leaves keeps one free track each side, so that the router
 # neither packs nor detours it. Leaf nets stay on the default rule, since
 # their many register pins need the access of plain wires.

@@ -78,11 +78,14 @@ export CTS_ARGS                  = -sink_clustering_enable -repair_clock_nets \
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-# Clock nets route on M5 to M7, the layers that the tree is estimated on,
-# and the branches above the leaves with double spacing (clock_routing.tcl).
+# Clock nets route on M4 to M7, whose resistance is close to the M5 that
+# the tree is estimated on, and the branches above the leaves with double
+# spacing (clock_routing.tcl). Held to M5 to M7, the clock nets of the
+# register map's 320 row gates overflowed the horizontal M6 tracks over the
+# map by up to 184 tracks a tile in global routing (trial on run 10's tree).
 export MIN_ROUTING_LAYER         = M2
 export MAX_ROUTING_LAYER         = M7
-export MIN_CLK_ROUTING_LAYER     = M5
+export MIN_CLK_ROUTING_LAYER     = M4
 
 # ----------------------------------------------------------------------------
 # Final report
