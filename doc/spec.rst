@@ -1600,8 +1600,8 @@ period, as every other port.
 
 The reference model (``msl_model_pkg``) is written from this specification
 before the RTL. The top-level testbench (``msl_tb``) is written from the
-specification by an engineer other than the RTL's author and tests the
-partitions where they stand. It drives the router, loops each lane back with
+specification alone, not from the RTL, and tests the partitions where they
+stand. It drives the router, loops each lane back with
 its own delay to create skew, and checks every block, beat and register
 against the model. Its runs are selected with ``+test=NAME`` and are listed
 below.
