@@ -1637,9 +1637,57 @@ tx_collide         path buffer reads that meet writes on every section, and a st
                    an empty buffer after reset
 cfg_events         events, clears and SWITCH writes in both divider phases, counted,
                    with an event and its clear in one cycle, a write and a read in one
-                   cycle, and rejected SPACING values
+                   cycle, rejected SPACING values, and lane resets that meet an overhead
+                   update or a drain's underflow in its crossing to the core
 tx_fast            transmit lanes 100 ppm fast, with no underflow
 ================== ======================================================================
+
+While ``rst_core_n`` or ``rst_tx_n<s>`` is asserted, the testbench requires
+the error block on ``lane<s>_tx_data`` from the first ``tx_clk<s>`` rising
+edge after the assertion, because both resets reach the lane side
+asynchronously.
+
+The lane reset trials of ``cfg_events`` count ``core_clk`` rising edges
+from a lane clock edge, with the lanes locked 2:3 to the core. A good
+overhead taken at an ``rx_clk`` rising edge is read from the receive lane
+FIFO at the third ``core_clk`` rising edge after it, enters the framer's
+check stage at the fourth and pulses ``oh_rx_update`` at the fifth. A
+receive lane reset asserted between the third and fourth edges reaches the
+framer together with the update and drops it, so RX_MGMT keeps its old
+value. One asserted between the fourth and fifth edges lets the update
+through. At the end of a drain the lane side toggles its underflow at the
+``tx_clk`` rising edge that follows the first error block, and
+``sts_tx_underflow`` rises at the third ``core_clk`` rising edge after that
+edge. A transmit lane reset asserted between the first and second of these
+edges drops the event, and one asserted between the second and third lets
+it through. Both trials run both cases.
+
+The mutant check of the partition leaves two survivors that no port of
+``msl_top`` can show, because each changes a partition output only where
+the top does not read it. They are listed below by their number in the
+sign-off draw.
+
+======= =====================================================================
+mutant  change and the reason no port of the top shows it
+======= =====================================================================
+13      ``start_tag_q`` in ``msl_rx_framer`` loads 5'b01000 instead of zero
+        for a block that is not an expected overhead, so every entry that is
+        not a frame start carries the request bit (tag bit 7). The partition
+        shows it on ``rxb_data``, where section 3.2 has the bit at zero. The
+        top reads calendar, request and acknowledge only from entries 0 of a
+        lockstep read that are all frame starts (section 7.7), and a
+        frame-start entry takes its tag from the overhead. The demapper
+        reads only the payload, control bit, bad sync and slot of an entry.
+29      ``oh_group`` in ``msl_rx_framer`` resets to 8'h02 instead of zero, so
+        the partition shows 8'h02 on ``oh_rx_group`` from a core reset until
+        its first good overhead. The top takes ``oh_rx_group`` into RX_OH
+        only in a cycle of ``oh_rx_update``, which follows a core edge at
+        which the framer loaded its fields. The fields take the reset value
+        only at a core edge with ``core_rst_n`` low, and ``core_rst_n``
+        comes from a two-stage synchronizer that holds it low through the
+        next edge as well, where the top's status registers are in reset
+        and drop the update.
+======= =====================================================================
 
 16.2 Switchover model
 ---------------------

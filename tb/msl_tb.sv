@@ -346,7 +346,8 @@ module msl_tb;
   longint      tx_count   [SECTIONS];
   longint      rx_count   [SECTIONS];
   int          delay_blocks [SECTIONS];
-  int          lane_reset_edges [SECTIONS];
+  real         lane_reset_from  [SECTIONS];
+  int          lane_reset_rises [SECTIONS];
   longint      overhead_sent_at [SECTIONS];
   bit          drain_counting   [SECTIONS];
   int          drain_count      [SECTIONS];
@@ -368,12 +369,16 @@ module msl_tb;
   int unsigned rx_release_frame       [SECTIONS];
   int          rx_reset_after_data    [SECTIONS];
   int          rx_data_since_overhead [SECTIONS];
+  bit          update_watch           [SECTIONS];
+  logic [15:0] update_watch_mgmt      [SECTIONS];
+  bit          update_delivered       [SECTIONS];
 
   initial for (int s = 0; s < SECTIONS; s++) begin
     tx_count[s]               = 0;
     rx_count[s]               = 0;
     delay_blocks[s]           = 2;
-    lane_reset_edges[s]       = 0;
+    lane_reset_from[s]        = 0.0;
+    lane_reset_rises[s]       = 0;
     overhead_sent_at[s]       = -1;
     drain_counting[s]         = 1'b0;
     drain_count[s]            = 0;
@@ -391,6 +396,9 @@ module msl_tb;
     rx_release_frame[s]       = 0;
     rx_reset_after_data[s]    = -1;
     rx_data_since_overhead[s] = 0;
+    update_watch[s]           = 1'b0;
+    update_watch_mgmt[s]      = 16'h0;
+    update_delivered[s]       = 1'b0;
     for (int n = 0; n < LINE; n++) begin
       line_block[s][n] = ERROR_BLOCK;
       line_kind[s][n]  = KIND_NONE;
@@ -472,6 +480,10 @@ module msl_tb;
         events_may[EV_MGMT_RECEIVED] = 1'b1;
         mgmt_delivered[s] = overhead_fields(block).mgmt;
       end
+      if (update_watch[s] && overhead_good(block) && overhead_fields(block).mgmt == update_watch_mgmt[s]) begin
+        update_watch[s]     = 1'b0;
+        update_delivered[s] = 1'b1;
+      end
     end else if (kind == KIND_DATA) begin
       if (sync_faults[s] > 0 || (sync_fault_at[s] >= 0 && rx_count[s] >= sync_fault_at[s])) begin
         block[65:64] = random.chance(50) ? 2'b00 : 2'b11;
@@ -486,14 +498,29 @@ module msl_tb;
   endtask
 
   for (genvar g = 0; g < SECTIONS; g++) begin : lanes
+    // Both resets reach the lane side asynchronously, so it sends the error
+    // block from the first tx_clk rising edge after either is asserted. An
+    // edge at the very time of the assertion is not counted.
+    always @(rst_core_n, rst_tx_n[g]) begin
+      if (rst_core_n && rst_tx_n[g]) begin
+        lane_reset_from[g]  = -1.0;
+        lane_reset_rises[g] = 0;
+      end else if (lane_reset_from[g] < 0.0) begin
+        lane_reset_from[g] = $realtime;
+      end
+    end
+
+    always @(posedge tx_clk[g]) begin
+      if (lane_reset_from[g] >= 0.0 && $realtime > lane_reset_from[g]) lane_reset_rises[g]++;
+    end
+
     always @(negedge tx_clk[g]) begin
       byte         kind;
       int unsigned id;
       kind = KIND_NONE;
       id   = 0;
-      lane_reset_edges[g] = (!rst_core_n || !rst_tx_n[g]) ? lane_reset_edges[g] + 1 : 0;
       if (monitors_on && !finishing) begin
-        transmit.lane_block(g, lane_tx_data[g], cycle, $realtime * 1000.0, lane_reset_edges[g] > 3, kind, id);
+        transmit.lane_block(g, lane_tx_data[g], cycle, $realtime * 1000.0, lane_reset_rises[g] > 0, kind, id);
         report();
         if (kind == KIND_OVERHEAD) overhead_sent_at[g] = tx_count[g];
         if (drain_counting[g] && lane_tx_data[g] == ERROR_BLOCK && drain_count[g] > 0) drain_counting[g] = 1'b0;

@@ -968,6 +968,58 @@
                      value[EV_SYNC_ERROR], distance));
   endtask
 
+  task automatic watch_update(input int s, input logic [15:0] mgmt);
+    update_watch_mgmt[s] = mgmt;
+    update_delivered[s]  = 1'b0;
+    update_watch[s]      = 1'b1;
+  endtask
+
+  // Receive lane reset of lane s asserted just after the given core rising
+  // edge, counted from the rx_clk rising edge that takes the first good
+  // overhead carrying the watched management value
+  task automatic reset_against_update(input int s, input int edges);
+    longint deadline;
+    deadline = cycle + 2 * frame_cycles();
+    wait (update_delivered[s] || cycle > deadline);
+    update_watch[s] = 1'b0;
+    if (!update_delivered[s]) begin
+      fail($sformatf("lane %0d: no overhead with management %h delivered", s, update_watch_mgmt[s]));
+      return;
+    end
+    update_delivered[s] = 1'b0;
+    @(posedge rx_clk[s]);
+    repeat (edges) @(posedge core_clk);
+    #0.1;
+    rst_rx_n[s] = 1'b0;
+    receive_disturbed(1'b0);
+  endtask
+
+  // Transmit lane reset of lane s asserted just after the given core rising
+  // edge, counted from the tx_clk rising edge after the lane's first error
+  // block, where the lane side toggles the underflow
+  task automatic reset_against_underflow(input int s, input int edges);
+    logic [65:0] previous;
+    longint      deadline;
+    deadline = cycle + 400;
+    previous = lane_tx_data[s];
+    forever begin
+      @(negedge tx_clk[s]);
+      if (lane_tx_data[s] == ERROR_BLOCK && previous != ERROR_BLOCK) break;
+      previous = lane_tx_data[s];
+      if (cycle > deadline) begin
+        fail($sformatf("lane %0d: no drain after TX_ENABLE fell", s));
+        return;
+      end
+    end
+    @(posedge tx_clk[s]);
+    repeat (edges) @(posedge core_clk);
+    #0.1;
+    rst_tx_n[s] = 1'b0;
+    repeat (LANE_RESET_CYCLES) @(negedge tx_clk[s]);
+    rst_tx_n[s] = 1'b1;
+    transmit.lane_reset_ended(s);
+  endtask
+
   task automatic run_cfg_events();
     logic [31:0] value;
     logic [1:0]  response;
@@ -977,6 +1029,13 @@
     bit          phases [2];
     longint      distance;
     bit          event_phase;
+    int          dropped;
+    int          taken;
+    logic [15:0] mgmt_old;
+    logic [15:0] mgmt_new;
+    int          aligns;
+    int          late;
+    int          underflow_edges [SECTIONS];
     watchdog_ns = 50000;
     clocks_locked();
     for (int s = 0; s < SECTIONS; s++) set_lane_delay(s, s < 4 ? 2600.0 : 3000.0);
@@ -1078,6 +1137,62 @@
     events_may  = 13'h0;
     clear_events();
     axi_write(ADDR_IRQ_ENABLE, 32'h0);
+
+    // A receive lane reset that reaches the framer in the cycle that checks
+    // a good overhead drops its update, and one a cycle later lets it through
+    note("overhead updates against receive lane resets");
+    dropped  = random.range(0, SECTIONS - 1);
+    taken    = (dropped + random.range(1, SECTIONS - 1)) % SECTIONS;
+    mgmt_old = regs.tx_mgmt;
+    mgmt_new = mgmt_old ^ 16'hC35A;
+    expect_read(ADDR_RX_MGMT + 12'(4 * dropped), 32'(mgmt_old), 32'hFFFF_FFFF, "RX_MGMT before the update trial");
+    expect_read(ADDR_RX_MGMT + 12'(4 * taken), 32'(mgmt_old), 32'hFFFF_FFFF, "RX_MGMT before the update trial");
+    watch_update(dropped, mgmt_new);
+    watch_update(taken, mgmt_new);
+    axi_write(ADDR_TX_MGMT, 32'(mgmt_new));
+    fork
+      reset_against_update(dropped, 3);
+      reset_against_update(taken, 4);
+    join
+    aligns = aligns_disturbed;
+    expect_read(ADDR_RX_MGMT + 12'(4 * dropped), 32'(mgmt_old), 32'hFFFF_FFFF,
+                $sformatf("RX_MGMT[%0d] after a reset that met its update", dropped));
+    expect_read(ADDR_RX_MGMT + 12'(4 * taken), 32'(mgmt_new), 32'hFFFF_FFFF,
+                $sformatf("RX_MGMT[%0d] after a reset one cycle behind its update", taken));
+    repeat (LANE_RESET_CYCLES) @(negedge rx_clk[taken]);
+    rst_rx_n[dropped] = 1'b1;
+    rst_rx_n[taken]   = 1'b1;
+    wait_realigned(aligns, 5.0, "after the update trial");
+    expect_read(ADDR_RX_MGMT + 12'(4 * dropped), 32'(mgmt_new), 32'hFFFF_FFFF, "RX_MGMT after relock");
+
+    // The drain after a stop, with each lane reset as its underflow crosses
+    // to the core. A reset that reaches sts_tx_underflow in the cycle that
+    // would raise it drops the event, and one a cycle later lets it through.
+    note("underflows against transmit lane resets");
+    late = random.range(0, SECTIONS - 1);
+    for (int trial = 0; trial < 2; trial++) begin
+      for (int s = 0; s < SECTIONS; s++) underflow_edges[s] = (trial == 1 && s == late) ? 2 : 1;
+      clear_events();
+      enable_block(2'b10);
+      fork
+        reset_against_underflow(0, underflow_edges[0]);
+        reset_against_underflow(1, underflow_edges[1]);
+        reset_against_underflow(2, underflow_edges[2]);
+        reset_against_underflow(3, underflow_edges[3]);
+        reset_against_underflow(4, underflow_edges[4]);
+        reset_against_underflow(5, underflow_edges[5]);
+        reset_against_underflow(6, underflow_edges[6]);
+        reset_against_underflow(7, underflow_edges[7]);
+      join
+      events_must[EV_TX_UNDERFLOW] = trial == 1;
+      wait_core(20);
+      expect_events(13'h0, EVENTS_FROM_RESTART & ~13'(1 << EV_TX_UNDERFLOW));
+      aligns = aligns_disturbed;
+      enable_block(2'b11);
+      wait_transmit_started(2.0, "after the underflow trial");
+    end
+    wait_realigned(aligns, 9.0, "after the underflow trials");
+    clear_events();
 
     // SWITCH acts once per write: a second action would be refused
     note("switch");
