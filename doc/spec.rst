@@ -1469,7 +1469,8 @@ The two reset synchronizers and the stop request register feed the
 divider's next state, and so have only the core period less the divider's
 lead to reach it. They stand beside the root and hang on a leaf buffer of
 their own, tapped on the nearby register tree buffer that clocks them
-closest to 10 ps before the register mean. On the tree builder's own leaf
+closest to 40 ps before the register mean, which leaves room for the
+core reset to reach the far partitions. On the tree builder's own leaf
 they were clocked about 200 ps after the mean and the divider's inputs
 missed setup by up to 228 ps (trial placement of run 08).
 

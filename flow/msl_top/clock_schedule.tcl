@@ -432,7 +432,10 @@ if {[llength $candidates] == 0} {
   utl::error FLW 964 "No register tree buffer leads the register mean by 30 ps."
 }
 # The four nearest buffers are tried in turn, and the one that clocks the
-# root registers closest to 10 ps before the mean is kept.
+# root registers closest to 40 ps before the mean is kept. At 24 ps before
+# it on this estimate, a global-route trial of run 10 read them 44 ps after
+# the mean, and the core reset into the far partitions missed setup by
+# 47 ps at SS.
 set root_leaf [add_buffer BUFx4_ASAP7_75t_L $root_flops [list $root_x $root_y] clock_root_regs_leaf]
 set best ""
 set best_error 1e9
@@ -442,7 +445,7 @@ foreach candidate [lrange [lsort -real -index 0 $candidates] 0 3] {
   [$root_leaf findITerm A] connect [$output getNet]
   estimate_parasitics -placement
   set time [arrival [lindex $root_flops 0]]
-  set error [expr {abs($time - ($register_mean - 10.0))}]
+  set error [expr {abs($time - ($register_mean - 40.0))}]
   utl::info FLW 966 [format "Root registers from %s (%.0f um away): %.1f ps." \
                        [[$output getInst] getName] [lindex $candidate 0] $time]
   if {$error < $best_error} {
