@@ -130,7 +130,7 @@ foreach inst [$block getInsts] {
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   set cell_area [expr {$cell_area + $area}]
   if {[string match hold* [$inst getName]] || [string match port_hold_* [$inst getName]]
-      || [string match eco_hold_* [$inst getName]]} {
+      || [string match eco_hold_* [$inst getName]] || [string match eco_endpoint_* [$inst getName]]} {
     set hold_area [expr {$hold_area + $area}]
     incr hold_count
   }
@@ -145,7 +145,8 @@ if {$main} {
   # ----------------------------------------------------------------------------
   # The flow's hold repair names every buffer it adds hold<N>, and the
   # delay stages after the input ports are port_hold_<N>, and those of the
-  # routed-database ECO eco_hold_<N>.
+  # routed-database ECO eco_hold_<N> at ports and eco_endpoint_<N> at
+  # endpoints.
   set hold_limit [dict get {msl_section 8.0 msl_top 10.0} $level]
   set hold_share [expr {100.0 * $hold_area / $cell_area}]
   report [expr {$hold_share < $hold_limit}] \
