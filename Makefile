@@ -189,10 +189,13 @@ $(eval $(call stage_inputs,msl_section/route,$(FLOW_DIR)/msl_section/cts.hash,$(
 # as their setup allows: in shift the transmit lane outputs count from the
 # mean of every scan_clk register, and 12 of them missed hold by up to
 # 4.9 ps at FF (run 10).
+# The ECO's router reaches its floor of markers, the tree builder's double
+# spacing against the M2 rails, in four iterations (run 10), so it stops
+# after six.
 msl_section_ECO_ARGS := ECO_MARGIN=8 ECO_STAGE_MASTER=BUFx2_ASAP7_75t_L ECO_STAGE_PS=12 \
                         ECO_ENDPOINTS=1 ECO_ENDPOINT_MARGIN=3 ECO_ENDPOINT_MASTER=HB2xp67_ASAP7_75t_L \
                         ECO_ENDPOINT_PS=15 ECO_ENDPOINT_SLOW_PS=35 ECO_ENDPOINT_MAX=6 \
-                        ECO_SETUP_MARGIN=10 ECO_SETUP_WINDOW=300
+                        ECO_SETUP_MARGIN=10 ECO_SETUP_WINDOW=300 DETAILED_ROUTE_END_ITERATION=6
 $(eval $(call stage_inputs,msl_section/eco,$(FLOW_DIR)/msl_section/route.hash, \
   $(COMMON_ECO) $(COMMON_ROUTE) flow/msl_section/constraints/func.sdc flow/msl_section/constraints/shift.sdc, \
   $(msl_section_ECO_ARGS)))
