@@ -9,11 +9,14 @@ view = pya.LayoutView()
 view.load_layout(gds, 0)
 view.max_hier()
 
-# The boundary layer (235) covers the whole die and hides the cells under it.
+# Only M1 to M3 are drawn (layers 19, 20 and 30), which show the cells. The
+# boundary layer (235) and the well and implant layers cover the whole die
+# and hide the cells, and the straps above M3 hide the macros.
+metals = {19, 20, 30}
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
-    if properties.source_layer == 235:
+    if properties.source_layer not in metals or properties.source_datatype != 0:
         properties.visible = False
         view.set_layer_properties(layer, properties)
     layer.next()
@@ -23,7 +26,7 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 
-# The long side gets 1000 pixels.
+# The long side gets 800 pixels.
 box = view.active_cellview().layout().top_cell().dbbox()
-scale = 1000.0 / max(box.width(), box.height())
+scale = 800.0 / max(box.width(), box.height())
 view.save_image(image, max(200, int(box.width() * scale)), max(200, int(box.height() * scale)))
