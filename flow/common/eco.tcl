@@ -437,6 +437,7 @@ if {$endpoints} {
   set endpoint_margin $::env(ECO_ENDPOINT_MARGIN)
   dict for {name slack} $hold {
     if {$slack >= $endpoint_margin} continue
+    set port_net ""
     if {[regexp {^(.+)/([^/]+)$} $name -> inst_name pin_name]} {
       set inst [$block findInst $inst_name]
       if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
@@ -444,15 +445,23 @@ if {$endpoints} {
       }
       set load [$inst findITerm $pin_name]
       lassign [$load getAvgXY] ok x y
+      set net [$load getNet]
+      if {$net eq "NULL"} continue
     } else {
       set load [$block findBTerm $name]
       if {$load eq "NULL"} {
         utl::error FLW 979 "Endpoint $name is not in the database."
       }
+      # An output port keeps its net, which the netlist names after the
+      # port: moved onto a new net, the port and the old net met again
+      # under one name in the written netlist, with the stage in a loop
+      # between two drivers (28 lane outputs of the partition, run 10).
+      # The port's driver moves onto a new net instead, and the stages
+      # drive the port's own net.
+      set port_net [$load getNet]
+      if {$port_net eq "NULL" || [$port_net getFirstOutput] eq "NULL"} continue
       lassign [$load getFirstPinLocation] ok x y
     }
-    set net [$load getNet]
-    if {$net eq "NULL"} continue
     set needed [expr {int(ceil(($endpoint_margin - $slack) / $::env(ECO_ENDPOINT_PS)))}]
     set allowed $needed
     if {[dict exists $setup $name]} {
@@ -465,13 +474,24 @@ if {$endpoints} {
                            $name $slack $stages $needed]
       incr short
     }
+    if {$port_net ne "" && $stages > 0} {
+      set net [odb::dbNet_create $block eco_endpoint_${stage_count}_in]
+      foreach iterm [$port_net getITerms] {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
     for {set stage 0} {$stage < $stages} {incr stage} {
       set inst_name "eco_endpoint_${stage_count}"
       set inst [odb::dbInst_create $block $endpoint_master $inst_name]
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
-      set new_net [odb::dbNet_create $block ${inst_name}_out]
-      if {$stage == 0} {
+      if {$stage == 0 && $port_net ne ""} {
+        set new_net $port_net
+      } else {
+        set new_net [odb::dbNet_create $block ${inst_name}_out]
+      }
+      if {$stage == 0 && $port_net eq ""} {
         $load disconnect
         $load connect $new_net
       }
