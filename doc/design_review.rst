@@ -428,7 +428,7 @@ or the reason for none, and the test or run that covers it.
      - The top's chains are stitched again after the tree, leaf by leaf
        (flow/msl_top/scan_order.tcl), and the divider's scan output passes
        a lockup latch (section 15). On run 10's tree the scan-input hold
-       buffers fell to 318 and the divider's successor kept a 139 ps miss,
+       buffers fell to 319 and the divider's successor kept a 139 ps miss,
        which the latch is for.
      - run 10, tree stage; the latch on the next build
    * - R40
@@ -467,3 +467,18 @@ or the reason for none, and the test or run that covers it.
      - The partition's ECO stages every endpoint below 3 ps of hold,
        output ports among them, as the top's does.
      - run 10, the partition's second sign-off run
+   * - R43
+     - The ECO's endpoint stages moved an output port onto a new net and
+       left the port's old net, which carries the port's name, on its
+       driver. The written netlist joined the two under one name, so 28
+       lane outputs of the partition had two drivers with the stage in a
+       loop between them, and the partition's second sign-off run of run
+       10 failed structure, equiv, rtl and gate-level simulation (every
+       final-netlist test from cycle 53), while its timing passed.
+     - serious
+     - At an output port the stages now go between the port's driver,
+       moved onto a new net, and the port's own net
+       (flow/common/eco.tcl). On the same database and measurements, the
+       82 stages leave every port on its own net with one driver.
+     - run 10, the partition's second sign-off run; the fix on its third
+       ECO

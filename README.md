@@ -10,91 +10,87 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and chip integration notes
 are in [doc/integration.rst](doc/integration.rst).
 
-![Routed top from its GDS: the eight partitions along the south edge, the 16 SRAMs in two rows above them](doc/images/msl_top_layout.png)
+![Routed top of run 08 from its GDS, M1 to M3: the eight partitions along the south edge, the 16 SRAMs in two rows above them](doc/images/msl_top_layout.png)
 
-*The routed top of run 08 from its GDS (drawn by flow/common/layout_image.py, where the boundary layer 235/0 covers the whole die and hides the cells): the eight partitions along the south edge and the 16 SRAMs in two rows at their own 45.2 um pitch. The signed-off partition's GDS of run 08 is in [doc/images/msl_section_layout.png](doc/images/msl_section_layout.png).*
+*The routed top of run 08 from its GDS, drawn on M1 to M3 by flow/common/layout_image.py: the eight partitions along the south edge, the 16 SRAMs (white) in two rows at their own 45.2 um pitch, and the top's cells in the channels and bands. The partition's GDS of run 08 is in [doc/images/msl_section_layout.png](doc/images/msl_section_layout.png).*
 
 ## Status
 
-The design is **not signed off** as a whole. The partition is signed off;
-the top is not. The RTL was frozen at commit `f42979f`; one change has
-been made since, at commit `59878bf`, because the top's gate-level tests
-failed from the all-ones start (review R30 in
-[doc/design_review.rst](doc/design_review.rst)).
+The design is **not signed off**. Neither level has a passing whole
+sign-off run from the current commit. The RTL was frozen at commit
+`f42979f`; two changes have been made since, at `59878bf` (review R30) and
+`6a70eb6` (review R34, the status reads into `cfg_rdata`), both listed in
+the specification's freeze table.
 
 Closed: the specification, interface description and review table; the
 model check of the calendar switchover; the RTL of both levels; the
 top-level testbench (eleven runs, all passing at both levels, 100% line
-and branch coverage, mutants within their bars, coverage in CI); the
-four-state reset check; and the partition. After a routed-database ECO
-that mends hold at its lane inputs in both modes and buffers its
-scan-enable net, the partition's whole sign-off run gives `SIGNOFF PASS
-msl_section` with 26 checks passing (run 08, commits `910b3e9` and
-`4a3829f`), and its own targets and scan shift simulation pass on the
-same database.
+and branch coverage, 30 of 30 and 20 of 20 mutants caught at the top, 28
+of 30 and 20 of 20 at the partition, where the two left are written down
+in specification section 16.1); the four-state reset check; and CI.
 
-Open: the top. It routes without overflow and to 0 markers and has a GDS
-(run 08). Its first whole sign-off run (run 08, `signoff run
-signoff/msl_top.toml`) ends `SIGNOFF FAIL msl_top`. Run 09 read the
-causes on that layout and mended what the configuration and the flow can
-mend. None of it has been routed yet.
+The partition was rebuilt in run 10 at its frozen outline (34.56 x 99.36
+um, 58.0% starting utilization), with its scan-enable net buffered at
+placement. Its first whole sign-off run of the rebuild passed every check
+but one: output hold in shift mode, -4.9 ps at 12 transmit lane outputs at
+FF (review R42). The ECO that stages those endpoints broke the output
+ports' nets in its first form (review R43, mended), and the sign-off run of
+the mended ECO was not finished in run 10. The partition's last
+`SIGNOFF PASS` (run 08) is of the earlier flow and no longer describes the
+current build, so the partition is open too.
 
-The table below gives each open sign-off check of the top with its run 08
-figure and the state of its fix.
+Open: the top. Its only whole sign-off run is still that of run 08
+(`SIGNOFF FAIL msl_top`). Run 10 reworked its tree and took it through
+three tree stages and three global-route trials (the first stopped on
+overflow), but did not route it.
+`signoff/pending` lists each open item with its figure or reason, and
+`runs/runs.rst` holds the run records. The table below gives each open
+check of the top with its last sign-off figure and what run 10 found.
 
-| check | run 08 | cause and state |
+| check | run 08 (sign-off) | run 10 (tree stage and global-route trial) |
 |---|---|---|
-| slack, setup | -210 ps at SS, 163 endpoints | Status reads into `cfg_rdata` cross from the core registers to a cfg tree that leads them by about 150 ps, and the same crossing holds short copies that miss hold, so the read path must shorten. Open. |
-| slack, hold | -128 ps at FF in func, -284 ps in shift | In shift the scan clock reached the cfg clock mux 400 ps late. The flow now mends it after global routing. |
-| clocks | port registers spread over 171 ps (limit 42.7 ps), 266 clock pins over 60 ps of slew | The tree stage now gives port registers leaves of their own, which puts all of them within 42.7 ps on run 08's placement. The router's detour of one branch and the slew of routed leaves remain open. |
-| electrical | scan-enable net unbuffered | The top's ECO stage buffers it. Its trial on the routed top stopped in detailed routing. |
-| gatesim, rtl | every test fails from the all-ones start; 252 registers paired wrongly | Mended in the RTL (review R30) and in the top's synthesis settings, for the next build. |
+| slack, setup at SS | -210 ps (status reads into `cfg_rdata`); `scan_out` -162 ps | RTL change `6a70eb6` registers the core words beside the slave; scan ports timed in func with the whole period (specification 15). At global route -7.9 ps at 3 endpoints, the core reset into the partitions, with the root registers tapped 40 ps before the mean (-39.9 ps before that change). |
+| slack, hold at FF | -128 ps func (cfg into core copies), -284 ps shift | Core registers at the cfg crossings on leaves at the register mean; every hold endpoint met after the tree's repair (+5.0 ps), with a lockup latch after the divider register; at global route -5.7 ps at 2 transmit buffer registers. |
+| clocks | port registers over 171 ps; 266 clock pins over 60 ps of slew | 0 of 1,672 port and crossing registers beyond 42.7 ps at the tree stage; leaves of 20 within 40 um and double spacing on 733 branch nets; not yet routed. |
+| electrical | scan-enable net unbuffered (7,599 pins) | Buffered at placement (733 cells). |
+| gatesim, rtl | failed | Mended for the next build (reviews R30, R34 and the synthesis setting). |
 
-The configuration entries that run 08 found missing (structure,
-crossings, equiv, sdc and constrained) now pass on its build with
-`--only`.
-
-On run 08's top, flat timing across the hierarchy misses setup at SS by
-255 ps (7,842 endpoints). Most of them are receive lane inputs behind
-about 700 ps of hold stages that the partition's timing views asked for
-(review R32), and the views are now written with ideal lane clocks. Flat
-hold misses by 128 ps at FF in func and by 195 ps in shift. Core skew
-across the hierarchy is 602.9 ps against 100 ps (231.2 ps without the
-root registers), and hold buffers take 14.34% of the top's cell area
-against 10%. The top's 26 scan chains pass the shift simulation on its
-routed netlist. `signoff/pending` lists each open item with its figure or
-reason, and `runs/runs.rst` holds the run records.
-
-The next build of the top, with all of the above, was started after run 09
-and reached the end of its tree stage: 17 of 1,221 port registers lie
-more than 42.7 ps from the register mean (91 in run 08), and the input
-ports take 777 hold stages (4,164 in run 08). It has not been routed.
-The partition's ECO, rerun by that build, gave run 08's routed database
-bit for bit, so the partition's sign-off stands.
+On run 10's tree, hold buffers fell from 3,701 to about 1,900 and take
+5.37% of the top's cell area at global route (third trial; run 08: 14.34%,
+limit 10%). About 1,650 of them sit on the transmit SRAMs' write buses, about one a bit, which is
+the known cost of the SRAM's 50 ps hold at FF. The cfg registers land
+56.7 ps after the core register mean with the divider at the root (review
+R41), which misses the 15 ps of the divider's schedule row. Flat timing
+and the top's own targets were last measured on run 08.
 
 The table below compares each target of the specification with the latest
-measured figure, and names the run that produced it.
+measured figure, and names the run that produced it. Run 08's figures come
+from commits `910b3e9` and `4a3829f`. Run 10's come from commit `958ef9a`
+(the partition's rebuild and its first sign-off run), `605af27` (its second
+sign-off run) and `7705231` (the top's third tree stage and global-route
+trial); `runs/10-partition-rebuild-top-tree.rst` gives the run's lines.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 853.333 ps, WNS >= 0 | partition +58.9 ps; top -210 ps, 163 endpoints (sign-off, extracted) | 08 |
-| hold at FF | >= 0 | partition +1.7 ps, func and shift; top -128 ps func, 865 endpoints (sign-off) | 08 |
-| lane clocks, setup at SS | 1280 ps | partition met in sign-off | 08 |
-| throughput, workload | >= 5.33 blocks per cycle | tx 5.3326, rx 5.3330 | 08 (sign-off bench) |
-| placed cells | plan 10,356 partition, 32,887 top (corrected) | partition 13,011 routed (10,093 synthesized) | 08 |
-| partition starting utilization | 58% | 58.0% | 08 |
+| core clock, setup at SS | 853.333 ps, WNS >= 0 | partition +76.5 ps (first sign-off run of run 10; +53.2 ps in the second); top -210 ps in sign-off (run 08), -7.9 ps at global route (run 10, third trial) | 08, 10 |
+| hold at FF | >= 0 | partition -4.9 ps, output hold in shift (first sign-off run of run 10; +1.7 ps in the second); top -128 ps func in sign-off (run 08), -5.7 ps at global route (run 10, third trial) | 08, 10 |
+| lane clocks, setup at SS | 1280 ps | partition met in sign-off | 10 |
+| throughput, workload | >= 5.33 blocks per cycle | tx 5.3326, rx 5.3330 | 10 (sign-off bench) |
+| placed cells | plan 10,356 partition, 32,887 top (corrected) | partition 10,103 synthesized; top 38,487 at global route (run 10, third trial) | 10 |
+| partition outline | at most 3,434 um2 | 34.56 x 99.36 um, 3,433.9 um2, 58.0% starting utilization | 10 |
 | top channels | at most 12 um | widest 12.00 um of 74 gaps (routed top) | 08 |
 | SLVT | at most 28% of cells | partition 5.1%, top 2.5% (routed) | 08 |
-| hold buffers | under 8% partition, 10% top | partition 6.62%, top 14.34% of cell area (missed) | 08 |
+| hold buffers | under 8% partition, 10% top | top 5.37% at global route (run 10, third trial), 14.34% routed (run 08, missed) | 08, 10 |
 | lane clock skew and insertion | 80 ps, 350 ps | tx 7.5 ps at 125 to 132 ps, rx 11.2 ps at 235 to 246 ps (extracted) | 08 |
-| scheduled SRAM and partition clock pins | within 15 ps of plan | up to 3.3 ps on placement parasitics, up to 77.6 ps on the routed top (missed) | 08 |
+| scheduled SRAM and partition clock pins | within 15 ps of plan | up to 6.9 ps on placement parasitics (run 10); up to 77.6 ps on the routed top (run 08, missed) | 08, 10 |
+| cfg registers against the core mean | within 15 ps (divider schedule row) | +56.7 ps at the tree stage (missed) | 10 |
 | core and cfg insertion | 595 ps, 715 ps | core 655.8 ps (missed), cfg 670.6 ps (routed top, flat clock check) | 08, measured in 09 |
-| core skew across the hierarchy | 100 ps | 602.9 ps among 23,297 unscheduled sinks, 231.2 ps without the root registers (missed) | 08, measured in 09 |
-| top routing | no overflow, no markers | global route without overflow, detailed route 0 markers after 7 iterations | 08 |
-| static IR drop | 3% (2% top, 1% partition) | partition within its limit (sign-off ir PASS) | 08 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | 06, CI |
-| mutants | 26 of 30 and 14 of 20 | partition passes its bars (sign-off), top 30 and 20 | 08, commit `55341b1` |
-| sign-off, both levels, func and shift | SIGNOFF PASS | partition PASS; top not signed off (first whole run, run 08; causes read in run 09) | 08, 09 |
+| core skew across the hierarchy | 100 ps | 602.9 ps among 23,297 unscheduled sinks, 231.2 ps without the root registers (missed); the divider register is now scheduled | 08, measured in 09 |
+| top routing | no overflow, no markers | global route without overflow (run 10 trial); detailed route 0 markers (run 08) | 08, 10 |
+| static IR drop | 3% (2% top, 1% partition) | partition within its limit (sign-off ir PASS) | 10 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | 10, CI |
+| mutants | 26 of 30 and 14 of 20 | partition 28 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | 10, CI |
+| sign-off, both levels, func and shift | SIGNOFF PASS | partition FAIL in run 10 (output hold in shift, then the ECO's port nets, review R43), last PASS in run 08 on the earlier flow; top not signed off (last whole run: run 08) | 08, 10 |
 | flat timing across the hierarchy | setup at SS, hold at FF, both modes | setup -255.0 ps func; hold -128.1 ps func, -195.3 ps shift (missed) | 08, measured in 09 |
 
 ## Tools
