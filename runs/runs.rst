@@ -24,7 +24,7 @@ run  level              stage        WNS (ps)   TNS (ns)  hold     overflow   DR
 08   msl_section        ECO, signoff +58.9      0         +1.7     0          0     2,144         08-eco-top-route
 08   msl_top            detail route -341.0     -1.4      -37.8    0          0     n/r           08-eco-top-route
 09   msl_top            ECO trial    n/r        n/r       n/r      n/a        1,447 n/r           09-top-diagnosis-eco-trial
-10   msl_section        ECO, signoff +76.5      0         -4.9     0          0     2,208         10-partition-rebuild-top-tree
+10   msl_section        ECO, signoff +54.8      0         +1.7     0          0     2,214         10-partition-rebuild-top-tree
 10   msl_top            tree, GRT    -7.9       n/r       -5.7     0          n/a   5,843         10-partition-rebuild-top-tree
 ==== ================== ============ ========== ========= ======== ========== ===== ============= ===================
 
@@ -33,6 +33,6 @@ marks a figure the run did not report. The top's row of run 08 gives
 setup (endpoint TNS) and hold after the repair on global-route parasitics;
 DRC is the detailed router's marker count; run 09's is after the second
 iteration of the ECO trial's route, which stopped in its third. The
-partition's row of run 10 is its first sign-off run of the rebuild (output
-hold in shift missed); the second failed on the ECO's port stages (review
-R43). The top's row of run 10 is the third global-route trial.
+partition's row of run 10 is its signed-off third ECO; the first sign-off
+run of the rebuild missed output hold in shift and the second failed on
+the ECO's port stages (review R43). The top's row of run 10 is the third global-route trial.

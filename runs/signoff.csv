@@ -6,13 +6,14 @@ msl_section,core_area_um2,3149.28
 msl_section,die_area_um2,3433.88
 msl_section,excepted_endpoints,640
 msl_section,exceptions,24
-msl_section,hold_slack_ns,0.001744
+msl_section,hold_slack_ns,0.001721
 msl_section,max_delays_ns,5.85333
 msl_section,period_ns,0.853333
-msl_section,setup_slack_ns,0.053235
+msl_section,power_mw,4.07873
+msl_section,setup_slack_ns,0.054762
 msl_section,synth_cells,10103
 msl_section,timed_endpoints,14386
-msl_section,wire_length_um,63541.7
+msl_section,wire_length_um,63545.2
 msl_top,bench_rx_blocks_per_cycle,5.333
 msl_top,bench_tx_blocks_per_cycle,5.3326
 msl_top,cell_area_um2,6580.6

@@ -12,14 +12,14 @@ are in [doc/integration.rst](doc/integration.rst).
 
 ![Routed top of run 08 from its GDS, M1 to M3: the eight partitions along the south edge, the 16 SRAMs in two rows above them](doc/images/msl_top_layout.png)
 
-*The routed top of run 08 from its GDS, drawn on M1 to M3 by flow/common/layout_image.py: the eight partitions along the south edge, the 16 SRAMs (white) in two rows at their own 45.2 um pitch, and the top's cells in the channels and bands. The partition's GDS of run 08 is in [doc/images/msl_section_layout.png](doc/images/msl_section_layout.png).*
+*The routed top of run 08 from its GDS, drawn on M1 to M3 by flow/common/layout_image.py: the eight partitions along the south edge, the 16 SRAMs (white) in two rows at their own 45.2 um pitch, and the top's cells in the channels and bands. The signed-off partition's GDS of run 10 is in [doc/images/msl_section_layout.png](doc/images/msl_section_layout.png).*
 
 ## Status
 
-The design is **not signed off**. Neither level has a passing whole
-sign-off run from the current commit. The RTL was frozen at commit
-`f42979f`; two changes have been made since, at `59878bf` (review R30) and
-`6a70eb6` (review R34, the status reads into `cfg_rdata`), both listed in
+The design is **not signed off** as a whole. The partition is signed off
+(`SIGNOFF PASS msl_section`, run 10, built at commit `9787571`); the top
+is not. The RTL was frozen at commit `f42979f`; two changes have been
+made since, at `59878bf` (review R30) and `6a70eb6` (review R34, the status reads into `cfg_rdata`), both listed in
 the specification's freeze table.
 
 Closed: the specification, interface description and review table; the
@@ -27,17 +27,18 @@ model check of the calendar switchover; the RTL of both levels; the
 top-level testbench (eleven runs, all passing at both levels, 100% line
 and branch coverage, 30 of 30 and 20 of 20 mutants caught at the top, 28
 of 30 and 20 of 20 at the partition, where the two left are written down
-in specification section 16.1); the four-state reset check; and CI.
+in specification section 16.1); the four-state reset check; CI; and the
+partition.
 
 The partition was rebuilt in run 10 at its frozen outline (34.56 x 99.36
 um, 58.0% starting utilization), with its scan-enable net buffered at
-placement. Its first whole sign-off run of the rebuild passed every check
-but one: output hold in shift mode, -4.9 ps at 12 transmit lane outputs at
-FF (review R42). The ECO that stages those endpoints broke the output
-ports' nets in its first form (review R43, mended), and the sign-off run of
-the mended ECO was not finished in run 10. The partition's last
-`SIGNOFF PASS` (run 08) is of the earlier flow and no longer describes the
-current build, so the partition is open too.
+placement. Its first whole sign-off run of the rebuild missed output hold
+in shift mode by 4.9 ps at 12 transmit lane outputs (review R42); the ECO
+that stages those endpoints broke the output ports' nets in its first form
+(review R43, mended). On the third ECO the whole sign-off run gives
+`SIGNOFF PASS msl_section` with 27 checks passing (setup +54.8 ps, hold
++1.7 ps), and its own targets (`make check-targets-section`) and the scan
+shift simulation pass on the same database.
 
 Open: the top. Its only whole sign-off run is still that of run 08
 (`SIGNOFF FAIL msl_top`). Run 10 reworked its tree and took it through
@@ -66,22 +67,22 @@ and the top's own targets were last measured on run 08.
 The table below compares each target of the specification with the latest
 measured figure, and names the run that produced it. Run 08's figures come
 from commits `910b3e9` and `4a3829f`. Run 10's come from commit `958ef9a`
-(the partition's rebuild and its first sign-off run), `605af27` (its second
-sign-off run) and `7705231` (the top's third tree stage and global-route
+(the partition's rebuild and its first sign-off run), `9787571` (its
+signed-off third ECO) and `7705231` (the top's third tree stage and global-route
 trial); `runs/10-partition-rebuild-top-tree.rst` gives the run's lines.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 853.333 ps, WNS >= 0 | partition +76.5 ps (first sign-off run of run 10; +53.2 ps in the second); top -210 ps in sign-off (run 08), -7.9 ps at global route (run 10, third trial) | 08, 10 |
-| hold at FF | >= 0 | partition -4.9 ps, output hold in shift (first sign-off run of run 10; +1.7 ps in the second); top -128 ps func in sign-off (run 08), -5.7 ps at global route (run 10, third trial) | 08, 10 |
+| core clock, setup at SS | 853.333 ps, WNS >= 0 | partition +54.8 ps (sign-off, run 10); top -210 ps in sign-off (run 08), -7.9 ps at global route (run 10, third trial) | 08, 10 |
+| hold at FF | >= 0 | partition +1.7 ps, func and shift (sign-off, run 10); top -128 ps func in sign-off (run 08), -5.7 ps at global route (run 10, third trial) | 08, 10 |
 | lane clocks, setup at SS | 1280 ps | partition met in sign-off | 10 |
 | throughput, workload | >= 5.33 blocks per cycle | tx 5.3326, rx 5.3330 | 10 (sign-off bench) |
 | placed cells | plan 10,356 partition, 32,887 top (corrected) | partition 10,103 synthesized; top 38,487 at global route (run 10, third trial) | 10 |
 | partition outline | at most 3,434 um2 | 34.56 x 99.36 um, 3,433.9 um2, 58.0% starting utilization | 10 |
 | top channels | at most 12 um | widest 12.00 um of 74 gaps (routed top) | 08 |
 | SLVT | at most 28% of cells | partition 5.1%, top 2.5% (routed) | 08 |
-| hold buffers | under 8% partition, 10% top | top 5.37% at global route (run 10, third trial), 14.34% routed (run 08, missed) | 08, 10 |
-| lane clock skew and insertion | 80 ps, 350 ps | tx 7.5 ps at 125 to 132 ps, rx 11.2 ps at 235 to 246 ps (extracted) | 08 |
+| hold buffers | under 8% partition, 10% top | partition 7.44% (run 10); top 5.37% at global route (run 10, third trial), 14.34% routed (run 08, missed) | 08, 10 |
+| lane clock skew and insertion | 80 ps, 350 ps | tx 9.9 ps at 118 to 128 ps, rx 11.8 ps at 242 to 254 ps (extracted) | 10 |
 | scheduled SRAM and partition clock pins | within 15 ps of plan | up to 6.9 ps on placement parasitics (run 10); up to 77.6 ps on the routed top (run 08, missed) | 08, 10 |
 | cfg registers against the core mean | within 15 ps (divider schedule row) | +56.7 ps at the tree stage (missed) | 10 |
 | core and cfg insertion | 595 ps, 715 ps | core 655.8 ps (missed), cfg 670.6 ps (routed top, flat clock check) | 08, measured in 09 |
@@ -90,7 +91,7 @@ trial); `runs/10-partition-rebuild-top-tree.rst` gives the run's lines.
 | static IR drop | 3% (2% top, 1% partition) | partition within its limit (sign-off ir PASS) | 10 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | 10, CI |
 | mutants | 26 of 30 and 14 of 20 | partition 28 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | 10, CI |
-| sign-off, both levels, func and shift | SIGNOFF PASS | partition FAIL in run 10 (output hold in shift, then the ECO's port nets, review R43), last PASS in run 08 on the earlier flow; top not signed off (last whole run: run 08) | 08, 10 |
+| sign-off, both levels, func and shift | SIGNOFF PASS | partition PASS (run 10, third ECO); top not signed off (last whole run: run 08) | 08, 10 |
 | flat timing across the hierarchy | setup at SS, hold at FF, both modes | setup -255.0 ps func; hold -128.1 ps func, -195.3 ps shift (missed) | 08, measured in 09 |
 
 ## Tools
