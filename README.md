@@ -61,7 +61,11 @@ On run 10's tree, hold buffers fell from 3,701 to about 1,900 and take
 limit 10%). About 1,650 of them sit on the transmit SRAMs' write buses, about one a bit, which is
 the known cost of the SRAM's 50 ps hold at FF. The cfg registers land
 56.7 ps after the core register mean with the divider at the root (review
-R41), which misses the 15 ps of the divider's schedule row. Flat timing
+R41), which misses the 15 ps of the divider's schedule row. The next
+build of the top (run 11, on the signed-off partition's views) has reached
+the end of its tree stage: cfg registers 18.6 ps after the core mean, 0 of
+1,672 port and crossing registers beyond 42.7 ps, 1,878 hold buffers; it
+is not routed. Flat timing
 and the top's own targets were last measured on run 08.
 
 The table below compares each target of the specification with the latest
