@@ -7,6 +7,8 @@ SHELL           := /bin/bash
 .DEFAULT_GOAL   := ci-flow
 
 NUM_CORES       ?= 4
+# Threads of each ECO measurement, four of which run side by side
+ECO_MEASURE_CORES ?= 3
 LANE_FIFO_DEPTH ?= $(shell sed -n 's/^ *parameter int LANE_FIFO_DEPTH *= *\([0-9]*\).*/\1/p' rtl/msl_section.sv)
 
 FLOW_HOME       ?= /opt/orfs/flow
@@ -114,13 +116,27 @@ $(FLOW_DIR)/$(1)/eco.done: $(FLOW_DIR)/$(1)/eco.hash $(FLOW_DIR)/$(1)/route.done
 	      ECO_STEP=measure ECO_MODE=$$$$mode ECO_SDC=flow/$(1)/constraints/$$$$mode.sdc $$($(1)_ECO_ARGS) || exit 1; \
 	    test -s $$($(1)_RESULTS)/eco_$$$$mode.slack || exit 1; \
 	  fi; \
-	  for corner in $$($(1)_ECO_CORNERS); do \
-	    $$($(1)_ORFS) run RUN_SCRIPT=$(COMMON_ECO) RUN_LOG_NAME_STEM=5_4_eco_$$$${mode}_$$$$corner \
-	      ECO_STEP=measure ECO_MODE=$$$$mode ECO_TAG=$$$${mode}_$$$$corner CORNERS=$$$$corner \
-	      ECO_SDC=flow/$(1)/constraints/$$$$mode.sdc $$($(1)_ECO_ARGS) || exit 1; \
-	    test -s $$($(1)_RESULTS)/eco_$$$${mode}_$$$$corner.slack || exit 1; \
-	  done; \
 	done
+	pids=; \
+	for mode in func shift; do \
+	  for corner in $$($(1)_ECO_CORNERS); do \
+	    $$($(1)_ORFS) NUM_CORES=$(ECO_MEASURE_CORES) run RUN_SCRIPT=$(COMMON_ECO) \
+	      RUN_LOG_NAME_STEM=5_4_eco_$$$${mode}_$$$$corner \
+	      ECO_STEP=measure ECO_MODE=$$$$mode ECO_TAG=$$$${mode}_$$$$corner CORNERS=$$$$corner \
+	      ECO_SDC=flow/$(1)/constraints/$$$$mode.sdc $$($(1)_ECO_ARGS) \
+	      > $$($(1)_DIR)/eco_measure_$$$${mode}_$$$$corner.log 2>&1 & \
+	    pids="$$$$pids $$$$!"; \
+	  done; \
+	done; \
+	status=0; \
+	for pid in $$$$pids; do wait $$$$pid || status=1; done; \
+	for mode in func shift; do \
+	  for corner in $$($(1)_ECO_CORNERS); do \
+	    tail -3 $$($(1)_DIR)/eco_measure_$$$${mode}_$$$$corner.log; \
+	    test -s $$($(1)_RESULTS)/eco_$$$${mode}_$$$$corner.slack || status=1; \
+	  done; \
+	done; \
+	exit $$$$status
 	rm -f $$($(1)_RESULTS)/5_route.odb
 	$$($(1)_ORFS) run RUN_SCRIPT=$(COMMON_ECO) RUN_LOG_NAME_STEM=5_5_eco_repair \
 	  ECO_STEP=repair ECO_MODES='func shift' DETAILED_ROUTE_END_ITERATION=12 $$($(1)_ECO_ARGS)
@@ -324,6 +340,7 @@ model:
 include scripts/checks.mk
 include scripts/ci.mk
 include scripts/targets.mk
+include scripts/handoff.mk
 
 
 # ============================================================================

@@ -118,6 +118,7 @@ CI needs from Debian's packages.
 | `make signoff` | both levels from RTL to GDS, `signoff run` at each, then the own scripts (hours, outside CI) |
 | `make check-targets-section check-targets-top check-flat` | the own target checks and flat timing across the hierarchy |
 | `make check-scan check-xprop` | the scan shift simulation and the four-state reset check |
+| `make handoff` | after `make signoff`, the hand-off views of both levels under build/handoff (GDS, LEF, Liberty at three corners, netlists, SPEF, stand-alone SDC, manifest), each read back by the tool that uses it; `make handoff-bad` shows the read-back failing on a misspelled port |
 | `make pictures` | the layout pictures of both levels, drawn again from their GDS |
 | `make model` | the switchover model check (outside CI) |
 | `make -C tests/unit` | the unit benches |
