@@ -177,6 +177,7 @@ COMMON_CTS       := flow/common/cts_tree.tcl flow/common/post_cts.tcl flow/commo
 COMMON_ROUTE     := flow/common/route_markers.tcl
 COMMON_FINAL     := flow/common/pin_width.tcl
 COMMON_ECO       := flow/common/eco.tcl
+COMMON_ECO_ROUTE := flow/common/eco_route.tcl
 
 # ============================================================================
 # msl_section
@@ -213,7 +214,7 @@ msl_section_ECO_ARGS := ECO_MARGIN=8 ECO_STAGE_MASTER=BUFx2_ASAP7_75t_L ECO_STAG
                         ECO_ENDPOINT_PS=15 ECO_ENDPOINT_SLOW_PS=35 ECO_ENDPOINT_MAX=6 \
                         ECO_SETUP_MARGIN=10 ECO_SETUP_WINDOW=300 DETAILED_ROUTE_END_ITERATION=6
 $(eval $(call stage_inputs,msl_section/eco,$(FLOW_DIR)/msl_section/route.hash, \
-  $(COMMON_ECO) $(COMMON_ROUTE) flow/msl_section/constraints/func.sdc flow/msl_section/constraints/shift.sdc, \
+  $(COMMON_ECO) $(COMMON_ECO_ROUTE) $(COMMON_ROUTE) flow/msl_section/constraints/func.sdc flow/msl_section/constraints/shift.sdc, \
   $(msl_section_ECO_ARGS)))
 $(eval $(call stage_inputs,msl_section/final,$(FLOW_DIR)/msl_section/eco.hash,$(COMMON_FINAL),))
 $(eval $(call stage_inputs,msl_section/views,$(FLOW_DIR)/msl_section/final.hash, \
@@ -279,16 +280,20 @@ $(eval $(call stage_inputs,msl_top/route,$(FLOW_DIR)/msl_top/cts.hash,$(COMMON_R
 # their setup slack allows. The margin is smaller than the ports' 8 ps,
 # because the top's hold buffers are already over their share of the area
 # (14.34% in run 08), and the measure read the partition's lane ports
-# within about 3 ps of sign-off (run 08).
+# within about 3 ps of sign-off (run 08). The changed nets are routed with
+# every other wire held (ECO_ROUTE_HELD): each whole-die iteration of the
+# ECO's router took 35 to 39 minutes at the top (run 09), and on a copy of
+# the partition with 30 delay stages the held route took 5 minutes against
+# 40 with 0 markers, and left every other wire as it was.
 msl_top_ECO_SLEW_ARGS := CORNERS=typical ECO_CLOCK_MEASURE=1 ECO_ENDPOINTS=0
 msl_top_ECO_ARGS := ECO_MARGIN=8 ECO_CLOCK_SLEW=50 \
                     ECO_STAGE_MASTER=HB4xp67_ASAP7_75t_L ECO_STAGE_PS=30 \
                     ECO_ENDPOINTS=1 ECO_ENDPOINT_MARGIN=3 ECO_ENDPOINT_MASTER=HB2xp67_ASAP7_75t_L \
                     ECO_ENDPOINT_PS=15 ECO_ENDPOINT_SLOW_PS=35 ECO_ENDPOINT_MAX=6 \
-                    ECO_SETUP_MARGIN=10 ECO_SETUP_WINDOW=300
+                    ECO_SETUP_MARGIN=10 ECO_SETUP_WINDOW=300 ECO_ROUTE_HELD=1
 msl_top_ECO_CORNERS := slow fast
 $(eval $(call stage_inputs,msl_top/eco,$(FLOW_DIR)/msl_top/route.hash, \
-  $(COMMON_ECO) $(COMMON_ROUTE) flow/msl_top/constraints/func.sdc flow/msl_top/constraints/shift.sdc, \
+  $(COMMON_ECO) $(COMMON_ECO_ROUTE) $(COMMON_ROUTE) flow/msl_top/constraints/func.sdc flow/msl_top/constraints/shift.sdc, \
   $(msl_top_ECO_SLEW_ARGS) $(msl_top_ECO_ARGS) $(msl_top_ECO_CORNERS)))
 $(eval $(call stage_inputs,msl_top/final,$(FLOW_DIR)/msl_top/eco.hash, \
   $(COMMON_FINAL) flow/msl_top/final_rc.tcl,))

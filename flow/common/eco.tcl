@@ -27,6 +27,7 @@
 # routed again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source flow/common/eco_route.tcl
 
 set results $::env(RESULTS_DIR)
 set step    $::env(ECO_STEP)
@@ -162,29 +163,37 @@ proc route_changes {block before output} {
   append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
   append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
   append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-  # The router can stop with DRT-1231 (a pin without access point) on a
-  # net that was not touched, as it did in its third iteration on the
-  # routed top (run 09). The named pins' nets lose their wires too, and the
-  # route starts again.
-  for {set attempt 0} {$attempt < 3} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-                         -output_maze $::env(RESULTS_DIR)/maze.log {*}$route_args -verbose 1} message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if {[llength $pins] == 0 || $attempt == 2} {
-      error $message
-    }
-    foreach {match pin} $pins {
-      regexp {^(.+)/([^/]+)$} $pin -> inst_name terminal
-      set net [[[$block findInst $inst_name] findITerm $terminal] getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+  # With ECO_ROUTE_HELD=1 the changed nets are routed in a scratch session
+  # in which every other wire is held (eco_route.tcl), so that a small ECO
+  # on the top does not cost a route of the whole die. Markers that it
+  # leaves still go to the rounds of route_markers.tcl, which route here.
+  if {[info exists ::env(ECO_ROUTE_HELD)] && $::env(ECO_ROUTE_HELD)} {
+    route_held $block [unrouted_nets $block] $::env(RESULTS_DIR)/eco_held $route_args
+  } else {
+    # The router can stop with DRT-1231 (a pin without access point) on a
+    # net that was not touched, as it did in its third iteration on the
+    # routed top (run 09). The named pins' nets lose their wires too, and the
+    # route starts again.
+    for {set attempt 0} {$attempt < 3} {incr attempt} {
+      utl::teeStringBegin
+      set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+                           -output_maze $::env(RESULTS_DIR)/maze.log {*}$route_args -verbose 1} message]
+      set route_log [utl::teeStringEnd]
+      if {!$failed} {
+        break
       }
-      utl::warn FLW 908 "No access point at $pin: wires of [$net getName] destroyed, routing again."
+      set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+      if {[llength $pins] == 0 || $attempt == 2} {
+        error $message
+      }
+      foreach {match pin} $pins {
+        regexp {^(.+)/([^/]+)$} $pin -> inst_name terminal
+        set net [[[$block findInst $inst_name] findITerm $terminal] getNet]
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        utl::warn FLW 908 "No access point at $pin: wires of [$net getName] destroyed, routing again."
+      }
     }
   }
   source flow/common/route_markers.tcl
