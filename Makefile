@@ -252,7 +252,7 @@ $(msl_section_DIR)/views.done: $(msl_section_DIR)/views.hash $(msl_section_DIR)/
 # The repair after global routing is the flow's own, run from
 # flow/msl_top/global_route.tcl so that hold may use delay cells.
 msl_top_ROUTE_ARGS := SKIP_INCREMENTAL_REPAIR=1 PRE_GLOBAL_ROUTE_TCL=flow/msl_top/clock_routing.tcl \
-                      POST_GLOBAL_ROUTE_TCL=flow/msl_top/global_route.tcl
+                      POST_GLOBAL_ROUTE_TCL=flow/msl_top/global_route.tcl ROUTE_MARKERS_HELD=1
 
 $(eval $(call level_flow,msl_top))
 
@@ -269,8 +269,9 @@ $(eval $(call stage_inputs,msl_top/report,$(FLOW_DIR)/msl_top/place.hash, \
 $(eval $(call stage_inputs,msl_top/cts,$(FLOW_DIR)/msl_top/place.hash, \
   $(COMMON_CTS) flow/msl_top/cts_macros.tcl flow/msl_top/clock_schedule.tcl flow/msl_top/scan_order.tcl \
   flow/msl_top/cfg_probe.tcl,))
-$(eval $(call stage_inputs,msl_top/route,$(FLOW_DIR)/msl_top/cts.hash,$(COMMON_ROUTE) flow/msl_top/global_route.tcl flow/msl_top/clock_routing.tcl \
-  flow/msl_top/eco_root.tcl flow/msl_top/eco_scan_clock.tcl,))
+$(eval $(call stage_inputs,msl_top/route,$(FLOW_DIR)/msl_top/cts.hash,$(COMMON_ROUTE) $(COMMON_ECO_ROUTE) \
+  flow/msl_top/global_route.tcl flow/msl_top/clock_routing.tcl flow/msl_top/eco_root.tcl flow/msl_top/eco_scan_clock.tcl, \
+  $(msl_top_ROUTE_ARGS)))
 # Clock pins over 50 ps of slew at TT (the limit is 60) get a leaf buffer
 # of their own, from a measurement at TT in a session of its own. With
 # both corners in one session, OpenSTA gives the divided cfg_clk the other
@@ -290,7 +291,7 @@ msl_top_ECO_ARGS := ECO_MARGIN=8 ECO_CLOCK_SLEW=50 \
                     ECO_STAGE_MASTER=HB4xp67_ASAP7_75t_L ECO_STAGE_PS=30 \
                     ECO_ENDPOINTS=1 ECO_ENDPOINT_MARGIN=3 ECO_ENDPOINT_MASTER=HB2xp67_ASAP7_75t_L \
                     ECO_ENDPOINT_PS=15 ECO_ENDPOINT_SLOW_PS=35 ECO_ENDPOINT_MAX=6 \
-                    ECO_SETUP_MARGIN=10 ECO_SETUP_WINDOW=300 ECO_ROUTE_HELD=1
+                    ECO_SETUP_MARGIN=10 ECO_SETUP_WINDOW=300 ECO_ROUTE_HELD=1 ROUTE_MARKERS_HELD=1
 msl_top_ECO_CORNERS := slow fast
 $(eval $(call stage_inputs,msl_top/eco,$(FLOW_DIR)/msl_top/route.hash, \
   $(COMMON_ECO) $(COMMON_ECO_ROUTE) $(COMMON_ROUTE) flow/msl_top/constraints/func.sdc flow/msl_top/constraints/shift.sdc, \

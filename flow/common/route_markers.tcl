@@ -27,6 +27,12 @@ proc marker_nets {report} {
 
 set block  [ord::get_db_block]
 set report $::env(REPORTS_DIR)/5_route_drc.rpt
+
+# The routed block as the router left it, so that the marker rounds can be
+# taken again from here without a new route
+if {[llength [marker_nets $report]] > 0} {
+  write_db $::env(RESULTS_DIR)/5_2_route_markers.odb
+}
 for {set round 0} {$round < 3} {incr round} {
   set names [marker_nets $report]
   if {[llength $names] == 0} {
@@ -39,6 +45,19 @@ for {set round 0} {$round < 3} {incr round} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/maze.log \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  # Each round of the whole-die router costs 15 minutes an iteration at
+  # the top, where ten markers of the cfg row gates' clock nets stayed
+  # through the route's last stubborn iterations (run 11). With
+  # ROUTE_MARKERS_HELD the named nets are routed alone, with every other
+  # wire held (eco_route.tcl).
+  if {[info exists ::env(ROUTE_MARKERS_HELD)] && $::env(ROUTE_MARKERS_HELD)} {
+    if {[info procs route_held] eq ""} {
+      source flow/common/eco_route.tcl
+    }
+    route_held $block $names $::env(RESULTS_DIR)/markers_held_$round \
+      [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+  } else {
+    detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/maze.log \
+      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  }
 }
