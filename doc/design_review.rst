@@ -482,3 +482,31 @@ or the reason for none, and the test or run that covers it.
        82 stages leave every port on its own net with one driver.
      - run 10, the partition's second sign-off run; the fix on its third
        ECO
+   * - R44
+     - The ECO's detailed route walks the whole die in every iteration,
+       however few nets the ECO changed: 38.6 and 34.4 minutes an
+       iteration for 54 changed nets at the top, with 2,827 markers after
+       the first (run 09). An ECO round at the top costs hours, and the
+       router moves the neighbours' wires as it goes.
+     - serious
+     - The top's ECO routes the changed nets alone (flow/common/eco_route.tcl).
+       A scratch session reads the edited block as DEF, holds every other
+       routed net as special wiring, drops what lies more than 5 um from
+       the changed nets' guides, routes, and the new wires are rebuilt on
+       the ECO's database. On a copy of the partition with 30 delay stages
+       the held route took 296 s against 2,395 s, ended with 0 markers,
+       and left every other wire exactly as it was.
+     - partition copy (30 delay stages, run 11); the top's ECO of run 11
+   * - R45
+     - The top's route stage kept 21 markers for two stubborn
+       iterations of about 17 minutes each (run 11): ten M2 spacing
+       markers between a cfg row gate's clock net and one of its flops,
+       and a short with end-of-line markers on four signal nets at
+       (263.5, 114.3) um. The eighth iteration cleared them. Had they
+       stayed, each marker round would have routed the whole die again
+       for up to 12 iterations.
+     - minor
+     - The router's block is written before the marker rounds, and the
+       top's rounds route the named nets alone with every other wire held
+       (ROUTE_MARKERS_HELD).
+     - run 11, route stage

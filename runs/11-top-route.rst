@@ -1,0 +1,86 @@
+.. ===========================================================================
+.. 11-top-route.rst : top rebuilt on the signed-off partition and routed
+.. ===========================================================================
+
+Run 11: the top rebuilt on the signed-off partition and routed
+==============================================================
+
+This run built the top once from synthesis on the views of the partition
+signed off in run 10, with every fix of run 10 in it: the core read
+register of the RTL change 6a70eb6, the scan enable buffered at placement,
+the chains restitched leaf by leaf with a lockup latch after the divider,
+leaves of 20 within 40 um, double spacing on the clock branches, the cfg
+row gates driving their flops directly and the cfg readings corrected by
+a slow-corner probe. All stages ran at 12 threads from commit 1c1d9ad.
+
+Tree stage
+----------
+
+The schedule printed by the tree stage, on placement parasitics at SS:
+
+.. code-block:: text
+
+   [INFO FLW-0943] Registers at 413.5 ps, latest partition tap 308.3 ps, partition insertion 168.7 ps: registers go to 487.0 ps.
+   [INFO FLW-0917] Slow corner alone: core registers 504.9 ps, cfg registers 523.5 ps; cfg readings here corrected by +32.3 ps.
+   [INFO FLW-0946] Divider clocked at 53.5 ps on clock_root_out, cfg registers at 523.5 ps before their delay stages.
+   [INFO FLW-0965] 5 root registers on their own leaf from clkbuf_2_1_0_clock_root_out_regs: clocked at 465.8 ps, register mean 507.1 ps.
+   [INFO FLW-0907] Port registers at 494.9 to 529.8 ps, 0 more than 42.7 ps from the register mean 509.9 ps.
+   [INFO FLW-0952] Added 935 hold stages at input ports.
+
+The divider is clocked at the root, the earliest point of the tree, and
+the cfg registers still land 18.6 ps after the core register mean
+(56.7 ps in run 10), against the 15 ps of their schedule row. The cfg tree
+from the divider is deeper than the core tree from the root. Closing the
+rest needs a faster cfg tree or a later core register mean, and both
+change the tree stage, so that the route of this run was not held back
+for it.
+
+Global route
+------------
+
+Global routing needed 15 extra iterations and ended without overflow
+(960,242 um, 11 minutes). The repair that follows gave:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 301 endpoints with setup violations.
+       0* | ... | -237.077 | ... | u_status.irq_request$_SDFFE_PN0N_/D
+    final | ... |  -34.959 | ... |      5 | u_section6/core_rst_n
+   [INFO RSZ-0046] Found 560 endpoints with hold violations.
+    final |       3 |     261 |            0 |    +0.1% |   5.077 |   0.000 | ...
+   [INFO RSZ-0032] Inserted 261 hold buffers.
+
+Setup ended at -35.0 ps at 5 endpoints, all the core reset into the
+partitions (TNS -96.2 ps), and hold was met with its 5 ps margin. That is
+at the bar of about -30 ps for detailed routing, which on run 08 gained
+setup, so the top went on to detailed routing.
+
+Detailed route
+--------------
+
+The router's markers by iteration:
+
+================ ======= ======= ======= ===== ==== ==== ==== ====
+iteration        0       1       2       3     4    5    6    7
+================ ======= ======= ======= ===== ==== ==== ==== ====
+markers          23,339  3,197   2,215   182   39   21   21   0
+================ ======= ======= ======= ===== ==== ==== ==== ====
+
+The route took 2 h 57 min at 12 threads, with the machine shared: 45 to
+60 minutes for each of the first iterations and about 17 for each
+stubborn one. The 21 markers that stayed for two iterations were ten M2
+spacing markers between a cfg row gate's clock net and one of its flops,
+and a short with end-of-line markers on four signal nets at
+(263.5, 114.3) um. The eighth iteration cleared them, so the marker rounds
+had nothing to do. Had they stayed, each round would have routed the whole
+die again for up to 12 iterations, so the router's block is now written
+before the rounds, and the top's rounds route the named nets alone with
+every other wire held (review R45).
+
+Not run in this run
+-------------------
+
+The ECO stage, the final stage, the whole sign-off run of the top, flat
+timing, the top's own targets and its scan shift simulation have not run
+on this build. The ECO stage now routes the changed nets alone (review
+R44).
