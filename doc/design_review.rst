@@ -510,3 +510,17 @@ or the reason for none, and the test or run that covers it.
        top's rounds route the named nets alone with every other wire held
        (ROUTE_MARKERS_HELD).
      - run 11, route stage
+   * - R46
+     - The marker rounds read net names from the router's report, which
+       escapes the brackets of a name, and looked them up unchanged. Every
+       net whose name has brackets was not found and kept its wires: 174
+       marker sources of the partition's ECO (run 10), and the top's
+       first held round of run 11 stopped on such a name.
+     - minor
+     - The held rounds look a name up with its brackets escaped as well,
+       and stop on a name that is still missing. The whole-die rounds,
+       which built the signed-off partition, keep their lookup and now
+       list the names they miss, so that the partition's database is
+       rebuilt unchanged; those nets keep markers that the deck does not
+       flag (the partition's DRC passes).
+     - run 11, the top's ECO stage

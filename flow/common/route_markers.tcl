@@ -25,6 +25,15 @@ proc marker_nets {report} {
   return $nets
 }
 
+# The report escapes the brackets of a net's name, the database may not
+proc marker_net {block name} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  return $net
+}
+
 set block  [ord::get_db_block]
 set report $::env(REPORTS_DIR)/5_route_drc.rpt
 
@@ -39,11 +48,30 @@ for {set round 0} {$round < 3} {incr round} {
     break
   }
   utl::info FLW 961 "Marker round $round: rerouting [llength $names] nets: [join $names { }]"
+  set held [expr {[info exists ::env(ROUTE_MARKERS_HELD)] && $::env(ROUTE_MARKERS_HELD)}]
+  set found {}
+  set missing {}
   foreach name $names {
-    set net [$block findNet $name]
+    if {$held} {
+      set net [marker_net $block $name]
+      if {$net eq "NULL"} {
+        utl::error FLW 962 "Marker net $name is not in the database."
+      }
+      lappend found [$net getName]
+    } else {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        lappend missing $name
+      }
+    }
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+  }
+  # The whole-die rounds look nets up by the report's name, which misses
+  # every name with brackets (review R46), and those nets keep their wires.
+  if {[llength $missing] > 0} {
+    utl::warn FLW 963 "Marker round $round: [llength $missing] nets not found by name, left as routed: [join $missing { }]"
   }
   # Each round of the whole-die router costs 15 minutes an iteration at
   # the top, where ten markers of the cfg row gates' clock nets stayed
@@ -54,7 +82,7 @@ for {set round 0} {$round < 3} {incr round} {
     if {[info procs route_held] eq ""} {
       source flow/common/eco_route.tcl
     }
-    route_held $block $names $::env(RESULTS_DIR)/markers_held_$round \
+    route_held $block $found $::env(RESULTS_DIR)/markers_held_$round \
       [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
   } else {
     detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/maze.log \
