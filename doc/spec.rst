@@ -1503,6 +1503,16 @@ divider register   1     early by the cfg tree's     the cfg registers then land
                                                      register mean
 ================== ===== =========================== ======================================
 
+The offsets are set in one place each. The SRAM offsets are the
+``sram_offset`` lines of flow/msl_top/clock_schedule.tcl, which the
+target check reads back. The tree stage puts pad stages ahead of each
+SRAM and partition clock pin (``clock_sram_tx_pad_<s>``, ``clock_sram_rx_pad_<s>`` and
+``clock_partition_pad_<s>``) and trims them to the planned arrival on
+placement parasitics. The partition's offset is its own insertion, read
+from the insertion file written beside its slow timing view. The divider's offset follows from the cfg tree and is set by the
+tree stage, which taps the divider at the root or at one of the delay
+stages ahead of the register tree.
+
 The partition's insertion is read from its slow timing view, 171.2 ps
 from the routed partition of run 06. The SRAM offset rests on the
 typical-only SRAM view and stays an estimate. The landing measured on the

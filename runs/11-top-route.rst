@@ -77,10 +77,57 @@ die again for up to 12 iterations, so the router's block is now written
 before the rounds, and the top's rounds route the named nets alone with
 every other wire held (review R45).
 
+ECO stage
+---------
+
+The ECO stage measured the routed top on its own extraction, one mode
+and one corner a session, the four sessions side by side (2 minutes), and
+its clock pins' slew at TT before them (2 minutes). The hold endpoints
+below the 3 ps margin:
+
+============ ======== ================== =========================================
+mode, corner count    worst              endpoint
+============ ======== ================== =========================================
+func, FF     324      -89.8 ps           ``u_cfg_regs.cfg_rdata[24]``
+func, SS     9        -107.7 ps          ``u_cfg_regs.cfg_rdata[24]``
+shift, FF    223      -110.0 ps          ``u_rx_demap.rtr_rxd_client[11]``
+shift, SS    124      -116.8 ps          ``u_rx_demap.rtr_rxd_client[11]``
+============ ======== ================== =========================================
+
+The tree stage and global route had met hold everywhere, so these misses
+come from the routed clock. Two leaves were read path by path at FF in
+func. The cfg leaf ``clkbuf_leaf_9_cfg_clock_root_out_regs`` (20 flops over
+48 um) reaches ``cfg_rdata[24]`` with 77.1 ps of wire, against the core
+launch from ``core_read_q[24]`` on a port-register leaf. The port-register
+leaf ``clock_port_leaf_76`` drives four flops within 7 um, yet its stage
+from ``clock_port_driver_76`` takes 133.1 ps, so that the wire from the
+driver to the leaf is far slower than the tree stage estimated. The
+crossings from cfg into core (``oh_tx_mgmt_q``, ``rtr_rxd_client``,
+``next_client_q``) and back (``cfg_rdata``) are the ones that miss.
+
+The repair added 31 delay stages at input ports and 989 endpoint stages
+at 513 endpoints. 60 endpoints were left short of the margin, because their
+setup slack at SS left no room for a stage (``rtr_rxd_client`` among them,
+down to -116.8 ps). The changed nets were routed alone with every other
+wire held (review R44):
+
+.. code-block:: text
+
+   scratch: [INFO FLW-0926] 45557 routed nets held as 828603 special shapes in a window of 40337 um2, 13587 cells and 59125 supply shapes outside it removed, 1983 changed nets to route.
+   [INFO FLW-0940] Held route of 1983 changed nets: 1599 wires copied back after 1353.8 s, 35 markers (28 on changed nets) ...
+   [INFO FLW-0940] Held route of 66 changed nets: 66 wires copied back after 535.7 s, 2 markers (2 on changed nets) ...
+   [INFO FLW-0940] Held route of 4 changed nets: 4 wires copied back after 212.8 s, 2 markers (2 on changed nets) ...
+   [INFO FLW-0940] Held route of 3 changed nets: 3 wires copied back after 178.9 s, 0 markers (0 on changed nets) ...
+
+The 384 changed nets without a wire are nets of one pin, which had none
+before the ECO either. The first repair session stopped in its first
+marker round on a net name with brackets (review R46). Mended, the repair
+was run again by hand with the stage's own arguments on the same
+measurements, and took 40 minutes: 22.6 for the held route and 15 for the
+three marker rounds. The whole stage takes about 45 minutes, where each
+whole-die iteration of run 09's ECO took 35 to 39. Run 09's DRT-1231 on an
+untouched scan-enable pin did not recur, and its cause was not looked for.
+
 Not run in this run
 -------------------
 
-The ECO stage, the final stage, the whole sign-off run of the top, flat
-timing, the top's own targets and its scan shift simulation have not run
-on this build. The ECO stage now routes the changed nets alone (review
-R44).

@@ -64,24 +64,27 @@ proc describe {sinks} {
 # The SRAM clock pins are scheduled early and are not registers, so they
 # count for insertion only. The partitions' scheduled core_clk pins are not
 # sinks in a flat netlist, and their registers are.
-set core_sinks {}
-set divider_sinks {}
-foreach sink [sinks core_clk] {
-  if {[string match {u_clock_reset.divider_q*} [lindex $sink 0]]} {
-    lappend divider_sinks $sink
-  } else {
-    lappend core_sinks $sink
-  }
-}
 set memories {}
+set memory_pins [dict create]
 foreach cell [get_cells -hierarchical * -filter "ref_name == fakeram7_64x256"] {
   set pin [get_pins [get_full_name $cell]/clk]
+  dict set memory_pins [get_full_name $pin] 1
   set time [arrival $pin]
   if {$time eq ""} {
     report 0 "arrival at [get_full_name $pin]" "no propagated core_clk"
     continue
   }
   lappend memories [list [get_full_name $pin] $time memory]
+}
+set core_sinks {}
+set divider_sinks {}
+foreach sink [sinks core_clk] {
+  if {[dict exists $memory_pins [lindex $sink 0]]} continue
+  if {[string match {u_clock_reset.divider_q*} [lindex $sink 0]]} {
+    lappend divider_sinks $sink
+  } else {
+    lappend core_sinks $sink
+  }
 }
 if {[llength $core_sinks] == 0} {
   report 0 "core_clk" "no register is clocked"

@@ -302,12 +302,12 @@ if {$main && $level eq "msl_top"} {
   close $file
   set sram_offset ""
   foreach side {tx rx} {
-    if {![regexp -line "^\\s*set\\s+sram_offset\\($side\\)\\s+(\[0-9.\]+)\\s*\$" $schedule -> offset($side)]} {
+    if {![regexp -line "^\\s*set\\s+sram_offset\\($side\\)\\s+(\[0-9.\]+)\\s*\$" $schedule -> side_offset($side)]} {
       report 0 "SRAM offset" "no 'set sram_offset($side)' line in flow/msl_top/clock_schedule.tcl"
     }
   }
-  if {[info exists offset(tx)] && [info exists offset(rx)]} {
-    set sram_offset [list $offset(tx) $offset(rx)]
+  if {[info exists side_offset(tx)] && [info exists side_offset(rx)]} {
+    set sram_offset [list $side_offset(tx) $side_offset(rx)]
   }
   set partition_offset ""
   set insertion_file $::env(TARGETS_SECTION_INSERTION)

@@ -10,9 +10,9 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and chip integration notes
 are in [doc/integration.rst](doc/integration.rst).
 
-![Routed top of run 08 from its GDS, M1 to M3: the eight partitions along the south edge, the 16 SRAMs in two rows above them](doc/images/msl_top_layout.png)
+![Routed top of run 11 from its GDS, M1 to M3: the eight partitions along the south edge, the 16 SRAMs in two rows above them](doc/images/msl_top_layout.png)
 
-*The routed top of run 08 from its GDS, drawn on M1 to M3 by flow/common/layout_image.py: the eight partitions along the south edge, the 16 SRAMs (white) in two rows at their own 45.2 um pitch, and the top's cells in the channels and bands. The signed-off partition's GDS of run 10 is in [doc/images/msl_section_layout.png](doc/images/msl_section_layout.png).*
+*The routed top of run 11 after its ECO, from its GDS, drawn on M1 to M3 by flow/common/layout_image.py: the eight partitions along the south edge, the 16 SRAMs (white) in two rows at their own 45.2 um pitch, and the top's cells in the channels and bands. The signed-off partition's GDS of run 10 is in [doc/images/msl_section_layout.png](doc/images/msl_section_layout.png).*
 
 ## Status
 
@@ -40,33 +40,34 @@ that stages those endpoints broke the output ports' nets in its first form
 +1.7 ps), and its own targets (`make check-targets-section`) and the scan
 shift simulation pass on the same database.
 
-Open: the top. Its only whole sign-off run is still that of run 08
-(`SIGNOFF FAIL msl_top`). Run 10 reworked its tree and took it through
-three tree stages and three global-route trials (the first stopped on
-overflow), but did not route it.
-`signoff/pending` lists each open item with its figure or reason, and
-`runs/runs.rst` holds the run records. The table below gives each open
-check of the top with its last sign-off figure and what run 10 found.
+Open: the top. Run 11 rebuilt it once from synthesis on the signed-off
+partition's views, with every fix of run 10 in it, and routed it: global
+route without overflow (setup -35.0 ps at 5 endpoints, hold met), detailed
+route to 0 markers in 2 h 57 min, and an ECO stage that now routes only
+the nets it changes, with every other wire held (review R44: 40 minutes
+for 1,983 nets, where each whole-die iteration of run 09 took 35 to 39).
+Its whole sign-off run (`signoff run signoff/msl_top.toml --record`)
+passes bench, equiv, rtl, gatesim, structure, crossings, power, ir, LVS,
+placement and the grid, which run 08 failed in part, and fails on the
+items in the table below. `signoff/pending` lists each with its figure and
+cause, and `runs/11-top-route.rst` gives the run's lines.
 
-| check | run 08 (sign-off) | run 10 (tree stage and global-route trial) |
+| check | run 08 (sign-off) | run 11 (sign-off) |
 |---|---|---|
-| slack, setup at SS | -210 ps (status reads into `cfg_rdata`); `scan_out` -162 ps | RTL change `6a70eb6` registers the core words beside the slave; scan ports timed in func with the whole period (specification 15). At global route -7.9 ps at 3 endpoints, the core reset into the partitions, with the root registers tapped 40 ps before the mean (-39.9 ps before that change). |
-| slack, hold at FF | -128 ps func (cfg into core copies), -284 ps shift | Core registers at the cfg crossings on leaves at the register mean; every hold endpoint met after the tree's repair (+5.0 ps), with a lockup latch after the divider register; at global route -5.7 ps at 2 transmit buffer registers. |
-| clocks | port registers over 171 ps; 266 clock pins over 60 ps of slew | 0 of 1,672 port and crossing registers beyond 42.7 ps at the tree stage; leaves of 20 within 40 um and double spacing on 733 branch nets; not yet routed. |
-| electrical | scan-enable net unbuffered (7,599 pins) | Buffered at placement (733 cells). |
-| gatesim, rtl | failed | Mended for the next build (reviews R30, R34 and the synthesis setting). |
+| slack, setup at SS | -210 ps (status reads into `cfg_rdata`); `scan_out` -162 ps | -394.9 ps at 38 endpoints: the cfg word select `read_word_q` into the new core read register `core_read_q`, through about 1.07 ns of read mux in one core period |
+| slack, hold at FF | -128 ps func, -284 ps shift | -24.4 ps func (5 endpoints), -67.3 ps shift (64 endpoints, cfg row registers into `rtr_rxd_client`), where setup left the ECO no room for a stage |
+| clocks | port registers over 171 ps; 266 pins over 60 ps of slew | port skew 416.3 ps, the divider register read as a port register, 7 more of 1,140 over 42.7 ps; 29 pins over 60 ps of slew at TT |
+| electrical | scan-enable net unbuffered | slew up to 6.3 ns at two pins of the core clock mux (71 pins at SS); `scan_in[0]` without a buffer |
+| routing | pass | 93 corner-spacing errors between the ECO's held route and the nets it held |
+| sdc | pass | the scan ports' func windows, read against the propagated clock |
+| gatesim, rtl | failed | pass |
 
-On run 10's tree, hold buffers fell from 3,701 to about 1,900 and take
-5.37% of the top's cell area at global route (third trial; run 08: 14.34%,
-limit 10%). About 1,650 of them sit on the transmit SRAMs' write buses, about one a bit, which is
-the known cost of the SRAM's 50 ps hold at FF. The cfg registers land
-56.7 ps after the core register mean with the divider at the root (review
-R41), which misses the 15 ps of the divider's schedule row. The next
-build of the top (run 11, on the signed-off partition's views) has reached
-the end of its tree stage: cfg registers 18.6 ps after the core mean, 0 of
-1,672 port and crossing registers beyond 42.7 ps, 1,878 hold buffers; it
-is not routed. Flat timing
-and the top's own targets were last measured on run 08.
+The top's own targets on this layout: hold buffers 6.63% of cell area
+(limit 10%, run 08: 14.34%), core insertion 540.0 ps (limit 595, run 08:
+655.8), but the cfg registers land 34.8 ps after the core register mean
+(limit 15), and the routed cfg and port-register leaves run up to about
+100 ps off the tree stage's estimate, which the crossings' hold misses
+follow.
 
 The table below compares each target of the specification with the latest
 measured figure, and names the run that produced it. Run 08's figures come
@@ -74,28 +75,32 @@ from commits `910b3e9` and `4a3829f`. Run 10's come from commit `958ef9a`
 (the partition's rebuild and its first sign-off run), `9787571` (its
 signed-off third ECO) and `7705231` (the top's third tree stage and global-route
 trial); `runs/10-partition-rebuild-top-tree.rst` gives the run's lines.
+Run 11's top was built from commit `1c1d9ad` through its tree stage and
+routed with the flow of `1c1d9ad`; its ECO ran with the held route of
+`5d04941` and the marker-name fix of the commit that records the run, on
+whose checks (`scripts/targets`) its own target figures rest.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 853.333 ps, WNS >= 0 | partition +54.8 ps (sign-off, run 10); top -210 ps in sign-off (run 08), -7.9 ps at global route (run 10, third trial) | 08, 10 |
-| hold at FF | >= 0 | partition +1.7 ps, func and shift (sign-off, run 10); top -128 ps func in sign-off (run 08), -5.7 ps at global route (run 10, third trial) | 08, 10 |
+| core clock, setup at SS | 853.333 ps, WNS >= 0 | partition +54.8 ps (sign-off, run 10); top -394.9 ps in sign-off (run 11; run 08: -210 ps) | 10, 11 |
+| hold at FF | >= 0 | partition +1.7 ps, func and shift (sign-off, run 10); top -24.4 ps func, -67.3 ps shift in sign-off (run 11; run 08: -128 ps func) | 10, 11 |
 | lane clocks, setup at SS | 1280 ps | partition met in sign-off | 10 |
 | throughput, workload | >= 5.33 blocks per cycle | tx 5.3326, rx 5.3330 | 10 (sign-off bench) |
-| placed cells | plan 10,356 partition, 32,887 top (corrected) | partition 10,103 synthesized; top 38,487 at global route (run 10, third trial) | 10 |
+| placed cells | plan 10,356 partition, 32,887 top (corrected) | partition 10,103 synthesized; top 39,543 cells routed (run 11) | 10, 11 |
 | partition outline | at most 3,434 um2 | 34.56 x 99.36 um, 3,433.9 um2, 58.0% starting utilization | 10 |
-| top channels | at most 12 um | widest 12.00 um of 74 gaps (routed top) | 08 |
-| SLVT | at most 28% of cells | partition 5.1%, top 2.5% (routed) | 08 |
-| hold buffers | under 8% partition, 10% top | partition 7.44% (run 10); top 5.37% at global route (run 10, third trial), 14.34% routed (run 08, missed) | 08, 10 |
+| top channels | at most 12 um | widest 12.00 um of 74 gaps (routed top) | 11 |
+| SLVT | at most 28% of cells | partition 5.1% (run 08), top 2.9% (routed, run 11) | 08, 11 |
+| hold buffers | under 8% partition, 10% top | partition 7.44% (run 10); top 6.63% routed (run 11; run 08: 14.34%) | 10, 11 |
 | lane clock skew and insertion | 80 ps, 350 ps | tx 9.9 ps at 118 to 128 ps, rx 11.8 ps at 242 to 254 ps (extracted) | 10 |
 | scheduled SRAM and partition clock pins | within 15 ps of plan | up to 6.9 ps on placement parasitics (run 10); up to 77.6 ps on the routed top (run 08, missed) | 08, 10 |
-| cfg registers against the core mean | within 15 ps (divider schedule row) | +56.7 ps at the tree stage (missed) | 10 |
-| core and cfg insertion | 595 ps, 715 ps | core 655.8 ps (missed), cfg 670.6 ps (routed top, flat clock check) | 08, measured in 09 |
+| cfg registers against the core mean | within 15 ps (divider schedule row) | +34.8 ps on the routed top (run 11, missed; +18.6 ps at its tree stage) | 11 |
+| core and cfg insertion | 595 ps, 715 ps | core 540.0 ps, cfg 588.2 ps (routed top, flat clock check) | 11 |
 | core skew across the hierarchy | 100 ps | 602.9 ps among 23,297 unscheduled sinks, 231.2 ps without the root registers (missed); the divider register is now scheduled | 08, measured in 09 |
-| top routing | no overflow, no markers | global route without overflow (run 10 trial); detailed route 0 markers (run 08) | 08, 10 |
+| top routing | no overflow, no markers | global route without overflow, detailed route 0 markers; sign-off routing fails on 93 corner-spacing errors of the ECO's held route | 11 |
 | static IR drop | 3% (2% top, 1% partition) | partition within its limit (sign-off ir PASS) | 10 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | 10, CI |
 | mutants | 26 of 30 and 14 of 20 | partition 28 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | 10, CI |
-| sign-off, both levels, func and shift | SIGNOFF PASS | partition PASS (run 10, third ECO); top not signed off (last whole run: run 08) | 08, 10 |
+| sign-off, both levels, func and shift | SIGNOFF PASS | partition PASS (run 10, third ECO); top not signed off (run 11 sign-off fails on slack, clocks, electrical, routing, sdc) | 10, 11 |
 | flat timing across the hierarchy | setup at SS, hold at FF, both modes | setup -255.0 ps func; hold -128.1 ps func, -195.3 ps shift (missed) | 08, measured in 09 |
 
 ## Tools
