@@ -128,6 +128,74 @@ three marker rounds. The whole stage takes about 45 minutes, where each
 whole-die iteration of run 09's ECO took 35 to 39. Run 09's DRT-1231 on an
 untouched scan-enable pin did not recur, and its cause was not looked for.
 
+Sign-off and own checks
+-----------------------
+
+The whole sign-off run of the top (``signoff run signoff/msl_top.toml
+--record``) took 18 minutes and ended:
+
+.. code-block:: text
+
+   FAIL  routing      fail rules/Corner_Spacing/M2: 35 ... M3: 56 ... M4: 2
+   FAIL  drc          fail rule/M2.S.6: 27 ... rule/M3.S.6: 37 of 'Min. corner-to-corner spacing ...'
+   FAIL  sdc          fail input_delay/func: scan_in[0] ... [0, 0] ns against the mean clock arrival at SS (max above 0)
+   OPEN  slack        fail setup/func/SS: -0.39495 ns, u_cfg_regs.read_word_q[0]$_DFFE_PP_/QN to u_cfg_regs.core_read_q[15]$_SDFFCE_PN0N_/D; 38 of 21018 endpoints miss
+                      fail hold/shift/FF: -0.067337 ns, ... to u_rx_demap.rtr_rxd_client[9]$_SDFF_PN0_/D; 64 of 21002 endpoints miss
+   OPEN  clocks       fail port_skew/func/SS/core_clk: 0.4163 ns (at most 0.042667), u_clock_reset.divider_q$_DFF_P_/CLK at 0.0534, mean 0.4697
+   OPEN  electrical   fail slew/func/SS: 71 pins over; worst u_clock_reset.u_core_clock_mux.u_mux/B2 6.309 ns
+   FAIL  gatesim      fail pending/*: nothing fails under the pending row msl_top:gatesim: remove the row
+   FAIL  rtl          fail pending/*: nothing fails under the pending row msl_top:rtl: remove the row
+   SIGNOFF FAIL msl_top (not signed off): 21 passed; failed: gatesim, rtl, routing, drc, sdc; open: slack, clocks, electrical
+
+Gate-level simulation (22 tests) and the rtl check now pass, and their
+pending rows are removed. Bench, equiv, structure, crossings, LVS, power
+(136.5 mW on the workload at TT) and IR (1.29% on VDD, 1.27% on VSS) pass.
+The causes of the rest, as read from the reports:
+
+- setup: the cfg word select ``read_word_q`` goes through about 1.07 ns
+  of read mux into the core read register ``core_read_q`` within one core
+  period. The RTL change of review R34 left the select on the crossing.
+- hold: the endpoints where setup left the ECO no room for a stage.
+- clocks: the divider register, scheduled 416 ps ahead of the register
+  mean, is read as a port register; 29 pins over 60 ps of slew at TT sit
+  on a leaf that the ECO cloned for slew.
+- electrical: the tree stage's port hold stages on ``scan_mode`` end in
+  one HB4xp67 that drives both clock muxes and the eight partitions'
+  ``scan_mode`` pins (6.3 ns of slew). ``scan_in[0]`` drives the
+  divider's SI without the port's input buffer.
+- routing and drc: corner spacing of the held ECO route's new wires
+  against the nets it held.
+- sdc: the scan ports' func windows of ``[0, 0]`` are read against the
+  propagated clock, where the early sign-off on ideal clocks passed them.
+
+The own checks on the same layout:
+
+============================== ============ ============ ===========
+figure                         limit        run 08       run 11
+============================== ============ ============ ===========
+core skew across the hierarchy 100 ps       602.9 ps     118.6 ps
+core insertion                 595 ps       655.8 ps     540.0 ps
+cfg mean after core mean       15 ps        n/r          34.5 ps
+scheduled pins from plan (SS)  15 ps        77.6 ps      15.6 ps
+hold buffers of cell area      10%          14.34%       6.63%
+flat setup, func, SS           0            -255.0 ps    -394.9 ps
+flat hold, func, FF            0            -128.1 ps    -24.4 ps
+flat hold, shift, FF           0            -195.3 ps    -323.6 ps
+============================== ============ ============ ===========
+
+The first target run stopped in the scheduled-pin table on a variable
+that its SRAM offset parse had turned into an array, and the flat clock
+check counted the transmit SRAMs' clock pins among the unscheduled sinks
+(185.8 ps). Both are mended in scripts/targets, and the figures above are
+from the runs after the fix. Flat hold in shift misses at the partitions'
+first scan flops (``u_section4/u_rx_fifo.write_index_q[0]/SI``, -323.6 ps):
+the partition's views are written in func with ideal lane clocks, so the
+top does not see the partition's receive tree behind its scan inputs.
+
 Not run in this run
 -------------------
 
+The scan shift simulation of the routed top was started but had not
+finished when this record was written. The hand-off views were not built
+from this layout, and the partition was not signed off again, since its
+database and views are those of run 10.

@@ -26,6 +26,7 @@ run  level              stage        WNS (ps)   TNS (ns)  hold     overflow   DR
 09   msl_top            ECO trial    n/r        n/r       n/r      n/a        1,447 n/r           09-top-diagnosis-eco-trial
 10   msl_section        ECO, signoff +54.8      0         +1.7     0          0     2,214         10-partition-rebuild-top-tree
 10   msl_top            tree, GRT    -7.9       n/r       -5.7     0          n/a   5,843         10-partition-rebuild-top-tree
+11   msl_top            ECO, signoff -394.9     -7.6      -67.3    0          0     5,908         11-top-route
 ==== ================== ============ ========== ========= ======== ========== ===== ============= ===================
 
 Placed figures are with ideal clocks, so hold is not judged there. "n/r"
@@ -35,4 +36,4 @@ DRC is the detailed router's marker count; run 09's is after the second
 iteration of the ECO trial's route, which stopped in its third. The
 partition's row of run 10 is its signed-off third ECO; the first sign-off
 run of the rebuild missed output hold in shift and the second failed on
-the ECO's port stages (review R43). The top's row of run 10 is the third global-route trial.
+the ECO's port stages (review R43). The top's row of run 10 is the third global-route trial. The top's row of run 11 is its whole sign-off run after the ECO (setup endpoint TNS from flat timing; DRC is the router's markers, while sign-off's routing and drc checks fail on the ECO's corner spacing).

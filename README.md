@@ -57,17 +57,22 @@ cause, and `runs/11-top-route.rst` gives the run's lines.
 | slack, setup at SS | -210 ps (status reads into `cfg_rdata`); `scan_out` -162 ps | -394.9 ps at 38 endpoints: the cfg word select `read_word_q` into the new core read register `core_read_q`, through about 1.07 ns of read mux in one core period |
 | slack, hold at FF | -128 ps func, -284 ps shift | -24.4 ps func (5 endpoints), -67.3 ps shift (64 endpoints, cfg row registers into `rtr_rxd_client`), where setup left the ECO no room for a stage |
 | clocks | port registers over 171 ps; 266 pins over 60 ps of slew | port skew 416.3 ps, the divider register read as a port register, 7 more of 1,140 over 42.7 ps; 29 pins over 60 ps of slew at TT |
-| electrical | scan-enable net unbuffered | slew up to 6.3 ns at two pins of the core clock mux (71 pins at SS); `scan_in[0]` without a buffer |
+| electrical | scan-enable net unbuffered | slew up to 6.3 ns on `scan_mode`, whose last port hold stage drives both clock muxes and the eight partitions; `scan_in[0]` without a buffer |
 | routing | pass | 93 corner-spacing errors between the ECO's held route and the nets it held |
 | sdc | pass | the scan ports' func windows, read against the propagated clock |
 | gatesim, rtl | failed | pass |
 
 The top's own targets on this layout: hold buffers 6.63% of cell area
-(limit 10%, run 08: 14.34%), core insertion 540.0 ps (limit 595, run 08:
-655.8), but the cfg registers land 34.8 ps after the core register mean
-(limit 15), and the routed cfg and port-register leaves run up to about
-100 ps off the tree stage's estimate, which the crossings' hold misses
-follow.
+(limit 10%, run 08: 14.34%) and core insertion 540.0 ps (limit 595, run
+08: 655.8) are met; core skew across the hierarchy is 118.6 ps (limit 100,
+run 08: 602.9), the scheduled pins land within 15.6 ps (limit 15, run 08:
+77.6), and the cfg registers 34.5 ps after the core register mean (limit
+15). Some routed cfg and port-register leaves run up to about 100 ps off
+the tree stage's estimate, which the crossings' hold misses follow. Flat
+timing misses setup as sign-off does and hold in shift by 323.6 ps at the
+partitions' scan inputs, which the partition's func views do not show to
+the top. The scan shift simulation of the routed top had not finished
+when these figures were written.
 
 The table below compares each target of the specification with the latest
 measured figure, and names the run that produced it. Run 08's figures come
@@ -92,16 +97,17 @@ whose checks (`scripts/targets`) its own target figures rest.
 | SLVT | at most 28% of cells | partition 5.1% (run 08), top 2.9% (routed, run 11) | 08, 11 |
 | hold buffers | under 8% partition, 10% top | partition 7.44% (run 10); top 6.63% routed (run 11; run 08: 14.34%) | 10, 11 |
 | lane clock skew and insertion | 80 ps, 350 ps | tx 9.9 ps at 118 to 128 ps, rx 11.8 ps at 242 to 254 ps (extracted) | 10 |
-| scheduled SRAM and partition clock pins | within 15 ps of plan | up to 6.9 ps on placement parasitics (run 10); up to 77.6 ps on the routed top (run 08, missed) | 08, 10 |
+| scheduled SRAM and partition clock pins | within 15 ps of plan | within 15.6 ps at SS on the routed top (a transmit SRAM at -115.6 against -100 ps; missed by 0.6 ps; run 08: 77.6 ps) | 11 |
 | cfg registers against the core mean | within 15 ps (divider schedule row) | +34.8 ps on the routed top (run 11, missed; +18.6 ps at its tree stage) | 11 |
 | core and cfg insertion | 595 ps, 715 ps | core 540.0 ps, cfg 588.2 ps (routed top, flat clock check) | 11 |
-| core skew across the hierarchy | 100 ps | 602.9 ps among 23,297 unscheduled sinks, 231.2 ps without the root registers (missed); the divider register is now scheduled | 08, measured in 09 |
+| core skew across the hierarchy | 100 ps | 118.6 ps among 23,306 unscheduled sinks (missed; run 08: 602.9 ps); each partition's registers within 53.4 ps | 11 |
 | top routing | no overflow, no markers | global route without overflow, detailed route 0 markers; sign-off routing fails on 93 corner-spacing errors of the ECO's held route | 11 |
-| static IR drop | 3% (2% top, 1% partition) | partition within its limit (sign-off ir PASS) | 10 |
+| static IR drop | 3% (2% top, 1% partition) | top 1.29% VDD, 1.27% VSS (sign-off ir PASS, run 11); partition within its limit (run 10) | 10, 11 |
+| workload power | reported | 136.5 mW for the top with its partitions, throughput workload at TT (sign-off power, run 11) | 11 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | 10, CI |
 | mutants | 26 of 30 and 14 of 20 | partition 28 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | 10, CI |
 | sign-off, both levels, func and shift | SIGNOFF PASS | partition PASS (run 10, third ECO); top not signed off (run 11 sign-off fails on slack, clocks, electrical, routing, sdc) | 10, 11 |
-| flat timing across the hierarchy | setup at SS, hold at FF, both modes | setup -255.0 ps func; hold -128.1 ps func, -195.3 ps shift (missed) | 08, measured in 09 |
+| flat timing across the hierarchy | setup at SS, hold at FF, both modes | setup -394.9 ps func; hold -24.4 ps func, -323.6 ps shift (scan inputs of the partitions); setup in shift +147.6 ps (missed) | 11 |
 
 ## Tools
 
