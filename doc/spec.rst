@@ -1526,6 +1526,21 @@ partition pins     -171.2 ps   -163.8 to -166.2 ps
 SRAM clock pins    -60.0 ps    -56.1 to -63.1 ps
 ================== =========== =====================
 
+On the routed top of run 11, with sign-off's extraction at SS and a core
+register mean of 469.8 ps, the scheduled pins landed as listed below. The
+fast corner's landing was not tabulated in that run.
+
+================== =========== =====================
+sink               planned     measured (run 11, SS)
+================== =========== =====================
+partition pins     -168.7 ps   -171.6 to -163.9 ps
+transmit SRAM      -100.0 ps   -115.6 to -103.7 ps
+receive SRAM       -60.0 ps    -69.6 to -55.3 ps
+divider register   cfg mean    -416.5 ps, and the cfg
+                   on the core register mean +34.5 ps
+                   mean        after the core mean
+================== =========== =====================
+
 The insertion and skew targets are listed below. Core skew is counted
 across the hierarchy among the unscheduled sinks, which include the reset
 synchronizers and the stop registers beside the root. Core insertion is
