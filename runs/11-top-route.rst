@@ -195,7 +195,12 @@ top does not see the partition's receive tree behind its scan inputs.
 Not run in this run
 -------------------
 
-The scan shift simulation of the routed top was started but had not
-finished when this record was written. The hand-off views were not built
-from this layout, and the partition was not signed off again, since its
-database and views are those of run 10.
+The scan shift simulation through every chain of the routed top passed
+(``scan_shift: PASS (top)``, 1,309 s in Icarus). ``make handoff-views``
+built the partition's views and stopped at the top's GDS, whose
+``msl_section`` cell holds 6,342,505 shapes against 3,396,367 in the
+partition's own GDS. Read cell by cell, each of the 125 cells that both
+GDS hold (standard cells and vias) has its shapes twice in the top's GDS,
+so the merge joins same-named cells instead of keeping one. The top's
+other views were not built. The partition was not signed off
+again, since its database and views are those of run 10.

@@ -71,8 +71,8 @@ run 08: 602.9), the scheduled pins land within 15.6 ps (limit 15, run 08:
 the tree stage's estimate, which the crossings' hold misses follow. Flat
 timing misses setup as sign-off does and hold in shift by 323.6 ps at the
 partitions' scan inputs, which the partition's func views do not show to
-the top. The scan shift simulation of the routed top had not finished
-when these figures were written.
+the top. The scan shift simulation through every chain of the routed top passes
+(`scripts/scan_shift`, run 11).
 
 The table below compares each target of the specification with the latest
 measured figure, and names the run that produced it. Run 08's figures come
