@@ -263,7 +263,7 @@ $(eval $(call stage_inputs,msl_top/floorplan,$(FLOW_DIR)/msl_top/synth.hash, \
   $(COMMON_FLOORPLAN) $(msl_top_SDC) flow/msl_top/plan.tcl flow/msl_top/floorplan.tcl \
   flow/msl_top/macros.tcl flow/msl_top/pdn.tcl,))
 $(eval $(call stage_inputs,msl_top/place,$(FLOW_DIR)/msl_top/floorplan.hash, \
-  $(COMMON_PLACE) flow/msl_top/pins.tcl flow/msl_top/scan_stitch.tcl,))
+  $(COMMON_PLACE) flow/msl_top/pins.tcl flow/msl_top/scan_stitch.tcl flow/msl_top/scan_mode.tcl,))
 $(eval $(call stage_inputs,msl_top/report,$(FLOW_DIR)/msl_top/place.hash, \
   flow/common/report_place.tcl,))
 $(eval $(call stage_inputs,msl_top/cts,$(FLOW_DIR)/msl_top/place.hash, \

@@ -714,6 +714,14 @@ set_false_path -from [get_clocks core_clk] -to [get_clocks {cfg_clk cfg_clk_out}
 set_false_path -from [get_clocks {cfg_clk cfg_clk_out}] -to [get_clocks core_clk]
 estimate_parasitics -placement
 
+# scan_mode is held by case analysis in both modes and selects the root
+# clock muxes and the partitions' lane clocks. The port hold stages put a
+# chain of four HB4xp67 on it, whose last stage drove both muxes and the
+# eight partitions across the die with 6.3 ns of slew at SS (sign-off of
+# run 11). It has no hold path at sign-off, so it has none here; its
+# buffer tree comes from the placement (flow/msl_top/scan_mode.tcl).
+set_false_path -hold -from [get_ports scan_mode]
+
 source flow/common/port_hold.tcl
 
 # A first pass goes on to routing even when the repair stops at its buffer

@@ -52,6 +52,8 @@ export IO_PLACER_H               = M4
 export IO_PLACER_V               = M5
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/msl_top/scan_stitch.tcl
 export SCAN_CHAINS               = 0 core_clk 1 cfg_clk
+# Buffer trees for scan_en and scan_mode after the placement's repair
+export POST_RESIZE_TCL           = flow/msl_top/scan_mode.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree

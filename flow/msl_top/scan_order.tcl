@@ -119,7 +119,11 @@ foreach index {0 1} {
   }
   lappend order $last
 
-  set previous_net [$scan_in getNet]
+  # The chain starts on the net that fed the first flop at placement, so
+  # that the port keeps its input buffer: started on the port's own net,
+  # the chain left that buffer without a load, and scan_in[0] drove its
+  # first flop with no buffer between (sign-off of run 11).
+  set previous_net [[[lindex $chain 0] findITerm SI] getNet]
   set crossings 0
   set previous_leaf ""
   foreach inst $order {
@@ -133,8 +137,11 @@ foreach index {0 1} {
     }
     set previous_leaf $leaf
   }
-  $scan_out disconnect
-  $scan_out connect $previous_net
+  # The last flop is the one that ended the chain at placement, so its
+  # output still reaches scan_out through the placement's buffers.
+  if {[lindex $order end] ne $last} {
+    utl::error FLW 899 "Scan chain $index does not end on its last flop of placement."
+  }
   # The divider register is clocked at the root, about 450 ps before the
   # registers around it, and its successor in the chain missed hold by
   # 139 ps at FF after the repair (run 10). A lockup latch, open while the

@@ -120,16 +120,19 @@ for {set section 0} {$section < 8} {incr section} {
 # ----------------------------------------------------------------------------
 # In functional mode the scan ports carry no data: scan_en holds every flop
 # on D, and scan_out shows the last flop of its chain to no receiver. Each
-# is timed on its chain's clock with the whole period as its budget, so that
-# the wire from a far partition to the west edge keeps a setup and a hold
-# check without the interface share of the functional ports.
+# is timed on its chain's clock with 5% of its period outside the block, so
+# that the wire from a far partition to the west edge keeps a setup and a
+# hold check without the interface share of the functional ports. A budget
+# of 0 against the mean clock arrival leaves the outside no time at all,
+# which sign-off does not accept (run 11).
 proc scan_ports {clock_name chains} {
   set clock [at_mean_arrival $clock_name]
+  set outside [expr {0.05 * [get_property [get_clocks $clock_name] period]}]
   set inputs  [get_ports [lmap chain $chains {format "scan_in\[%d\]" $chain}]]
   set outputs [get_ports [lmap chain $chains {format "scan_out\[%d\]" $chain}]]
-  set_input_delay  {*}$clock -max 0.0 $inputs
+  set_input_delay  {*}$clock -max $outside $inputs
   set_input_delay  {*}$clock -min 0.0 $inputs
-  set_output_delay {*}$clock -max 0.0 $outputs
+  set_output_delay {*}$clock -max $outside $outputs
   set_output_delay {*}$clock -min 0.0 $outputs
 }
 
@@ -166,3 +169,24 @@ set_false_path -hold -from $reset_ports
 set section_core_resets [get_pins u_section*/core_rst_n]
 set_max_delay $core_period -ignore_clock_latency -through $section_core_resets -to [get_clocks {tx_clk* rx_clk*}]
 set_false_path -hold -through $section_core_resets -to [get_clocks {tx_clk* rx_clk*}]
+
+# ----------------------------------------------------------------------------
+# Core read register
+# ----------------------------------------------------------------------------
+# read_word_q (cfg_clk) selects the core value that the core read register
+# core_read_q (core_clk) loads. core_read_q loads only on the core edges
+# between two cfg edges, and only cfg_rdata reads it, on the cfg edge after
+# read_load_q is set: three cfg periods after the edge that loaded
+# read_word_q for the read, so the load that it takes is the fifth core
+# edge after read_word_q changed. read_word_q holds from that edge until
+# the response: the read channel's assertion in msl_cfg_regs checks that it
+# does not change while read_wait_q or read_load_q is set, on every read of
+# the unit bench of msl_cfg_regs, built with assertions on (specification
+# section 9.1). A load on an earlier edge is never read. Setup is checked
+# at the second core edge, and hold stays at the launch edge, as without
+# the exception. The path is about 1.07 ns of read mux at SS against one
+# core period (run 11).
+set read_word [get_cells u_cfg_regs.read_word_q*]
+set core_read [get_pins u_cfg_regs.core_read_q*/D]
+set_multicycle_path 2 -setup -end -from $read_word -to $core_read
+set_multicycle_path 1 -hold  -end -from $read_word -to $core_read
