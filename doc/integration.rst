@@ -341,7 +341,7 @@ ports                      clock        share  input delay   output delay
 ``cfg_`` outputs           cfg_clk      40%                  683 ps
 ``lane<s>_rx_data``        rx_clk<s>    35%    448 ps
 ``lane<s>_tx_data``        tx_clk<s>    35%                  448 ps
-``scan_in``, ``scan_out``  chain clock  0%     0 ps          0 ps
+``scan_in``, ``scan_out``  chain clock  5%     5% of period  5% of period
 ========================== ============ ====== ============= ==============
 
 The ``cfg_`` outputs include ``cfg_irq`` and ``cfg_clk_out``. No data path
@@ -349,13 +349,15 @@ ends on the forwarded clock, so its delay only marks it as constrained.
 Setup uncertainty is 26 ps on ``core_clk``, 52 ps on ``cfg_clk`` and 38 ps
 on the lane clocks, and hold uncertainty is 8 ps on all clocks. The scan
 ports carry no data in the functional mode, because ``scan_en`` holds each
-flop on its D input, so the block keeps the whole period and the chip need
+flop on its D input, so the block keeps 95% of the period and the chip need
 not time them. ``scan_mode`` and ``scan_en`` are held at 0. The reset ports
 are asynchronous and reach only synchronizers, within one core period
 (853.3 ps) of the port and with no hold check.
 
 In shift mode each port has 2000 ps (40% of the 5 ns scan period) in each
-direction, counted from ``scan_clk`` at the registers behind it. Setup
+direction, counted from ``scan_clk`` at the registers behind it; the
+partitions' lane chain outputs and the lane ports count from the lane
+clocks, which carry the scan clock's waveform in shift mode. Setup
 uncertainty is 150 ps and hold uncertainty 8 ps, and the reset ports keep
 the bound of the functional mode.
 

@@ -1051,13 +1051,19 @@ slave. It takes the word that ``read_word_q`` addresses at the core edge in
 the middle of the sampling cycle, and ``cfg_rdata`` takes either this
 register or the multiplexer of the cfg registers and maps at the end of
 that cycle. A read of a core register therefore returns its value in the
-first core cycle of the sampling cycle (divider phase 0). Each path of a
-read fits one core period by its structure, with no timing exception. The
-paths run from ``read_word_q`` to the core read register, from the status
+first core cycle of the sampling cycle (divider phase 0). The paths of a
+read run from ``read_word_q`` to the core read register, from the status
 registers to the core read register, and from the core read register to
 ``cfg_rdata``. ``read_word_q`` loads only while no read is in progress, so
 it holds from the handshake through the sampling cycle, and an assertion in
-msl_cfg_regs checks this.
+msl_cfg_regs checks this on every read of its unit bench, which runs with
+assertions on. The load that ``cfg_rdata`` takes is therefore the fifth
+core edge after ``read_word_q`` changed, and a load on an earlier edge is
+never read. The path from ``read_word_q`` to the core read register, about
+1.07 ns of read multiplexer at SS (run 11), has a multicycle exception of
+two core periods for setup, with hold at the launch edge as without it
+(the functional constraints of the top). The other two paths fit one core
+period.
 
 9.2 Register map
 ----------------
@@ -1612,11 +1618,26 @@ near the west edge.
 
 In functional mode the scan ports carry no data, because ``scan_en`` holds
 every flop on its D input and no receiver samples ``scan_out``. Each scan
-port is then timed on its chain's clock with the whole period as its
-budget (input and output delays of 0), which keeps a setup and a hold
-check on the wire from the far partitions to the west edge without the
-interface shares of section 11.7. In shift mode they have 40% of the scan
-period, as every other port.
+port is then timed on its chain's clock with 5% of its period outside the
+block (input and output delays of 0 at least and 5% at most), which keeps
+a setup and a hold check on the wire from the far partitions to the west
+edge without the interface shares of section 11.7. A budget of 0 against
+the mean clock arrival, as run 11 had, leaves the outside no time, which
+sign-off does not accept. In shift mode they have 40% of the scan period,
+as every other port. Every scan input counts from ``scan_clk``, since in
+shift mode every chain, the partitions' lane chains too, is clocked from
+it; the lane chains' scan outputs count from their lane clocks, whose
+ports carry the scan clock's waveform in shift mode, because the top's
+timing reads the partition's view, which launches them from the lane clock
+pin.
+
+The top's chains are stitched again after the clock tree from the net that
+fed their first flop at placement, so that ``scan_in`` keeps its input
+buffer; in run 11 the chain started on the port's own net and
+``scan_in[0]`` drove its first flop without one. ``scan_mode`` gets an
+input buffer and a buffer tree after the placement's repair, since the
+port buffering skips an input under case analysis, and no hold stages:
+it is static in both modes.
 
 16 Verification
 ===============

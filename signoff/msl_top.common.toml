@@ -16,14 +16,14 @@ sdc  = ["flow/msl_top/constraints/shift.sdc"]
 name  = "fakeram7_64x256"
 model = ["rtl/macros/fakeram7_64x256.sv"]
 
-# Scan ports in functional mode, each on its chain's clock with the whole
-# period: they carry no data while scan_en holds every flop on D
+# Scan ports in functional mode, each on its chain's clock with 5% of the
+# period outside: they carry no data while scan_en holds every flop on D
 # (specification section 15)
 [[timing.port]]
 name       = ["scan_in*", "scan_out*"]
 modes      = ["func"]
-input_pct  = [0, 0]
-output_pct = [0, 0]
+input_pct  = [0, 5]
+output_pct = [0, 5]
 
 # Scan shift ports, 40% of the scan period
 [[timing.port]]

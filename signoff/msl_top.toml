@@ -64,6 +64,13 @@ to     = ["u_section*.core_rst_n"]
 reason = "The core reset, the synchronizer output held through the first cfg edge after a divider stop by the two stop registers, also clears each section's lane side reset synchronizers asynchronously, and each releases it on its own lane clock. The AND of the three core_clk registers rises only when its last input rises, so it cannot glitch."
 
 # ----------------------------------------------------------------------------
+# Registers clocked apart from the mean
+# ----------------------------------------------------------------------------
+[[timing.offset]]
+name   = ["u_clock_reset.divider_q$_DFF_P_"]
+reason = "The divider register that starts cfg_clk is clocked at the root of the core tree, ahead of the register mean, so that the cfg registers land on the core mean (specification section 13, its row of the skew schedule). Its only path to a port runs through the cfg clock mux to the forwarded clock cfg_clk_out, and it is held to its row of the schedule, not to the port registers' mean."
+
+# ----------------------------------------------------------------------------
 # Lockup latch
 # ----------------------------------------------------------------------------
 [[allow]]

@@ -78,10 +78,20 @@ set shift_input_names  {rtr_txd_* cfg_awvalid cfg_awaddr* cfg_wvalid cfg_wdata* 
 set shift_output_names {rtr_txq_* rtr_rxd_* cfg_awready cfg_wready cfg_bvalid cfg_bresp*
                         cfg_arready cfg_rvalid cfg_rdata* cfg_rresp* cfg_irq
                         scan_out[0] scan_out[1] cfg_clk_out}
+# Every chain of the sections is clocked by scan_clk in this mode, the lane
+# chains too, through the section's lane clock muxes, so all their scan
+# inputs count from scan_clk. Counted from the lane clocks, whose ports
+# reach no register in this mode, the receive chains' scan inputs missed
+# hold by up to 323.6 ps at FF in the flat timing of run 11. The lane
+# chains' scan outputs stay on their lane clocks (below): on scan_clk, the
+# top's timing, which reads the section's view, launched them from the
+# lane clock pin with no tree ahead of it, and they missed output hold by
+# up to 299 ps at SS (trial on the routed top of run 11).
 for {set section 0} {$section < 8} {incr section} {
-  set chain [expr {2 + 3 * $section}]
-  lappend shift_input_names  "scan_in\[$chain\]"
-  lappend shift_output_names "scan_out\[$chain\]"
+  for {set chain [expr {2 + 3 * $section}]} {$chain < 5 + 3 * $section} {incr chain} {
+    lappend shift_input_names "scan_in\[$chain\]"
+  }
+  lappend shift_output_names "scan_out\[[expr {2 + 3 * $section}]\]"
 }
 set shift_inputs  [get_ports $shift_input_names]
 set shift_outputs [get_ports $shift_output_names]
@@ -97,22 +107,17 @@ set_output_delay {*}$scan_clock -min    0.0 $shift_outputs
 # ----------------------------------------------------------------------------
 # Lane clock ports
 # ----------------------------------------------------------------------------
-# Lane ports and the lane chains' scan ports count from their lane domain,
-# as in functional mode, because that domain's registers sit behind the
-# section's own scan clock mux.
+# Lane ports and the lane chains' scan outputs count from their lane
+# domain, as in functional mode, because that domain's registers sit behind
+# the section's own scan clock mux.
 for {set section 0} {$section < 8} {incr section} {
   set transmit_clock [at_mean_arrival tx_clk$section]
   set receive_clock  [at_mean_arrival rx_clk$section]
-  set transmit_chain [expr {3 + 3 * $section}]
-  set receive_chain  [expr {4 + 3 * $section}]
 
-  set transmit_inputs  [get_ports "scan_in\[$transmit_chain\]"]
-  set transmit_outputs [get_ports "lane${section}_tx_data* scan_out\[$transmit_chain\]"]
-  set receive_inputs   [get_ports "lane${section}_rx_data* scan_in\[$receive_chain\]"]
-  set receive_outputs  [get_ports "scan_out\[$receive_chain\]"]
+  set transmit_outputs [get_ports "lane${section}_tx_data* scan_out\[[expr {3 + 3 * $section}]\]"]
+  set receive_inputs   [get_ports "lane${section}_rx_data*"]
+  set receive_outputs  [get_ports "scan_out\[[expr {4 + 3 * $section}]\]"]
 
-  set_input_delay  {*}$transmit_clock -max 2000.0 $transmit_inputs
-  set_input_delay  {*}$transmit_clock -min    0.0 $transmit_inputs
   set_output_delay {*}$transmit_clock -max 2000.0 $transmit_outputs
   set_output_delay {*}$transmit_clock -min    0.0 $transmit_outputs
   set_input_delay  {*}$receive_clock  -max 2000.0 $receive_inputs
