@@ -141,6 +141,7 @@ $(FLOW_DIR)/$(1)/eco.done: $(FLOW_DIR)/$(1)/eco.hash $(FLOW_DIR)/$(1)/route.done
 	$$($(1)_ORFS) run RUN_SCRIPT=$(COMMON_ECO) RUN_LOG_NAME_STEM=5_5_eco_repair \
 	  ECO_STEP=repair ECO_MODES='func shift' DETAILED_ROUTE_END_ITERATION=12 $$($(1)_ECO_ARGS)
 	test -s $$($(1)_RESULTS)/5_route.odb
+	$$(if $$($(1)_ECO_AFTER),$$($(1)_ORFS) run RUN_SCRIPT=$$($(1)_ECO_AFTER) RUN_LOG_NAME_STEM=5_6_eco_after)
 	touch $$@
 
 # Fill, extraction, the final report, the GDS (6_final.gds) and a picture
@@ -148,6 +149,8 @@ $(FLOW_DIR)/$(1)/final.done: $(FLOW_DIR)/$(1)/final.hash $(FLOW_DIR)/$(1)/eco.do
 	$$($(1)_ORFS) run RUN_SCRIPT=$(COMMON_FINAL) RUN_LOG_NAME_STEM=6_0_pin_width
 	$$($(1)_ORFS) do-finish
 	$$($(1)_ORFS) do-gds
+	$$(if $$($(1)_GDS_SINGLE),klayout -zz -r $$($(1)_GDS_SINGLE) -rd gds=$$($(1)_RESULTS)/6_final.gds \
+	  -rd reference=$$($(1)_GDS_REFERENCE) -rd partition=$$($(1)_GDS_PARTITION))
 	klayout -zz -r flow/common/layout_image.py -rd gds=$$($(1)_RESULTS)/6_final.gds \
 	  -rd image=$(FLOW_DIR)/$(1)/layout.png
 	touch $$@
@@ -254,6 +257,12 @@ $(msl_section_DIR)/views.done: $(msl_section_DIR)/views.hash $(msl_section_DIR)/
 msl_top_ROUTE_ARGS := SKIP_INCREMENTAL_REPAIR=1 PRE_GLOBAL_ROUTE_TCL=flow/msl_top/clock_routing.tcl \
                       POST_GLOBAL_ROUTE_TCL=flow/msl_top/global_route.tcl ROUTE_MARKERS_HELD=1
 
+# The GDS step doubles each standard cell and via that the partition's GDS
+# defines as well (flow/msl_top/gds_single.py keeps one copy).
+msl_top_GDS_SINGLE    := flow/msl_top/gds_single.py
+msl_top_GDS_REFERENCE := $(FLOW_DIR)/msl_section/results/asap7/msl_section/base/6_final.gds
+msl_top_GDS_PARTITION := msl_section
+
 $(eval $(call level_flow,msl_top))
 
 $(eval $(call stage_inputs,msl_top/synth,$(FLOW_DIR)/msl_section/views.hash, \
@@ -293,11 +302,16 @@ msl_top_ECO_ARGS := ECO_MARGIN=8 ECO_CLOCK_SLEW=50 \
                     ECO_ENDPOINT_PS=15 ECO_ENDPOINT_SLOW_PS=35 ECO_ENDPOINT_MAX=6 \
                     ECO_SETUP_MARGIN=10 ECO_SETUP_WINDOW=300 ECO_ROUTE_HELD=1 ROUTE_MARKERS_HELD=1
 msl_top_ECO_CORNERS := slow fast
+# The held route keeps no corner spacing against the wires it holds (93
+# errors in the sign-off of run 11): a last step finds them with the
+# router's rule check and routes both nets of each again (review R51).
+msl_top_ECO_AFTER   := flow/msl_top/eco_spacing.tcl
 $(eval $(call stage_inputs,msl_top/eco,$(FLOW_DIR)/msl_top/route.hash, \
-  $(COMMON_ECO) $(COMMON_ECO_ROUTE) $(COMMON_ROUTE) flow/msl_top/constraints/func.sdc flow/msl_top/constraints/shift.sdc, \
+  $(COMMON_ECO) $(COMMON_ECO_ROUTE) $(COMMON_ROUTE) flow/msl_top/constraints/func.sdc flow/msl_top/constraints/shift.sdc \
+  $(msl_top_ECO_AFTER), \
   $(msl_top_ECO_SLEW_ARGS) $(msl_top_ECO_ARGS) $(msl_top_ECO_CORNERS)))
 $(eval $(call stage_inputs,msl_top/final,$(FLOW_DIR)/msl_top/eco.hash, \
-  $(COMMON_FINAL) flow/msl_top/final_rc.tcl,))
+  $(COMMON_FINAL) flow/msl_top/final_rc.tcl flow/msl_top/gds_single.py,))
 
 .PHONY: synth-top floorplan-top place-top cts-top route-top eco-top final-top
 

@@ -524,3 +524,84 @@ or the reason for none, and the test or run that covers it.
        rebuilt unchanged; those nets keep markers that the deck does not
        flag (the partition's DRC passes).
      - run 11, the top's ECO stage
+   * - R47
+     - The core read register of review R34 landed beside the slave, but
+       the word select ``read_word_q`` (cfg_clk) reaches it through about
+       1.07 ns of read multiplexer, timed in one core period: setup
+       missed by 394.9 ps at SS in the sign-off of run 11.
+     - serious
+     - The load that ``cfg_rdata`` takes is the fifth core edge after
+       ``read_word_q`` changes (specification section 9.1), and the read
+       channel's assertion, run on every read of the unit bench of
+       msl_cfg_regs with assertions on, checks that the word holds until
+       then. The functional constraints give the path two core periods
+       for setup, hold at the launch edge. On the routed top of run 11
+       with the new constraints, sign-off's worst setup moved to
+       -44.1 ps at SS on another path (rx_align into rx_demap).
+     - run 11 sign-off; trial on its database
+   * - R48
+     - ``scan_mode`` had no input buffer (the port buffering skips an
+       input under case analysis) and took four HB4xp67 hold stages from
+       the tree stage, the last of which drove both root clock muxes and
+       the eight partitions: 6.3 ns of slew at SS. Restitched after the
+       tree from the port's own net, chain 0 left ``scan_in[0]``'s input
+       buffer without a load, and the port drove its first flop directly.
+     - serious
+     - ``scan_mode`` gets an input buffer and a buffer tree after the
+       placement's repair (flow/msl_top/scan_mode.tcl) and no hold stages
+       at the tree stage. The tree stage's chain order starts on the net
+       that fed the first flop at placement.
+     - run 11 sign-off (electrical); run 12 placement: input buffer for
+       12 pins and 4 cells from the repair
+   * - R49
+     - The receive chains' scan inputs were timed in shift mode from the
+       lane clocks, whose ports reach no register in that mode, while the
+       chains' flops are clocked from ``scan_clk``: the flat timing of run
+       11 missed hold by up to 323.6 ps at FF at the partitions' first
+       receive chain flops, which the partition's view hid from the top.
+     - serious
+     - Every scan input counts from ``scan_clk`` in shift mode. The lane
+       chains' scan outputs stay on the lane clocks: on ``scan_clk`` the
+       view-based top timing missed their output hold by up to 299 ps at
+       SS (trial on run 11's database).
+     - flat timing of run 11; trials on its database
+   * - R50
+     - The GDS step of the top reads the standard cells' GDS and then the
+       partition's, and every cell that both define (125 standard cells
+       and vias) held its shapes twice in the top's GDS. LVS and the deck
+       passed; the hand-off check of the top's GDS stopped on it.
+     - minor
+     - The top's final stage keeps one copy of each such cell
+       (flow/msl_top/gds_single.py), only where the cell holds exactly
+       twice the partition's own layout, and stops otherwise. On run 11's
+       GDS the hand-off GDS check then passes; a GDS with one box added to
+       a shared cell stops the step.
+     - hand-off views of run 11
+   * - R51
+     - The ECO's held route sees every other net as special wiring, and
+       the router keeps no corner spacing against it: sign-off of run 11
+       found 93 corner spacing errors (M2 to M4) and the deck 64 corner
+       to corner errors, each between two signal nets, while the router
+       reported 0 markers.
+     - serious
+     - After the ECO the top checks the routed database with the router's
+       own rule check and routes both nets of each corner spacing error
+       again with every other wire held (flow/msl_top/eco_spacing.tcl),
+       up to two rounds, with the nets that the held route leaves with
+       markers. The check found 147 corner spacing errors between signal
+       nets on run 11's database, sign-off's 93 among them; the held route
+       of their 256 nets took 34 minutes at 3 threads and left 14 markers,
+       and the trial was stopped by the machine's memory before its second
+       check. Whether the held route, which is blind to the same rule
+       against its held wires, converges is open until run 12's ECO.
+     - run 11 sign-off (routing, drc)
+   * - R52
+     - Sign-off reads the divider register, which is clocked at the root
+       by the skew schedule, as a port register (its path to
+       ``cfg_clk_out`` through the cfg clock mux), so the port skew of
+       run 11 read 416 ps at SS.
+     - minor
+     - The divider register is listed as a register clocked apart from
+       the mean, with the schedule as its reason; it stays held to its
+       schedule row by the project's own target check.
+     - run 11 sign-off (clocks)
