@@ -10,9 +10,9 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and chip integration notes
 are in [doc/integration.rst](doc/integration.rst).
 
-![Routed top of run 11 from its GDS, M1 to M3: the eight partitions along the south edge, the 16 SRAMs in two rows above them](doc/images/msl_top_layout.png)
+![Routed top of run 12 from its GDS, M1 to M3: the eight partitions along the south edge, the 16 SRAMs in two rows above them](doc/images/msl_top_layout.png)
 
-*The routed top of run 11 after its ECO, from its GDS, drawn on M1 to M3 by flow/common/layout_image.py: the eight partitions along the south edge, the 16 SRAMs (white) in two rows at their own 45.2 um pitch, and the top's cells in the channels and bands. The signed-off partition's GDS of run 10 is in [doc/images/msl_section_layout.png](doc/images/msl_section_layout.png).*
+*The routed top of run 12 after its ECO, from its GDS, drawn on M1 to M3 by flow/common/layout_image.py: the eight partitions along the south edge, the 16 SRAMs (white) in two rows at their own 45.2 um pitch, and the top's cells in the channels and bands. The signed-off partition's GDS of run 10 is in [doc/images/msl_section_layout.png](doc/images/msl_section_layout.png).*
 
 ## Status
 
@@ -41,26 +41,45 @@ that stages those endpoints broke the output ports' nets in its first form
 shift simulation pass on the same database.
 
 Open: the top. Run 11 rebuilt it once from synthesis on the signed-off
-partition's views, with every fix of run 10 in it, and routed it: global
-route without overflow (setup -35.0 ps at 5 endpoints, hold met), detailed
-route to 0 markers in 2 h 57 min, and an ECO stage that now routes only
-the nets it changes, with every other wire held (review R44: 40 minutes
-for 1,983 nets, where each whole-die iteration of run 09 took 35 to 39).
-Its whole sign-off run (`signoff run signoff/msl_top.toml --record`)
-passes bench, equiv, rtl, gatesim, structure, crossings, power, ir, LVS,
-placement and the grid, which run 08 failed in part, and fails on the
-items in the table below. `signoff/pending` lists each with its figure and
-cause, and `runs/11-top-route.rst` gives the run's lines.
+partition's views and routed it; its whole sign-off run failed on slack,
+clocks, electrical, routing, drc and sdc (`runs/11-top-route.rst`). Run 12
+rebuilt it again with the fixes read from those reports: a two-cycle
+setup window from the cfg word select `read_word_q` to the core read
+register (review R47), the scan ports' func window of 5% of their period,
+`scan_mode` with an input buffer and a buffer tree (review R48),
+`scan_in` keeping its input buffer, the partitions' scan inputs timed on
+`scan_clk` in shift mode (review R49), the divider register listed as
+clocked apart from the mean (review R52), a corner spacing step after the
+ECO (review R51) and one copy of each cell that the partition's GDS
+shares (review R50). Tried on run 11's database, the new constraints move
+sign-off's worst setup from -394.9 ps to -44.1 ps, make sdc pass and the
+flat shift hold at the partitions' scan inputs disappear (-323.6 ps).
 
-| check | run 08 (sign-off) | run 11 (sign-off) |
+Run 12's own routed top is worse: its cfg clock tree lands late. At the
+tree stage the cfg registers come 94 ps after the core register mean
+(run 11: 18.6 ps), with the divider already at the root, because the tree
+builder's balancing put 100 delay buffers into the cfg tree (run 11: 38)
+against the 320 cfg row gates, whose own subtree is 86 ps slower than in
+run 11. On the routed top the cfg register tree's branch and leaf nets are
+slower still (`cfg_rdata[15]` clocked 442 ps after `core_read_q[15]` at
+SS), so the crossings between core and cfg miss by about 300 ps in both
+directions, and the ECO cannot stage hold where setup has no room. The
+port registers' drivers sit at their taps up to 236 um from their groups,
+which cost 87 ps of setup at global route on the router outputs (5.5 ps
+left after routing). Run 12's whole sign-off run is listed in the table
+below; `signoff/pending` lists each open item with its figure and cause,
+and `runs/12-top-route.rst` gives the run's lines.
+
+| check | run 11 (sign-off) | run 12 (sign-off) |
 |---|---|---|
-| slack, setup at SS | -210 ps (status reads into `cfg_rdata`); `scan_out` -162 ps | -394.9 ps at 38 endpoints: the cfg word select `read_word_q` into the new core read register `core_read_q`, through about 1.07 ns of read mux in one core period |
-| slack, hold at FF | -128 ps func, -284 ps shift | -24.4 ps func (5 endpoints), -67.3 ps shift (64 endpoints, cfg row registers into `rtr_rxd_client`), where setup left the ECO no room for a stage |
-| clocks | port registers over 171 ps; 266 pins over 60 ps of slew | port skew 416.3 ps, the divider register read as a port register, 7 more of 1,140 over 42.7 ps; 29 pins over 60 ps of slew at TT |
-| electrical | scan-enable net unbuffered | slew up to 6.3 ns on `scan_mode`, whose last port hold stage drives both clock muxes and the eight partitions; `scan_in[0]` without a buffer |
-| routing | pass | 93 corner-spacing errors between the ECO's held route and the nets it held |
-| sdc | pass | the scan ports' func windows, read against the propagated clock |
-| gatesim, rtl | failed | pass |
+| slack, setup at SS | -394.9 ps, `read_word_q` into `core_read_q` in one core period | -313.5 ps at 94 endpoints, cfg into core (`events_clear` into `irq_request`); output `rtr_txq_client[18]` -5.5 ps |
+| slack, hold | -24.4 ps func FF, -67.3 ps shift FF | -330.5 ps func SS, -318.1 ps func FF, -252.0 ps shift FF, core into cfg (`core_read_q` into `cfg_rdata`) |
+| clocks | port skew 416.3 ps (divider read as a port register); 29 pins over 60 ps slew | core port skew 72.9 ps (20 over 42.7 ps), cfg port skew 370.8 ps, 46 pins over 60 ps slew on the cfg tree's leaves |
+| electrical | 6.3 ns slew on `scan_mode`; `scan_in[0]` unbuffered | both mended; 0.79 ns slew on the inputs of the ECO's cloned clock leaves |
+| routing | 93 corner-spacing errors | 69 corner-spacing errors, 2 shorts left by the ECO's held marker rounds |
+| lvs | pass | the same 2 shorts |
+| sdc | scan-port func windows of 0 | pass |
+| gatesim, rtl, bench, equiv, power, ir, crossings, mutants | pass | pass |
 
 The top's own targets on this layout: hold buffers 6.63% of cell area
 (limit 10%, run 08: 14.34%) and core insertion 540.0 ps (limit 595, run
@@ -83,15 +102,19 @@ trial); `runs/10-partition-rebuild-top-tree.rst` gives the run's lines.
 Run 11's top was built from commit `1c1d9ad` through its tree stage and
 routed with the flow of `1c1d9ad`; its ECO ran with the held route of
 `5d04941` and the marker-name fix of the commit that records the run, on
-whose checks (`scripts/targets`) its own target figures rest.
+whose checks (`scripts/targets`) its own target figures rest. Run 12's top was built from commit `48fde56` through its
+route, and its ECO and final stages ran from `00baf9a`; its sign-off ran on
+those files with the pending rows then in the work tree (the lvs row was
+added after it), and the commit that records the run holds its record,
+`runs/12-top-route.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 853.333 ps, WNS >= 0 | partition +54.8 ps (sign-off, run 10); top -394.9 ps in sign-off (run 11; run 08: -210 ps) | 10, 11 |
-| hold at FF | >= 0 | partition +1.7 ps, func and shift (sign-off, run 10); top -24.4 ps func, -67.3 ps shift in sign-off (run 11; run 08: -128 ps func) | 10, 11 |
+| core clock, setup at SS | 853.333 ps, WNS >= 0 | partition +54.8 ps (sign-off, run 10); top -313.5 ps in sign-off, cfg into core (run 12; run 11: -394.9 ps) | 10, 12 |
+| hold at FF | >= 0 | partition +1.7 ps, func and shift (sign-off, run 10); top -318.1 ps func, -252.0 ps shift in sign-off, core into cfg (run 12; run 11: -24.4 and -67.3 ps) | 10, 12 |
 | lane clocks, setup at SS | 1280 ps | partition met in sign-off | 10 |
 | throughput, workload | >= 5.33 blocks per cycle | tx 5.3326, rx 5.3330 | 10 (sign-off bench) |
-| placed cells | plan 10,356 partition, 32,887 top (corrected) | partition 10,103 synthesized; top 39,543 cells routed (run 11) | 10, 11 |
+| placed cells | plan 10,356 partition, 32,887 top (corrected) | partition 10,103 synthesized; top 39,539 cells routed (run 12) | 10, 12 |
 | partition outline | at most 3,434 um2 | 34.56 x 99.36 um, 3,433.9 um2, 58.0% starting utilization | 10 |
 | top channels | at most 12 um | widest 12.00 um of 74 gaps (routed top) | 11 |
 | SLVT | at most 28% of cells | partition 5.1% (run 08), top 2.9% (routed, run 11) | 08, 11 |
@@ -101,12 +124,12 @@ whose checks (`scripts/targets`) its own target figures rest.
 | cfg registers against the core mean | within 15 ps (divider schedule row) | +34.8 ps on the routed top (run 11, missed; +18.6 ps at its tree stage) | 11 |
 | core and cfg insertion | 595 ps, 715 ps | core 540.0 ps, cfg 588.2 ps (routed top, flat clock check) | 11 |
 | core skew across the hierarchy | 100 ps | 118.6 ps among 23,306 unscheduled sinks (missed; run 08: 602.9 ps); each partition's registers within 53.4 ps | 11 |
-| top routing | no overflow, no markers | global route without overflow, detailed route 0 markers; sign-off routing fails on 93 corner-spacing errors of the ECO's held route | 11 |
-| static IR drop | 3% (2% top, 1% partition) | top 1.29% VDD, 1.27% VSS (sign-off ir PASS, run 11); partition within its limit (run 10) | 10, 11 |
-| workload power | reported | 136.5 mW for the top with its partitions, throughput workload at TT (sign-off power, run 11) | 11 |
+| top routing | no overflow, no markers | global route without overflow, detailed route 0 markers; sign-off routing finds 69 corner-spacing errors, which the router does not keep, and 2 shorts left by the ECO's held marker rounds | 12 |
+| static IR drop | 3% (2% top, 1% partition) | top 1.43% VDD, 1.36% VSS (sign-off ir PASS, run 12); partition within its limit (run 10) | 10, 12 |
+| workload power | reported | 136.97 mW for the top with its partitions, throughput workload at TT (sign-off power, run 12) | 12 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | 10, CI |
 | mutants | 26 of 30 and 14 of 20 | partition 28 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | 10, CI |
-| sign-off, both levels, func and shift | SIGNOFF PASS | partition PASS (run 10, third ECO); top not signed off (run 11 sign-off fails on slack, clocks, electrical, routing, sdc) | 10, 11 |
+| sign-off, both levels, func and shift | SIGNOFF PASS | partition PASS (run 10, third ECO); top not signed off (run 12: 23 passed, fails lvs, open slack, clocks, electrical, routing, drc) | 10, 12 |
 | flat timing across the hierarchy | setup at SS, hold at FF, both modes | setup -394.9 ps func; hold -24.4 ps func, -323.6 ps shift (scan inputs of the partitions); setup in shift +147.6 ps (missed) | 11 |
 
 ## Tools
