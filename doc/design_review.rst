@@ -592,9 +592,14 @@ or the reason for none, and the test or run that covers it.
        nets on run 11's database, sign-off's 93 among them; the held route
        of their 256 nets took 34 minutes at 3 threads and left 14 markers,
        and the trial was stopped by the machine's memory before its second
-       check. Whether the held route, which is blind to the same rule
-       against its held wires, converges is open until run 12's ECO.
-     - run 11 sign-off (routing, drc)
+       check. In run 12's ECO the step found 96 such errors on 182 nets,
+       and after two rounds of routing both nets of each again the same
+       96 stood. The detailed route's own database, before the ECO and
+       with 0 router markers, already held 47. The router does not keep
+       this rule at all, held or not, so the held route is not its cause;
+       the step changes nothing that its check reads and stays open, with
+       the rule itself (sign-off: 69 errors in run 12).
+     - run 11 sign-off (routing, drc); run 12 ECO
    * - R52
      - Sign-off reads the divider register, which is clocked at the root
        by the skew schedule, as a port register (its path to

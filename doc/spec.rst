@@ -1547,6 +1547,18 @@ divider register   cfg mean    -416.5 ps, and the cfg
                    mean        after the core mean
 ================== =========== =====================
 
+On the routed top of run 12, with sign-off's extraction at SS and a core
+register mean of 459.7 ps (the target check of that run), they landed as
+listed below; the fast corner's landing was not tabulated there either.
+
+================== =========== =====================
+sink               planned     measured (run 12, SS)
+================== =========== =====================
+partition pins     -168.7 ps   -170.5 to -163.9 ps
+transmit SRAM      -100.0 ps   -115.8 to -86.8 ps
+receive SRAM       -60.0 ps    -69.2 to -37.1 ps
+================== =========== =====================
+
 The insertion and skew targets are listed below. Core skew is counted
 across the hierarchy among the unscheduled sinks, which include the reset
 synchronizers and the stop registers beside the root. Core insertion is

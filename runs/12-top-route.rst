@@ -200,3 +200,66 @@ failures against run 11:
   held route is not its cause, as run 11's record supposed.
 
 The layout picture of the README is this run's GDS after the GDS pass.
+
+Own checks
+----------
+
+On the same databases, after the sign-off run (whose extraction they
+read):
+
+============================== ============ ============ ============
+figure                         limit        run 11       run 12
+============================== ============ ============ ============
+core skew across the hierarchy 100 ps       118.6 ps     115.4 ps
+core insertion                 595 ps       540.0 ps     533.3 ps
+cfg insertion                  715 ps       588.2 ps     980.9 ps
+cfg mean after core mean       15 ps        34.5 ps      137.6 ps
+scheduled pins from plan (SS)  15 ps        15.6 ps      22.9 ps
+hold buffers of cell area      10%          6.63%        5.83%
+flat setup, func, SS           0            -394.9 ps    -313.5 ps
+flat hold, func, FF            0            -24.4 ps     -318.1 ps
+flat hold, shift, FF           0            -323.6 ps    -252.0 ps
+flat setup, shift, SS          0            +147.6 ps    +164.8 ps
+============================== ============ ============ ============
+
+(``make check-targets-top`` and ``make check-flat`` at 4 threads each.)
+The flat figures now equal sign-off's: the partitions' scan inputs no
+longer miss in shift, and every miss is at the core and cfg crossings.
+Each partition's registers spread over 53.4 ps and lie 2.2 to 8.8 ps
+after the top's register mean; the top's own registers spread over 115.4
+ps (417.9 to 533.3 ps), the latest a port register (``ctl_phy_q[23]``).
+The receive SRAM of the eighth column lands 22.9 ps late and the transmit
+SRAMs of the seventh and eighth 7.4 and 13.2 ps late, the other 21 pins
+within 15.8 ps. The scan shift simulation through all 26 chains of the
+routed top passes (``scan_shift: PASS (top)``, 1,138 s).
+
+Hand-off views
+--------------
+
+``make handoff NUM_CORES=4`` on this run's databases built the views of
+both levels and read them back: ``handoff check msl_section: PASS`` and
+``handoff check msl_top: PASS`` (the top in 346 s). The top's GDS check
+now finds the partition's cell in the top holding its own 3,396,367
+shapes (run 11: 6,342,505), so the hand-off stops no longer. The top's
+stand-alone shift SDC read with the FF extraction gives a worst hold of
+-252.0 ps, sign-off's figure.
+
+Next
+----
+
+- cfg tree: the 320 row gates' subtree and the tree builder's balancing
+  buffers decide the cfg landing; build the gate subtree to a latency
+  (bigger buffers, or the gates on taps of their own) and balance the
+  register tree to it by measurement after the gate subtrees are taken
+  out, then land the whole cfg tree on the core mean with the divider at
+  the root.
+- port registers: choose each group's tap with the repeated wire's delay,
+  or give the port registers a tree of their own, trimmed to the mean.
+- shift mode: delay the cfg clock mux's scan input by the measured
+  difference of cfg against core between the modes (83.6 ps at FF, 150.8
+  ps at SS on run 11).
+- ECO: stop the stage when the held marker rounds end with markers (two
+  shorts passed into the GDS); clone slow clock leaves before the hold
+  measurement, with the clone's input net sized for slew.
+- corner spacing: the router does not keep the rule; find whether a
+  setting of the router or of the technology view makes it do so.

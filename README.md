@@ -81,17 +81,16 @@ and `runs/12-top-route.rst` gives the run's lines.
 | sdc | scan-port func windows of 0 | pass |
 | gatesim, rtl, bench, equiv, power, ir, crossings, mutants | pass | pass |
 
-The top's own targets on this layout: hold buffers 6.63% of cell area
-(limit 10%, run 08: 14.34%) and core insertion 540.0 ps (limit 595, run
-08: 655.8) are met; core skew across the hierarchy is 118.6 ps (limit 100,
-run 08: 602.9), the scheduled pins land within 15.6 ps (limit 15, run 08:
-77.6), and the cfg registers 34.5 ps after the core register mean (limit
-15). Some routed cfg and port-register leaves run up to about 100 ps off
-the tree stage's estimate, which the crossings' hold misses follow. Flat
-timing misses setup as sign-off does and hold in shift by 323.6 ps at the
-partitions' scan inputs, which the partition's func views do not show to
-the top. The scan shift simulation through every chain of the routed top passes
-(`scripts/scan_shift`, run 11).
+The top's own targets on run 12's layout (`make check-targets-top`,
+`make check-flat`): hold buffers 5.83% of cell area (limit 10%) and core
+insertion 533.3 ps (limit 595) are met; core skew across the hierarchy is
+115.4 ps (limit 100; run 11: 118.6), the scheduled pins land within
+22.9 ps (limit 15; run 11: 15.6), and the cfg registers 137.6 ps after the
+core register mean (limit 15; run 11: 34.5), with a cfg insertion of
+980.9 ps (limit 715). Flat timing now equals sign-off's figures (setup
+-313.5 ps, hold -318.1 ps func and -252.0 ps shift): the partitions' scan
+inputs no longer miss in shift. The scan shift simulation through every
+chain of the routed top passes (`scripts/scan_shift`, run 12).
 
 The table below compares each target of the specification with the latest
 measured figure, and names the run that produced it. Run 08's figures come
@@ -117,20 +116,20 @@ added after it), and the commit that records the run holds its record,
 | placed cells | plan 10,356 partition, 32,887 top (corrected) | partition 10,103 synthesized; top 39,539 cells routed (run 12) | 10, 12 |
 | partition outline | at most 3,434 um2 | 34.56 x 99.36 um, 3,433.9 um2, 58.0% starting utilization | 10 |
 | top channels | at most 12 um | widest 12.00 um of 74 gaps (routed top) | 11 |
-| SLVT | at most 28% of cells | partition 5.1% (run 08), top 2.9% (routed, run 11) | 08, 11 |
-| hold buffers | under 8% partition, 10% top | partition 7.44% (run 10); top 6.63% routed (run 11; run 08: 14.34%) | 10, 11 |
+| SLVT | at most 28% of cells | partition 5.1% (run 08), top 2.9% (routed, run 12) | 08, 12 |
+| hold buffers | under 8% partition, 10% top | partition 7.44% (run 10); top 5.83% routed (run 12; run 11: 6.63%) | 10, 12 |
 | lane clock skew and insertion | 80 ps, 350 ps | tx 9.9 ps at 118 to 128 ps, rx 11.8 ps at 242 to 254 ps (extracted) | 10 |
-| scheduled SRAM and partition clock pins | within 15 ps of plan | within 15.6 ps at SS on the routed top (a transmit SRAM at -115.6 against -100 ps; missed by 0.6 ps; run 08: 77.6 ps) | 11 |
-| cfg registers against the core mean | within 15 ps (divider schedule row) | +34.8 ps on the routed top (run 11, missed; +18.6 ps at its tree stage) | 11 |
-| core and cfg insertion | 595 ps, 715 ps | core 540.0 ps, cfg 588.2 ps (routed top, flat clock check) | 11 |
-| core skew across the hierarchy | 100 ps | 118.6 ps among 23,306 unscheduled sinks (missed; run 08: 602.9 ps); each partition's registers within 53.4 ps | 11 |
+| scheduled SRAM and partition clock pins | within 15 ps of plan | within 22.9 ps at SS on the routed top (a receive SRAM at -37.1 against -60 ps; missed; run 11: 15.6 ps) | 12 |
+| cfg registers against the core mean | within 15 ps (divider schedule row) | +137.6 ps on the routed top (run 12, missed; +94 ps at its tree stage; run 11: +34.5 ps) | 12 |
+| core and cfg insertion | 595 ps, 715 ps | core 533.3 ps, cfg 980.9 ps (missed; routed top, flat clock check, run 12; run 11: 540.0 and 588.2 ps) | 12 |
+| core skew across the hierarchy | 100 ps | 115.4 ps among 23,306 unscheduled sinks (missed; run 11: 118.6 ps); each partition's registers within 53.4 ps | 12 |
 | top routing | no overflow, no markers | global route without overflow, detailed route 0 markers; sign-off routing finds 69 corner-spacing errors, which the router does not keep, and 2 shorts left by the ECO's held marker rounds | 12 |
 | static IR drop | 3% (2% top, 1% partition) | top 1.43% VDD, 1.36% VSS (sign-off ir PASS, run 12); partition within its limit (run 10) | 10, 12 |
 | workload power | reported | 136.97 mW for the top with its partitions, throughput workload at TT (sign-off power, run 12) | 12 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | 10, CI |
 | mutants | 26 of 30 and 14 of 20 | partition 28 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | 10, CI |
 | sign-off, both levels, func and shift | SIGNOFF PASS | partition PASS (run 10, third ECO); top not signed off (run 12: 23 passed, fails lvs, open slack, clocks, electrical, routing, drc) | 10, 12 |
-| flat timing across the hierarchy | setup at SS, hold at FF, both modes | setup -394.9 ps func; hold -24.4 ps func, -323.6 ps shift (scan inputs of the partitions); setup in shift +147.6 ps (missed) | 11 |
+| flat timing across the hierarchy | setup at SS, hold at FF, both modes | setup -313.5 ps func; hold -318.1 ps func, -252.0 ps shift, all at the core and cfg crossings; setup in shift +164.8 ps (missed; run 12) | 12 |
 
 ## Tools
 
