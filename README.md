@@ -27,8 +27,9 @@ model check of the calendar switchover; the RTL of both levels; the
 top-level testbench (eleven runs, all passing at both levels, 100% line
 and branch coverage, 30 of 30 and 20 of 20 mutants caught at the top, 28
 of 30 and 20 of 20 at the partition, where the two left are written down
-in specification section 16.1); the four-state reset check; CI; and the
-partition.
+in specification section 16.1); the four-state reset check; CI; the
+hand-off views of both levels (`make handoff`, built and read back on
+run 12's databases); and the partition.
 
 The partition was rebuilt in run 10 at its frozen outline (34.56 x 99.36
 um, 58.0% starting utilization), with its scan-enable net buffered at
@@ -120,7 +121,7 @@ added after it), and the commit that records the run holds its record,
 | hold buffers | under 8% partition, 10% top | partition 7.44% (run 10); top 5.83% routed (run 12; run 11: 6.63%) | 10, 12 |
 | lane clock skew and insertion | 80 ps, 350 ps | tx 9.9 ps at 118 to 128 ps, rx 11.8 ps at 242 to 254 ps (extracted) | 10 |
 | scheduled SRAM and partition clock pins | within 15 ps of plan | within 22.9 ps at SS on the routed top (a receive SRAM at -37.1 against -60 ps; missed; run 11: 15.6 ps) | 12 |
-| cfg registers against the core mean | within 15 ps (divider schedule row) | +137.6 ps on the routed top (run 12, missed; +94 ps at its tree stage; run 11: +34.5 ps) | 12 |
+| cfg registers against the core mean | within 15 ps (divider schedule row) | +137.6 ps on the routed top (run 12, missed; +94 ps at its tree stage); best +34.5 ps (run 11); missed after three attempts and a fourth trial, limited by the cfg row gates' subtree and the tree builder's balancing | 11, 12 |
 | core and cfg insertion | 595 ps, 715 ps | core 533.3 ps, cfg 980.9 ps (missed; routed top, flat clock check, run 12; run 11: 540.0 and 588.2 ps) | 12 |
 | core skew across the hierarchy | 100 ps | 115.4 ps among 23,306 unscheduled sinks (missed; run 11: 118.6 ps); each partition's registers within 53.4 ps | 12 |
 | top routing | no overflow, no markers | global route without overflow, detailed route 0 markers; sign-off routing finds 69 corner-spacing errors, which the router does not keep, and 2 shorts left by the ECO's held marker rounds | 12 |
