@@ -302,10 +302,11 @@ msl_top_ECO_ARGS := ECO_MARGIN=8 ECO_CLOCK_SLEW=50 \
                     ECO_ENDPOINT_PS=15 ECO_ENDPOINT_SLOW_PS=35 ECO_ENDPOINT_MAX=6 \
                     ECO_SETUP_MARGIN=10 ECO_SETUP_WINDOW=300 ECO_ROUTE_HELD=1 ROUTE_MARKERS_HELD=1
 msl_top_ECO_CORNERS := slow fast
-# The held route keeps no corner spacing against the wires it holds (93
-# errors in the sign-off of run 11): a last step finds them with the
-# router's rule check and routes both nets of each again (review R51).
-msl_top_ECO_AFTER   := flow/msl_top/eco_spacing.tcl
+# The held route's marker rounds can end with markers (2 shorts in the
+# sign-off of run 12): a last step finds shorts between nets with the
+# router's rule check, routes both nets of each again, held, and stops the
+# stage when one remains (review R53).
+msl_top_ECO_AFTER   := flow/msl_top/eco_shorts.tcl
 $(eval $(call stage_inputs,msl_top/eco,$(FLOW_DIR)/msl_top/route.hash, \
   $(COMMON_ECO) $(COMMON_ECO_ROUTE) $(COMMON_ROUTE) flow/msl_top/constraints/func.sdc flow/msl_top/constraints/shift.sdc \
   $(msl_top_ECO_AFTER), \

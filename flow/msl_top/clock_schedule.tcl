@@ -207,6 +207,361 @@ foreach inst [$block getInsts] {
 utl::info FLW 920 "$unbuffered cfg clock gates drive their flops directly; $freed tree buffers removed."
 
 # ----------------------------------------------------------------------------
+# cfg tree
+# ----------------------------------------------------------------------------
+# The cfg tree is built here in place of the tree builder's. The tree
+# builder takes the 320 row gates for macros and balanced them against the
+# cfg registers with chains of delay buffers (100 in run 12: 13 in a row
+# ahead of the register tree, 2 to 7 on each path to a row gate), which with
+# the gates' own subtrees gone (above) only made the cfg tree late: 94 ps
+# after the core register mean at the tree stage of run 12, with the
+# divider at the root. The repair's wire buffer between the cfg root at the
+# corner pin and the tree took 86 and 103 ps a stage for 121 and 128 um.
+# And the cfg logic stands in the channels between the partitions, which
+# block the layers below M6: the tree builder's register tree joined flops
+# of up to three channels on one leaf and ran its branches across the
+# partitions, and the router took those nets around them (on run 12's
+# routed database 2.5 times their half-perimeter of wire, 400 um for 83 um
+# on its first branch), so that its flops were clocked 136 ps later on the
+# extraction than on the tree's estimate.
+#
+# The new tree: a trunk of SLVT repeaters about 60 um apart from the cfg
+# root to the band above the partitions, over the middle of the cfg sinks;
+# a driver for each side along the band; a buffer in the band over each
+# channel for each kind of sink there (row gates, flops, the cfg_clk_out
+# port buffer); and leaves of up to 8 gates or 10 flops down the channel.
+# No net crosses a partition. Each group then gets delay stages at its
+# channel buffer until its flops meet the latest group, and the whole tree
+# meets the core registers below (Divider and cfg tree).
+proc remove_buffer {inst} {
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  if {[llength [$output getBTerms]]} {
+    utl::error FLW 886 "[$inst getName] drives a port; it cannot be taken out."
+  }
+  set loads [lmap iterm [$output getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+}
+
+proc cfg_pin_arrival {iterm} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins [pin_name $iterm]] vertices] 0]
+  set times [::clock_arrival::at_vertex $vertex rise]
+  if {![dict exists $times cfg_clk slow]} {
+    utl::error FLW 889 "[pin_name $iterm] has no cfg_clk arrival at the slow corner: $times"
+  }
+  return [sta::time_sta_ui [dict get $times cfg_clk slow]]
+}
+proc cfg_group_mean {pins} {
+  set total 0.0
+  foreach iterm $pins {
+    set total [expr {$total + [cfg_pin_arrival $iterm]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc clock_cell {master name location input loads} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set inst  [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round([lindex $location 0] * $dbu)}] [expr {round([lindex $location 1] * $dbu)}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  foreach iterm $loads {
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect $net
+  }
+  return $inst
+}
+proc group_centre {pins} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $pins {
+    lassign [centre $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+}
+
+# Delay stages for groups that share their driving net. pad (above)
+# sizes its stages from each job's first one, and on the cfg tree's side
+# nets the first stages sped the other groups up, so that it read steps of
+# 5 ps and overshot by up to 70 ps (trial on run 12's placement). Here each
+# round adds a stage for every 25 ps that a group is early, or takes its
+# last stages out when it is more than 12 ps late, until all groups are
+# within 12 ps or eight rounds have passed. A job is {label loads target
+# location measure}.
+proc settle {jobs master} {
+  foreach job $jobs {
+    lassign $job label loads
+    set stack($label) {}
+    set head($label) $loads
+    set made($label) 0
+  }
+  for {set round 0} {$round < 8} {incr round} {
+    set changed 0
+    foreach job $jobs {
+      lassign $job label loads target location measure
+      set early($label) [expr {$target - [{*}$measure]}]
+    }
+    foreach job $jobs {
+      lassign $job label loads target location measure
+      set error $early($label)
+      if {$error > 12.0} {
+        for {set i 0} {$i < max(1, int($error / 25.0))} {incr i} {
+          set buffer [add_buffer $master $head($label) $location ${label}_$made($label)]
+          incr made($label)
+          lappend stack($label) $buffer
+          set head($label) [list [$buffer findITerm A]]
+        }
+        incr changed
+      } elseif {$error < -12.0 && [llength $stack($label)]} {
+        for {set i 0} {$i < max(1, int(-$error / 25.0)) && [llength $stack($label)]} {incr i} {
+          set buffer [lindex $stack($label) end]
+          set stack($label) [lrange $stack($label) 0 end-1]
+          remove_buffer $buffer
+          set head($label) [expr {[llength $stack($label)] ? [list [[lindex $stack($label) end] findITerm A]] : $loads}]
+        }
+        incr changed
+      }
+    }
+    if {$changed == 0} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+}
+
+# The old tree: every buffer and inverter below the cfg root but the port
+# buffer of cfg_clk_out, and the tree builder's dummy loads.
+set cfg_root_inst [$block findInst cfg_clock_root]
+set cfg_root_net  [[$cfg_root_inst findITerm Y] getNet]
+set old_buffers {}
+set sinks {}
+set dummy_loads {}
+set level [list $cfg_root_net]
+while {[llength $level]} {
+  set next {}
+  foreach net $level {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set output [$inst findITerm Y]
+      if {[regexp {^(BUF|INV)} $master] && $output ne "NULL" && [$output getNet] ne "NULL"
+          && [llength [[$output getNet] getBTerms]] == 0} {
+        lappend old_buffers $inst
+        lappend next [$output getNet]
+      } elseif {[regexp {^(BUF|INV|CKINV)} $master]
+                && ($output eq "NULL" || [$output getNet] eq "NULL")} {
+        lappend dummy_loads $inst
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  set level $next
+}
+foreach iterm $sinks {
+  $iterm disconnect
+}
+set delay_buffers 0
+set wire_buffers 0
+foreach inst $old_buffers {
+  if {[string match delaybuf_* [$inst getName]]} {
+    incr delay_buffers
+  } elseif {[string match wire* [$inst getName]]} {
+    incr wire_buffers
+  }
+  set output [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+foreach inst $dummy_loads {
+  odb::dbInst_destroy $inst
+}
+
+# Sinks by kind: row gates, flops and the port buffer
+set gate_sinks {}
+set flop_sinks {}
+set port_sinks {}
+foreach iterm $sinks {
+  set master [[[$iterm getInst] getMaster] getName]
+  if {[string match ICG* $master]} {
+    lappend gate_sinks $iterm
+  } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+    lappend flop_sinks $iterm
+  } elseif {[regexp {^BUF} $master]} {
+    lappend port_sinks $iterm
+  } else {
+    utl::error FLW 875 "cfg tree: sink [pin_name $iterm] of an unknown kind ($master)."
+  }
+}
+if {[llength $gate_sinks] != 320 || [llength $flop_sinks] == 0 || [llength $port_sinks] != 1} {
+  utl::error FLW 883 "cfg tree: [llength $gate_sinks] row gates, [llength $flop_sinks] flops and [llength $port_sinks] port buffers, expected 320, some and 1."
+}
+proc gated_flops {gates} {
+  set pins {}
+  foreach iterm $gates {
+    set net [[[$iterm getInst] findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        lappend pins $load
+      }
+    }
+  }
+  return $pins
+}
+set gated_pins [gated_flops $gate_sinks]
+
+# Channels: c0 west of the first partition to c8 east of the last, or bK
+# in the band above them by 40 um of x.
+set partition_boxes {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_section[0-7]$} [$inst getName]]} {
+    set box [$inst getBBox]
+    lappend partition_boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] \
+                               [expr {[$box yMax] / double($dbu)}]]
+  }
+}
+if {[llength $partition_boxes] != 8} {
+  utl::error FLW 879 "cfg tree: expected 8 partitions, found [llength $partition_boxes]."
+}
+set partition_boxes [lsort -real -index 0 $partition_boxes]
+set band_floor [tcl::mathfunc::max {*}[lmap box $partition_boxes {lindex $box 2}]]
+set spine_y [expr {$band_floor + 3.0}]
+set ::cfg_partition_boxes $partition_boxes
+set ::cfg_band_floor $band_floor
+proc channel_of {iterm} {
+  lassign [centre $iterm] x y
+  if {$y > $::cfg_band_floor} {
+    return [format b%02d [expr {int($x / 40.0)}]]
+  }
+  set index 0
+  foreach box $::cfg_partition_boxes {
+    if {$x >= [lindex $box 1]} {
+      incr index
+    }
+  }
+  return c$index
+}
+set groups [dict create]
+foreach {kind pins} [list gate $gate_sinks flop $flop_sinks port $port_sinks] {
+  foreach iterm $pins {
+    dict lappend groups "[channel_of $iterm] $kind" $iterm
+  }
+}
+
+# Trunk: from the cfg root along x, then y, to the band over the middle of
+# the sinks; its last repeater is the tree's root.
+lassign [group_centre $sinks] root_x
+lassign [centre [$cfg_root_inst findITerm Y]] start_x start_y
+set trunk_length [expr {abs($root_x - $start_x) + abs($spine_y - $start_y)}]
+set repeaters [expr {max(1, int(ceil($trunk_length / 60.0)))}]
+set run_x [expr {abs($root_x - $start_x)}]
+set input $cfg_root_net
+for {set k 1} {$k <= $repeaters} {incr k} {
+  set along [expr {$trunk_length * $k / double($repeaters)}]
+  if {$along <= $run_x} {
+    set x [expr {$start_x + ($root_x >= $start_x ? $along : -$along)}]
+    set y $start_y
+  } else {
+    set x $root_x
+    set rest [expr {$along - $run_x}]
+    set y [expr {$start_y + ($spine_y >= $start_y ? $rest : -$rest)}]
+  }
+  set repeater [clock_cell BUFx12f_ASAP7_75t_SL cfg_trunk_$k [list $x $y] $input {}]
+  set input [[$repeater findITerm Y] getNet]
+}
+set tree_root_net $input
+
+set jobs {}
+set leaves 0
+# Each side of the band has a near driver at the root and, for groups over
+# 120 um from it, a far driver 100 um out: on a trial with one driver a
+# side, the groups at the east end (260 um of band away) set the tree's
+# latency, about 125 ps after the groups next to the root.
+set side_net {}
+dict for {key pins} $groups {
+  lassign $key channel kind
+  lassign [group_centre $pins] centre_x
+  set side [expr {$centre_x < $root_x ? "west" : "east"}]
+  set reach [expr {abs($centre_x - $root_x) > 120.0 ? "far" : "near"}]
+  if {![dict exists $side_net "$side near"]} {
+    set offset [expr {$side eq "west" ? -2.0 : 2.0}]
+    set driver [clock_cell BUFx16f_ASAP7_75t_SL cfg_side_${side} [list [expr {$root_x + $offset}] $spine_y] \
+                  $tree_root_net {}]
+    dict set side_net "$side near" [[$driver findITerm Y] getNet]
+  }
+  if {$reach eq "far" && ![dict exists $side_net "$side far"]} {
+    set offset [expr {$side eq "west" ? -100.0 : 100.0}]
+    set driver [clock_cell BUFx16f_ASAP7_75t_SL cfg_side_${side}_far [list [expr {$root_x + $offset}] $spine_y] \
+                  $tree_root_net {}]
+    dict set side_net "$side far" [[$driver findITerm Y] getNet]
+  }
+  set group_input [dict get $side_net "$side $reach"]
+  set label cfg_${channel}_$kind
+  if {$kind eq "port"} {
+    set buffer [clock_cell BUFx4_ASAP7_75t_L $label [list $centre_x $spine_y] $group_input $pins]
+    set measure [list cfg_group_mean $pins]
+  } else {
+    set buffer [clock_cell BUFx12f_ASAP7_75t_L $label [list $centre_x $spine_y] $group_input {}]
+    set buffer_net [[$buffer findITerm Y] getNet]
+    # Leaves of 8 row gates took 54 ps at SS (31 fF, 59 ps of slew) on
+    # the trial; 4 gates a leaf.
+    set size [expr {$kind eq "gate" ? 4 : 10}]
+    set pins [lsort -real -decreasing -index 1 [lmap iterm $pins {list $iterm [lindex [centre $iterm] 1]}]]
+    set pins [lmap entry $pins {lindex $entry 0}]
+    for {set first 0} {$first < [llength $pins]} {incr first $size} {
+      set members [lrange $pins $first [expr {$first + $size - 1}]]
+      clock_cell BUFx8_ASAP7_75t_L cfg_leaf_$leaves [group_centre $members] $buffer_net $members
+      incr leaves
+    }
+    if {$kind eq "gate"} {
+      set measure [list cfg_group_mean [gated_flops $pins]]
+    } else {
+      set measure [list cfg_group_mean $pins]
+    }
+  }
+  # The forwarded clock ends no data path (its budget only marks the
+  # port), so it gets no delay stages.
+  if {$kind ne "port"} {
+    lappend jobs [list ${label}_pad [list [$buffer findITerm A]] 0.0 [list $centre_x $spine_y] $measure]
+  }
+}
+
+estimate_parasitics -placement
+set latest 0.0
+foreach job $jobs {
+  set latest [expr {max($latest, [{*}[lindex $job 4]])}]
+}
+utl::info FLW 884 [format "cfg tree: %d tree buffers (%d delay buffers, %d wire buffers) and %d dummy loads taken out; %d trunk repeaters over %.0f um; %d groups, %d leaves for %d row gates, %d flops and %d port buffer; latest group at %.1f ps." \
+                     [llength $old_buffers] $delay_buffers $wire_buffers [llength $dummy_loads] $repeaters \
+                     $trunk_length [dict size $groups] $leaves [llength $gate_sinks] [llength $flop_sinks] \
+                     [llength $port_sinks] $latest]
+set jobs [lmap job $jobs {lreplace $job 2 2 $latest}]
+settle $jobs BUFx4_ASAP7_75t_L
+trim [lmap job $jobs {list [lindex $job 0] [lindex $job 2] [lindex $job 4]}]
+foreach job $jobs {
+  utl::info FLW 877 [format "cfg tree: %s at %.1f ps." [lindex $job 0] [{*}[lindex $job 4]]]
+}
+set ungated_pins $flop_sinks
+utl::info FLW 880 [format "cfg tree: register flops at %.1f ps, gated flops at %.1f ps, target %.1f ps." \
+                     [cfg_group_mean $ungated_pins] [cfg_group_mean $gated_pins] $latest]
+
+# ----------------------------------------------------------------------------
 # Columns
 # ----------------------------------------------------------------------------
 set root_net [[[$block findInst clock_root] findITerm Y] getNet]
@@ -372,6 +727,13 @@ set wanted [expr {[arrival $divider_pin] + $register_mean - [cfg_mean_arrival]}]
 
 set tap_net $root_net
 set tap_time [arrival [[$block findInst clock_root] findITerm Y]]
+# Where the cfg registers land after the core registers even with the
+# divider at the root, the divider is clocked from the root mux's output,
+# ahead of the root buffer (about 20 ps at SS).
+if {$wanted < $tap_time} {
+  set tap_net  [[[$block findInst clock_root] findITerm A] getNet]
+  set tap_time [arrival [[$block findInst clock_root] findITerm A]]
+}
 for {set stage 0} {[$block findInst clock_delay_$stage] ne "NULL"} {incr stage} {
   set output [[$block findInst clock_delay_$stage] findITerm Y]
   set time [arrival $output]

@@ -79,6 +79,9 @@ if {[llength $dividers] != 1} {
 set ::divider_clock_pin [list [[lindex $dividers 0] getName] CLK]
 [[lindex $dividers 0] findITerm CLK] disconnect
 set divider [lindex $dividers 0]
+# The cfg tree starts at the divider's output: an SDFHx4 in SLVT takes
+# about 30 ps less from clock to QN at SS than the synthesized SDFHx1.
+$divider swapMaster [[ord::get_db] findMaster SDFHx4_ASAP7_75t_SL]
 $divider setLocation [expr {$root_x + round(3.0 * $dbu)}] $root_y
 foreach name {u_clock_reset.u_cfg_clock_mux.u_mux u_clock_reset.u_cfg_clock_mux.u_select} {
   [$block findInst $name] setLocation [expr {$root_x + round(3.0 * $dbu)}] [expr {$root_y - round(1.0 * $dbu)}]

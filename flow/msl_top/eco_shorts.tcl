@@ -1,22 +1,23 @@
 # ============================================================================
-# eco_spacing.tcl : corner spacing of the ECO's held route
+# eco_shorts.tcl : shorts left by the ECO's held route
 # ============================================================================
 # The ECO routes its changed nets with every other routed net held as
-# special wiring (flow/common/eco_route.tcl), and the router does not keep
-# corner spacing against special wiring: the top of run 11 came out of its
-# ECO with 0 router markers and 93 corner spacing errors in sign-off (M2 to
-# M4), each between two signal nets, most of them one that the ECO routed
-# and one that it held. This step checks the routed database with the
-# router's own rule check (drt::check_drc) and routes both nets of every
-# corner spacing error again, with every other wire held, for up to two
-# rounds; the nets that the held route itself leaves with markers go into
-# the next round too. On run 11's database the check found 147 corner
-# spacing errors between signal nets, sign-off's 93 among them, and the
-# held route of their 256 nets took 34 minutes at 3 threads and ended with
-# 14 markers (the trial stopped there, short of memory).
+# special wiring (flow/common/eco_route.tcl), then routes the nets that the
+# router leaves with markers again, held, for a fixed number of rounds. In
+# run 12 the last of those rounds ended with 8 markers and the stage went
+# on: sign-off's lvs found 2 shorts on M2 between a signal net and a cfg
+# row gate's clock net. This step checks the routed database with the
+# router's own rule check (drt::check_drc), routes both nets of every short
+# between two nets again, held, for up to three rounds, and stops the stage
+# when a short remains. The check's other rule types are counted only:
+# on the detailed route's own database of run 12 (0 router markers) it
+# reported 378 end-of-line keep-out, 89 metal spacing, 21 minimum width and
+# 49 corner spacing errors, of which sign-off's routing check keeps only
+# the corner spacing errors; routing both nets of each of those again left
+# every one in place (review R51), so this step no longer tries.
 #
 # Reads and writes $RESULTS_DIR/5_route.odb; the checks' reports are
-# $REPORTS_DIR/5_6_spacing_ROUND.rpt.
+# $REPORTS_DIR/5_6_shorts_ROUND.rpt.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source flow/common/eco_route.tcl
@@ -78,18 +79,19 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-lappend route_args -droute_end_iter 6
+lappend route_args -droute_end_iter 10
 
-set errors -1
+set shorts -1
 set held_nets {}
-for {set round 0} {$round <= 2} {incr round} {
-  set report $::env(REPORTS_DIR)/5_6_spacing_$round.rpt
+for {set round 0} {$round <= 3} {incr round} {
+  set report $::env(REPORTS_DIR)/5_6_shorts_$round.rpt
   set start [clock seconds]
   drt::check_drc -output_file $report
-  lassign [report_nets $block $report {{Corner Spacing}}] errors names
-  utl::info FLW 894 [format "Spacing check %d: %d corner spacing errors between signal nets, on %d nets, %d s." \
-                       $round $errors [llength $names] [expr {[clock seconds] - $start}]]
-  if {($errors == 0 && [llength $held_nets] == 0) || $round == 2} break
+  lassign [report_nets $block $report {Short}] shorts names
+  lassign [report_nets $block $report {{Corner Spacing}}] corners
+  utl::info FLW 894 [format "Rule check %d: %d shorts between signal nets, on %d nets; %d corner spacing errors between signal nets; %d s." \
+                       $round $shorts [llength $names] $corners [expr {[clock seconds] - $start}]]
+  if {$shorts == 0 || $round == 3} break
   set names [lsort -unique [concat $names $held_nets]]
   foreach name $names {
     set net [$block findNet $name]
@@ -97,12 +99,12 @@ for {set round 0} {$round <= 2} {incr round} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  route_held $block $names $results/spacing_held_$round $route_args
+  route_held $block $names $results/shorts_held_$round $route_args
   # Nets that the held route leaves with markers of its own
   lassign [report_nets $block $::env(REPORTS_DIR)/5_route_drc.rpt {}] markers held_nets
-  utl::info FLW 891 "Spacing round $round: $markers markers of the held route, on [llength $held_nets] nets."
-}
-if {$errors > 0} {
-  utl::warn FLW 893 "$errors corner spacing errors remain after the spacing rounds, see $report."
+  utl::info FLW 891 "Short round $round: $markers markers of the held route, on [llength $held_nets] nets."
 }
 write_db $output
+if {$shorts != 0} {
+  utl::error FLW 893 "$shorts shorts between signal nets remain after the rounds, see $report."
+}
