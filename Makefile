@@ -99,11 +99,17 @@ $(FLOW_DIR)/$(1)/route.done: $(FLOW_DIR)/$(1)/route.hash $(FLOW_DIR)/$(1)/cts.do
 # then delay stages, the scan-enable buffers and the changed nets' routes
 # are added in one session. 5_route.odb is written anew from
 # the routed database of the step before. A level that sets
+# $(1)_ECO_BEFORE first runs that script on the routed database (the top
+# trims its skew schedule there). A level that sets
 # $(1)_ECO_SLEW_ARGS first measures its clock pins' slew in a session of
 # its own, and its repair gives the slow ones a leaf buffer of their own.
 $(FLOW_DIR)/$(1)/eco.done: $(FLOW_DIR)/$(1)/eco.hash $(FLOW_DIR)/$(1)/route.done
 	rm -f $$($(1)_RESULTS)/eco_*.slack $$($(1)_RESULTS)/eco_*.hold $$($(1)_RESULTS)/eco_*.setup \
 	  $$($(1)_RESULTS)/eco_*.clock
+	$$(if $$($(1)_ECO_BEFORE),if [ $(FLOW_DIR)/$(1)/route.done -nt $$($(1)_RESULTS)/5_4_untrimmed.odb ]; then \
+	  rm -f $$($(1)_RESULTS)/5_4_untrimmed.odb; fi; \
+	  $$($(1)_ORFS) run RUN_SCRIPT=$$($(1)_ECO_BEFORE) RUN_LOG_NAME_STEM=5_4_eco_before CORNERS=slow \
+	    $$($(1)_ECO_ARGS) || exit 1)
 	if [ -n "$$($(1)_ECO_SLEW_ARGS)" ]; then \
 	  $$($(1)_ORFS) run RUN_SCRIPT=$(COMMON_ECO) RUN_LOG_NAME_STEM=5_4_eco_slew \
 	    ECO_STEP=measure ECO_MODE=func ECO_TAG=slew ECO_SDC=flow/$(1)/constraints/func.sdc \
@@ -307,9 +313,14 @@ msl_top_ECO_CORNERS := slow fast
 # router's rule check, routes both nets of each again, held, and stops the
 # stage when one remains (review R53).
 msl_top_ECO_AFTER   := flow/msl_top/eco_shorts.tcl
+# Ahead of the measurements, the scheduled pins and the cfg tree are
+# trimmed by measurement on the routed top at SS: on the routed top of
+# run 12 the pins landed up to 22.9 ps off plan and the cfg registers
+# 137.6 ps after the core register mean.
+msl_top_ECO_BEFORE  := flow/msl_top/eco_trim.tcl
 $(eval $(call stage_inputs,msl_top/eco,$(FLOW_DIR)/msl_top/route.hash, \
   $(COMMON_ECO) $(COMMON_ECO_ROUTE) $(COMMON_ROUTE) flow/msl_top/constraints/func.sdc flow/msl_top/constraints/shift.sdc \
-  $(msl_top_ECO_AFTER), \
+  $(msl_top_ECO_AFTER) $(msl_top_ECO_BEFORE), \
   $(msl_top_ECO_SLEW_ARGS) $(msl_top_ECO_ARGS) $(msl_top_ECO_CORNERS)))
 $(eval $(call stage_inputs,msl_top/final,$(FLOW_DIR)/msl_top/eco.hash, \
   $(COMMON_FINAL) flow/msl_top/final_rc.tcl flow/msl_top/gds_single.py,))

@@ -598,7 +598,8 @@ or the reason for none, and the test or run that covers it.
        with 0 router markers, already held 47. The router does not keep
        this rule at all, held or not, so the held route is not its cause;
        the step changes nothing that its check reads and stays open, with
-       the rule itself (sign-off: 69 errors in run 12).
+       the rule itself (sign-off: 69 errors in run 12). From run 13 the
+       step is replaced by the shorts step of R53, which only counts them.
      - run 11 sign-off (routing, drc); run 12 ECO
    * - R52
      - Sign-off reads the divider register, which is clocked at the root
@@ -610,3 +611,48 @@ or the reason for none, and the test or run that covers it.
        the mean, with the schedule as its reason; it stays held to its
        schedule row by the project's own target check.
      - run 11 sign-off (clocks)
+   * - R53
+     - The ECO's held marker rounds end after a fixed number of rounds
+       whether markers remain or not: in run 12 the last round ended with
+       8 markers, the stage went on, and sign-off's lvs found 2 shorts on
+       M2 between signal nets and cfg row gate clock nets.
+     - serious
+     - The corner spacing step of R51, which changed nothing that its
+       check reads, gives way to a shorts step
+       (flow/msl_top/eco_shorts.tcl): the router's rule check finds shorts
+       between two nets, both nets are routed again with every other wire
+       held, up to three rounds, and the stage stops when a short remains.
+       Corner spacing errors are still counted in its log. On run 12's ECO
+       database the check listed 2 such shorts (sign-off's 2) and one
+       between an SRAM pin and its net, which sign-off does not report.
+     - run 13 ECO
+   * - R54
+     - The cfg register tree of run 12 was clocked 136 ps later on the
+       routed extraction than on the tree stage's estimate, while the
+       gated cfg flops and the core registers were clocked 35 to 55 ps
+       earlier (run 12's routed database before the ECO, SS, the same
+       netlist read both ways). The cfg logic stands in the band above the
+       partitions and in the channels between them; the tree builder's
+       leaves joined flops of up to three channels and its branches ran
+       across the partitions, whose layouts block the layers below M6,
+       and the router took those nets around them: 2.5 times their
+       half-perimeter of wire on the register tree, 400 um for 83 um on
+       its first branch. Its latency balancing also put 100 delay buffers
+       into the cfg tree.
+     - serious
+     - The tree stage builds the cfg tree itself (specification section
+       13): SLVT trunk, band drivers, one buffer per group of one kind in
+       one channel, leaves of 4 row gates or 10 flops, no net across a
+       partition, groups settled to the latest within 12 ps. On run 12's
+       placement the cfg registers then landed 16.6 ps before the core
+       register mean with the divider at the root, against 94 ps after it
+       in run 12.
+     - run 13 tree stage, routed top and sign-off
+   * - R55
+     - The cfg tree starts at the divider's output, and the synthesized
+       SDFHx1 divider took about 80 ps from clock to QN at SS.
+     - minor
+     - The tree stage makes the divider an SDFHx4 in SLVT, and taps it on
+       the root mux's output when the cfg registers land late even with
+       the divider at the root.
+     - run 13 tree stage

@@ -1469,7 +1469,28 @@ registers land closest to the core registers without passing them, and
 delay stages after the cfg mux close the rest. The crossings between the
 core and cfg domains so see little skew. The one cost is the hold path
 from the divider to its phase copy, which is clocked with the core
-registers, and which the hold repair delays.
+registers, and which the hold repair delays. Where the cfg registers land
+after the core registers even with the divider at the root, the divider is
+clocked from the root mux's output, ahead of the root buffer. The divider
+is an SDFHx4 in SLVT, which takes about 30 ps less from clock to output at
+SS than the synthesized SDFHx1.
+
+The cfg tree below the cfg root buffer is built by the tree stage's own
+script, not by the tree builder. The AXI slave and the register file stand
+in the band between the partitions and the transmit SRAMs and in the
+channels between the partitions, whose layouts block the layers below M6,
+so that a clock net across a partition is routed around it. A trunk of
+SLVT repeaters about 60 um apart runs from the cfg root to the band over
+the middle of the cfg sinks. There a driver for each side feeds the
+groups within 120 um, and a second driver 100 um out feeds the groups
+beyond. Each group is one kind of sink (row gates, flops, or the
+``cfg_clk_out`` port buffer) in one channel, or in 40 um of the band, and
+has one buffer in the band that drives leaves of up to 4 row gates or 10
+flops down its channel. No cfg clock net crosses a partition. Each group
+gets delay stages at its buffer until its flops meet the latest group
+within 12 ps, and the whole tree then meets the core registers through
+the divider's tap and the delay stages after the cfg mux. The row gates
+drive their five flops directly.
 
 The two reset synchronizers and the stop request register feed the
 divider's next state, and so have only the core period less the divider's

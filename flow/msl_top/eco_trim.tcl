@@ -1,0 +1,322 @@
+# ============================================================================
+# eco_trim.tcl : the skew schedule trimmed on the routed top
+# ============================================================================
+# The tree stage sets the schedule on placement parasitics. On the routed
+# tops of runs 11 and 12 the scheduled pins then landed up to 22.9 ps from
+# plan at SS, and the cfg registers 34.5 and 137.6 ps after the core
+# register mean, against 15 ps each. This step measures them on the routed
+# database's extraction at SS, in a session of the slow corner alone
+# (CORNERS=slow), and trims them by measurement, ahead of the ECO's hold
+# and setup measurements, which then read the trimmed tree:
+#
+#   - each partition and SRAM clock pin against the core register mean less
+#     its planned offset (the partition's insertion from its slow timing
+#     view, the sram_offset lines of flow/msl_top/clock_schedule.tcl), on its
+#     pad stages (clock_partition_pad_<s>_<k>, clock_sram_<side>_pad_<s>_<k>);
+#   - the cfg register mean against the core register mean, on the delay
+#     stages after the cfg clock mux (cfg_clock_delay_<k>).
+#
+# A job more than 10 ps early gains a stage for every stage delay it is
+# early (the chain's own mean stage delay on the extraction), one more than
+# 10 ps late loses its last stages the same way, and then the stage next to
+# its loads takes the master, among seven buffers, that lands it closest.
+# The timer reads each edit on the extraction, the new and changed nets
+# unannotated; the changed cells are legalized with every other cell
+# locked, their nets routed again with every other wire held, and the
+# database extracted and measured once more for the log.
+#
+# Reads and writes $RESULTS_DIR/5_4_routed.odb, from 5_4_untrimmed.odb when
+# that exists (written by the ECO stage ahead of this step).
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source flow/common/eco_route.tcl
+source /opt/signoff/sdc.tcl
+
+set results $::env(RESULTS_DIR)
+if {$::env(CORNERS) ne "slow"} {
+  utl::error FLW 870 "The trim measures at the slow corner alone: CORNERS is $::env(CORNERS)."
+}
+
+# ----------------------------------------------------------------------------
+# Routed top and its extraction
+# ----------------------------------------------------------------------------
+set ::clock_tree_built 1
+file copy -force flow/msl_top/constraints/func.sdc $results/eco_trim.sdc
+set input 5_4_routed.odb
+if {[file exists $results/5_4_untrimmed.odb]} {
+  set input 5_4_untrimmed.odb
+}
+load_design $input eco_trim.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+proc extract_slow {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef -corner slow $spef
+}
+extract_slow $results/eco_trim.spef
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+proc clock_time {iterm clock} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins [pin_name $iterm]] vertices] 0]
+  set times [::clock_arrival::at_vertex $vertex rise]
+  if {![dict exists $times $clock slow]} {
+    utl::error FLW 871 "[pin_name $iterm] has no $clock arrival at the slow corner: $times"
+  }
+  return [sta::time_sta_ui [dict get $times $clock slow]]
+}
+
+# ----------------------------------------------------------------------------
+# Plan
+# ----------------------------------------------------------------------------
+set file [open flow/msl_top/clock_schedule.tcl]
+set schedule [read $file]
+close $file
+foreach side {tx rx} {
+  if {![regexp -line "^\\s*set\\s+sram_offset\\($side\\)\\s+(\[0-9.\]+)\\s*\$" $schedule -> offset($side)]} {
+    utl::error FLW 872 "No 'set sram_offset($side)' line in flow/msl_top/clock_schedule.tcl."
+  }
+}
+set file [open $::env(SECTION_INSERTION)]
+foreach line [split [read $file] \n] {
+  if {[llength $line] == 2 && [lindex $line 0] eq "core_clk"} {
+    set offset(partition) [lindex $line 1]
+  }
+}
+close $file
+if {![info exists offset(partition)]} {
+  utl::error FLW 873 "No core_clk line in $::env(SECTION_INSERTION)."
+}
+
+# A job: label, chain prefix, the loads of the chain's first stage when it
+# has none, the measure, and the target (a script of the core mean).
+set jobs {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {$master_name eq "msl_section" && [regexp {^u_section([0-7])$} [$inst getName]]} {
+    set column [string index [$inst getName] end]
+    set iterm [$inst findITerm core_clk]
+    lappend jobs [list partition_$column clock_partition_pad_$column [list $iterm] \
+                    [list clock_time $iterm core_clk] [list expr "\$mean - $offset(partition)"]]
+  } elseif {$master_name eq "fakeram7_64x256" && [regexp {^u_(tx|rx)_buffer([0-7])\.} [$inst getName]]} {
+    regexp {^u_(tx|rx)_buffer([0-7])\.} [$inst getName] -> side column
+    set iterm [$inst findITerm clk]
+    lappend jobs [list sram_${side}_$column clock_sram_${side}_pad_$column [list $iterm] \
+                    [list clock_time $iterm core_clk] [list expr "\$mean - $offset($side)"]]
+  }
+}
+if {[llength $jobs] != 24} {
+  utl::error FLW 874 "Expected 24 scheduled pins, found [llength $jobs]."
+}
+set cfg_root [$block findInst cfg_clock_root]
+if {$cfg_root eq "NULL"} {
+  utl::error FLW 869 "No cfg_clock_root."
+}
+lappend jobs [list cfg cfg_clock_delay [list [$cfg_root findITerm A]] \
+                [list mean_clock_arrival cfg_clk slow] [list expr {$mean}]]
+
+# Stages of a chain, the one next to its loads first
+proc chain {prefix} {
+  set block [ord::get_db_block]
+  set stages {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^${prefix}_(\[0-9\]+)\$" [$inst getName] -> index]} {
+      lappend stages [list $index $inst]
+    }
+  }
+  return [lmap entry [lsort -integer -index 0 $stages] {lindex $entry 1}]
+}
+
+proc report_jobs {jobs title} {
+  set mean [mean_clock_arrival core_clk slow]
+  utl::info FLW 868 [format "%s: core register mean %.1f ps at SS." $title $mean]
+  set worst 0.0
+  foreach job $jobs {
+    lassign $job label prefix loads measure target
+    set time [{*}$measure]
+    set error [expr {$time - [{*}$target]}]
+    set worst [expr {max($worst, abs($error))}]
+    utl::info FLW 867 [format "  %-12s %8.1f ps, %+6.1f ps from plan, %d stages" $label $time $error \
+                         [llength [chain $prefix]]]
+  }
+  return $worst
+}
+set worst_before [report_jobs $jobs "Before the trim"]
+
+# ----------------------------------------------------------------------------
+# Trim
+# ----------------------------------------------------------------------------
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+global_route -start_incremental
+set touched {}
+
+proc remove_stage {inst} {
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads [lmap iterm [$output getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+  return [$input getName]
+}
+
+# A stage added at the source end of the chain, beside its last stage
+proc add_stage {prefix loads master_name} {
+  set block [ord::get_db_block]
+  set stages [chain $prefix]
+  set index 0
+  if {[llength $stages]} {
+    regexp {_([0-9]+)$} [[lindex $stages end] getName] -> last
+    set index [expr {$last + 1}]
+    set loads [list [[lindex $stages end] findITerm A]]
+  }
+  set net [[lindex $loads 0] getNet]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${prefix}_$index]
+  # Beside the chain's last stage, or beside the net's driver where the
+  # load is a macro pin
+  set beside [[lindex $loads 0] getInst]
+  if {[[$beside getMaster] isBlock]} {
+    set beside [[$net getFirstOutput] getInst]
+  }
+  lassign [$beside getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set new_net [odb::dbNet_create $block ${prefix}_${index}_out]
+  $new_net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $new_net
+  return [list [$net getName] [$new_net getName]]
+}
+
+set masters {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_R
+             BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_L}
+set mean [mean_clock_arrival core_clk slow]
+foreach job $jobs {
+  lassign $job label prefix loads measure target
+  set goal [{*}$target]
+  set stages [chain $prefix]
+  # The chain's mean stage delay on the extraction
+  set step 25.0
+  if {[llength $stages] >= 1} {
+    set clock [expr {$label eq "cfg" ? "cfg_clk" : "core_clk"}]
+    set first_time [clock_time [[lindex $stages end] findITerm A] $clock]
+    set last_time  [clock_time [[lindex $stages 0] findITerm Y] $clock]
+    set step [expr {max(10.0, ($last_time - $first_time) / [llength $stages])}]
+  }
+  set master_name [expr {[llength $stages] ? [[[lindex $stages end] getMaster] getName] : "BUFx4_ASAP7_75t_L"}]
+  for {set round 0} {$round < 6} {incr round} {
+    set early [expr {$goal - [{*}$measure]}]
+    if {$early > 10.0 && $early > 0.6 * $step} {
+      set count [expr {max(1, round($early / $step))}]
+      for {set i 0} {$i < $count} {incr i} {
+        lappend touched {*}[add_stage $prefix $loads $master_name]
+      }
+    } elseif {$early < -10.0 && -$early > 0.6 * $step && [llength [chain $prefix]]} {
+      set count [expr {max(1, round(-$early / $step))}]
+      for {set i 0} {$i < $count && [llength [chain $prefix]]} {incr i} {
+        lappend touched [remove_stage [lindex [chain $prefix] end]]
+      }
+    } else {
+      break
+    }
+  }
+  # The stage next to the loads takes the master that lands the job closest.
+  set stages [chain $prefix]
+  if {[llength $stages] && abs($goal - [{*}$measure]) > 3.0} {
+    set stage [lindex $stages 0]
+    set best [list [expr {abs($goal - [{*}$measure])}] [[$stage getMaster] getName]]
+    foreach candidate $masters {
+      $stage swapMaster [[ord::get_db] findMaster $candidate]
+      set miss [expr {abs($goal - [{*}$measure])}]
+      if {$miss < [lindex $best 0]} {
+        set best [list $miss $candidate]
+      }
+    }
+    $stage swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+  }
+}
+set worst_edited [report_jobs $jobs "After the edits, on the extraction with the new nets unannotated"]
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+set new_insts {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend new_insts $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend touched [$net getName]
+    }
+  }
+}
+set touched [lsort -unique $touched]
+foreach name $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 866 "[llength $new_insts] new or resized cells, [llength $touched] nets routed again."
+global_route -end_incremental
+
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+if {[llength $touched]} {
+  route_held $block [unrouted_nets $block] $results/eco_trim_held $route_args
+  source flow/common/route_markers.tcl
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+if {![file exists $results/5_4_untrimmed.odb]} {
+  file copy $results/5_4_routed.odb $results/5_4_untrimmed.odb
+}
+write_db $results/5_4_routed.odb
+
+# ----------------------------------------------------------------------------
+# Landing on the trimmed top
+# ----------------------------------------------------------------------------
+extract_slow $results/eco_trim_after.spef
+set worst_after [report_jobs $jobs "After the trim, extracted"]
+utl::info FLW 865 [format "Schedule trim: worst miss %.1f ps before, %.1f ps after (limit 15)." \
+                     $worst_before $worst_after]
