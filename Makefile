@@ -313,11 +313,13 @@ msl_top_ECO_CORNERS := slow fast
 # router's rule check, routes both nets of each again, held, and stops the
 # stage when one remains (review R53).
 msl_top_ECO_AFTER   := flow/msl_top/eco_shorts.tcl
-# Ahead of the measurements, the scheduled pins and the cfg tree are
-# trimmed by measurement on the routed top at SS: on the routed top of
-# run 12 the pins landed up to 22.9 ps off plan and the cfg registers
-# 137.6 ps after the core register mean.
-msl_top_ECO_BEFORE  := flow/msl_top/eco_trim.tcl
+# The trim of the skew schedule on the routed top (flow/msl_top/eco_trim.tcl)
+# is not run: it routes its changes in the session that it extracted, and
+# on run 13 the database it wrote held over 10,000 shorts and errors of
+# every other kind in the router's rule check, against 3 shorts on the
+# route's own database (review R56). Its measure and its edits must be
+# split into two sessions, as the ECO's are.
+msl_top_ECO_BEFORE  :=
 $(eval $(call stage_inputs,msl_top/eco,$(FLOW_DIR)/msl_top/route.hash, \
   $(COMMON_ECO) $(COMMON_ECO_ROUTE) $(COMMON_ROUTE) flow/msl_top/constraints/func.sdc flow/msl_top/constraints/shift.sdc \
   $(msl_top_ECO_AFTER) $(msl_top_ECO_BEFORE), \

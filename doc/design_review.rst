@@ -656,3 +656,25 @@ or the reason for none, and the test or run that covers it.
        the root mux's output when the cfg registers land late even with
        the divider at the root.
      - run 13 tree stage
+   * - R56
+     - The trim of the skew schedule on the routed top
+       (flow/msl_top/eco_trim.tcl) extracts the routed database, edits
+       the pad and delay stages by measurement, and then routes the
+       changed nets in the same session. On run 13 the database it wrote
+       held over 10,000 shorts and as many errors of every other kind in
+       the router's rule check (the check stops counting at 10,000 a
+       kind), against 59 corner spacing errors and 3 shorts on the route's
+       own database, read the same way. The ECO's own repair session is
+       not extracted for this reason (run 09: after extraction the router
+       took the whole top as unrouted). On run 12's routed database the
+       step had ended without an error, and its database was not checked.
+     - serious
+     - The step is taken out of the ECO (``msl_top_ECO_BEFORE`` is empty),
+       and run 13's ECO ran on the route's own database. The trim must be
+       split as the ECO is: a measure session that extracts and decides
+       the edits and writes them to a file, and an edit session, not
+       extracted, that makes them and routes the changed nets. Its first
+       measurement on run 13's routed top stands as a reading of the
+       landing (cfg registers 39.7 ps after the core register mean; the
+       24 pins within -15.9 to +11.0 ps of plan at SS).
+     - run 13 ECO (rule check of the ECO's shorts step)

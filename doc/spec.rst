@@ -1540,6 +1540,17 @@ from the insertion file written beside its slow timing view. The divider's offse
 tree stage, which taps the divider at the root or at one of the delay
 stages ahead of the register tree.
 
+The routed top is trimmed once more, ahead of its ECO's measurements
+(flow/msl_top/eco_trim.tcl). In a session of the slow corner alone, on the
+routed database's extraction, each scheduled pin is measured against the
+core register mean less its planned offset, and the cfg register mean
+against the core register mean. A job more than 10 ps early gains a
+stage of its chain for every stage delay it is early, one more than 10 ps
+late loses its last stages, and the stage next to its loads then takes
+the buffer master that lands it closest. The changed cells are legalized
+with every other cell locked and their nets routed again with every other
+wire held, and the landing is measured once more for the log.
+
 The partition's insertion is read from its slow timing view, 171.2 ps
 from the routed partition of run 06. The SRAM offset rests on the
 typical-only SRAM view and stays an estimate. The landing measured on the

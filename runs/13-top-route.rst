@@ -1,0 +1,145 @@
+.. ===========================================================================
+.. 13-top-route.rst : top with the flow's own cfg tree and a routed trim
+.. ===========================================================================
+
+Run 13: the top with the flow's own cfg tree and a routed trim
+==============================================================
+
+This run took the top of run 12 again from its placement (synthesis,
+floorplan and placement unchanged, so their stages did not rerun) with
+the cfg clock tree built by the tree stage's own script (review R54,
+specification section 13), the divider as an SDFHx4 in SLVT (review R55),
+a trim of the skew schedule on the routed top ahead of the ECO's
+measurements, and a last ECO step that routes shorts between nets again
+and stops the stage on one left (review R53). The partition is the one
+signed off in run 10 (database and views unchanged). The stages through
+the route ran at 14 threads from commit f3f4e26; the ECO and later
+stages from commit dd9b2b3.
+
+Finding the cause
+-----------------
+
+Run 12's routed database before its ECO, read at SS with its own
+extraction and again with the tree stage's wire estimate (M5 for clock
+nets), gave these means (``CAL`` lines of a script on
+``5_4_routed.odb``):
+
+================ ============== ============== ========
+group            extraction     estimate       routed
+================ ============== ============== ========
+core registers   520.4 ps       575.6 ps       -55.2
+port registers   495.8 ps       547.8 ps       -52.0
+gated cfg flops  584.5 ps       619.8 ps       -35.3
+cfg tree flops   808.9 ps       672.9 ps       +136.0
+================ ============== ============== ========
+
+Every group but the cfg register tree was clocked earlier on the routed
+extraction than on the estimate. The routed wire of each clock net, read
+from the database against its pins' half-perimeter, shows why: the cfg
+register tree's 16 nets held 2,886 um of wire for 1,170 um of
+half-perimeter (2.47 times; the core register tree 1.51, the port
+registers' drivers 1.14), its first branch 400 um for 83 um. The cfg
+logic stands in the band above the partitions and in the channels
+between them; the tree builder's leaves joined flops of up to three
+channels (leaf 10: flops at x = 11, 71 and 116 um) and its branches ran
+across the partitions, whose layouts block the layers below M6, and the
+router took them around. The tree builder had also balanced the 320 row
+gates, which it takes for macros, against the registers with 100 delay
+buffers.
+
+Tree-stage trials on run 12's placement
+---------------------------------------
+
+Four trials of the tree stage on run 12's placement (``3_place.odb``
+copied into a scratch folder; the cfg means below are read in a session
+of the slow corner alone, with the divider connected):
+
+- taking out the delay buffers and the repair's wire buffer, with a
+  trunk of SLVT repeaters to the old tree and the register tree's leaves
+  split: cfg registers 60 ps after the core mean (563.3 against 502.8 ps);
+- the whole cfg tree built by script by channel and kind: 52 ps after
+  (555.1 ps); the first delay-stage pass (the ``pad`` procedure) overshot
+  on the shared band nets by up to 70 ps, since a first stage sped the
+  other groups up and read as a 5 ps step, so the groups are now settled
+  by rounds of whole stages that can also be taken out (within 4 ps);
+- with 4 row gates a leaf (8 took 54 ps at 31 fF), a far driver for the
+  groups over 120 um out and the SDFHx4 divider: 16.6 ps before the core
+  mean with the divider at the root (486.3 against 502.9 ps).
+
+Tree stage
+----------
+
+.. code-block:: text
+
+   [INFO FLW-0884] cfg tree: 218 tree buffers (100 delay buffers, 4 wire buffers) and 9 dummy loads taken out; 4 trunk repeaters over 230 um; 22 groups, 112 leaves for 320 row gates, 214 flops and 1 port buffer; latest group at 352.6 ps.
+   [INFO FLW-0880] cfg tree: register flops at 352.5 ps, gated flops at 359.5 ps, target 352.6 ps.
+   [INFO FLW-0943] Registers at 407.1 ps, latest partition tap 306.2 ps, partition insertion 168.7 ps: registers go to 484.9 ps.
+   [INFO FLW-0917] Slow corner alone: core registers 502.9 ps, cfg registers 486.3 ps; cfg readings here corrected by +24.0 ps.
+   [INFO FLW-0946] Divider clocked at 51.2 ps on clock_root_out, cfg registers at 486.3 ps before their delay stages.
+   [INFO FLW-0907] Port registers at 492.7 to 531.7 ps, 0 more than 42.7 ps from the register mean 508.0 ps.
+   [INFO FLW-0952] Added 619 hold stages at input ports.
+   == clock schedule (slow, placement parasitics): register mean 508.0 ps, cfg register mean 511.0 ps (corrected)
+
+The cfg registers land 3.0 ps after the core register mean at the tree
+stage (run 12: 94 ps after), through one delay stage after the cfg mux.
+The scheduled pins land within 6.2 ps of plan on the tree's estimate.
+The repair after the tree left setup at -25.7 ps (``u_section7/core_rst_n``,
+the core reset from the root registers into the far partition) and put
+1,915 hold buffers in.
+
+Global route
+------------
+
+Global routing ended without overflow (1,008,500 um, 15 minutes). The
+repair after it left setup at -85.0 ps at 8 endpoints (endpoint TNS
+-510.5 ps; worst ``u_section6/core_rst_n``) and hold met with 236
+buffers; run 12 stood at -86.9 ps at 4 endpoints there and came out at
+-5.5 ps after routing. Read on the global route's parasitics in a
+session of the slow corner alone, the cfg registers were clocked 20.0 ps
+after the core register mean (560.7 against 540.7 ps), and the worst
+core setup paths were ``u_tx_calendar.next_used_q[2]`` (-120.3 ps), the
+partitions' ``core_rst_n`` (-56.8 to -75.7 ps) and the transmit buffer
+block registers of the first column (-57.3 to -71.8 ps). The route went
+on, as in run 12, which came out 80 ps better after routing than at
+global route.
+
+Detailed route
+--------------
+
+============ ======= ======= ======= ===== ==== ==== ==== ==== ====
+iteration    0       1       2       3     4    5    6    7    8
+============ ======= ======= ======= ===== ==== ==== ==== ==== ====
+markers      24,201  3,782   2,528   276   84   15   11   11   0
+============ ======= ======= ======= ===== ==== ==== ==== ==== ====
+
+The route took 2 h 26 min at 14 threads (run 12: 2 h 41 min at 12) and
+ended with 0 markers after nine iterations (peak memory 28 GB).
+
+Schedule trim
+-------------
+
+The ECO's first step (flow/msl_top/eco_trim.tcl) measured the routed top
+on its own extraction at SS, in a session of the slow corner alone, with
+the core register mean at 454.2 ps: the receive SRAM pins within -8.9 to
++11.0 ps of plan, the transmit SRAM pins within -15.9 to +2.7 ps, the
+partition pins within -3.1 to +7.9 ps, and the cfg registers 39.7 ps
+after the core register mean (3.0 ps after it at the tree stage). It
+then took out the one delay stage after the cfg mux, added a stage ahead
+of one transmit SRAM pin, changed the masters of five stages next to
+receive SRAM pins, routed the 15 changed nets held, and read the landing
+again on a new extraction: pins within -13.9 to +7.5 ps, cfg registers
+17.1 ps after the core register mean.
+
+The database it wrote was broken. The ECO that followed (hold stages at
+602 endpoints and 3,849 nets held-routed, 0 markers after two marker
+rounds) ended in the new shorts step, whose rule check found 9,436 shorts
+between signal nets on 1,075 nets and 10,000 errors of each other kind
+(the check stops counting there). The same check, run apart, found the
+same on the trimmed database before the ECO, and 59 corner spacing
+errors, 354 end-of-line keep-out, 74 metal spacing, 16 minimum width and
+3 shorts on the route's own database. The trim had routed its changes in
+the session it had extracted, which the ECO's repair avoids for the
+reason of run 09 (review R56). The shorts step's session was then killed
+by the machine's memory, beside two rule checks of 17 and 23 GB run by
+hand. The trim is taken out of the ECO, and the ECO runs again on the
+route's own database.
