@@ -1540,8 +1540,11 @@ from the insertion file written beside its slow timing view. The divider's offse
 tree stage, which taps the divider at the root or at one of the delay
 stages ahead of the register tree.
 
-The routed top is trimmed once more, ahead of its ECO's measurements
-(flow/msl_top/eco_trim.tcl). In a session of the slow corner alone, on the
+A trim of the routed top ahead of its ECO's measurements is written
+(flow/msl_top/eco_trim.tcl) but not run: it routed its edits in the
+session that it had extracted, and the database it wrote on run 13 was
+broken (review R56), so it must first be split into a measure session and
+an edit session. As written, in a session of the slow corner alone, on the
 routed database's extraction, each scheduled pin is measured against the
 core register mean less its planned offset, and the cfg register mean
 against the core register mean. A job more than 10 ps early gains a
