@@ -143,3 +143,68 @@ reason of run 09 (review R56). The shorts step's session was then killed
 by the machine's memory, beside two rule checks of 17 and 23 GB run by
 hand. The trim is taken out of the ECO, and the ECO runs again on the
 route's own database.
+
+ECO stage on the route's own database
+-------------------------------------
+
+With the trim taken out, the ECO ran again at 14 threads on the route's
+database (``make final-top``, 01:17 to 01:45 with the final stage). The
+slew measurement at TT found 49 clock pins over 50 ps, 34 of them flops
+of cfg row gates, which the repair leaves as they are (a clock gate has
+no input ``A`` to clone). The four hold and setup measurements:
+
+============ ====================== =========================================
+mode, corner endpoints below 3 ps   worst
+============ ====================== =========================================
+func, SS     0                      (none)
+func, FF     10                     -2.6 ps ``oh_tx_mgmt_q[14]``
+shift, SS    91                     -65.3 ps ``oh_tx_mgmt_q[14]``
+shift, FF    214                    -63.0 ps ``oh_tx_mgmt_q[14]``
+============ ====================== =========================================
+
+Setup at SS in func had 50 endpoints below zero, the worst
+``u_tx_buffer0.block_q[23]`` at -118.2 ps (run 12: 3,289 below the 300 ps
+window, the worst -307.5 ps at a crossing). The repair added 18 stages at
+input ports and 319 endpoint stages at 169 endpoints, with 71 endpoints
+left short of the margin for want of setup room; the held route of its
+917 nets took 8.5 minutes and one marker round (29 nets) ended with 0
+markers. The shorts step then found 0 shorts between signal nets and 107
+corner spacing errors (94 s). The repair session took 13 minutes, the
+whole stage with its measurements 17 minutes (run 12: 43 minutes and a
+23-minute spacing step).
+
+Sign-off
+--------
+
+The whole sign-off run of the top (``signoff run signoff/msl_top.toml
+--record -j 12``) took 13 minutes and ended:
+
+.. code-block:: text
+
+   OPEN  electrical   fail slew/func/SS: 56 pins over; worst place8804/Y 0.3904 ns (at most 0.32)
+   OPEN  slack        fail setup/func/SS: -0.13083 ns, rtr_txd_data[23] to u_tx_buffer0.block_q[23]$_DFF_P_/D; 50 of 21018 endpoints miss
+                      fail hold/shift/FF: -0.034589 ns, u_cfg_regs.crc_clear[7]$_SDFF_PN0_/QN to u_status.crc_count[113]$_SDFFE_PP0P_/D; 64 of 21002 endpoints miss
+   FAIL  lvs          fail pending/*: nothing fails under the pending row msl_top:lvs: remove the row
+   OPEN  routing      fail rules/Corner_Spacing/M2: 15 ... M3: 35
+   OPEN  clocks       fail slew/func/TT: 255.74 ps (at most 60), u_cfg_regs.g_map[0].g_row[20].row_q[4]$_DFF_P_/CLK; 17 of 7170 pins over
+                      fail port_skew/func/TT/core_clk: 0.045318 ns (at most 0.042667), u_tx_buffer0.block_q[45]$_DFF_P_/CLK; 8 of 1139 port registers over
+   OPEN  drc          fail rule/M2.S.6: 11 ... rule/M3.S.6: 29
+   SIGNOFF FAIL msl_top (not signed off): 23 passed; failed: lvs; open: routing, drc, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+lvs passes: its failure is the pending row of run 12's two shorts, which
+the shorts step kept out, and the row is removed. Against run 12:
+
+- slack: every crossing between core_clk and cfg_clk now meets setup,
+  and func hold meets at every corner (run 12: -313.5 ps setup and
+  -330.5 ps hold there). Setup misses by 130.8 ps at 50 router inputs
+  into the first transmit buffer, whose three HB4xp67 hold cells from the
+  tree stage's repair take 433 ps at SS, and shift hold by 34.6 ps at 64
+  endpoints of cfg into core, where the cfg registers land earlier than
+  in func.
+- clocks: the cfg port skew and shift port skew pass; clock slew misses
+  at 17 flops of spread cfg row gates, and the core port skew by 2.6 ps
+  at 8 port registers behind one port leaf.
+- electrical: the cloned clock leaves' 0.79 ns is gone; 56 data pins
+  over 0.32 ns at SS remain.
+- routing and drc: 50 corner spacing errors, no shorts.
+- power 136.36 mW on the workload at TT; ir passes.

@@ -10,9 +10,9 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and chip integration notes
 are in [doc/integration.rst](doc/integration.rst).
 
-![Routed top of run 12 from its GDS, M1 to M3: the eight partitions along the south edge, the 16 SRAMs in two rows above them](doc/images/msl_top_layout.png)
+![Routed top of run 13 from its GDS, M1 to M3: the eight partitions along the south edge, the 16 SRAMs in two rows above them](doc/images/msl_top_layout.png)
 
-*The routed top of run 12 after its ECO, from its GDS, drawn on M1 to M3 by flow/common/layout_image.py: the eight partitions along the south edge, the 16 SRAMs (white) in two rows at their own 45.2 um pitch, and the top's cells in the channels and bands. The signed-off partition's GDS of run 10 is in [doc/images/msl_section_layout.png](doc/images/msl_section_layout.png).*
+*The routed top of run 13 after its ECO, from its GDS, drawn on M1 to M3 by flow/common/layout_image.py: the eight partitions along the south edge, the 16 SRAMs (white) in two rows at their own 45.2 um pitch, and the top's cells in the channels and bands. The signed-off partition's GDS of run 10 is in [doc/images/msl_section_layout.png](doc/images/msl_section_layout.png).*
 
 ## Status
 
@@ -41,57 +41,51 @@ that stages those endpoints broke the output ports' nets in its first form
 +1.7 ps), and its own targets (`make check-targets-section`) and the scan
 shift simulation pass on the same database.
 
-Open: the top. Run 11 rebuilt it once from synthesis on the signed-off
-partition's views and routed it; its whole sign-off run failed on slack,
-clocks, electrical, routing, drc and sdc (`runs/11-top-route.rst`). Run 12
-rebuilt it again with the fixes read from those reports: a two-cycle
-setup window from the cfg word select `read_word_q` to the core read
-register (review R47), the scan ports' func window of 5% of their period,
-`scan_mode` with an input buffer and a buffer tree (review R48),
-`scan_in` keeping its input buffer, the partitions' scan inputs timed on
-`scan_clk` in shift mode (review R49), the divider register listed as
-clocked apart from the mean (review R52), a corner spacing step after the
-ECO (review R51) and one copy of each cell that the partition's GDS
-shares (review R50). Tried on run 11's database, the new constraints move
-sign-off's worst setup from -394.9 ps to -44.1 ps, make sdc pass and the
-flat shift hold at the partitions' scan inputs disappear (-323.6 ps).
+Open: the top. Runs 11 and 12 rebuilt it from synthesis on the signed-off
+partition's views; their sign-off runs failed chiefly at the crossings
+between `core_clk` and `cfg_clk` (run 12: setup -313.5 ps, hold -330.5
+ps), because the cfg clock tree landed late: the tree builder balanced the
+320 cfg row gates against the cfg registers with 100 delay buffers, and
+its register tree's nets ran across the partitions, which the router
+took them around (2.5 times their half-perimeter of wire; review R54).
 
-Run 12's own routed top is worse: its cfg clock tree lands late. At the
-tree stage the cfg registers come 94 ps after the core register mean
-(run 11: 18.6 ps), with the divider already at the root, because the tree
-builder's balancing put 100 delay buffers into the cfg tree (run 11: 38)
-against the 320 cfg row gates, whose own subtree is 86 ps slower than in
-run 11. On the routed top the cfg register tree's branch and leaf nets are
-slower still (`cfg_rdata[15]` clocked 442 ps after `core_read_q[15]` at
-SS), so the crossings between core and cfg miss by about 300 ps in both
-directions, and the ECO cannot stage hold where setup has no room. The
-port registers' drivers sit at their taps up to 236 um from their groups,
-which cost 87 ps of setup at global route on the router outputs (5.5 ps
-left after routing). Run 12's whole sign-off run is listed in the table
-below; `signoff/pending` lists each open item with its figure and cause,
-and `runs/12-top-route.rst` gives the run's lines.
+Run 13 took run 12's placement and built the cfg tree with the flow's own
+script: a trunk of SLVT repeaters to the band above the partitions, band
+drivers, one buffer per channel and kind of sink, leaves of 4 row gates or
+10 flops, no net across a partition, and the groups settled to one
+arrival; the divider became an SDFHx4 in SLVT (review R55), and the ECO
+ends with a step that routes shorts between nets again and stops on one
+left (review R53). The cfg registers landed 3.0 ps after the core register
+mean at the tree stage (run 12: 94 ps) and 39.7 ps after it on the routed
+extraction. A trim of the schedule on the routed top, written for this run,
+broke the routed database by routing in a session it had extracted, and
+is not run (review R56); the ECO ran on the route's own database.
 
-| check | run 11 (sign-off) | run 12 (sign-off) |
+Run 13's whole sign-off run is listed below against run 12's. Every
+crossing between core and cfg now meets setup, func hold meets at every
+corner, lvs passes, and the cfg and shift port skews pass. What remains:
+setup -130.8 ps at 50 router inputs into the first transmit buffer, whose
+hold cells from the tree stage's repair cost 433 ps at SS because their
+capturing port registers land about 45 ps late behind one long port
+leaf; shift hold -34.6 ps at 64 endpoints of cfg into core, where the cfg
+registers land earlier than in func; clock slew at 17 flops of cfg row
+gates whose flops the placement spread; 56 data pins over the slew limit;
+and 50 corner-spacing errors, which the router does not keep (review
+R51). `signoff/pending` lists each open item with its figure and cause,
+and `runs/13-top-route.rst` gives the run's lines.
+
+| check | run 12 (sign-off) | run 13 (sign-off) |
 |---|---|---|
-| slack, setup at SS | -394.9 ps, `read_word_q` into `core_read_q` in one core period | -313.5 ps at 94 endpoints, cfg into core (`events_clear` into `irq_request`); output `rtr_txq_client[18]` -5.5 ps |
-| slack, hold | -24.4 ps func FF, -67.3 ps shift FF | -330.5 ps func SS, -318.1 ps func FF, -252.0 ps shift FF, core into cfg (`core_read_q` into `cfg_rdata`) |
-| clocks | port skew 416.3 ps (divider read as a port register); 29 pins over 60 ps slew | core port skew 72.9 ps (20 over 42.7 ps), cfg port skew 370.8 ps, 46 pins over 60 ps slew on the cfg tree's leaves |
-| electrical | 6.3 ns slew on `scan_mode`; `scan_in[0]` unbuffered | both mended; 0.79 ns slew on the inputs of the ECO's cloned clock leaves |
-| routing | 93 corner-spacing errors | 69 corner-spacing errors, 2 shorts left by the ECO's held marker rounds |
-| lvs | pass | the same 2 shorts |
-| sdc | scan-port func windows of 0 | pass |
-| gatesim, rtl, bench, equiv, power, ir, crossings, mutants | pass | pass |
+| slack, setup at SS | -313.5 ps at 94 endpoints, cfg into core; output `rtr_txq_client[18]` -5.5 ps | -130.8 ps at 50 endpoints, `rtr_txd_data` into `u_tx_buffer0.block_q` (hold cells behind a late port leaf); no crossing misses |
+| slack, hold | -330.5 ps func SS, -318.1 ps func FF, -252.0 ps shift FF, core into cfg | func passes; -34.6 ps shift FF at 64 endpoints, cfg into core |
+| clocks | core port skew 72.9 ps, cfg port skew 370.8 ps, 46 pins over 60 ps slew | core port skew 45.3 ps (8 of 1,139 over 42.7 ps); cfg and shift port skew pass; 17 pins over 60 ps slew (flops of spread cfg row gates) |
+| electrical | 0.79 ns slew on the ECO's cloned clock leaves | 0.39 ns on data pins at SS (56 over 0.32 ns) |
+| routing | 69 corner-spacing errors, 2 shorts | 50 corner-spacing errors, no shorts |
+| lvs | 2 shorts | pass |
+| drc | M2.S.6 10, M3.S.6 45 | M2.S.6 11, M3.S.6 29 |
+| sdc, gatesim, rtl, bench, equiv, power, ir, crossings, mutants | pass | pass (power 136.36 mW) |
 
-The top's own targets on run 12's layout (`make check-targets-top`,
-`make check-flat`): hold buffers 5.83% of cell area (limit 10%) and core
-insertion 533.3 ps (limit 595) are met; core skew across the hierarchy is
-115.4 ps (limit 100; run 11: 118.6), the scheduled pins land within
-22.9 ps (limit 15; run 11: 15.6), and the cfg registers 137.6 ps after the
-core register mean (limit 15; run 11: 34.5), with a cfg insertion of
-980.9 ps (limit 715). Flat timing now equals sign-off's figures (setup
--313.5 ps, hold -318.1 ps func and -252.0 ps shift): the partitions' scan
-inputs no longer miss in shift. The scan shift simulation through every
-chain of the routed top passes (`scripts/scan_shift`, run 12).
+The own checks of run 13 (target check, flat timing, scan shift) are listed in `runs/13-top-route.rst`.
 
 The table below compares each target of the specification with the latest
 measured figure, and names the run that produced it. Run 08's figures come
@@ -106,30 +100,34 @@ whose checks (`scripts/targets`) its own target figures rest. Run 12's top was b
 route, and its ECO and final stages ran from `00baf9a`; its sign-off ran on
 those files with the pending rows then in the work tree (the lvs row was
 added after it), and the commit that records the run holds its record,
-`runs/12-top-route.rst`.
+`runs/12-top-route.rst`. Run 13's top was built from commit `f3f4e26`
+through its route; its ECO and final stages ran from `c28be60` (the
+trim taken out), and its sign-off on those files with run 12's pending
+rows; the commit that records the run holds its record,
+`runs/13-top-route.rst`, and the rewritten pending rows.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 853.333 ps, WNS >= 0 | partition +54.8 ps (sign-off, run 10); top -313.5 ps in sign-off, cfg into core (run 12; run 11: -394.9 ps) | 10, 12 |
-| hold at FF | >= 0 | partition +1.7 ps, func and shift (sign-off, run 10); top -318.1 ps func, -252.0 ps shift in sign-off, core into cfg (run 12; run 11: -24.4 and -67.3 ps) | 10, 12 |
+| core clock, setup at SS | 853.333 ps, WNS >= 0 | partition +54.8 ps (sign-off, run 10); top -130.8 ps in sign-off at 50 router inputs into the first transmit buffer, no crossing missing (run 13; run 12: -313.5 ps, cfg into core) | 10, 13 |
+| hold at FF | >= 0 | partition +1.7 ps, func and shift (sign-off, run 10); top func met, -34.6 ps shift in sign-off, cfg into core (run 13; run 12: -318.1 and -252.0 ps) | 10, 13 |
 | lane clocks, setup at SS | 1280 ps | partition met in sign-off | 10 |
 | throughput, workload | >= 5.33 blocks per cycle | tx 5.3326, rx 5.3330 | 10 (sign-off bench) |
-| placed cells | plan 10,356 partition, 32,887 top (corrected) | partition 10,103 synthesized; top 39,539 cells routed (run 12) | 10, 12 |
+| placed cells | plan 10,356 partition, 32,887 top (corrected) | partition 10,103 synthesized; top 39,096 cells routed (run 13) | 10, 13 |
 | partition outline | at most 3,434 um2 | 34.56 x 99.36 um, 3,433.9 um2, 58.0% starting utilization | 10 |
 | top channels | at most 12 um | widest 12.00 um of 74 gaps (routed top) | 11 |
-| SLVT | at most 28% of cells | partition 5.1% (run 08), top 2.9% (routed, run 12) | 08, 12 |
-| hold buffers | under 8% partition, 10% top | partition 7.44% (run 10); top 5.83% routed (run 12; run 11: 6.63%) | 10, 12 |
+| SLVT | at most 28% of cells | partition 5.1% (run 08), top 3.1% (routed, run 13) | 08, 13 |
+| hold buffers | under 8% partition, 10% top | partition 7.44% (run 10); top 5.35% routed (run 13; run 12: 5.83%) | 10, 13 |
 | lane clock skew and insertion | 80 ps, 350 ps | tx 9.9 ps at 118 to 128 ps, rx 11.8 ps at 242 to 254 ps (extracted) | 10 |
-| scheduled SRAM and partition clock pins | within 15 ps of plan | within 22.9 ps at SS on the routed top (a receive SRAM at -37.1 against -60 ps; missed; run 11: 15.6 ps) | 12 |
+| scheduled SRAM and partition clock pins | within 15 ps of plan | within 15.4 ps at SS on the routed top (missed by 0.4 ps; run 12: 22.9 ps) | 13 |
 | cfg registers against the core mean | within 15 ps (divider schedule row) | +137.6 ps on the routed top (run 12, missed; +94 ps at its tree stage); best +34.5 ps (run 11); missed after three attempts and a fourth trial, limited by the cfg row gates' subtree and the tree builder's balancing | 11, 12 |
 | core and cfg insertion | 595 ps, 715 ps | core 533.3 ps, cfg 980.9 ps (missed; routed top, flat clock check, run 12; run 11: 540.0 and 588.2 ps) | 12 |
 | core skew across the hierarchy | 100 ps | 115.4 ps among 23,306 unscheduled sinks (missed; run 11: 118.6 ps); each partition's registers within 53.4 ps | 12 |
-| top routing | no overflow, no markers | global route without overflow, detailed route 0 markers; sign-off routing finds 69 corner-spacing errors, which the router does not keep, and 2 shorts left by the ECO's held marker rounds | 12 |
-| static IR drop | 3% (2% top, 1% partition) | top 1.43% VDD, 1.36% VSS (sign-off ir PASS, run 12); partition within its limit (run 10) | 10, 12 |
-| workload power | reported | 136.97 mW for the top with its partitions, throughput workload at TT (sign-off power, run 12) | 12 |
+| top routing | no overflow, no markers | global route without overflow, detailed route 0 markers; sign-off routing finds 50 corner-spacing errors, which the router does not keep, and no shorts | 13 |
+| static IR drop | 3% (2% top, 1% partition) | top 1.43% VDD, 1.34% VSS (sign-off ir PASS, run 13); partition within its limit (run 10) | 10, 13 |
+| workload power | reported | 136.36 mW for the top with its partitions, throughput workload at TT (sign-off power, run 13) | 13 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | 10, CI |
 | mutants | 26 of 30 and 14 of 20 | partition 28 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | 10, CI |
-| sign-off, both levels, func and shift | SIGNOFF PASS | partition PASS (run 10, third ECO); top not signed off (run 12: 23 passed, fails lvs, open slack, clocks, electrical, routing, drc) | 10, 12 |
+| sign-off, both levels, func and shift | SIGNOFF PASS | partition PASS (run 10, third ECO); top not signed off (run 13: 23 passed; lvs passes once its stale pending row goes; open slack, clocks, electrical, routing, drc) | 10, 13 |
 | flat timing across the hierarchy | setup at SS, hold at FF, both modes | setup -313.5 ps func; hold -318.1 ps func, -252.0 ps shift, all at the core and cfg crossings; setup in shift +164.8 ps (missed; run 12) | 12 |
 
 ## Tools
