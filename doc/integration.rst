@@ -472,44 +472,32 @@ port budgets.
 9.2 Open items
 --------------
 
-The partition is signed off (run 10), and the top is not. The top's only
-whole sign-off run is that of run 08. The open items of its sign-off that
-bear on integration are listed below, each with what it means for the
-chip.
+The partition is signed off (run 10), and the top is not. Its latest whole
+sign-off run is that of run 13. The open items of that run that bear on
+integration are listed below, each with what it means for the chip.
 
 ================== ==============================================================================
 item               effect on integration
 ================== ==============================================================================
-msl_top:slack      The sign-off of run 08 missed setup by 210 ps at SS (status reads into
-                   ``cfg_rdata``) and hold by 128 ps at FF in func and 284 ps in shift, and the
-                   latest tree and global route (run 10) still missed setup by 7.9 ps on the
-                   core reset into the partitions, so no timing view of a closed top exists yet.
-msl_top:clocks     The port registers of run 08 spread over 171 ps against the 42.7 ps that
-                   the sign-off allows about the register mean, so the port budgets of section 6
-                   did not hold at all port registers, and run 10's tree keeps all 1,672 port
-                   and crossing registers within 42.7 ps on placement parasitics only.
-targets-top        On run 08's routed top the core insertion was 655.8 ps against 595 ps and
-                   the core skew across the hierarchy 602.9 ps against 100 ps, and the tree
-                   stage of run 11 lands the cfg registers 18.6 ps after the core register mean
-                   against 15 ps, so the figures of section 3.1 will move.
-flat-timing        Timing across the hierarchy on run 08's routed top missed setup by 255.0 ps
-                   in func and hold by 128.1 ps in func and 195.3 ps in shift, and it has not
-                   been measured on a newer top.
+msl_top:slack      Run 13 misses setup by 130.8 ps at SS at 50 router inputs ``rtr_txd_data``
+                   into the first transmit buffer, and hold by 34.6 ps at FF in shift mode at 64
+                   endpoints of the cfg registers into core logic, so no timing view of a closed
+                   top exists yet. Every crossing between ``core_clk`` and ``cfg_clk`` meets
+                   setup, and func hold meets at every corner.
+msl_top:clocks     Eight port registers of the first transmit buffer land 45 ps after the
+                   register mean against 42.7 ps, so the router's input budget of section 6 does
+                   not yet hold at those ports, and 17 flops of spread cfg row gates see 256 ps
+                   of clock slew at TT against 60 ps.
+msl_top:electrical 56 data pins see up to 0.39 ns of slew at SS against 0.32 ns.
+msl_top:routing    50 corner-spacing errors between signal nets on M2 and M3 (the drc row: 29
+                   and 11 in the deck's windows), which the router does not keep; a chip-level
+                   deck will show them in the block.
+targets-top        The skew, landing and flat-timing figures of run 13 are in
+                   ``signoff/pending``; the figures of section 3.1 are from that run.
 axi-reset          The AXI outputs are undefined during a power-up reset until the first
                    ``cfg_clk`` edge after the release, because the divider's stop registers have
                    no reset, so the chip must hold its AXI master in reset as section 4 states.
 lane-stages        The hold stages ahead of the input ports are sized with the fast corner's
-                   stage delay, and 554 input ports were below the hold margin in the first round
-                   of run 10's tree stage, so hold at the minimum input delay of 0 ps is not yet
-                   confirmed port by port.
-msl_top:electrical The scan-enable net of run 08's routed top has no buffer tree (7,599 pins,
-                   228 ns of slew), so on that database ``scan_en`` settles only long after a
-                   scan clock period, and the buffer tree added at placement since run 10 has
-                   not been routed.
-msl_top:gatesim    Every testbench run fails from the all-ones start on the netlists of runs 08
-                   and 09, so a chip simulation cannot use them, and the mended RTL passes on a
-                   synthesized top only.
-msl_top:rtl        252 registers of run 08's final netlist carry the names of other elements,
-                   so register names in that netlist do not match the RTL, which the synthesis
-                   setting now prevents but no routed top shows yet.
+                   stage delay, and hold at the minimum input delay of 0 ps has not been read
+                   port by port.
 ================== ==============================================================================

@@ -208,3 +208,59 @@ the shorts step kept out, and the row is removed. Against run 12:
   over 0.32 ns at SS remain.
 - routing and drc: 50 corner spacing errors, no shorts.
 - power 136.36 mW on the workload at TT; ir passes.
+
+Own checks
+----------
+
+On the same databases, after the sign-off run (whose extraction they
+read):
+
+============================== ============ ============ ============
+figure                         limit        run 12       run 13
+============================== ============ ============ ============
+core skew across the hierarchy 100 ps       115.4 ps     98.8 ps
+core insertion                 595 ps       533.3 ps     510.7 ps
+cfg insertion                  715 ps       980.9 ps     568.0 ps
+cfg mean after core mean       15 ps        137.6 ps     39.4 ps
+scheduled pins from plan (SS)  15 ps        22.9 ps      15.4 ps
+hold buffers of cell area      10%          5.83%        5.35%
+flat setup, func, SS           0            -313.5 ps    -135.7 ps
+flat hold, func, FF            0            -318.1 ps    +3.0 ps
+flat hold, shift, FF           0            -252.0 ps    -85.6 ps
+flat setup, shift, SS          0            +164.8 ps    +177.3 ps
+============================== ============ ============ ============
+
+(``make check-targets-top`` and ``make check-flat`` at 4 threads each.)
+Core skew, core and cfg insertion and the hold buffers pass; the top's
+own registers spread over 98.8 ps (411.8 to 510.7 ps) and each
+partition's over 53.4 ps, 0.8 to 11.8 ps after the top's mean. The cfg
+registers land 39.4 ps after the core mean, and the scheduled pins
+within 15.4 ps of plan. Flat timing differs from sign-off in two places:
+setup in the cfg group at ``cfg_rdata[2]`` (-60.5 ps) and shift hold at
+the scan input of a partition's receive chain
+(``u_section5/u_rx_fifo.write_index_q[0]/SI``, -85.6 ps against
+sign-off's -34.6 ps elsewhere); neither has been read path by path. The
+scan shift simulation through all 26 chains of the routed top passes
+(``scan_shift: PASS (top)``). A sign-off run of lvs alone
+(``signoff run signoff/msl_top.toml --only lvs`` into a folder of its
+own) after the stale pending row was removed passes (7 of 7 items).
+
+Next
+----
+
+- Port registers: the first transmit buffer's port leaf lands 45 ps late
+  at TT and FF, and the tree stage's hold repair put 433 ps of HB4xp67 on
+  its router inputs; choose the port taps with the repeated wire's delay,
+  or give the port registers a tree of their own trimmed to the mean, and
+  keep the hold repair off cells larger than the shortfall.
+- cfg landing on the routed top: split the trim into a measure session
+  and an edit session (review R56), and let it move the divider's tap as
+  well as the stages after the cfg mux.
+- cfg row gates: 17 flops see 256 ps of clock slew at TT, where the
+  placement spread a gate's five flops; give a gate whose flops spread
+  beyond a leaf's reach a buffer per cluster, or keep the flops of a row
+  together at placement.
+- Shift mode: delay the cfg mux's scan input by the measured difference
+  of the modes, which now sets the shift hold misses (cfg into core).
+- Data slew: read the 56 pins over 0.32 ns at SS net by net.
+- Corner spacing: the router does not keep the rule (review R51).

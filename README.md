@@ -85,7 +85,16 @@ and `runs/13-top-route.rst` gives the run's lines.
 | drc | M2.S.6 10, M3.S.6 45 | M2.S.6 11, M3.S.6 29 |
 | sdc, gatesim, rtl, bench, equiv, power, ir, crossings, mutants | pass | pass (power 136.36 mW) |
 
-The own checks of run 13 (target check, flat timing, scan shift) are listed in `runs/13-top-route.rst`.
+The top's own targets on run 13's layout (`make check-targets-top`,
+`make check-flat`): core skew across the hierarchy 98.8 ps (limit 100),
+core insertion 510.7 ps (limit 595), cfg insertion 568.0 ps (limit 715)
+and hold buffers 5.35% of cell area (limit 10%) are met, core skew and
+cfg insertion for the first time; the cfg registers land
+39.4 ps after the core register mean (limit 15) and the scheduled pins
+within 15.4 ps of plan (limit 15). Flat timing meets func hold (+3.0 ps)
+and shift setup, and misses setup by 135.7 ps in func and hold by 85.6 ps
+in shift. The scan shift simulation through every chain of the routed top
+passes (`scripts/scan_shift`, run 13).
 
 The table below compares each target of the specification with the latest
 measured figure, and names the run that produced it. Run 08's figures come
@@ -119,16 +128,16 @@ rows; the commit that records the run holds its record,
 | hold buffers | under 8% partition, 10% top | partition 7.44% (run 10); top 5.35% routed (run 13; run 12: 5.83%) | 10, 13 |
 | lane clock skew and insertion | 80 ps, 350 ps | tx 9.9 ps at 118 to 128 ps, rx 11.8 ps at 242 to 254 ps (extracted) | 10 |
 | scheduled SRAM and partition clock pins | within 15 ps of plan | within 15.4 ps at SS on the routed top (missed by 0.4 ps; run 12: 22.9 ps) | 13 |
-| cfg registers against the core mean | within 15 ps (divider schedule row) | +137.6 ps on the routed top (run 12, missed; +94 ps at its tree stage); best +34.5 ps (run 11); missed after three attempts and a fourth trial, limited by the cfg row gates' subtree and the tree builder's balancing | 11, 12 |
-| core and cfg insertion | 595 ps, 715 ps | core 533.3 ps, cfg 980.9 ps (missed; routed top, flat clock check, run 12; run 11: 540.0 and 588.2 ps) | 12 |
-| core skew across the hierarchy | 100 ps | 115.4 ps among 23,306 unscheduled sinks (missed; run 11: 118.6 ps); each partition's registers within 53.4 ps | 12 |
+| cfg registers against the core mean | within 15 ps (divider schedule row) | +39.4 ps on the routed top (run 13, missed; +3.0 ps at its tree stage, with the flow's own cfg tree); best +34.5 ps (run 11); missed after five attempts, limited by the routed cfg tree's delay against its estimate, which a routed trim (not yet run, review R56) is to close | 11, 13 |
+| core and cfg insertion | 595 ps, 715 ps | core 510.7 ps, cfg 568.0 ps (met; routed top, flat clock check, run 13; run 12: 533.3 and 980.9 ps) | 13 |
+| core skew across the hierarchy | 100 ps | 98.8 ps among 23,306 unscheduled sinks (met; run 12: 115.4 ps); each partition's registers within 53.4 ps | 13 |
 | top routing | no overflow, no markers | global route without overflow, detailed route 0 markers; sign-off routing finds 50 corner-spacing errors, which the router does not keep, and no shorts | 13 |
 | static IR drop | 3% (2% top, 1% partition) | top 1.43% VDD, 1.34% VSS (sign-off ir PASS, run 13); partition within its limit (run 10) | 10, 13 |
 | workload power | reported | 136.36 mW for the top with its partitions, throughput workload at TT (sign-off power, run 13) | 13 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | 10, CI |
 | mutants | 26 of 30 and 14 of 20 | partition 28 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | 10, CI |
 | sign-off, both levels, func and shift | SIGNOFF PASS | partition PASS (run 10, third ECO); top not signed off (run 13: 23 passed; lvs passes once its stale pending row goes; open slack, clocks, electrical, routing, drc) | 10, 13 |
-| flat timing across the hierarchy | setup at SS, hold at FF, both modes | setup -313.5 ps func; hold -318.1 ps func, -252.0 ps shift, all at the core and cfg crossings; setup in shift +164.8 ps (missed; run 12) | 12 |
+| flat timing across the hierarchy | setup at SS, hold at FF, both modes | setup -135.7 ps func (185 endpoints); hold +3.0 ps func (met), -85.6 ps shift; setup in shift +177.3 ps (missed; run 13; run 12: -313.5, -318.1, -252.0 ps) | 13 |
 
 ## Tools
 
