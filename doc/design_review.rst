@@ -624,8 +624,10 @@ or the reason for none, and the test or run that covers it.
        held, up to three rounds, and the stage stops when a short remains.
        Corner spacing errors are still counted in its log. On run 12's ECO
        database the check listed 2 such shorts (sign-off's 2) and one
-       between an SRAM pin and its net, which sign-off does not report.
-     - run 13 ECO
+       between an SRAM pin and its net, which sign-off does not report. In
+       run 13's ECO the check found no short between nets (107 corner
+       spacing errors), and sign-off's lvs passes.
+     - run 13 ECO and sign-off
    * - R54
      - The cfg register tree of run 12 was clocked 136 ps later on the
        routed extraction than on the tree stage's estimate, while the
@@ -646,7 +648,10 @@ or the reason for none, and the test or run that covers it.
        partition, groups settled to the latest within 12 ps. On run 12's
        placement the cfg registers then landed 16.6 ps before the core
        register mean with the divider at the root, against 94 ps after it
-       in run 12.
+       in run 12. In run 13 the tree stage landed them 3.0 ps after the
+       mean, the routed top 39.4 ps after it (target check); every
+       crossing met setup and func hold met at every corner in sign-off,
+       and the cfg insertion fell from 980.9 to 568.0 ps.
      - run 13 tree stage, routed top and sign-off
    * - R55
      - The cfg tree starts at the divider's output, and the synthesized

@@ -181,16 +181,18 @@ the insertion.
 ============================= ======== ===================== ==============================
 figure                        target   measured at SS        run
 ============================= ======== ===================== ==============================
-core register mean            none     482.9 ps              run 08 top, measured in run 09
-latest core sink              595 ps   655.8 ps              run 08 top, measured in run 09
-cfg sinks                     715 ps   531.7 to 670.6 ps     run 08 top, measured in run 09
+core register mean            none     454.3 ps              run 13 top
+latest core sink              595 ps   510.7 ps              run 13 top
+cfg sinks                     715 ps   453.0 to 568.0 ps     run 13 top
 ``cfg_clk_out`` rising edge   none     483.8 to 595.5 ps     run 08 top
 ============================= ======== ===================== ==============================
 
-All four were read on the routed top of run 08 with its extracted
-parasitics, the first three by the project's target check and the last by
-a timing session on the same database with the early and late derates of
-the functional mode. The fast corner's figures have not been measured.
+The first three were read on the routed top of run 13 with sign-off's
+extraction by the project's target check; the last was read on the routed
+top of run 08 by a timing session on the same database with the early and
+late derates of the functional mode, and has not been measured since the
+cfg tree was rebuilt (run 13). The fast corner's figures have not been
+measured.
 
 3.2 Configuration clock
 -----------------------

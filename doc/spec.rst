@@ -1594,6 +1594,22 @@ transmit SRAM      -100.0 ps   -115.8 to -86.8 ps
 receive SRAM       -60.0 ps    -69.2 to -37.1 ps
 ================== =========== =====================
 
+On the routed top of run 13, with sign-off's extraction at SS and a core
+register mean of 454.3 ps (the target check of that run), they landed as
+listed below, without the routed trim (review R56); the fast corner's
+landing was not tabulated.
+
+================== =========== =====================
+sink               planned     measured (run 13, SS)
+================== =========== =====================
+partition pins     -168.7 ps   -171.9 to -160.9 ps
+transmit SRAM      -100.0 ps   -115.4 to -97.7 ps
+receive SRAM       -60.0 ps    -67.7 to -49.7 ps
+divider register   cfg mean    -407.1 ps, and the cfg
+                   on the core mean +39.4 ps
+                   mean        after the core mean
+================== =========== =====================
+
 The insertion and skew targets are listed below. Core skew is counted
 across the hierarchy among the unscheduled sinks, which include the reset
 synchronizers and the stop registers beside the root. Core insertion is
