@@ -264,3 +264,11 @@ Next
   of the modes, which now sets the shift hold misses (cfg into core).
 - Data slew: read the 56 pins over 0.32 ns at SS net by net.
 - Corner spacing: the router does not keep the rule (review R51).
+
+Hand-off views
+--------------
+
+``make handoff NUM_CORES=6`` on this run's databases built the views of
+both levels and read them back: ``handoff check msl_section: PASS`` and
+``handoff check msl_top: PASS`` (the partition placed 8 times in the top's
+GDS, its cell holding its own 3,396,367 shapes).
