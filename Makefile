@@ -99,17 +99,27 @@ $(FLOW_DIR)/$(1)/route.done: $(FLOW_DIR)/$(1)/route.hash $(FLOW_DIR)/$(1)/cts.do
 # then delay stages, the scan-enable buffers and the changed nets' routes
 # are added in one session. 5_route.odb is written anew from
 # the routed database of the step before. A level that sets
-# $(1)_ECO_BEFORE first runs that script on the routed database (the top
-# trims its skew schedule there). A level that sets
+# $(1)_ECO_BEFORE first runs that script on the routed database, in two
+# sessions: one that measures and writes its edits (ECO_BEFORE_STEP=measure)
+# and one, not extracted, that makes them and routes them (edit); the top
+# trims its skew schedule there. Without one, the routed database that such
+# a step kept (5_4_untrimmed.odb) is put back. A level that sets
 # $(1)_ECO_SLEW_ARGS first measures its clock pins' slew in a session of
 # its own, and its repair gives the slow ones a leaf buffer of their own.
+# A level that sets $(1)_ECO_MEASURE runs that script too, one session a
+# mode and corner, on the extraction of the ECO's own measurement, and
+# its repair reads what it wrote (the top's edits, ECO_TCL).
 $(FLOW_DIR)/$(1)/eco.done: $(FLOW_DIR)/$(1)/eco.hash $(FLOW_DIR)/$(1)/route.done
 	rm -f $$($(1)_RESULTS)/eco_*.slack $$($(1)_RESULTS)/eco_*.hold $$($(1)_RESULTS)/eco_*.setup \
-	  $$($(1)_RESULTS)/eco_*.clock
+	  $$($(1)_RESULTS)/eco_*.clock $$($(1)_RESULTS)/eco_top_*.txt
 	$$(if $$($(1)_ECO_BEFORE),if [ $(FLOW_DIR)/$(1)/route.done -nt $$($(1)_RESULTS)/5_4_untrimmed.odb ]; then \
 	  rm -f $$($(1)_RESULTS)/5_4_untrimmed.odb; fi; \
 	  $$($(1)_ORFS) run RUN_SCRIPT=$$($(1)_ECO_BEFORE) RUN_LOG_NAME_STEM=5_4_eco_before CORNERS=slow \
-	    $$($(1)_ECO_ARGS) || exit 1)
+	    ECO_BEFORE_STEP=measure $$($(1)_ECO_ARGS) || exit 1; \
+	  $$($(1)_ORFS) run RUN_SCRIPT=$$($(1)_ECO_BEFORE) RUN_LOG_NAME_STEM=5_4_eco_before_edit CORNERS=slow \
+	    ECO_BEFORE_STEP=edit $$($(1)_ECO_ARGS) || exit 1)
+	$$(if $$($(1)_ECO_BEFORE),,if [ -e $$($(1)_RESULTS)/5_4_untrimmed.odb ]; then \
+	  mv $$($(1)_RESULTS)/5_4_untrimmed.odb $$($(1)_RESULTS)/5_4_routed.odb; fi)
 	if [ -n "$$($(1)_ECO_SLEW_ARGS)" ]; then \
 	  $$($(1)_ORFS) run RUN_SCRIPT=$(COMMON_ECO) RUN_LOG_NAME_STEM=5_4_eco_slew \
 	    ECO_STEP=measure ECO_MODE=func ECO_TAG=slew ECO_SDC=flow/$(1)/constraints/func.sdc \
@@ -143,6 +153,24 @@ $(FLOW_DIR)/$(1)/eco.done: $(FLOW_DIR)/$(1)/eco.hash $(FLOW_DIR)/$(1)/route.done
 	  done; \
 	done; \
 	exit $$$$status
+	$$(if $$($(1)_ECO_MEASURE),pids=; \
+	for mode in func shift; do \
+	  for corner in $$($(1)_ECO_CORNERS); do \
+	    $$($(1)_ORFS) NUM_CORES=$(ECO_MEASURE_CORES) run RUN_SCRIPT=$$($(1)_ECO_MEASURE) \
+	      RUN_LOG_NAME_STEM=5_4_eco_top_$$$${mode}_$$$$corner ECO_MODE=$$$$mode CORNERS=$$$$corner \
+	      $$($(1)_ECO_ARGS) > $$($(1)_DIR)/eco_top_measure_$$$${mode}_$$$$corner.log 2>&1 & \
+	    pids="$$$$pids $$$$!"; \
+	  done; \
+	done; \
+	status=0; \
+	for pid in $$$$pids; do wait $$$$pid || status=1; done; \
+	for mode in func shift; do \
+	  for corner in $$($(1)_ECO_CORNERS); do \
+	    tail -2 $$($(1)_DIR)/eco_top_measure_$$$${mode}_$$$$corner.log; \
+	    test -s $$($(1)_RESULTS)/eco_top_$$$${mode}_$$$$corner.txt || status=1; \
+	  done; \
+	done; \
+	exit $$$$status)
 	rm -f $$($(1)_RESULTS)/5_route.odb
 	$$($(1)_ORFS) run RUN_SCRIPT=$(COMMON_ECO) RUN_LOG_NAME_STEM=5_5_eco_repair \
 	  ECO_STEP=repair ECO_MODES='func shift' DETAILED_ROUTE_END_ITERATION=12 $$($(1)_ECO_ARGS)
@@ -150,8 +178,12 @@ $(FLOW_DIR)/$(1)/eco.done: $(FLOW_DIR)/$(1)/eco.hash $(FLOW_DIR)/$(1)/route.done
 	$$(if $$($(1)_ECO_AFTER),$$($(1)_ORFS) run RUN_SCRIPT=$$($(1)_ECO_AFTER) RUN_LOG_NAME_STEM=5_6_eco_after)
 	touch $$@
 
-# Fill, extraction, the final report, the GDS (6_final.gds) and a picture
+# Fill, extraction, the final report, the GDS (6_final.gds) and a picture.
+# A level that sets $(1)_FINAL_BEFORE first runs that script on the ECO's
+# database (the top patches corner spacing there).
 $(FLOW_DIR)/$(1)/final.done: $(FLOW_DIR)/$(1)/final.hash $(FLOW_DIR)/$(1)/eco.done
+	$$(if $$($(1)_FINAL_BEFORE),$$($(1)_ORFS) run RUN_SCRIPT=$$($(1)_FINAL_BEFORE) RUN_LOG_NAME_STEM=6_0_before \
+	  $$($(1)_FINAL_ARGS))
 	$$($(1)_ORFS) run RUN_SCRIPT=$(COMMON_FINAL) RUN_LOG_NAME_STEM=6_0_pin_width
 	$$($(1)_ORFS) do-finish
 	$$($(1)_ORFS) do-gds
@@ -302,11 +334,25 @@ $(eval $(call stage_inputs,msl_top/route,$(FLOW_DIR)/msl_top/cts.hash,$(COMMON_R
 # the partition with 30 delay stages the held route took 5 minutes against
 # 40 with 0 markers, and left every other wire as it was.
 msl_top_ECO_SLEW_ARGS := CORNERS=typical ECO_CLOCK_MEASURE=1 ECO_ENDPOINTS=0
+# The top's own edits (flow/msl_top/eco_edits.tcl, which gives each
+# reason) on its own readings of the extracted routed database
+# (flow/msl_top/eco_measure.tcl): hold cells that cost setup at SS are
+# taken out where hold at FF allows, with 60 ps of setup as the aim (the
+# port-register leaves that the edits make earlier cost their inputs about
+# 30 ps at SS), and the rest takes the resizer's sizes for 15 ps from the
+# slow func measurement; hold stages go after the register that starts a
+# path where the endpoint has no room; port-register leaves fed with over
+# 200 ps of slew at SS get a BUFx12f driver. The measure also lists nets
+# over 290 ps of slew at SS, for its log.
+msl_top_ECO_MEASURE := flow/msl_top/eco_measure.tcl
+msl_top_ECO_EDIT_ARGS := ECO_TOP_SETUP_TARGET=60 ECO_TOP_SETUP_MARGIN=15 ECO_TOP_SLEW=290 \
+                         ECO_TOP_PORT_SLEW=200 ECO_TOP_PORT_DRIVER=BUFx12f_ASAP7_75t_L
 msl_top_ECO_ARGS := ECO_MARGIN=8 ECO_CLOCK_SLEW=50 \
                     ECO_STAGE_MASTER=HB4xp67_ASAP7_75t_L ECO_STAGE_PS=30 \
                     ECO_ENDPOINTS=1 ECO_ENDPOINT_MARGIN=3 ECO_ENDPOINT_MASTER=HB2xp67_ASAP7_75t_L \
                     ECO_ENDPOINT_PS=15 ECO_ENDPOINT_SLOW_PS=35 ECO_ENDPOINT_MAX=6 \
-                    ECO_SETUP_MARGIN=10 ECO_SETUP_WINDOW=300 ECO_ROUTE_HELD=1 ROUTE_MARKERS_HELD=1
+                    ECO_SETUP_MARGIN=10 ECO_SETUP_WINDOW=300 ECO_ROUTE_HELD=1 ROUTE_MARKERS_HELD=1 \
+                    ECO_TCL=flow/msl_top/eco_edits.tcl $(msl_top_ECO_EDIT_ARGS)
 msl_top_ECO_CORNERS := slow fast
 # The held route's marker rounds can end with markers (2 shorts in the
 # sign-off of run 12): a last step finds shorts between nets with the
@@ -314,18 +360,30 @@ msl_top_ECO_CORNERS := slow fast
 # stage when one remains (review R53).
 msl_top_ECO_AFTER   := flow/msl_top/eco_shorts.tcl
 # The trim of the skew schedule on the routed top (flow/msl_top/eco_trim.tcl)
-# is not run: it routes its changes in the session that it extracted, and
-# on run 13 the database it wrote held over 10,000 shorts and errors of
-# every other kind in the router's rule check, against 3 shorts on the
-# route's own database (review R56). Its measure and its edits must be
-# split into two sessions, as the ECO's are.
+# measures and decides in one session and makes and routes its edits in a
+# second, not extracted: in one session, on run 13, the database it wrote
+# held over 10,000 shorts and errors of every other kind in the router's
+# rule check, against 3 shorts on the route's own database (review R56).
+# Split so, it took the cfg registers from 39.7 to 11.8 ps after the core
+# mean at SS in run 14's second ECO, but the endpoints below the hold
+# margin at FF in shift rose from 214 to 645, and the router inputs lost
+# 44 ps of the hold slack that their hold cells could give up. It is not
+# run until the cfg mux's scan clock input is delayed by the difference
+# between the modes.
 msl_top_ECO_BEFORE  :=
 $(eval $(call stage_inputs,msl_top/eco,$(FLOW_DIR)/msl_top/route.hash, \
   $(COMMON_ECO) $(COMMON_ECO_ROUTE) $(COMMON_ROUTE) flow/msl_top/constraints/func.sdc flow/msl_top/constraints/shift.sdc \
-  $(msl_top_ECO_AFTER) $(msl_top_ECO_BEFORE), \
+  $(msl_top_ECO_AFTER) $(msl_top_ECO_BEFORE) $(msl_top_ECO_MEASURE) flow/msl_top/eco_edits.tcl, \
   $(msl_top_ECO_SLEW_ARGS) $(msl_top_ECO_ARGS) $(msl_top_ECO_CORNERS)))
+# The router leaves corner-to-corner spacing errors between wire ends on
+# adjacent tracks (review R51). flow/msl_top/route_corners.tcl patches them
+# on M2 to M5: up to three rounds of the router's rule check, each followed
+# by a patch that runs one of the two ends 20 nm past the other.
+msl_top_FINAL_BEFORE := flow/msl_top/route_corners.tcl
+msl_top_FINAL_ARGS   := CORNER_ROUNDS=3 CORNER_EXTENSION=20 CORNER_LAYERS=M2,M3,M4,M5
 $(eval $(call stage_inputs,msl_top/final,$(FLOW_DIR)/msl_top/eco.hash, \
-  $(COMMON_FINAL) flow/msl_top/final_rc.tcl flow/msl_top/gds_single.py,))
+  $(COMMON_FINAL) flow/msl_top/final_rc.tcl flow/msl_top/gds_single.py $(msl_top_FINAL_BEFORE) \
+  flow/msl_top/corner_patch.py,$(msl_top_FINAL_ARGS)))
 
 .PHONY: synth-top floorplan-top place-top cts-top route-top eco-top final-top
 

@@ -681,5 +681,80 @@ or the reason for none, and the test or run that covers it.
        extracted, that makes them and routes the changed nets. Its first
        measurement on run 13's routed top stands as a reading of the
        landing (cfg registers 39.7 ps after the core register mean; the
-       24 pins within -15.9 to +11.0 ps of plan at SS).
-     - run 13 ECO (rule check of the ECO's shorts step)
+       24 pins within -15.9 to +11.0 ps of plan at SS). From run 14 the
+       trim is split so (``ECO_BEFORE_STEP`` measure and edit). On run 13's
+       route it planned 14 edits that took the worst of the 25 jobs from
+       39.7 to 13.4 ps (cfg 11.8 ps after the core mean) and routed them
+       clean, but the ECO's measurement that followed found 645 endpoints
+       below the hold margin at FF in shift (214 without the trim), and
+       the hold slack through the router inputs' hold cells fell by 44 ps
+       in shift, so that fewer of them could be taken out (R57). The
+       trim stays out of the ECO until the cfg mux's scan clock input is
+       delayed by the difference between the modes.
+     - run 13 ECO (rule check of the ECO's shorts step); run 14's second
+       ECO (stopped after its measurement)
+   * - R57
+     - Run 13's sign-off misses are each made by the ECO's readings
+       themselves, and the ECO does not act on them: setup at SS on the
+       router inputs into ``u_tx_buffer0.block_q`` (three HB4xp67 of the
+       tree stage's hold repair, 433 ps, against 123 ps of hold slack at
+       FF), and at 14 endpoints with no hold cell (``cfg_rdata[2]``
+       -60.5 ps through the status read mux, ``next_used_q[2]`` behind a
+       spread row gate, the partitions' ``core_rst_n``); hold in shift at
+       64 endpoints whose own setup slack leaves the endpoint stages no
+       room (``crc_count``, +41 ps at SS); 56 data pins over the slew
+       limit, most of them BUFx2 on 130 to 210 um nets; port-register
+       leaves 3, 4 and 76 fed over 270 to 310 um of wire from a BUFx4
+       (234 to 337 ps of input slew at SS, leaves 3 and 4 clocking their
+       registers 39 and 46 ps after the port mean at TT); cfg row gates
+       up to 117 um from their flops (256 ps of clock-pin slew at TT).
+     - serious
+     - The top's ECO gets readings of its own (flow/msl_top/eco_measure.tcl,
+       one session a mode and corner on the ECO's extraction) and edits of
+       its own (flow/msl_top/eco_edits.tcl, ``ECO_TCL``): hold cells that
+       cost setup are taken out where hold at FF in both modes allows;
+       the slow func session runs the resizer (sizing and threshold
+       voltage only) for the endpoints without hold cells, and the repair
+       takes its sizes; hold stages go after the register that starts a
+       path whose endpoint has no room, within that register's own setup
+       slack; port-leaf drivers with over 200 ps of slew at their leaf
+       become BUFx12f. Five forms were stopped or dropped on the way (run
+       14): row gates moved to or copied beside their flops shorted held
+       wires over the gate cell's own M2 shapes, and the shorts step could
+       not route them away; the resizer run in the repair session, on the
+       extraction read back after the ECO's stages had changed nets,
+       resized 2,512 cells for setup it took to be missing; in the
+       measurement session its first size change crashed in the global
+       router's callback until that session starts an incremental global
+       route; a BUFx8 beside the far flops of slow row gates clocked them
+       later (scan inputs -45.6 ps of hold at FF, 380 ps of slew at the
+       buffer's input), and the held route shorted one such gate's net to
+       a VSS strap in every round of the shorts step, which stopped the
+       stage; and drivers of data nets over the slew limit, made stronger,
+       had their nets routed again by the held route, which laid the 317 um
+       net of ``ctl_spacing_q[4]`` to the eight partitions with 682 ps of
+       wire delay (-265.5 ps of setup at SS), where the ECO's own repair on
+       placement parasitics had buffered it before. Flops and clock gates,
+       whose cells have M2 shapes, are not resized. Clock-pin slew at the
+       spread row gates and the data-pin slew stay open.
+     - run 14 (ECO log, sign-off)
+   * - R58
+     - The router does not keep the corner-to-corner spacing rule (R51).
+       On run 13's final database its rule check finds 107 such errors
+       between signal nets, on M2 to M5: on adjacent tracks the end of
+       one wire or via landing stops 0 to 9 nm short of or past the end
+       of the next, and their facing corners stand 18 to 20 nm apart.
+     - serious
+     - The final stage of the top first patches them
+       (flow/msl_top/route_corners.tcl with flow/msl_top/corner_patch.py):
+       up to three rounds of the router's rule check, each followed by a
+       patch that runs one of the two ends along its track 20 nm past the
+       other, so that the two shapes run side by side at the tracks'
+       spacing. The round with the fewest such errors that adds no short
+       and no metal spacing error between nets is kept. On a copy of run
+       13's final database the rounds left 43 and 31 (M2 and M3 only in
+       the first round), with 13 more end-of-line errors between two
+       nets, a rule type that sign-off's routing check does not report.
+       What stays is where a corner belongs to a pin or via landing
+       without a wire end along the track, which the patch does not find.
+     - run 14 (final stage log, sign-off routing and drc)

@@ -1541,18 +1541,36 @@ tree stage, which taps the divider at the root or at one of the delay
 stages ahead of the register tree.
 
 A trim of the routed top ahead of its ECO's measurements is written
-(flow/msl_top/eco_trim.tcl) but not run: it routed its edits in the
-session that it had extracted, and the database it wrote on run 13 was
-broken (review R56), so it must first be split into a measure session and
-an edit session. As written, in a session of the slow corner alone, on the
-routed database's extraction, each scheduled pin is measured against the
-core register mean less its planned offset, and the cfg register mean
-against the core register mean. A job more than 10 ps early gains a
-stage of its chain for every stage delay it is early, one more than 10 ps
-late loses its last stages, and the stage next to its loads then takes
-the buffer master that lands it closest. The changed cells are legalized
-with every other cell locked and their nets routed again with every other
-wire held, and the landing is measured once more for the log.
+(flow/msl_top/eco_trim.tcl) but not run. In a session of the slow corner
+alone, on the routed database's extraction, each scheduled pin is measured
+against the core register mean less its planned offset, and the cfg
+register mean against the core register mean. A job more than 10 ps early
+gains a stage of its chain for every stage delay it is early, one more
+than 10 ps late loses its last stages, and the stage next to its loads
+then takes the buffer master that lands it closest. The session writes
+its edits to a file, and a second session, not extracted, makes them
+again, legalizes the changed cells with every other cell locked and
+routes their nets with every other wire held. Routed in the session that
+had extracted, its database on run 13 was broken (review R56). Split so,
+on run 13's route it took the cfg registers to 11.8 ps after the core
+register mean and every scheduled pin within 13.4 ps of plan at SS, but
+it took the cfg registers earlier in shift mode too, where they already
+land before the core registers, and the endpoints below the hold margin
+at FF in shift rose from 214 to 645 (run 14's second ECO, stopped). It
+is not run until the cfg mux's scan clock input carries a delay of the
+difference between the modes.
+
+The top's ECO also moves clock arrivals of its own (flow/msl_top/eco_edits.tcl,
+review R57). A port-register leaf whose input slew is over 200 ps at SS
+gets a BUFx12f as its driver: leaves 3, 4 and 76 of run 13 were fed over
+270 to 310 um of wire from a BUFx4 (234 to 337 ps of slew), and leaves 3
+and 4 clocked their registers 39 and 46 ps after the port-register mean
+at TT. The cfg row gates whose flops the placement spread up to 117 um
+from the gate are left as the tree stage built them: a clock buffer
+beside the far flops, tried in run 14, clocked those flops later and
+their scan inputs then missed hold at FF, and the gate moved to its flops
+shorted the held wires over its cell. Their clock-pin slew is to be
+mended at the tree stage, by a leaf of its own for each flop cluster.
 
 The partition's insertion is read from its slow timing view, 171.2 ps
 from the routed partition of run 06. The SRAM offset rests on the

@@ -20,13 +20,20 @@
 # early (the chain's own mean stage delay on the extraction), one more than
 # 10 ps late loses its last stages the same way, and then the stage next to
 # its loads takes the master, among seven buffers, that lands it closest.
-# The timer reads each edit on the extraction, the new and changed nets
-# unannotated; the changed cells are legalized with every other cell
-# locked, their nets routed again with every other wire held, and the
-# database extracted and measured once more for the log.
 #
-# Reads and writes $RESULTS_DIR/5_4_routed.odb, from 5_4_untrimmed.odb when
-# that exists (written by the ECO stage ahead of this step).
+# Two sessions (ECO_BEFORE_STEP). In the first (measure), the timer reads
+# each edit on the extraction, the new and changed nets unannotated, and
+# the edits are written in their order to eco_trim.edits; the session
+# writes no database. In the second (edit), which is not extracted, the
+# edits are made again on the routed database, the changed cells are
+# legalized with every other cell locked, and their nets are routed again
+# with every other wire held. Routed in the session that it had extracted,
+# the trim of run 13 left a database with over 10,000 shorts in the
+# router's rule check (review R56).
+#
+# Reads $RESULTS_DIR/5_4_untrimmed.odb when that exists, else
+# 5_4_routed.odb, which it keeps as 5_4_untrimmed.odb; the edit step writes
+# 5_4_routed.odb.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source flow/common/eco_route.tcl
@@ -35,6 +42,10 @@ source /opt/signoff/sdc.tcl
 set results $::env(RESULTS_DIR)
 if {$::env(CORNERS) ne "slow"} {
   utl::error FLW 870 "The trim measures at the slow corner alone: CORNERS is $::env(CORNERS)."
+}
+set step $::env(ECO_BEFORE_STEP)
+if {$step ni {measure edit}} {
+  utl::error FLW 864 "ECO_BEFORE_STEP is measure or edit, not $step."
 }
 
 # ----------------------------------------------------------------------------
@@ -50,13 +61,36 @@ load_design $input eco_trim.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# Edits, in their order, for the edit session
+set ::trim_edits {}
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+proc find_iterm {name} {
+  if {![regexp {^(.+)/([^/]+)$} $name -> inst_name pin_name]
+      || [set inst [[ord::get_db_block] findInst $inst_name]] eq "NULL"
+      || [$inst findITerm $pin_name] eq "NULL"} {
+    utl::error FLW 863 "Trim edit names $name, which is not in the database."
+  }
+  return [$inst findITerm $pin_name]
+}
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 862 "Trim edit names $name, which is not in the database."
+  }
+  return $inst
+}
+
 proc extract_slow {spef} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
   read_spef -corner slow $spef
 }
-extract_slow $results/eco_trim.spef
+if {$step eq "measure"} {
+  extract_slow $results/eco_trim.spef
+}
 
 proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -146,7 +180,9 @@ proc report_jobs {jobs title} {
   }
   return $worst
 }
-set worst_before [report_jobs $jobs "Before the trim"]
+if {$step eq "measure"} {
+  set worst_before [report_jobs $jobs "Before the trim"]
+}
 
 # ----------------------------------------------------------------------------
 # Trim
@@ -160,6 +196,7 @@ global_route -start_incremental
 set touched {}
 
 proc remove_stage {inst} {
+  lappend ::trim_edits [list remove [$inst getName]]
   set input  [[$inst findITerm A] getNet]
   set output [[$inst findITerm Y] getNet]
   set loads [lmap iterm [$output getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
@@ -174,6 +211,7 @@ proc remove_stage {inst} {
 
 # A stage added at the source end of the chain, beside its last stage
 proc add_stage {prefix loads master_name} {
+  lappend ::trim_edits [list add $prefix [lmap iterm $loads {iterm_name $iterm}] $master_name]
   set block [ord::get_db_block]
   set stages [chain $prefix]
   set index 0
@@ -204,6 +242,30 @@ proc add_stage {prefix loads master_name} {
   return [list [$net getName] [$new_net getName]]
 }
 
+if {$step eq "edit"} {
+  # The measure session's edits, made again in their order
+  set file [open $results/eco_trim.edits]
+  set lines [split [string trimright [read $file] \n] \n]
+  close $file
+  if {[lindex $lines end] ne "end [expr {[llength $lines] - 1}]"} {
+    utl::error FLW 861 "eco_trim.edits ends without its count of edits."
+  }
+  foreach edit [lrange $lines 0 end-1] {
+    switch -- [lindex $edit 0] {
+      remove { lappend touched [remove_stage [find_inst [lindex $edit 1]]] }
+      add {
+        lassign $edit kind prefix load_names master_name
+        lappend touched {*}[add_stage $prefix [lmap name $load_names {find_iterm $name}] $master_name]
+      }
+      swap {
+        lassign $edit kind name master_name
+        [find_inst $name] swapMaster [[ord::get_db] findMaster $master_name]
+      }
+      default { utl::error FLW 860 "Unparsed trim edit: $edit" }
+    }
+  }
+  utl::info FLW 859 "[llength $lines] lines of trim edits made again."
+} else {
 set masters {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_R
              BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_L}
 set mean [mean_clock_arrival core_clk slow]
@@ -249,9 +311,20 @@ foreach job $jobs {
       }
     }
     $stage swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+    lappend ::trim_edits [list swap [$stage getName] [lindex $best 1]]
   }
 }
 set worst_edited [report_jobs $jobs "After the edits, on the extraction with the new nets unannotated"]
+set file [open $results/eco_trim.edits w]
+foreach edit $::trim_edits {
+  puts $file $edit
+}
+puts $file "end [llength $::trim_edits]"
+close $file
+utl::info FLW 858 [format "Schedule trim: worst miss %.1f ps before, %.1f ps on the edits; %d edits written." \
+                     $worst_before $worst_edited [llength $::trim_edits]]
+exit
+}
 
 # ----------------------------------------------------------------------------
 # Route
@@ -312,11 +385,3 @@ if {![file exists $results/5_4_untrimmed.odb]} {
   file copy $results/5_4_routed.odb $results/5_4_untrimmed.odb
 }
 write_db $results/5_4_routed.odb
-
-# ----------------------------------------------------------------------------
-# Landing on the trimmed top
-# ----------------------------------------------------------------------------
-extract_slow $results/eco_trim_after.spef
-set worst_after [report_jobs $jobs "After the trim, extracted"]
-utl::info FLW 865 [format "Schedule trim: worst miss %.1f ps before, %.1f ps after (limit 15)." \
-                     $worst_before $worst_after]

@@ -1,0 +1,341 @@
+# ============================================================================
+# eco_edits.tcl : the top's own edits in its routed-database ECO (ECO_TCL)
+# ============================================================================
+# Sourced by the repair step of flow/common/eco.tcl after its port and
+# endpoint stages, and before the changed nets are routed. It reads the
+# top's own readings of the extracted routed database
+# (eco_top_MODE_CORNER.txt, written by flow/msl_top/eco_measure.tcl) and
+# makes three kinds of edit, the first with a step of its own (1b).
+# Each edit names the nets that it reconnects in ::eco_touched_nets, and
+# the repair legalizes each new or resized cell and routes its nets again.
+#
+# 1. Hold cells that cost setup. Where an endpoint misses
+#    ECO_TOP_SETUP_TARGET at SS, the hold cells (HB*) on its worst path are
+#    taken out, the slowest first, as long as each one's least delay at FF
+#    stays within the worst hold slack through it at FF, in both modes,
+#    less ECO_MARGIN. Run 13's router inputs into u_tx_buffer0.block_q
+#    carried three HB4xp67 each from the tree stage, 433 ps at SS against
+#    123 ps of hold slack at FF.
+#    What has no hold cell to give takes the sizes that the resizer chose
+#    on the slow func extraction (eco_measure.tcl), to ECO_TOP_SETUP_MARGIN.
+# 2. Hold at the start of a path. An endpoint below ECO_ENDPOINT_MARGIN
+#    whose own setup slack leaves the ECO's endpoint stages no room gets
+#    ECO_ENDPOINT_MASTER stages after the register that starts its worst
+#    path, as many as the setup slack through that register's output
+#    allows at SS in both modes. In run 13, u_cfg_regs.crc_clear into
+#    u_status.crc_count missed hold in shift by 34.6 ps at 64 endpoints,
+#    whose setup slack at SS was 41 ps through another path.
+# 3. Port-register leaves. A port-register leaf whose input slew at SS is
+#    over ECO_TOP_PORT_SLEW ps is fed over a long wire from a BUFx4
+#    (clock_port_driver_N); that driver becomes ECO_TOP_PORT_DRIVER. In
+#    run 13 leaves 3 and 4 had 234 and 337 ps of input slew and clocked
+#    their port registers 39 and 46 ps after the port-register mean at TT
+#    (port skew limit 42.7 ps); with BUFx12f on the same parasitics they
+#    arrived 18 and 21 ps earlier at TT, 29 and 34 ps at SS.
+#
+# Two more edits were tried in run 14 and are not made (review R57). The
+# drivers of data nets over the slew limit, made stronger, had their nets
+# routed again by the held route, and a 317 um net to the eight partitions
+# (ctl_spacing_q[4], INVx13) came back with 2 ns of slew and 682 ps of
+# wire delay, where the ECO's placement-parasitics repair had buffered it
+# before. A BUFx8 beside the flops of spread row gates took their clock-pin
+# slew down, but clocked them later, so that their scan inputs missed hold
+# at FF by up to 45.6 ps, and the gate still drove the long wire to the
+# buffer (380 ps at its input).
+
+set results $::env(RESULTS_DIR)
+set db [ord::get_db]
+
+# ----------------------------------------------------------------------------
+# Readings
+# ----------------------------------------------------------------------------
+proc read_top_measure {path} {
+  if {![file exists $path]} {
+    utl::error FLW 950 "No reading $path of the top's ECO measure."
+  }
+  set file [open $path]
+  set lines [split [string trimright [read $file] \n] \n]
+  close $file
+  set last [lindex $lines end]
+  if {![regexp {^end ([0-9]+)$} $last -> count] || $count != [llength $lines] - 1} {
+    utl::error FLW 951 "$path ends without its count of records."
+  }
+  return [lrange $lines 0 end-1]
+}
+
+set pin_setup [dict create]
+set pin_hold  [dict create]
+set cell_hold [dict create]
+set cell_delay [dict create]
+set setup_paths [dict create]
+set hold_starts [dict create]
+set slow_nets [dict create]
+set resizes {}
+foreach mode {func shift} {
+  foreach corner {slow fast} {
+    set current ""
+    foreach line [read_top_measure $results/eco_top_${mode}_$corner.txt] {
+      set fields [split $line " "]
+      switch -- [lindex $fields 0] {
+        pin {
+          lassign $fields kind name slack
+          if {$corner eq "slow"} {
+            if {![dict exists $pin_setup $name] || $slack < [dict get $pin_setup $name]} {
+              dict set pin_setup $name $slack
+            }
+          } elseif {![dict exists $pin_hold $name] || $slack < [dict get $pin_hold $name]} {
+            dict set pin_hold $name $slack
+          }
+        }
+        setup {
+          lassign $fields kind name slack
+          set current $name
+          if {![dict exists $setup_paths $name] || $slack < [lindex [dict get $setup_paths $name] 0]} {
+            dict set setup_paths $name [list $slack {}]
+          } else {
+            set current ""
+          }
+        }
+        stage {
+          lassign $fields kind inst delay
+          if {$current ne ""} {
+            lassign [dict get $setup_paths $current] slack stages
+            lappend stages [list $inst $delay]
+            dict set setup_paths $current [list $slack $stages]
+          }
+        }
+        cell {
+          lassign $fields kind inst slack delay
+          if {![dict exists $cell_hold $inst] || $slack < [dict get $cell_hold $inst]} {
+            dict set cell_hold $inst $slack
+          }
+          if {![dict exists $cell_delay $inst] || $delay > [dict get $cell_delay $inst]} {
+            dict set cell_delay $inst $delay
+          }
+        }
+        hold {
+          lassign $fields kind name slack start
+          if {![dict exists $hold_starts $name] || $slack < [lindex [dict get $hold_starts $name] 0]} {
+            dict set hold_starts $name [list $slack $start]
+          }
+        }
+        resize {
+          lassign $fields kind inst master_name
+          lappend resizes $inst $master_name
+        }
+        slew {
+          lassign $fields kind net slew
+          if {![dict exists $slow_nets $net] || $slew > [dict get $slow_nets $net]} {
+            dict set slow_nets $net $slew
+          }
+        }
+        default {
+          utl::error FLW 952 "Unparsed record in eco_top_${mode}_$corner.txt: $line"
+        }
+      }
+    }
+  }
+}
+utl::info FLW 953 "Top ECO readings: [dict size $setup_paths] endpoints short of setup, [dict size $hold_starts] below the hold margin, [dict size $slow_nets] nets over the slew limits."
+
+proc iterm_of {block name} {
+  if {![regexp {^(.+)/([^/]+)$} $name -> inst_name pin_name]} {
+    return "NULL"
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    return "NULL"
+  }
+  return [$inst findITerm $pin_name]
+}
+
+proc touch {net} {
+  lappend ::eco_touched_nets [$net getName]
+}
+
+# A cell with M2 shapes of its own (flops, clock gates), resized in the
+# routed area, can short the held wires over it.
+proc m2_shapes {master} {
+  foreach box [$master getObstructions] {
+    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M2"} {
+      return 1
+    }
+  }
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M2"} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# ----------------------------------------------------------------------------
+# 1. Hold cells that cost setup
+# ----------------------------------------------------------------------------
+set target  $::env(ECO_TOP_SETUP_TARGET)
+set margin  $::env(ECO_MARGIN)
+set removed_cells [dict create]
+set removed 0
+set short_setup 0
+dict for {endpoint entry} $setup_paths {
+  lassign $entry slack stages
+  set deficit [expr {$target - $slack}]
+  # The slowest first; the gain is taken as 80% of the cell's delay, since
+  # the driver before it then drives its load too.
+  set ranked [lsort -real -decreasing -index 1 $stages]
+  set used 0.0
+  foreach stage $ranked {
+    if {$deficit <= 0} break
+    lassign $stage name delay
+    if {[dict exists $removed_cells $name]} {
+      set deficit [expr {$deficit - 0.8 * $delay}]
+      continue
+    }
+    if {![dict exists $cell_hold $name] || ![dict exists $cell_delay $name]} continue
+    set room [expr {[dict get $cell_hold $name] - $margin - $used}]
+    set fast_delay [dict get $cell_delay $name]
+    if {$fast_delay > $room} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set input_net  [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    if {$input_net eq "NULL" || $output_net eq "NULL" || [llength [$output_net getBTerms]] > 0} continue
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    touch $input_net
+    dict set removed_cells $name 1
+    set used [expr {$used + $fast_delay}]
+    set deficit [expr {$deficit - 0.8 * $delay}]
+    incr removed
+  }
+  if {$deficit > 0} {
+    incr short_setup
+    utl::info FLW 954 [format "Endpoint %s: %.2f ps of setup slack, %.0f ps short of the target after its hold cells." \
+                         $endpoint $slack $deficit]
+  }
+}
+utl::info FLW 955 "$removed hold cells taken out at [dict size $setup_paths] endpoints short of setup; $short_setup stay short."
+
+# ----------------------------------------------------------------------------
+# 1b. Setup repair on the extraction
+# ----------------------------------------------------------------------------
+# What misses setup without hold cells on its path (run 13: cfg_rdata[2]
+# from read_word_q through the status read mux, -60.5 ps at SS; the
+# partitions' core_rst_n; next_used_q from a row register behind a slow
+# row gate) takes the resizer's sizes from the slow func measurement, which
+# ran it on the extraction itself. Run in this session instead, on the
+# extraction read back after the ECO's stages had changed nets, the
+# resizer chased their lost annotation and resized 2,512 cells (run 14's
+# second ECO, stopped). Cells with M2 shapes of their own are left.
+set sized 0
+foreach {name master_name} $resizes {
+  set inst [$block findInst $name]
+  set master [$db findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    utl::error FLW 943 "Resize record $name $master_name does not match the database."
+  }
+  if {[m2_shapes [$inst getMaster]] || [m2_shapes $master]} continue
+  $inst swapMaster $master
+  incr sized
+}
+utl::info FLW 944 "$sized cells take the resizer's sizes from the measurement."
+
+# ----------------------------------------------------------------------------
+# 2. Hold at the start of a path
+# ----------------------------------------------------------------------------
+# The ECO's endpoint stages, as flow/common/eco.tcl counts them
+set endpoint_margin $::env(ECO_ENDPOINT_MARGIN)
+set endpoint_setup [read_worst [glob $results/eco_*.setup]]
+set starts [dict create]
+dict for {endpoint entry} $hold_starts {
+  lassign $entry slack start
+  if {$slack >= $endpoint_margin} continue
+  set needed [expr {int(ceil(($endpoint_margin - $slack) / $::env(ECO_ENDPOINT_PS)))}]
+  set allowed $needed
+  if {[dict exists $endpoint_setup $endpoint]} {
+    set room [expr {[dict get $endpoint_setup $endpoint] - $::env(ECO_SETUP_MARGIN)}]
+    set allowed [expr {max(0, int(floor($room / $::env(ECO_ENDPOINT_SLOW_PS))))}]
+  }
+  if {min($needed, $allowed, $::env(ECO_ENDPOINT_MAX)) >= $needed} continue
+  if {![dict exists $pin_hold $start]} continue
+  dict set starts $start 1
+}
+set stage_master [$db findMaster $::env(ECO_ENDPOINT_MASTER)]
+set start_stages 0
+set start_short 0
+foreach start [lsort [dict keys $starts]] {
+  set needed [expr {int(ceil(($endpoint_margin - [dict get $pin_hold $start]) / $::env(ECO_ENDPOINT_PS)))}]
+  if {$needed <= 0} continue
+  set allowed 0
+  if {[dict exists $pin_setup $start]} {
+    set room [expr {[dict get $pin_setup $start] - $::env(ECO_SETUP_MARGIN)}]
+    set allowed [expr {max(0, int(floor($room / $::env(ECO_ENDPOINT_SLOW_PS))))}]
+  }
+  set stages [expr {min($needed, $allowed, $::env(ECO_ENDPOINT_MAX))}]
+  if {$stages < $needed} {
+    incr start_short
+    utl::info FLW 956 [format "Start %s: %.2f ps of hold slack, %d of %d stages within its setup slack." \
+                         $start [dict get $pin_hold $start] $stages $needed]
+  }
+  if {$stages == 0} continue
+  set driver [iterm_of $block $start]
+  if {$driver eq "NULL" || [$driver getNet] eq "NULL"} {
+    utl::error FLW 957 "Start $start is not in the database."
+  }
+  set net [$driver getNet]
+  lassign [[$driver getInst] getLocation] x y
+  set first_net [odb::dbNet_create $block eco_start_${start_stages}_in]
+  $driver disconnect
+  $driver connect $first_net
+  set input_net $first_net
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set inst [odb::dbInst_create $block $stage_master eco_start_$start_stages]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    if {$stage == $stages - 1} {
+      set output_net $net
+    } else {
+      set output_net [odb::dbNet_create $block eco_start_${start_stages}_out]
+    }
+    [$inst findITerm A] connect $input_net
+    [$inst findITerm Y] connect $output_net
+    set input_net $output_net
+    incr start_stages
+  }
+  touch $net
+}
+utl::info FLW 958 "Added $start_stages stages after [dict size $starts] path starts; $start_short short of the margin."
+
+# ----------------------------------------------------------------------------
+# 3. Port-register leaves
+# ----------------------------------------------------------------------------
+set port_driver [$db findMaster $::env(ECO_TOP_PORT_DRIVER)]
+if {$port_driver eq "NULL"} {
+  utl::error FLW 959 "$::env(ECO_TOP_PORT_DRIVER) is not in the loaded libraries."
+}
+set resized 0
+dict for {name slew} $slow_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {![string match clock_port_driver_* [$inst getName]] || ![string match clock_port_driver_*_out $name]
+      || $slew <= $::env(ECO_TOP_PORT_SLEW) || $master eq $port_driver} continue
+  set new_master $port_driver
+  utl::info FLW 961 [format "Net %s: %.1f ps of slew, driver %s from %s to %s." \
+                       $name $slew [$inst getName] [$master getName] [$new_master getName]]
+  $inst swapMaster $new_master
+  incr resized
+}
+utl::info FLW 962 "$resized port-leaf drivers made stronger."
