@@ -754,7 +754,14 @@ or the reason for none, and the test or run that covers it.
        and no metal spacing error between nets is kept. On a copy of run
        13's final database the rounds left 43 and 31 (M2 and M3 only in
        the first round), with 13 more end-of-line errors between two
-       nets, a rule type that sign-off's routing check does not report.
-       What stays is where a corner belongs to a pin or via landing
-       without a wire end along the track, which the patch does not find.
+       nets. In run 14 the rounds took 170 errors on the ECO's database
+       to 34 and 33; sign-off's routing check then found 4 corner spacing
+       errors (run 13: 50) and the deck 4 (run 13: 40), and the routing
+       check also reports the end-of-line keep-out (6) and end-of-line
+       spacing (2) errors that patches made at two places, where the
+       patched end meets another net's. What stays is where a corner
+       belongs to a pin or via landing without a wire end along the
+       track, which the patch does not find, and the patches' own
+       end-of-line errors: the patch is to look ahead of the end it
+       extends and take the other end where that one is blocked.
      - run 14 (final stage log, sign-off routing and drc)

@@ -1628,6 +1628,22 @@ divider register   cfg mean    -407.1 ps, and the cfg
                    mean        after the core mean
 ================== =========== =====================
 
+On the routed top of run 14 (run 13's route, with the ECO's own edits of
+review R57), with sign-off's extraction at SS and a core register mean of
+458.3 ps (the target check of that run), they landed as listed below; the
+fast corner's landing was not tabulated.
+
+================== =========== =====================
+sink               planned     measured (run 14, SS)
+================== =========== =====================
+partition pins     -168.7 ps   -174.6 to -163.7 ps
+transmit SRAM      -100.0 ps   -118.3 to -101.3 ps
+receive SRAM       -60.0 ps    -70.5 to -53.8 ps
+divider register   cfg mean    -411.0 ps, and the cfg
+                   on the core mean +35.6 ps
+                   mean        after the core mean
+================== =========== =====================
+
 The insertion and skew targets are listed below. Core skew is counted
 across the hierarchy among the unscheduled sinks, which include the reset
 synchronizers and the stop registers beside the root. Core insertion is

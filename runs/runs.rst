@@ -29,6 +29,7 @@ run  level              stage        WNS (ps)   TNS (ns)  hold     overflow   DR
 11   msl_top            ECO, signoff -394.9     -7.6      -67.3    0          0     5,908         11-top-route
 12   msl_top            ECO, signoff -313.5     -6.9      -330.5   0          0     6,016         12-top-route
 13   msl_top            ECO, signoff -130.8     -3.3      -34.6    0          0     5,941         13-top-route
+14   msl_top            ECO, signoff -46.4      -0.4      -25.6    0          0     5,941         14-top-eco
 ==== ================== ============ ========== ========= ======== ========== ===== ============= ===================
 
 Placed figures are with ideal clocks, so hold is not judged there. "n/r"
@@ -38,4 +39,4 @@ DRC is the detailed router's marker count; run 09's is after the second
 iteration of the ECO trial's route, which stopped in its third. The
 partition's row of run 10 is its signed-off third ECO; the first sign-off
 run of the rebuild missed output hold in shift and the second failed on
-the ECO's port stages (review R43). The top's row of run 10 is the third global-route trial. The top's row of run 11 is its whole sign-off run after the ECO (setup endpoint TNS from flat timing; DRC is the router's markers, while sign-off's routing and drc checks fail on the ECO's corner spacing). The top's row of run 12 is its whole sign-off run (setup TNS as sign-off sums its misses at SS; DRC is the router's markers after the main route, while sign-off finds 69 corner-spacing errors and 2 shorts). The top's row of run 13 is its whole sign-off run after the ECO on the route's own database (setup TNS as sign-off sums its misses at SS; hold is shift at FF, func hold passes; DRC is the router's markers, while sign-off finds 50 corner-spacing errors and no shorts).
+the ECO's port stages (review R43). The top's row of run 10 is the third global-route trial. The top's row of run 11 is its whole sign-off run after the ECO (setup endpoint TNS from flat timing; DRC is the router's markers, while sign-off's routing and drc checks fail on the ECO's corner spacing). The top's row of run 12 is its whole sign-off run (setup TNS as sign-off sums its misses at SS; DRC is the router's markers after the main route, while sign-off finds 69 corner-spacing errors and 2 shorts). The top's row of run 13 is its whole sign-off run after the ECO on the route's own database (setup TNS as sign-off sums its misses at SS; hold is shift at FF, func hold passes; DRC is the router's markers, while sign-off finds 50 corner-spacing errors and no shorts). The top's row of run 14 is its whole sign-off run after its second ECO on run 13's route (setup TNS as sign-off sums its misses at SS; hold is shift at FF, func misses by 1.6 ps at 4 scan inputs; DRC is the router's markers, while sign-off finds 4 corner-spacing and 8 end-of-line errors after the final stage's corner patches, and no shorts).

@@ -10,9 +10,9 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and chip integration notes
 are in [doc/integration.rst](doc/integration.rst).
 
-![Routed top of run 13 from its GDS, M1 to M3: the eight partitions along the south edge, the 16 SRAMs in two rows above them](doc/images/msl_top_layout.png)
+![Routed top of run 14 from its GDS, M1 to M3: the eight partitions along the south edge, the 16 SRAMs in two rows above them](doc/images/msl_top_layout.png)
 
-*The routed top of run 13 after its ECO, from its GDS, drawn on M1 to M3 by flow/common/layout_image.py: the eight partitions along the south edge, the 16 SRAMs (white) in two rows at their own 45.2 um pitch, and the top's cells in the channels and bands. The signed-off partition's GDS of run 10 is in [doc/images/msl_section_layout.png](doc/images/msl_section_layout.png).*
+*The routed top of run 14 after its ECO and corner patches, from its GDS, drawn on M1 to M3 by flow/common/layout_image.py: the eight partitions along the south edge, the 16 SRAMs (white) in two rows at their own 45.2 um pitch, and the top's cells in the channels and bands. The signed-off partition's GDS of run 10 is in [doc/images/msl_section_layout.png](doc/images/msl_section_layout.png).*
 
 ## Status
 
@@ -53,48 +53,62 @@ Run 13 took run 12's placement and built the cfg tree with the flow's own
 script: a trunk of SLVT repeaters to the band above the partitions, band
 drivers, one buffer per channel and kind of sink, leaves of 4 row gates or
 10 flops, no net across a partition, and the groups settled to one
-arrival; the divider became an SDFHx4 in SLVT (review R55), and the ECO
-ends with a step that routes shorts between nets again and stops on one
-left (review R53). The cfg registers landed 3.0 ps after the core register
-mean at the tree stage (run 12: 94 ps) and 39.7 ps after it on the routed
-extraction. A trim of the schedule on the routed top, written for this run,
-broke the routed database by routing in a session it had extracted, and
-is not run (review R56); the ECO ran on the route's own database.
+arrival; the divider became an SDFHx4 in SLVT (review R55). Every crossing
+between core and cfg then met setup, and func hold met at every corner.
 
-Run 13's whole sign-off run is listed below against run 12's. Every
-crossing between core and cfg now meets setup, func hold meets at every
-corner, lvs passes, and the cfg and shift port skews pass. What remains:
-setup -130.8 ps at 50 router inputs into the first transmit buffer, whose
-hold cells from the tree stage's repair cost 433 ps at SS because their
-capturing port registers land about 45 ps late behind one long port
-leaf; shift hold -34.6 ps at 64 endpoints of cfg into core, where the cfg
-registers land earlier than in func; clock slew at 17 flops of cfg row
-gates whose flops the placement spread; 56 data pins over the slew limit;
-and 50 corner-spacing errors, which the router does not keep (review
-R51). `signoff/pending` lists each open item with its figure and cause,
-and `runs/13-top-route.rst` gives the run's lines.
+Run 14 kept run 13's route and changed its ECO and final stage. The ECO
+now reads its own figures on its extraction and edits from them (review
+R57): 38 hold cells that cost setup at the router inputs into the first
+transmit buffer came out within their hold slack at FF, the slow
+measurement's resizer sized 59 cells, 36 hold stages went after the cfg
+registers that start shift hold misses whose endpoints had no room, and
+the drivers of five port-register leaves fed over long wires became
+BUFx12f. The final stage first patches the corner-to-corner spacing errors
+that the router leaves, by running one of the two wire ends past the
+other (review R58): 170 such errors in the router's rule check fell to
+33. Four forms of the ECO were stopped on the way, each for a fault that
+review R57 lists, and the routed trim of the skew schedule, now split
+into a measuring and an editing session (review R56), landed the cfg
+registers 11.8 ps after the core mean but raised the shift hold misses
+threefold, so it is not run.
 
-| check | run 12 (sign-off) | run 13 (sign-off) |
+Run 14's whole sign-off run ends `SIGNOFF OPEN msl_top`: 24 checks pass
+and every failing item is on the pending list. Against run 13, setup at
+SS went from -130.8 ps at 50 endpoints to -46.4 ps at 12, shift hold at
+FF from -34.6 ps at 64 endpoints to -25.6 ps at 30, the core port skew
+passes, lvs passes, and the routing check's corner-spacing errors went
+from 50 to 4 (the deck's from 40 to 4). What remains: setup on the
+partitions' `core_rst_n`, on three calendar registers behind spread cfg
+row gates and on `ctl_spacing[7]`; hold at 30 endpoints in shift and 4
+scan inputs in func, by up to 25.6 ps, which the ECO does not measure
+again after its own edits; clock slew at 22 flops of spread cfg row
+gates; 59 data pins over the slew limit; and 4 corner-spacing and 8
+end-of-line errors. `signoff/pending` lists each open item with its
+figure and cause, and `runs/14-top-eco.rst` gives the run's lines.
+
+| check | run 13 (sign-off) | run 14 (sign-off) |
 |---|---|---|
-| slack, setup at SS | -313.5 ps at 94 endpoints, cfg into core; output `rtr_txq_client[18]` -5.5 ps | -130.8 ps at 50 endpoints, `rtr_txd_data` into `u_tx_buffer0.block_q` (hold cells behind a late port leaf); no crossing misses |
-| slack, hold | -330.5 ps func SS, -318.1 ps func FF, -252.0 ps shift FF, core into cfg | func passes; -34.6 ps shift FF at 64 endpoints, cfg into core |
-| clocks | core port skew 72.9 ps, cfg port skew 370.8 ps, 46 pins over 60 ps slew | core port skew 45.3 ps (8 of 1,139 over 42.7 ps); cfg and shift port skew pass; 17 pins over 60 ps slew (flops of spread cfg row gates) |
-| electrical | 0.79 ns slew on the ECO's cloned clock leaves | 0.39 ns on data pins at SS (56 over 0.32 ns) |
-| routing | 69 corner-spacing errors, 2 shorts | 50 corner-spacing errors, no shorts |
-| lvs | 2 shorts | pass |
-| drc | M2.S.6 10, M3.S.6 45 | M2.S.6 11, M3.S.6 29 |
-| sdc, gatesim, rtl, bench, equiv, power, ir, crossings, mutants | pass | pass (power 136.36 mW) |
+| verdict | SIGNOFF FAIL, 23 passed (lvs on a stale pending row) | SIGNOFF OPEN, 24 passed, every failure pending |
+| slack, setup at SS | -130.8 ps at 50 endpoints (router inputs into `u_tx_buffer0.block_q`, cfg reads, `core_rst_n`) | -46.4 ps at 12 endpoints (`core_rst_n` into six partitions, three calendar registers, `ctl_spacing[7]`) |
+| slack, hold | func passes; -34.6 ps shift FF at 64 endpoints | -1.6 ps func FF at 4 scan inputs; -25.6 ps shift FF at 30, -10.2 ps shift SS at 1, -3.9 ps shift TT at 2 |
+| clocks | core port skew 45.3 ps (8 of 1,139 over 42.7 ps); 17 pins over 60 ps slew | core port skew 27.3 ps (passes); 22 pins over 60 ps slew (flops of spread cfg row gates) |
+| electrical | 56 data pins over 0.32 ns at SS (0.39 ns) | 59 data pins over 0.32 ns at SS (0.39 ns) |
+| routing | 50 corner-spacing errors, no shorts | 4 corner-spacing, 6 end-of-line keep-out and 2 end-of-line spacing errors, no shorts |
+| lvs | pass alone | pass |
+| drc | M2.S.6 11, M3.S.6 29 | M2.S.6 4 |
+| sdc, gatesim, rtl, bench, equiv, power, ir, crossings, mutants | pass (power 136.36 mW) | pass (power 136.38 mW, IR 1.42% and 1.35%) |
 
-The top's own targets on run 13's layout (`make check-targets-top`,
-`make check-flat`): core skew across the hierarchy 98.8 ps (limit 100),
-core insertion 510.7 ps (limit 595), cfg insertion 568.0 ps (limit 715)
-and hold buffers 5.35% of cell area (limit 10%) are met, core skew and
-cfg insertion for the first time; the cfg registers land
-39.4 ps after the core register mean (limit 15) and the scheduled pins
-within 15.4 ps of plan (limit 15). Flat timing meets func hold (+3.0 ps)
-and shift setup, and misses setup by 135.7 ps in func and hold by 85.6 ps
-in shift. The scan shift simulation through every chain of the routed top
-passes (`scripts/scan_shift`, run 13).
+The top's own targets on run 14's layout (`make check-targets-top`):
+core insertion 521.7 ps (limit 595), cfg insertion 568.1 ps (limit 715)
+and hold buffers 5.28% of cell area (limit 10%) are met; core skew across
+the hierarchy is 109.9 ps (limit 100; run 13: 98.8 ps), the cfg registers
+land 35.6 ps after the core register mean (limit 15) and the scheduled
+pins within 18.3 ps of plan (limit 15; run 13: 15.4 ps), all missed.
+Flat timing (`make check-flat`) misses setup at SS by 183.1 ps at 188
+endpoints, the worst inside partition 0's receive framer (not yet read
+path by path), hold at FF by 1.6 ps in func (4 scan inputs) and 81.5 ps
+in shift (14 endpoints; run 13: 68), and meets shift setup (+172.4 ps). The scan shift simulation through every chain of the
+routed top passes (`scripts/scan_shift`, run 14).
 
 The table below compares each target of the specification with the latest
 measured figure, and names the run that produced it. Run 08's figures come
@@ -113,31 +127,35 @@ added after it), and the commit that records the run holds its record,
 through its route; its ECO and final stages ran from `c28be60` (the
 trim taken out), and its sign-off on those files with run 12's pending
 rows; the commit that records the run holds its record,
-`runs/13-top-route.rst`, and the rewritten pending rows.
+`runs/13-top-route.rst`, and the rewritten pending rows. Run 14's top is
+run 13's route; its ECO and final stages ran from commit `a038420`, and
+its sign-off (with `--record`) and own checks on those files with run
+13's pending rows; the commit that records the run holds its record,
+`runs/14-top-eco.rst`, and the rewritten pending rows.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 853.333 ps, WNS >= 0 | partition +54.8 ps (sign-off, run 10); top -130.8 ps in sign-off at 50 router inputs into the first transmit buffer, no crossing missing (run 13; run 12: -313.5 ps, cfg into core) | 10, 13 |
-| hold at FF | >= 0 | partition +1.7 ps, func and shift (sign-off, run 10); top func met, -34.6 ps shift in sign-off, cfg into core (run 13; run 12: -318.1 and -252.0 ps) | 10, 13 |
+| core clock, setup at SS | 853.333 ps, WNS >= 0 | partition +54.8 ps (sign-off, run 10); top -46.4 ps in sign-off at 12 endpoints, `core_rst_n` into six partitions under their max delay, three calendar registers and `ctl_spacing[7]` (run 14; run 13: -130.8 ps at 50) | 10, 14 |
+| hold at FF | >= 0 | partition +1.7 ps, func and shift (sign-off, run 10); top -1.6 ps func at 4 scan inputs, -25.6 ps shift at 30 endpoints in sign-off (run 14; run 13: func met, shift -34.6 ps) | 10, 14 |
 | lane clocks, setup at SS | 1280 ps | partition met in sign-off | 10 |
 | throughput, workload | >= 5.33 blocks per cycle | tx 5.3326, rx 5.3330 | 10 (sign-off bench) |
-| placed cells | plan 10,356 partition, 32,887 top (corrected) | partition 10,103 synthesized; top 39,096 cells routed (run 13) | 10, 13 |
+| placed cells | plan 10,356 partition, 32,887 top (corrected) | partition 10,103 synthesized; top 39,094 cells routed (run 14) | 10, 14 |
 | partition outline | at most 3,434 um2 | 34.56 x 99.36 um, 3,433.9 um2, 58.0% starting utilization | 10 |
 | top channels | at most 12 um | widest 12.00 um of 74 gaps (routed top) | 11 |
-| SLVT | at most 28% of cells | partition 5.1% (run 08), top 3.1% (routed, run 13) | 08, 13 |
-| hold buffers | under 8% partition, 10% top | partition 7.44% (run 10); top 5.35% routed (run 13; run 12: 5.83%) | 10, 13 |
+| SLVT | at most 28% of cells | partition 5.1% (run 08), top 3.2% (routed, run 14) | 08, 14 |
+| hold buffers | under 8% partition, 10% top | partition 7.44% (run 10); top 5.28% routed (run 14; run 13: 5.35%) | 10, 14 |
 | lane clock skew and insertion | 80 ps, 350 ps | tx 9.9 ps at 118 to 128 ps, rx 11.8 ps at 242 to 254 ps (extracted) | 10 |
-| scheduled SRAM and partition clock pins | within 15 ps of plan | within 15.4 ps at SS on the routed top (missed by 0.4 ps; run 12: 22.9 ps) | 13 |
-| cfg registers against the core mean | within 15 ps (divider schedule row) | +39.4 ps on the routed top (run 13, missed; +3.0 ps at its tree stage, with the flow's own cfg tree); best +34.5 ps (run 11); missed after five attempts, limited by the routed cfg tree's delay against its estimate, which a routed trim (not yet run, review R56) is to close | 11, 13 |
-| core and cfg insertion | 595 ps, 715 ps | core 510.7 ps, cfg 568.0 ps (met; routed top, flat clock check, run 13; run 12: 533.3 and 980.9 ps) | 13 |
-| core skew across the hierarchy | 100 ps | 98.8 ps among 23,306 unscheduled sinks (met; run 12: 115.4 ps); each partition's registers within 53.4 ps | 13 |
-| top routing | no overflow, no markers | global route without overflow, detailed route 0 markers; sign-off routing finds 50 corner-spacing errors, which the router does not keep, and no shorts | 13 |
-| static IR drop | 3% (2% top, 1% partition) | top 1.43% VDD, 1.34% VSS (sign-off ir PASS, run 13); partition within its limit (run 10) | 10, 13 |
-| workload power | reported | 136.36 mW for the top with its partitions, throughput workload at TT (sign-off power, run 13) | 13 |
+| scheduled SRAM and partition clock pins | within 15 ps of plan | within 18.3 ps at SS on the routed top (run 14, missed; best 15.4 ps in run 13, run 12: 22.9 ps); a routed trim reached 13.4 ps on run 13's route but is not run (review R56) | 13, 14 |
+| cfg registers against the core mean | within 15 ps (divider schedule row) | +35.6 ps on the routed top (run 14, missed; run 13: +39.4 ps, +3.0 ps at its tree stage); missed after six attempts, limited by the routed cfg tree's delay against its estimate; the routed trim landed it at +11.8 ps on run 13's route but took the cfg registers earlier in shift mode too, where the crossings then missed hold at 645 endpoints, so it waits for a shift-mode delay at the cfg mux (review R56) | 11, 13, 14 |
+| core and cfg insertion | 595 ps, 715 ps | core 521.7 ps, cfg 568.1 ps (met; routed top, flat clock check, run 14) | 14 |
+| core skew across the hierarchy | 100 ps | 109.9 ps among 23,306 unscheduled sinks (run 14, missed; met at 98.8 ps in run 13); each partition's registers within 53.4 ps | 13, 14 |
+| top routing | no overflow, no markers | global route without overflow, detailed route 0 markers; after the ECO and the final stage's corner patches sign-off routing finds 4 corner-spacing and 8 end-of-line errors between nets, and no shorts (run 14; run 13: 50) | 14 |
+| static IR drop | 3% (2% top, 1% partition) | top 1.42% VDD, 1.35% VSS (sign-off ir PASS, run 14); partition within its limit (run 10) | 10, 14 |
+| workload power | reported | 136.38 mW for the top with its partitions, throughput workload at TT (sign-off power, run 14) | 14 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | 10, CI |
 | mutants | 26 of 30 and 14 of 20 | partition 28 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | 10, CI |
-| sign-off, both levels, func and shift | SIGNOFF PASS | partition PASS (run 10, third ECO); top not signed off (run 13: 23 passed; lvs passes once its stale pending row goes; open slack, clocks, electrical, routing, drc) | 10, 13 |
-| flat timing across the hierarchy | setup at SS, hold at FF, both modes | setup -135.7 ps func (185 endpoints); hold +3.0 ps func (met), -85.6 ps shift; setup in shift +177.3 ps (missed; run 13; run 12: -313.5, -318.1, -252.0 ps) | 13 |
+| sign-off, both levels, func and shift | SIGNOFF PASS | partition PASS (run 10, third ECO); top not signed off (run 14: SIGNOFF OPEN, 24 passed; open slack, clocks, electrical, routing, drc) | 10, 14 |
+| flat timing across the hierarchy | setup at SS, hold at FF, both modes | run 14: setup -183.1 ps func at SS (188 endpoints, worst inside partition 0's receive framer); hold -1.6 ps func at FF (4 scan inputs), -81.5 ps shift at FF (14 endpoints), shift setup +172.4 ps (missed; run 13: setup -135.7 ps, hold +3.0 ps func, -85.6 ps shift, shift setup +177.3 ps) | 13, 14 |
 
 ## Tools
 
