@@ -123,11 +123,25 @@ power, IR      136.36 mW, 1.43% / 1.34%                    136.38 mW, 1.42% / 1.
 Own checks on the same databases
 --------------------------------
 
+``make check-flat``: setup at SS in func -183.1 ps at 188 endpoints, the
+worst from ``ctl_spacing_q[7]`` into ``u_section0/u_rx_framer.last_round_q[9]``,
+through ``place8993`` (BUFx6f, fanout 8 to the partitions, 155.9 fF, 603.5
+ps of wire to partition 0); hold at FF -1.6 ps in func (4 scan inputs) and
+-81.5 ps in shift (14 endpoints); shift setup +172.4 ps. The scan shift
+simulation through every chain of the routed top passes.
+
 ``make check-targets-top`` (sign-off's extraction): hold buffers 5.28% of
 cell area (3,167 cells), SLVT 3.2%, channels 12.00 um pass; the scheduled
 pins land within 18.3 ps of plan at SS (transmit SRAM 5 at -118.3 ps
 against -100.0 ps; run 13: 15.4 ps), and fail. The register mean is
 458.3 ps at SS.
+
+Hand-off
+--------
+
+``make handoff NUM_CORES=8`` on this run's databases (no flow stage
+reran) built the views of both levels and read each back: ``handoff
+check msl_section: PASS``, ``handoff check msl_top: PASS``.
 
 Open
 ----

@@ -29,7 +29,7 @@ and branch coverage, 30 of 30 and 20 of 20 mutants caught at the top, 28
 of 30 and 20 of 20 at the partition, where the two left are written down
 in specification section 16.1); the four-state reset check; CI; the
 hand-off views of both levels (`make handoff`, built and read back on
-run 13's databases); and the partition.
+run 14's databases); and the partition.
 
 The partition was rebuilt in run 10 at its frozen outline (34.56 x 99.36
 um, 58.0% starting utilization), with its scan-enable net buffered at
@@ -105,8 +105,9 @@ the hierarchy is 109.9 ps (limit 100; run 13: 98.8 ps), the cfg registers
 land 35.6 ps after the core register mean (limit 15) and the scheduled
 pins within 18.3 ps of plan (limit 15; run 13: 15.4 ps), all missed.
 Flat timing (`make check-flat`) misses setup at SS by 183.1 ps at 188
-endpoints, the worst inside partition 0's receive framer (not yet read
-path by path), hold at FF by 1.6 ps in func (4 scan inputs) and 81.5 ps
+endpoints, the worst from `ctl_spacing_q[7]` into partition 0's receive
+framer through one BUFx6f that drives all eight partitions over 603 ps of
+wire, hold at FF by 1.6 ps in func (4 scan inputs) and 81.5 ps
 in shift (14 endpoints; run 13: 68), and meets shift setup (+172.4 ps). The scan shift simulation through every chain of the
 routed top passes (`scripts/scan_shift`, run 14).
 
@@ -155,7 +156,7 @@ its sign-off (with `--record`) and own checks on those files with run
 | coverage | 90% of lines and branches | 100% and 100% at both levels | 10, CI |
 | mutants | 26 of 30 and 14 of 20 | partition 28 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | 10, CI |
 | sign-off, both levels, func and shift | SIGNOFF PASS | partition PASS (run 10, third ECO); top not signed off (run 14: SIGNOFF OPEN, 24 passed; open slack, clocks, electrical, routing, drc) | 10, 14 |
-| flat timing across the hierarchy | setup at SS, hold at FF, both modes | run 14: setup -183.1 ps func at SS (188 endpoints, worst inside partition 0's receive framer); hold -1.6 ps func at FF (4 scan inputs), -81.5 ps shift at FF (14 endpoints), shift setup +172.4 ps (missed; run 13: setup -135.7 ps, hold +3.0 ps func, -85.6 ps shift, shift setup +177.3 ps) | 13, 14 |
+| flat timing across the hierarchy | setup at SS, hold at FF, both modes | run 14: setup -183.1 ps func at SS (188 endpoints, worst `ctl_spacing_q[7]` into partition 0 over one net to all eight partitions, 603 ps of wire); hold -1.6 ps func at FF (4 scan inputs), -81.5 ps shift at FF (14 endpoints), shift setup +172.4 ps (missed; run 13: setup -135.7 ps, hold +3.0 ps func, -85.6 ps shift, shift setup +177.3 ps) | 13, 14 |
 
 ## Tools
 
