@@ -1630,8 +1630,7 @@ divider register   cfg mean    -407.1 ps, and the cfg
 
 On the routed top of run 14 (run 13's route, with the ECO's own edits of
 review R57), with sign-off's extraction at SS and a core register mean of
-458.3 ps (the target check of that run), they landed as listed below; the
-fast corner's landing was not tabulated.
+458.3 ps (the target check of that run), they landed as listed below.
 
 ================== =========== =====================
 sink               planned     measured (run 14, SS)
@@ -1642,6 +1641,23 @@ receive SRAM       -60.0 ps    -70.5 to -53.8 ps
 divider register   cfg mean    -411.0 ps, and the cfg
                    on the core mean +35.6 ps
                    mean        after the core mean
+================== =========== =====================
+
+At FF, on sign-off's FF extraction of the same top and a core register
+mean of 300.0 ps (the target check's schedule read in a session of the
+fast corner), they landed as listed below. The SRAM offsets are set at
+SS and the pad stages that make them scale with the corner, so at FF the
+SRAM pins stand about half as far ahead of the mean; the partition's
+offset at FF is its insertion in its fast timing view, 104.2 ps.
+
+================== =========== =====================
+sink               planned     measured (run 14, FF)
+================== =========== =====================
+partition pins     -104.2 ps   -93.8 to -85.3 ps
+transmit SRAM      -100.0 ps   -57.7 to -43.9 ps
+                   at SS
+receive SRAM       -60.0 ps    -32.5 to -19.1 ps
+                   at SS
 ================== =========== =====================
 
 The insertion and skew targets are listed below. Core skew is counted

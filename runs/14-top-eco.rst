@@ -134,7 +134,13 @@ simulation through every chain of the routed top passes.
 cell area (3,167 cells), SLVT 3.2%, channels 12.00 um pass; the scheduled
 pins land within 18.3 ps of plan at SS (transmit SRAM 5 at -118.3 ps
 against -100.0 ps; run 13: 15.4 ps), and fail. The register mean is
-458.3 ps at SS.
+458.3 ps at SS. The same script's schedule part, run once more in a
+session of the fast corner on sign-off's FF extraction (a scratch copy
+with its slow-corner condition taken out), read a register mean of 300.0
+ps and the partition pins 85.3 to 93.8 ps ahead of it (104.2 ps planned
+from the partition's fast view), the transmit SRAM pins 43.9 to 57.7 ps
+and the receive SRAM pins 19.1 to 32.5 ps ahead (specification section
+13).
 
 Hand-off
 --------
