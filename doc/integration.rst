@@ -181,18 +181,19 @@ the insertion.
 ============================= ======== ===================== ==============================
 figure                        target   measured at SS        run
 ============================= ======== ===================== ==============================
-core register mean            none     454.3 ps              run 13 top
-latest core sink              595 ps   510.7 ps              run 13 top
-cfg sinks                     715 ps   453.0 to 568.0 ps     run 13 top
+core register mean            none     458.3 ps              run 14 top
+latest core sink              595 ps   521.7 ps              run 14 top
+cfg sinks                     715 ps   453.1 to 568.1 ps     run 14 top
 ``cfg_clk_out`` rising edge   none     483.8 to 595.5 ps     run 08 top
 ============================= ======== ===================== ==============================
 
-The first three were read on the routed top of run 13 with sign-off's
+The first three were read on the routed top of run 14 with sign-off's
 extraction by the project's target check; the last was read on the routed
 top of run 08 by a timing session on the same database with the early and
 late derates of the functional mode, and has not been measured since the
-cfg tree was rebuilt (run 13). The fast corner's figures have not been
-measured.
+cfg tree was rebuilt (run 13). At FF the core register mean of run 14 is
+300.0 ps (specification section 13); the other fast-corner figures have
+not been measured.
 
 3.2 Configuration clock
 -----------------------
@@ -475,26 +476,26 @@ port budgets.
 --------------
 
 The partition is signed off (run 10), and the top is not. Its latest whole
-sign-off run is that of run 13. The open items of that run that bear on
+sign-off run is that of run 14. The open items of that run that bear on
 integration are listed below, each with what it means for the chip.
 
 ================== ==============================================================================
 item               effect on integration
 ================== ==============================================================================
-msl_top:slack      Run 13 misses setup by 130.8 ps at SS at 50 router inputs ``rtr_txd_data``
-                   into the first transmit buffer, and hold by 34.6 ps at FF in shift mode at 64
-                   endpoints of the cfg registers into core logic, so no timing view of a closed
-                   top exists yet. Every crossing between ``core_clk`` and ``cfg_clk`` meets
-                   setup, and func hold meets at every corner.
-msl_top:clocks     Eight port registers of the first transmit buffer land 45 ps after the
-                   register mean against 42.7 ps, so the router's input budget of section 6 does
-                   not yet hold at those ports, and 17 flops of spread cfg row gates see 256 ps
-                   of clock slew at TT against 60 ps.
-msl_top:electrical 56 data pins see up to 0.39 ns of slew at SS against 0.32 ns.
-msl_top:routing    50 corner-spacing errors between signal nets on M2 and M3 (the drc row: 29
-                   and 11 in the deck's windows), which the router does not keep; a chip-level
-                   deck will show them in the block.
-targets-top        The skew, landing and flat-timing figures of run 13 are in
+msl_top:slack      Run 14 misses setup by 46.4 ps at SS at 12 endpoints (the partitions'
+                   ``core_rst_n`` under their maximum delay, three calendar registers and
+                   ``ctl_spacing[7]``), and hold by 25.6 ps at FF in shift mode at 30 endpoints
+                   and by 1.6 ps at FF in func at 4 scan inputs, so no timing view of a closed
+                   top exists yet. The router input budgets of section 6 hold in func; 15
+                   router inputs miss hold in shift by up to 5.5 ps.
+msl_top:clocks     The core port skew meets its 42.7 ps (27.3 ps), so the router's port budgets
+                   rest on one register mean; 22 flops of spread cfg row gates see 256 ps of
+                   clock slew at TT against 60 ps.
+msl_top:electrical 59 data pins see up to 0.39 ns of slew at SS against 0.32 ns.
+msl_top:routing    4 corner-spacing errors between signal nets on M2 (the drc row: 4 in the
+                   deck) and 8 end-of-line errors at two metal patches; a chip-level deck will
+                   show them in the block.
+targets-top        The skew, landing and flat-timing figures of run 14 are in
                    ``signoff/pending``; the figures of section 3.1 are from that run.
 axi-reset          The AXI outputs are undefined during a power-up reset until the first
                    ``cfg_clk`` edge after the release, because the divider's stop registers have
