@@ -98,18 +98,19 @@ figure and cause, and `runs/14-top-eco.rst` gives the run's lines.
 | drc | M2.S.6 11, M3.S.6 29 | M2.S.6 4 |
 | sdc, gatesim, rtl, bench, equiv, power, ir, crossings, mutants | pass (power 136.36 mW) | pass (power 136.38 mW, IR 1.42% and 1.35%) |
 
-The top's own targets on run 14's layout (`make check-targets-top`):
-core insertion 521.7 ps (limit 595), cfg insertion 568.1 ps (limit 715)
-and hold buffers 5.28% of cell area (limit 10%) are met; core skew across
-the hierarchy is 109.9 ps (limit 100; run 13: 98.8 ps), the cfg registers
-land 35.6 ps after the core register mean (limit 15) and the scheduled
-pins within 18.3 ps of plan (limit 15; run 13: 15.4 ps), all missed.
-Flat timing (`make check-flat`) misses setup at SS by 183.1 ps at 188
+The top's own targets on run 14's layout (`make check-targets-top`): core
+insertion 521.7 ps (limit 595), cfg insertion 568.1 ps (limit 715) and
+hold buffers 5.28% of cell area (limit 10%) are met; core skew across the
+hierarchy is 109.9 ps (limit 100; run 13: 98.8 ps), the cfg registers land
+35.6 ps after the core register mean (limit 15) and the scheduled pins
+within 18.3 ps of plan (limit 15; run 13: 15.4 ps), all missed. Flat
+timing (`make check-flat`) misses setup at SS by 183.1 ps at 188
 endpoints, the worst from `ctl_spacing_q[7]` into partition 0's receive
 framer through one BUFx6f that drives all eight partitions over 603 ps of
-wire, hold at FF by 1.6 ps in func (4 scan inputs) and 81.5 ps
-in shift (14 endpoints; run 13: 68), and meets shift setup (+172.4 ps). The scan shift simulation through every chain of the
-routed top passes (`scripts/scan_shift`, run 14).
+wire, hold at FF by 1.6 ps in func (4 scan inputs) and 81.5 ps in shift
+(14 endpoints; run 13: 68), and meets shift setup (+172.4 ps). The scan
+shift simulation through every chain of the routed top passes
+(`scripts/scan_shift`, run 14).
 
 The table below compares each target of the specification with the latest
 measured figure, and names the run that produced it. Run 08's figures come
