@@ -99,10 +99,11 @@ $(FLOW_DIR)/$(1)/route.done: $(FLOW_DIR)/$(1)/route.hash $(FLOW_DIR)/$(1)/cts.do
 # then delay stages, the scan-enable buffers and the changed nets' routes
 # are added in one session. 5_route.odb is written anew from
 # the routed database of the step before. A level that sets
-# $(1)_ECO_BEFORE first runs that script on the routed database, in two
-# sessions: one that measures and writes its edits (ECO_BEFORE_STEP=measure)
-# and one, not extracted, that makes them and routes them (edit); the top
-# trims its skew schedule there. Without one, the routed database that such
+# $(1)_ECO_BEFORE first runs that script on the routed database, in three
+# sessions: one that measures and writes its edits (ECO_BEFORE_STEP=measure),
+# one that measures in shift mode on the same extraction (shift), and one,
+# not extracted, that makes them and routes them (edit); the top trims its
+# skew schedule there and delays the cfg mux's scan clock input. Without one, the routed database that such
 # a step kept (5_4_untrimmed.odb) is put back. A level that sets
 # $(1)_ECO_SLEW_ARGS first measures its clock pins' slew in a session of
 # its own, and its repair gives the slow ones a leaf buffer of their own.
@@ -116,6 +117,8 @@ $(FLOW_DIR)/$(1)/eco.done: $(FLOW_DIR)/$(1)/eco.hash $(FLOW_DIR)/$(1)/route.done
 	  rm -f $$($(1)_RESULTS)/5_4_untrimmed.odb; fi; \
 	  $$($(1)_ORFS) run RUN_SCRIPT=$$($(1)_ECO_BEFORE) RUN_LOG_NAME_STEM=5_4_eco_before CORNERS=slow \
 	    ECO_BEFORE_STEP=measure $$($(1)_ECO_ARGS) || exit 1; \
+	  $$($(1)_ORFS) run RUN_SCRIPT=$$($(1)_ECO_BEFORE) RUN_LOG_NAME_STEM=5_4_eco_before_shift CORNERS=slow \
+	    ECO_BEFORE_STEP=shift $$($(1)_ECO_ARGS) || exit 1; \
 	  $$($(1)_ORFS) run RUN_SCRIPT=$$($(1)_ECO_BEFORE) RUN_LOG_NAME_STEM=5_4_eco_before_edit CORNERS=slow \
 	    ECO_BEFORE_STEP=edit $$($(1)_ECO_ARGS) || exit 1)
 	$$(if $$($(1)_ECO_BEFORE),,if [ -e $$($(1)_RESULTS)/5_4_untrimmed.odb ]; then \
@@ -179,11 +182,36 @@ $(FLOW_DIR)/$(1)/eco.done: $(FLOW_DIR)/$(1)/eco.hash $(FLOW_DIR)/$(1)/route.done
 	touch $$@
 
 # Fill, extraction, the final report, the GDS (6_final.gds) and a picture.
-# A level that sets $(1)_FINAL_BEFORE first runs that script on the ECO's
-# database (the top patches corner spacing there).
+# A level that sets $(1)_FINAL_BEFORE first runs those scripts in their
+# order on the ECO's database (the top repairs hold once more and patches
+# corner spacing there), which is kept as 5_route_eco.odb for each ECO. A
+# level that sets $(1)_FINAL_MEASURE runs that script before them, one
+# session a mode and corner of $(1)_ECO_CORNERS, on that database.
 $(FLOW_DIR)/$(1)/final.done: $(FLOW_DIR)/$(1)/final.hash $(FLOW_DIR)/$(1)/eco.done
-	$$(if $$($(1)_FINAL_BEFORE),$$($(1)_ORFS) run RUN_SCRIPT=$$($(1)_FINAL_BEFORE) RUN_LOG_NAME_STEM=6_0_before \
-	  $$($(1)_FINAL_ARGS))
+	$$(if $$($(1)_FINAL_BEFORE),if ! cmp -s $(FLOW_DIR)/$(1)/eco.hash $$($(1)_RESULTS)/5_route_eco.key \
+	  || [ ! -e $$($(1)_RESULTS)/5_route_eco.odb ]; then \
+	  cp $$($(1)_RESULTS)/5_route.odb $$($(1)_RESULTS)/5_route_eco.odb && \
+	  cp $(FLOW_DIR)/$(1)/eco.hash $$($(1)_RESULTS)/5_route_eco.key || exit 1; fi)
+	$$(if $$($(1)_FINAL_MEASURE),rm -f $$($(1)_RESULTS)/again_*.txt; pids=; \
+	for mode in func shift; do \
+	  for corner in $$($(1)_ECO_CORNERS); do \
+	    $$($(1)_ORFS) NUM_CORES=$(ECO_MEASURE_CORES) run RUN_SCRIPT=$$($(1)_FINAL_MEASURE) \
+	      RUN_LOG_NAME_STEM=6_0_measure_$$$${mode}_$$$$corner ECO_MODE=$$$$mode CORNERS=$$$$corner \
+	      $$($(1)_FINAL_ARGS) > $$($(1)_DIR)/final_measure_$$$${mode}_$$$$corner.log 2>&1 & \
+	    pids="$$$$pids $$$$!"; \
+	  done; \
+	done; \
+	status=0; \
+	for pid in $$$$pids; do wait $$$$pid || status=1; done; \
+	for mode in func shift; do \
+	  for corner in $$($(1)_ECO_CORNERS); do \
+	    tail -2 $$($(1)_DIR)/final_measure_$$$${mode}_$$$$corner.log; \
+	    test -s $$($(1)_RESULTS)/again_$$$${mode}_$$$$corner.txt || status=1; \
+	  done; \
+	done; \
+	exit $$$$status)
+	$$(foreach script,$$($(1)_FINAL_BEFORE),$$($(1)_ORFS) run RUN_SCRIPT=$$(script) \
+	  RUN_LOG_NAME_STEM=6_0_$$(basename $$(notdir $$(script))) $$($(1)_FINAL_ARGS) || exit 1;)
 	$$($(1)_ORFS) run RUN_SCRIPT=$(COMMON_FINAL) RUN_LOG_NAME_STEM=6_0_pin_width
 	$$($(1)_ORFS) do-finish
 	$$($(1)_ORFS) do-gds
@@ -345,8 +373,10 @@ msl_top_ECO_SLEW_ARGS := CORNERS=typical ECO_CLOCK_MEASURE=1 ECO_ENDPOINTS=0
 # 200 ps of slew at SS get a BUFx12f driver. The measure also lists nets
 # over 290 ps of slew at SS, for its log.
 msl_top_ECO_MEASURE := flow/msl_top/eco_measure.tcl
-msl_top_ECO_EDIT_ARGS := ECO_TOP_SETUP_TARGET=60 ECO_TOP_SETUP_MARGIN=15 ECO_TOP_SLEW=290 \
-                         ECO_TOP_PORT_SLEW=200 ECO_TOP_PORT_DRIVER=BUFx12f_ASAP7_75t_L
+msl_top_ECO_EDIT_ARGS := ECO_TOP_SETUP_TARGET=60 ECO_TOP_SETUP_MARGIN=15 ECO_TOP_SLEW=250 \
+                         ECO_TOP_PORT_SLEW=200 ECO_TOP_PORT_DRIVER=BUFx12f_ASAP7_75t_L \
+                         ECO_TOP_BUFFER_LENGTH=100 ECO_SHIFT_STAGE=BUFx2_ASAP7_75t_L \
+                         ECO_TOP_GATE_BUFFER=BUFx4_ASAP7_75t_L ECO_TOP_GATE_REACH=30 ECO_TOP_GATE_STEP=40
 msl_top_ECO_ARGS := ECO_MARGIN=8 ECO_CLOCK_SLEW=50 \
                     ECO_STAGE_MASTER=HB4xp67_ASAP7_75t_L ECO_STAGE_PS=30 \
                     ECO_ENDPOINTS=1 ECO_ENDPOINT_MARGIN=3 ECO_ENDPOINT_MASTER=HB2xp67_ASAP7_75t_L \
@@ -370,19 +400,35 @@ msl_top_ECO_AFTER   := flow/msl_top/eco_shorts.tcl
 # 44 ps of the hold slack that their hold cells could give up. It is not
 # run until the cfg mux's scan clock input is delayed by the difference
 # between the modes.
-msl_top_ECO_BEFORE  :=
+msl_top_ECO_BEFORE  := flow/msl_top/eco_trim.tcl
 $(eval $(call stage_inputs,msl_top/eco,$(FLOW_DIR)/msl_top/route.hash, \
   $(COMMON_ECO) $(COMMON_ECO_ROUTE) $(COMMON_ROUTE) flow/msl_top/constraints/func.sdc flow/msl_top/constraints/shift.sdc \
   $(msl_top_ECO_AFTER) $(msl_top_ECO_BEFORE) $(msl_top_ECO_MEASURE) flow/msl_top/eco_edits.tcl, \
   $(msl_top_ECO_SLEW_ARGS) $(msl_top_ECO_ARGS) $(msl_top_ECO_CORNERS)))
+# The ECO measures once and makes every edit from that reading; in run 14
+# sign-off found hold misses that the reading had not shown. The final
+# stage therefore measures the ECO's database again, one session a mode
+# and corner (flow/msl_top/eco_again_measure.tcl, whose slow func session
+# also runs the resizer, sizing only, for endpoints below 10 ps of setup),
+# gives the resizer's cells their sizes and every endpoint below 6 ps of
+# hold at SS or FF the ECO's HB2xp67 stages where setup allows, ahead of
+# the endpoint or after its path's start (flow/msl_top/eco_again.tcl), and
+# checks that database for shorts (flow/msl_top/eco_shorts.tcl).
 # The router leaves corner-to-corner spacing errors between wire ends on
-# adjacent tracks (review R51). flow/msl_top/route_corners.tcl patches them
-# on M2 to M5: up to three rounds of the router's rule check, each followed
-# by a patch that runs one of the two ends 20 nm past the other.
-msl_top_FINAL_BEFORE := flow/msl_top/route_corners.tcl
-msl_top_FINAL_ARGS   := CORNER_ROUNDS=3 CORNER_EXTENSION=20 CORNER_LAYERS=M2,M3,M4,M5
+# adjacent tracks (review R51). flow/msl_top/route_corners.tcl then patches
+# them on M2 to M5: up to three rounds of the router's rule check, each
+# followed by a patch that runs one of the two ends 20 nm past the other.
+msl_top_FINAL_MEASURE := flow/msl_top/eco_again_measure.tcl
+msl_top_FINAL_BEFORE := flow/msl_top/eco_again.tcl flow/msl_top/eco_shorts.tcl flow/msl_top/route_corners.tcl
+msl_top_FINAL_ARGS   := AGAIN_HOLD_MARGIN=6 AGAIN_SETUP_WINDOW=300 AGAIN_SETUP_MARGIN=10 AGAIN_SLEW=300 \
+                        AGAIN_SLEW_SETUP=30 AGAIN_SLEW_BUFFER=BUFx6f_ASAP7_75t_L AGAIN_PORT_EARLY=30 \
+                        AGAIN_PORT_STAGE=BUFx4_ASAP7_75t_L AGAIN_PORT_STAGE_PS=20 ECO_ENDPOINT_MASTER=HB2xp67_ASAP7_75t_L \
+                        ECO_ENDPOINT_PS=15 ECO_ENDPOINT_SLOW_PS=35 ECO_ENDPOINT_MAX=6 ECO_SETUP_MARGIN=10 \
+                        ROUTE_MARKERS_HELD=1 DETAILED_ROUTE_END_ITERATION=12 ECO_SHORTS_DB=5_route_again.odb \
+                        CORNER_SOURCE=5_route_again.odb CORNER_ROUNDS=4 CORNER_EXTENSION=20 CORNER_LAYERS=M2,M3,M4,M5,M6,M7
 $(eval $(call stage_inputs,msl_top/final,$(FLOW_DIR)/msl_top/eco.hash, \
-  $(COMMON_FINAL) flow/msl_top/final_rc.tcl flow/msl_top/gds_single.py $(msl_top_FINAL_BEFORE) \
+  $(COMMON_FINAL) $(COMMON_ECO_ROUTE) flow/common/route_markers.tcl flow/msl_top/final_rc.tcl \
+  flow/msl_top/gds_single.py $(msl_top_FINAL_MEASURE) $(msl_top_FINAL_BEFORE) \
   flow/msl_top/corner_patch.py,$(msl_top_FINAL_ARGS)))
 
 .PHONY: synth-top floorplan-top place-top cts-top route-top eco-top final-top

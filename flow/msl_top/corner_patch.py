@@ -14,6 +14,13 @@
 # appended to the net's routed wire. The script writes CORNER_OUTPUT and a
 # line for each patch to CORNER_OUTPUT.patches. Which patches made new
 # errors is read by the next rule check.
+#
+# Each error has its candidate ends in a fixed order (the first net's
+# ends, then the second's). CORNER_CHOICES, where given, names for an
+# error (by its layer and box) which candidate to take, or -1 for none:
+# route_corners.tcl moves an error to its next candidate when the patch
+# that it took made an error of its own (an end-of-line error against a
+# third wire, on run 14's route), and patches the ECO's database again.
 
 import os
 import re
@@ -26,6 +33,7 @@ report = os.environ["CORNER_REPORT"]
 output = os.environ["CORNER_OUTPUT"]
 extension = int(os.environ["CORNER_EXTENSION"])
 layers = os.environ["CORNER_LAYERS"].split(",")
+REACH = 30
 
 db = odb.dbDatabase.create()
 odb.read_db(db, db_path)
@@ -77,6 +85,15 @@ def layer_rects(net, layer):
     return rects
 
 
+choices = {}
+if os.environ.get("CORNER_CHOICES"):
+    with open(os.environ["CORNER_CHOICES"]) as file:
+        for line in file:
+            fields = line.split()
+            if len(fields) != 6:
+                sys.exit("corner_patch.py: unparsed line in %s: %s" % (os.environ["CORNER_CHOICES"], line))
+            choices[" ".join(fields[:5])] = int(fields[5])
+
 errors = []
 with open(report) as file:
     chunks = file.read().split("violation type: ")[1:]
@@ -95,48 +112,59 @@ for chunk in chunks:
 
 patched = 0
 unpatched = 0
+skipped = 0
 with open(output + ".patches", "w") as log:
     for nets, x1, y1, x2, y2, layer_name in errors:
+        key = "%s %d %d %d %d" % (layer_name, x1, y1, x2, y2)
         layer = tech.findLayer(layer_name)
         vertical = layer.getDirection() == "VERTICAL"
-        done = False
+        candidates = []
         for net in (find_net(nets[0]), find_net(nets[1])):
             if net.isSpecial():
                 continue
             for rx1, ry1, rx2, ry2 in layer_rects(net, layer_name):
+                # The end faces the error's box across the tracks exactly,
+                # and along them at its edge or up to REACH nm short of it:
+                # at a via landing the check's box stood 9 nm inside the
+                # two ends (run 14). The end runs as far past the box's
+                # other edge as it stood short of its own, and
+                # CORNER_EXTENSION more.
                 patch = None
                 if vertical and (rx2 == x1 or rx1 == x2):
                     # The gap runs from y1 to y2 along the tracks.
-                    if ry2 == y1:
-                        patch = (rx1, ry2 - 1, rx2, y2 + extension)
-                    elif ry1 == y2:
-                        patch = (rx1, y1 - extension, rx2, ry1 + 1)
+                    if 0 <= y1 - ry2 <= REACH:
+                        patch = (rx1, ry2 - 1, rx2, y2 + (y1 - ry2) + extension)
+                    elif 0 <= ry1 - y2 <= REACH:
+                        patch = (rx1, y1 - (ry1 - y2) - extension, rx2, ry1 + 1)
                 elif not vertical and (ry2 == y1 or ry1 == y2):
-                    if rx2 == x1:
-                        patch = (rx2 - 1, ry1, x2 + extension, ry2)
-                    elif rx1 == x2:
-                        patch = (x1 - extension, ry1, rx1 + 1, ry2)
-                if patch is None:
-                    continue
-                centre_x = (patch[0] + patch[2]) // 2
-                centre_y = (patch[1] + patch[3]) // 2
-                encoder = odb.dbWireEncoder()
-                encoder.append(net.getWire())
-                encoder.newPath(layer, "ROUTED")
-                encoder.addPoint(centre_x, centre_y)
-                encoder.addRect(patch[0] - centre_x, patch[1] - centre_y,
-                                patch[2] - centre_x, patch[3] - centre_y)
-                encoder.end()
-                log.write("%s %s %d %d %d %d\n" % (layer_name, net.getName(), *patch))
-                patched += 1
-                done = True
-                break
-            if done:
-                break
-        if not done:
+                    if 0 <= x1 - rx2 <= REACH:
+                        patch = (rx2 - 1, ry1, x2 + (x1 - rx2) + extension, ry2)
+                    elif 0 <= rx1 - x2 <= REACH:
+                        patch = (x1 - (rx1 - x2) - extension, ry1, rx1 + 1, ry2)
+                if patch is not None and (net, patch) not in candidates:
+                    candidates.append((net, patch))
+        if not candidates:
             unpatched += 1
-            log.write("%s %s %s no end found at %d %d %d %d\n" % (layer_name, nets[0], nets[1], x1, y1, x2, y2))
+            log.write("%s -1 %s %s no end found\n" % (key, nets[0], nets[1]))
+            continue
+        choice = choices.get(key, 0)
+        if choice < 0 or choice >= len(candidates):
+            skipped += 1
+            log.write("%s -1 %s %s left: %d candidates tried\n" % (key, nets[0], nets[1], len(candidates)))
+            continue
+        net, patch = candidates[choice]
+        centre_x = (patch[0] + patch[2]) // 2
+        centre_y = (patch[1] + patch[3]) // 2
+        encoder = odb.dbWireEncoder()
+        encoder.append(net.getWire())
+        encoder.newPath(layer, "ROUTED")
+        encoder.addPoint(centre_x, centre_y)
+        encoder.addRect(patch[0] - centre_x, patch[1] - centre_y,
+                        patch[2] - centre_x, patch[3] - centre_y)
+        encoder.end()
+        log.write("%s %d %s %d %d %d %d\n" % (key, choice, net.getName(), *patch))
+        patched += 1
 
-print("corner_patch.py: %d corner spacing errors between two nets on %s, %d patched, %d without an end to extend"
-      % (len(errors), ",".join(layers), patched, unpatched))
+print("corner_patch.py: %d corner spacing errors between two nets on %s, %d patched, %d without an end to extend, "
+      "%d left after their candidates" % (len(errors), ",".join(layers), patched, unpatched, skipped))
 odb.write_db(db, output)

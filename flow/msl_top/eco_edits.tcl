@@ -33,6 +33,25 @@
 #    (port skew limit 42.7 ps); with BUFx12f on the same parasitics they
 #    arrived 18 and 21 ps earlier at TT, 29 and 34 ps at SS.
 #
+# 4. Long data nets. Nets with a pin over ECO_TOP_SLEW at SS on the
+#    extraction are buffered by the resizer's own repair (repair_design),
+#    with every other net held (dont touch), with wire at M2's resistance
+#    and capacitance and a longest wire of ECO_TOP_BUFFER_LENGTH um; cells
+#    with M2 shapes of their own that it sized are put back, as in 1b. On run 14's routed top, control bits from u_cfg_regs to
+#    the eight partitions (ctl_spacing, ctl_group, oh_tx_mgmt, over 300 um
+#    each from one driver) reached the partition pins with up to 1.3 ns of
+#    slew at SS, ctl_spacing_q[7] with 603 ps of wire delay, and the
+#    sign-off's 59 pins over the slew limit were on such nets; the
+#    placement's repair had estimated them at the mean layer's resistance,
+#    and the router laid them on M2 and M3.
+#
+# 5. Row gates far from their flops. A cfg row gate whose flops the
+#    placement spread (u_cfg_regs.g_map[0].g_row[20]: one flop 117 um from
+#    the gate; g_map[2].g_row[45]: all five 80 um from it) drove them over
+#    long wires on M2 and M3, 256 and 99 ps of clock-pin slew at TT
+#    (run 14 sign-off, limit 60 ps). The far flops move behind a chain of
+#    buffers from the gate to their centre (see below).
+#
 # Two more edits were tried in run 14 and are not made (review R57). The
 # drivers of data nets over the slew limit, made stronger, had their nets
 # routed again by the held route, and a 317 um net to the eight partitions
@@ -339,3 +358,154 @@ dict for {name slew} $slow_nets {
   incr resized
 }
 utl::info FLW 962 "$resized port-leaf drivers made stronger."
+
+# ----------------------------------------------------------------------------
+# 4. Long data nets
+# ----------------------------------------------------------------------------
+set long_nets {}
+dict for {name slew} $slow_nets {
+  if {$slew <= $::env(ECO_TOP_SLEW)} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND} || [string match clock_* $name]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set master_name [[[$driver getInst] getMaster] getName]
+  if {[string match ICG* $master_name] || [[[$driver getInst] getMaster] isBlock]} continue
+  lappend long_nets $net
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+foreach net $long_nets {
+  $net setDoNotTouch 0
+}
+# The resizer also sizes the drivers and loads of the nets it repairs; a
+# cell with M2 shapes of its own (flops, clock gates) keeps its master, as
+# in 1b. A load held as dont touch would refuse the buffers ahead of it.
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [$inst getMaster]
+}
+set count_before [llength [$block getInsts]]
+set_wire_rc -signal -layer M2
+estimate_parasitics -placement
+repair_design -max_wire_length $::env(ECO_TOP_BUFFER_LENGTH) -slew_margin 20 -cap_margin 10
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+source $::env(SET_RC_TCL)
+set kept 0
+set sized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name]} continue
+  set old [dict get $masters_before $name]
+  if {$old eq [$inst getMaster]} continue
+  if {[m2_shapes $old] || [m2_shapes [$inst getMaster]]} {
+    $inst swapMaster $old
+    incr kept
+  } else {
+    incr sized
+  }
+}
+# The nets on the new buffers lose their wires in the repair's routing step.
+set added [expr {[llength [$block getInsts]] - $count_before}]
+utl::info FLW 963 "[llength $long_nets] long data nets over $::env(ECO_TOP_SLEW) ps of slew: $added buffers added, $sized cells sized, $kept cells with M2 shapes kept at their size."
+
+# ----------------------------------------------------------------------------
+# 5. Row gates far from their flops
+# ----------------------------------------------------------------------------
+# The ECO's slew measurement at TT (eco_*.clock, clock pins over
+# ECO_CLOCK_SLEW) names flops of cfg row gates, whose clock gate drives
+# them over a long wire: the common repair clones only buffer leaves. The
+# flops of such a gate that lie over ECO_TOP_GATE_REACH um from it move
+# behind a chain of buffers (ECO_TOP_GATE_BUFFER) from the gate to their
+# centre, ECO_TOP_GATE_STEP um apart or less, so that no clock wire of the
+# gate's runs longer: one buffer beside the far flops alone (run 14's
+# fourth ECO) left 380 ps of slew on the long wire to it. The gate's net
+# loses its non-default rule, which it had from the tree stage, so that
+# the held route lays it with the layer's own rules: in that ECO the held
+# route shorted one such net to a VSS strap on M5 in every round.
+set gate_buffer [$db findMaster $::env(ECO_TOP_GATE_BUFFER)]
+if {$gate_buffer eq "NULL"} {
+  utl::error FLW 964 "$::env(ECO_TOP_GATE_BUFFER) is not in the loaded libraries."
+}
+set reach [expr {round($::env(ECO_TOP_GATE_REACH) * [$block getDbUnitsPerMicron])}]
+set gate_nets [dict create]
+foreach path [glob -nocomplain $results/eco_*.clock] {
+  set file [open $path]
+  foreach line [split [read $file] \n] {
+    if {$line eq ""} continue
+    if {![regexp {^(\S+)/(\S+) (-?[0-9.]+)$} $line -> inst_name pin_name slew]} {
+      utl::error FLW 965 "Unparsed line in $path: $line"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+      utl::error FLW 966 "Clock sink $inst_name/$pin_name is not in the database."
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} continue
+    dict set gate_nets [$net getName] 1
+  }
+  close $file
+}
+set gate_step [expr {round($::env(ECO_TOP_GATE_STEP) * [$block getDbUnitsPerMicron])}]
+set gate_count 0
+set gate_buffers 0
+set moved_count 0
+foreach name [lsort [dict keys $gate_nets]] {
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  lassign [$driver getAvgXY] ok gate_x gate_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] ok x y
+    if {abs($x - $gate_x) + abs($y - $gate_y) > $reach} {
+      lappend far $iterm
+    }
+  }
+  if {[llength $far] == 0} continue
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $far {
+    lassign [$iterm getAvgXY] ok x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set centre_x [expr {$sum_x / [llength $far]}]
+  set centre_y [expr {$sum_y / [llength $far]}]
+  # Buffers from the gate to the far flops' centre, ECO_TOP_GATE_STEP um
+  # apart or less, the last at the centre
+  set span [expr {abs($centre_x - $gate_x) + abs($centre_y - $gate_y)}]
+  set stages [expr {max(1, int(ceil(double($span) / $gate_step)))}]
+  set input_net $net
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set buffer [odb::dbInst_create $block $gate_buffer eco_gate_$gate_buffers]
+    $buffer setLocation [expr {$gate_x + ($centre_x - $gate_x) * $stage / $stages}] \
+      [expr {$gate_y + ($centre_y - $gate_y) * $stage / $stages}]
+    $buffer setPlacementStatus PLACED
+    set output_net [odb::dbNet_create $block eco_gate_${gate_buffers}_out]
+    $output_net setSigType CLOCK
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $output_net
+    set input_net $output_net
+    incr gate_buffers
+  }
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  $net setNonDefaultRule NULL
+  touch $net
+  utl::info FLW 967 [format "Row gate net %s: %d flops over %s um from the gate, %.1f um away, behind %d buffers." \
+                       $name [llength $far] $::env(ECO_TOP_GATE_REACH) [expr {$span / double([$block getDbUnitsPerMicron])}] $stages]
+  incr gate_count
+  incr moved_count [llength $far]
+}
+utl::info FLW 968 "$gate_count row gates: $moved_count far flops behind $gate_buffers buffers."

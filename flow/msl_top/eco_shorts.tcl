@@ -16,8 +16,9 @@
 # the corner spacing errors; routing both nets of each of those again left
 # every one in place (review R51), so this step no longer tries.
 #
-# Reads and writes $RESULTS_DIR/5_route.odb; the checks' reports are
-# $REPORTS_DIR/5_6_shorts_ROUND.rpt.
+# Reads and writes $RESULTS_DIR/5_route.odb, or the database that
+# ECO_SHORTS_DB names there (the final stage's hold stages); the checks'
+# reports are $REPORTS_DIR/5_6_shorts_ROUND.rpt.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source flow/common/eco_route.tcl
@@ -25,6 +26,10 @@ source flow/common/eco_route.tcl
 set results $::env(RESULTS_DIR)
 set input   $results/5_route.odb
 set output  $results/5_route.odb
+if {[info exists ::env(ECO_SHORTS_DB)]} {
+  set input  $results/$::env(ECO_SHORTS_DB)
+  set output $results/$::env(ECO_SHORTS_DB)
+}
 if {[info exists ::env(ECO_SPACING_OUTPUT)]} {
   set output $::env(ECO_SPACING_OUTPUT)
 }

@@ -21,15 +21,30 @@
 # 10 ps late loses its last stages the same way, and then the stage next to
 # its loads takes the master, among seven buffers, that lands it closest.
 #
-# Two sessions (ECO_BEFORE_STEP). In the first (measure), the timer reads
+# In shift mode scan_clk reaches both clock muxes directly, so the cfg
+# registers lose the divider's delay against the core registers: on run 14's
+# route the cfg register mean stood 57.1 ps ahead of the core mean at SS in
+# shift (30.8 ps at FF), against 35.7 ps after it in func, and the cfg to
+# core paths missed hold at FF in shift alone (u_cfg_regs.events_clear into
+# u_status.irq_request, -25.6 ps). A trim that lands cfg earlier in func
+# widens that gap. The cfg mux's scan clock input (B1) therefore gets delay
+# stages (cfg_scan_delay_<k>) for the difference between the modes, so that
+# cfg stands against core in shift as it does in func. The trees after the
+# two muxes are the same in both modes, so the difference is read at the
+# mux outputs: (cfg mux - core mux) in func less the same in shift.
+#
+# Three sessions (ECO_BEFORE_STEP). In the first (measure), the timer reads
 # each edit on the extraction, the new and changed nets unannotated, and
-# the edits are written in their order to eco_trim.edits; the session
-# writes no database. In the second (edit), which is not extracted, the
-# edits are made again on the routed database, the changed cells are
-# legalized with every other cell locked, and their nets are routed again
-# with every other wire held. Routed in the session that it had extracted,
-# the trim of run 13 left a database with over 10,000 shorts in the
-# router's rule check (review R56).
+# the edits are written in their order to eco_trim.edits, with the mux
+# outputs' func arrivals in eco_trim.func; the session writes no database.
+# In the second (shift), on the same extraction with the shift constraints,
+# the scan-input stages are chosen and written to eco_trim_shift.edits. In
+# the third (edit), which is not extracted, the edits of both are made
+# again on the routed database, the changed cells are legalized with every
+# other cell locked, and their nets are routed again with every other wire
+# held. Routed in the session that it had extracted, the trim of run 13
+# left a database with over 10,000 shorts in the router's rule check
+# (review R56).
 #
 # Reads $RESULTS_DIR/5_4_untrimmed.odb when that exists, else
 # 5_4_routed.odb, which it keeps as 5_4_untrimmed.odb; the edit step writes
@@ -44,20 +59,55 @@ if {$::env(CORNERS) ne "slow"} {
   utl::error FLW 870 "The trim measures at the slow corner alone: CORNERS is $::env(CORNERS)."
 }
 set step $::env(ECO_BEFORE_STEP)
-if {$step ni {measure edit}} {
-  utl::error FLW 864 "ECO_BEFORE_STEP is measure or edit, not $step."
+if {$step ni {measure shift edit}} {
+  utl::error FLW 864 "ECO_BEFORE_STEP is measure, shift or edit, not $step."
 }
 
 # ----------------------------------------------------------------------------
 # Routed top and its extraction
 # ----------------------------------------------------------------------------
 set ::clock_tree_built 1
-file copy -force flow/msl_top/constraints/func.sdc $results/eco_trim.sdc
 set input 5_4_routed.odb
 if {[file exists $results/5_4_untrimmed.odb]} {
   set input 5_4_untrimmed.odb
 }
-load_design $input eco_trim.sdc
+if {$step eq "shift"} {
+  # OpenROAD's timer passes no edge through a clock gate whose test enable
+  # is held at 1 (flow/common/eco.tcl): the shift constraints are read
+  # without the scan_en case analysis.
+  set file [open flow/msl_top/constraints/shift.sdc]
+  set lines [split [read $file] \n]
+  close $file
+  set kept [lsearch -all -inline -not -regexp $lines {^\s*set_case_analysis [01] \[get_ports scan_en\]}]
+  if {[llength $kept] != [llength $lines] - 1} {
+    utl::error FLW 857 "Expected one scan_en case analysis in flow/msl_top/constraints/shift.sdc."
+  }
+  # The forwarded clock cfg_clk_out has the cfg mux's output as its source:
+  # with it defined, the timer crashed (signal 11 in its generated clock
+  # search) once a stage went in ahead of the mux. Nothing here reads it.
+  set without {}
+  set skipping 0
+  foreach line $kept {
+    if {[regexp {^\s*create_generated_clock -name cfg_clk_out} $line]} {
+      set skipping 1
+    }
+    if {!$skipping} {
+      lappend without $line
+    } elseif {![regexp {\\\s*$} $line]} {
+      set skipping 0
+    }
+  }
+  if {[llength $without] != [llength $kept] - 2} {
+    utl::error FLW 847 "Expected the two lines of cfg_clk_out's generated clock in flow/msl_top/constraints/shift.sdc."
+  }
+  set file [open $results/eco_trim_shift.sdc w]
+  puts $file [join $without \n]
+  close $file
+  load_design $input eco_trim_shift.sdc
+} else {
+  file copy -force flow/msl_top/constraints/func.sdc $results/eco_trim.sdc
+  load_design $input eco_trim.sdc
+}
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -90,6 +140,12 @@ proc extract_slow {spef} {
 }
 if {$step eq "measure"} {
   extract_slow $results/eco_trim.spef
+} elseif {$step eq "shift"} {
+  # The same database as the measure session's, so its extraction
+  if {![file exists $results/eco_trim.spef] || ![file exists $results/eco_trim.func]} {
+    utl::error FLW 856 "The trim's shift session needs the measure session's eco_trim.spef and eco_trim.func."
+  }
+  read_spef -corner slow $results/eco_trim.spef
 }
 
 proc pin_name {iterm} {
@@ -103,6 +159,127 @@ proc clock_time {iterm clock} {
     utl::error FLW 871 "[pin_name $iterm] has no $clock arrival at the slow corner: $times"
   }
   return [sta::time_sta_ui [dict get $times $clock slow]]
+}
+
+# Clock muxes: the arrival of a clock at a mux output at the slow corner
+set cfg_mux  u_clock_reset.u_cfg_clock_mux.u_mux
+set core_mux u_clock_reset.u_core_clock_mux.u_mux
+proc mux_time {mux clock} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins $mux/Y] vertices] 0]
+  set times [::clock_arrival::at_vertex $vertex rise]
+  if {![dict exists $times $clock slow]} {
+    utl::error FLW 855 "$mux/Y has no $clock arrival at the slow corner: $times"
+  }
+  return [sta::time_sta_ui [dict get $times $clock slow]]
+}
+
+# Stages between the scan clock's net and the cfg mux's scan input B1,
+# beside the mux, named cfg_scan_delay_<k> from the mux outwards
+proc add_scan_stage {master_name} {
+  set block [ord::get_db_block]
+  set mux [$block findInst $::cfg_mux]
+  set pin [$mux findITerm B1]
+  set net [$pin getNet]
+  set index 0
+  while {[$block findInst cfg_scan_delay_$index] ne "NULL"} {
+    incr index
+  }
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] cfg_scan_delay_$index]
+  lassign [$mux getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set new_net [odb::dbNet_create $block cfg_scan_delay_${index}_out]
+  $new_net setSigType CLOCK
+  # The new stage goes next to the mux: it takes over the mux pin, and the
+  # stages before it feed it.
+  $pin disconnect
+  $pin connect $new_net
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $new_net
+  return [list [$net getName] [$new_net getName]]
+}
+
+if {$step eq "shift"} {
+  set file [open $results/eco_trim.func]
+  set func_gap [string trim [read $file]]
+  close $file
+  if {![string is double -strict $func_gap]} {
+    utl::error FLW 854 "eco_trim.func holds no number: $func_gap"
+  }
+  proc pin_time {name} {
+    sta::worst_slack_cmd max
+    set vertex [lindex [[get_pins $name] vertices] 0]
+    set times [::clock_arrival::at_vertex $vertex rise]
+    if {![dict exists $times scan_clk slow]} {
+      utl::error FLW 846 "$name has no scan_clk arrival at the slow corner: $times"
+    }
+    return [sta::time_sta_ui [dict get $times scan_clk slow]]
+  }
+  # The stages' delay: the mux output less the first stage's input, against
+  # the mux output less its scan input before. The net from the scan clock's
+  # input buffer loses its annotation once a stage goes on it (about 40 ps
+  # of wire to the mux on run 13's route), and reaches the first stage
+  # beside the mux as it reached the mux.
+  set before_delay [expr {[pin_time $cfg_mux/Y] - [pin_time $cfg_mux/B1]}]
+  proc added {} {
+    return [expr {[pin_time $::cfg_mux/Y] - [pin_time cfg_scan_delay_0/A] - $::before_delay}]
+  }
+  set before_gap [expr {[mux_time $cfg_mux scan_clk] - [mux_time $core_mux scan_clk]}]
+  set goal [expr {$func_gap - $before_gap}]
+  utl::info FLW 853 [format "cfg mux less core mux at SS: %.1f ps in func, %.1f ps in shift; %.1f ps to add at the cfg mux's scan input." \
+                       $func_gap $before_gap $goal]
+  # Whole stages of the chain master while they bring the gap closer, then
+  # the stage next to the mux takes the master that lands it closest.
+  set master_name $::env(ECO_SHIFT_STAGE)
+  set stages {}
+  set now 0.0
+  while {$goal - $now > 0} {
+    add_scan_stage $master_name
+    set next [added]
+    if {abs($goal - $next) >= abs($goal - $now)} {
+      # One stage too many: take it out again
+      set inst [$block findInst cfg_scan_delay_[llength $stages]]
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm Y] getNet]
+      set pin [[$block findInst $cfg_mux] findITerm B1]
+      $pin disconnect
+      $pin connect $input
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      break
+    }
+    set now $next
+    lappend stages $master_name
+    if {[llength $stages] > 20} {
+      utl::error FLW 852 "The cfg mux's scan input took over 20 stages without reaching $goal ps."
+    }
+  }
+  if {[llength $stages]} {
+    set masters {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_SL
+                 BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
+    set last [$block findInst cfg_scan_delay_[expr {[llength $stages] - 1}]]
+    set best ""
+    foreach candidate $masters {
+      $last swapMaster [[ord::get_db] findMaster $candidate]
+      set miss [expr {abs($goal - [added])}]
+      if {$best eq "" || $miss < [lindex $best 0]} {
+        set best [list $miss $candidate]
+      }
+    }
+    $last swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+    lset stages end [lindex $best 1]
+    set now [added]
+  }
+  utl::info FLW 851 [format "%d stages at the cfg mux's scan input (%s): %.1f ps added for %.1f ps, on the extraction with the new nets unannotated." \
+                       [llength $stages] [join $stages " "] $now $goal]
+  set file [open $results/eco_trim_shift.edits w]
+  foreach master_name $stages {
+    puts $file [list scan $master_name]
+  }
+  puts $file "end [llength $stages]"
+  close $file
+  exit
 }
 
 # ----------------------------------------------------------------------------
@@ -182,6 +359,11 @@ proc report_jobs {jobs title} {
 }
 if {$step eq "measure"} {
   set worst_before [report_jobs $jobs "Before the trim"]
+  # The gap between the mux outputs in func, for the shift session; the
+  # trim's stages sit after the mux and leave it as it is.
+  set file [open $results/eco_trim.func w]
+  puts $file [format "%.3f" [expr {[mux_time $cfg_mux cfg_clk] - [mux_time $core_mux core_clk]}]]
+  close $file
 }
 
 # ----------------------------------------------------------------------------
@@ -265,6 +447,23 @@ if {$step eq "edit"} {
     }
   }
   utl::info FLW 859 "[llength $lines] lines of trim edits made again."
+  # The shift session's stages at the cfg mux's scan input, from the mux
+  # outwards
+  set file [open $results/eco_trim_shift.edits]
+  set lines [split [string trimright [read $file] \n] \n]
+  close $file
+  if {[lindex $lines end] ne "end [expr {[llength $lines] - 1}]"} {
+    utl::error FLW 850 "eco_trim_shift.edits ends without its count of edits."
+  }
+  set scan_stages 0
+  foreach edit [lrange $lines 0 end-1] {
+    if {[lindex $edit 0] ne "scan" || [[ord::get_db] findMaster [lindex $edit 1]] eq "NULL"} {
+      utl::error FLW 849 "Unparsed shift edit: $edit"
+    }
+    lappend touched {*}[add_scan_stage [lindex $edit 1]]
+    incr scan_stages
+  }
+  utl::info FLW 848 "$scan_stages stages made again at the cfg mux's scan input."
 } else {
 set masters {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_R
              BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_L}

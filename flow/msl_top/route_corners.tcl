@@ -17,6 +17,9 @@
 # end-of-line keep-out and 3 end-of-line spacing errors between two nets,
 # rule types that sign-off's routing check does not report.
 #
+# With CORNER_SOURCE it patches that database of the final stage's earlier
+# steps instead of the ECO's (the hold stages of eco_again.tcl).
+#
 # It writes 5_route.odb from the round with the fewest corner spacing
 # errors between two nets among those that add no short and no metal
 # spacing error between two nets to the ECO's database, and logs the
@@ -83,7 +86,48 @@ puts $file {read_db $::env(CORNER_INPUT)
 drt::check_drc -output_file $::env(CORNER_REPORT)}
 close $file
 
+# The ECO's database, or the database of a step of the final stage before
+# this one (CORNER_SOURCE, a file name in the results folder)
 set database $results/5_route_eco.odb
+if {[info exists ::env(CORNER_SOURCE)] && $::env(CORNER_SOURCE) ne ""} {
+  set database $results/$::env(CORNER_SOURCE)
+  if {![file exists $database]} {
+    utl::error FLW 935 "No $database to patch."
+  }
+}
+# Errors between two nets in a report, by their type and box
+proc two_net_errors {report} {
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set found {}
+  set type ""
+  set two 0
+  foreach line [split $text \n] {
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      set two 0
+      continue
+    }
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      set two [expr {[llength [lsearch -all -glob $sources net:*]] >= 2}]
+      continue
+    }
+    if {$two
+        && [regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
+      lappend found [list $type $layer $x1 $y1 $x2 $y2]
+    }
+  }
+  return $found
+}
+
+# Each round patches the ECO's database afresh, from the first check's
+# corner errors. An error whose patch sits within 60 nm of an error that
+# the first check did not have (of any type: in run 15 four of the six
+# corner errors that sign-off found were made by patches) moves to its
+# next candidate end in the round after (CORNER_CHOICES), or is left.
+set source $database
+set base_report $reports/6_0_corners_0.rpt
+set choices [dict create]
 set best ""
 for {set round 0} {$round <= $rounds} {incr round} {
   set report $reports/6_0_corners_$round.rpt
@@ -97,14 +141,56 @@ for {set round 0} {$round <= $rounds} {incr round} {
                        [dict get $counts Other]]
   if {$round == 0} {
     set base $counts
+    set base_errors [two_net_errors $report]
   }
+  set score [expr {[dict get $counts Corner] + [dict get $counts Other]}]
   if {[dict get $counts Short] <= [dict get $base Short] && [dict get $counts Spacing] <= [dict get $base Spacing]
-      && ($best eq "" || [dict get $counts Corner] < [lindex $best 1])} {
-    set best [list $database [dict get $counts Corner] $round]
+      && ($best eq "" || $score < [lindex $best 1])} {
+    set best [list $database $score $round [dict get $counts Corner] [dict get $counts Other]]
   }
   if {[dict get $counts Corner] == 0 || $round == $rounds} break
+  if {$round > 0} {
+    # Patches of this round next to new errors of other types
+    set new_errors {}
+    foreach error [two_net_errors $report] {
+      if {$error ni $base_errors} {
+        lappend new_errors $error
+      }
+    }
+    set file [open $database.patches]
+    set moved 0
+    foreach line [split [string trimright [read $file] \n] \n] {
+      lassign $line layer ex1 ey1 ex2 ey2 choice net px1 py1 px2 py2
+      if {$choice < 0} continue
+      set key [list $layer $ex1 $ey1 $ex2 $ey2]
+      foreach error $new_errors {
+        lassign $error type error_layer x1 y1 x2 y2
+        if {$error_layer ne $layer} continue
+        # Boxes in um against the patch in database units, 60 nm apart or less
+        set x1 [expr {round($x1 * 1000)}]
+        set y1 [expr {round($y1 * 1000)}]
+        set x2 [expr {round($x2 * 1000)}]
+        set y2 [expr {round($y2 * 1000)}]
+        if {$x1 <= $px2 + 60 && $x2 >= $px1 - 60 && $y1 <= $py2 + 60 && $y2 >= $py1 - 60} {
+          dict set choices $key [expr {$choice + 1}]
+          incr moved
+          break
+        }
+      }
+    }
+    close $file
+    utl::info FLW 936 "Corner round $round: [llength $new_errors] errors between two nets that the first check did not have, $moved patches move to their next candidate."
+  }
+  set choice_file $results/5_route_corners_[expr {$round + 1}].choices
+  set file [open $choice_file w]
+  dict for {key choice} $choices {
+    puts $file "$key $choice"
+  }
+  close $file
   set next $results/5_route_corners_[expr {$round + 1}].odb
-  set ::env(CORNER_INPUT) $database
+  set ::env(CORNER_INPUT) $source
+  set ::env(CORNER_REPORT) $base_report
+  set ::env(CORNER_CHOICES) $choice_file
   set ::env(CORNER_OUTPUT) $next
   run_logged $reports/6_0_corners_patch_$round.log $exe -python -exit flow/msl_top/corner_patch.py
   if {![file exists $next]} {
@@ -112,6 +198,6 @@ for {set round 0} {$round <= $rounds} {incr round} {
   }
   set database $next
 }
-lassign $best database corners round
+lassign $best database score round corners others
 file copy -force $database $results/5_route.odb
-utl::info FLW 934 "5_route.odb from corner round $round: $corners corner spacing errors between two nets (the ECO's database: [dict get $base Corner])."
+utl::info FLW 934 "5_route.odb from corner round $round: $corners corner spacing and $others other errors between two nets (the ECO's database: [dict get $base Corner] and [dict get $base Other])."
