@@ -16,8 +16,9 @@
 #     many as that start's setup slack at SS allows;
 #   - else as many as the endpoint allows, and the endpoint is listed.
 #
-# It also buffers data nets over the slew limit beside their driver and
-# delays port-register leaves whose registers stand too early (below).
+# It also buffers data nets over the slew limit beside their driver,
+# delays port-register leaves whose registers stand too early, and gives
+# the partitions' reset branch an inverter of its own (below).
 # The new cells are legalized with every other cell locked, the nets on
 # them lose their wires and are routed again with every other wire held
 # (flow/common/eco_route.tcl), as in the ECO, and the database is written
@@ -384,6 +385,76 @@ dict for {name entry} $leaves {
   }
 }
 utl::info FLW 849 "$port_count stages at port-register leaves."
+
+# ----------------------------------------------------------------------------
+# Partition reset branch
+# ----------------------------------------------------------------------------
+# core_rst_n leaves u_clock_reset through an OR3 and an inverter that
+# drive the core registers' synchronous resets over the whole die and the
+# partitions' core_rst_n pins. On run 15's route the OR3 sat south by the
+# partitions' band and the inverter 73 um north of it, where the top's
+# branch leaves, so the partitions' branch ran north and back south
+# (110 ps from the OR3's output to the partitions' branch buffer at SS),
+# and the partitions' core_rst_n missed setup at SS by up to 46.5 ps. For
+# the partition pins below AGAIN_SETUP_MARGIN of setup, the buffers after
+# the inverter's branch buffer move onto a copy of the inverter beside the
+# inverter's driver; the top's branch keeps the inverter as it is.
+set reset_moved 0
+set reset_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [regexp {^u_section[0-7]$} [$inst getName]]} {
+    set iterm [$inst findITerm core_rst_n]
+    set name "[$inst getName]/core_rst_n"
+    if {[dict exists $endpoint_setup $name] && [dict get $endpoint_setup $name] < $::env(AGAIN_SETUP_MARGIN)} {
+      lappend reset_pins $iterm
+    }
+  }
+}
+set inverter ""
+set moves [dict create]
+foreach iterm $reset_pins {
+  # Upstream through buffers to the first cell that is not one
+  set chain {}
+  set net [$iterm getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    if {![string match BUF* [[$cell getMaster] getName]]} break
+    set chain [linsert $chain 0 $cell]
+    set net [[$cell findITerm A] getNet]
+  }
+  if {$driver eq "NULL" || ![string match INV* [[$cell getMaster] getName]] || [llength $chain] < 2} {
+    utl::warn FLW 870 "[[$iterm getInst] getName]/core_rst_n: no inverter and two buffers upstream; left."
+    continue
+  }
+  if {$inverter ne "" && $cell ne $inverter} {
+    utl::warn FLW 871 "[[$iterm getInst] getName]/core_rst_n: another inverter upstream; left."
+    continue
+  }
+  set inverter $cell
+  # The second buffer after the inverter moves; the first stays on it.
+  dict set moves [[lindex $chain 1] getName] [lindex $chain 1]
+}
+if {$inverter ne "" && [dict size $moves]} {
+  set source_net [[$inverter findITerm A] getNet]
+  set source [[$source_net getFirstOutput] getInst]
+  lassign [$source getLocation] x y
+  set copy [odb::dbInst_create $block [$inverter getMaster] again_reset_0]
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  set copy_net [odb::dbNet_create $block again_reset_0_out]
+  [$copy findITerm A] connect $source_net
+  [$copy findITerm Y] connect $copy_net
+  dict for {name buffer} $moves {
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $copy_net
+    incr reset_moved
+    utl::info FLW 872 "Reset branch buffer $name moves from [$inverter getName] to again_reset_0 beside [$source getName]."
+  }
+}
+utl::info FLW 873 "[llength $reset_pins] partition reset pins below $::env(AGAIN_SETUP_MARGIN) ps of setup, $reset_moved branch buffers moved."
 
 # ----------------------------------------------------------------------------
 # Route
