@@ -16,7 +16,8 @@
 #     many as that start's setup slack at SS allows;
 #   - else as many as the endpoint allows, and the endpoint is listed.
 #
-# It also buffers data nets over the slew limit beside their driver,
+# It also routes again the nets that the ECO's last route left with
+# markers, buffers data nets over the slew limit beside their driver,
 # delays port-register leaves whose registers stand too early, and gives
 # the partitions' reset branch an inverter of its own (below).
 # The new cells are legalized with every other cell locked, the nets on
@@ -179,6 +180,7 @@ proc m2_shapes {master} {
   return 0
 }
 set sized {}
+set moved {}
 foreach {name master_name} $resizes {
   set inst [$block findInst $name]
   set new_master [$db findMaster $master_name]
@@ -457,14 +459,99 @@ if {$inverter ne "" && [dict size $moves]} {
 utl::info FLW 873 "[llength $reset_pins] partition reset pins below $::env(AGAIN_SETUP_MARGIN) ps of setup, $reset_moved branch buffers moved."
 
 # ----------------------------------------------------------------------------
+# The ECO's markers
+# ----------------------------------------------------------------------------
+# The nets that the ECO's last route left with markers
+# (5_route_eco_drc.rpt) lose their wires and are routed again here. A cell
+# of such a net within AGAIN_MACRO_CLEAR um of a macro that the marker
+# names moves that far from it first: in run 16 the ECO's held route left
+# a short between the clock net of a row gate's buffer chain and an SRAM,
+# whose buffer stood in the row just under the SRAM's edge.
+set marker_report $results/5_route_eco_drc.rpt
+if {![file exists $marker_report]} {
+  utl::error FLW 874 "No $marker_report: the ECO's markers were not kept."
+}
+set file [open $marker_report]
+set text [read $file]
+close $file
+set clear [expr {round($::env(AGAIN_MACRO_CLEAR) * [$block getDbUnitsPerMicron])}]
+set marker_nets [dict create]
+set moved_cells 0
+foreach chunk [lrange [split [string map {"violation type: " "\x01"} $text] "\x01"] 1 end] {
+  if {![regexp {srcs:([^\n]*)} $chunk -> sources]} {
+    utl::error FLW 875 "Unparsed marker in $marker_report: [string range $chunk 0 200]"
+  }
+  set nets {}
+  set macros {}
+  foreach source $sources {
+    if {[regexp {^net:(.+)$} $source -> name]} {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+      }
+      if {$net eq "NULL"} {
+        utl::error FLW 876 "Marker net $name is not in the database."
+      }
+      if {[$net getSigType] in {POWER GROUND}} continue
+      lappend nets $net
+    } elseif {[regexp {^inst:(.+)$} $source -> name]} {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+      }
+      if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+        lappend macros $inst
+      }
+    }
+  }
+  foreach net $nets {
+    dict set marker_nets [$net getName] $net
+    foreach macro $macros {
+      set box [$macro getBBox]
+      foreach iterm [$net getITerms] {
+        set cell [$iterm getInst]
+        if {[[$cell getMaster] isBlock] || [$cell getPlacementStatus] ni {PLACED}} continue
+        set cell_box [$cell getBBox]
+        lassign [$cell getLocation] x y
+        if {[$cell_box yMax] <= [$box yMin] && [$box yMin] - [$cell_box yMax] < $clear
+            && [$cell_box xMax] > [$box xMin] - $clear && [$cell_box xMin] < [$box xMax] + $clear} {
+          set y [expr {[$box yMin] - $clear - [$cell_box getDY]}]
+        } elseif {[$cell_box yMin] >= [$box yMax] && [$cell_box yMin] - [$box yMax] < $clear
+                  && [$cell_box xMax] > [$box xMin] - $clear && [$cell_box xMin] < [$box xMax] + $clear} {
+          set y [expr {[$box yMax] + $clear}]
+        } elseif {[$cell_box xMax] <= [$box xMin] && [$box xMin] - [$cell_box xMax] < $clear
+                  && [$cell_box yMax] > [$box yMin] - $clear && [$cell_box yMin] < [$box yMax] + $clear} {
+          set x [expr {[$box xMin] - $clear - [$cell_box getDX]}]
+        } elseif {[$cell_box xMin] >= [$box xMax] && [$cell_box xMin] - [$box xMax] < $clear
+                  && [$cell_box yMax] > [$box yMin] - $clear && [$cell_box yMin] < [$box yMax] + $clear} {
+          set x [expr {[$box xMax] + $clear}]
+        } else {
+          continue
+        }
+        $cell setLocation $x $y
+        lappend moved $cell
+        incr moved_cells
+        utl::info FLW 877 "[$cell getName] on marker net [$net getName] moves $::env(AGAIN_MACRO_CLEAR) um clear of [$macro getName]."
+        foreach other [$cell getITerms] {
+          if {[$other getNet] ne "NULL" && [[$other getNet] getSigType] ni {POWER GROUND}} {
+            dict set marker_nets [[$other getNet] getName] [$other getNet]
+          }
+        }
+      }
+    }
+  }
+}
+utl::info FLW 878 "[dict size $marker_nets] nets of the ECO's markers routed again, $moved_cells cells moved clear of a macro."
+
+# ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------
-set new_cells $sized
+set new_cells [concat $sized $moved]
 set locked {}
 foreach inst [$block getInsts] {
   if {![dict exists $insts_before [$inst getName]]} {
     lappend new_cells $inst
-  } elseif {$inst ni $sized && [$inst getPlacementStatus] eq "PLACED"} {
+  } elseif {$inst ni $new_cells && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -485,7 +572,13 @@ foreach inst $new_cells {
     }
   }
 }
-utl::info FLW 839 "[llength $new_cells] new cells, wires of $rerouted nets destroyed for routing."
+dict for {name net} $marker_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+utl::info FLW 839 "[llength $new_cells] new, resized or moved cells, wires of $rerouted nets destroyed for routing."
 global_route -end_incremental
 
 set route_args {}
@@ -497,7 +590,7 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-if {[llength $new_cells]} {
+if {$rerouted > 0} {
   route_held $block [unrouted_nets $block] $results/again_held $route_args
   source flow/common/route_markers.tcl
 }
