@@ -765,3 +765,152 @@ or the reason for none, and the test or run that covers it.
        end-of-line errors: the patch is to look ahead of the end it
        extends and take the other end where that one is blocked.
      - run 14 (final stage log, sign-off routing and drc)
+   * - R59
+     - In shift mode ``scan_clk`` reaches the cfg clock mux directly,
+       without the divider's delay, so the cfg registers stand 92.7 ps
+       earlier against the core registers at SS than in func (run 13's
+       route: the cfg mux output 88.1 ps after the core mux output in
+       func, 4.6 ps before it in shift). The cfg to core paths then missed
+       hold at FF in shift alone (run 14: ``events_clear`` into
+       ``irq_request`` -25.6 ps, cfg row registers into
+       ``rtr_rxd_client``), and the routed trim of the skew schedule
+       (R56), which lands cfg earlier, widened the gap.
+     - serious
+     - The trim gains a session of its own in shift mode
+       (``ECO_BEFORE_STEP=shift``, on the measure session's extraction):
+       it reads the gap between the two mux outputs in both modes and
+       puts delay stages (``cfg_scan_delay_<k>``, BUFx2, the last one
+       sized to land) between the scan clock's input buffer and the cfg
+       mux's scan input, so that cfg stands against core in shift as in
+       func. The forwarded clock ``cfg_clk_out``, whose source is the mux
+       output, is left out of that session's constraints: with it the
+       timer crashed once a stage went in ahead of the mux. The trim then
+       runs ahead of the ECO again. Run 15: 5 stages, 93.2 ps for 92.7
+       ps on the extraction; the trim took the cfg registers from +39.7
+       to +11.8 ps of the core mean on the route's extraction (+13.5 ps on
+       sign-off's, met), the ECO's readings found 25 endpoints below its
+       hold margin (run 14: 214), and sign-off found no hold miss in
+       either mode at any corner.
+     - run 15 (ECO log, sign-off, target check)
+   * - R60
+     - Control bits from ``u_cfg_regs`` to the eight partitions
+       (``ctl_spacing``, ``ctl_group``, ``oh_tx_mgmt``) run over 300 um
+       from one driver each. The placement's repair estimated them at the
+       mean layer's resistance, the router laid them on M2 and M3, and on
+       run 14's route they reached the partition pins with up to 1.3 ns
+       of slew at SS (``ctl_spacing_q[7]`` 603 ps of wire delay, -183.1
+       ps in flat timing); sign-off's 59 data pins over the slew limit
+       were on such nets.
+     - serious
+     - The ECO's edits buffer every net with a pin over 250 ps of slew at
+       SS on its readings by the resizer's own repair (``repair_design``)
+       with wire at M2's resistance and capacitance, a longest wire of 100
+       um and every other net held as dont touch; cells with M2 shapes of
+       their own that it sized are put back. Run 15: 227 nets, 154
+       buffers; sign-off's data pins over the limit at SS from 59 to 18
+       (worst 0.342 ns, on nets of 40 to 90 um from INVx1, BUFx2, OR4x1
+       and flop outputs, which the estimate did not show), none at TT
+       and FF; ``ctl_spacing[7]`` no longer misses setup; flat setup from
+       -183.1 to -79.5 ps.
+     - run 15 (ECO log, sign-off, flat timing)
+   * - R61
+     - The ECO measures the routed database once and makes every edit
+       from that reading. Its own edits (hold cells taken out, resizer
+       sizes, port-leaf drivers, new buffers) and its held route change
+       the timing that it read, and in run 14 sign-off found hold misses
+       that the reading had not shown (15 router inputs by up to 5.5 ps,
+       4 scan inputs in func).
+     - serious
+     - The final stage measures the ECO's database again before it
+       patches corners (flow/msl_top/eco_again_measure.tcl, one session a
+       mode and corner on its own extraction; read on run 14's ECO
+       database, its hold slack at the three worst endpoints matched
+       sign-off's to 0.1 ps) and
+       repairs it (flow/msl_top/eco_again.tcl): every endpoint below 6 ps
+       of hold at SS or FF gets HB2xp67 stages ahead of it where its setup
+       slack allows, else after the start of its worst path; the nets
+       that the changes touch are routed with every other wire held, and
+       the database is checked for shorts. Run 15: 49 endpoints, 51
+       stages, hold met at every corner in sign-off. Run 16 (stopped, R63)
+       tried the same step also taking the sizes of the slow func
+       session's resizer for endpoints below 10 ps of setup, buffering
+       nets over 300 ps of slew at SS beside their driver where its setup
+       slack is 30 ps or more, and putting BUFx4 stages after a
+       port-register leaf whose registers stand more than 30 ps before the
+       core register mean (run 15: leaf 4 at 48.7 ps before it at SS, the
+       port skew limit being 42.7 ps); its readings were made and its
+       edits went in (27 nets, 2 leaves), but the stage did not finish,
+       and the flow is back in run 15's form.
+     - run 15 (final stage log, sign-off)
+   * - R62
+     - The corner patches of R58 extend the first wire end that they find
+       and keep the patches of the first round: in run 14 two patches ran
+       into third nets (8 end-of-line errors in sign-off), and 4 corners
+       at via landings were left because the check's box stood 9 nm
+       inside the two ends, where no wire end met its edges.
+     - serious
+     - Each round now patches the ECO's database afresh from the first
+       check's errors. Every error has its candidate ends in a fixed
+       order, and one whose patch lies within 60 nm of an error that the
+       first check did not have moves to its next candidate in the next
+       round, or is left. An end up to 30 nm short of the box's edge is
+       a candidate, and runs as far past the other edge as it stood short
+       of its own. The round with the fewest corner and other errors
+       between two nets, adding no short or metal spacing error, is kept.
+       Run 15 (moved on for end-of-line and spacing errors only): 267
+       errors on the ECO's database to 38, with 17 other errors between
+       two nets (base 18); sign-off's routing check found 6 corner errors
+       (M2 1, M3 2, M4 2, M7 1) and no end-of-line error, the deck 1
+       (run 14: 4 and 8, deck 4); four of the six were made by patches and
+       one lies on M7, outside the patched layers. Moving a patch on for
+       new corner errors too, and patching M6 and M7, were written for run
+       16, which stopped before its patches (R63), and are not in the
+       flow.
+     - run 15 (final stage log, sign-off routing and drc)
+   * - R63
+     - Cfg row gates whose flops the placement spread drive them over long
+       wires on M2 and M3: on run 15's route 8 gates, 34 far flops, up to
+       117.8 um from the gate, clock-pin slew up to 256.2 ps at TT against
+       60 ps (17 pins). The tree stage left them, and the ECO's leaf
+       cloning takes only buffer leaves.
+     - serious
+     - Tried in run 16 and taken out of the flow again. The ECO moved the
+       flops of such a gate that lie over 30 um from it behind a chain of
+       BUFx4 from the gate to their centre, 40 um apart or less, and took
+       the tree stage's non-default rule off the gate's net (8 gates, 34
+       flops, 20 buffers). The legalizer put several chain buffers in the
+       row under an SRAM's edge; the ECO's held route took 70 minutes
+       (windows three times run 15's) and left a short between a chain's
+       net and an SRAM and two metal spacing errors on row gates' clock
+       nets. The moved flops were clocked later: the final stage's
+       readings had 106 endpoints below its hold margin (scan inputs of
+       the moved flops down to -60.7 ps at FF in shift) and
+       ``next_used_q[2]``, launched by the far flop of
+       ``g_map[0].g_row[20]`` behind three buffers, at -54.2 ps of setup
+       (run 15: -11.6 ps). A final-stage repair that moved the chain's
+       buffer 2 um clear of the SRAM and routed the ECO's marker nets
+       again then left a short between two row gates' clock nets under
+       the SRAM's corner, which two rounds of the shorts step did not
+       remove, and the run was stopped there (its code is in the history,
+       commits 46bf2a3 and ff4cd6b). The mend belongs to the tree stage: a
+       leaf of its own for each flop cluster, placed clear of the macros.
+     - run 16 (ECO log, final stage log; stopped)
+   * - R64
+     - The partitions' ``core_rst_n`` misses setup at SS by up to 46.5 ps
+       (runs 14 and 15): the synchronous core reset leaves
+       ``u_clock_reset`` through an OR3 and an inverter that drive the core
+       registers over the whole die and the partitions' pins; the OR3 sat
+       by the partitions' band and the inverter 73 um north of it, where
+       the top's branch leaves, so the partitions' branch ran north and
+       back south, 110 ps from the OR3's output to the branch buffer above
+       the partitions. The ECO's resizer, sizing only, did not close it.
+     - serious
+     - Open. A final-stage edit that gives the partitions' branch an
+       inverter of its own beside the OR3 (for the partition pins below
+       10 ps of setup, the second buffer after the inverter on each pin's
+       chain moves onto the copy; the top's branch keeps the inverter)
+       took partition 7's pin from -46.5 to +24.9 ps and partition 0's
+       from -32.6 to +39.2 ps at SS on run 15's ECO database with the new
+       nets unannotated. It ran in run 16's final stage, which stopped
+       before sign-off (R63), and is not in the flow (commit 9bac89c).
+     - run 15's ECO database (timing session); run 16 (stopped)

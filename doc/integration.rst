@@ -124,14 +124,14 @@ The latest figures are listed below, in percent of 0.7 V.
 =========== ====== ================== ================== ==========================
 level       share  VDD                VSS                run
 =========== ====== ================== ================== ==========================
-top         2%     1.34% (9.41 mV)    1.21% (8.44 mV)    run 08, top sign-off
+top         2%     1.41% (9.90 mV)    1.35% (9.45 mV)    run 15, top sign-off
 partition   1%     0.29% (2.04 mV)    0.32% (2.25 mV)    run 10, partition sign-off
-block       3%     1.63%              1.53%              sum of the two rows
+block       3%     1.70%              1.67%              sum of the two rows
 =========== ====== ================== ================== ==========================
 
 Both are static analyses with ideal supplies at the pins and with the
-currents of the workload run at TT. The workload gave 134.8 mW for one
-copy (run 08, top sign-off), so the four copies draw about 539 mW. The
+currents of the workload run at TT. The workload gave 136.35 mW for one
+copy (run 15, top sign-off), so the four copies draw about 545 mW. The
 SRAMs' part of both figures rests on an estimate (section 9.1).
 
 3 Clocks
@@ -181,19 +181,20 @@ the insertion.
 ============================= ======== ===================== ==============================
 figure                        target   measured at SS        run
 ============================= ======== ===================== ==============================
-core register mean            none     458.3 ps              run 14 top
-latest core sink              595 ps   521.7 ps              run 14 top
-cfg sinks                     715 ps   453.1 to 568.1 ps     run 14 top
-``cfg_clk_out`` rising edge   none     483.8 to 595.5 ps     run 08 top
+core register mean            none     458.2 ps              run 15 top
+latest core sink              595 ps   523.5 ps              run 15 top
+cfg sinks                     715 ps   431.1 to 546.1 ps     run 15 top
+``cfg_clk_out`` rising edge   none     343.8 to 398.7 ps     run 15 top
 ============================= ======== ===================== ==============================
 
-The first three were read on the routed top of run 14 with sign-off's
-extraction by the project's target check; the last was read on the routed
-top of run 08 by a timing session on the same database with the early and
-late derates of the functional mode, and has not been measured since the
-cfg tree was rebuilt (run 13). At FF the core register mean of run 14 is
-300.0 ps (specification section 13); the other fast-corner figures have
-not been measured.
+The first three were read on the routed top of run 15 with sign-off's
+extraction by the project's target check; the last was read on the same
+database and extraction by a timing session of the slow corner alone with
+the functional mode's constraints, as the early and late arrival of the
+forwarded clock's rising edge at the output buffer that drives the pin
+(run 08, before the cfg tree was rebuilt: 483.8 to 595.5 ps). At FF the
+core register mean of run 15 is 300.0 ps (sign-off's clock figures); the
+other fast-corner figures have not been measured.
 
 3.2 Configuration clock
 -----------------------

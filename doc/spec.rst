@@ -1540,37 +1540,52 @@ from the insertion file written beside its slow timing view. The divider's offse
 tree stage, which taps the divider at the root or at one of the delay
 stages ahead of the register tree.
 
-A trim of the routed top ahead of its ECO's measurements is written
-(flow/msl_top/eco_trim.tcl) but not run. In a session of the slow corner
+The routed top is trimmed ahead of its ECO's measurements
+(flow/msl_top/eco_trim.tcl, review R56). In a session of the slow corner
 alone, on the routed database's extraction, each scheduled pin is measured
 against the core register mean less its planned offset, and the cfg
 register mean against the core register mean. A job more than 10 ps early
 gains a stage of its chain for every stage delay it is early, one more
 than 10 ps late loses its last stages, and the stage next to its loads
 then takes the buffer master that lands it closest. The session writes
-its edits to a file, and a second session, not extracted, makes them
+its edits to a file, and a later session, not extracted, makes them
 again, legalizes the changed cells with every other cell locked and
 routes their nets with every other wire held. Routed in the session that
-had extracted, its database on run 13 was broken (review R56). Split so,
-on run 13's route it took the cfg registers to 11.8 ps after the core
-register mean and every scheduled pin within 13.4 ps of plan at SS, but
-it took the cfg registers earlier in shift mode too, where they already
-land before the core registers, and the endpoints below the hold margin
-at FF in shift rose from 214 to 645 (run 14's second ECO, stopped). It
-is not run until the cfg mux's scan clock input carries a delay of the
-difference between the modes.
+had extracted, its database on run 13 was broken (review R56).
+
+In shift mode ``scan_clk`` reaches both root muxes directly, so the cfg
+registers lose the divider's delay against the core registers: on run
+13's route the cfg mux output stood 88.1 ps after the core mux output at
+SS in func and 4.6 ps before it in shift. The trees after the two muxes
+are the same in both modes, so a session of the trim in shift mode reads
+that gap at the mux outputs and puts delay stages
+(``cfg_scan_delay_<k>``) between the scan clock's input buffer and the
+cfg mux's scan input for the difference, 92.7 ps at SS (5 stages in run
+15), so that the cfg registers stand against the core registers in shift
+as they do in func (review R59). Without them the trim, which takes cfg
+earlier, raised the endpoints below the hold margin at FF in shift from
+214 to 645 (run 14's second ECO, stopped); with them, run 15's ECO read
+25 such endpoints and its sign-off found no hold miss. In run 15 the
+trim took the cfg registers to 13.5 ps after the core register mean at
+SS on sign-off's extraction.
 
 The top's ECO also moves clock arrivals of its own (flow/msl_top/eco_edits.tcl,
 review R57). A port-register leaf whose input slew is over 200 ps at SS
 gets a BUFx12f as its driver: leaves 3, 4 and 76 of run 13 were fed over
 270 to 310 um of wire from a BUFx4 (234 to 337 ps of slew), and leaves 3
 and 4 clocked their registers 39 and 46 ps after the port-register mean
-at TT. The cfg row gates whose flops the placement spread up to 117 um
-from the gate are left as the tree stage built them: a clock buffer
-beside the far flops, tried in run 14, clocked those flops later and
-their scan inputs then missed hold at FF, and the gate moved to its flops
-shorted the held wires over its cell. Their clock-pin slew is to be
-mended at the tree stage, by a leaf of its own for each flop cluster.
+at TT. The held route lays those nets again, and in run 15 it landed leaf
+4's registers 48.7 ps before the core register mean at SS, against a port
+skew limit of 42.7 ps; stages after such a leaf, on its short net only,
+were tried in run 16's final stage, which stopped (review R63). The cfg
+row gates whose flops the placement spread up to 117.8 um from the gate
+are left as the tree stage built them: a clock buffer beside the far
+flops (run 14) and a chain of buffers from the gate to them (run 16)
+were tried in the ECO, and the first shorted a gate's net to a supply
+strap, the second left shorts under an SRAM's corner and clocked the far
+flops later (review R63). Their clock-pin slew is to be mended at the
+tree stage, by a leaf of its own for each flop cluster, placed clear of
+the macros.
 
 The partition's insertion is read from its slow timing view, 171.2 ps
 from the routed partition of run 06. The SRAM offset rests on the
@@ -1658,6 +1673,24 @@ transmit SRAM      -100.0 ps   -57.7 to -43.9 ps
                    at SS
 receive SRAM       -60.0 ps    -32.5 to -19.1 ps
                    at SS
+================== =========== =====================
+
+On the routed top of run 15 (run 13's route, trimmed with the
+scan-input delay and taken through the ECO and the final stage's second
+repair), with sign-off's extraction at SS and a core register mean of
+458.2 ps (the target check of that run), they landed as listed below. The
+two transmit SRAM pins that stand furthest ahead (4 and 7) were 13.4 ps
+early on the trim's own reading, under the stage delay that it trims by.
+
+================== =========== =====================
+sink               planned     measured (run 15, SS)
+================== =========== =====================
+partition pins     -168.7 ps   -174.8 to -164.3 ps
+transmit SRAM      -100.0 ps   -117.0 to -100.7 ps
+receive SRAM       -60.0 ps    -68.6 to -56.9 ps
+divider register   cfg mean    -410.9 ps, and the cfg
+                   on the core mean +13.5 ps
+                   mean        after the core mean
 ================== =========== =====================
 
 The insertion and skew targets are listed below. Core skew is counted

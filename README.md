@@ -10,9 +10,9 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and chip integration notes
 are in [doc/integration.rst](doc/integration.rst).
 
-![Routed top of run 14 from its GDS, M1 to M3: the eight partitions along the south edge, the 16 SRAMs in two rows above them](doc/images/msl_top_layout.png)
+![Routed top of run 15 from its GDS, M1 to M3: the eight partitions along the south edge, the 16 SRAMs in two rows above them](doc/images/msl_top_layout.png)
 
-*The routed top of run 14 after its ECO and corner patches, from its GDS, drawn on M1 to M3 by flow/common/layout_image.py: the eight partitions along the south edge, the 16 SRAMs (white) in two rows at their own 45.2 um pitch, and the top's cells in the channels and bands. The signed-off partition's GDS of run 10 is in [doc/images/msl_section_layout.png](doc/images/msl_section_layout.png).*
+*The routed top of run 15 after its ECO, second repair and corner patches, from its GDS, drawn on M1 to M3 by flow/common/layout_image.py: the eight partitions along the south edge, the 16 SRAMs (white) in two rows at their own 45.2 um pitch, and the top's cells in the channels and bands. The signed-off partition's GDS of run 10 is in [doc/images/msl_section_layout.png](doc/images/msl_section_layout.png).*
 
 ## Status
 
@@ -42,75 +42,72 @@ that stages those endpoints broke the output ports' nets in its first form
 shift simulation pass on the same database.
 
 Open: the top. Runs 11 and 12 rebuilt it from synthesis on the signed-off
-partition's views; their sign-off runs failed chiefly at the crossings
-between `core_clk` and `cfg_clk` (run 12: setup -313.5 ps, hold -330.5
-ps), because the cfg clock tree landed late: the tree builder balanced the
-320 cfg row gates against the cfg registers with 100 delay buffers, and
-its register tree's nets ran across the partitions, which the router
-took them around (2.5 times their half-perimeter of wire; review R54).
+partition's views and failed chiefly at the crossings between `core_clk`
+and `cfg_clk`, whose tree landed late (review R54). Run 13 built the cfg
+tree with the flow's own script from run 12's placement (review R55), and
+every crossing then met setup. Runs 14 to 16 keep run 13's route and work
+on its ECO and final stage only: run 14 gave the ECO readings and edits of
+its own (review R57) and the final stage its corner patches (review R58).
 
-Run 13 took run 12's placement and built the cfg tree with the flow's own
-script: a trunk of SLVT repeaters to the band above the partitions, band
-drivers, one buffer per channel and kind of sink, leaves of 4 row gates or
-10 flops, no net across a partition, and the groups settled to one
-arrival; the divider became an SDFHx4 in SLVT (review R55). Every crossing
-between core and cfg then met setup, and func hold met at every corner.
+Run 15 ran the routed trim of the skew schedule again, now with delay
+stages on the cfg mux's scan clock input for the gap between the two modes
+(review R59), buffered long data nets in the ECO (review R60), and
+measured and repaired the ECO's own database once more in the final stage
+(review R61), whose corner patches now start from the ECO's database each
+round and move on to another wire end where a patch made an error
+(review R62). Its sign-off met hold at every corner in both modes for the
+first time (run 14: -25.6 ps in shift), took the data pins over the slew
+limit from 59 to 18 and the end-of-line errors from 8 to none, and the
+cfg registers landed 13.5 ps after the core register mean (limit 15, met).
+It missed setup at the partitions' `core_rst_n` (-46.4 ps), the core port
+skew (port leaf 4's registers 48.7 ps early, limit 42.7) and the clock
+slew at the spread cfg row gates (256.2 ps, limit 60).
 
-Run 14 kept run 13's route and changed its ECO and final stage. The ECO
-now reads its own figures on its extraction and edits from them (review
-R57): 38 hold cells that cost setup at the router inputs into the first
-transmit buffer came out within their hold slack at FF, the slow
-measurement's resizer sized 59 cells, 36 hold stages went after the cfg
-registers that start shift hold misses whose endpoints had no room, and
-the drivers of five port-register leaves fed over long wires became
-BUFx12f. The final stage first patches the corner-to-corner spacing errors
-that the router leaves, by running one of the two wire ends past the
-other (review R58): 170 such errors in the router's rule check fell to
-33. Four forms of the ECO were stopped on the way, each for a fault that
-review R57 lists, and the routed trim of the skew schedule, now split
-into a measuring and an editing session (review R56), landed the cfg
-registers 11.8 ps after the core mean but raised the shift hold misses
-threefold, so it is not run.
+Run 16 added to that ECO buffer chains from the spread row gates to their
+far flops (review R63), and to the final stage's repair the resizer's
+sizes for setup, buffers beside weak drivers of nets over the slew limit,
+stages after early port-register leaves and an inverter of its own for
+the partitions' reset branch (review R64). The chains' buffers crowded the
+rows under an SRAM's edge, the held routes left a short there that the
+shorts step could not remove, and the moved flops were clocked later, so
+the run was stopped in its final stage and the flow put back in run 15's
+form; the figures below are run 15's.
 
-Run 14's whole sign-off run ends `SIGNOFF OPEN msl_top`: 24 checks pass
-and every failing item is on the pending list. Against run 13, setup at
-SS went from -130.8 ps at 50 endpoints to -46.4 ps at 12, shift hold at
-FF from -34.6 ps at 64 endpoints to -25.6 ps at 30, the core port skew
-passes, lvs passes, and the routing check's corner-spacing errors went
-from 50 to 4 (the deck's from 40 to 4). What remains: setup on the
-partitions' `core_rst_n`, on three calendar registers behind spread cfg
-row gates and on `ctl_spacing[7]`; hold at 30 endpoints in shift and 4
-scan inputs in func, by up to 25.6 ps, which the ECO does not measure
-again after its own edits; clock slew at 22 flops of spread cfg row
-gates; 59 data pins over the slew limit; and 4 corner-spacing and 8
-end-of-line errors. `signoff/pending` lists each open item with its
-figure and cause, and `runs/14-top-eco.rst` gives the run's lines.
+Run 15's whole sign-off run ends `SIGNOFF OPEN msl_top`: 24 checks pass
+and every failing item is on the pending list. What remains: setup on the
+partitions' `core_rst_n` (its branch runs north to the reset inverter and
+back, review R64) and on calendar registers captured by port leaf 4; that
+leaf's port skew; clock slew at 17 flops of spread cfg row gates, which
+is for the tree stage; 18 data pins over the slew limit; and 6
+corner-spacing errors (the deck: 1). `signoff/pending` lists each open
+item with its figure and cause, and `runs/15-top-eco-again.rst` and
+`runs/16-top-row-gates-stopped.rst` give the runs' lines.
 
-| check | run 13 (sign-off) | run 14 (sign-off) |
+| check | run 14 (sign-off) | run 15 (sign-off) |
 |---|---|---|
-| verdict | SIGNOFF FAIL, 23 passed (lvs on a stale pending row) | SIGNOFF OPEN, 24 passed, every failure pending |
-| slack, setup at SS | -130.8 ps at 50 endpoints (router inputs into `u_tx_buffer0.block_q`, cfg reads, `core_rst_n`) | -46.4 ps at 12 endpoints (`core_rst_n` into six partitions, three calendar registers, `ctl_spacing[7]`) |
-| slack, hold | func passes; -34.6 ps shift FF at 64 endpoints | -1.6 ps func FF at 4 scan inputs; -25.6 ps shift FF at 30, -10.2 ps shift SS at 1, -3.9 ps shift TT at 2 |
-| clocks | core port skew 45.3 ps (8 of 1,139 over 42.7 ps); 17 pins over 60 ps slew | core port skew 27.3 ps (passes); 22 pins over 60 ps slew (flops of spread cfg row gates) |
-| electrical | 56 data pins over 0.32 ns at SS (0.39 ns) | 59 data pins over 0.32 ns at SS (0.39 ns) |
-| routing | 50 corner-spacing errors, no shorts | 4 corner-spacing, 6 end-of-line keep-out and 2 end-of-line spacing errors, no shorts |
-| lvs | pass alone | pass |
-| drc | M2.S.6 11, M3.S.6 29 | M2.S.6 4 |
-| sdc, gatesim, rtl, bench, equiv, power, ir, crossings, mutants | pass (power 136.36 mW) | pass (power 136.38 mW, IR 1.42% and 1.35%) |
+| verdict | SIGNOFF OPEN, 24 passed, every failure pending | SIGNOFF OPEN, 24 passed, every failure pending |
+| slack, setup at SS | -46.4 ps at 12 endpoints (`core_rst_n` into six partitions, three calendar registers, `ctl_spacing[7]`) | -46.4 ps at 10 endpoints (`core_rst_n` into six partitions, `next_client_q[9]` -34.7 ps, two more calendar registers) |
+| slack, hold | -1.6 ps func FF at 4 scan inputs; -25.6 ps shift FF at 30, -10.2 ps shift SS at 1, -3.9 ps shift TT at 2 | met at every corner in both modes (worst +1.8 ps, shift FF) |
+| clocks | core port skew 27.3 ps (passes); 22 pins over 60 ps slew (flops of spread cfg row gates) | core port skew 48.7 ps at SS (8 of 1,139 over 42.7 ps, port leaf 4); 17 pins over 60 ps slew (spread cfg row gates, 256.2 ps) |
+| electrical | 59 data pins over 0.32 ns at SS (0.39 ns), 21 at TT, 29 at FF | 18 data pins over 0.32 ns at SS (0.342 ns), none at TT and FF |
+| routing | 4 corner-spacing, 6 end-of-line keep-out and 2 end-of-line spacing errors, no shorts | 6 corner-spacing errors (M2 1, M3 2, M4 2, M7 1), no end-of-line errors, no shorts |
+| lvs | pass | pass |
+| drc | M2.S.6 4 | M2.S.6 1 |
+| sdc, gatesim, rtl, bench, equiv, power, ir, crossings, mutants | pass (power 136.38 mW, IR 1.42% and 1.35%) | pass (power 136.35 mW, IR 1.41% and 1.35%) |
 
-The top's own targets on run 14's layout (`make check-targets-top`): core
-insertion 521.7 ps (limit 595), cfg insertion 568.1 ps (limit 715) and
-hold buffers 5.28% of cell area (limit 10%) are met; core skew across the
-hierarchy is 109.9 ps (limit 100; run 13: 98.8 ps), the cfg registers land
-35.6 ps after the core register mean (limit 15) and the scheduled pins
-within 18.3 ps of plan (limit 15; run 13: 15.4 ps), all missed. Flat
-timing (`make check-flat`) misses setup at SS by 183.1 ps at 188
-endpoints, the worst from `ctl_spacing_q[7]` into partition 0's receive
-framer through one BUFx6f that drives all eight partitions over 603 ps of
-wire, hold at FF by 1.6 ps in func (4 scan inputs) and 81.5 ps in shift
-(14 endpoints; run 13: 68), and meets shift setup (+172.4 ps). The scan
-shift simulation through every chain of the routed top passes
-(`scripts/scan_shift`, run 14).
+The top's own targets on run 15's layout (`make check-targets-top`): the
+cfg registers land 13.5 ps after the core register mean (limit 15, met for
+the first time on a routed top), core insertion 523.5 ps (limit 595), cfg
+insertion 546.1 ps (limit 715) and hold buffers 4.91% of cell area (limit
+10%) are met; the scheduled pins land within 17.0 ps of plan (limit 15)
+and core skew across the hierarchy is 114.1 ps (limit 100), from port leaf
+4's early registers to `u_status.rx_mgmt[1]`, both missed. Flat timing
+(`make check-flat`) misses setup at SS by 79.5 ps at 166 endpoints (run
+14: 183.1 ps at 188), the worst behind `core_rst_n` inside partition 7,
+meets hold at FF in func (+3.0 ps), misses it in shift by 63.3 ps at 6
+endpoints inside partitions 6 and 7, and meets shift setup (+178.6 ps).
+The scan shift simulation through every chain of the routed top passes
+(`scripts/scan_shift`, run 15).
 
 The table below compares each target of the specification with the latest
 measured figure, and names the run that produced it. Run 08's figures come
@@ -133,31 +130,38 @@ rows; the commit that records the run holds its record,
 run 13's route; its ECO and final stages ran from commit `a038420`, and
 its sign-off (with `--record`) and own checks on those files with run
 13's pending rows; the commit that records the run holds its record,
-`runs/14-top-eco.rst`, and the rewritten pending rows.
+`runs/14-top-eco.rst`, and the rewritten pending rows. Run 15's top is
+run 13's route; its ECO and final stages ran from the work tree of commit
+`46bf2a3` less the parts that run 16 added (commit `a819369` puts the
+flow back in exactly that form), and its sign-off (with `--record`) and
+own checks ran on those databases with run 14's pending rows; the commit
+that records the run holds its record, `runs/15-top-eco-again.rst`, and
+the rewritten pending rows. Run 16 ran from `46bf2a3` (ECO) and `ff4cd6b`
+(final stage) and was stopped (`runs/16-top-row-gates-stopped.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 853.333 ps, WNS >= 0 | partition +54.8 ps (sign-off, run 10); top -46.4 ps in sign-off at 12 endpoints, `core_rst_n` into six partitions under their max delay, three calendar registers and `ctl_spacing[7]` (run 14; run 13: -130.8 ps at 50) | 10, 14 |
-| hold at FF | >= 0 | partition +1.7 ps, func and shift (sign-off, run 10); top -1.6 ps func at 4 scan inputs, -25.6 ps shift at 30 endpoints in sign-off (run 14; run 13: func met, shift -34.6 ps) | 10, 14 |
+| core clock, setup at SS | 853.333 ps, WNS >= 0 | partition +54.8 ps (sign-off, run 10); top -46.4 ps in sign-off at 10 endpoints, `core_rst_n` into six partitions and calendar registers captured by port leaf 4 (run 15; run 14: -46.4 ps at 12, run 13: -130.8 ps at 50) | 10, 15 |
+| hold at FF | >= 0 | partition +1.7 ps, func and shift (sign-off, run 10); top met in sign-off at every corner in both modes, +1.8 ps shift FF, +6.0 ps func FF (run 15; run 14: -1.6 ps func, -25.6 ps shift) | 10, 15 |
 | lane clocks, setup at SS | 1280 ps | partition met in sign-off | 10 |
 | throughput, workload | >= 5.33 blocks per cycle | tx 5.3326, rx 5.3330 | 10 (sign-off bench) |
-| placed cells | plan 10,356 partition, 32,887 top (corrected) | partition 10,103 synthesized; top 39,094 cells routed (run 14) | 10, 14 |
+| placed cells | plan 10,356 partition, 32,887 top (corrected) | partition 10,103 synthesized; top 38,970 placed cells routed (sign-off, run 15) | 10, 15 |
 | partition outline | at most 3,434 um2 | 34.56 x 99.36 um, 3,433.9 um2, 58.0% starting utilization | 10 |
 | top channels | at most 12 um | widest 12.00 um of 74 gaps (routed top) | 11 |
-| SLVT | at most 28% of cells | partition 5.1% (run 08), top 3.2% (routed, run 14) | 08, 14 |
-| hold buffers | under 8% partition, 10% top | partition 7.44% (run 10); top 5.28% routed (run 14; run 13: 5.35%) | 10, 14 |
+| SLVT | at most 28% of cells | partition 5.1% (run 08), top 3.2% (routed, run 15) | 08, 15 |
+| hold buffers | under 8% partition, 10% top | partition 7.44% (run 10); top 4.91% routed (run 15; run 14: 5.28%) | 10, 15 |
 | lane clock skew and insertion | 80 ps, 350 ps | tx 9.9 ps at 118 to 128 ps, rx 11.8 ps at 242 to 254 ps (extracted) | 10 |
-| scheduled SRAM and partition clock pins | within 15 ps of plan | within 18.3 ps at SS on the routed top (run 14, missed; best 15.4 ps in run 13, run 12: 22.9 ps); a routed trim reached 13.4 ps on run 13's route but is not run (review R56) | 13, 14 |
-| cfg registers against the core mean | within 15 ps (divider schedule row) | +35.6 ps on the routed top (run 14, missed; run 13: +39.4 ps, +3.0 ps at its tree stage); missed after six attempts, limited by the routed cfg tree's delay against its estimate; the routed trim landed it at +11.8 ps on run 13's route but took the cfg registers earlier in shift mode too, where the crossings then missed hold at 645 endpoints, so it waits for a shift-mode delay at the cfg mux (review R56) | 11, 13, 14 |
-| core and cfg insertion | 595 ps, 715 ps | core 521.7 ps, cfg 568.1 ps (met; routed top, flat clock check, run 14) | 14 |
-| core skew across the hierarchy | 100 ps | 109.9 ps among 23,306 unscheduled sinks (run 14, missed; met at 98.8 ps in run 13); each partition's registers within 53.4 ps | 13, 14 |
-| top routing | no overflow, no markers | global route without overflow, detailed route 0 markers; after the ECO and the final stage's corner patches sign-off routing finds 4 corner-spacing and 8 end-of-line errors between nets, and no shorts (run 14; run 13: 50) | 14 |
-| static IR drop | 3% (2% top, 1% partition) | top 1.42% VDD, 1.35% VSS (sign-off ir PASS, run 14); partition within its limit (run 10) | 10, 14 |
-| workload power | reported | 136.38 mW for the top with its partitions, throughput workload at TT (sign-off power, run 14) | 14 |
+| scheduled SRAM and partition clock pins | within 15 ps of plan | within 17.0 ps at SS on the routed top after the routed trim (run 15, missed: two transmit SRAM pins 13.4 ps early on the trim's reading, under its stage delay; run 14: 18.3 ps, best 15.4 ps in run 13) | 13, 15 |
+| cfg registers against the core mean | within 15 ps (divider schedule row) | +13.5 ps on the routed top (run 15, met: the routed trim with delay stages at the cfg mux's scan input for the gap between the modes, reviews R56 and R59; run 14: +35.6 ps) | 15 |
+| core and cfg insertion | 595 ps, 715 ps | core 523.5 ps, cfg 546.1 ps (met; routed top, flat clock check, run 15) | 15 |
+| core skew across the hierarchy | 100 ps | 114.1 ps among 23,306 unscheduled sinks (run 15, missed: port leaf 4's registers 48.7 ps early; run 14: 109.9 ps, met at 98.8 ps in run 13); each partition's registers within 53.4 ps | 13, 15 |
+| top routing | no overflow, no markers | global route without overflow, detailed route 0 markers; after the ECO, the final stage's second repair and its corner patches sign-off routing finds 6 corner-spacing errors between nets, no end-of-line errors and no shorts (run 15; run 14: 4 and 8) | 15 |
+| static IR drop | 3% (2% top, 1% partition) | top 1.41% VDD, 1.35% VSS (sign-off ir PASS, run 15); partition within its limit (run 10) | 10, 15 |
+| workload power | reported | 136.35 mW for the top with its partitions, throughput workload at TT (sign-off power, run 15) | 15 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | 10, CI |
 | mutants | 26 of 30 and 14 of 20 | partition 28 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | 10, CI |
-| sign-off, both levels, func and shift | SIGNOFF PASS | partition PASS (run 10, third ECO); top not signed off (run 14: SIGNOFF OPEN, 24 passed; open slack, clocks, electrical, routing, drc) | 10, 14 |
-| flat timing across the hierarchy | setup at SS, hold at FF, both modes | run 14: setup -183.1 ps func at SS (188 endpoints, worst `ctl_spacing_q[7]` into partition 0 over one net to all eight partitions, 603 ps of wire); hold -1.6 ps func at FF (4 scan inputs), -81.5 ps shift at FF (14 endpoints), shift setup +172.4 ps (missed; run 13: setup -135.7 ps, hold +3.0 ps func, -85.6 ps shift, shift setup +177.3 ps) | 13, 14 |
+| sign-off, both levels, func and shift | SIGNOFF PASS | partition PASS (run 10, third ECO); top not signed off (run 15: SIGNOFF OPEN, 24 passed; open slack, clocks, electrical, routing, drc) | 10, 15 |
+| flat timing across the hierarchy | setup at SS, hold at FF, both modes | run 15: setup -79.5 ps func at SS (166 endpoints, worst behind `core_rst_n` in partition 7; the control nets to the partitions are buffered now, review R60); hold +3.0 ps func at FF, -63.3 ps shift at FF (6 endpoints inside partitions 6 and 7), shift setup +178.6 ps (missed; run 14: setup -183.1 ps, hold -1.6 ps func, -81.5 ps shift) | 14, 15 |
 
 ## Tools
 
