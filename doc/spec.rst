@@ -1693,6 +1693,21 @@ divider register   cfg mean    -410.9 ps, and the cfg
                    mean        after the core mean
 ================== =========== =====================
 
+At FF, on sign-off's FF extraction of the same top and a core register
+mean of 300.0 ps (the target check's schedule read in a session of the
+fast corner, with the partition's offset from its fast timing view), they
+landed as listed below.
+
+================== =========== =====================
+sink               planned     measured (run 15, FF)
+================== =========== =====================
+partition pins     -104.2 ps   -94.0 to -85.6 ps
+transmit SRAM      -100.0 ps   -56.7 to -43.6 ps
+                   at SS
+receive SRAM       -60.0 ps    -29.8 to -17.3 ps
+                   at SS
+================== =========== =====================
+
 The insertion and skew targets are listed below. Core skew is counted
 across the hierarchy among the unscheduled sinks, which include the reset
 synchronizers and the stop registers beside the root. Core insertion is

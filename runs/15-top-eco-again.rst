@@ -127,6 +127,12 @@ partition 7's receive core reset synchronizer and a scan input in
 partition 6's receive FIFO; shift setup +178.6 ps. The scan shift
 simulation through every chain passes.
 
+The scheduled pins at FF (the target check's schedule part in a session
+of the fast corner on sign-off's FF extraction, partition offset from its
+fast view): partition pins -94.0 to -85.6 ps for -104.2, transmit SRAMs
+-56.7 to -43.6 ps and receive SRAMs -29.8 to -17.3 ps against a register
+mean of 300.0 ps (specification section 13).
+
 ``cfg_clk_out`` at SS on sign-off's extraction (a timing session of its
 own): its rising edge leaves the output buffer 343.8 to 398.7 ps after
 the ``core_clk`` edge at the pin, early and late.
