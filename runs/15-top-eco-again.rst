@@ -133,6 +133,13 @@ fast view): partition pins -94.0 to -85.6 ps for -104.2, transmit SRAMs
 -56.7 to -43.6 ps and receive SRAMs -29.8 to -17.3 ps against a register
 mean of 300.0 ps (specification section 13).
 
+``make handoff NUM_CORES=6`` on this run's databases, with the two levels'
+final-stage targets held as built (``-o``: the stage hashes in the build
+folder were run 16's by then, and the flow files run 15's), built the
+views of both levels at commit c707e19 with the work tree's record edits
+(the manifest says ``-dirty``) and read each back: ``handoff check
+msl_section: PASS``, ``handoff check msl_top: PASS``.
+
 ``cfg_clk_out`` at SS on sign-off's extraction (a timing session of its
 own): its rising edge leaves the output buffer 343.8 to 398.7 ps after
 the ``core_clk`` edge at the pin, early and late.

@@ -29,7 +29,8 @@ and branch coverage, 30 of 30 and 20 of 20 mutants caught at the top, 28
 of 30 and 20 of 20 at the partition, where the two left are written down
 in specification section 16.1); the four-state reset check; CI; the
 hand-off views of both levels (`make handoff`, built and read back on
-run 14's databases); and the partition.
+run 15's databases, with the final stages' make targets held as built);
+and the partition.
 
 The partition was rebuilt in run 10 at its frozen outline (34.56 x 99.36
 um, 58.0% starting utilization), with its scan-enable net buffered at
