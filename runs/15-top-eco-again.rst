@@ -83,10 +83,11 @@ slack, clocks, electrical``.
 ============== ============================================ ==================================================
 check          run 14                                       run 15
 ============== ============================================ ==================================================
-setup, SS      -46.4 ps at 12 endpoints                     -46.4 ps at 10 endpoints: six partitions'
+setup, SS      -46.4 ps at 12 endpoints                     -46.4 ps at 10 endpoints: seven partitions'
                                                             ``core_rst_n`` from ``u_clock_reset.stop_seen_q``,
                                                             ``next_client_q[9]`` from ``tx_running`` (-34.7
-                                                            ps) and two more calendar registers
+                                                            ps), ``next_used_q[2]`` (-11.6 ps) and two under 1
+                                                            ps
 hold           -1.6 ps func FF, -25.6 ps shift FF at 30     met at every corner in both modes (worst +1.8 ps,
                endpoints, -10.2 ps shift SS, -3.9 ps TT     shift FF; +6.0 ps func FF)
 clocks         core port skew 27.3 ps; 22 pins over 60 ps   core port skew 48.7 ps at SS (8 of 1,139 port

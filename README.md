@@ -87,7 +87,7 @@ item with its figure and cause, and `runs/15-top-eco-again.rst` and
 | check | run 14 (sign-off) | run 15 (sign-off) |
 |---|---|---|
 | verdict | SIGNOFF OPEN, 24 passed, every failure pending | SIGNOFF OPEN, 24 passed, every failure pending |
-| slack, setup at SS | -46.4 ps at 12 endpoints (`core_rst_n` into six partitions, three calendar registers, `ctl_spacing[7]`) | -46.4 ps at 10 endpoints (`core_rst_n` into six partitions, `next_client_q[9]` -34.7 ps, two more calendar registers) |
+| slack, setup at SS | -46.4 ps at 12 endpoints (`core_rst_n` into six partitions, three calendar registers, `ctl_spacing[7]`) | -46.4 ps at 10 endpoints (`core_rst_n` into seven partitions, `next_client_q[9]` -34.7 ps, `next_used_q[2]` -11.6 ps, two under 1 ps) |
 | slack, hold | -1.6 ps func FF at 4 scan inputs; -25.6 ps shift FF at 30, -10.2 ps shift SS at 1, -3.9 ps shift TT at 2 | met at every corner in both modes (worst +1.8 ps, shift FF) |
 | clocks | core port skew 27.3 ps (passes); 22 pins over 60 ps slew (flops of spread cfg row gates) | core port skew 48.7 ps at SS (8 of 1,139 over 42.7 ps, port leaf 4); 17 pins over 60 ps slew (spread cfg row gates, 256.2 ps) |
 | electrical | 59 data pins over 0.32 ns at SS (0.39 ns), 21 at TT, 29 at FF | 18 data pins over 0.32 ns at SS (0.342 ns), none at TT and FF |
@@ -142,7 +142,7 @@ the rewritten pending rows. Run 16 ran from `46bf2a3` (ECO) and `ff4cd6b`
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 853.333 ps, WNS >= 0 | partition +54.8 ps (sign-off, run 10); top -46.4 ps in sign-off at 10 endpoints, `core_rst_n` into six partitions and calendar registers captured by port leaf 4 (run 15; run 14: -46.4 ps at 12, run 13: -130.8 ps at 50) | 10, 15 |
+| core clock, setup at SS | 853.333 ps, WNS >= 0 | partition +54.8 ps (sign-off, run 10); top -46.4 ps in sign-off at 10 endpoints, `core_rst_n` into seven partitions and calendar registers captured by port leaf 4 (run 15; run 14: -46.4 ps at 12, run 13: -130.8 ps at 50) | 10, 15 |
 | hold at FF | >= 0 | partition +1.7 ps, func and shift (sign-off, run 10); top met in sign-off at every corner in both modes, +1.8 ps shift FF, +6.0 ps func FF (run 15; run 14: -1.6 ps func, -25.6 ps shift) | 10, 15 |
 | lane clocks, setup at SS | 1280 ps | partition met in sign-off | 10 |
 | throughput, workload | >= 5.33 blocks per cycle | tx 5.3326, rx 5.3330 | 10 (sign-off bench) |
