@@ -418,16 +418,24 @@ $(eval $(call stage_inputs,msl_top/eco,$(FLOW_DIR)/msl_top/route.hash, \
 # gives the resizer's cells their sizes and every endpoint below 6 ps of
 # hold at SS or FF the ECO's HB2xp67 stages where setup allows, ahead of
 # the endpoint or after its path's start (flow/msl_top/eco_again.tcl), and
-# checks that database for shorts (flow/msl_top/eco_shorts.tcl).
+# checks that database for shorts (flow/msl_top/eco_shorts.tcl). Its
+# buffers beside the drivers of slow nets speed their loads' data: the
+# endpoints behind them are staged as if their hold readings were 40 ps
+# lower (run 19 lost 33 ps at two cfg to core crossings there), from
+# readings of every endpoint below 50 ps. A net that a router's markers
+# name with a macro, and whose cells did not move clear of it, is routed
+# again within the box of its cells, grown by a gcell, in place of its
+# global route's guides (run 19 kept a short at an SRAM corner that way).
 # The router leaves corner-to-corner spacing errors between wire ends on
 # adjacent tracks (review R51). flow/msl_top/route_corners.tcl then patches
-# them on M2 to M5: up to three rounds of the router's rule check, each
-# followed by a patch that runs one of the two ends 20 nm past the other.
+# them on M2 to M7: up to four rounds of the router's rule check, each
+# followed by a patch that runs one of the two ends 20 nm past the other
+# (an end up to 30 nm from the error, or 45 nm where none is that near).
 msl_top_FINAL_MEASURE := flow/msl_top/eco_again_measure.tcl
 msl_top_FINAL_BEFORE := flow/msl_top/eco_again.tcl flow/msl_top/eco_shorts.tcl flow/msl_top/route_corners.tcl
-msl_top_FINAL_ARGS   := AGAIN_HOLD_MARGIN=6 AGAIN_SETUP_WINDOW=300 AGAIN_SETUP_MARGIN=10 AGAIN_SLEW=300 \
+msl_top_FINAL_ARGS   := AGAIN_HOLD_MARGIN=6 AGAIN_HOLD_WINDOW=50 AGAIN_SLEW_HOLD_PS=40 AGAIN_SETUP_WINDOW=300 AGAIN_SETUP_MARGIN=10 AGAIN_SLEW=300 \
                         AGAIN_SLEW_SETUP=30 AGAIN_SLEW_BUFFER=BUFx6f_ASAP7_75t_L AGAIN_PORT_EARLY=30 \
-                        AGAIN_PORT_STAGE=BUFx4_ASAP7_75t_L AGAIN_PORT_STAGE_PS=20 AGAIN_MACRO_CLEAR=2 ECO_ENDPOINT_MASTER=HB2xp67_ASAP7_75t_L \
+                        AGAIN_PORT_STAGE=BUFx4_ASAP7_75t_L AGAIN_PORT_STAGE_PS=20 AGAIN_MACRO_CLEAR=2 AGAIN_BOX_GCELLS=1 ECO_ENDPOINT_MASTER=HB2xp67_ASAP7_75t_L \
                         ECO_ENDPOINT_PS=15 ECO_ENDPOINT_SLOW_PS=35 ECO_ENDPOINT_MAX=6 ECO_SETUP_MARGIN=10 \
                         ROUTE_MARKERS_HELD=1 DETAILED_ROUTE_END_ITERATION=12 ECO_SHORTS_DB=5_route_again.odb \
                         CORNER_SOURCE=5_route_again.odb CORNER_ROUNDS=4 CORNER_EXTENSION=20 CORNER_LAYERS=M2,M3,M4,M5,M6,M7

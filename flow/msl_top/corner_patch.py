@@ -34,6 +34,10 @@ output = os.environ["CORNER_OUTPUT"]
 extension = int(os.environ["CORNER_EXTENSION"])
 layers = os.environ["CORNER_LAYERS"].split(",")
 REACH = 30
+# An error with no end within REACH takes its ends within FAR_REACH. The
+# M4 error that runs 17 and 19 left (net15400 and net9005) has its two
+# ends 36 and 39 nm from the check's box, across the tracks from each other.
+FAR_REACH = 45
 
 db = odb.dbDatabase.create()
 odb.read_db(db, db_path)
@@ -85,6 +89,36 @@ def layer_rects(net, layer):
     return rects
 
 
+def end_candidates(nets, x1, y1, x2, y2, layer_name, vertical, reach):
+    """The two nets' wire ends that face the error's box, with their patches."""
+    candidates = []
+    for net in (find_net(nets[0]), find_net(nets[1])):
+        if net.isSpecial():
+            continue
+        for rx1, ry1, rx2, ry2 in layer_rects(net, layer_name):
+            # The end faces the error's box across the tracks exactly,
+            # and along them at its edge or up to reach nm short of it:
+            # at a via landing the check's box stood 9 nm inside the
+            # two ends (run 14). The end runs as far past the box's
+            # other edge as it stood short of its own, and
+            # CORNER_EXTENSION more.
+            patch = None
+            if vertical and (rx2 == x1 or rx1 == x2):
+                # The gap runs from y1 to y2 along the tracks.
+                if 0 <= y1 - ry2 <= reach:
+                    patch = (rx1, ry2 - 1, rx2, y2 + (y1 - ry2) + extension)
+                elif 0 <= ry1 - y2 <= reach:
+                    patch = (rx1, y1 - (ry1 - y2) - extension, rx2, ry1 + 1)
+            elif not vertical and (ry2 == y1 or ry1 == y2):
+                if 0 <= x1 - rx2 <= reach:
+                    patch = (rx2 - 1, ry1, x2 + (x1 - rx2) + extension, ry2)
+                elif 0 <= rx1 - x2 <= reach:
+                    patch = (x1 - (rx1 - x2) - extension, ry1, rx1 + 1, ry2)
+            if patch is not None and (net, patch) not in candidates:
+                candidates.append((net, patch))
+    return candidates
+
+
 choices = {}
 if os.environ.get("CORNER_CHOICES"):
     with open(os.environ["CORNER_CHOICES"]) as file:
@@ -119,30 +153,10 @@ with open(output + ".patches", "w") as log:
         layer = tech.findLayer(layer_name)
         vertical = layer.getDirection() == "VERTICAL"
         candidates = []
-        for net in (find_net(nets[0]), find_net(nets[1])):
-            if net.isSpecial():
-                continue
-            for rx1, ry1, rx2, ry2 in layer_rects(net, layer_name):
-                # The end faces the error's box across the tracks exactly,
-                # and along them at its edge or up to REACH nm short of it:
-                # at a via landing the check's box stood 9 nm inside the
-                # two ends (run 14). The end runs as far past the box's
-                # other edge as it stood short of its own, and
-                # CORNER_EXTENSION more.
-                patch = None
-                if vertical and (rx2 == x1 or rx1 == x2):
-                    # The gap runs from y1 to y2 along the tracks.
-                    if 0 <= y1 - ry2 <= REACH:
-                        patch = (rx1, ry2 - 1, rx2, y2 + (y1 - ry2) + extension)
-                    elif 0 <= ry1 - y2 <= REACH:
-                        patch = (rx1, y1 - (ry1 - y2) - extension, rx2, ry1 + 1)
-                elif not vertical and (ry2 == y1 or ry1 == y2):
-                    if 0 <= x1 - rx2 <= REACH:
-                        patch = (rx2 - 1, ry1, x2 + (x1 - rx2) + extension, ry2)
-                    elif 0 <= rx1 - x2 <= REACH:
-                        patch = (x1 - (rx1 - x2) - extension, ry1, rx1 + 1, ry2)
-                if patch is not None and (net, patch) not in candidates:
-                    candidates.append((net, patch))
+        for reach in (REACH, FAR_REACH):
+            if candidates:
+                break
+            candidates = end_candidates(nets, x1, y1, x2, y2, layer_name, vertical, reach)
         if not candidates:
             unpatched += 1
             log.write("%s -1 %s %s no end found\n" % (key, nets[0], nets[1]))

@@ -16,10 +16,12 @@
 #     many as that start's setup slack at SS allows;
 #   - else as many as the endpoint allows, and the endpoint is listed.
 #
-# It also routes again the nets that the ECO's last route left with
-# markers, buffers data nets over the slew limit beside their driver,
-# delays port-register leaves whose registers stand too early, and gives
-# the partitions' reset branch an inverter of its own (below).
+# Data nets over the slew limit are buffered beside their driver first,
+# and the endpoints behind those buffers count the speed that the buffer
+# gives their data (AGAIN_SLEW_HOLD_PS). It also routes again the nets
+# that the ECO's last route left with markers, delays port-register
+# leaves whose registers stand too early, and gives the partitions' reset
+# branch an inverter of its own (below).
 # The new cells are legalized with every other cell locked, the nets on
 # them lose their wires and are routed again with every other wire held
 # (flow/common/eco_route.tcl), as in the ECO, and the database is written
@@ -110,7 +112,16 @@ set endpoints [lsort -unique [concat [dict keys $hold_fast] [dict keys $hold_slo
 if {$core_mean eq "" || [dict size $leaves] == 0} {
   utl::error FLW 842 "The slow func reading has no core register mean or no port-register leaf."
 }
-utl::info FLW 833 "Final-stage readings: [llength $endpoints] endpoints below $::env(AGAIN_HOLD_MARGIN) ps of hold at SS or FF, [dict size $slew_nets] nets over $::env(AGAIN_SLEW) ps of slew at SS, [dict size $leaves] port-register leaves."
+set below 0
+foreach name $endpoints {
+  foreach table [list $hold_fast $hold_slow] {
+    if {[dict exists $table $name] && [lindex [dict get $table $name] 0] < $::env(AGAIN_HOLD_MARGIN)} {
+      incr below
+      break
+    }
+  }
+}
+utl::info FLW 833 "Final-stage readings: [llength $endpoints] endpoints below $::env(AGAIN_HOLD_WINDOW) ps of hold at SS or FF, $below of them below $::env(AGAIN_HOLD_MARGIN) ps, [dict size $slew_nets] nets over $::env(AGAIN_SLEW) ps of slew at SS, [dict size $leaves] port-register leaves."
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -123,11 +134,16 @@ set master [$db findMaster $::env(ECO_ENDPOINT_MASTER)]
 if {$master eq "NULL"} {
   utl::error FLW 834 "$::env(ECO_ENDPOINT_MASTER) is not in the loaded libraries."
 }
+set slew_cone [dict create]
+# The speed that a slew buffer ahead of an endpoint gives its data (below)
+proc cone_loss {name} {
+  return [expr {[dict exists $::slew_cone $name] ? $::env(AGAIN_SLEW_HOLD_PS) : 0}]
+}
 proc needed {name} {
   set count 0
   foreach {table step} [list $::hold_fast $::fast_ps $::hold_slow $::slow_ps] {
     if {[dict exists $table $name]} {
-      set slack [lindex [dict get $table $name] 0]
+      set slack [expr {[lindex [dict get $table $name] 0] - [cone_loss $name]}]
       if {$slack < $::margin} {
         set count [expr {max($count, int(ceil(($::margin - $slack) / $step)))}]
       }
@@ -234,6 +250,92 @@ proc stage_driver {driver_net x y stages} {
   return 1
 }
 
+# ----------------------------------------------------------------------------
+# Data-pin slew
+# ----------------------------------------------------------------------------
+# A net with a pin over AGAIN_SLEW at SS gets a buffer (AGAIN_SLEW_BUFFER)
+# beside its driver, which then drives only that buffer, when the setup
+# slack at its driver is AGAIN_SLEW_SETUP ps or more. In run 15 the 18
+# pins over the limit were on nets of 40 to 90 um from INVx1, BUFx2,
+# OR4x1 and flop outputs.
+set slew_buffer [$db findMaster $::env(AGAIN_SLEW_BUFFER)]
+if {$slew_buffer eq "NULL"} {
+  utl::error FLW 843 "$::env(AGAIN_SLEW_BUFFER) is not in the loaded libraries."
+}
+set slew_count 0
+set slew_left 0
+set slew_buffers {}
+dict for {name entry} $slew_nets {
+  lassign $entry slew slack
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 844 "Net $name of the slew readings is not in the database."
+  }
+  if {$slack < $::env(AGAIN_SLEW_SETUP) || [llength [$net getBTerms]] > 0} {
+    incr slew_left
+    utl::info FLW 845 [format "Net %s: %.1f ps of slew, %.1f ps of setup slack at its driver; left." $name $slew $slack]
+    continue
+  }
+  set driver [$net getFirstOutput]
+  lassign [[$driver getInst] getLocation] x y
+  set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+  set inst [odb::dbInst_create $block $slew_buffer again_slew_$slew_count]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set new_net [odb::dbNet_create $block again_slew_${slew_count}_out]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $new_net
+  lappend slew_buffers $inst
+  incr slew_count
+}
+utl::info FLW 846 "$slew_count nets over $::env(AGAIN_SLEW) ps of slew buffered beside their driver, $slew_left left."
+
+# A buffer beside the driver of a slow net also makes the net's loads see
+# their data earlier. In run 19 the buffers on the cfg registers' nets to
+# ctl_phy_q[39] and ctl_group_q[0] took 33 ps of hold slack at FF from
+# those crossings: the measure of the ECO's database reads them at 30.3
+# and 30.9 ps in func, 25.0 and 25.6 ps in shift, and sign-off read
+# ctl_phy_q[39] at -2.8 ps in func and -8.1 ps in shift after the
+# buffers. The endpoints at the buffered nets' loads and one cell further
+# on count their readings AGAIN_SLEW_HOLD_PS lower in the stages below,
+# so that their stages cover the buffer too; the measure records hold
+# below AGAIN_HOLD_WINDOW for them.
+proc cone_endpoints {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master findMTerm CLK] ne "NULL"} {
+      lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+    } elseif {$depth > 1} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend found {*}[cone_endpoints [$out getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+foreach buffer $slew_buffers {
+  foreach name [cone_endpoints [[$buffer findITerm Y] getNet] 2] {
+    dict set slew_cone $name 1
+  }
+}
+set cone_read 0
+foreach name [dict keys $slew_cone] {
+  if {[dict exists $hold_fast $name] || [dict exists $hold_slow $name]} {
+    incr cone_read
+  }
+}
+utl::info FLW 847 "[dict size $slew_cone] endpoints behind the slew buffers, $cone_read of them below $::env(AGAIN_HOLD_WINDOW) ps of hold in the readings."
+
+# The stages of each endpoint below the margin
 set at_end 0
 set at_start 0
 set short 0
@@ -259,7 +361,7 @@ foreach name $endpoints {
   set start [start_of $name]
   set done 0
   if {$start ne "" && ![dict exists $starts_done $start] && [dict exists $pin_hold $start]} {
-    set start_need [expr {int(ceil(($margin - [dict get $pin_hold $start]) / $fast_ps))}]
+    set start_need [expr {int(ceil(($margin - [dict get $pin_hold $start] + [cone_loss $name]) / $fast_ps))}]
     set start_need [expr {max($start_need, $need)}]
     set start_room [allowed $pin_setup $start]
     if {$start_room >= $start_need} {
@@ -294,48 +396,6 @@ foreach name $endpoints {
   }
 }
 utl::info FLW 838 "$stage_count stages: $at_end endpoints staged, $at_start path starts staged, $short endpoints short of the margin."
-
-# ----------------------------------------------------------------------------
-# Data-pin slew
-# ----------------------------------------------------------------------------
-# A net with a pin over AGAIN_SLEW at SS gets a buffer (AGAIN_SLEW_BUFFER)
-# beside its driver, which then drives only that buffer, when the setup
-# slack at its driver is AGAIN_SLEW_SETUP ps or more. In run 15 the 18
-# pins over the limit were on nets of 40 to 90 um from INVx1, BUFx2,
-# OR4x1 and flop outputs.
-set slew_buffer [$db findMaster $::env(AGAIN_SLEW_BUFFER)]
-if {$slew_buffer eq "NULL"} {
-  utl::error FLW 843 "$::env(AGAIN_SLEW_BUFFER) is not in the loaded libraries."
-}
-set slew_count 0
-set slew_left 0
-dict for {name entry} $slew_nets {
-  lassign $entry slew slack
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    utl::error FLW 844 "Net $name of the slew readings is not in the database."
-  }
-  if {$slack < $::env(AGAIN_SLEW_SETUP) || [llength [$net getBTerms]] > 0} {
-    incr slew_left
-    utl::info FLW 845 [format "Net %s: %.1f ps of slew, %.1f ps of setup slack at its driver; left." $name $slew $slack]
-    continue
-  }
-  set driver [$net getFirstOutput]
-  lassign [[$driver getInst] getLocation] x y
-  set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
-  set inst [odb::dbInst_create $block $slew_buffer again_slew_$slew_count]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  set new_net [odb::dbNet_create $block again_slew_${slew_count}_out]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $new_net
-  }
-  [$inst findITerm A] connect $net
-  [$inst findITerm Y] connect $new_net
-  incr slew_count
-}
-utl::info FLW 846 "$slew_count nets over $::env(AGAIN_SLEW) ps of slew buffered beside their driver, $slew_left left."
 
 # ----------------------------------------------------------------------------
 # Port-register leaves
@@ -476,6 +536,7 @@ set text [read $file]
 close $file
 set clear [expr {round($::env(AGAIN_MACRO_CLEAR) * [$block getDbUnitsPerMicron])}]
 set marker_nets [dict create]
+set macro_marker_nets [dict create]
 set moved_cells 0
 foreach chunk [lrange [split [string map {"violation type: " "\x01"} $text] "\x01"] 1 end] {
   if {![regexp {srcs:([^\n]*)} $chunk -> sources]} {
@@ -506,6 +567,9 @@ foreach chunk [lrange [split [string map {"violation type: " "\x01"} $text] "\x0
   }
   foreach net $nets {
     dict set marker_nets [$net getName] $net
+    if {[llength $macros] > 0} {
+      dict set macro_marker_nets [$net getName] 1
+    }
     foreach macro $macros {
       set box [$macro getBBox]
       foreach iterm [$net getITerms] {
@@ -542,6 +606,162 @@ foreach chunk [lrange [split [string map {"violation type: " "\x01"} $text] "\x0
   }
 }
 utl::info FLW 878 "[dict size $marker_nets] nets of the ECO's markers routed again, $moved_cells cells moved clear of a macro."
+
+# A net that a marker names with a macro and none of whose cells moved is
+# routed within the box of its cells instead of its global route's
+# guides. In run 19 the ECO's held route, the final stage's and its three
+# marker rounds each left eco_gate_enable_1_out shorting the SRAM
+# u_tx_buffer1's south-west corner on M2 and M3: its guides came down the
+# SRAM's west side and ran along the gcell row that the SRAM's edge cuts,
+# and the router, which mends a marker only near it, kept that way round
+# the corner. Given the box of its two cells (which lies below the SRAM)
+# grown by AGAIN_BOX_GCELLS gcells, as strips along each layer's
+# direction from M2 to the top layer of its guides, with its M1 guides
+# kept for pin access, the held route of run 19's ECO database left no
+# marker on it in two iterations. The marker rounds of
+# flow/common/route_markers.tcl take nets named with a macro in their
+# router's report (5_route_drc.rpt) the same way.
+set box_nets [dict create]
+dict for {name value} $macro_marker_nets {
+  set net [dict get $marker_nets $name]
+  if {![dict exists $box_nets $name]} {
+    set near 0
+    foreach iterm [$net getITerms] {
+      if {[lsearch -exact $moved [$iterm getInst]] >= 0} {
+        set near 1
+      }
+    }
+    if {!$near} {
+      dict set box_nets $name 1
+    }
+  }
+}
+set box_from_report 0
+
+# The nets that a router's report names together with a macro
+proc macro_marker_names {block report} {
+  set names {}
+  if {![file exists $report]} {
+    return $names
+  }
+  set file [open $report]
+  set text [read $file]
+  close $file
+  foreach chunk [lrange [split [string map {"violation type: " "\x01"} $text] "\x01"] 1 end] {
+    if {![regexp {srcs:([^\n]*)} $chunk -> sources]} {
+      utl::error FLW 879 "Unparsed marker in $report: [string range $chunk 0 200]"
+    }
+    set nets {}
+    set macro 0
+    foreach source $sources {
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+        }
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          lappend nets [$net getName]
+        }
+      } elseif {[regexp {^inst:(.+)$} $source -> name]} {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+          set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+        }
+        if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+          set macro 1
+        }
+      }
+    }
+    if {$macro} {
+      lappend names {*}$nets
+    }
+  }
+  return $names
+}
+
+# Guides of a net in the box of its cells and ports
+proc write_box_guides {file block net grow} {
+  set grid [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  if {[llength $xs] < 2 || [llength $ys] < 2} {
+    utl::error FLW 880 "The block has no gcell grid for the box guides of [$net getName]."
+  }
+  set step_x [expr {[lindex $xs 1] - [lindex $xs 0]}]
+  set step_y [expr {[lindex $ys 1] - [lindex $ys 0]}]
+  set x0 [lindex $xs 0]
+  set y0 [lindex $ys 0]
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    lappend boxes [[$iterm getInst] getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend boxes [$bterm getBBox]
+  }
+  set x1 1e15
+  set y1 1e15
+  set x2 -1e15
+  set y2 -1e15
+  foreach box $boxes {
+    set x1 [expr {min($x1, [$box xMin])}]
+    set y1 [expr {min($y1, [$box yMin])}]
+    set x2 [expr {max($x2, [$box xMax])}]
+    set y2 [expr {max($y2, [$box yMax])}]
+  }
+  set die [$block getDieArea]
+  set x1 [expr {max([$die xMin], $x0 + (int($x1 - $x0) / $step_x - $grow) * $step_x)}]
+  set y1 [expr {max([$die yMin], $y0 + (int($y1 - $y0) / $step_y - $grow) * $step_y)}]
+  set x2 [expr {min([$die xMax], $x0 + (int($x2 - $x0) / $step_x + 1 + $grow) * $step_x)}]
+  set y2 [expr {min([$die yMax], $y0 + (int($y2 - $y0) / $step_y + 1 + $grow) * $step_y)}]
+  set top 3
+  puts $file [$net getName]
+  puts $file "("
+  foreach guide [$net getGuides] {
+    set level [[$guide getLayer] getRoutingLevel]
+    set top [expr {max($top, $level)}]
+    if {$level == 1} {
+      set box [$guide getBox]
+      puts $file "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
+    }
+  }
+  set tech [$block getTech]
+  for {set level 2} {$level <= $top} {incr level} {
+    set layer [$tech findRoutingLayer $level]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      for {set y $y1} {$y < $y2} {incr y $step_y} {
+        puts $file "$x1 $y $x2 [expr {min($y2, $y + $step_y)}] [$layer getName]"
+      }
+    } else {
+      for {set x $x1} {$x < $x2} {incr x $step_x} {
+        puts $file "$x $y1 [expr {min($x2, $x + $step_x)}] $y2 [$layer getName]"
+      }
+    }
+  }
+  puts $file ")"
+  utl::info FLW 881 [format "Net %s routed within its box (%.2f %.2f) to (%.2f %.2f) um, M2 to %s." [$net getName] \
+                       [expr {$x1 / 1000.0}] [expr {$y1 / 1000.0}] [expr {$x2 / 1000.0}] [expr {$y2 / 1000.0}] \
+                       [[$tech findRoutingLayer $top] getName]]
+}
+
+# flow/common/eco_route.tcl's guide writer, with the box nets' guides
+rename write_net_guides write_net_guides_of_route
+proc write_net_guides {block names path} {
+  if {$::box_from_report} {
+    foreach name [macro_marker_names $block $::env(REPORTS_DIR)/5_route_drc.rpt] {
+      dict set ::box_nets $name 1
+    }
+  }
+  set routed [lmap name $names { if {[dict exists $::box_nets $name]} continue; set name }]
+  set missing [write_net_guides_of_route $block $routed $path]
+  set file [open $path a]
+  foreach name $names {
+    if {[dict exists $::box_nets $name]} {
+      write_box_guides $file $block [$block findNet $name] $::env(AGAIN_BOX_GCELLS)
+    }
+  }
+  close $file
+  return $missing
+}
 
 # ----------------------------------------------------------------------------
 # Route
@@ -592,6 +812,7 @@ append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 if {$rerouted > 0} {
   route_held $block [unrouted_nets $block] $results/again_held $route_args
+  set box_from_report 1
   source flow/common/route_markers.tcl
 }
 filler_placement $::env(FILL_CELLS)

@@ -13,8 +13,12 @@
 # less the scan_en case analysis (as in flow/common/eco.tcl). It writes
 # again_MODE_CORNER.txt for flow/msl_top/eco_again.tcl, one record a line:
 #
-#   hold ENDPOINT SLACK STARTPIN   each endpoint below AGAIN_HOLD_MARGIN,
-#                                  and the start of its worst path
+#   hold ENDPOINT SLACK STARTPIN   each endpoint below AGAIN_HOLD_WINDOW,
+#                                  and the start of its worst path (the
+#                                  repair stages those below
+#                                  AGAIN_HOLD_MARGIN, and those behind a
+#                                  slew buffer that it adds below
+#                                  AGAIN_HOLD_MARGIN + AGAIN_SLEW_HOLD_PS)
 #   setup ENDPOINT SLACK           slow corner: each endpoint below
 #                                  AGAIN_SETUP_WINDOW
 #   pin PIN SLACK                  each register output pin and input port:
@@ -98,7 +102,7 @@ foreach port [all_inputs -no_clocks] {
   record [format "pin %s %.2f" [get_full_name $port] $slack]
 }
 foreach path_end [find_timing_paths -path_delay min -group_path_count 1000000 \
-                    -endpoint_path_count 1 -slack_max $::env(AGAIN_HOLD_MARGIN)] {
+                    -endpoint_path_count 1 -slack_max $::env(AGAIN_HOLD_WINDOW)] {
   set name [db_name [get_property $path_end endpoint]]
   if {[skip_endpoint $name]} continue
   record [format "hold %s %.2f %s" $name [get_property $path_end slack] \
