@@ -983,3 +983,64 @@ or the reason for none, and the test or run that covers it.
        in a session of its own: 0 shorts, 314 corner errors, as the
        session's own check had counted.
      - run 18 (final stage log); run 19
+   * - R67
+     - The final stage's buffers beside the drivers of slow data nets
+       (R61) speed their loads' data, and the stages of its hold repair,
+       decided from its reading before those buffers, did not count it.
+       Run 19's sign-off missed hold at FF at ``ctl_phy_q[39]`` (-2.8 ps
+       in func, -8.1 ps in shift) and ``ctl_group_q[0]``: both are cfg to
+       core crossings whose cfg register drives an INVx1 and a long net,
+       which the stage had buffered (``again_slew_0``, ``again_slew_21``).
+       The final stage's measure of the ECO's database reads these
+       endpoints at 30.3 and 30.9 ps in func and 25.0 and 25.6 ps in
+       shift; the buffers took 33 ps.
+     - serious
+     - The slew buffers are placed first; every endpoint at a buffered
+       net's loads, or one cell further on, counts its hold readings 40
+       ps lower (AGAIN_SLEW_HOLD_PS) when its stages are decided, and the
+       measure records every endpoint below 50 ps of hold
+       (AGAIN_HOLD_WINDOW) for this (commit 9fe0d03). On run 19's ECO
+       database, in a session of the edit alone: 26 endpoints behind the
+       26 buffers, 3 of them in the readings; the two crossings get 2
+       stages each (84 endpoints staged against 81).
+     - run 19 (sign-off); run 20
+   * - R68
+     - A net that the router leaves shorting a macro is routed again in
+       the final stage along the same guides. In run 19 the ECO's held
+       route, the final stage's and its three marker rounds each left
+       ``eco_gate_enable_1_out`` (R65) shorting the SRAM
+       ``u_tx_buffer1``'s south-west corner on M2 and M3: its global
+       route came down the SRAM's west side and ran east along the gcell
+       row that the SRAM's bottom edge cuts, and the router, which mends
+       a marker only around it, kept that way round the corner. Neither
+       of its cells lies within 2 um of the SRAM, so the final stage did
+       not move one clear (R65).
+     - serious
+     - A net that a router's report names with a macro, and none of whose
+       cells moved clear of it, is routed within the box of its cells and
+       ports, grown by one gcell (AGAIN_BOX_GCELLS), as strips along each
+       layer's direction from M2 to the top layer of its global route,
+       with its M1 guides kept for pin access; in the final stage for the
+       ECO's markers, and in its marker rounds for their own (commit
+       9fe0d03). The held route of that net alone on run 19's ECO
+       database: along its own guides, the same short (2 markers after
+       12 iterations); with its guides grown by two gcells, a short
+       against an SRAM data net at the same corner; within the box (47.3
+       to 95.8 um by 110.6 to 115.1 um, below the SRAM), no marker after
+       two iterations. A single box over all layers made the router stop
+       with an internal error; the strips do not.
+     - run 19 (sign-off, final stage log); run 20
+   * - R69
+     - The corner patches (R62) take only wire ends within 30 nm of the
+       error's box. The M4 error between ``net15400`` and ``net9005`` at
+       (270.701, 106.020) um in runs 17 and 19 has its two ends 36 and
+       39 nm from the box, and was left with no candidate.
+     - minor
+     - An error with no end within 30 nm takes its ends within 45 nm
+       (commit 9fe0d03); every other error keeps its candidates. On run
+       19's final-stage database with run 19's choices, the patch runs
+       ``net9005``'s M4 end west beside ``net15400``'s; the router's rule
+       check of the patched database has 32 corner-spacing markers
+       against the 33 of run 19's last round, that one gone, and the same
+       markers of every other type.
+     - run 19 (corner rounds); run 20

@@ -16,12 +16,12 @@ msl_section,timed_endpoints,14386
 msl_section,wire_length_um,63545.2
 msl_top,bench_rx_blocks_per_cycle,5.333
 msl_top,bench_tx_blocks_per_cycle,5.3326
-msl_top,cell_area_um2,5957.71
+msl_top,cell_area_um2,5958.07
 msl_top,core_area_um2,93453
 msl_top,die_area_um2,98980.3
 msl_top,excepted_endpoints,154
 msl_top,exceptions,14
-msl_top,hold_slack_ns,-0.008061
+msl_top,hold_slack_ns,0.001261
 msl_top,max_delays_ns,0.853333
 msl_top,multicycles,3
 msl_top,period_ns,0.853333
@@ -29,4 +29,4 @@ msl_top,power_mw,136.378
 msl_top,setup_slack_ns,0.013232
 msl_top,synth_cells,28613
 msl_top,timed_endpoints,44468
-msl_top,wire_length_um,898487
+msl_top,wire_length_um,898494
