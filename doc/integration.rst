@@ -124,14 +124,14 @@ The latest figures are listed below, in percent of 0.7 V.
 =========== ====== ================== ================== ==========================
 level       share  VDD                VSS                run
 =========== ====== ================== ================== ==========================
-top         2%     1.41% (9.90 mV)    1.35% (9.45 mV)    run 15, top sign-off
+top         2%     1.41% (9.90 mV)    1.35% (9.46 mV)    run 20, top sign-off
 partition   1%     0.29% (2.04 mV)    0.32% (2.25 mV)    run 10, partition sign-off
 block       3%     1.70%              1.67%              sum of the two rows
 =========== ====== ================== ================== ==========================
 
 Both are static analyses with ideal supplies at the pins and with the
-currents of the workload run at TT. The workload gave 136.35 mW for one
-copy (run 15, top sign-off), so the four copies draw about 545 mW. The
+currents of the workload run at TT. The workload gave 136.38 mW for one
+copy (run 20, top sign-off), so the four copies draw about 546 mW. The
 SRAMs' part of both figures rests on an estimate (section 9.1).
 
 3 Clocks
@@ -181,20 +181,21 @@ the insertion.
 ============================= ======== ===================== ==============================
 figure                        target   measured at SS        run
 ============================= ======== ===================== ==============================
-core register mean            none     458.2 ps              run 15 top
-latest core sink              595 ps   523.5 ps              run 15 top
-cfg sinks                     715 ps   431.1 to 546.1 ps     run 15 top
+core register mean            none     457.5 ps              run 20 top
+latest core sink              595 ps   519.9 ps              run 20 top
+cfg sinks                     715 ps   430.7 to 518.2 ps     run 20 top
 ``cfg_clk_out`` rising edge   none     343.8 to 398.7 ps     run 15 top
 ============================= ======== ===================== ==============================
 
-The first three were read on the routed top of run 15 with sign-off's
-extraction by the project's target check; the last was read on the same
-database and extraction by a timing session of the slow corner alone with
-the functional mode's constraints, as the early and late arrival of the
-forwarded clock's rising edge at the output buffer that drives the pin
-(run 08, before the cfg tree was rebuilt: 483.8 to 595.5 ps). At FF the
-core register mean of run 15 is 300.0 ps (sign-off's clock figures); the
-other fast-corner figures have not been measured.
+The first three were read on the signed-off top of run 20 with sign-off's
+extraction by the flat clock check of ``make check-flat``; the last was
+read on run 15's routed top by a timing session of the slow corner alone with the functional mode's
+constraints, as the early and late arrival of the forwarded clock's
+rising edge at the output buffer that drives the pin (run 08, before the
+cfg tree was rebuilt: 483.8 to 595.5 ps); it has not been read on run
+20. Sign-off of run 20 gives the core register mean as 457.4 ps at SS,
+356.7 ps at TT and 299.2 ps at FF; the other fast-corner figures have not
+been measured.
 
 3.2 Configuration clock
 -----------------------
@@ -476,28 +477,26 @@ port budgets.
 9.2 Open items
 --------------
 
-The partition is signed off (run 10), and the top is not. Its latest whole
-sign-off run is that of run 14. The open items of that run that bear on
-integration are listed below, each with what it means for the chip.
+Both levels are signed off: the partition in run 10 and the top in run
+20. The open items of ``signoff/pending`` that bear on integration are
+listed below, each with what it means for the chip.
 
 ================== ==============================================================================
 item               effect on integration
 ================== ==============================================================================
-msl_top:slack      Run 14 misses setup by 46.4 ps at SS at 12 endpoints (the partitions'
-                   ``core_rst_n`` under their maximum delay, three calendar registers and
-                   ``ctl_spacing[7]``), and hold by 25.6 ps at FF in shift mode at 30 endpoints
-                   and by 1.6 ps at FF in func at 4 scan inputs, so no timing view of a closed
-                   top exists yet. The router input budgets of section 6 hold in func; 15
-                   router inputs miss hold in shift by up to 5.5 ps.
-msl_top:clocks     The core port skew meets its 42.7 ps (27.3 ps), so the router's port budgets
-                   rest on one register mean; 22 flops of spread cfg row gates see 256 ps of
-                   clock slew at TT against 60 ps.
-msl_top:electrical 59 data pins see up to 0.39 ns of slew at SS against 0.32 ns.
-msl_top:routing    4 corner-spacing errors between signal nets on M2 (the drc row: 4 in the
-                   deck) and 8 end-of-line errors at two metal patches; a chip-level deck will
-                   show them in the block.
-targets-top        The skew, landing and flat-timing figures of run 14 are in
-                   ``signoff/pending``; the figures of section 3.1 are from that run.
+targets-top        The core registers of the top spread over 108.1 ps across the hierarchy
+                   against 100 ps, two transmit SRAM clock pins land 16.1 ps from their planned
+                   offset against 15 ps, and the cfg registers land 15.6 ps after the core
+                   register mean against 15 ps (run 20). Sign-off's slack, which times every
+                   path with these arrivals, passes; the router's port budgets rest on the core
+                   port registers, whose skew meets its 42.7 ps (26.3 ps at SS).
+flat-timing        Timed flat across the hierarchy, setup at SS misses by 19.7 ps inside
+                   partitions 7 and 6 on paths from the top's ``core_rst_n`` branch, and hold at
+                   FF in shift by 11.1 ps at the first scan inputs of partition 6's receive lane
+                   domain. The partition's views time both more leniently. The first lies
+                   inside the block; the second starts at the block's ``scan_in[22]`` port in
+                   shift mode, so a tester that drives that port at the shift SDC's minimum
+                   input delay sees it.
 axi-reset          The AXI outputs are undefined during a power-up reset until the first
                    ``cfg_clk`` edge after the release, because the divider's stop registers have
                    no reset, so the chip must hold its AXI master in reset as section 4 states.

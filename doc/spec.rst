@@ -1711,6 +1711,38 @@ receive SRAM       -60.0 ps    -29.8 to -17.3 ps
                    at SS
 ================== =========== =====================
 
+On the signed-off top of run 20 (run 19's ECO database, with ECO edit 5's
+moved and copied row gates, through the final stage of commit 9fe0d03),
+with sign-off's extraction at SS and a core register mean of 457.5 ps
+(``make check-targets-top`` and the flat clock check), they landed as
+listed below.
+
+================== =========== =====================
+sink               planned     measured (run 20, SS)
+================== =========== =====================
+partition pins     -168.7 ps   -173.9 to -163.5 ps
+transmit SRAM      -100.0 ps   -116.1 to -100.0 ps
+receive SRAM       -60.0 ps    -67.8 to -56.2 ps
+divider register   cfg mean    -410.2 ps, and the cfg
+                   on the core mean +15.6 ps
+                   mean        after the core mean
+================== =========== =====================
+
+At FF, on sign-off's FF extraction of run 20 and a core register mean of
+299.3 ps (the target check's schedule part read in a session of the fast
+corner, with the partition's offset from its fast timing view), they
+landed as listed below.
+
+================== =========== =====================
+sink               planned     measured (run 20, FF)
+================== =========== =====================
+partition pins     -104.2 ps   -93.1 to -84.8 ps
+transmit SRAM      -100.0 ps   -55.8 to -42.8 ps
+                   at SS
+receive SRAM       -60.0 ps    -29.1 to -16.5 ps
+                   at SS
+================== =========== =====================
+
 The insertion and skew targets are listed below. Core skew is counted
 across the hierarchy among the unscheduled sinks, which include the reset
 synchronizers and the stop registers beside the root. Core insertion is
