@@ -32,8 +32,8 @@ and branch coverage, 30 of 30 and 20 of 20 mutants caught at the top, 28
 of 30 and 20 of 20 at the partition, where the two left are written down
 in specification section 16.1); the four-state reset check; the scan
 shift simulation of the routed top (run 20); CI (`make ci` in a fresh
-clone with an empty HOME, 5 passed, at commit `5ed5efd`); sign-off of both
-levels; and the hand-off views of both levels (`make handoff`, built from
+clone with an empty HOME, 5 passed in 8 minutes, at commit `37e6f91`);
+sign-off of both levels; and the hand-off views of both levels (`make handoff`, built from
 run 20's top and run 10's partition and read back, both `PASS`).
 
 Open:
@@ -53,9 +53,10 @@ Open:
   route alone took 2 h 26 min at 14 threads in run 13, its ECO 86 minutes
   in run 19 and its final stage 61 minutes in run 20). The release bars
   were run on the build folder's databases (run 10's partition, run 20's
-  top) at commit `59d27a2`, with this commit's edits to the documents and
-  to the own checks' rows of `signoff/pending` in the work tree: `signoff run signoff/msl_section.toml
-  --release` printed `SIGNOFF PASS msl_section: 28 passed`, and `signoff
+  top) at commit `59d27a2`, with the edits that commit `37e6f91` then
+  made to the documents and to the own checks' rows of `signoff/pending`
+  in the work tree: `signoff run signoff/msl_section.toml --release`
+  printed `SIGNOFF PASS msl_section: 28 passed`, and `signoff
   run signoff/msl_top.toml --release` printed `SIGNOFF PASS msl_top: 30
   passed`. The own checks above are the project's and stay open in
   `signoff/pending`; the release bars do not judge them.
