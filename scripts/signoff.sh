@@ -34,9 +34,16 @@ verdict() {
 
 mkdir -p build/signoff_logs
 
-# Layout, partition first
-make views-section NUM_CORES="$cores" || exit 1
-make final-top NUM_CORES="$cores" || exit 1
+# Layout, partition first. The placer and the detailed router give the same
+# result again only at the same thread count, so each stage runs at the
+# count that built the signed-off databases (the partition of run 10: 8
+# threads through the route, 14 for its ECO; the top of runs 11 to 20: 12
+# threads through placement, 14 from the clock tree on). NUM_CORES sets
+# only the sign-off command's jobs.
+make route-section NUM_CORES=8 || exit 1
+make views-section NUM_CORES=14 || exit 1
+make place-top NUM_CORES=12 || exit 1
+make final-top NUM_CORES=14 || exit 1
 
 # Sign-off command at both levels
 step "signoff msl_section" verdict build/signoff_logs/msl_section.log signoff/msl_section.toml

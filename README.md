@@ -135,7 +135,7 @@ CI needs from Debian's packages.
 | `make place-section place-top` | both levels through placement |
 | `make final-section views-section` | the partition through clock tree, routing, the routed-database ECO and GDS, and its views for the top |
 | `make final-top` | the top through clock tree, routing, the routed-database ECO and GDS |
-| `make signoff` | both levels from RTL to GDS, `signoff run` at each, then the own scripts (hours, outside CI) |
+| `make signoff` | both levels from RTL to GDS, `signoff run` at each, then the own scripts (hours, outside CI); each layout stage runs at the thread count that built the signed-off databases (8 and 14 for the partition, 12 and 14 for the top), since the placer and router repeat exactly only at the same count, and `NUM_CORES` sets the sign-off command's jobs |
 | `make check-targets-section check-targets-top check-flat` | the own target checks and flat timing across the hierarchy |
 | `make check-scan check-xprop` | the scan shift simulation and the four-state reset check |
 | `make handoff` | after `make signoff`, the hand-off views of both levels under build/handoff (GDS, LEF, Liberty at three corners, netlists, SPEF, stand-alone SDC, manifest), each read back by the tool that uses it; `make handoff-bad` shows the read-back failing on a misspelled port |
