@@ -1044,3 +1044,42 @@ or the reason for none, and the test or run that covers it.
        against the 33 of run 19's last round, that one gone, and the same
        markers of every other type.
      - run 19 (corner rounds); run 20
+   * - R70
+     - The partition's timing views, which the top's sign-off reads, hold
+       one setup and one hold value at each input pin, computed with no
+       input or clock transition and without the 5% derate. The top drives
+       those pins with 11 to 335 ps of slew at SS. At the 3,024 input pins
+       of the eight copies in run 20's top, flat timing reads setup at SS
+       12 to 67 ps worse than the views on the core-side pins (35.7 ps at
+       ``u_section7/core_rst_n``, view +13.2 ps, flat -19.7 ps) and 37 to
+       81 ps worse on the lane pins. In shift mode the views check the
+       lane scan inputs against the lane clock pins, while ``scan_clk``
+       captures them through the partition's lane clock mux, 132 to 559
+       ps later at FF.
+     - serious
+     - No fix in the views yet: changing them rebuilds the top. The flat
+       timing check (``make check-flat``), which links the partition's
+       netlist and parasitics into every copy, stands in at the boundary
+       and keeps the misses open in the pending list. The top's own
+       hand-off Liberty is written the same way, and the integration
+       notes give the chip a margin for it.
+     - run 20 (per-pin comparison of flat and view-based timing at all
+       partition inputs, func at SS and FF, shift at FF)
+   * - R71
+     - The flat timing check read the flow's sequential libraries, whose
+       clock gates keep the condition "(ENA) + (!ENA * SE)" on their
+       gated-clock arcs. OpenSTA passes no edge through such an arc once
+       SE is held at 1, so in shift mode 32,176 endpoints had no clock
+       (24,696 inside the partitions), and the check passed over them.
+     - serious
+     - The check now reads copies of those libraries with that condition
+       dropped from the gated-clock arcs, fails on any unconstrained
+       endpoint, and in shift mode disables the D checks of every scan
+       flop whose SE is held at 1 (34,371), because such a flop captures
+       SI. Left in, those checks time lane data into the FIFO rows against
+       ``scan_clk`` (528 false hold misses). On run 20 hold at FF in shift
+       reads -0.8 ps (was -11.1 ps with the rows untimed) and setup at SS
+       in shift +155.6 ps (was +179.5 ps). ``make
+       check-flat-bad-coverage`` runs the shift session at FF with the
+       flow's own libraries and must fail on coverage.
+     - run 20 (``make check-flat``, ``make check-flat-bad-coverage``)

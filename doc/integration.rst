@@ -429,6 +429,17 @@ the budgets of section 11.7 plus the clock's arrival at the partition's
 registers, at SS for the maximum and at FF for the minimum, so that setup
 at SS and hold at FF time as at sign-off.
 
+The Liberty models are written by OpenSTA's model writer, which gives
+each input pin one setup and one hold value, computed with no input or
+clock transition and without the 5% derate of the block's constraints.
+The partition's models, written the same way, time the partition's inputs
+inside the top 12 to 67 ps more leniently at SS setup than flat timing
+on the core side and 37 to 81 ps on the lane side, growing with the
+input's slew (review R70, run 20). The chip should time the block's
+inputs with a margin of that size, or read the block's netlist and SPEF
+flat. In shift mode the models check the lane scan inputs against the
+lane clocks, while ``scan_clk`` captures them.
+
 ``make handoff`` ends by reading every view back. OpenROAD reads the LEF
 with the kit's and links each netlist, and OpenSTA reads the Liberty
 models, links the netlist and reads the functional SDC with the SS
@@ -492,11 +503,11 @@ targets-top        The core registers of the top spread over 108.1 ps across the
                    port registers, whose skew meets its 42.7 ps (26.3 ps at SS).
 flat-timing        Timed flat across the hierarchy, setup at SS misses by 19.7 ps inside
                    partitions 7 and 6 on paths from the top's ``core_rst_n`` branch, and hold at
-                   FF in shift by 11.1 ps at the first scan inputs of partition 6's receive lane
-                   domain. The partition's views time both more leniently. The first lies
-                   inside the block; the second starts at the block's ``scan_in[22]`` port in
-                   shift mode, so a tester that drives that port at the shift SDC's minimum
-                   input delay sees it.
+                   FF in shift by 0.8 ps at the first scan input of partition 6's receive lane
+                   domain. The partition's views time both more leniently (review R70). The
+                   first lies inside the block; the second starts at the block's
+                   ``scan_in[22]`` port in shift mode, so a tester that drives that port at the
+                   shift SDC's minimum input delay sees it.
 axi-reset          The AXI outputs are undefined during a power-up reset until the first
                    ``cfg_clk`` edge after the release, because the divider's stop registers have
                    no reset, so the chip must hold its AXI master in reset as section 4 states.

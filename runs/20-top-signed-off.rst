@@ -145,6 +145,29 @@ offset from its fast view; core register mean 299.3 ps): partition pins
 -93.1 to -84.8 ps for -104.2, transmit SRAMs -55.8 to -42.8 ps and
 receive SRAMs -29.1 to -16.5 ps (their offsets are planned at SS).
 
+Flat timing with every endpoint timed
+-------------------------------------
+
+A comparison of flat and view-based timing at every input pin of the
+eight copies (review R70) found that the flat check had read the flow's
+sequential libraries, whose clock gates pass no edge in shift mode, and so
+left 32,176 endpoints untimed there (review R71). ``make check-flat
+NUM_CORES=3`` on the same databases, with the check of review R71, reads:
+
+========================= ===================== =========================
+session                   before review R71     every endpoint timed
+========================= ===================== =========================
+setup, func, SS           -19.7 ps (3)          -19.7 ps (3)
+hold, func, FF            +1.3 ps               +1.3 ps
+setup, shift, SS          +179.5 ps             +155.6 ps
+hold, shift, FF           -11.1 ps (2)          -0.8 ps (1)
+========================= ===================== =========================
+
+The shift sessions disable the D checks of 34,371 scan flops whose SE is
+held at 1. ``make check-flat-bad-coverage`` (the shift session at FF with
+the flow's own libraries) fails as it must, on 30,976 unconstrained
+endpoints.
+
 Open after this run
 -------------------
 
@@ -153,6 +176,6 @@ Open after this run
   leniently than the flat path); hold in shift -11.1 ps at the first scan
   inputs of partition 6's receive lane domain, whose scan clock arrives
   through the top's scan-clock wiring about 300 ps after the core
-  register mean.
+  register mean (-0.8 ps at 1 endpoint once every endpoint is timed).
 - Targets: core skew 108.1 ps, scheduled pins 16.1 ps, cfg landing
   +15.6 ps.

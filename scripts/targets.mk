@@ -10,7 +10,8 @@ SECTION_DB   ?= $(TARGETS_SECTION_RESULTS)/6_final.odb
 TOP_DB       ?= $(TARGETS_TOP_RESULTS)/6_final.odb
 TARGETS_WORK ?= build/targets
 
-.PHONY: check-targets-section check-targets-top check-targets-bad check-flat check-flat-bad
+.PHONY: check-targets-section check-targets-top check-targets-bad check-flat check-flat-bad \
+  check-flat-bad-coverage
 
 # ============================================================================
 # Targets
@@ -68,4 +69,15 @@ check-flat-bad:
 	  $(TARGETS_WORK)/flat_bad | tee $(TARGETS_WORK)/flat_bad/flat.log; \
 	caught=$$(grep -c '^FAIL parasitics: 1 loaded drivers' $(TARGETS_WORK)/flat_bad/flat.log); \
 	echo "check-flat-bad: $$caught of 1 bad inputs failed the check"; \
+	test $$caught -ne 1
+
+# Must fail on coverage: the shift session at FF with the flow's own
+# sequential libraries, whose clock gates pass no edge there
+check-flat-bad-coverage:
+	rm -rf $(TARGETS_WORK)/flat_bad_coverage
+	mkdir -p $(TARGETS_WORK)/flat_bad_coverage
+	@FLAT_KEEP_GATES=1 FLAT_SESSIONS=shift:fast NUM_CORES=$(NUM_CORES) scripts/flat_timing/flat.sh timing \
+	  $(TOP_DB) $(SECTION_DB) $(TARGETS_WORK)/flat_bad_coverage | tee $(TARGETS_WORK)/flat_bad_coverage/flat.log; \
+	caught=$$(grep -c '^FAIL coverage: [0-9]* unconstrained endpoints' $(TARGETS_WORK)/flat_bad_coverage/flat.log); \
+	echo "check-flat-bad-coverage: $$caught of 1 bad inputs failed the check"; \
 	test $$caught -ne 1

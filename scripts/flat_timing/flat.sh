@@ -17,7 +17,7 @@ top_db=${2:-}
 section_db=${3:-}
 work=${4:-build/targets/flat}
 case $what in
-  timing) sessions="func:slow func:fast shift:slow shift:fast"
+  timing) sessions=${FLAT_SESSIONS:-func:slow func:fast shift:slow shift:fast}
           script=scripts/flat_timing/flat_timing.tcl ;;
   clocks) sessions="func:slow"
           script=scripts/targets/flat_clocks.tcl ;;
@@ -57,11 +57,35 @@ flow_libs() {
     WORK_HOME=build/flow/msl_top print-$1_LIB_FILES | sed -n 's/^[A-Z_]*: //p'
 }
 
-for session in $sessions; do
-  corner=${session#*:}
-  spef msl_top "$top_db" "$corner" >/dev/null || fail "no extracted parasitics for $top_db at $corner"
-  spef msl_section "$section_db" "$corner" >/dev/null || fail "no extracted parasitics for $section_db at $corner"
-done
+# Sequential libraries with open clock gates. OpenSTA passes no clock edge
+# through an ICG whose gated-clock arc keeps its "(ENA) + (!ENA * SE)"
+# condition once SE is held at 1, so in shift mode every register behind a
+# gate went untimed (32,176 endpoints on run 20). The copies drop that
+# condition from the combinational clock arcs and keep the rest.
+open_gates() {
+  awk '/timing_type : combinational_(rise|fall);/ {arc = 1; print; next}
+       arc && /when : "\(ENA\) \+ \(!ENA \* SE\)";/ {arc = 0; dropped++; next}
+       {arc = 0; print}
+       END {if (!dropped) exit 1}'
+}
+timing_libs() {
+  local library name copy
+  if [[ ${FLAT_KEEP_GATES:-0} == 1 ]]; then
+    flow_libs "$1"
+    return
+  fi
+  mkdir -p "$work/liberty"
+  for library in $(flow_libs "$1"); do
+    name=$(basename "$library" .gz)
+    if [[ $name != asap7sc7p5t_SEQ_* ]]; then
+      echo "$library"
+      continue
+    fi
+    copy=$work/liberty/$name
+    zcat -f "$library" | open_gates > "$copy" || return 1
+    echo "$copy"
+  done
+}
 
 # ----------------------------------------------------------------------------
 # Netlists
@@ -93,7 +117,7 @@ for session in $sessions; do
   log=$work/$what.$mode.$corner.log
   top_spef=$(spef msl_top "$top_db" "$corner")
   section_spef=$(spef msl_section "$section_db" "$corner")
-  libs=$(flow_libs "${corner^^}")
+  libs=$(timing_libs "${corner^^}") || fail "no clock-gate condition to drop in the sequential libraries at $corner"
   [[ -n $libs ]] || fail "no Liberty list for $corner"
 
   FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_LIBS=$libs \

@@ -6,6 +6,43 @@
 
 source scripts/flat_timing/read_flat.tcl
 
+# Coverage: every endpoint timed but the D pins left out in shift mode
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set report [sta::redirect_string_end]
+set expected [dict create]
+foreach name $left_out {
+  dict set expected $name 1
+}
+set count 0
+set listed 0
+set untimed {}
+foreach line [split $report \n] {
+  if {[string trim $line] eq ""} continue
+  if {[regexp {^Warning: There (?:are|is) (\d+) unconstrained endpoints?\.$} $line -> count]} continue
+  if {[regexp {^\s+(\S+)$} $line -> name]} {
+    incr listed
+    if {![dict exists $expected $name]} {
+      lappend untimed $name
+    }
+    continue
+  }
+  puts "FAIL coverage: check_setup line not understood: $line"
+  puts "flat $mode $corner: FAIL"
+  exit 1
+}
+if {$count != $listed} {
+  puts "FAIL coverage: check_setup counts $count unconstrained endpoints and lists $listed"
+  puts "flat $mode $corner: FAIL"
+  exit 1
+}
+if {[llength $untimed]} {
+  puts "FAIL coverage: [llength $untimed] unconstrained endpoints, [join [lrange $untimed 0 7] {, }]"
+  puts "flat $mode $corner: FAIL"
+  exit 1
+}
+puts "note: every endpoint timed"
+
 set side [dict get {slow max fast min} $corner]
 set check [dict get {max setup min hold} $side]
 set failed 0

@@ -154,3 +154,27 @@ current_instance
 puts "note: [llength $kept] partition constraints applied in each of [llength $sections] copies"
 
 set_propagated_clock [all_clocks]
+
+# ============================================================================
+# Shift mode
+# ============================================================================
+# A scan flop captures SI while its SE is held at 1, but the cell's checks
+# on D carry no condition. Left in, they time the lane data into the FIFO
+# rows against scan_clk (528 false hold misses at FF on run 20), so they
+# are disabled on every scan flop whose SE is at 1.
+set left_out {}
+if {$mode eq "shift"} {
+  foreach pin [get_pins -hierarchical */SE] {
+    set cell [get_cells -of_objects $pin]
+    if {![string match SDF* [get_property $cell ref_name]]} continue
+    if {[sta::pin_sim_logic_value $pin] ne "1"} continue
+    set_disable_timing -from CLK -to D $cell
+    lappend left_out [get_full_name $cell]/D
+  }
+  if {![llength $left_out]} {
+    puts "FAIL shift mode: no scan flop with SE held at 1"
+    puts "flat $mode $corner: FAIL"
+    exit 1
+  }
+  puts "note: D checks left out on [llength $left_out] scan flops with SE at 1"
+}

@@ -44,10 +44,13 @@ Open:
   the cfg registers 15.6 ps after the core register mean (limit 15).
 - Flat timing across the hierarchy (`make check-flat`): setup at SS in
   func -19.7 ps at 3 endpoints inside partitions 7 and 6, reached through
-  their `core_rst_n` pin, which the partition's view times 33 ps more
-  leniently than the flat path; hold at FF in shift -11.1 ps at 2 first
-  scan inputs of partition 6's receive lane domain, whose scan clock
-  reaches the partition about 300 ps after the core register mean.
+  their `core_rst_n` pin, and hold at FF in shift -0.8 ps at the first
+  scan input of partition 6's receive lane domain. The partition's timing
+  views, which sign-off reads at the top, carry no derate, were computed
+  with no input transition, and check the lane scan inputs against the
+  lane clock rather than `scan_clk`, so they pass both pins (review R70).
+  Until review R71 the check left 32,176 shift-mode endpoints behind clock
+  gates untimed and read the hold miss as -11.1 ps.
 - Release 1.0 is not made: `make signoff` and `make handoff` have not been
   run from a fresh clone with an empty build folder (the top's detailed
   route alone took 2 h 26 min at 14 threads in run 13, its ECO 86 minutes
@@ -116,7 +119,7 @@ commit `f5c1a00`.
 | coverage | 90% of lines and branches | 100% and 100% at both levels | 10, CI |
 | mutants | 26 of 30 and 14 of 20 | partition 28 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | 10, CI |
 | sign-off, both levels, func and shift | SIGNOFF PASS | partition PASS (run 10, third ECO); top PASS (run 20) | 10, 20 |
-| flat timing across the hierarchy | setup at SS, hold at FF, both modes | run 20: setup -19.7 ps func at SS (3 endpoints inside partitions 7 and 6, through `core_rst_n`); hold -11.1 ps shift at FF (2 endpoints, the first scan inputs of partition 6's receive lane domain); func hold +1.3 ps and shift setup +179.5 ps met (missed; run 19: func hold -2.8 ps too) | 19, 20 |
+| flat timing across the hierarchy | setup at SS, hold at FF, both modes | run 20, every endpoint timed (review R71): setup -19.7 ps func at SS (3 endpoints inside partitions 7 and 6, through `core_rst_n`); hold -0.8 ps shift at FF (1 endpoint, the first scan input of partition 6's receive lane domain); func hold +1.3 ps and shift setup +155.6 ps met (missed) | 20 |
 
 ## Tools
 
@@ -136,7 +139,7 @@ CI needs from Debian's packages.
 | `make final-section views-section` | the partition through clock tree, routing, the routed-database ECO and GDS, and its views for the top |
 | `make final-top` | the top through clock tree, routing, the routed-database ECO and GDS |
 | `make signoff` | both levels from RTL to GDS, `signoff run` at each, then the own scripts (hours, outside CI); each layout stage runs at the thread count that built the signed-off databases (8 and 14 for the partition, 12 and 14 for the top), since the placer and router repeat exactly only at the same count, and `NUM_CORES` sets the sign-off command's jobs |
-| `make check-targets-section check-targets-top check-flat` | the own target checks and flat timing across the hierarchy |
+| `make check-targets-section check-targets-top check-flat` | the own target checks and flat timing across the hierarchy; `make check-flat-bad check-flat-bad-coverage` show the flat check failing on a missing net's parasitics and on untimed endpoints |
 | `make check-scan check-xprop` | the scan shift simulation and the four-state reset check |
 | `make handoff` | after `make signoff`, the hand-off views of both levels under build/handoff (GDS, LEF, Liberty at three corners, netlists, SPEF, stand-alone SDC, manifest), each read back by the tool that uses it; `make handoff-bad` shows the read-back failing on a misspelled port |
 | `make pictures` | the layout pictures of both levels, drawn again from their GDS |
