@@ -87,6 +87,12 @@ timing_libs() {
   done
 }
 
+for session in $sessions; do
+  corner=${session#*:}
+  spef msl_top "$top_db" "$corner" >/dev/null || fail "no extracted parasitics for $top_db at $corner"
+  spef msl_section "$section_db" "$corner" >/dev/null || fail "no extracted parasitics for $section_db at $corner"
+done
+
 # ----------------------------------------------------------------------------
 # Netlists
 # ----------------------------------------------------------------------------
