@@ -16,8 +16,9 @@ found three more faults, and writing the specification found the rest.
 Section numbers refer to the specification (Lahn-MSL section-layer block).
 
 A fix is in the specification unless the row says otherwise. The testbench
-runs are selected with ``+test=NAME``, and every run named below passes at
-commit ``55341b1`` (``signoff run --only design,bench`` at both levels).
+runs are selected with ``+test=NAME``. Every testbench run named below
+passes in CI (``make ci`` at commit ``37e6f91``), and every layout run
+named below has its record in the run records.
 The floorplan check passes on both placed levels (run 01 of the run
 records), and the first placement sets the sizing parameter (runs 01 and
 03).
@@ -736,7 +737,8 @@ or the reason for none, and the test or run that covers it.
        wire delay (-265.5 ps of setup at SS), where the ECO's own repair on
        placement parasitics had buffered it before. Flops and clock gates,
        whose cells have M2 shapes, are not resized. Clock-pin slew at the
-       spread row gates and the data-pin slew stay open.
+       spread row gates (closed by R65, run 19) and the data-pin slew
+       (closed by R61, run 17) were left open here.
      - run 14 (ECO log, sign-off)
    * - R58
      - The router does not keep the corner-to-corner spacing rule (R51).
@@ -923,7 +925,10 @@ or the reason for none, and the test or run that covers it.
        (-105.1 ps at FF), a check that the partition's own constraints
        drop (an asynchronous reset into a synchronizer) and that the flat
        check applies because it leaves the partition's port exceptions to
-       the top's constraints.
+       the top's constraints. Since commit 154fe56 the flat check applies
+       the partition's port exceptions through each copy's pins, and the
+       removal check is no longer among its misses (run 20: hold at FF in
+       shift -0.8 ps at 1 endpoint, a scan input).
      - run 15's ECO database (timing session); run 16 (stopped); run 17
    * - R65
      - The cfg row gates that R63 names cannot be mended by buffering
@@ -961,10 +966,10 @@ or the reason for none, and the test or run that covers it.
        buffer to its copy shorted an SRAM's corner on M2 and M3, the cfg
        registers landed 15.6 ps after the core register mean (limit 15;
        run 17: 13.4), and the final stage had 82 endpoints below its hold
-       margin to stage (run 17: 49). Open: keep such nets clear of the
-       macros (the final stage moves cells clear only for the ECO's own
-       markers) and trim the cfg landing after the edit.
-     - run 18, run 19 (ECO log, sign-off)
+       margin to stage (run 17: 49). The short was removed by R68 in run
+       20. The cfg landing (15.6 ps, limit 15) stays open in the pending
+       list.
+     - run 18, run 19 (ECO log, sign-off), run 20
    * - R66
      - The shorts step (flow/msl_top/eco_shorts.tcl, R53) checks the
        database with the router's rule check once a round in one session.
@@ -1050,12 +1055,12 @@ or the reason for none, and the test or run that covers it.
        input or clock transition and without the 5% derate. The top drives
        those pins with 11 to 335 ps of slew at SS. At the 3,024 input pins
        of the eight copies in run 20's top, flat timing reads setup at SS
-       12 to 67 ps worse than the views on the core-side pins (35.7 ps at
-       ``u_section7/core_rst_n``, view +13.2 ps, flat -19.7 ps) and 37 to
-       81 ps worse on the lane pins. In shift mode the views check the
-       lane scan inputs against the lane clock pins, while ``scan_clk``
-       captures them through the partition's lane clock mux, 132 to 559
-       ps later at FF.
+       12 to 67 ps worse than the views on the core-side pins (33 ps at
+       ``u_section7/core_rst_n``, view +13.2 ps against flat -19.7 ps)
+       and 37 to 81 ps worse on the lane pins. In shift mode the views
+       check the lane scan inputs against the lane clock pins, while
+       ``scan_clk`` captures them through the partition's lane clock mux,
+       132 to 559 ps later at FF.
      - serious
      - No fix in the views yet: changing them rebuilds the top. The flat
        timing check (``make check-flat``), which links the partition's

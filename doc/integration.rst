@@ -188,14 +188,13 @@ cfg sinks                     715 ps   430.7 to 518.2 ps     run 20 top
 ============================= ======== ===================== ==============================
 
 The first three were read on the signed-off top of run 20 with sign-off's
-extraction by the flat clock check of ``make check-flat``; the last was
-read on run 15's routed top by a timing session of the slow corner alone with the functional mode's
-constraints, as the early and late arrival of the forwarded clock's
-rising edge at the output buffer that drives the pin (run 08, before the
-cfg tree was rebuilt: 483.8 to 595.5 ps); it has not been read on run
-20. Sign-off of run 20 gives the core register mean as 457.4 ps at SS,
-356.7 ps at TT and 299.2 ps at FF; the other fast-corner figures have not
-been measured.
+extraction by the flat clock check of ``make check-flat``. The
+``cfg_clk_out`` edge was read on run 15's routed top, in a timing session
+of the slow corner alone with the functional mode's constraints, as the
+early and late arrival of the forwarded clock's rising edge at the output
+buffer that drives the pin. It has not been read on run 20. At FF the
+target check of run 20 reads the core register mean as 299.3 ps, and the
+other fast-corner figures have not been measured.
 
 3.2 Configuration clock
 -----------------------
@@ -222,20 +221,21 @@ each lane reset passes one input buffer. The partition builds its lane
 trees and synchronizes each lane reset into its lane domain and into the
 core domain. The ports of each partition are listed below.
 
-=============== ================== ======================================= =============================
+=============== ================== ======================================= ==============================
 top port        partition pin      use                                     timing
-=============== ================== ======================================= =============================
-tx_clk<s>       tx_clk             transmit lane FIFO read side,           insertion 118.4 to 128.3 ps
+=============== ================== ======================================= ==============================
+tx_clk<s>       tx_clk             transmit lane FIFO read side,           insertion 128 ps, skew 9.9 ps
                                    ``lane<s>_tx_data``
-rx_clk<s>       rx_clk             receive lane FIFO write side,           insertion 241.7 to 253.5 ps
+rx_clk<s>       rx_clk             receive lane FIFO write side,           insertion 254 ps, skew 11.8 ps
                                    ``lane<s>_rx_data``
 rst_tx_n<s>     tx_rst_n           transmit lane reset                     asynchronous
 rst_rx_n<s>     rx_rst_n           receive lane reset                      asynchronous
-=============== ================== ======================================= =============================
+=============== ================== ======================================= ==============================
 
-The insertions were measured at SS on the signed-off partition (run 10,
-partition sign-off) by the project's target check, against a target of
-350 ps, and the top adds only the wire from its south edge. The lane
+The insertions and skews were measured at SS on the signed-off partition
+of run 10 by the project's target check, against targets of 350 ps and
+80 ps, and the top adds only the wire from its south edge. The flat clock
+check of run 20 found the lane clocks met on the routed top. The lane
 budgets (section 6) count from the mean of the lane registers, so the
 SerDes side of the chip must allow for this insertion behind the lane
 clock pin.
@@ -500,7 +500,8 @@ targets-top        The core registers of the top spread over 108.1 ps across the
                    offset against 15 ps, and the cfg registers land 15.6 ps after the core
                    register mean against 15 ps (run 20). Sign-off's slack, which times every
                    path with these arrivals, passes; the router's port budgets rest on the core
-                   port registers, whose skew meets its 42.7 ps (26.3 ps at SS).
+                   port registers, whose skew meets its 42.7 ps (26.3 ps at SS, run 20
+                   sign-off).
 flat-timing        Timed flat across the hierarchy, setup at SS misses by 19.7 ps inside
                    partitions 7 and 6 on paths from the top's ``core_rst_n`` branch, and hold at
                    FF in shift by 0.8 ps at the first scan input of partition 6's receive lane

@@ -204,6 +204,11 @@ rst_tx_n<s>         ``lane<s>_tx_data`` carries the error block
 rst_rx_n<s>         ``lane<s>_rx_data`` is not taken
 =================== ==================================================================
 
+At power-up the divider's stop registers have no reset, so the ``cfg_``
+outputs listed above are undefined until the fourth ``core_clk`` rising
+edge after the first of ``rst_core_n`` and ``rst_cfg_n`` is released
+(section 2.3 of the specification).
+
 2 Router interface
 ==================
 

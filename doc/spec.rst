@@ -16,7 +16,8 @@ both directions. The chip carries four copies, one per bonded group. The
 block is built in ASAP7 with a core clock of 1.171875 GHz and is signed off
 at the SS corner (0.63 V, 100 C) with 5% OCV, and for hold also at FF.
 
-The block is hardened in two levels, listed in the table below.
+The block is hardened in two levels, listed in the table below with the
+placed cell counts of run 03 (section 11.8).
 
 ========== ================= ========= ============== =====================================
 level      module            instances placed cells   contents
@@ -341,9 +342,9 @@ without an alarm. This is a stated limit (section 11.2).
 5 Ports
 =======
 
-Every port is listed with its timing in the interface description
-(section "Ports" of the interface document). The groups and their
-prefixes are listed below.
+Every port is listed with its timing in section 1 of the interface
+description (Lahn-MSL interface). The groups and their prefixes are listed
+below.
 
 =========== ================== ==================== ============================================
 prefix      edge               clock                content
@@ -1356,28 +1357,29 @@ The lane resets are asynchronous and reach only synchronizers, within
 11.8 Cell counts
 ----------------
 
-The plan sized the partition at 21,000 placed cells and the top at
-20,000, about 188,000 in all. The first placement (commit ``58e5655``,
-run 01 of the run records) gave 6,976 cells for a partition and 32,609
-for the top. ``LANE_FIFO_DEPTH`` was then set to 16, the accepted value
-nearest the plan, because one FIFO entry costs only about 264 cells. The
-placed counts with that setting (commit ``55341b1``, run 03) replace the
-plan as the design's size, as listed below.
+The block was first sized at 21,000 placed cells per partition and
+20,000 for the top, about 188,000 in all. The first placement (commit
+``58e5655``, run 01 of the run records) gave 6,976 cells for a partition
+and 32,609 for the top. ``LANE_FIFO_DEPTH`` was then set to 16, the
+accepted value nearest that size, because one FIFO entry costs only about
+264 cells. The placed counts with that setting (commit ``55341b1``, run
+03) are the design's size from then on, as listed below.
 
 ============= ======= ============ ================ =====================
-level         copies  plan         placed (run 03)  total placed
+level         copies  first size   placed (run 03)  total placed
 ============= ======= ============ ================ =====================
 msl_section   8       21,000       10,356           82,848
 msl_top       1       20,000       32,887           32,887
 block                 188,000                       115,735 and 16 SRAMs
 ============= ======= ============ ================ =====================
 
-The partition stays below the plan because its function needs about 3,400
-flops (two lane FIFOs of 16 blocks, the prefetch and packing words and
-the framers) and little logic between them. The top is above the plan
-because the four calendar maps, the tag queue and the demapper stage are
-held in flops. Nothing was added or removed to approach the plan. The
-size limits of the sign-off configuration are a ceiling and not the plan.
+The partition stays below that size because its function needs about
+3,400 flops (two lane FIFOs of 16 blocks, the prefetch and packing words
+and the framers) and little logic between them. The top is above that
+size because the four calendar maps, the tag queue and the demapper stage
+are held in flops. Nothing was added or removed to approach that size.
+The size limits of the sign-off configuration are a ceiling and not a
+target.
 
 12 Floorplan
 ============
@@ -1590,11 +1592,12 @@ are. A clock buffer beside the far flops (run 14) and a chain of buffers
 from the gate (run 16) had clocked them later and were dropped (review
 R63).
 
-The partition's insertion is read from its slow timing view, 171.2 ps
-from the routed partition of run 06. The SRAM offset rests on the
-typical-only SRAM view and stays an estimate. The landing measured on the
-top's tree of run 07 at SS with placement parasitics is listed below,
-against a core register mean of 506.6 ps.
+The partition's insertion is read from its slow timing view, 168.7 ps
+from the signed-off partition of run 10 (171.2 ps in run 06, which the
+tree of run 07 used). The SRAM offset rests on the typical-only SRAM view
+and stays an estimate. The landing measured on the top's tree of run 07
+at SS with placement parasitics is listed below, against a core register
+mean of 506.6 ps.
 
 ================== =========== =====================
 sink               planned     measured
@@ -1820,12 +1823,12 @@ a setup and a hold check on the wire from the far partitions to the west
 edge without the interface shares of section 11.7. A budget of 0 against
 the mean clock arrival, as run 11 had, leaves the outside no time, which
 sign-off does not accept. In shift mode they have 40% of the scan period,
-as every other port. Every scan input counts from ``scan_clk``, since in
-shift mode every chain, the partitions' lane chains too, is clocked from
-it; the lane chains' scan outputs count from their lane clocks, whose
-ports carry the scan clock's waveform in shift mode, because the top's
-timing reads the partition's view, which launches them from the lane clock
-pin.
+as every other port. Every scan input counts from ``scan_clk``, because
+in shift mode every chain is clocked from it, the partitions' lane chains
+too. The lane chains' scan outputs count from their lane clocks, because
+the top's timing reads the partition's view, which launches them from the
+lane clock pin. In shift mode the lane clock ports carry the scan clock's
+waveform.
 
 The top's chains are stitched again after the clock tree from the net that
 fed their first flop at placement, so that ``scan_in`` keeps its input
@@ -1905,10 +1908,11 @@ edge. A transmit lane reset asserted between the first and second of these
 edges drops the event, and one asserted between the second and third lets
 it through. Both trials run both cases.
 
-The mutant check of the partition leaves two survivors that no port of
-``msl_top`` can show, because each changes a partition output only where
-the top does not read it. They are listed below by their number in the
-sign-off draw.
+The mutant check of the partition leaves two survivors that, by the
+reasoning below, no port of ``msl_top`` shows, because each changes a
+partition output only where the top does not read it. A testbench of the
+partition alone would catch them. They are listed below by their number
+in the sign-off draw.
 
 ======= =====================================================================
 mutant  change and the reason no port of the top shows it

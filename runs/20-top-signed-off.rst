@@ -82,14 +82,18 @@ limit 100), from 411.8 ps (``u_tx_buffer1.g_entry[2].entry_q[11]``) to
 519.9 ps (``u_status.rx_mgmt[1]``); the cfg registers 15.6 ps after the
 core register mean (missed, limit 15); lane clocks met. The final stage
 adds no clock cell on these paths other than the four port-leaf stages
-of run 19, so these figures are run 19's.
+of run 19, so these figures equal run 19's to 0.1 ps (cfg insertion
+518.3 ps there).
 
 ``make check-flat``, timing: setup at SS in func -19.7 ps at 3 endpoints
 (``u_section7/u_tx_prefetch.fill_slot_q/D``, ``u_section7/u_tx_prefetch.held_q[0]/D``
 at -16.0 ps and ``u_section6/u_tx_prefetch.fill_slot_q/D`` at -1.1 ps);
 hold at FF in func +1.3 ps (met; run 19: -2.8 ps); setup in shift
 +179.5 ps (met); hold at FF in shift -11.1 ps at 2 endpoints
-(``u_section6/u_rx_fifo.write_index_q[0]/SI`` the worst).
+(``u_section6/u_rx_fifo.write_index_q[0]/SI`` the worst). These shift
+readings precede the check of review R71. With every endpoint timed
+(section "Flat timing with every endpoint timed" below), setup in shift
+reads +155.6 ps and hold at FF in shift -0.8 ps at 1 endpoint.
 
 The worst flat setup path, reported in a session of its own on the same
 extraction: ``u_clock_reset.stop_seen_q`` (clocked at 475.9 ps by the
@@ -173,9 +177,10 @@ Open after this run
 
 - Flat timing: setup -19.7 ps inside partitions 7 and 6 through
   ``core_rst_n`` (the partition's view times that pin 33 ps more
-  leniently than the flat path); hold in shift -11.1 ps at the first scan
-  inputs of partition 6's receive lane domain, whose scan clock arrives
+  leniently than the flat path). Hold in shift -0.8 ps at 1 endpoint with
+  every endpoint timed (review R71, -11.1 ps before), the first scan
+  input of partition 6's receive lane domain, whose scan clock arrives
   through the top's scan-clock wiring about 300 ps after the core
-  register mean (-0.8 ps at 1 endpoint once every endpoint is timed).
+  register mean.
 - Targets: core skew 108.1 ps, scheduled pins 16.1 ps, cfg landing
   +15.6 ps.

@@ -6,8 +6,9 @@ Runs
 ====
 
 Every run that decided something is listed below, with the stage it
-reached and its main figures (setup at SS, hold at FF, placed standard
-cells). A record of each run stands beside this table.
+reached and its main figures (setup WNS and TNS at SS, hold at FF,
+global-route overflow, DRC markers and standard-cell area). A record of
+each run stands beside this table.
 
 ==== ================== ============ ========== ========= ======== ========== ===== ============= ===================
 run  level              stage        WNS (ps)   TNS (ns)  hold     overflow   DRC   area (um2)    record

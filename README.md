@@ -25,32 +25,43 @@ stage of commit `9fe0d03`; the whole sign-off run, with `--record`, is in
 `6a70eb6` (review R34, the status reads into `cfg_rdata`), both listed in
 the specification's freeze table.
 
-Closed: the specification, interface description and review table; the
-model check of the calendar switchover; the RTL of both levels; the
-top-level testbench (eleven runs, all passing at both levels, 100% line
-and branch coverage, 30 of 30 and 20 of 20 mutants caught at the top, 28
-of 30 and 20 of 20 at the partition, where the two left are written down
-in specification section 16.1); the four-state reset check; the scan
-shift simulation of the routed top (run 20); CI (`make ci` in a fresh
-clone with an empty HOME, 5 passed in 8 minutes, at commit `37e6f91`);
-sign-off of both levels; and the hand-off views of both levels (`make handoff`, built from
-run 20's top and run 10's partition and read back, both `PASS`).
+Closed:
+
+- The specification, the interface description and the review table.
+- The model check of the calendar switchover (specification section 8.3).
+- The RTL of both levels, frozen at commit `f42979f` with the two changes
+  above.
+- The top-level testbench: eleven runs pass at both levels, with 100% line
+  and branch coverage and 30 of 30 and 20 of 20 mutants caught at the top
+  (CI at commit `37e6f91`).
+- The four-state reset check (CI at commit `37e6f91`).
+- The scan shift simulation of the routed top (run 20).
+- CI: `make ci` in a fresh clone with an empty HOME passed 5 of 5 steps in
+  8 minutes at commit `37e6f91`.
+- Sign-off of both levels (runs 10 and 20).
+- The hand-off views of both levels, which `make handoff` built from run
+  20's top and run 10's partition and read back, both `PASS` (run 20).
 
 Open:
 
-- The top's own targets (`make check-targets-top` and the clock part of
-  `make check-flat`): core skew across the hierarchy 108.1 ps (limit
-  100), the scheduled clock pins within 16.1 ps of plan (limit 15) and
-  the cfg registers 15.6 ps after the core register mean (limit 15).
-- Flat timing across the hierarchy (`make check-flat`): setup at SS in
-  func -19.7 ps at 3 endpoints inside partitions 7 and 6, reached through
-  their `core_rst_n` pin, and hold at FF in shift -0.8 ps at the first
-  scan input of partition 6's receive lane domain. The partition's timing
-  views, which sign-off reads at the top, carry no derate, were computed
-  with no input transition, and check the lane scan inputs against the
-  lane clock rather than `scan_clk`, so they pass both pins (review R70).
+- On run 20 the top's own targets miss (`make check-targets-top` and the
+  clock part of `make check-flat`): core skew across the hierarchy
+  108.1 ps (limit 100), the scheduled clock pins within 16.1 ps of plan
+  (limit 15) and the cfg registers 15.6 ps after the core register mean
+  (limit 15).
+- On run 20 flat timing across the hierarchy misses (`make check-flat`):
+  setup at SS in func -19.7 ps at 3 endpoints inside partitions 7 and 6,
+  reached through their `core_rst_n` pin, and hold at FF in shift -0.8 ps
+  at the first scan input of partition 6's receive lane domain. The
+  partition's timing views, which sign-off reads at the top, carry no
+  derate, were computed with no input transition, and check the lane scan
+  inputs against the lane clock rather than `scan_clk`, so they pass both
+  pins (review R70).
   Until review R71 the check left 32,176 shift-mode endpoints behind clock
   gates untimed and read the hold miss as -11.1 ps.
+- The partition's mutants: 28 of 30 are caught, which meets the target of
+  26 of 30, but the two survivors have no test that sees them
+  (specification section 16.1).
 - Release 1.0 is not made: `make signoff` and `make handoff` have not been
   run from a fresh clone with an empty build folder (the top's detailed
   route alone took 2 h 26 min at 14 threads in run 13, its ECO 86 minutes
@@ -79,7 +90,7 @@ nm (the M4 error of runs 17 and 19).
 
 | check | run 19 (sign-off) | run 20 (sign-off) |
 |---|---|---|
-| verdict | SIGNOFF FAIL, 24 passed (open slack, routing) | **SIGNOFF PASS msl_top**, 29 passed |
+| verdict | SIGNOFF FAIL, 24 passed (slack and routing open, and drc, clocks and electrical failed only on pending rows with nothing under them) | **SIGNOFF PASS msl_top**, 29 passed |
 | slack, setup at SS | met, +13.2 ps (`core_rst_n` into partition 7) | met, +13.2 ps (the same) |
 | slack, hold | -8.1 ps shift FF, -2.8 ps func FF at 2 endpoints (`ctl_phy_q[39]`, `ctl_group_q[0]`) | met, +1.3 ps at FF in both modes, +14.2 ps at SS |
 | clocks | met: clock-pin slew 55.3 ps at TT, core port skew 26.3 ps at SS | met: the same |
@@ -102,24 +113,24 @@ commit `f5c1a00`.
 | core clock, setup at SS | 853.333 ps, WNS >= 0 | partition +54.8 ps (sign-off, run 10); top +13.2 ps in sign-off (met, run 20; run 17: -11.8 ps at 1 endpoint, run 15: -46.4 ps at 10) | 10, 20 |
 | hold at FF | >= 0 | partition +1.7 ps, func and shift (sign-off, run 10); top +1.3 ps at FF in both modes (sign-off, run 20; run 19: -8.1 ps) | 10, 20 |
 | lane clocks, setup at SS | 1280 ps | partition met in sign-off | 10 |
-| throughput, workload | >= 5.33 blocks per cycle | tx 5.3326, rx 5.3330 | 10, 20 (sign-off bench) |
-| placed cells | plan 10,356 partition, 32,887 top (corrected) | partition 10,103 synthesized; top 39,048 cells routed (run 20) | 10, 20 |
+| throughput, workload | >= 5.33 blocks per cycle | tx 5.3326, rx 5.333 | 10, 20 (sign-off bench) |
+| placed cells | 10,356 partition and 32,887 top, placed in run 03 (specification section 11.8) | partition 10,103 synthesized (run 10); top 28,613 synthesized (run 20 sign-off record) | 10, 20 |
 | partition outline | at most 3,434 um2 | 34.56 x 99.36 um, 3,433.9 um2, 58.0% starting utilization | 10 |
-| top channels | at most 12 um | widest 12.00 um of 74 gaps (routed top) | 20 |
+| top channels | at most 12 um | widest 12.00 um (run 20 target check) | 20 |
 | SLVT | at most 28% of cells | partition 5.1% (run 08), top 3.2% (routed, run 20) | 08, 20 |
 | hold buffers | under 8% partition, 10% top | partition 7.44% (run 10); top 4.90% routed (run 20) | 10, 20 |
-| lane clock skew and insertion | 80 ps, 350 ps | tx 9.9 ps at 121.5 to 131.9 ps, rx 11.8 ps at 251.2 to 264.9 ps (flat clock check on the routed top) | 20 |
-| scheduled SRAM and partition clock pins | within 15 ps of plan | within 16.1 ps at SS on the routed top after the routed trim (runs 19 and 20, missed: two transmit SRAM pins early on sign-off's extraction, 13.4 ps on the trim's own reading, under its stage delay; run 17: 17.0 ps, best 15.4 ps in run 13) | 13, 20 |
+| lane clock skew and insertion | 80 ps, 350 ps | partition tx skew 9.9 ps at 128 ps of insertion, rx skew 11.8 ps at 254 ps (run 10 target check); met on the routed top (run 20 flat clock check) | 10, 20 |
+| scheduled SRAM and partition clock pins | within 15 ps of plan | within 16.1 ps at SS on the routed top after the routed trim (runs 19 and 20, missed: two transmit SRAM pins early on sign-off's extraction, 13.4 ps on the trim's own reading in run 15, under its stage delay; run 17: 17.0 ps, best 15.4 ps in run 13) | 13, 20 |
 | cfg registers against the core mean | within 15 ps (divider schedule row) | +15.6 ps on the routed top (runs 19 and 20, missed, after the row gates were moved and copied; run 17: +13.4 ps, met) | 17, 20 |
 | core and cfg insertion | 595 ps, 715 ps | core 519.9 ps, cfg 518.2 ps (met; routed top, flat clock check, run 20) | 20 |
 | core skew across the hierarchy | 100 ps | 108.1 ps among 23,306 unscheduled sinks, from 411.8 ps (`u_tx_buffer1.g_entry[2].entry_q[11]`) to 519.9 ps (`u_status.rx_mgmt[1]`) (runs 19 and 20, missed; run 17: 111.1 ps, met at 98.8 ps in run 13) | 13, 20 |
-| top routing | no overflow, no markers | global route without overflow, detailed route 0 markers; after the ECO and the final stage sign-off routing finds no error (run 20) | 20 |
+| top routing | no overflow, no markers | global route without overflow (run 13, whose route runs 17 to 20 build on). After run 20's final stage the router's rule check still counts 31 corner-spacing and 17 other errors, and sign-off's routing and drc checks find none (run 20) | 13, 20 |
 | static IR drop | 3% (2% top, 1% partition) | top 1.41% VDD, 1.35% VSS (sign-off ir PASS, run 20); partition within its limit (run 10) | 10, 20 |
 | workload power | reported | 136.38 mW for the top with its partitions, throughput workload at TT (sign-off power, run 20) | 20 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | 10, CI |
 | mutants | 26 of 30 and 14 of 20 | partition 28 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | 10, CI |
 | sign-off, both levels, func and shift | SIGNOFF PASS | partition PASS (run 10, third ECO); top PASS (run 20) | 10, 20 |
-| flat timing across the hierarchy | setup at SS, hold at FF, both modes | run 20, every endpoint timed (review R71): setup -19.7 ps func at SS (3 endpoints inside partitions 7 and 6, through `core_rst_n`); hold -0.8 ps shift at FF (1 endpoint, the first scan input of partition 6's receive lane domain); func hold +1.3 ps and shift setup +155.6 ps met (missed) | 20 |
+| flat timing across the hierarchy | setup at SS, hold at FF, both modes | Missed on run 20 with every endpoint timed (review R71): setup -19.7 ps in func at SS (3 endpoints inside partitions 7 and 6, through `core_rst_n`) and hold -0.8 ps in shift at FF (1 endpoint, the first scan input of partition 6's receive lane domain). Func hold (+1.3 ps) and shift setup (+155.6 ps) are met. | 20 |
 
 ## Tools
 
