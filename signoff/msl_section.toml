@@ -50,6 +50,17 @@ input_pct  = [0, 40]
 output_pct = [0, 40]
 
 # ----------------------------------------------------------------------------
+# Partition testbench
+# ----------------------------------------------------------------------------
+# The top reads two of the partition's outputs only in cycles where a fault
+# in them cannot show, so the partition is also tested alone. This bench
+# counts for coverage and mutants, but not at a release.
+[[extra_bench]]
+top      = "msl_partition_tb"
+files    = ["model/msl_model_pkg.sv", "tb/msl_partition_tb.sv"]
+plusargs = ["+test=loopback", "+test=resets", "+test=resets +seed=2", "+test=faults"]
+
+# ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
 [files]
