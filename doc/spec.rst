@@ -1841,8 +1841,8 @@ it is static in both modes.
 16 Verification
 ===============
 
-16.1 Testbench
---------------
+16.1 Testbenches
+----------------
 
 The reference model (``msl_model_pkg``) is written from this specification
 before the RTL. The top-level testbench (``msl_tb``) is written from the
@@ -1908,23 +1908,76 @@ edge. A transmit lane reset asserted between the first and second of these
 edges drops the event, and one asserted between the second and third lets
 it through. Both trials run both cases.
 
-The mutant check of the partition leaves two survivors that, by the
-reasoning below, no port of ``msl_top`` shows, because each changes a
-partition output only where the top does not read it. A testbench of the
-partition alone would catch them. They are listed below by their number
-in the sign-off draw.
+The partition also has a testbench of its own (``msl_partition_tb``),
+written from this specification. It drives one ``msl_section`` through its
+ports alone. A model of the path buffer column answers ``txb_req`` as
+section 6.5 gives, and the lane is looped back through a delay of two to six
+blocks onto a receive clock of its own phase, in exactly 2:3 with the core.
+Its runs are listed below.
+
+========== =================================================================
+run        covers
+========== =================================================================
+loopback   steady traffic at spacing 36 with a change of the management
+           channel, a path buffer that runs dry (one underflow event), a
+           flush and a restart
+resets     spacing 39 with a transmit lane reset and a receive lane reset in
+           mid-traffic, a core reset with a request in the first cycle after
+           it, and every reset together, the lane resets at random phases
+           (two seeds)
+faults     spacing 45 with CRC errors, missing overheads and bad sync headers
+           in lock, each counted as its event and seen in the tags, then
+           three missing overheads in a row, which lose the lock
+========== =================================================================
+
+The checks below are made in every run.
+
+- Each time the receive side locks, its first word must start with a frame
+  start that was supplied, and every later word must hold the next three
+  supplied entries with the receive tags of sections 3.2 and 7.3. Words
+  between a disturbance of the transmit side and the loss of lock that
+  follows it are held to the tag rules alone.
+- Every word on ``rxb_data`` has the tag bits of section 3.2: a frame start
+  only in entry 0 and at slot 0, consecutive slots, calendar, good, request
+  and acknowledge at 0 in every entry that is not a frame start, C, CR and CA
+  at 0 after an overhead that was not good, and bits 19 to 10 and bit 255 at
+  0. ``rxb_data`` changes only with ``rxb_wr`` outside a reset, and words
+  are at least three cycles apart.
+- ``oh_rx_group``, ``oh_rx_phy`` and ``oh_rx_mgmt`` read 0 from the second
+  ``core_clk`` rising edge of a core reset until the first ``oh_rx_update``.
+  After that they change only with ``oh_rx_update``, which must come
+  within 8 core cycles of a good overhead on ``lane_rx_data``, no earlier
+  than the second good overhead since the search began, and carry that
+  overhead's fields.
+- Between resets every block on ``lane_tx_data`` other than the error block
+  is the next block of the supplied stream, with the overhead before each
+  frame start and the pad block in unused slots. From the first ``tx_clk``
+  rising edge after a core or transmit lane reset is asserted, the lane
+  sends the error block.
+- From the second ``core_clk`` rising edge of a core reset ``txb_req``,
+  ``rxb_wr``, ``oh_rx_update`` and every ``sts_`` output are 0.
+
+The sign-off command counts this testbench for coverage and mutants, but not
+at a release, and its gate-level runs use the top-level testbench alone.
+
+Two mutants of the partition's sign-off draw change a partition output only
+where the top does not read it, so no port of ``msl_top`` shows them. The
+partition testbench catches both in its first run. They are listed below by
+their number in the draw, with the check that catches each.
 
 ======= =====================================================================
-mutant  change and the reason no port of the top shows it
+mutant  change, the reason no port of the top shows it, and the check
 ======= =====================================================================
 13      ``start_tag_q`` in ``msl_rx_framer`` loads 5'b01000 instead of zero
         for a block that is not an expected overhead, so every entry that is
-        not a frame start carries the request bit (tag bit 7). The partition
-        shows it on ``rxb_data``, where section 3.2 has the bit at zero. The
-        top reads calendar, request and acknowledge only from entries 0 of a
-        lockstep read that are all frame starts (section 7.7), and a
-        frame-start entry takes its tag from the overhead. The demapper
-        reads only the payload, control bit, bad sync and slot of an entry.
+        not a frame start carries the request bit (tag bit 7). The top reads
+        calendar, request and acknowledge only from entries 0 of a lockstep
+        read that are all frame starts (section 7.7), and a frame-start
+        entry takes its tag from the overhead. The demapper reads only the
+        payload, control bit, bad sync and slot of an entry. The partition
+        testbench's tag check fails at the first word after lock, whose
+        entries 1 and 2 carry the request bit, and its word comparison fails
+        there too.
 29      ``oh_group`` in ``msl_rx_framer`` resets to 8'h02 instead of zero, so
         the partition shows 8'h02 on ``oh_rx_group`` from a core reset until
         its first good overhead. The top takes ``oh_rx_group`` into RX_OH
@@ -1933,7 +1986,9 @@ mutant  change and the reason no port of the top shows it
         only at a core edge with ``core_rst_n`` low, and ``core_rst_n``
         comes from a two-stage synchronizer that holds it low through the
         next edge as well, where the top's status registers are in reset
-        and drop the update.
+        and drop the update. The partition testbench's received-field check
+        fails at the second ``core_clk`` rising edge of the power-up reset,
+        where ``oh_rx_group`` reads 8'h02.
 ======= =====================================================================
 
 16.2 Switchover model
