@@ -34,6 +34,14 @@ Closed:
 - The top-level testbench: eleven runs pass at both levels, with 100% line
   and branch coverage and 30 of 30 and 20 of 20 mutants caught at the top
   (CI at commit `37e6f91`).
+- The partition testbench (`tb/msl_partition_tb.sv`, specification
+  section 16.1): with it the partition's mutants are caught 30 of 30 and
+  20 of 20 (`signoff run signoff/msl_section.toml --only
+  design,bench,coverage,mutants` at commit `e7cac76`, every run passing
+  with no mutant). Mutants 13 and 29, which no port of the top shows, fail
+  its tag check and its received-field check. The sign-off command does not
+  count it at a release, where the top's bench alone catches 28 of 30
+  against the target of 26.
 - The four-state reset check (CI at commit `37e6f91`).
 - The scan shift simulation of the routed top (run 20).
 - CI: `make ci` in a fresh clone with an empty HOME passed 5 of 5 steps in
@@ -59,9 +67,6 @@ Open:
   pins (review R70).
   Until review R71 the check left 32,176 shift-mode endpoints behind clock
   gates untimed and read the hold miss as -11.1 ps.
-- The partition's mutants: 28 of 30 are caught, which meets the target of
-  26 of 30, but the two survivors have no test that sees them
-  (specification section 16.1).
 - Release 1.0 is not made: `make signoff` and `make handoff` have not been
   run from a fresh clone with an empty build folder (the top's detailed
   route alone took 2 h 26 min at 14 threads in run 13, its ECO 86 minutes
@@ -128,7 +133,7 @@ commit `f5c1a00`.
 | static IR drop | 3% (2% top, 1% partition) | top 1.41% VDD, 1.35% VSS (sign-off ir PASS, run 20); partition within its limit (run 10) | 10, 20 |
 | workload power | reported | 136.38 mW for the top with its partitions, throughput workload at TT (sign-off power, run 20) | 20 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | 10, CI |
-| mutants | 26 of 30 and 14 of 20 | partition 28 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | 10, CI |
+| mutants | 26 of 30 and 14 of 20 | partition 30 of 30 and 20 of 20 with its own testbench (`signoff run --only design,bench,coverage,mutants` at commit `e7cac76`; 28 of 30 by the top's bench alone, which is what counts at a release), top 30 of 30 and 20 of 20 | CI, `e7cac76` |
 | sign-off, both levels, func and shift | SIGNOFF PASS | partition PASS (run 10, third ECO); top PASS (run 20) | 10, 20 |
 | flat timing across the hierarchy | setup at SS, hold at FF, both modes | Missed on run 20 with every endpoint timed (review R71): setup -19.7 ps in func at SS (3 endpoints inside partitions 7 and 6, through `core_rst_n`) and hold -0.8 ps in shift at FF (1 endpoint, the first scan input of partition 6's receive lane domain). Func hold (+1.3 ps) and shift setup (+155.6 ps) are met. | 20 |
 
@@ -165,7 +170,7 @@ stage reruns when the content of its inputs changes.
 | folder | content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/macros/` holds the SRAM's behavioural model |
-| `tb/`, `model/` | the top-level testbench, its reference model, and the Murphi switchover model |
+| `tb/`, `model/` | the top-level and partition testbenches, the reference model, and the Murphi switchover model |
 | `flow/` | the Tcl flow and the constraints of each level, by mode |
 | `signoff/` | sign-off configurations, the specification's limits and the open items |
 | `scripts/` | the project's own checks: floorplan, scan shift, four-state reset, targets, flat timing |
