@@ -33,7 +33,7 @@ Closed:
   above.
 - The top-level testbench: eleven runs pass at both levels, with 100% line
   and branch coverage and 30 of 30 and 20 of 20 mutants caught at the top
-  (CI at commit `37e6f91`).
+  (CI at commit `73eb7e9`).
 - The partition testbench (`tb/msl_partition_tb.sv`, specification
   section 16.1): with it the partition's mutants are caught 30 of 30 and
   20 of 20 (`signoff run signoff/msl_section.toml --only
@@ -42,10 +42,11 @@ Closed:
   its tag check and its received-field check. The sign-off command does not
   count it at a release, where the top's bench alone catches 28 of 30
   against the target of 26.
-- The four-state reset check (CI at commit `37e6f91`).
+- The four-state reset check (CI at commit `73eb7e9`).
 - The scan shift simulation of the routed top (run 20).
-- CI: `make ci` in a fresh clone with an empty HOME passed 5 of 5 steps in
-  8 minutes at commit `37e6f91`.
+- CI: `make ci` in a fresh clone with an empty HOME passed 5 of 5 steps at
+  commit `73eb7e9`, the partition testbench included (24 minutes on three
+  cores beside a layout run; 8 minutes on the whole machine at `37e6f91`).
 - Sign-off of both levels (runs 10 and 20).
 - The hand-off views of both levels, which `make handoff` built from run
   20's top and run 10's partition and read back, both `PASS` (run 20).
