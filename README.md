@@ -68,10 +68,19 @@ Open:
   pins (review R70).
   Until review R71 the check left 32,176 shift-mode endpoints behind clock
   gates untimed and read the hold miss as -11.1 ps.
-- Release 1.0 is not made: `make signoff` and `make handoff` have not been
-  run from a fresh clone with an empty build folder (the top's detailed
-  route alone took 2 h 26 min at 14 threads in run 13, its ECO 86 minutes
-  in run 19 and its final stage 61 minutes in run 20). The release bars
+- Release 1.0 is not made. A build from a fresh clone with an empty build
+  folder and an empty HOME (`make signoff NUM_CORES=12`, then `make
+  handoff NUM_CORES=8`) was started at commit `69c383d` and brought to
+  commit `73eb7e9` during the partition's ECO (documents, the partition
+  testbench and `signoff/pending` only, no stage input). It rebuilt the
+  partition in 1 h 31 min and the top through its tree in 28 minutes. The
+  top's global route read the same wire length as run 13 (1,008,500 um),
+  and its first eight detailed-route iterations the same markers (24,201
+  down to 11), in 3 h 0 min at 14 threads. The
+  whole build takes about eight hours (run 13's route took 2 h 26 min at
+  14 threads, run 19's ECO 86 minutes and run 20's final stage 61
+  minutes), and when this was written it was in the top's last
+  detailed-route iteration, so no figure of this README comes from it yet. The release bars
   were run on the build folder's databases (run 10's partition, run 20's
   top) at commit `59d27a2`, with the edits that commit `37e6f91` then
   made to the documents and to the own checks' rows of `signoff/pending`
