@@ -75,12 +75,12 @@ Open:
   testbench and `signoff/pending` only, no stage input). It rebuilt the
   partition in 1 h 31 min and the top through its tree in 28 minutes. The
   top's global route read the same wire length as run 13 (1,008,500 um),
-  and its first eight detailed-route iterations the same markers (24,201
-  down to 11), in 3 h 0 min at 14 threads. The
+  and its detailed route the same markers in each of its nine iterations
+  (24,201 down to 0), in 3 h 6 min at 14 threads. The
   whole build takes about eight hours (run 13's route took 2 h 26 min at
   14 threads, run 19's ECO 86 minutes and run 20's final stage 61
-  minutes), and when this was written it was in the top's last
-  detailed-route iteration, so no figure of this README comes from it yet. The release bars
+  minutes), and when this was written it was in the top's ECO, so no
+  figure of this README comes from it yet. The release bars
   were run on the build folder's databases (run 10's partition, run 20's
   top) at commit `59d27a2`, with the edits that commit `37e6f91` then
   made to the documents and to the own checks' rows of `signoff/pending`
