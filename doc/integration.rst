@@ -121,17 +121,17 @@ M9 pins to the partitions' M6 pins and the top's cells) has 2% and each
 partition 1%. The chip's grid up to the M9 pins is outside this budget.
 The latest figures are listed below, in percent of 0.7 V.
 
-=========== ====== ================== ================== ==========================
+=========== ====== ================== ================== ==================================
 level       share  VDD                VSS                run
-=========== ====== ================== ================== ==========================
-top         2%     1.41% (9.90 mV)    1.35% (9.46 mV)    run 20, top sign-off
-partition   1%     0.29% (2.04 mV)    0.32% (2.25 mV)    run 10, partition sign-off
+=========== ====== ================== ================== ==================================
+top         2%     1.41% (9.90 mV)    1.35% (9.46 mV)    runs 20 and 21, top sign-off
+partition   1%     0.29% (2.04 mV)    0.32% (2.25 mV)    runs 10 and 21, partition sign-off
 block       3%     1.70%              1.67%              sum of the two rows
-=========== ====== ================== ================== ==========================
+=========== ====== ================== ================== ==================================
 
 Both are static analyses with ideal supplies at the pins and with the
 currents of the workload run at TT. The workload gave 136.38 mW for one
-copy (run 20, top sign-off), so the four copies draw about 546 mW. The
+copy (runs 20 and 21, top sign-off), so the four copies draw about 546 mW. The
 SRAMs' part of both figures rests on an estimate (section 9.1).
 
 3 Clocks
@@ -181,14 +181,15 @@ the insertion.
 ============================= ======== ===================== ==============================
 figure                        target   measured at SS        run
 ============================= ======== ===================== ==============================
-core register mean            none     457.5 ps              run 20 top
-latest core sink              595 ps   519.9 ps              run 20 top
-cfg sinks                     715 ps   430.7 to 518.2 ps     run 20 top
+core register mean            none     457.5 ps              runs 20, 21 top
+latest core sink              595 ps   519.9 ps              runs 20, 21 top
+cfg sinks                     715 ps   430.7 to 518.2 ps     runs 20, 21 top
 ``cfg_clk_out`` rising edge   none     343.8 to 398.7 ps     run 15 top
 ============================= ======== ===================== ==============================
 
 The first three were read on the signed-off top of run 20 with sign-off's
-extraction by the flat clock check of ``make check-flat``. The
+extraction by the flat clock check of ``make check-flat``, and read the
+same on the release run 21. The
 ``cfg_clk_out`` edge was read on run 15's routed top, in a timing session
 of the slow corner alone with the functional mode's constraints, as the
 early and late arrival of the forwarded clock's rising edge at the output
@@ -498,7 +499,7 @@ item               effect on integration
 targets-top        The core registers of the top spread over 108.1 ps across the hierarchy
                    against 100 ps, two transmit SRAM clock pins land 16.1 ps from their planned
                    offset against 15 ps, and the cfg registers land 15.6 ps after the core
-                   register mean against 15 ps (run 20). Sign-off's slack, which times every
+                   register mean against 15 ps (runs 20 and 21). Sign-off's slack, which times every
                    path with these arrivals, passes; the router's port budgets rest on the core
                    port registers, whose skew meets its 42.7 ps (26.3 ps at SS, run 20
                    sign-off).

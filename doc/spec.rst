@@ -1718,18 +1718,19 @@ On the signed-off top of run 20 (run 19's ECO database, with ECO edit 5's
 moved and copied row gates, through the final stage of commit 9fe0d03),
 with sign-off's extraction at SS and a core register mean of 457.5 ps
 (``make check-targets-top`` and the flat clock check), they landed as
-listed below.
+listed below. The release run 21, which rebuilt the top from a fresh
+clone, read the same figures.
 
-================== =========== =====================
-sink               planned     measured (run 20, SS)
-================== =========== =====================
+================== =========== ===========================
+sink               planned     measured (runs 20, 21, SS)
+================== =========== ===========================
 partition pins     -168.7 ps   -173.9 to -163.5 ps
 transmit SRAM      -100.0 ps   -116.1 to -100.0 ps
 receive SRAM       -60.0 ps    -67.8 to -56.2 ps
 divider register   cfg mean    -410.2 ps, and the cfg
                    on the core mean +15.6 ps
                    mean        after the core mean
-================== =========== =====================
+================== =========== ===========================
 
 At FF, on sign-off's FF extraction of run 20 and a core register mean of
 299.3 ps (the target check's schedule part read in a session of the fast

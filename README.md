@@ -10,17 +10,26 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and chip integration notes
 are in [doc/integration.rst](doc/integration.rst).
 
-![Routed top of run 20 from its GDS, M1 to M3: the eight partitions along the south edge, the 16 SRAMs in two rows above them](doc/images/msl_top_layout.png)
+![Routed top of runs 20 and 21 from its GDS, M1 to M3: the eight partitions along the south edge, the 16 SRAMs in two rows above them](doc/images/msl_top_layout.png)
 
-*The signed-off top of run 20 from its GDS, drawn on M1 to M3 by flow/common/layout_image.py: the eight partitions along the south edge, the 16 SRAMs (white) in two rows at their own 45.2 um pitch, and the top's cells in the channels and bands. The signed-off partition's GDS of run 10 is in [doc/images/msl_section_layout.png](doc/images/msl_section_layout.png).*
+*The signed-off top of run 20 from its GDS, drawn on M1 to M3 by flow/common/layout_image.py (the release run 21's GDS draws the same picture, byte for byte): the eight partitions along the south edge, the 16 SRAMs (white) in two rows at their own 45.2 um pitch, and the top's cells in the channels and bands. The signed-off partition's GDS of run 10 is in [doc/images/msl_section_layout.png](doc/images/msl_section_layout.png).*
 
 ## Status
 
-Both levels are **signed off** by the `signoff` command:
-`SIGNOFF PASS msl_section` (run 10, built at commit `9787571`) and
-`SIGNOFF PASS msl_top` (run 20: run 19's ECO database through the final
-stage of commit `9fe0d03`; the whole sign-off run, with `--record`, is in
-`runs/signoff.csv` at commit `f5c1a00`). The RTL was frozen at commit
+**Release 1.0** is the commit that records run 21, the release run: both
+levels built from a fresh clone with an empty build folder and an empty
+HOME (`make signoff`, then `make handoff`), at commit `73eb7e9`. Both
+levels are **signed off** by the `signoff` command in that run,
+`SIGNOFF PASS msl_section: 27 passed` and `SIGNOFF PASS msl_top: 29
+passed`, and the release bars (`signoff run signoff/NAME.toml --release`)
+printed `SIGNOFF PASS msl_section: 27 passed` and `SIGNOFF PASS msl_top:
+29 passed` (`lock` has nothing to judge in a clone outside the project's
+working folder; `signoff lock` there passes). The release run
+rebuilt run 10's partition and run 20's top to the same figures: every
+layout, sign-off and own-check figure of runs 10 and 20 that this README
+gives was measured again there, with the same value
+(`runs/21-release-1.0.rst`). The own targets and flat
+timing below stay missed, as in run 20. The RTL was frozen at commit
 `f42979f`; two changes have been made since, at `59878bf` (review R30) and
 `6a70eb6` (review R34, the status reads into `cfg_rdata`), both listed in
 the specification's freeze table.
@@ -43,22 +52,26 @@ Closed:
   count it at a release, where the top's bench alone catches 28 of 30
   against the target of 26.
 - The four-state reset check (CI at commit `73eb7e9`).
-- The scan shift simulation of the routed top (run 20).
+- The scan shift simulation of the routed top (runs 20 and 21).
 - CI: `make ci` in a fresh clone with an empty HOME passed 5 of 5 steps at
   commit `73eb7e9`, the partition testbench included (24 minutes on three
   cores beside a layout run; 8 minutes on the whole machine at `37e6f91`).
-- Sign-off of both levels (runs 10 and 20).
-- The hand-off views of both levels, which `make handoff` built from run
-  20's top and run 10's partition and read back, both `PASS` (run 20).
+- Sign-off of both levels (runs 10 and 20, and again in the release run
+  21 from a fresh clone).
+- The hand-off views of both levels, which `make handoff` built in the
+  release run and read back, both `PASS` (run 21). They are written under
+  `build/handoff/LEVEL/` with a manifest that names the routed databases
+  handed over (`build/flow/LEVEL/results/asap7/LEVEL/base/6_final.odb`).
+- Release 1.0 (run 21), above.
 
 Open:
 
-- On run 20 the top's own targets miss (`make check-targets-top` and the
+- On runs 20 and 21 the top's own targets miss (`make check-targets-top` and the
   clock part of `make check-flat`): core skew across the hierarchy
   108.1 ps (limit 100), the scheduled clock pins within 16.1 ps of plan
   (limit 15) and the cfg registers 15.6 ps after the core register mean
   (limit 15).
-- On run 20 flat timing across the hierarchy misses (`make check-flat`):
+- On runs 20 and 21 flat timing across the hierarchy misses (`make check-flat`):
   setup at SS in func -19.7 ps at 3 endpoints inside partitions 7 and 6,
   reached through their `core_rst_n` pin, and hold at FF in shift -0.8 ps
   at the first scan input of partition 6's receive lane domain. The
@@ -68,31 +81,23 @@ Open:
   pins (review R70).
   Until review R71 the check left 32,176 shift-mode endpoints behind clock
   gates untimed and read the hold miss as -11.1 ps.
-- Release 1.0 is not made. A build from a fresh clone with an empty build
-  folder and an empty HOME (`make signoff NUM_CORES=12`, then `make
-  handoff NUM_CORES=8`) was started at commit `69c383d` and brought to
-  commit `73eb7e9` during the partition's ECO (documents, the partition
-  testbench and `signoff/pending` only, no stage input). It rebuilt the
-  partition in 1 h 31 min and the top through its tree in 28 minutes. The
-  top's global route read the same wire length as run 13 (1,008,500 um),
-  and its detailed route the same markers in each of its nine iterations
-  (24,201 down to 0), in 3 h 6 min at 14 threads. The
-  whole build takes about eight hours (run 13's route took 2 h 26 min at
-  14 threads, run 19's ECO 86 minutes and run 20's final stage 61
-  minutes), and when this was written it was in the top's ECO, so no
-  figure of this README comes from it yet. The release bars
-  were run on the build folder's databases (run 10's partition, run 20's
-  top) at commit `59d27a2`, with the edits that commit `37e6f91` then
-  made to the documents and to the own checks' rows of `signoff/pending`
-  in the work tree: `signoff run signoff/msl_section.toml --release`
-  printed `SIGNOFF PASS msl_section: 28 passed`, and `signoff
-  run signoff/msl_top.toml --release` printed `SIGNOFF PASS msl_top: 30
-  passed`. The own checks above are the project's and stay open in
-  `signoff/pending`; the release bars do not judge them.
+- In the release run's hand-off check, the partition's stand-alone SDC,
+  read with its SS extraction and libraries, gives worst hold -81.4 ps in
+  func and -45.5 ps in shift (setup +54.8 and +781.1 ps); the check does
+  not judge slack and the paths behind them have not been read. The top's
+  stand-alone SDC reads +14.2 ps and +6.1 ps there.
+- Trial run 22, not part of the release: threshold-voltage swaps at the
+  core clock leaves, a nearest whole stage for the scheduled pins and a
+  faster cfg tree, made in the schedule trim on run 13's route (reviews
+  R74 to R76). On the trim's own extraction the top's registers then span
+  94.5 ps (115.3 ps before), the worst scheduled pin stands 7.6 ps from
+  plan and the cfg registers 0.6 ps from the core mean; the run had not
+  reached sign-off or the own checks when this was written.
 
-`signoff/pending` lists each open item with its figure and cause, and
-`runs/20-top-signed-off.rst` gives run 20's lines, its sign-off, own
-checks and hand-off.
+`signoff/pending` lists each open item with its figure and cause.
+`runs/21-release-1.0.rst` gives the release run's commands, verdicts, own
+checks, hand-off, release bars and times, and `runs/20-top-signed-off.rst`
+the final stage that closed the top's sign-off.
 
 Run 20 closed the top's last sign-off misses of run 19 in its final stage
 alone (reviews R67 to R69): the stages behind the final stage's slew
@@ -103,49 +108,53 @@ its cells (run 19 kept a short at an SRAM's corner), and the corner
 patches reach a wire end 45 nm from an error where none lies within 30
 nm (the M4 error of runs 17 and 19).
 
-| check | run 19 (sign-off) | run 20 (sign-off) |
+| check | run 20 (sign-off, run 19's ECO database) | run 21 (release run, fresh clone) |
 |---|---|---|
-| verdict | SIGNOFF FAIL, 24 passed (slack and routing open, and drc, clocks and electrical failed only on pending rows with nothing under them) | **SIGNOFF PASS msl_top**, 29 passed |
-| slack, setup at SS | met, +13.2 ps (`core_rst_n` into partition 7) | met, +13.2 ps (the same) |
-| slack, hold | -8.1 ps shift FF, -2.8 ps func FF at 2 endpoints (`ctl_phy_q[39]`, `ctl_group_q[0]`) | met, +1.3 ps at FF in both modes, +14.2 ps at SS |
-| clocks | met: clock-pin slew 55.3 ps at TT, core port skew 26.3 ps at SS | met: the same |
-| electrical | met (worst 0.309 ns at SS) | met (worst 0.309 ns at SS) |
-| routing | 1 short (`eco_gate_enable_1_out` against the SRAM `u_tx_buffer1`), 1 corner-spacing error (M4) | met: no short, no rule error, no open |
-| lvs, drc | pass | pass |
-| sdc, gatesim, rtl, bench, equiv, power, ir, crossings, mutants | pass (power 136.38 mW, IR 1.41% and 1.35%) | pass (power 136.38 mW, IR 1.41% and 1.35%) |
+| verdict | **SIGNOFF PASS msl_top**, 29 passed | **SIGNOFF PASS msl_top**, 29 passed; partition **SIGNOFF PASS msl_section**, 27 passed |
+| slack, setup at SS | met, +13.2 ps (`core_rst_n` into partition 7) | met, +13.2 ps; partition +54.8 ps |
+| slack, hold | met, +1.3 ps at FF in both modes, +14.2 ps at SS | the same; partition +1.7 ps (shift FF) |
+| clocks | met: clock-pin slew 55.3 ps at TT, core port skew 26.3 ps at SS | the same |
+| electrical | met (worst 0.309 ns at SS) | met |
+| routing | met: no short, no rule error, no open | the same |
+| lvs, drc | pass | pass (the top's deck on 205 of 1,025 windows, as sign-off draws them) |
+| sdc, gatesim, rtl, bench, equiv, power, ir, crossings, mutants | pass (power 136.38 mW, IR 1.41% and 1.35%) | pass (the same figures) |
 
 The table below compares each target of the specification with the latest
-measured figure, and names the run that produced it. Run 08's figures come
+measured figure, and names the run that produced it. Where a row names
+run 21, the release run measured its figure of run 10 or run 20 again,
+with the same value; figures of earlier runs are given for their history. Run 08's figures come
 from commits `910b3e9` and `4a3829f`, run 10's from `958ef9a`, `9787571`
 and `7705231`; each later run's record in `runs/` names the commits that
 its stages ran from. Run 20's final stage ran from commit `9fe0d03` on run
 19's ECO database (ECO from commit `aba8a88`), at 14 threads; its sign-off
 (with `--record`), own checks and hand-off ran on those databases at
-commit `f5c1a00`.
+commit `f5c1a00`. Run 21, the release run, built both levels and ran
+their sign-off, own checks, hand-off and release bars at commit `73eb7e9`
+from a fresh clone (`runs/21-release-1.0.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 853.333 ps, WNS >= 0 | partition +54.8 ps (sign-off, run 10); top +13.2 ps in sign-off (met, run 20; run 17: -11.8 ps at 1 endpoint, run 15: -46.4 ps at 10) | 10, 20 |
-| hold at FF | >= 0 | partition +1.7 ps, func and shift (sign-off, run 10); top +1.3 ps at FF in both modes (sign-off, run 20; run 19: -8.1 ps) | 10, 20 |
-| lane clocks, setup at SS | 1280 ps | partition met in sign-off | 10 |
-| throughput, workload | >= 5.33 blocks per cycle | tx 5.3326, rx 5.333 | 10, 20 (sign-off bench) |
-| placed cells | 10,356 partition and 32,887 top, placed in run 03 (specification section 11.8) | partition 10,103 synthesized (run 10); top 28,613 synthesized (run 20 sign-off record) | 10, 20 |
-| partition outline | at most 3,434 um2 | 34.56 x 99.36 um, 3,433.9 um2, 58.0% starting utilization | 10 |
-| top channels | at most 12 um | widest 12.00 um (run 20 target check) | 20 |
-| SLVT | at most 28% of cells | partition 5.1% (run 08), top 3.2% (routed, run 20) | 08, 20 |
-| hold buffers | under 8% partition, 10% top | partition 7.44% (run 10); top 4.90% routed (run 20) | 10, 20 |
-| lane clock skew and insertion | 80 ps, 350 ps | partition tx skew 9.9 ps at 128 ps of insertion, rx skew 11.8 ps at 254 ps (run 10 target check); met on the routed top (run 20 flat clock check) | 10, 20 |
-| scheduled SRAM and partition clock pins | within 15 ps of plan | within 16.1 ps at SS on the routed top after the routed trim (runs 19 and 20, missed: two transmit SRAM pins early on sign-off's extraction, 13.4 ps on the trim's own reading in run 15, under its stage delay; run 17: 17.0 ps, best 15.4 ps in run 13) | 13, 20 |
-| cfg registers against the core mean | within 15 ps (divider schedule row) | +15.6 ps on the routed top (runs 19 and 20, missed, after the row gates were moved and copied; run 17: +13.4 ps, met) | 17, 20 |
-| core and cfg insertion | 595 ps, 715 ps | core 519.9 ps, cfg 518.2 ps (met; routed top, flat clock check, run 20) | 20 |
-| core skew across the hierarchy | 100 ps | 108.1 ps among 23,306 unscheduled sinks, from 411.8 ps (`u_tx_buffer1.g_entry[2].entry_q[11]`) to 519.9 ps (`u_status.rx_mgmt[1]`) (runs 19 and 20, missed; run 17: 111.1 ps, met at 98.8 ps in run 13) | 13, 20 |
-| top routing | no overflow, no markers | global route without overflow (run 13, whose route runs 17 to 20 build on). After run 20's final stage the router's rule check still counts 31 corner-spacing and 17 other errors, and sign-off's routing and drc checks find none (run 20) | 13, 20 |
-| static IR drop | 3% (2% top, 1% partition) | top 1.41% VDD, 1.35% VSS (sign-off ir PASS, run 20); partition within its limit (run 10) | 10, 20 |
-| workload power | reported | 136.38 mW for the top with its partitions, throughput workload at TT (sign-off power, run 20) | 20 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | 10, CI |
+| core clock, setup at SS | 853.333 ps, WNS >= 0 | partition +54.8 ps (sign-off, run 10); top +13.2 ps in sign-off (met, run 20; run 17: -11.8 ps at 1 endpoint, run 15: -46.4 ps at 10) | 10, 20, 21 |
+| hold at FF | >= 0 | partition +1.7 ps, func and shift (sign-off, run 10); top +1.3 ps at FF in both modes (sign-off, run 20; run 19: -8.1 ps) | 10, 20, 21 |
+| lane clocks, setup at SS | 1280 ps | partition met in sign-off | 10, 21 |
+| throughput, workload | >= 5.33 blocks per cycle | tx 5.3326, rx 5.333 | 10, 20, 21 (sign-off bench) |
+| placed cells | 10,356 partition and 32,887 top, placed in run 03 (specification section 11.8) | partition 10,103 synthesized (run 10); top 28,613 synthesized (run 20 sign-off record) | 10, 20, 21 |
+| partition outline | at most 3,434 um2 | 34.56 x 99.36 um, 3,433.9 um2, 58.0% starting utilization | 10, 21 |
+| top channels | at most 12 um | widest 12.00 um (run 20 target check) | 20, 21 |
+| SLVT | at most 28% of cells | partition 10.2% (routed, run 21 target check; 5.1% in run 08), top 3.2% (routed, runs 20 and 21) | 08, 20, 21 |
+| hold buffers | under 8% partition, 10% top | partition 7.44% (run 10); top 4.90% routed (run 20) | 10, 20, 21 |
+| lane clock skew and insertion | 80 ps, 350 ps | partition tx skew 9.9 ps at 128 ps of insertion, rx skew 11.8 ps at 254 ps (run 10 target check); met on the routed top (run 20 flat clock check) | 10, 20, 21 |
+| scheduled SRAM and partition clock pins | within 15 ps of plan | within 16.1 ps at SS on the routed top after the routed trim (runs 19 and 20, missed: two transmit SRAM pins early on sign-off's extraction, 13.4 ps on the trim's own reading in run 15, under its stage delay; run 17: 17.0 ps, best 15.4 ps in run 13) | 13, 20, 21 |
+| cfg registers against the core mean | within 15 ps (divider schedule row) | +15.6 ps on the routed top (runs 19 and 20, missed, after the row gates were moved and copied; run 17: +13.4 ps, met) | 17, 20, 21 |
+| core and cfg insertion | 595 ps, 715 ps | core 519.9 ps, cfg 518.2 ps (met; routed top, flat clock check, run 20) | 20, 21 |
+| core skew across the hierarchy | 100 ps | 108.1 ps among 23,306 unscheduled sinks, from 411.8 ps (`u_tx_buffer1.g_entry[2].entry_q[11]`) to 519.9 ps (`u_status.rx_mgmt[1]`) (runs 19 and 20, missed; run 17: 111.1 ps, met at 98.8 ps in run 13) | 13, 20, 21 |
+| top routing | no overflow, no markers | global route without overflow (run 13, whose route runs 17 to 20 build on). After run 20's final stage the router's rule check still counts 31 corner-spacing and 17 other errors, and sign-off's routing and drc checks find none (run 20) | 13, 20, 21 |
+| static IR drop | 3% (2% top, 1% partition) | top 1.41% VDD, 1.35% VSS (sign-off ir PASS, run 20); partition within its limit (run 10) | 10, 20, 21 |
+| workload power | reported | 136.38 mW for the top with its partitions, throughput workload at TT (sign-off power, run 20) | 20, 21 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | 10, 21, CI |
 | mutants | 26 of 30 and 14 of 20 | partition 30 of 30 and 20 of 20 with its own testbench (`signoff run --only design,bench,coverage,mutants` at commit `e7cac76`; 28 of 30 by the top's bench alone, which is what counts at a release), top 30 of 30 and 20 of 20 | CI, `e7cac76` |
-| sign-off, both levels, func and shift | SIGNOFF PASS | partition PASS (run 10, third ECO); top PASS (run 20) | 10, 20 |
-| flat timing across the hierarchy | setup at SS, hold at FF, both modes | Missed on run 20 with every endpoint timed (review R71): setup -19.7 ps in func at SS (3 endpoints inside partitions 7 and 6, through `core_rst_n`) and hold -0.8 ps in shift at FF (1 endpoint, the first scan input of partition 6's receive lane domain). Func hold (+1.3 ps) and shift setup (+155.6 ps) are met. | 20 |
+| sign-off, both levels, func and shift | SIGNOFF PASS | partition PASS (run 10, third ECO); top PASS (run 20) | 10, 20, 21 |
+| flat timing across the hierarchy | setup at SS, hold at FF, both modes | Missed on run 20 with every endpoint timed (review R71): setup -19.7 ps in func at SS (3 endpoints inside partitions 7 and 6, through `core_rst_n`) and hold -0.8 ps in shift at FF (1 endpoint, the first scan input of partition 6's receive lane domain). Func hold (+1.3 ps) and shift setup (+155.6 ps) are met. | 20, 21 |
 
 ## Tools
 
