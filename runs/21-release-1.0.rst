@@ -173,8 +173,18 @@ the commit ``73eb7e9`` and the databases handed over, with their sha256:
 shift, as in run 20. The partition's stand-alone SDC, read with its SS
 SPEF and the SS libraries, reads +54.8 ps (max) and -81.4 ps (min) in
 func and +781.1 ps and -45.5 ps in shift; the read-back check does not
-judge slack, run 20's record did not give these two, and the paths behind
-the two negative figures have not been read. They are listed as open.
+judge slack, and run 20's record did not give these two. A session of
+sta on the same files, after the run, read the worst func hold paths
+from the partition's input ports into its first registers:
+``ctl_spacing[9]`` into ``u_rx_framer.last_round_q[9]`` -47.7 ps and
+``txb_data[40]`` into ``u_tx_prefetch.g_word[0].word_q[40]`` -46.3 ps,
+each launched at the SDC's minimum input delay of 110.9 ps after
+``core_clk``'s source latency of 293.9 ps and captured by the
+partition's own tree at 518.8 and 524.7 ps, and a ``lane_rx_data`` path
+on ``rx_clk``. Which corner the written minimum input delays come from,
+against the SS session that reads them, has not been checked; flat
+timing of the top, which times these pins from the top's registers,
+meets hold in func (+1.3 ps at FF). The item is listed as open.
 
 Release bars
 ------------

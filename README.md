@@ -84,8 +84,11 @@ Open:
 - In the release run's hand-off check, the partition's stand-alone SDC,
   read with its SS extraction and libraries, gives worst hold -81.4 ps in
   func and -45.5 ps in shift (setup +54.8 and +781.1 ps); the check does
-  not judge slack and the paths behind them have not been read. The top's
-  stand-alone SDC reads +14.2 ps and +6.1 ps there.
+  not judge slack. The worst paths run from the partition's input ports
+  at the SDC's minimum input delay into its first registers; which corner
+  those delays come from has not been checked, and flat timing of the top
+  meets func hold at these pins (run 21 record). The top's stand-alone SDC
+  reads +14.2 ps and +6.1 ps there.
 - Trial run 22, not part of the release: threshold-voltage swaps at the
   core clock leaves, a nearest whole stage for the scheduled pins and a
   faster cfg tree, made in the schedule trim on run 13's route (reviews
