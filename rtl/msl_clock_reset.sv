@@ -37,9 +37,12 @@ module msl_clock_reset (
   );
 
   // Divider
-  // The divider stops only while both resets are asserted, so that the
-  // configuration clock keeps running through a core reset alone and a
-  // configuration reset alone, and still starts from a known phase.
+  // The divider runs through every reset, so that the cfg domain takes its
+  // reset at the first or second core_clk edge of any reset, from any
+  // power-up state. While both resets are asserted (a stop) nothing in the
+  // core domain uses its phase; the first core cycle after a stop sets it,
+  // with the divider low and phase 1, so that the configuration clock
+  // starts from a known phase.
   msl_reset_sync u_divider_reset_sync (
     .clk         (core_clock),
     .async_rst_n (rst_cfg_n),
@@ -53,13 +56,9 @@ module msl_clock_reset (
     stop_ended_q <= stop_seen_q;
   end
 
-  // A stop drives the divider low on the first core edge and high on the
-  // second, and then holds it high. After a running divider the cfg domain
-  // so gets exactly one rising edge in reset, which clears its registered
-  // AXI outputs.
   always_ff @(posedge core_clock) begin
-    if (stop_request) begin
-      divider_q <= stop_seen_q;
+    if (!stop_request && stop_seen_q) begin
+      divider_q <= 1'b0;
       phase_q   <= 1'b1;
     end else begin
       divider_q <= !divider_q;
@@ -68,11 +67,8 @@ module msl_clock_reset (
   end
 
   // Core release after a stop
-  // From power-up, stop_seen_q and divider_q can both start high, and the
-  // stop then gives the cfg domain no edge, so its registers and strobes keep
-  // their power-up values until the first cfg_clk edge after the restart.
-  // The core domain stays in reset through that edge, the fourth after the
-  // release, so that it never acts on those values.
+  // The core domain stays in reset until the second core edge after a stop
+  // ends, through the cycle in which the divider takes its phase.
   assign core_rst_n = core_sync_rst_n && !stop_seen_q && !stop_ended_q;
 
   // Phase 1 is the core cycle that ends on a cfg_clk rising edge. It is a

@@ -219,7 +219,11 @@ module msl_rx_align
     chosen = first_good(choice_quad[0], choice_quad[1]);
   end
 
-  assign decide = words_valid_q & aligned_q & ~lost & (&frame_start);
+  // Every read whose eight entries 0 are all frame starts decides C, a read
+  // that meets a restart in its cycle or the cycle before included, since
+  // its beats still leave and are demapped with the decided C. CR and CA
+  // are taken only while the group stays aligned: a restart clears them.
+  assign decide = words_valid_q & (&frame_start);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -229,11 +233,13 @@ module msl_rx_align
       acknowledge_q   <= 1'b0;
     end else begin
       frame_decided_q <= decide;
+      if (decide && chosen.good) begin
+        calendar_q    <= chosen.calendar;
+      end
       if (lost) begin
         request_q     <= 1'b0;
         acknowledge_q <= 1'b0;
-      end else if (decide && chosen.good) begin
-        calendar_q    <= chosen.calendar;
+      end else if (decide && aligned_q && chosen.good) begin
         request_q     <= chosen.request;
         acknowledge_q <= chosen.acknowledge;
       end

@@ -116,11 +116,21 @@ module msl_rx_demap
     end
   end
 
+  // Used, client and error clear with the valid bit, so that they read zero
+  // in every cycle in which rtr_rxd_valid is 0, the first of a reset too.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rtr_rxd_valid <= 1'b0;
+      rtr_rxd_valid  <= 1'b0;
+      rtr_rxd_used   <= '0;
+      rtr_rxd_client <= '0;
+      rtr_rxd_error  <= '0;
     end else begin
       rtr_rxd_valid <= stage_valid_q;
+      for (int s = 0; s < SECTIONS; s++) begin
+        rtr_rxd_used[s]                              <= slot_used[s];
+        rtr_rxd_client[CLIENT_BITS*s +: CLIENT_BITS] <= slot_used[s] ? map_entry[s][CLIENT_BITS-1:0] : '0;
+        rtr_rxd_error[s]                             <= stage_valid_q & stage_bad_sync_q[s];
+      end
     end
   end
 
@@ -128,12 +138,9 @@ module msl_rx_demap
   // bit, so both header bits take that value.
   always_ff @(posedge clk) begin
     for (int s = 0; s < SECTIONS; s++) begin
-      rtr_rxd_used[s]                              <= slot_used[s];
-      rtr_rxd_client[CLIENT_BITS*s +: CLIENT_BITS] <= slot_used[s] ? map_entry[s][CLIENT_BITS-1:0] : '0;
-      rtr_rxd_error[s]                             <= stage_valid_q & stage_bad_sync_q[s];
-      rtr_rxd_data[BLOCK_BITS*s +: BLOCK_BITS]     <= {stage_control_q[s],
-                                                       stage_control_q[s] ~^ stage_bad_sync_q[s],
-                                                       stage_payload_q[s]};
+      rtr_rxd_data[BLOCK_BITS*s +: BLOCK_BITS] <= {stage_control_q[s],
+                                                   stage_control_q[s] ~^ stage_bad_sync_q[s],
+                                                   stage_payload_q[s]};
     end
   end
 

@@ -288,16 +288,17 @@ module msl_tx_calendar
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       switch_state_q <= SWITCH_IDLE;
-      switch_reject  <= 1'b0;
       tx_switched    <= 1'b0;
     end else begin
       switch_state_q <= switch_state_next;
-      switch_reject  <= switch_write && switch_state_q != SWITCH_IDLE;
       tx_switched    <= issue && toggle;
     end
   end
 
   assign switch_pending = switch_state_q != SWITCH_IDLE;
+  // A request is ignored in the cycle in which its strobe acts, and the
+  // status sets SWITCH_REJECT at the end of that cycle.
+  assign switch_reject  = switch_write && switch_pending;
   assign tx_calendar    = calendar_q;
 
   // Run state and lookahead invariants

@@ -608,16 +608,18 @@ module msl_tb;
     end
   end
 
-  // cfg_clk while rst_core_n and rst_cfg_n are both asserted: low after
-  // the first core_clk rising edge and high from the second on. After the
-  // first release it falls at the third edge and rises at the fourth. The
-  // resets are sampled at the rising edges, where the bench never moves them.
-  // From power-up the reset synchronizers clear only at the first edge and
-  // the stop follows one edge later, so the first two edges of the power-up
-  // reset are not judged and the check joins it as at its second edge.
-  int both_edges     = 0;
-  int release_edges  = 0;
-  int power_up_edges = 0;
+  // cfg_clk while rst_core_n and rst_cfg_n are both asserted: it keeps
+  // running at half the core rate, so the cfg domain has taken a rising edge
+  // in reset by the second core_clk rising edge. After the first release it
+  // is low at the third edge and rises at the fourth. The resets are sampled
+  // at the rising edges, where the bench never moves them. From power-up the
+  // reset synchronizers clear only at the first edge, so the first two edges
+  // of the power-up reset are not judged.
+  int   both_edges     = 0;
+  int   release_edges  = 0;
+  int   power_up_edges = 0;
+  int   cfg_reset_edges = 0;
+  logic cfg_clk_before;
 
   always @(posedge core_clk) begin
     if (rst_core_n || rst_cfg_n) begin
@@ -642,20 +644,18 @@ module msl_tb;
   end
 
   always @(negedge core_clk) begin
-    if (both_edges == 1 && release_edges == 0 && cfg_clk_out !== 1'b0)
-      fail("cfg_clk_out not low after the first core edge with both resets asserted");
-    if (both_edges > 1 && release_edges < 3 && cfg_clk_out !== 1'b1)
-      fail($sformatf("cfg_clk_out not held high with both resets asserted (%0d edges, %0d after release)",
-                     both_edges, release_edges));
+    if (both_edges > 2 && release_edges == 0 && cfg_clk_out === cfg_clk_before)
+      fail("cfg_clk_out not running at half rate with both resets asserted");
+    if (both_edges > 1 && release_edges == 0 && cfg_reset_edges == 0)
+      fail("no cfg_clk_out rising edge by the second core edge with both resets asserted");
     if (release_edges == 3 && cfg_clk_out !== 1'b0)
       fail("cfg_clk_out not low at the third core edge after the resets were released");
     if (release_edges == 4 && cfg_clk_out !== 1'b1)
       fail("cfg_clk_out not high at the fourth core edge after the resets were released");
+    cfg_clk_before = cfg_clk_out;
   end
 
   // The slave's outputs fall at the first cfg_clk rising edge in reset
-  int cfg_reset_edges = 0;
-
   always @(posedge cfg_clk_out) cfg_reset_edges = rst_cfg_n ? 0 : cfg_reset_edges + 1;
 
   always @(negedge core_clk) begin
