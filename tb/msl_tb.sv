@@ -552,16 +552,19 @@ module msl_tb;
   longint rx_last_beat = -1;
   int     aligns_seen  = 0;
 
-  // Between beats the flags read 0 and the blocks hold, from the first
-  // cycle seen out of core reset
+  // Between beats the flags read 0, in a core reset too, and the blocks
+  // hold from the first cycle seen out of core reset
   logic [527:0] last_rx_data = 528'h0;
   bit           rx_holding   = 1'b0;
 
   always @(negedge core_clk) begin
     if (!rst_core_n || !monitors_on) rx_holding = 1'b0;
-    if (monitors_on && !finishing && rst_core_n && !rtr_rxd_valid) begin
+    if (monitors_on && !finishing && !rtr_rxd_valid) begin
       if (rtr_rxd_client != 0 || rtr_rxd_used != 0 || rtr_rxd_error != 0)
-        fail($sformatf("between beats client %h used %h error %h", rtr_rxd_client, rtr_rxd_used, rtr_rxd_error));
+        fail($sformatf("between beats client %h used %h error %h%s", rtr_rxd_client, rtr_rxd_used, rtr_rxd_error,
+                       rst_core_n ? "" : " in a core reset"));
+    end
+    if (monitors_on && !finishing && rst_core_n && !rtr_rxd_valid) begin
       if (rx_holding && rtr_rxd_data != last_rx_data) fail("between beats rtr_rxd_data changed");
     end
     if (rst_core_n && monitors_on) begin

@@ -130,10 +130,16 @@
   // ==========================================================================
   task automatic core_reset_in_traffic(input int latency);
     logic [31:0] value;
+    longint      started;
     router_latency = latency;
     wait_core(40);
 
-    @(negedge core_clk);
+    // The reset meets a beat with used slots, so the first cycle of the
+    // reset shows whether client and used fall with rtr_rxd_valid
+    started = cycle;
+    do @(negedge core_clk);
+    while (!(rtr_rxd_valid && rtr_rxd_used != 0) && cycle < started + 400);
+    if (!(rtr_rxd_valid && rtr_rxd_used != 0)) fail("no receive beat with used slots to reset against");
     rst_core_n = 1'b0;
     core_reset_asserted();
     axi_read(ADDR_GROUP, value);
@@ -751,6 +757,50 @@
   endtask
 
   // Write and read of one register accepted in the same cycle
+  // A write and a read of another register offered together, both
+  // handshakes on one cfg_clk edge
+  task automatic write_with_read(input logic [11:0] write_address, input logic [31:0] data,
+                                 input logic [11:0] read_address, output logic [31:0] value);
+    longint started;
+    bit     read_done;
+    bit     write_done;
+    axi_claim();
+    cfg_drive_edge();
+    cfg_awvalid = 1'b1;
+    cfg_awaddr  = write_address;
+    cfg_wvalid  = 1'b1;
+    cfg_wdata   = data;
+    cfg_wstrb   = 4'hF;
+    cfg_arvalid = 1'b1;
+    cfg_araddr  = read_address;
+    cfg_bready  = 1'b1;
+    cfg_rready  = 1'b1;
+    started = cycle;
+    do cfg_sample_edge();
+    while (!(cfg_awready || cfg_wready || cfg_arready) && cycle < started + 200);
+    if (!(cfg_awready && cfg_wready && cfg_arready))
+      fail("write and read offered together were not accepted in the same cycle");
+    registers_written(write_address, data, 4'hF, cycle + 1);
+    cfg_drive_edge();
+    cfg_awvalid = 1'b0;
+    cfg_wvalid  = 1'b0;
+    cfg_arvalid = 1'b0;
+    read_done   = 1'b0;
+    write_done  = 1'b0;
+    value       = '0;
+    while (!(read_done && write_done) && cycle < started + 200) begin
+      cfg_sample_edge();
+      if (cfg_rvalid && !read_done) begin
+        value     = cfg_rdata;
+        read_done = 1'b1;
+      end
+      if (cfg_bvalid) write_done = 1'b1;
+    end
+    if (!(read_done && write_done)) fail("no responses to a write and read offered together");
+    cfg_sample_edge();
+    axi_busy = 1'b0;
+  endtask
+
   task automatic write_and_read(input logic [11:0] address, input logic [31:0] data);
     logic [31:0] value;
     longint      started;
@@ -1198,6 +1248,23 @@
     note("switch");
     calendar_switch(8'h00, 1'b0, 1'b0);
     expect_running();
+
+    // A SWITCH write refused while a switch is pending, with a read of
+    // EVENTS in the same handshake cycle: the read acts after the strobe,
+    // so it must return SWITCH_REJECT
+    note("switch reject read with its write");
+    enable_block(2'b00);
+    wait_core(40);
+    axi_write(ADDR_SWITCH, 32'h1);
+    expect_switch_state(1'b1, transmit.calendar, receive.decided.c);
+    clear_events();
+    events_must = 13'h0;
+    events_may  = 13'h0;
+    write_with_read(ADDR_SWITCH, 32'h1, ADDR_EVENTS, value);
+    if (value != 32'(1 << EV_SWITCH_REJECT))
+      fail($sformatf("EVENTS read with a refused SWITCH write returns %h, expected %h", value,
+                     32'(1 << EV_SWITCH_REJECT)));
+    expect_events(13'(1 << EV_SWITCH_REJECT));
   endtask
 
   // ==========================================================================
