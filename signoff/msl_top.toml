@@ -67,7 +67,7 @@ reason = "The core reset, the synchronizer output held through the first cfg edg
 # Registers clocked apart from the mean
 # ----------------------------------------------------------------------------
 [[timing.offset]]
-name   = ["u_clock_reset.divider_q$_DFF_P_"]
+name   = ["u_clock_reset.divider_q$_SDFF_PP0_"]
 reason = "The divider register that starts cfg_clk is clocked at the root of the core tree, ahead of the register mean, so that the cfg registers land on the core mean (specification section 13, its row of the skew schedule). Its only path to a port runs through the cfg clock mux to the forwarded clock cfg_clk_out, and it is held to its row of the schedule, not to the port registers' mean."
 
 # ----------------------------------------------------------------------------
