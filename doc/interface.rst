@@ -315,7 +315,8 @@ then waits for a new start fill.
 
 The section pulses ``rxb_wr`` for one cycle when a word is complete.
 ``rxb_data`` carries the word from that cycle and holds it until the next
-pulse, which is at least three cycles later. The column writes the word in
+pulse, which is at least three cycles later. It can change without a pulse
+when a core or receive lane reset is asserted. The column writes the word in
 the cycle of ``rxb_wr`` unless a lockstep read takes the port, and then in
 the next cycle. Lockstep reads are at least three cycles apart, so the
 second cycle is always free.
@@ -368,10 +369,12 @@ RX_OH, RX_MGMT and CRC_COUNT) is returned as it stands in the first core
 cycle of the sampling cycle, which is a divider phase 0 cycle.
 
 The values of registers and the effect of writes are those of the order in
-which transfers are accepted. A write and a read accepted in the same cycle
-act write first, so the read returns the new value. A read accepted before
-a write returns the value from before the write, because the slave holds
-off the write until the read has been sampled.
+which transfers are accepted. A written register takes its new value at the
+write handshake edge, and the core takes CONTROL one core cycle later. A
+write and a read accepted in the same cycle act write first, so the read
+returns the new value. A read accepted before a write returns the value
+from before the write, because the slave holds off the write until the
+read has been sampled.
 
 4.2 Addresses and strobes
 -------------------------
@@ -476,7 +479,7 @@ map entry     [4]     used           RW     0        the slot is used
 The transmit settings GROUP, PHY and TX_MGMT are read by each section when
 it builds an overhead block. A new SPACING takes effect on transmit at the
 calendar's next frame start, and on receive for the frame after the next
-overhead that each framer expects.
+overhead that each framer expects (section 4.3 of the specification).
 
 5.3 Events
 ----------
@@ -489,7 +492,8 @@ bit  name             set when
 ==== ================ ===================================================================
 0    SKEW_ALARM       a frame-start record expires in ACQUIRE with all sections locked,
                       other than the first record of its column to expire under these
-                      conditions since the records were cleared
+                      conditions since all records were last cleared together (a
+                      restart, or RX_ENABLE at 0)
 1    ALIGN_LOST       alignment restarts from ALIGNED
 2    CRC_ERROR        a locked section finds a candidate whose CRC fails at an expected
                       overhead
@@ -501,7 +505,8 @@ bit  name             set when
                       blocks, which includes the drain after every stop or flush, and
                       entering a reset raises none
 7    SPACING_REJECT   a SPACING write is ignored
-8    MAP_REJECT       a map write is ignored
+8    MAP_REJECT       a write to the map in use while its direction is enabled, whatever
+                      its strobes
 9    SWITCH_REJECT    a SWITCH request is ignored
 10   TX_SWITCHED      the transmit calendar changes
 11   RX_SWITCHED      the decided receive calendar changes

@@ -167,13 +167,15 @@ asserted together.
 
 ``rst_cfg_n`` alone
   The AXI slave and every configuration register and map return to their
-  reset values, which disables both directions (CONTROL is 0). The slave's
-  ``cfg_awready``, ``cfg_wready``, ``cfg_arready``, ``cfg_bvalid``,
-  ``cfg_rvalid`` and ``cfg_irq`` fall at the first ``cfg_clk`` rising edge
-  after ``rst_cfg_n`` is asserted and stay low until the reset ends. A
-  transfer in progress is abandoned, and a write or read whose address
-  handshake falls on that edge gets no response. Core-domain status is
-  kept.
+  reset values, which disables both directions (CONTROL is 0). Receive
+  beats on the router port carry used 0 and client 0 from the first
+  ``core_clk`` rising edge after the first ``cfg_clk`` rising edge of the
+  reset. The slave's ``cfg_awready``, ``cfg_wready``, ``cfg_arready``,
+  ``cfg_bvalid``, ``cfg_rvalid`` and ``cfg_irq`` fall at the first
+  ``cfg_clk`` rising edge after ``rst_cfg_n`` is asserted and stay low
+  until the reset ends. A transfer in progress is abandoned, and a write
+  or read whose address handshake falls on that edge gets no response.
+  Core-domain status is kept.
 
 ``rst_tx_n<s>`` alone
   The transmit lane side of section ``s`` is reset and its lane FIFO is
@@ -331,7 +333,10 @@ value after the byte strobes are merged. A write of any other value is
 ignored, the register keeps its value and EVENTS.SPACING_REJECT is set. A
 new value takes effect on transmit at the calendar's next frame start, and
 on receive for the frame after the next overhead that the framer expects,
-which in practice loses lock until the far end uses the same spacing.
+which in practice loses lock until the far end uses the same spacing. A
+framer applies the SPACING that stands at the second or third ``core_clk``
+rising edge after the ``rx_clk<s>`` edge that takes an expected overhead or
+a good candidate in SEARCH.
 
 The lower limit keeps a frame (at least 361 blocks) longer than the skew
 limit plus the record life (141 + 149 blocks), so that within the skew
@@ -392,9 +397,9 @@ Round 0, position 0 is the frame start. A request is one cycle of
 ``rtr_txq_valid``, and ``rtr_txq_client`` and ``rtr_txq_used`` are
 meaningful only in that cycle. The calendar in use, CR and CA are decided
 at each frame start and hold for the whole frame (section 8). A request's
-contents are prepared in the cycle before it issues, so they follow the
-maps, the switch state and the receive decisions as they stand in that
-cycle.
+contents are prepared two core cycles before its cycle on
+``rtr_txq_valid``, so they follow the maps, the switch state, the receive
+decisions and, at a frame start, SPACING as they stand in that cycle.
 
 6.2 Credit
 ----------
@@ -506,8 +511,10 @@ every stop or flush. Entering a reset raises none.
 The transmit direction runs only while CONTROL.TX_ENABLE is 1 and every
 section reports ``sts_tx_ready``. ``sts_tx_ready`` rises once the lane is
 out of reset and its FIFO has drained outside a flush, and holds until the
-next flush or lane reset. TX_ENABLE and the all-ready condition act one
-cycle after they change.
+next flush or lane reset. The all-ready condition acts one cycle after it
+changes and TX_ENABLE two cycles after the write handshake, so requests can
+still appear on ``rtr_txq_valid`` for two core cycles after the handshake of
+a write that clears it.
 
 When TX_ENABLE falls or any section is not ready, the top stops issuing
 requests, discards every beat still in flight until the tag queue is
@@ -586,10 +593,10 @@ for data blocks in LOCKED.
 The receive packer (``msl_rx_pack``) packs three entries into a word,
 entry 0 first, starting at the first frame start after lock. When a word
 is complete it drives the word on ``rxb_data`` and pulses ``rxb_wr`` for
-one cycle. ``rxb_data`` then holds until the next word, which is at least
-three cycles later. Because every frame holds a multiple of three entries
-and lock is lost only at a frame boundary, a partly filled word cannot
-occur on lock loss.
+one cycle, with the port timing of section 3.2 of the interface
+description (Lahn-MSL interface). Because every frame holds a multiple of
+three entries and lock is lost only at a frame boundary, a partly filled
+word cannot occur on lock loss.
 
 7.5 Deskew buffer and frame starts
 ----------------------------------
@@ -647,7 +654,8 @@ the alignment until the next clear.
 
 EVENTS.SKEW_ALARM is set when, in ACQUIRE with all eight sections locked, a
 record expires that is not the first record of its column to expire under
-these conditions since the records were cleared. The first expiry raises no alarm, because a
+these conditions since all records were last cleared together (a restart,
+or RX_ENABLE at 0). The first expiry raises no alarm, because a
 restart between the frame starts of one frame leaves only the later
 sections' records, and these expire without any skew fault. With a skew
 within 180 ns the group aligns at the first frame in which all sections
@@ -702,7 +710,8 @@ IDLE         0    0         a SWITCH write with bit 0 at 1 (and          REQUEST
 REQUEST      1    1         a frame starts with the decided CA at 1,     WAIT_CA_LOW
                             and C changes at that frame, which carries
                             the new C and CR 0
-WAIT_CA_LOW  0    1         the decided CA is 0                          IDLE
+WAIT_CA_LOW  0    1         the decided CA is 0, which a restart of      IDLE
+                            alignment also gives (section 7.7)
 ============ ==== ========= ============================================ ==============
 
 The CA sent in every frame equals the CR that the local receive side
@@ -713,9 +722,10 @@ calendar A.
 
 A write to the inactive map in the cycle in which C changes can apply from
 any request of the switch frame, so software must not write that map while
-a switch is pending. After a reset of either end, a pending switch can
-complete on an acknowledge left from an earlier request. This is harmless,
-because each frame is demapped with the C of its own overhead.
+a switch is pending. After a reset of either end or a restart of the local
+alignment, a pending switch can complete on an acknowledge left from an
+earlier request. This is harmless, because each frame is demapped with the
+C of its own overhead.
 
 8.2 Lost overhead
 -----------------
@@ -960,6 +970,8 @@ The model leaves out the following.
 * Map contents. A calendar is only named A or B, and rewriting the
   inactive map is not modelled.
 * Status bits and the rejected-request flag.
+* Restarts of alignment without a reset. The RTL leaves WAIT_CA_LOW at such
+  a restart.
 * More than two sections. The receive rule depends only on the lowest
   passing section, so two sections give every case of it.
 * A link of two frames per direction. With a depth of two the safety
@@ -1126,7 +1138,8 @@ bit  name             set when
 5    SYNC_ERROR       any section raises ``sts_rx_sync_error``
 6    TX_UNDERFLOW     any section raises ``sts_tx_underflow``
 7    SPACING_REJECT   a SPACING write is ignored
-8    MAP_REJECT       a map write is ignored
+8    MAP_REJECT       a write to the map in use while its direction is enabled, whatever
+                      its strobes
 9    SWITCH_REJECT    a SWITCH request is ignored
 10   TX_SWITCHED      the transmit C changes
 11   RX_SWITCHED      the decided receive C changes
@@ -1351,8 +1364,8 @@ largest share. The partition then keeps 315 ps (853.3 ps less 512 ps and
 26 ps of uncertainty) for a path of one buffer and a short wire to its
 input register. The other core ports leave the partition between 400 and
 443 ps for a register next to the pin. The lane ports leave it 756 ps.
-The lane resets are asynchronous and reach only synchronizers, within
-400 ps.
+The lane resets are asynchronous and reach only synchronizers, within one
+core period (853.3 ps).
 
 11.8 Cell counts
 ----------------
