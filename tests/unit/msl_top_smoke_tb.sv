@@ -277,16 +277,80 @@ module msl_top_smoke_tb;
     data = cfg_rdata;
   endtask
 
+  // Power-up state
+  // The divider's stop registers, the divider and the slave's AXI output
+  // registers start at 1. Only a cfg edge in the power-up reset clears the
+  // outputs, and a write taken on a ready left from power-up would get no
+  // response. The simulator takes the divider's step to 1 at time zero as a
+  // cfg edge, so the slave's registers are set 1 ps later.
+  initial begin
+    u_dut.u_clock_reset.stop_seen_q  = 1'b1;
+    u_dut.u_clock_reset.stop_ended_q = 1'b1;
+    u_dut.u_clock_reset.divider_q    = 1'b1;
+    u_dut.u_clock_reset.phase_q      = 1'b1;
+    #1;
+    u_dut.u_cfg_regs.write_accept_q   = 1'b1;
+    u_dut.u_cfg_regs.write_response_q = 1'b1;
+    u_dut.u_cfg_regs.read_accept_q    = 1'b1;
+    u_dut.u_cfg_regs.read_response_q  = 1'b1;
+    u_dut.u_cfg_regs.cfg_irq          = 1'b1;
+  end
+
+  // cfg outputs in the power-up reset
+  // The resets are released after core edge 60. The outputs are judged
+  // after each core edge from the second to the fourth after the release,
+  // where the cfg reset ends.
+  localparam int POWER_UP_EDGES = 60;
+
+  int core_edges = 0;
+  int cfg_high_cycles = 0;
+
+  always @(posedge core_clk) core_edges++;
+
+  always @(negedge core_clk) begin
+    if (core_edges >= 2 && core_edges <= POWER_UP_EDGES + 4
+        && (cfg_awready || cfg_wready || cfg_arready || cfg_bvalid || cfg_rvalid || cfg_irq)) begin
+      cfg_high_cycles++;
+      if (cfg_high_cycles < 5)
+        $display("cfg outputs in reset at %0t: awready %b wready %b arready %b bvalid %b rvalid %b irq %b", $time,
+                 cfg_awready, cfg_wready, cfg_arready, cfg_bvalid, cfg_rvalid, cfg_irq);
+    end
+  end
+
   logic [31:0] value;
   int          requests_before;
+  bit          responded;
 
   initial begin
-    // Resets
-    #60000;
-    rst_cfg_n = 1'b1;
-    rst_core_n = 1'b1;
-    rst_tx_n = 8'hFF;
-    rst_rx_n = 8'hFF;
+    // Power-up reset
+    repeat (POWER_UP_EDGES) @(negedge core_clk);
+
+    // A write offered at the release is taken once the cfg reset has ended
+    rst_cfg_n   = 1'b1;
+    rst_core_n  = 1'b1;
+    rst_tx_n    = 8'hFF;
+    rst_rx_n    = 8'hFF;
+    cfg_awvalid = 1'b1;
+    cfg_awaddr  = 12'h008;
+    cfg_wvalid  = 1'b1;
+    cfg_wdata   = 32'h5C;
+    for (int n = 0; n < 20; n++) begin
+      @(posedge cfg_clk_out);
+      if (cfg_awready && cfg_wready) break;
+    end
+    @(negedge cfg_clk_out);
+    cfg_awvalid = 1'b0;
+    cfg_wvalid  = 1'b0;
+    responded   = 1'b0;
+    for (int n = 0; n < 20 && !responded; n++) begin
+      responded = cfg_bvalid && cfg_bresp == 2'b00;
+      @(negedge cfg_clk_out);
+    end
+    check(cfg_high_cycles == 0,
+          $sformatf("cfg outputs 0 in the power-up reset from its second core edge (%0d cycles not)", cfg_high_cycles));
+    check(responded, "write offered at the power-up release answered OKAY");
+    axi_read(12'h008, value);
+    check(value == 32'h5C, $sformatf("write offered at the power-up release taken (GROUP %08h)", value));
     repeat (10) @(posedge core_clk);
 
     // Program
