@@ -8,8 +8,11 @@ module msl_tb;
   // Design under test
   // ==========================================================================
   logic         core_clk       = 1'b0;
-  logic         rst_core_n     = 1'b0;
-  logic         rst_cfg_n      = 1'b0;
+  // power_on asserts both at time zero. The falling edge makes every reset
+  // synchronizer clear before the first clock edge, as its asynchronous
+  // clear does in silicon, so the power-up reset is judged as any other.
+  logic         rst_core_n     = 1'b1;
+  logic         rst_cfg_n      = 1'b1;
   logic         cfg_clk_out;
   logic [7:0]   tx_clk         = 8'h00;
   logic [7:0]   rx_clk         = 8'h00;
@@ -609,31 +612,22 @@ module msl_tb;
   end
 
   // cfg_clk while rst_core_n and rst_cfg_n are both asserted: it keeps
-  // running at half the core rate, so the cfg domain has taken a rising edge
-  // in reset by the second core_clk rising edge. After the first release it
-  // is low at the third edge and rises at the fourth. The resets are sampled
-  // at the rising edges, where the bench never moves them. From power-up the
-  // reset synchronizers clear only at the first edge, so the first two edges
-  // of the power-up reset are not judged.
+  // running at half the core rate, so the cfg domain takes its reset at a
+  // rising edge by the second core_clk rising edge, and the slave's readies,
+  // valids and cfg_irq are 0 from then until the fourth edge after the first
+  // release. After that release cfg_clk is low at the third edge and rises
+  // at the fourth. The resets are sampled at the rising edges, where the
+  // bench never moves them, and so is cfg_clk_out before each edge.
   int   both_edges     = 0;
   int   release_edges  = 0;
-  int   power_up_edges = 0;
-  int   cfg_reset_edges = 0;
-  logic cfg_clk_before;
+  int   stop_cfg_edges = 0;
+  logic cfg_clk_before = 1'b0;
 
   always @(posedge core_clk) begin
-    if (rst_core_n || rst_cfg_n) begin
-      power_up_edges = 3;
-    end
+    cfg_clk_before = cfg_clk_out;
     if (clocks_ready && !rst_core_n && !rst_cfg_n) begin
-      if (power_up_edges < 2) begin
-        power_up_edges++;
-      end else if (power_up_edges == 2) begin
-        power_up_edges++;
-        both_edges = 2;
-      end else begin
-        both_edges++;
-      end
+      if (both_edges == 0) stop_cfg_edges = 0;
+      both_edges++;
       release_edges = 0;
     end else if (both_edges > 1 && release_edges < 4) begin
       release_edges++;
@@ -644,18 +638,30 @@ module msl_tb;
   end
 
   always @(negedge core_clk) begin
+    if (both_edges > 0 && release_edges == 0 && cfg_clk_out === 1'b1 && cfg_clk_before === 1'b0)
+      stop_cfg_edges++;
     if (both_edges > 2 && release_edges == 0 && cfg_clk_out === cfg_clk_before)
       fail("cfg_clk_out not running at half rate with both resets asserted");
-    if (both_edges > 1 && release_edges == 0 && cfg_reset_edges == 0)
+    if (both_edges > 1 && release_edges == 0 && stop_cfg_edges == 0)
       fail("no cfg_clk_out rising edge by the second core edge with both resets asserted");
     if (release_edges == 3 && cfg_clk_out !== 1'b0)
       fail("cfg_clk_out not low at the third core edge after the resets were released");
     if (release_edges == 4 && cfg_clk_out !== 1'b1)
       fail("cfg_clk_out not high at the fourth core edge after the resets were released");
-    cfg_clk_before = cfg_clk_out;
+    if (both_edges > 1) begin
+      if (cfg_awready !== 1'b0 || cfg_wready !== 1'b0 || cfg_arready !== 1'b0)
+        fail($sformatf("AXI ready not 0 after both resets (%0d edges, %0d after release)", both_edges, release_edges));
+      if (cfg_bvalid !== 1'b0 || cfg_rvalid !== 1'b0)
+        fail($sformatf("AXI response valid not 0 after both resets (%0d edges, %0d after release)",
+                       both_edges, release_edges));
+      if (cfg_irq !== 1'b0)
+        fail($sformatf("cfg_irq not 0 after both resets (%0d edges, %0d after release)", both_edges, release_edges));
+    end
   end
 
   // The slave's outputs fall at the first cfg_clk rising edge in reset
+  int cfg_reset_edges = 0;
+
   always @(posedge cfg_clk_out) cfg_reset_edges = rst_cfg_n ? 0 : cfg_reset_edges + 1;
 
   always @(negedge core_clk) begin
