@@ -26,7 +26,9 @@ module msl_top_reset_tb;
   localparam int CFG_IN_RST   = 15;
   localparam int READ_BACK    = 16;
   localparam int LANE         = 17;
-  localparam int CHECKS       = 25;
+  localparam int CFG_ALONE    = 25;
+  localparam int IRQ_RAISED   = 26;
+  localparam int CHECKS       = 27;
 
   string    name       [CHECKS];
   string    window     [CHECKS];
@@ -222,12 +224,16 @@ module msl_top_reset_tb;
     core_done = 1;
   end
 
-  // The divider starts at the second core edge after the release, and the
-  // cfg reset ends at the third cfg edge after that, six core edges at most.
+  // The divider takes its phase at the third core edge after the release.
+  // In four states its first rising edge is the fourth, so the cfg reset
+  // ends at the sixth.
+  int cfg_release;
+
   initial begin
     #1 rst_cfg_n = 1'b0;
     do @(posedge core_clk); while (core_edges < 16);
     #100 rst_cfg_n = 1'b1;
+    cfg_release = core_edges;
     repeat (8) @(posedge core_clk);
     cfg_done = 1;
   end
@@ -249,17 +255,55 @@ module msl_top_reset_tb;
   // ==========================================================================
   // Judgement
   // ==========================================================================
+  // The divider has no reset and runs through the power-up reset. From an
+  // unknown start it stays unknown in four states until the first core
+  // cycle after the double reset sets its phase, at the third core edge
+  // after rst_cfg_n is released here. Silicon runs from either value, but
+  // the simulator cannot tell which. cfg_clk_out is therefore judged known
+  // from that edge, and the cfg outputs at 0 in a cfg reset only after a
+  // known cfg_clk_out rising edge in it. The power-up reset is judged from
+  // the first edge of the restarted divider, and a later cfg reset alone
+  // from its first cfg edge. The cfg outputs in the power-up double reset
+  // before the phase is known are not judged, and the report lists them.
+  //
+  // A cfg reset window runs from the first known cfg_clk_out rising edge
+  // after rst_cfg_n is asserted to the second after its release, where the
+  // reset ends.
+  logic cfg_clk_last      = 1'bx;
+  bit   cfg_reset_on      = 1'b0;
+  bit   cfg_alone         = 1'b0;
+  int   cfg_rises         = 0;
+  int   cfg_release_rises = 0;
+
+  always @(rst_cfg_n) begin
+    if (rst_cfg_n === 1'b0) begin
+      cfg_reset_on      = 1'b1;
+      cfg_rises         = 0;
+      cfg_release_rises = 0;
+    end
+  end
+
+  always @(cfg_clk_out) begin
+    if (cfg_reset_on && cfg_clk_last === 1'b0 && cfg_clk_out === 1'b1) begin
+      cfg_rises++;
+      if (rst_cfg_n === 1'b1) cfg_release_rises++;
+      if (cfg_release_rises > 2) cfg_reset_on = 1'b0;
+    end
+    cfg_clk_last = cfg_clk_out;
+  end
+
   // Outputs on core and cfg are read in the middle of the core cycle. From
-  // the eighth edge of reset on, the outputs that the reset holds must
+  // the eighth edge of reset on, the outputs that the core reset holds must
   // already show their reset values.
   always @(negedge core_clk) begin
     if (core_edges >= 8 && !core_done) begin
       check(CORE_IN_RST, rtr_txq_valid === 1'b0 && rtr_rxd_valid === 1'b0);
     end
-    if (core_edges >= 8 && !cfg_done) begin
-      check(CFG_IN_RST, {cfg_awready, cfg_wready, cfg_bvalid, cfg_arready, cfg_rvalid} === 5'b0);
+    if (cfg_reset_on && cfg_rises > 0) begin
+      check(cfg_alone ? CFG_ALONE : CFG_IN_RST,
+            {cfg_awready, cfg_wready, cfg_bvalid, cfg_arready, cfg_rvalid, cfg_irq} === 6'b0);
     end
-    if (core_edges >= 8) begin
+    if (cfg_release > 0 && core_edges >= cfg_release + 3) begin
       check(CLK_OUT, !$isunknown(cfg_clk_out));
     end
 
@@ -369,14 +413,16 @@ module msl_top_reset_tb;
     name[ARREADY]     = "cfg_arready";         window[ARREADY]     = "after cfg reset";
     name[RVALID]      = "cfg_rvalid";          window[RVALID]      = "after cfg reset";
     name[IRQ]         = "cfg_irq";             window[IRQ]         = "after cfg reset";
-    name[CLK_OUT]     = "cfg_clk_out";         window[CLK_OUT]     = "from reset edge 8";
+    name[CLK_OUT]     = "cfg_clk_out";         window[CLK_OUT]     = "from release edge 3";
     name[BRESP]       = "cfg_bresp";           window[BRESP]       = "while cfg_bvalid";
     name[RRESP]       = "cfg_rresp";           window[RRESP]       = "while cfg_rvalid";
     name[RDATA]       = "cfg_rdata";           window[RDATA]       = "while cfg_rvalid";
     name[TXQ_DATA]    = "rtr_txq_client, used";  window[TXQ_DATA]    = "while rtr_txq_valid";
     name[RXD_DATA]    = "rtr_rxd_ other outputs"; window[RXD_DATA]   = "while rtr_rxd_valid";
     name[CORE_IN_RST] = "router valids at 0";    window[CORE_IN_RST] = "in core reset";
-    name[CFG_IN_RST]  = "cfg ready, valid at 0"; window[CFG_IN_RST]  = "in cfg reset";
+    name[CFG_IN_RST]  = "cfg ready, valid, irq 0"; window[CFG_IN_RST] = "power-up, known edge";
+    name[CFG_ALONE]   = "cfg ready, valid, irq 0"; window[CFG_ALONE]  = "in cfg reset alone";
+    name[IRQ_RAISED]  = "cfg_irq at 1";          window[IRQ_RAISED]  = "before cfg reset";
     name[READ_BACK]   = "ID and GROUP read back"; window[READ_BACK]  = "after cfg reset";
     for (int s = 0; s < 8; s++) begin
       name[LANE + s]   = $sformatf("lane%0d_tx_data error", s);
@@ -406,6 +452,29 @@ module msl_top_reset_tb;
     axi_read('h008);
     check(READ_BACK, read_data === 32'h0000_005A);
 
+    // cfg_irq raised by a rejected SPACING write
+    axi_write('h01C, 32'h0000_0080);
+    axi_write('h00C, 32'h0000_0005);
+    repeat (8) @(posedge core_clk);
+    check(IRQ_RAISED, cfg_irq === 1'b1);
+
+    // cfg reset alone for its minimum length, with a read offered through
+    // it and answered after it
+    cfg_alone = 1'b1;
+    @(posedge core_clk);
+    fork
+      begin
+        #100 rst_cfg_n = 1'b0;
+        repeat (16) @(posedge core_clk);
+        #100 rst_cfg_n = 1'b1;
+      end
+      begin
+        #200;
+        axi_read('h000);
+      end
+    join
+    check(READ_BACK, read_data === 32'h4D53_4C01);
+
     repeat (400) @(posedge core_clk);
 
     // Report
@@ -434,6 +503,9 @@ module msl_top_reset_tb;
     $display("  rtr_rxd_used %0s, rtr_rxd_data %0s, rtr_rxd_error %0s, cfg_rdata %0s",
              state($isunknown(rtr_rxd_used)), state($isunknown(rtr_rxd_data)),
              state($isunknown(rtr_rxd_error)), state($isunknown(cfg_rdata)));
+    $display("not judged in four states: cfg ready, valid and irq at 0 in the power-up double reset");
+    $display("  up to core edge %0d, and cfg_clk_out before it, while the divider's phase is unknown",
+             cfg_release + 3);
     $display("core reset released after core edge %0d, run ended at core edge %0d", core_release, core_edges);
 
     $display("%0d passed, %0d failed", passed, failed);
