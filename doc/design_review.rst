@@ -254,7 +254,9 @@ or the reason for none, and the test or run that covers it.
        start.
      - major
      - Each assertion block starts once its reset has been seen, and the
-       bench skips the first two edges of the power-up reset.
+       top bench asserts ``rst_core_n`` and ``rst_cfg_n`` with a falling
+       edge at time 0, so every reset synchronizer has cleared before the
+       first clock edge.
      - run 06, gatesim at the partition from three random starts and all
        ones
    * - R27
@@ -298,8 +300,9 @@ or the reason for none, and the test or run that covers it.
      - serious
      - ``core_rst_n`` is held through the first cfg edge after every stop
        by a second stop register (``stop_ended_q``) in msl_clock_reset
-       (section 2.3). The AXI outputs stay undefined during a power-up
-       reset until that edge, which is listed as open.
+       (section 2.3). The divider runs through every reset, so the cfg
+       domain takes its reset by the second core edge of the power-up
+       reset from any state.
      - top bench with a power-on probe that clears the held reset
        synchronizers at time 0, as the cell models do: 11 of 11 tests pass
        from zeros, ones and three random starts; gatesim on a synthesized

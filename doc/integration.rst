@@ -207,10 +207,12 @@ boundary (section 6), so the AXI master must run on ``cfg_clk_out`` and
 not on a divided clock of its own, whose phase could differ by one core
 period. The chip's tree from ``cfg_clk_out`` to the master's registers
 counts against the 683 ps of the master's outputs and against the hold of
-its inputs. ``cfg_clk_out`` stays high while ``rst_core_n`` and
-``rst_cfg_n`` are both asserted, and it restarts at the fourth
-``core_clk`` rising edge after the first of them is released. In shift
-mode it carries ``scan_clk``.
+its inputs. ``cfg_clk_out`` runs through every reset. After a reset in
+which ``rst_core_n`` and ``rst_cfg_n`` were both asserted, it is low at
+the third ``core_clk`` rising edge after the first of them is released and
+rises at the fourth, so one low phase there can last two core periods. No
+high or low phase is shorter than one core period. In shift mode it
+carries ``scan_clk``.
 
 3.3 Lane clocks and resets
 --------------------------
@@ -263,21 +265,19 @@ rst_rx_n<s>   receive lane s              16 rx_clk<s> cycles and 16 core cycles
 
 A core reset also clears the lane sides of all partitions through their
 synchronizers, so the lane clocks must run during it. The divider that
-makes ``cfg_clk`` stops, with ``cfg_clk`` high, only while ``rst_core_n``
-and ``rst_cfg_n`` are both asserted, and both must be asserted together
-once at power-up so that the divider starts from a known phase. The
-power-up order is as follows.
+makes ``cfg_clk`` runs through every reset, so the AXI outputs are 0 from
+the second ``core_clk`` rising edge of a cfg reset, at power-up too. Both
+``rst_core_n`` and ``rst_cfg_n`` must be asserted together once at
+power-up so that the divider takes a known phase. The power-up order is
+as follows.
 
 1. Start ``core_clk`` and the lane clocks, assert all resets, and hold
    ``rst_core_n`` and ``rst_cfg_n`` together for at least their minimum
    lengths.
-2. Release ``rst_cfg_n``. ``cfg_clk_out`` restarts at the fourth
-   ``core_clk`` rising edge after the release, and the cfg reset ends at
-   the sixth. The AXI outputs are undefined until the fourth edge
-   (section 9.2), and no transfer is taken before the sixth, so the chip
-   holds its AXI master, or the interconnect in front of the block, in
-   reset until the sixth edge. Then program the maps, GROUP, PHY, SPACING
-   and TX_MGMT. The configuration port works while the core is in reset.
+2. Release ``rst_cfg_n``. The cfg reset ends at the fourth ``core_clk``
+   rising edge after the release, and a transfer offered earlier waits
+   until then. Program the maps, GROUP, PHY, SPACING and TX_MGMT. The
+   configuration port works while the core is in reset.
 3. Release each lane reset once its SerDes clock is stable, and release
    ``rst_core_n`` once every lane clock runs.
 4. Set CONTROL.TX_ENABLE and CONTROL.RX_ENABLE.
@@ -510,9 +510,6 @@ flat-timing        Timed flat across the hierarchy, setup at SS misses by 19.7 p
                    first lies inside the block; the second starts at the block's
                    ``scan_in[22]`` port in shift mode, so a tester that drives that port at the
                    shift SDC's minimum input delay sees it.
-axi-reset          The AXI outputs are undefined during a power-up reset until the first
-                   ``cfg_clk`` edge after the release, because the divider's stop registers have
-                   no reset, so the chip must hold its AXI master in reset as section 4 states.
 lane-stages        The hold stages ahead of the input ports are sized with the fast corner's
                    stage delay, and hold at the minimum input delay of 0 ps has not been read
                    port by port.

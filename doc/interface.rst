@@ -184,11 +184,14 @@ sts_rx_sync_error  out  1      core_clk   45%, 384 ps   bad sync header, one cyc
 A reset ends at the second rising edge of its clock after the reset port is
 released, when its two-stage synchronizer releases the domain. The cycle
 that begins on that edge is the first cycle after the reset and is an
-ordinary cycle. While ``rst_core_n`` and ``rst_cfg_n`` are both asserted,
-``cfg_clk_out`` stays high, and it rises again at the fourth ``core_clk``
-rising edge after the first of the two is released (section 2.3 of the
-specification). The ports behave as listed below while the logic behind them
-is in reset.
+ordinary cycle. ``cfg_clk_out`` runs at half the core rate through every
+reset, from any power-up state, so the ``cfg_`` outputs below fall by the
+second ``core_clk`` rising edge of every reset of ``rst_cfg_n``, the
+power-up reset included. After a reset in which ``rst_core_n`` and
+``rst_cfg_n`` were both asserted, ``cfg_clk_out`` is low at the third
+``core_clk`` rising edge after the first of the two is released and rises
+at the fourth (section 2.3 of the specification). The ports behave as
+listed below while the logic behind them is in reset.
 
 =================== ==================================================================
 reset               ports
@@ -203,11 +206,6 @@ rst_cfg_n           ``cfg_awready``, ``cfg_wready``, ``cfg_arready``,
 rst_tx_n<s>         ``lane<s>_tx_data`` carries the error block
 rst_rx_n<s>         ``lane<s>_rx_data`` is not taken
 =================== ==================================================================
-
-At power-up the divider's stop registers have no reset, so the ``cfg_``
-outputs listed above are undefined until the fourth ``core_clk`` rising
-edge after the first of ``rst_core_n`` and ``rst_cfg_n`` is released
-(section 2.3 of the specification).
 
 2 Router interface
 ==================

@@ -36,7 +36,7 @@ sizing parameter, and every partition uses the same value.
 
 The RTL is frozen at commit ``f42979f``. A later change must give its
 reason from a report, a review or a failing test, and is listed here.
-Two changes have been made since:
+The changes made since are listed below.
 
 =========== ================ ===================================================
 commit      module           reason
@@ -51,6 +51,13 @@ commit      module           reason
                              offset mends both. The core-domain words are
                              registered on core_clk beside the slave (review
                              R34, section 9.1).
+341792f     msl_clock_reset  from a power-up with the stop registers and the
+                             divider at 1, cfg_clk stayed high through the
+                             power-up reset and the AXI outputs kept their
+                             power-up values, against the AMBA AXI reset rule
+                             (power-up tests of the unit and block
+                             testbenches). The divider runs through every
+                             reset (section 2.3).
 =========== ================ ===================================================
 
 1.1 Rates
@@ -136,8 +143,9 @@ The partition's ``core_rst_n`` is already synchronous to ``core_clk``. The
 lane resets reach the partition unsynchronized and are synchronized there
 into the lane domain and into the core domain. A reset ends at the second
 rising edge of its clock after the port is released (the core reset after
-a stop of the divider is the one exception, given below). The cycle that begins
-on that edge is the first cycle after the reset. It is an ordinary cycle,
+a reset of both ``rst_core_n`` and ``rst_cfg_n`` is the one exception,
+given below). The cycle that begins on that edge is the first cycle after
+the reset. It is an ordinary cycle,
 and a transfer offered in it is accepted. No port accepts a transfer while
 the logic behind it is in reset. The lane clocks must run during a core
 reset.
@@ -192,28 +200,25 @@ asserted together.
   ``lane<s>_rx_data`` is not taken while the reset is asserted. The
   received overhead fields are kept.
 
-The divider that makes ``cfg_clk`` stops only while ``rst_core_n`` and
-``rst_cfg_n`` are both asserted, so ``cfg_clk`` runs through either reset
-alone. Both must be asserted together once at power-up, each for at least
-its minimum length, so that the divider starts from a known phase. Once
-both are asserted with the divider running, ``cfg_clk`` is low after the
-first ``core_clk`` rising edge and rises at the second. That edge is the one
-at which the cfg domain takes its reset, and ``cfg_clk`` then stays high
-while both are asserted. After the first of the two ports is released,
-``cfg_clk`` falls at the third ``core_clk`` rising edge and rises again at
-the fourth. The cfg reset ends at the second ``cfg_clk`` rising edge after
-``rst_cfg_n`` is released, as every reset does, so it ends at the second
-edge after the restart when ``rst_cfg_n`` is released first.
+The divider that makes ``cfg_clk`` has no reset and runs at half the core
+rate through every reset, from any power-up state. The cfg domain
+therefore takes its reset at the first or second ``core_clk`` rising edge
+after ``rst_cfg_n`` is asserted, alone or with ``rst_core_n``, and its
+ready and valid outputs and ``cfg_irq`` are 0 from then until the reset
+ends. This holds for the power-up reset as for any other.
 
-The stop registers have no reset, so at power-up the stop may hold
-``cfg_clk`` high from the start and give the cfg domain no edge. Its
-registers then keep their power-up values until the fourth ``core_clk``
-rising edge after the release, the first ``cfg_clk`` edge of the restart,
-where they take their reset. The AXI outputs are therefore undefined during
-the power-up reset until that edge. The core domain stays in reset through
-that edge after every stop, so that it never acts on a strobe or request
-that the cfg domain held from power-up. After a reset in which both ports
-were asserted, the core reset therefore ends at the later of the second
+Both ``rst_core_n`` and ``rst_cfg_n`` must be asserted together once at
+power-up, each for at least its minimum length, so that the divider takes
+a known phase. While both are asserted nothing uses the phase. After the
+first of the two is released, ``cfg_clk`` rises exactly once on the first
+two ``core_clk`` rising edges, the divider is set low with phase 1 at the
+third, and ``cfg_clk`` rises again at the fourth. The cfg reset ends at
+the second ``cfg_clk`` rising edge after ``rst_cfg_n`` is released, as
+every reset does, which is the fourth ``core_clk`` rising edge when
+``rst_cfg_n`` is released first or with ``rst_core_n``. The core domain
+stays in reset through the core cycle in which the divider takes its
+phase and the cycle after it. After a reset in which both ports were
+asserted, the core reset therefore ends at the later of the second
 ``core_clk`` rising edge after ``rst_core_n`` is released and the fourth
 after the first of the two ports is released.
 
@@ -1306,9 +1311,9 @@ rst_core_n    48 core cycles, 16 cycles of     beats in flight (24 cycles of lat
                                                with their pointer crossings (about 6 lane
                                                cycles)
 rst_cfg_n     16 core cycles                   the synchronizer and one ``cfg_clk`` edge
-                                               in reset, which clears every cfg register,
-                                               counted on ``core_clk`` because ``cfg_clk``
-                                               stops while both resets are asserted
+                                               in reset, which clears every cfg register
+                                               and comes by the second ``core_clk`` edge
+                                               of the reset
 rst_tx_n<s>   16 tx_clk<s> and 16 core cycles  the synchronizers into both domains, the
                                                registered core side and the pointer
                                                crossings (about 7 core and 6 lane cycles)
@@ -2018,7 +2023,10 @@ Short scripts of the project cover what the sign-off command does not:
 - a scan shift simulation through every chain of the final netlist.
 - a four-state simulation in Icarus in which no control output is unknown
   after reset, with both ``rst_core_n`` and ``rst_cfg_n`` asserted together
-  at the start so that the divider starts from a known phase.
+  at the start so that the divider takes a known phase. The divider is
+  unknown until then, so the cfg outputs are judged at 0 in the power-up
+  reset only from its first known ``cfg_clk`` edge, and again in a later
+  ``rst_cfg_n`` reset alone.
 - flat timing of the top with every partition's netlist and parasitics.
 - the scheduled clock offsets, insertion delays and skew across the
   hierarchy of section 13.

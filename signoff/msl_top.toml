@@ -61,7 +61,7 @@ reason = "Each lane reset goes straight to its section, where reset synchronizer
 scheme = "other"
 from   = ["u_clock_reset.u_core_reset_sync.sync_rst_n", "u_clock_reset.stop_seen_q", "u_clock_reset.stop_ended_q"]
 to     = ["u_section*.core_rst_n"]
-reason = "The core reset, the synchronizer output held through the first cfg edge after a divider stop by the two stop registers, also clears each section's lane side reset synchronizers asynchronously, and each releases it on its own lane clock. The AND of the three core_clk registers rises only when its last input rises, so it cannot glitch."
+reason = "The core reset, the synchronizer output held by the two stop registers for two core cycles after a reset of both rst_core_n and rst_cfg_n, also clears each section's lane side reset synchronizers asynchronously, and each releases it on its own lane clock. The AND of the three core_clk registers rises only when its last input rises, so it cannot glitch."
 
 # ----------------------------------------------------------------------------
 # Registers clocked apart from the mean
