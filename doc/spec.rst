@@ -58,6 +58,20 @@ commit      module           reason
                              (power-up tests of the unit and block
                              testbenches). The divider runs through every
                              reset (section 2.3).
+341792f     msl_tx_calendar  a refused SWITCH write read with EVENTS in one
+                             handshake cycle returned no SWITCH_REJECT, which
+                             was registered twice (cfg_events run of the top
+                             testbench). The reject is set in the strobe's
+                             cycle (interface 5.3).
+341792f     msl_rx_demap     client and used bits of a beat stayed on the port
+                             in the first cycle of a core reset (reset_core
+                             run). They are reset with rtr_rxd_valid
+                             (interface 2.2).
+341792f     msl_rx_align     a frame-start read that met an alignment restart
+                             made no decision, so its beats used the old map.
+                             Every read whose entries 0 are all frame starts
+                             decides C, and a restart clears CR and CA
+                             (section 7.7).
 =========== ================ ===================================================
 
 1.1 Rates
@@ -675,7 +689,9 @@ lockstep read takes the frame-start words. A decision is made only for a
 read whose eight entries 0 are all frame starts. C, CR and CA are taken
 from the lowest-numbered section whose overhead was good. When no
 section's overhead was good, the previous values are kept. CR and CA are
-cleared when alignment restarts and on a core reset. C is kept across a
+cleared when alignment restarts and on a core reset. A read that meets a
+restart in its read cycle or the cycle before still decides C, because its
+beats leave, and leaves CR and CA cleared. C is kept across a
 restart and resets to map A. The frame is demapped with the decided C, so
 all eight sections use one calendar.
 
