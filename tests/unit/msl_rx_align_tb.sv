@@ -407,6 +407,8 @@ module msl_rx_align_tb;
       end
       // The decision comes before the frame's first beat and after the
       // previous frame's last beat, with read_data still holding the words.
+      // A restart in the read cycle or the cycle before has already cleared
+      // ALIGNED, and CR and CA stay cleared.
       if (frame_decided) begin
         int f;
         int chosen;
@@ -418,8 +420,8 @@ module msl_rx_align_tb;
         end
         if (chosen >= 0) begin
           decided_calendar = overhead_calendar[chosen][f % TABLE_FRAMES];
-          decided_request  = overhead_request[chosen][f % TABLE_FRAMES];
-          decided_ack      = overhead_ack[chosen][f % TABLE_FRAMES];
+          decided_request  = aligned && overhead_request[chosen][f % TABLE_FRAMES];
+          decided_ack      = aligned && overhead_ack[chosen][f % TABLE_FRAMES];
         end
         decided_seen = 1'b1;
         decisions++;
@@ -498,6 +500,81 @@ module msl_rx_align_tb;
       step();
       decided |= alone_decided;
     end
+  endtask
+
+  // Restart causes of the window test
+  localparam int CAUSE_LOCK     = 0;
+  localparam int CAUSE_OVERFLOW = 1;
+  localparam int CAUSE_ENABLE   = 2;
+
+  function automatic string cause_name(input int cause);
+    case (cause)
+      CAUSE_LOCK:     return "lock fall";
+      CAUSE_OVERFLOW: return "overflow";
+      default:        return "RX_ENABLE low";
+    endcase
+  endfunction
+
+  task automatic alone_cause(input int cause, input bit active);
+    case (cause)
+      CAUSE_LOCK:     alone_lock[3] = !active;
+      CAUSE_OVERFLOW: alone_overflow[5] = active;
+      default:        alone_rx_enable = !active;
+    endcase
+  endtask
+
+  // A frame-start read with a restart offset cycles from its read cycle.
+  // An aligned decision before it sets CR and CA, and the read carries the
+  // other calendar. A restart in the cycle of read_next (offset -2) stops
+  // the read. From offset -1 on the read is made and decides C, and the
+  // restart clears CR and CA.
+  task automatic alone_window(input int cause, input int offset);
+    bit    decided;
+    bit    read_seen;
+    bit    decided_seen;
+    bit    request_after_read;
+    bit    ack_after_read;
+    logic  old_calendar;
+    logic  new_calendar;
+    string what;
+    what = $sformatf("alone: %s %0d cycles from the read cycle", cause_name(cause), offset);
+
+    alone_read_words(alone_words('1, '1, alone_calendar ? 8'hFF : 8'h00, '1, '1), decided);
+    check(decided && alone_request && alone_ack, {what, ", request and acknowledge set before"});
+    old_calendar = alone_calendar;
+    new_calendar = !old_calendar;
+
+    // The cycle that sets alone_available is the read_next cycle
+    alone_data = alone_words('1, '1, new_calendar ? 8'hFF : 8'h00, '1, '1);
+    alone_available = '1;
+    read_seen = 1'b0;
+    decided_seen = 1'b0;
+    request_after_read = 1'b0;
+    ack_after_read = 1'b0;
+    for (int c = -2; c <= 3; c++) begin
+      if (c == offset) alone_cause(cause, 1'b1);
+      step();
+      if (c == -1) read_seen = alone_words_valid;
+      if (c == 0) begin
+        decided_seen = alone_decided;
+        request_after_read = alone_request;
+        ack_after_read = alone_ack;
+      end
+      if (cause == CAUSE_LOCK && c == offset) alone_cause(cause, 1'b0);
+    end
+    alone_available = '0;
+
+    check(read_seen == (offset > -2), {what, ", read made"});
+    check(decided_seen == (offset > -2), {what, ", decision made"});
+    check(alone_calendar == (offset > -2 ? new_calendar : old_calendar) && alone_frame_calendar == alone_calendar,
+          {what, ", calendar"});
+    check(request_after_read == (offset > 0) && ack_after_read == (offset > 0),
+          {what, ", request and acknowledge after the read cycle"});
+    check(!alone_request && !alone_ack && !alone_aligned, {what, ", request and acknowledge cleared"});
+
+    alone_cause(cause, 1'b0);
+    step();
+    alone_acquire();
   endtask
 
   task automatic directed_alone();
@@ -633,9 +710,10 @@ module msl_rx_align_tb;
     check(!alone_request && !alone_ack && alone_calendar == expected_calendar,
           "alone: restart clears request and acknowledge and keeps the calendar");
 
-    // A restart in the cycle of a frame-start read cancels its decision
+    // A restart in the cycle before a frame-start read still lets it decide
+    // C, and clears CR and CA
     alone_acquire();
-    alone_data = alone_words('1, '1, '1, '1, '1);
+    alone_data = alone_words('1, '1, expected_calendar ? 8'h00 : 8'hFF, '1, '1);
     alone_available = '1;
     while (!alone_read) step();
     alone_available = '0;
@@ -643,7 +721,32 @@ module msl_rx_align_tb;
     step();
     alone_overflow[7] = 1'b0;
     step();
-    check(!alone_decided && !alone_request && !alone_ack, "alone: no decision after the restart");
+    check(alone_decided && alone_calendar == !expected_calendar && !alone_request && !alone_ack,
+          "alone: decision of C after the restart, request and acknowledge cleared");
+    step(2);
+    alone_acquire();
+
+    // Restarts of each cause around a frame-start read
+    for (int cause = CAUSE_LOCK; cause <= CAUSE_ENABLE; cause++) begin
+      for (int offset = -2; offset <= 1; offset++) alone_window(cause, offset);
+    end
+
+    // A disagreeing read restarts in the cycle after its read cycle, which
+    // is the read_next cycle of the next read, so no read follows it
+    expected_calendar = alone_calendar;
+    alone_data = alone_words(8'hFB, '1, expected_calendar ? 8'h00 : 8'hFF, '1, '1);
+    alone_available = '1;
+    while (!alone_read) step();
+    step(2);
+    alone_data = alone_words('1, '1, expected_calendar ? 8'h00 : 8'hFF, '1, '1);
+    count = 0;
+    repeat (6) begin
+      step();
+      count += alone_read;
+    end
+    alone_available = '0;
+    check(count == 0 && alone_calendar == expected_calendar && !alone_aligned,
+          "alone: no read after a disagreeing read");
     step(2);
 
     // Skew alarm on the second expiry in a column, only with all sections locked
