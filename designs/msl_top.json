@@ -215,7 +215,8 @@
       "+test=rx_phases",
       "+test=tx_collide",
       "+test=cfg_events",
-      "+test=tx_fast"
+      "+test=tx_fast",
+      "+test=rx_decide_restart"
     ],
     "timescale": "1ns/1ps"
   },

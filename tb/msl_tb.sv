@@ -373,6 +373,17 @@ module msl_tb;
   logic [15:0] update_watch_mgmt      [SECTIONS];
   bit          update_delivered       [SECTIONS];
 
+  // Far end fields written into every good overhead delivered
+  bit          far_fields_on = 1'b0;
+  logic        far_c         = 1'b0;
+  logic        far_cr        = 1'b0;
+  logic        far_ca        = 1'b0;
+
+  // Newest frame-start block delivered on each lane
+  int unsigned start_delivered_frame [SECTIONS];
+  longint      start_delivered_cycle [SECTIONS];
+  longint      start_delivered_block [SECTIONS];
+
   initial for (int s = 0; s < SECTIONS; s++) begin
     tx_count[s]               = 0;
     rx_count[s]               = 0;
@@ -399,6 +410,9 @@ module msl_tb;
     update_watch[s]           = 1'b0;
     update_watch_mgmt[s]      = 16'h0;
     update_delivered[s]       = 1'b0;
+    start_delivered_frame[s]  = 0;
+    start_delivered_cycle[s]  = -1;
+    start_delivered_block[s]  = -1;
     for (int n = 0; n < LINE; n++) begin
       line_block[s][n] = ERROR_BLOCK;
       line_kind[s][n]  = KIND_NONE;
@@ -440,6 +454,7 @@ module msl_tb;
   // Faults and receive resets applied to the block about to be delivered
   task automatic deliver(input int s, input longint index, inout logic [65:0] block, inout byte kind,
                          inout int unsigned id);
+    overhead_t fields;
     if (index >= 0 && index < tx_count[s] && index > tx_count[s] - LINE) begin
       block = line_block[s][index % LINE];
       kind  = line_kind[s][index % LINE];
@@ -447,6 +462,11 @@ module msl_tb;
     end
     if (kind == KIND_OVERHEAD) rx_data_since_overhead[s] = 0;
     if (kind == KIND_DATA) rx_data_since_overhead[s]++;
+    if (kind == KIND_DATA && transmit.known(id) && transmit.request(id).frame_start == id) begin
+      start_delivered_frame[s] = id;
+      start_delivered_cycle[s] = cycle;
+      start_delivered_block[s] = rx_count[s];
+    end
 
     // The reset ends at the second rising edge after release, so the
     // overhead two deliveries on is the first block of the first cycle.
@@ -463,6 +483,13 @@ module msl_tb;
     end
 
     if (kind == KIND_OVERHEAD) begin
+      if (far_fields_on && overhead_good(block)) begin
+        fields    = overhead_fields(block);
+        fields.c  = far_c;
+        fields.cr = far_cr;
+        fields.ca = far_ca;
+        block     = overhead_block(fields);
+      end
       if (switch_faults[s] && block[12] != last_c[s]) begin
         last_c[s] = block[12];
         block = crc_fault(block);
@@ -497,6 +524,26 @@ module msl_tb;
     receive.delivered(s, kind, id, block, $realtime * 1000.0);
   endtask
 
+  // Overheads that lane 0 sends for the frames requested in a span of
+  // cycles, with the C they must carry and CA 0
+  longint sent_watch_from = NEVER;
+  longint sent_watch_to   = NEVER;
+  logic   sent_watch_c    = 1'b0;
+  int     sent_watched    = 0;
+
+  task automatic watch_sent(input int unsigned frame, input logic [65:0] block);
+    longint requested;
+    if (!transmit.known(frame)) return;
+    requested = transmit.request(frame).cycle;
+    if (requested < sent_watch_from || requested > sent_watch_to) return;
+    sent_watched++;
+    if (block[14]) fail($sformatf("frame %0d requested in cycle %0d sent CA 1 with CR cleared by the restart",
+                                  frame, requested));
+    if (block[12] != sent_watch_c)
+      fail($sformatf("frame %0d requested in cycle %0d sent C %0d with CA cleared by the restart",
+                     frame, requested, block[12]));
+  endtask
+
   for (genvar g = 0; g < SECTIONS; g++) begin : lanes
     // Both resets reach the lane side asynchronously, so it sends the error
     // block from the first tx_clk rising edge after either is asserted. An
@@ -523,6 +570,7 @@ module msl_tb;
         transmit.lane_block(g, lane_tx_data[g], cycle, $realtime * 1000.0, lane_reset_rises[g] > 0, kind, id);
         report();
         if (kind == KIND_OVERHEAD) overhead_sent_at[g] = tx_count[g];
+        if (kind == KIND_OVERHEAD && g == 0) watch_sent(id, lane_tx_data[g]);
         if (drain_counting[g] && lane_tx_data[g] == ERROR_BLOCK && drain_count[g] > 0) drain_counting[g] = 1'b0;
         if (drain_counting[g] && lane_tx_data[g] != ERROR_BLOCK) drain_count[g]++;
       end

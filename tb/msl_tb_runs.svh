@@ -1217,6 +1217,216 @@
   endtask
 
   // ==========================================================================
+  // rx_decide_restart
+  // ==========================================================================
+  // Lane 7 runs 60 blocks behind the others. In each trial the decided C is
+  // A, and the far end changes to B while RX_ENABLE is low, sending CR 1
+  // and CA 1, with a local switch pending. RX_ENABLE is set so that the
+  // group aligns at the next frame start, and the receive reset of lane 0
+  // starts offset core cycles after lane 7's frame-start block of that
+  // frame is delivered.
+  localparam int DECIDE_TRIALS = 6;
+
+  int     start_class_wanted = -1;
+  longint first_beat_latency = -1;
+
+  // With the lanes locked 2:3 to the core, the parity of the newest
+  // frame-start block on lane s gives its phase against core_clk
+  function automatic int start_class(input int s);
+    return int'(start_delivered_block[s] % 2);
+  endfunction
+
+  task automatic wait_switch_idle(input string what);
+    logic [31:0] value;
+    longint      deadline;
+    deadline = cycle + 4 * frame_cycles();
+    do begin
+      axi_read(ADDR_SWITCH, value);
+      wait_core(20);
+    end while (value[0] && cycle < deadline);
+    if (value[0]) fail($sformatf("switch still pending: %s", what));
+  endtask
+
+  task automatic restart_at_decision(input longint offset, input bit calibrate, output int beats,
+                                    output bit restarted);
+    logic [31:0] value;
+    logic        old_c;
+    logic        tx_c;
+    int unsigned frame;
+    int          aligns;
+    longint      delivered_at;
+    longint      beats_before;
+    longint      first_beat;
+    longint      released;
+    longint      deadline;
+    string       what;
+    what      = calibrate ? "calibration" : $sformatf("receive reset %0d cycles after the frame start", offset);
+    beats     = -1;
+    restarted = 1'b0;
+
+    // Switch requested and far end changed while out of alignment
+    wait_switch_idle(what);
+    wait_core(40);
+    tx_c = transmit.calendar;
+    axi_write(ADDR_SWITCH, 32'h1);
+    enable_block(2'b01);
+    old_c  = receive.decided.c;
+    far_c  = !old_c;
+    far_ca = 1'b1;
+    clear_events();
+
+    // RX_ENABLE set after lane 7's frame start, in the calibrated phase
+    deadline = cycle + 4 * frame_cycles();
+    frame    = start_delivered_frame[7];
+    do begin
+      while (start_delivered_frame[7] == frame && cycle < deadline) @(negedge core_clk);
+      frame = start_delivered_frame[7];
+    end while (start_class_wanted >= 0 && start_class(7) == start_class_wanted && cycle < deadline);
+    wait_core(20);
+    enable_block(2'b11);
+    frame += SLOTS * int'(regs.spacing);
+    receive.expect_frame = frame;
+    while (start_delivered_frame[7] != frame && cycle < deadline) @(negedge core_clk);
+    if (start_delivered_frame[7] != frame) begin
+      fail($sformatf("%s: frame start %0d not delivered on lane 7", what, frame));
+      return;
+    end
+    delivered_at = start_delivered_cycle[7];
+    if (calibrate) start_class_wanted = start_class(7);
+    if (!calibrate && cycle >= delivered_at + offset) begin
+      fail($sformatf("%s: bench late for the reset", what));
+      return;
+    end
+
+    // Receive reset of 26 core cycles and the beats of the first reads
+    beats_before = rx_beats;
+    first_beat   = -1;
+    released     = NEVER;
+    while (cycle < delivered_at + 60) begin
+      @(negedge core_clk);
+      if (!calibrate && cycle == delivered_at + offset) begin
+        rst_rx_n[0] = 1'b0;
+        released    = cycle + 26;
+      end
+      if (cycle == released) rst_rx_n[0] = 1'b1;
+      if (first_beat < 0 && rx_beats > beats_before) first_beat = rx_last_beat - (rx_beats - beats_before) + 1;
+      if (!calibrate && cycle == delivered_at + first_beat_latency + 2) begin
+        sent_watch_from = cycle;
+        sent_watch_c    = transmit.calendar;
+        sent_watched    = 0;
+      end
+    end
+    beats = int'(rx_beats - beats_before);
+    if (calibrate) begin
+      if (beats == 0) begin
+        fail("calibration: no receive beat after the frame start");
+        return;
+      end
+      first_beat_latency = first_beat - delivered_at;
+    end
+
+    // The restart cleared CR and CA, which the model learns here
+    receive.expect_frame = -1;
+    if (!calibrate) begin
+      receive.decided.cr = 1'b0;
+      receive.decided.ca = 1'b0;
+      switchover.decided(cycle, receive.decided);
+      receive_disturbed(1'b0);
+    end
+
+    // A read that left decided C, and no read means no decision. A lock
+    // that falls before acquisition leaves the group unaligned.
+    expect_read(ADDR_SWITCH, {29'h0, (calibrate || beats > 0) ? far_c : old_c, 2'b00}, 32'h4,
+                {what, ": SWITCH.RX_C"});
+    axi_read(ADDR_EVENTS, value);
+    restarted = value[EV_ALIGN_LOST];
+    if (value[EV_RX_SWITCHED] != (calibrate || beats > 0))
+      fail($sformatf("%s: RX_SWITCHED reads %0d after %0d beats", what, value[EV_RX_SWITCHED], beats));
+    if (!calibrate && (!value[EV_LOCK_LOSS] || (beats > 0 && !restarted)))
+      fail($sformatf("%s: EVENTS reads %h without LOCK_LOSS or ALIGN_LOST", what, value));
+    if ((value & ~32'(calibrate ? (1 << EV_RX_SWITCHED) | (1 << EV_TX_SWITCHED)
+                                : EVENTS_FROM_RESTART | (1 << EV_RX_SWITCHED))) != 0)
+      fail($sformatf("%s: EVENTS reads %h", what, value));
+
+    // The far end returns to the old C, so the realignment decides it and
+    // the next trial starts from the same calendar
+    far_c = old_c;
+
+    // Until the realignment the transmit side sends CA 0 and keeps C
+    if (!calibrate) begin
+      aligns       = receive.aligns;
+      beats_before = rx_beats;
+      deadline     = cycle + 5 * frame_cycles();
+      while (rx_beats == beats_before && cycle < deadline) @(negedge core_clk);
+      if (rx_beats == beats_before) begin
+        fail($sformatf("%s: no realignment within 5 frames", what));
+        return;
+      end
+      sent_watch_to = rx_last_beat - (rx_beats - beats_before) - 6;
+      wait_realigned(aligns, 1.0, what);
+    end
+
+    // The decided CA 1 completes the switch, and CA 0 ends it
+    deadline = cycle + 3 * frame_cycles();
+    while (transmit.calendar == tx_c && cycle < deadline) @(negedge core_clk);
+    if (transmit.calendar == tx_c) fail($sformatf("%s: transmit calendar did not change", what));
+    far_ca = 1'b0;
+    if (!calibrate && sent_watched == 0) fail($sformatf("%s: no overhead sent before the realignment", what));
+    note($sformatf("%s: frame %0d, %0d beats from %0d cycles after the frame start, ALIGN_LOST %0d, %0d %s",
+                   what, frame, beats, first_beat < 0 ? -1 : first_beat - delivered_at, restarted, sent_watched,
+                   "overheads sent before the realignment"));
+    sent_watch_from = NEVER;
+    sent_watch_to   = NEVER;
+  endtask
+
+  task automatic run_rx_decide_restart();
+    int beats [DECIDE_TRIALS];
+    bit restarted [DECIDE_TRIALS];
+    int calibration;
+    bit unused;
+    int first;
+    watchdog_ns = 40000;
+    clocks_locked();
+    for (int s = 0; s < SECTIONS; s++) delay_blocks[s] = s == 7 ? 62 : 2;
+    bring_up(SPACING_LOWEST);
+    far_c         = receive.decided.c;
+    far_cr        = 1'b1;
+    far_ca        = 1'b0;
+    far_fields_on = 1'b1;
+    wait_frames(2.0);
+    expect_events(13'h0);
+
+    restart_at_decision(0, 1'b1, calibration, unused);
+    if (first_beat_latency < 0) return;
+
+    // The read cycle is two cycles before the first beat and the lock falls
+    // two cycles after the reset starts, so the trials put the lock fall
+    // from three cycles before the read cycle to two cycles after it.
+    for (int n = 0; n < DECIDE_TRIALS; n++)
+      restart_at_decision(first_beat_latency - 7 + n, 1'b0, beats[n], restarted[n]);
+
+    // The bench finds the read cycle from the outcomes alone. The latest
+    // reset that restarts the group with no beat puts the lock fall in the
+    // cycle that starts the read, so the next two put it in the cycle
+    // before the read cycle and in the read cycle.
+    first = -1;
+    for (int n = DECIDE_TRIALS - 1; n >= 0; n--) if (beats[n] != 0) first = n;
+    if (first < 1 || first + 2 >= DECIDE_TRIALS || !restarted[first - 1]) begin
+      fail($sformatf("restart trials did not cover the window: first read left in trial %0d", first));
+    end else begin
+      for (int n = 0; n < first - 1; n++)
+        if (restarted[n]) fail($sformatf("trial %0d restarted before the one that stopped the read", n));
+      for (int n = first; n < DECIDE_TRIALS; n++)
+        if (n <= first + 2 ? beats[n] != 3 : beats[n] != 3 && beats[n] != 6)
+          fail($sformatf("trial %0d gave %0d beats", n, beats[n]));
+      note($sformatf("%s at resets %0d and %0d cycles after the frame start",
+                     "lock fall in the cycle before the read cycle and in the read cycle",
+                     first_beat_latency - 7 + first, first_beat_latency - 6 + first));
+    end
+    expect_flowing("after the restart trials");
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
   initial begin : main
@@ -1243,6 +1453,7 @@
       "tx_collide":        run_tx_collide();
       "cfg_events":        run_cfg_events();
       "tx_fast":           run_tx_fast();
+      "rx_decide_restart": run_rx_decide_restart();
       default: begin
         clocks_ready = 1'b1;
         fail($sformatf("no run named %s", test_name));
