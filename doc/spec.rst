@@ -71,7 +71,7 @@ commit      module           reason
                              made no decision, so its beats used the old map.
                              Every read whose entries 0 are all frame starts
                              decides C, and a restart clears CR and CA
-                             (section 7.7).
+                             (rx_decide_restart run, section 7.7).
 =========== ================ ===================================================
 
 1.1 Rates
@@ -1899,8 +1899,9 @@ skew               spacing 36 with lane skews up to 180 ns, a skew from 191 to 2
                    that raises SKEW_ALARM, and lanes brought up in an order that
                    differs from their skew order
 reset_core         a core reset in mid-traffic at its minimum length with the router at
-                   24 cycles, the first requests after release, and a transfer in the
-                   first cycle after the reset
+                   24 cycles, asserted while a beat with used slots is on the port,
+                   the first requests after release, and a transfer in the first
+                   cycle after the reset
 reset_lanes        a transmit lane reset in mid-traffic (all sections stop, flush and
                    restart together with no lasting skew) and a receive lane reset
                    (records cleared, realignment)
@@ -1918,9 +1919,13 @@ tx_collide         path buffer reads that meet writes on every section, and a st
                    an empty buffer after reset
 cfg_events         events, clears and SWITCH writes in both divider phases, counted,
                    with an event and its clear in one cycle, a write and a read in one
-                   cycle, rejected SPACING values, and lane resets that meet an overhead
-                   update or a drain's underflow in its crossing to the core
+                   cycle, a refused SWITCH write read with EVENTS in its handshake
+                   cycle, rejected SPACING values, and lane resets that meet an
+                   overhead update or a drain's underflow in its crossing to the core
 tx_fast            transmit lanes 100 ppm fast, with no underflow
+rx_decide_restart  a receive lane reset around the first frame-start read of an
+                   alignment, with the far end's C changed while the group was not
+                   aligned: the read decides C, and the restart clears CR and CA
 ================== ======================================================================
 
 While ``rst_core_n`` or ``rst_tx_n<s>`` is asserted, the testbench requires
