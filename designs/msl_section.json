@@ -86,7 +86,8 @@
       "+test=rx_phases",
       "+test=tx_collide",
       "+test=cfg_events",
-      "+test=tx_fast"
+      "+test=tx_fast",
+      "+test=rx_decide_restart"
     ],
     "instance": "dut.u_section0",
     "timescale": "1ns/1ps"

@@ -30,19 +30,19 @@ layout, sign-off and own-check figure of runs 10 and 20 that this README
 gives was measured again there, with the same value
 (`runs/21-release-1.0.rst`). The own targets and flat
 timing below stay missed, as in run 20. The RTL was frozen at commit
-`f42979f`; two changes have been made since, at `59878bf` (review R30) and
-`6a70eb6` (review R34, the status reads into `cfg_rdata`), both listed in
-the specification's freeze table.
+`f42979f`; the changes made since are listed in the specification's
+freeze table.
 
 Closed:
 
 - The specification, the interface description and the review table.
 - The model check of the calendar switchover (specification section 8.3).
-- The RTL of both levels, frozen at commit `f42979f` with the two changes
-  above.
-- The top-level testbench: eleven runs pass at both levels, with 100% line
-  and branch coverage and 30 of 30 and 20 of 20 mutants caught at the top
-  (CI at commit `73eb7e9`).
+- The RTL of both levels, frozen at commit `f42979f` with the changes of
+  the freeze table.
+- The top-level testbench: twelve runs pass on the top's RTL, with 100%
+  line and branch coverage and 30 of 30 and 20 of 20 mutants caught
+  (`signoff run signoff/msl_top.toml --only
+  lock,design,bench,coverage,mutants` at commit `0886fd8`).
 - The partition testbench (`tb/msl_partition_tb.sv`, specification
   section 16.1): with it the partition's mutants are caught 30 of 30 and
   20 of 20 (`signoff run signoff/msl_section.toml --only
@@ -89,14 +89,6 @@ Open:
   those delays come from has not been checked, and flat timing of the top
   meets func hold at these pins (run 21 record). The top's stand-alone SDC
   reads +14.2 ps and +6.1 ps there.
-- Trial run 22, not part of the release: threshold-voltage swaps at the
-  core clock leaves, a nearest whole stage for the scheduled pins and a
-  faster cfg tree, made in the schedule trim on run 13's route (reviews
-  R74 to R76). On the trim's own extraction the top's registers then span
-  94.5 ps (115.3 ps before), the worst scheduled pin stands 7.6 ps from
-  plan and the cfg registers 0.6 ps from the core mean; the run had not
-  reached sign-off or the own checks when this was written.
-
 `signoff/pending` lists each open item with its figure and cause.
 `runs/21-release-1.0.rst` gives the release run's commands, verdicts, own
 checks, hand-off, release bars and times, and `runs/20-top-signed-off.rst`
