@@ -27,21 +27,35 @@ check-targets-top:
 	scripts/flat_timing/flat.sh clocks $(TOP_DB) $(SECTION_DB) $(TARGETS_WORK)/flat || status=1; \
 	exit $$status
 
-# Must fail on the lane skew: the partition with its largest rx_clk leaf
-# buffer swapped for a delay cell. The target passes only if the bad input
-# got through.
+# Must fail on two bad inputs: the lane skew, with the partition's largest
+# rx_clk leaf buffer swapped for a delay cell, and the hold buffer share,
+# with BUFx2 stages under a name of no hold step ahead of register data
+# pins, over 8% of cell area on their own. The share counts only when the
+# stages are among its cells. The target passes only if a bad input got
+# through.
 check-targets-bad:
 	rm -rf $(TARGETS_WORK)/bad
-	mkdir -p $(TARGETS_WORK)/bad
-	BAD_DB=$(SECTION_DB) BAD_OUT=$(TARGETS_WORK)/bad/msl_section.odb \
+	mkdir -p $(TARGETS_WORK)/bad/leaf $(TARGETS_WORK)/bad/hold
+	BAD_DB=$(SECTION_DB) BAD_OUT=$(TARGETS_WORK)/bad/leaf/msl_section.odb \
 	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/targets/plant_slow_leaf.tcl \
-	  > $(TARGETS_WORK)/bad/plant.log 2>&1
-	@grep '^planted' $(TARGETS_WORK)/bad/plant.log
-	@NUM_CORES=$(NUM_CORES) scripts/targets/targets.sh msl_section $(TARGETS_WORK)/bad/msl_section.odb \
-	  $(TARGETS_WORK)/bad | tee $(TARGETS_WORK)/bad/targets.log; \
-	caught=$$(grep -c '^FAIL rx_clk' $(TARGETS_WORK)/bad/targets.log); \
-	echo "check-targets-bad: $$caught of 1 bad inputs failed the check"; \
-	test $$caught -ne 1
+	  > $(TARGETS_WORK)/bad/leaf/plant.log 2>&1
+	@grep '^planted' $(TARGETS_WORK)/bad/leaf/plant.log
+	BAD_DB=$(SECTION_DB) BAD_OUT=$(TARGETS_WORK)/bad/hold/msl_section.odb BAD_LIMIT=8 \
+	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/targets/plant_hold_stages.tcl \
+	  > $(TARGETS_WORK)/bad/hold/plant.log 2>&1
+	@grep '^planted' $(TARGETS_WORK)/bad/hold/plant.log
+	@for bad in leaf hold; do \
+	  NUM_CORES=$(NUM_CORES) scripts/targets/targets.sh msl_section $(TARGETS_WORK)/bad/$$bad/msl_section.odb \
+	    $(TARGETS_WORK)/bad/$$bad | tee $(TARGETS_WORK)/bad/$$bad/targets.log; \
+	done; \
+	stages=$$(sed -n 's/^planted: \([0-9]*\) stages late_stage_.*/\1/p' $(TARGETS_WORK)/bad/hold/plant.log); \
+	caught=$$(grep -c '^FAIL rx_clk' $(TARGETS_WORK)/bad/leaf/targets.log); \
+	if grep -q '^FAIL hold buffers' $(TARGETS_WORK)/bad/hold/targets.log \
+	   && grep -q "^note: hold buffers by name:.* late_stage_N $$stages " $(TARGETS_WORK)/bad/hold/targets.log; then \
+	  caught=$$((caught + 1)); \
+	fi; \
+	echo "check-targets-bad: $$caught of 2 bad inputs failed the check"; \
+	test $$caught -ne 2
 
 # ============================================================================
 # Flat timing

@@ -28,6 +28,7 @@ mkdir -p "$work"
 
 results=build/flow/$level/results/asap7/$level/base
 floorplan_db=${TARGETS_FLOORPLAN_DB:-$results/2_floorplan.odb}
+placed_db=${TARGETS_PLACED_DB:-$results/3_place.odb}
 section_insertion=${TARGETS_SECTION_INSERTION:-build/flow/msl_section/views/msl_section_slow.insertion}
 
 # Liberty files of a corner, as the flow reads them for this level
@@ -64,7 +65,7 @@ for mode in func shift; do
 
     TARGETS_LEVEL=$level TARGETS_MODE=$mode TARGETS_CORNER=$corner TARGETS_DB=$db \
     TARGETS_LIBS=$libs TARGETS_SPEF=$(spef "$corner") TARGETS_RC=$FLOW_HOME/platforms/asap7/setRC.tcl \
-    TARGETS_FLOORPLAN_DB=$floorplan_db TARGETS_SECTION_INSERTION=$section_insertion \
+    TARGETS_FLOORPLAN_DB=$floorplan_db TARGETS_PLACED_DB=$placed_db TARGETS_SECTION_INSERTION=$section_insertion \
       timeout 900 openroad -exit -no_init -no_splash -threads $threads scripts/targets/targets.tcl > "$log" 2>&1
     status=$?
 

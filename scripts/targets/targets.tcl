@@ -113,11 +113,14 @@ set_propagated_clock [all_clocks]
 # ============================================================================
 # Cells
 # ============================================================================
+proc cell_area_of {master} {
+  global dbu
+  return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
 set cells      {}
 set macros     {}
 set cell_area  0.0
-set hold_area  0.0
-set hold_count 0
 set slvt_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -127,13 +130,7 @@ foreach inst [$block getInsts] {
   }
   if {[physical_only $master]} continue
   lappend cells $inst
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  set cell_area [expr {$cell_area + $area}]
-  if {[string match hold* [$inst getName]] || [string match port_hold_* [$inst getName]]
-      || [string match eco_hold_* [$inst getName]] || [string match eco_endpoint_* [$inst getName]]} {
-    set hold_area [expr {$hold_area + $area}]
-    incr hold_count
-  }
+  set cell_area [expr {$cell_area + [cell_area_of $master]}]
   if {[string match *_SL [$master getName]]} {
     incr slvt_count
   }
@@ -143,15 +140,164 @@ if {$main} {
   # ----------------------------------------------------------------------------
   # Hold buffers
   # ----------------------------------------------------------------------------
-  # The flow's hold repair names every buffer it adds hold<N>, and the
-  # delay stages after the input ports are port_hold_<N>, and those of the
-  # routed-database ECO eco_hold_<N> at ports and eco_endpoint_<N> at
-  # endpoints.
+  # Hold repair is counted by what it leaves in the layout, not by the
+  # names that its steps give. No step repairs hold before the placed
+  # database is written, so a buffer or delay cell that is not in it
+  # counts, whichever later step added it. A delay cell (HB) counts
+  # wherever it came from, since the platform keeps synthesis and repair
+  # off every *xp* cell. Left out are the cells shown to be of another
+  # kind: those driven from a clock net, the buffers that the resizer
+  # names after its design and setup repair moves, and the top's slew
+  # buffers (again_slew_<N>) and clock-gate enable buffers
+  # (eco_gate_enable_<N>). A buffer of a new step therefore counts as hold
+  # until it is shown to be otherwise.
+  #
+  # The count is high by a buffer that a later step adds for another
+  # reason under a name of its own, and low by a hold repair that reuses a
+  # cell of the placed database other than as a delay cell, uses inverter
+  # pairs or takes its input from a net that also reaches a clock pin.
+  set placed_path [need_file $::env(TARGETS_PLACED_DB)]
+  if {[file mtime $placed_path] > [file mtime $::env(TARGETS_DB)]} {
+    report 0 "placed database $placed_path" "newer than $::env(TARGETS_DB)"
+  }
+  set placed_db [odb::dbDatabase_create]
+  odb::read_db $placed_db $placed_path
+  set placed_block [[$placed_db getChip] getBlock]
+  if {[$placed_block getName] ne $level} {
+    report 0 "placed database $placed_path" "holds [$placed_block getName], not $level"
+  }
+  set placed [dict create]
+  foreach inst [$placed_block getInsts] {
+    dict set placed [$inst getName] 1
+  }
+
+  # Liberty buffer function and clock pins of each master
+  set master_facts [dict create]
+  proc facts {master} {
+    global master_facts
+    set name [$master getName]
+    if {![dict exists $master_facts $name]} {
+      set buffer 0
+      set clock_pins {}
+      set cell [lindex [get_lib_cells -quiet */$name] 0]
+      if {$cell ne ""} {
+        set buffer [get_property $cell is_buffer]
+        foreach pin [get_lib_pins -of_objects $cell] {
+          if {[get_property $pin is_clock]} {
+            lappend clock_pins [get_name $pin]
+          }
+        }
+      }
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "CLOCK"} {
+          lappend clock_pins [$mterm getName]
+        }
+      }
+      dict set master_facts $name [list $buffer [lsort -unique $clock_pins]]
+    }
+    return [dict get $master_facts $name]
+  }
+
+  # Clock nets are those marked so and every net that reaches a clock pin
+  # backwards through combinational cells. The walk is structural, so that
+  # the scan clock's branches count in func mode as well. It leaves out the
+  # inputs that case analysis holds, so that a clock mux's select, which
+  # the port's own hold stages delay, stays data.
+  set pending {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend pending $net
+    }
+  }
+  foreach inst [$block getInsts] {
+    foreach pin_name [lindex [facts [$inst getMaster]] 1] {
+      set iterm [$inst findITerm $pin_name]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend pending [$iterm getNet]
+      }
+    }
+  }
+  set clock_nets [dict create]
+  for {set index 0} {$index < [llength $pending]} {incr index} {
+    set net [lindex $pending $index]
+    if {[dict exists $clock_nets $net]} continue
+    dict set clock_nets $net 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock] || [llength [lindex [facts [$inst getMaster]] 1]]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {$pin ne "NULL" && [sta::pin_sim_logic_value $pin] in {0 1}} continue
+      lappend pending [$iterm getNet]
+    }
+  }
+
+  # Buffers added after placement, by kind
+  set delay_cell {^HB[0-9]xp67_}
+  set other_kinds {
+    {^(wire|fanout|load_slew|max_cap|gain|rebuffer|split|clone)[0-9]+$} "resizer repair"
+    {^again_slew_[0-9]+$}                                                "slew buffers"
+    {^eco_gate_enable_[0-9]+$}                                           "enable buffers"
+  }
+  set hold_area  0.0
+  set hold_count 0
+  set hold_names [dict create]
+  set other      [dict create]
+  proc tally {table_name key area} {
+    upvar $table_name table
+    lassign [expr {[dict exists $table $key] ? [dict get $table $key] : {0 0.0}}] count total
+    dict set table $key [list [incr count] [expr {$total + $area}]]
+  }
+  foreach inst $cells {
+    set master [$inst getMaster]
+    if {![lindex [facts $master] 0]} continue
+    set name [$inst getName]
+    if {[dict exists $placed $name] && ![regexp $delay_cell [$master getName]]} continue
+    set area [cell_area_of $master]
+    set kind ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        if {[$iterm getNet] ne "NULL" && [dict exists $clock_nets [$iterm getNet]]} {
+          set kind "clock nets"
+        }
+        break
+      }
+    }
+    foreach {pattern label} $other_kinds {
+      if {$kind eq "" && [regexp $pattern $name]} {
+        set kind $label
+      }
+    }
+    if {$kind ne ""} {
+      tally other $kind $area
+      continue
+    }
+    incr hold_count
+    set hold_area [expr {$hold_area + $area}]
+    tally hold_names [regsub -all {[0-9]+} $name N] $area
+  }
+
   set hold_limit [dict get {msl_section 8.0 msl_top 10.0} $level]
   set hold_share [expr {100.0 * $hold_area / $cell_area}]
   report [expr {$hold_share < $hold_limit}] \
     [format "hold buffers %d cells, %.1f of %.1f um2, %.2f%% of cell area (under %.0f%%)" \
        $hold_count $hold_area $cell_area $hold_share $hold_limit] "over the limit"
+  foreach {label table} [list "hold buffers by name" $hold_names "not counted, added after placement" $other] {
+    set rows {}
+    dict for {key entry} $table {
+      lappend rows [list $key {*}$entry]
+    }
+    set entries {}
+    foreach row [lsort -index 1 -integer -decreasing $rows] {
+      lappend entries [format "%s %d (%.1f um2)" {*}$row]
+    }
+    if {[llength $entries] > 12} {
+      set entries [concat [lrange $entries 0 11] [list "[expr {[llength $entries] - 12}] more names"]]
+    }
+    puts "note: $label: [expr {[llength $entries] ? [join $entries {, }] : {none}}]"
+  }
 
   # ----------------------------------------------------------------------------
   # Threshold mix
