@@ -156,6 +156,8 @@ if {$main} {
   # reason under a name of its own, and low by a hold repair that reuses a
   # cell of the placed database other than as a delay cell, uses inverter
   # pairs or takes its input from a net that also reaches a clock pin.
+
+  # Cells of the placed database
   set placed_path [need_file $::env(TARGETS_PLACED_DB)]
   if {[file mtime $placed_path] > [file mtime $::env(TARGETS_DB)]} {
     report 0 "placed database $placed_path" "newer than $::env(TARGETS_DB)"
