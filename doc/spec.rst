@@ -2065,7 +2065,11 @@ Short scripts of the project cover what the sign-off command does not:
 - the scheduled clock offsets, insertion delays and skew across the
   hierarchy of section 13.
 - hold buffers under 8% of cell area in the partition and 10% at the top,
-  and SLVT cells at most 28% of cells.
+  and SLVT cells at most 28% of cells. A hold buffer is every buffer or
+  delay cell that is not in the placed database, where no step has yet
+  repaired hold, and every delay cell, whichever step added it. Cells
+  driven from a clock net and the resizer's design and setup repair
+  buffers are left out.
 - the floorplan targets of section 12 (utilization, channels, pin sides,
   macro orientation, routing layers and chains), checked on the placed
   design in CI.

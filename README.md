@@ -137,7 +137,7 @@ from a fresh clone (`runs/21-release-1.0.rst`).
 | partition outline | at most 3,434 um2 | 34.56 x 99.36 um, 3,433.9 um2, 58.0% starting utilization | 10, 21 |
 | top channels | at most 12 um | widest 12.00 um (run 20 target check) | 20, 21 |
 | SLVT | at most 28% of cells | partition 10.2% (routed, run 21 target check; 5.1% in run 08), top 3.2% (routed, runs 20 and 21) | 08, 20, 21 |
-| hold buffers | under 8% partition, 10% top | partition 7.44% (run 10); top 4.90% routed (run 20) | 10, 20, 21 |
+| hold buffers | under 8% partition, 10% top | partition 7.44%, 2,260 cells, 164.8 of 2,213.5 um2, counted as every buffer and delay cell added after placement off the clock nets (run 23 target check on the rebuilt partition, whose database equals run 10's); top not yet measured by this count (4.90% on run 20 by instance name, which left out the final stage's 88 `again_hold` stages and the ECO's `eco_start` stages) | 10, 23 |
 | lane clock skew and insertion | 80 ps, 350 ps | partition tx skew 9.9 ps at 128 ps of insertion, rx skew 11.8 ps at 254 ps (run 10 target check); met on the routed top (run 20 flat clock check) | 10, 20, 21 |
 | scheduled SRAM and partition clock pins | within 15 ps of plan | within 16.1 ps at SS on the routed top after the routed trim (runs 19 and 20, missed: two transmit SRAM pins early on sign-off's extraction, 13.4 ps on the trim's own reading in run 15, under its stage delay; run 17: 17.0 ps, best 15.4 ps in run 13) | 13, 20, 21 |
 | cfg registers against the core mean | within 15 ps (divider schedule row) | +15.6 ps on the routed top (runs 19 and 20, missed, after the row gates were moved and copied; run 17: +13.4 ps, met) | 17, 20, 21 |
