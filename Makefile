@@ -88,9 +88,16 @@ $(FLOW_DIR)/$(1)/cts.done: $(FLOW_DIR)/$(1)/cts.hash $(FLOW_DIR)/$(1)/place.done
 	touch $$@
 
 # The router stops after 12 iterations, and nets that it leaves with markers
-# are routed again on their own.
-$(FLOW_DIR)/$(1)/route.done: $(FLOW_DIR)/$(1)/route.hash $(FLOW_DIR)/$(1)/cts.done
-	$$($(1)_ORFS) do-route DETAILED_ROUTE_END_ITERATION=12 POST_DETAIL_ROUTE_TCL=$(COMMON_ROUTE) $$($(1)_ROUTE_ARGS)
+# are routed again on their own. A level that sets $(1)_GRT_STAGE keeps its
+# global route as a stage of its own (grt.done), so that a detailed route
+# that was stopped starts again from the global route's database.
+$(FLOW_DIR)/$(1)/grt.done: $(FLOW_DIR)/$(1)/grt.hash $(FLOW_DIR)/$(1)/cts.done
+	$$($(1)_ORFS) do-5_1_grt DETAILED_ROUTE_END_ITERATION=12 POST_DETAIL_ROUTE_TCL=$(COMMON_ROUTE) $$($(1)_ROUTE_ARGS)
+	touch $$@
+
+$(FLOW_DIR)/$(1)/route.done: $(FLOW_DIR)/$(1)/route.hash $$(if $$($(1)_GRT_STAGE),$(FLOW_DIR)/$(1)/grt.done,$(FLOW_DIR)/$(1)/cts.done)
+	$$($(1)_ORFS) $$(if $$($(1)_GRT_STAGE),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,do-route) \
+	  DETAILED_ROUTE_END_ITERATION=12 POST_DETAIL_ROUTE_TCL=$(COMMON_ROUTE) $$($(1)_ROUTE_ARGS)
 	cp $$($(1)_RESULTS)/5_route.odb $$($(1)_RESULTS)/5_4_routed.odb
 	touch $$@
 
@@ -325,6 +332,7 @@ $(msl_section_DIR)/views.done: $(msl_section_DIR)/views.hash $(msl_section_DIR)/
 # flow/msl_top/global_route.tcl so that hold may use delay cells.
 msl_top_ROUTE_ARGS := SKIP_INCREMENTAL_REPAIR=1 PRE_GLOBAL_ROUTE_TCL=flow/msl_top/clock_routing.tcl \
                       POST_GLOBAL_ROUTE_TCL=flow/msl_top/global_route.tcl ROUTE_MARKERS_HELD=1
+msl_top_GRT_STAGE  := 1
 
 # The GDS step doubles each standard cell and via that the partition's GDS
 # defines as well (flow/msl_top/gds_single.py keeps one copy).
@@ -347,6 +355,9 @@ $(eval $(call stage_inputs,msl_top/report,$(FLOW_DIR)/msl_top/place.hash, \
 $(eval $(call stage_inputs,msl_top/cts,$(FLOW_DIR)/msl_top/place.hash, \
   $(COMMON_CTS) flow/msl_top/cts_macros.tcl flow/msl_top/clock_schedule.tcl flow/msl_top/scan_order.tcl \
   flow/msl_top/cfg_probe.tcl,))
+$(eval $(call stage_inputs,msl_top/grt,$(FLOW_DIR)/msl_top/cts.hash, \
+  flow/msl_top/global_route.tcl flow/msl_top/clock_routing.tcl flow/msl_top/eco_root.tcl flow/msl_top/eco_scan_clock.tcl, \
+  $(msl_top_ROUTE_ARGS)))
 $(eval $(call stage_inputs,msl_top/route,$(FLOW_DIR)/msl_top/cts.hash,$(COMMON_ROUTE) $(COMMON_ECO_ROUTE) \
   flow/msl_top/global_route.tcl flow/msl_top/clock_routing.tcl flow/msl_top/eco_root.tcl flow/msl_top/eco_scan_clock.tcl, \
   $(msl_top_ROUTE_ARGS)))
