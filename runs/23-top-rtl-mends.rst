@@ -1,0 +1,173 @@
+.. ===========================================================================
+.. 23-top-rtl-mends.rst : the top laid out again from its mended RTL
+.. ===========================================================================
+
+Run 23: the top laid out again from its mended RTL
+==================================================
+
+Four faults of the top's RTL were mended at commit ``341792f``, after
+release 1.0 (specification section 1, freeze table). Each breaks a rule
+of the specification, the interface description or the AMBA AXI reset
+rule with legal input:
+
+- ``msl_tx_calendar`` registered SWITCH_REJECT and ``msl_status``
+  registered it again, so a read of EVENTS accepted with a refused SWITCH
+  write missed it. The reject now comes from the strobe and the switch
+  state in the cycle in which the strobe acts.
+- ``msl_rx_demap`` held a beat's client, used and error bits in the first
+  cycle of a core reset. They are now reset with ``rtr_rxd_valid``.
+- ``msl_rx_align`` made no decision for a frame-start read that met an
+  alignment restart in its read cycle or the cycle before, so the read's
+  beats left with the old receive map. Every read whose entries 0 are all
+  frame starts now decides C, and CR and CA are taken only while the group
+  stays aligned, since the restart clears them.
+- ``msl_clock_reset`` could power up with its stop registers and divider
+  at 1 and hold ``cfg_clk`` high through the whole power-up reset, so the
+  AXI outputs kept their power-up values. The divider now runs through
+  every reset and takes its phase in the first cycle after a double reset.
+  A held divider cannot be made safe by a reset of its own: any register
+  without one can power up in the held state.
+
+The partition does not change. This run rebuilds it from the committed
+files and lays the top out again from synthesis.
+
+Tests
+-----
+
+Each mend has a test that fails on the RTL before ``341792f`` and passes
+on it:
+
+=============================== ================================ =============================================
+fault                           test                             on the RTL before the mend
+=============================== ================================ =============================================
+SWITCH_REJECT read late         top bench, ``cfg_events``        ``EVENTS read with a refused SWITCH write
+                                                                 returns 00000000, expected 00000200``
+client and used in a core reset top bench, ``reset_core`` and    ``between beats client 74ceb110 used fe
+                                ``reset_cfg_and_all``            error 00 in a core reset``
+decision skipped at a restart   top bench, ``rx_decide_restart`` six errors, e.g. ``SWITCH.RX_C register 010
+                                (new run); unit bench of         reads 00000003, expected 00000004``; the
+                                ``msl_rx_align``                 unit bench fails 13 checks
+cfg outputs at power-up         unit benches of                  ``FAIL cfg outputs 0 in the power-up reset
+                                ``msl_clock_reset`` and          from its second core edge (62 cycles
+                                ``msl_top_smoke``, from the stop not)``; the clock unit fails 30 checks
+                                registers and divider set to 1
+=============================== ================================ =============================================
+
+The top bench cannot set registers inside the design, so for the fourth
+fault it judges the cfg outputs at 0 from the second core edge of every
+double reset, power-up included; sign-off's gate-level simulation runs it
+from all-ones and random starts. The bench now has twelve runs at both
+levels. ``signoff run signoff/msl_top.toml --only
+lock,design,bench,coverage,mutants`` at commit ``0886fd8`` passed: 12 of
+12 runs, 100% of 923 lines and 378 branches, 30 of 30 and 20 of 20
+mutants caught.
+
+The four-state reset check cannot resolve a divider that runs from an
+unknown state, so it judges ``cfg_clk_out`` and the cfg outputs from the
+first known divider edge of the power-up reset and again in a
+``rst_cfg_n`` reset alone (specification section 16.3). ``make
+check-xprop`` passes at both levels and ``make check-xprop-bad`` fails
+both of its bad inputs.
+
+The hold-buffer count of the target check now counts every buffer and
+delay cell added after placement off the clock nets, whichever step added
+it (specification section 16.3). ``make check-targets-bad`` fails on its
+new bad input, 2,641 BUFx2 stages under a name that no step uses:
+
+.. code-block:: text
+
+   FAIL hold buffers 4901 cells, 357.3 of 2406.0 um2, 14.85% of cell area (under 8%): over the limit
+   note: hold buffers by name: late_stage_N 2641 (192.5 um2), holdN 1184 (86.3 um2), port_hold_N 858 (62.5 um2), eco_hold_N 136 (9.9 um2), eco_endpoint_N 82 (6.0 um2)
+   check-targets-bad: 2 of 2 bad inputs failed the check
+
+Partition
+---------
+
+``make route-section NUM_CORES=8`` and ``make views-section
+NUM_CORES=14`` rebuilt the partition from an empty build folder, from
+inputs that are those of run 10. Its routed database has run 10's checksum (``6_final.odb``,
+md5 ``358e71d2cb0f``), and its layout picture is byte-identical to the
+committed one; the GDS differs by its write dates. ``make
+check-targets-section`` (run at commit ``9405f4b``) passes with run 10's
+figures:
+
+.. code-block:: text
+
+   PASS hold buffers 2260 cells, 164.8 of 2213.5 um2, 7.44% of cell area (under 8%)
+   note: not counted, added after placement: clock nets 458 (109.9 um2)
+   PASS SLVT 1390 of 13577 cells, 10.2% (at most 28%)
+   PASS tx_clk at 96 sinks: insertion 118.4 to 128.3 ps, skew 9.9 ps (skew at most 80.0, insertion at most 350)
+   PASS rx_clk at 1073 sinks: insertion 241.7 to 253.5 ps, skew 11.8 ps (skew at most 80.0, insertion at most 350)
+
+The partition's testbench is the top's, so its sign-off was run again
+with the mended top RTL, on the rebuilt databases at commit ``9f565aa``
+(``signoff run signoff/msl_section.toml -j 2``, 00:25 to 01:25):
+
+.. code-block:: text
+
+   SIGNOFF PASS msl_section: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   figures: ... cell_area_um2=2213.5 ... setup_slack_ns=0.054762 hold_slack_ns=0.001721 timed_endpoints=14386
+
+Its bench ran the twelve top runs and the partition's own four on RTL and,
+from three random starts and all ones, on both netlists; coverage was
+100% of 270 lines and 105 branches, and 30 of 30 and 20 of 20 mutants
+were caught.
+
+Top
+---
+
+``make place-top NUM_CORES=12`` and ``make route-top NUM_CORES=14`` at
+commit ``9f565aa``, whose RTL is that of ``341792f``. The placed top has
+33,281 cells (3.2% SLVT) and, with ideal clocks, +14.8 ps of setup on
+core_clk at SS. The clock tree stage put the register mean at 508.9 ps
+and the port registers from 495.5 to 528.2 ps, and added 557 hold stages
+at input ports. The global route ended without overflow:
+
+.. code-block:: text
+
+   Total          8098096       1492499           18.43%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 927383 um
+   [INFO RSZ-0032] Inserted 115 hold buffers.
+
+After the global route's repair, on estimated parasitics, setup at SS has
++2.2 ps and hold +5.0 ps (the repair's margin). Run 13's global route,
+on the earlier RTL, was 1,008,500 um long.
+
+The detailed route began at 01:43 and was stopped when the session ended,
+before its end. ``make route-top`` takes it up from the global route's
+database, because the global route is now a stage of its own (commit
+``fef2340``); its record (``grt.done``) was written by hand after the
+global route of this run had ended, with the hash that make computes for
+it, since the run had started before that commit.
+
+Stage times
+-----------
+
+The machine's cores ran the partition's detailed route and ECO about
+twice as long as in the release run (route 53 against 25 minutes, ECO 131
+against 59), the route while the testbench's mutant runs shared the
+cores.
+
+=========================== ====================== ==========================================
+stage                       time                   note
+=========================== ====================== ==========================================
+partition, synthesis        21:03 to 21:04
+partition, floorplan, place 21:04 to 21:11
+partition, route            21:11 to 22:08         8 threads
+partition, ECO              22:08 to 00:18         14 threads
+partition, final and views  00:18 to 00:21
+top, synthesis to placement 00:22 to 00:36         12 threads
+top, clock tree             00:36 to 01:09         14 threads
+top, global route           01:09 to 01:43         no overflow, 927,383 um
+top, detailed route         from 01:43             stopped at the end of the session
+=========================== ====================== ==========================================
+
+Not done in this run
+--------------------
+
+- The top's detailed route, ECO and final stage, its sign-off in both
+  modes, and its own checks (targets, flat timing and the scan shift on
+  the routed top), on the mended RTL.
+- The top's hold-buffer share by the new count, which needs the routed
+  top.
+- The README's top figures, which stay those of release 1.0's layout.

@@ -16,6 +16,26 @@ are in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
+**The top's RTL changed after release 1.0**, at commit `341792f`: four
+faults of the top were mended (SWITCH_REJECT set in the cycle of its
+strobe, a beat's client, used and error bits cleared with `rtr_rxd_valid`
+in a core reset, a receive decision of C for a read that meets an
+alignment restart, and a cfg clock divider that runs through every reset
+so that the AXI outputs are 0 in the power-up reset). Each has a test that
+fails on the earlier RTL (`runs/23-top-rtl-mends.rst`). The top is
+therefore **not signed off on its current RTL**: every layout, sign-off
+and own-check figure of the top in this README is of release 1.0's
+layout, built from the RTL before these mends. Run 23 lays the top out
+again from the mended RTL. When this was written the new top had been
+placed (33,281 cells, +14.8 ps of setup at SS with ideal clocks), given
+its clock tree and globally routed without overflow (927,383 um, setup
++2.2 ps and hold +5.0 ps after the global route's repair, on estimated
+parasitics), and its detailed route had begun; its ECO, final stage,
+sign-off and own checks had not run. The partition does not change: run
+23 rebuilt it to run 10's database (the same checksum), and its sign-off,
+whose testbench is the top's, passed again with the mended top RTL:
+`SIGNOFF PASS msl_section: 28 passed` at commit `9f565aa`.
+
 **Release 1.0** is the commit that records run 21, the release run: both
 levels built from a fresh clone with an empty build folder and an empty
 HOME (`make signoff`, then `make handoff`), at commit `73eb7e9`. Both
@@ -51,13 +71,15 @@ Closed:
   its tag check and its received-field check. The sign-off command does not
   count it at a release, where the top's bench alone catches 28 of 30
   against the target of 26.
-- The four-state reset check (CI at commit `73eb7e9`).
-- The scan shift simulation of the routed top (runs 20 and 21).
+- The four-state reset check: `make check-xprop` passes at both levels on
+  the mended RTL and `make check-xprop-bad` fails both bad inputs (run 23).
+- The scan shift simulation of release 1.0's routed top (runs 20 and 21).
 - CI: `make ci` in a fresh clone with an empty HOME passed 5 of 5 steps at
   commit `73eb7e9`, the partition testbench included (24 minutes on three
   cores beside a layout run; 8 minutes on the whole machine at `37e6f91`).
-- Sign-off of both levels (runs 10 and 20, and again in the release run
-  21 from a fresh clone).
+- Sign-off of both levels on the RTL before commit `341792f` (runs 10 and
+  20, and again in the release run 21 from a fresh clone), and of the
+  partition again with the mended top RTL in its testbench (run 23).
 - The hand-off views of both levels, which `make handoff` built in the
   release run and read back, both `PASS` (run 21). They are written under
   `build/handoff/LEVEL/` with a manifest that names the routed databases
@@ -66,6 +88,14 @@ Closed:
 
 Open:
 
+- The top on its current RTL (commit `341792f`): run 23's new layout
+  has its global route (no overflow) and needs its detailed route, ECO
+  and final stage, which together took over six hours in the release run.
+  The top's sign-off and own checks have not been run on it, and every
+  top figure below is of release 1.0's layout, of the earlier RTL.
+- The top's hold-buffer share by the target check's count, which needs
+  run 23's routed top (4.90% on run 20 by instance name, without the
+  final stage's 88 `again_hold` stages and the ECO's `eco_start` stages).
 - On runs 20 and 21 the top's own targets miss (`make check-targets-top` and the
   clock part of `make check-flat`): core skew across the hierarchy
   108.1 ps (limit 100), the scheduled clock pins within 16.1 ps of plan
@@ -115,7 +145,8 @@ nm (the M4 error of runs 17 and 19).
 | sdc, gatesim, rtl, bench, equiv, power, ir, crossings, mutants | pass (power 136.38 mW, IR 1.41% and 1.35%) | pass (the same figures) |
 
 The table below compares each target of the specification with the latest
-measured figure, and names the run that produced it. Where a row names
+measured figure, and names the run that produced it. The top's figures
+are of release 1.0's layout, built from the RTL before commit `341792f`. Where a row names
 run 21, the release run measured its figure of run 10 or run 20 again,
 with the same value; figures of earlier runs are given for their history. Run 08's figures come
 from commits `910b3e9` and `4a3829f`, run 10's from `958ef9a`, `9787571`
