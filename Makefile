@@ -90,24 +90,26 @@ $(FLOW_DIR)/$(1)/cts.done: $(FLOW_DIR)/$(1)/cts.hash $(FLOW_DIR)/$(1)/place.done
 # The router stops after 12 iterations, and nets that it leaves with markers
 # are routed again on their own. A level that sets $(1)_GRT_STAGE keeps its
 # global route as a stage of its own (grt.done), and routes in two stages
-# of its own from there (flow/common/route_part.tcl): iterations 0 to
-# $(1)_ROUTE_PART (drt.done, 5_2_route_part.odb), then the rest from that
-# database, whose wires the router keeps. A session that stops during the
-# second starts again from the first's database.
+# of its own from there: iterations 0 to $(1)_ROUTE_PART
+# (flow/common/route_part.tcl, drt.done, 5_2_route_part.odb), then the
+# later iterations of the router's schedule on that database, one by one
+# (flow/common/route_rest.tcl). A build that stops during the second
+# starts again from the first's database.
 $(FLOW_DIR)/$(1)/grt.done: $(FLOW_DIR)/$(1)/grt.hash $(FLOW_DIR)/$(1)/cts.done
 	$$($(1)_ORFS) do-5_1_grt DETAILED_ROUTE_END_ITERATION=12 POST_DETAIL_ROUTE_TCL=$(COMMON_ROUTE) $$($(1)_ROUTE_ARGS)
 	touch $$@
 
 $(FLOW_DIR)/$(1)/drt.done: $(FLOW_DIR)/$(1)/drt.hash $(FLOW_DIR)/$(1)/grt.done
 	$$($(1)_ORFS) run RUN_SCRIPT=$(COMMON_ROUTE_PART) RUN_LOG_NAME_STEM=5_2_route_part \
-	  ROUTE_PART=first ROUTE_PART_ITERATIONS=$$($(1)_ROUTE_PART) $$($(1)_ROUTE_ARGS)
+	  ROUTE_PART_ITERATIONS=$$($(1)_ROUTE_PART) $$($(1)_ROUTE_ARGS)
 	test -s $$($(1)_RESULTS)/5_2_route_part.odb
 	touch $$@
 
 $(FLOW_DIR)/$(1)/route.done: $(FLOW_DIR)/$(1)/route.hash $$(if $$($(1)_GRT_STAGE),$(FLOW_DIR)/$(1)/drt.done,$(FLOW_DIR)/$(1)/cts.done)
 	$$(if $$($(1)_GRT_STAGE),rm -f $$($(1)_RESULTS)/5_2_route.odb; \
-	  $$($(1)_ORFS) run RUN_SCRIPT=$(COMMON_ROUTE_PART) RUN_LOG_NAME_STEM=5_2_route ROUTE_PART=rest \
-	    DETAILED_ROUTE_END_ITERATION=12 POST_DETAIL_ROUTE_TCL=$(COMMON_ROUTE) $$($(1)_ROUTE_ARGS) || exit 1; \
+	  $$($(1)_ORFS) run RUN_SCRIPT=$(COMMON_ROUTE_REST) RUN_LOG_NAME_STEM=5_2_route \
+	    ROUTE_PART_ITERATIONS=$$($(1)_ROUTE_PART) DETAILED_ROUTE_END_ITERATION=12 \
+	    POST_DETAIL_ROUTE_TCL=$(COMMON_ROUTE) $$($(1)_ROUTE_ARGS) || exit 1; \
 	  test -s $$($(1)_RESULTS)/5_2_route.odb || exit 1)
 	$$($(1)_ORFS) $$(if $$($(1)_GRT_STAGE),do-5_3_fillcell do-5_route do-5_route.sdc,do-route) \
 	  DETAILED_ROUTE_END_ITERATION=12 POST_DETAIL_ROUTE_TCL=$(COMMON_ROUTE) $$($(1)_ROUTE_ARGS)
@@ -268,6 +270,7 @@ COMMON_PLACE     := flow/common/scan_stitch.tcl flow/common/scan_enable.tcl
 COMMON_CTS       := flow/common/cts_tree.tcl flow/common/post_cts.tcl flow/common/port_hold.tcl
 COMMON_ROUTE     := flow/common/route_markers.tcl
 COMMON_ROUTE_PART := flow/common/route_part.tcl
+COMMON_ROUTE_REST := flow/common/route_rest.tcl
 COMMON_FINAL     := flow/common/pin_width.tcl
 COMMON_ECO       := flow/common/eco.tcl
 COMMON_ECO_ROUTE := flow/common/eco_route.tcl
@@ -348,8 +351,7 @@ msl_top_ROUTE_ARGS := SKIP_INCREMENTAL_REPAIR=1 PRE_GLOBAL_ROUTE_TCL=flow/msl_to
                       POST_GLOBAL_ROUTE_TCL=flow/msl_top/global_route.tcl ROUTE_MARKERS_HELD=1
 msl_top_GRT_STAGE  := 1
 # The first part of the detailed route ends after its third iteration
-# (0 to 2): run 23's single route took 72, 103 and 70 minutes for those, on
-# 14 threads, and was stopped in its eighth iteration at the end of the session.
+# (0 to 2), the longest ones, so that each part is a few hours on 14 threads.
 msl_top_ROUTE_PART := 2
 
 # The GDS step doubles each standard cell and via that the partition's GDS
@@ -379,7 +381,7 @@ $(eval $(call stage_inputs,msl_top/grt,$(FLOW_DIR)/msl_top/cts.hash, \
 $(eval $(call stage_inputs,msl_top/drt,$(FLOW_DIR)/msl_top/grt.hash,$(COMMON_ROUTE_PART), \
   $(msl_top_ROUTE_ARGS) $(msl_top_ROUTE_PART)))
 $(eval $(call stage_inputs,msl_top/route,$(FLOW_DIR)/msl_top/drt.hash,$(COMMON_ROUTE) $(COMMON_ECO_ROUTE) \
-  $(COMMON_ROUTE_PART) flow/msl_top/global_route.tcl flow/msl_top/clock_routing.tcl flow/msl_top/eco_root.tcl \
+  $(COMMON_ROUTE_REST) flow/msl_top/global_route.tcl flow/msl_top/clock_routing.tcl flow/msl_top/eco_root.tcl \
   flow/msl_top/eco_scan_clock.tcl,$(msl_top_ROUTE_ARGS)))
 # Clock pins over 50 ps of slew at TT (the limit is 60) get a leaf buffer
 # of their own, from a measurement at TT in a session of its own. With
