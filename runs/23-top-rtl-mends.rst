@@ -158,7 +158,7 @@ The router ended with 0 markers after iteration 7, at about 08:28, in
 violation was found. The route was stopped at 08:29, in the step after
 it that routes marker nets again (``route_markers.tcl``), so that the
 session could end, and it wrote no database. On this machine, then, the
-route in one call takes nearly six hours.The top's
+route in one call takes nearly six hours. The top's
 detailed route is therefore now two stages of their own (``drt.done``,
 then ``route.done``, ``flow/common/route_part.tcl``): iterations 0 to 2
 from the global route's database, written as ``5_2_route_part.odb``, then
@@ -168,6 +168,40 @@ markers (49) through its first three iterations and cleared them in the
 fourth. This changes the top's route
 inputs, so the top's next route starts from ``5_1_grt.odb``; the
 partition's stage inputs do not change.
+
+The detailed route in two stages (commits ``c7383b7`` and ``99c83f5``)
+----------------------------------------------------------------------
+
+``make route-top NUM_CORES=14`` ran the first part (``route_part.tcl``,
+iterations 0 to 2) from ``5_1_grt.odb`` from 09:34 to 13:48 with nothing
+else on the machine: 24,633 markers after iteration 0 (57 min), 3,720
+after iteration 1 (123 min) and 2,782 after iteration 2 (71 min), the
+same counts as the route in one call, in 4 h 11 min of routing
+(``5_2_route_part.log``). It wrote ``5_2_route_part.odb`` and
+``drt.done``.
+
+While it ran, the second part was rewritten (commit ``99c83f5``). The
+router's schedule (FlexDR strategy) turns iterations 0 to 2 into
+incremental passes over the whole die when the database holds wires, so
+the second call of commit ``c7383b7`` would have run three such passes
+before its first marker iteration. ``route_rest.tcl`` runs the router in
+its single-step mode: one incremental pass, which keeps the wires and
+finds the markers, then the schedule's rows for iterations 3 to 12, one
+by one, until no marker is left. On the 430-cell trial block (one
+thread), a single-step run in marker mode alone found no marker and
+changed nothing (0 markers after 0 s), which is why the incremental pass
+comes first; with it, the pass found 49 markers and iteration 3 cleared
+them, and the script's guard fails on a first iteration without a
+schedule row (``No schedule rows for iterations 1 to 12``). The first
+part's script keeps the same commands. Its stage record was kept, and
+the new stage hashes were taken by ``make build/flow/msl_top/route.hash``
+after it had ended, without routing again.
+
+The second part began at 13:48. Its incremental pass had reached 80% of
+the die with 5,879 markers after 60 minutes, so on this top it costs
+about as much as a marker iteration. The session ended at about 15:30,
+before the second part ended; ``drt.done`` and ``5_2_route_part.odb``
+stand, so the next build starts from the second part.
 
 Sign-off's gate-level simulation on the synthesized netlist of the mended
 RTL (``signoff run signoff/msl_top.toml --only gatesim -j 1``, 02:44 to
@@ -202,12 +236,14 @@ top, clock tree             00:36 to 01:09         14 threads
 top, global route           01:09 to 01:43         no overflow, 927,383 um
 top, detailed route         from 01:43             stopped at the end of the session
 top, detailed route         02:41 to 08:29         0 markers; stopped before writing
+top, route, first part      09:34 to 13:48         iterations 0 to 2, 2,782 markers
+top, route, second part     from 13:48             not ended when the session ended
 =========================== ====================== ==========================================
 
 Not done in this run
 --------------------
 
-- The top's routed database (the route stopped before writing it), its ECO
+- The second part of the top's detailed route, its ECO
   and final stage, its sign-off in both modes, and its own checks
   (targets, flat timing and the scan shift on the routed top), on the
   mended RTL. The gate-level simulation of the final netlist.

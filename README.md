@@ -16,29 +16,28 @@ are in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**The top's RTL changed after release 1.0**, at commit `341792f`: four
-faults of the top were mended (SWITCH_REJECT set in the cycle of its
-strobe, a beat's client, used and error bits cleared with `rtr_rxd_valid`
-in a core reset, a receive decision of C for a read that meets an
-alignment restart, and a cfg clock divider that runs through every reset
-so that the AXI outputs are 0 in the power-up reset). Each has a test that
-fails on the earlier RTL (`runs/23-top-rtl-mends.rst`). The top is
-therefore **not signed off on its current RTL**: every layout, sign-off
-and own-check figure of the top in this README is of release 1.0's
-layout, built from the RTL before these mends. Run 23 lays the top out
-again from the mended RTL. The new top has been placed (33,281 cells,
-+14.8 ps of setup at SS with ideal clocks), given its clock tree and
-globally routed without overflow (927,383 um, setup +2.2 ps and hold
-+5.0 ps after the global route's repair, on estimated parasitics). Its
-detailed route in one call reached 0 markers after 5 h 47 min on 14
-threads and was stopped before it wrote its database, so the top's
-detailed route is now two stages that each fit a session; its ECO, final stage,
-sign-off and own checks have not run. Sign-off's gate-level simulation of
-the synthesized netlist of the mended RTL passes all twelve bench runs
-from three random starts and from all ones. The partition does not change: run
-23 rebuilt it to run 10's database (the same checksum), and its sign-off,
-whose testbench is the top's, passed again with the mended top RTL:
-`SIGNOFF PASS msl_section: 28 passed` at commit `9f565aa`.
+**The top is not signed off on its current RTL.** Its RTL changed after
+release 1.0, at commit `341792f`: four faults of the top were mended
+(SWITCH_REJECT set in the cycle of its strobe, a beat's client, used and
+error bits cleared with `rtr_rxd_valid` in a core reset, a receive
+decision of C for a read that meets an alignment restart, and a cfg clock
+divider that runs through every reset so that the AXI outputs are 0 in the
+power-up reset). Each has a test that fails on the earlier RTL
+(`runs/23-top-rtl-mends.rst`). Every layout, sign-off and own-check figure
+of the top in this README is of release 1.0's layout, built from the RTL
+before these mends. Run 23 lays the top out again from the mended RTL: it
+is placed (33,281 cells), has its clock tree, and is globally routed
+without overflow (927,383 um). Its detailed route runs in two make stages:
+the router's iterations 0 to 2 (done, 2,782 markers left,
+`5_2_route_part.odb`), then its later iterations one by one on that
+database (`flow/common/route_rest.tcl`); the second has not yet ended. Its
+ECO, final stage, sign-off and own checks have not run. Sign-off's gate-
+level simulation of the synthesized netlist of the mended RTL passes all
+twelve bench runs from three random starts and from all ones. The
+partition does not change: run 23 rebuilt it to run 10's database (the
+same checksum), and its sign-off, whose testbench is the top's, passed
+again with the mended top RTL: `SIGNOFF PASS msl_section: 28 passed` at
+commit `9f565aa`.
 
 **Release 1.0** is the commit that records run 21, the release run: both
 levels built from a fresh clone with an empty build folder and an empty
@@ -93,8 +92,8 @@ Closed:
 Open:
 
 - The top on its current RTL (commit `341792f`): run 23's new layout
-  has its global route (no overflow) and needs its detailed route (in two
-  stages, `make route-top`), ECO and final stage (`make final-top`).
+  has the first part of its detailed route (iterations 0 to 2) and needs
+  the second (`make route-top`), ECO and final stage (`make final-top`).
   The top's sign-off and own checks have not been run on it, and every
   top figure below is of release 1.0's layout, of the earlier RTL.
 - The top's hold-buffer share by the target check's count, which needs
