@@ -89,29 +89,37 @@ $(FLOW_DIR)/$(1)/cts.done: $(FLOW_DIR)/$(1)/cts.hash $(FLOW_DIR)/$(1)/place.done
 
 # The router stops after 12 iterations, and nets that it leaves with markers
 # are routed again on their own. A level that sets $(1)_GRT_STAGE keeps its
-# global route as a stage of its own (grt.done), and routes in two stages
-# of its own from there: iterations 0 to $(1)_ROUTE_PART
-# (flow/common/route_part.tcl, drt.done, 5_2_route_part.odb), then the
-# later iterations of the router's schedule on that database, one by one
-# (flow/common/route_rest.tcl). A build that stops during the second
-# starts again from the first's database.
+# global route as a stage of its own (grt.done), and its detailed route
+# starts from the global route's database. A level that also sets
+# $(1)_ROUTE_PART routes in two stages from there: iterations 0 to
+# $(1)_ROUTE_PART (flow/common/route_part.tcl, drt.done,
+# 5_2_route_part.odb), then the later iterations of the router's schedule
+# on that database, one by one (flow/common/route_rest.tcl). No level sets
+# it now: on the top, the second stage's incremental pass over the whole
+# die took 25 minutes and raised the markers from 2,782 to 6,696, and its
+# iterations then stayed at 19 and 20 markers from the sixth on, while a
+# route in one call went from the same 2,782 markers to none by its
+# iteration 7 (run 23).
 $(FLOW_DIR)/$(1)/grt.done: $(FLOW_DIR)/$(1)/grt.hash $(FLOW_DIR)/$(1)/cts.done
 	$$($(1)_ORFS) do-5_1_grt DETAILED_ROUTE_END_ITERATION=12 POST_DETAIL_ROUTE_TCL=$(COMMON_ROUTE) $$($(1)_ROUTE_ARGS)
 	touch $$@
 
+ifneq ($$($(1)_ROUTE_PART),)
 $(FLOW_DIR)/$(1)/drt.done: $(FLOW_DIR)/$(1)/drt.hash $(FLOW_DIR)/$(1)/grt.done
 	$$($(1)_ORFS) run RUN_SCRIPT=$(COMMON_ROUTE_PART) RUN_LOG_NAME_STEM=5_2_route_part \
 	  ROUTE_PART_ITERATIONS=$$($(1)_ROUTE_PART) $$($(1)_ROUTE_ARGS)
 	test -s $$($(1)_RESULTS)/5_2_route_part.odb
 	touch $$@
+endif
 
-$(FLOW_DIR)/$(1)/route.done: $(FLOW_DIR)/$(1)/route.hash $$(if $$($(1)_GRT_STAGE),$(FLOW_DIR)/$(1)/drt.done,$(FLOW_DIR)/$(1)/cts.done)
-	$$(if $$($(1)_GRT_STAGE),rm -f $$($(1)_RESULTS)/5_2_route.odb; \
+$(FLOW_DIR)/$(1)/route.done: $(FLOW_DIR)/$(1)/route.hash \
+  $$(if $$($(1)_ROUTE_PART),$(FLOW_DIR)/$(1)/drt.done,$$(if $$($(1)_GRT_STAGE),$(FLOW_DIR)/$(1)/grt.done,$(FLOW_DIR)/$(1)/cts.done))
+	$$(if $$($(1)_ROUTE_PART),rm -f $$($(1)_RESULTS)/5_2_route.odb; \
 	  $$($(1)_ORFS) run RUN_SCRIPT=$(COMMON_ROUTE_REST) RUN_LOG_NAME_STEM=5_2_route \
 	    ROUTE_PART_ITERATIONS=$$($(1)_ROUTE_PART) DETAILED_ROUTE_END_ITERATION=12 \
 	    POST_DETAIL_ROUTE_TCL=$(COMMON_ROUTE) $$($(1)_ROUTE_ARGS) || exit 1; \
 	  test -s $$($(1)_RESULTS)/5_2_route.odb || exit 1)
-	$$($(1)_ORFS) $$(if $$($(1)_GRT_STAGE),do-5_3_fillcell do-5_route do-5_route.sdc,do-route) \
+	$$($(1)_ORFS) $$(if $$($(1)_ROUTE_PART),do-5_3_fillcell do-5_route do-5_route.sdc,$$(if $$($(1)_GRT_STAGE),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,do-route)) \
 	  DETAILED_ROUTE_END_ITERATION=12 POST_DETAIL_ROUTE_TCL=$(COMMON_ROUTE) $$($(1)_ROUTE_ARGS)
 	cp $$($(1)_RESULTS)/5_route.odb $$($(1)_RESULTS)/5_4_routed.odb
 	touch $$@
@@ -350,9 +358,6 @@ $(msl_section_DIR)/views.done: $(msl_section_DIR)/views.hash $(msl_section_DIR)/
 msl_top_ROUTE_ARGS := SKIP_INCREMENTAL_REPAIR=1 PRE_GLOBAL_ROUTE_TCL=flow/msl_top/clock_routing.tcl \
                       POST_GLOBAL_ROUTE_TCL=flow/msl_top/global_route.tcl ROUTE_MARKERS_HELD=1
 msl_top_GRT_STAGE  := 1
-# The first part of the detailed route ends after its third iteration
-# (0 to 2), the longest ones, so that each part is a few hours on 14 threads.
-msl_top_ROUTE_PART := 2
 
 # The GDS step doubles each standard cell and via that the partition's GDS
 # defines as well (flow/msl_top/gds_single.py keeps one copy).
@@ -378,10 +383,8 @@ $(eval $(call stage_inputs,msl_top/cts,$(FLOW_DIR)/msl_top/place.hash, \
 $(eval $(call stage_inputs,msl_top/grt,$(FLOW_DIR)/msl_top/cts.hash, \
   flow/msl_top/global_route.tcl flow/msl_top/clock_routing.tcl flow/msl_top/eco_root.tcl flow/msl_top/eco_scan_clock.tcl, \
   $(msl_top_ROUTE_ARGS)))
-$(eval $(call stage_inputs,msl_top/drt,$(FLOW_DIR)/msl_top/grt.hash,$(COMMON_ROUTE_PART), \
-  $(msl_top_ROUTE_ARGS) $(msl_top_ROUTE_PART)))
-$(eval $(call stage_inputs,msl_top/route,$(FLOW_DIR)/msl_top/drt.hash,$(COMMON_ROUTE) $(COMMON_ECO_ROUTE) \
-  $(COMMON_ROUTE_REST) flow/msl_top/global_route.tcl flow/msl_top/clock_routing.tcl flow/msl_top/eco_root.tcl \
+$(eval $(call stage_inputs,msl_top/route,$(FLOW_DIR)/msl_top/grt.hash,$(COMMON_ROUTE) $(COMMON_ECO_ROUTE) \
+  flow/msl_top/global_route.tcl flow/msl_top/clock_routing.tcl flow/msl_top/eco_root.tcl \
   flow/msl_top/eco_scan_clock.tcl,$(msl_top_ROUTE_ARGS)))
 # Clock pins over 50 ps of slew at TT (the limit is 60) get a leaf buffer
 # of their own, from a measurement at TT in a session of its own. With
