@@ -89,37 +89,34 @@ $(FLOW_DIR)/$(1)/cts.done: $(FLOW_DIR)/$(1)/cts.hash $(FLOW_DIR)/$(1)/place.done
 
 # The router stops after 12 iterations, and nets that it leaves with markers
 # are routed again on their own. A level that sets $(1)_GRT_STAGE keeps its
-# global route as a stage of its own (grt.done), and its detailed route
-# starts from the global route's database. A level that also sets
-# $(1)_ROUTE_PART routes in two stages from there: iterations 0 to
-# $(1)_ROUTE_PART (flow/common/route_part.tcl, drt.done,
-# 5_2_route_part.odb), then the later iterations of the router's schedule
-# on that database, one by one (flow/common/route_rest.tcl). No level sets
-# it now: on the top, the second stage's incremental pass over the whole
-# die took 25 minutes and raised the markers from 2,782 to 6,696, and its
-# iterations then stayed at 19 and 20 markers from the sixth on, while a
-# route in one call went from the same 2,782 markers to none by its
-# iteration 7 (run 23).
+# global route as a stage of its own (grt.done), and its detailed router as
+# another (drt.done, flow/common/route_router.tcl), the flow's own call of
+# the router from the global route's database, which writes
+# 5_2_route_drt.odb as soon as the router ends. The route stage then takes
+# the flow's steps after the router on that database
+# (flow/common/route_after.tcl: antenna repair, the marker-net reroute,
+# 5_2_route.odb), so that a build that stops there starts again from the
+# router's database and not from the global route.
 $(FLOW_DIR)/$(1)/grt.done: $(FLOW_DIR)/$(1)/grt.hash $(FLOW_DIR)/$(1)/cts.done
 	$$($(1)_ORFS) do-5_1_grt DETAILED_ROUTE_END_ITERATION=12 POST_DETAIL_ROUTE_TCL=$(COMMON_ROUTE) $$($(1)_ROUTE_ARGS)
 	touch $$@
 
-ifneq ($$($(1)_ROUTE_PART),)
+ifneq ($$($(1)_GRT_STAGE),)
 $(FLOW_DIR)/$(1)/drt.done: $(FLOW_DIR)/$(1)/drt.hash $(FLOW_DIR)/$(1)/grt.done
-	$$($(1)_ORFS) run RUN_SCRIPT=$(COMMON_ROUTE_PART) RUN_LOG_NAME_STEM=5_2_route_part \
-	  ROUTE_PART_ITERATIONS=$$($(1)_ROUTE_PART) $$($(1)_ROUTE_ARGS)
-	test -s $$($(1)_RESULTS)/5_2_route_part.odb
+	rm -f $$($(1)_RESULTS)/5_2_route_drt.odb
+	$$($(1)_ORFS) run RUN_SCRIPT=$(COMMON_ROUTE_ROUTER) RUN_LOG_NAME_STEM=5_2_route_drt \
+	  DETAILED_ROUTE_END_ITERATION=12 $$($(1)_ROUTE_ARGS)
+	test -s $$($(1)_RESULTS)/5_2_route_drt.odb
 	touch $$@
 endif
 
 $(FLOW_DIR)/$(1)/route.done: $(FLOW_DIR)/$(1)/route.hash \
-  $$(if $$($(1)_ROUTE_PART),$(FLOW_DIR)/$(1)/drt.done,$$(if $$($(1)_GRT_STAGE),$(FLOW_DIR)/$(1)/grt.done,$(FLOW_DIR)/$(1)/cts.done))
-	$$(if $$($(1)_ROUTE_PART),rm -f $$($(1)_RESULTS)/5_2_route.odb; \
-	  $$($(1)_ORFS) run RUN_SCRIPT=$(COMMON_ROUTE_REST) RUN_LOG_NAME_STEM=5_2_route \
-	    ROUTE_PART_ITERATIONS=$$($(1)_ROUTE_PART) DETAILED_ROUTE_END_ITERATION=12 \
-	    POST_DETAIL_ROUTE_TCL=$(COMMON_ROUTE) $$($(1)_ROUTE_ARGS) || exit 1; \
+  $$(if $$($(1)_GRT_STAGE),$(FLOW_DIR)/$(1)/drt.done,$(FLOW_DIR)/$(1)/cts.done)
+	$$(if $$($(1)_GRT_STAGE),rm -f $$($(1)_RESULTS)/5_2_route.odb; \
+	  $$($(1)_ORFS) run RUN_SCRIPT=$(COMMON_ROUTE_AFTER) RUN_LOG_NAME_STEM=5_2_route \
+	    DETAILED_ROUTE_END_ITERATION=12 POST_DETAIL_ROUTE_TCL=$(COMMON_ROUTE) $$($(1)_ROUTE_ARGS) || exit 1; \
 	  test -s $$($(1)_RESULTS)/5_2_route.odb || exit 1)
-	$$($(1)_ORFS) $$(if $$($(1)_ROUTE_PART),do-5_3_fillcell do-5_route do-5_route.sdc,$$(if $$($(1)_GRT_STAGE),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,do-route)) \
+	$$($(1)_ORFS) $$(if $$($(1)_GRT_STAGE),do-5_3_fillcell do-5_route do-5_route.sdc,do-route) \
 	  DETAILED_ROUTE_END_ITERATION=12 POST_DETAIL_ROUTE_TCL=$(COMMON_ROUTE) $$($(1)_ROUTE_ARGS)
 	cp $$($(1)_RESULTS)/5_route.odb $$($(1)_RESULTS)/5_4_routed.odb
 	touch $$@
@@ -277,8 +274,8 @@ COMMON_FLOORPLAN := flow/common/scan_swap.tcl
 COMMON_PLACE     := flow/common/scan_stitch.tcl flow/common/scan_enable.tcl
 COMMON_CTS       := flow/common/cts_tree.tcl flow/common/post_cts.tcl flow/common/port_hold.tcl
 COMMON_ROUTE     := flow/common/route_markers.tcl
-COMMON_ROUTE_PART := flow/common/route_part.tcl
-COMMON_ROUTE_REST := flow/common/route_rest.tcl
+COMMON_ROUTE_ROUTER := flow/common/route_router.tcl
+COMMON_ROUTE_AFTER  := flow/common/route_after.tcl
 COMMON_FINAL     := flow/common/pin_width.tcl
 COMMON_ECO       := flow/common/eco.tcl
 COMMON_ECO_ROUTE := flow/common/eco_route.tcl
@@ -383,7 +380,9 @@ $(eval $(call stage_inputs,msl_top/cts,$(FLOW_DIR)/msl_top/place.hash, \
 $(eval $(call stage_inputs,msl_top/grt,$(FLOW_DIR)/msl_top/cts.hash, \
   flow/msl_top/global_route.tcl flow/msl_top/clock_routing.tcl flow/msl_top/eco_root.tcl flow/msl_top/eco_scan_clock.tcl, \
   $(msl_top_ROUTE_ARGS)))
-$(eval $(call stage_inputs,msl_top/route,$(FLOW_DIR)/msl_top/grt.hash,$(COMMON_ROUTE) $(COMMON_ECO_ROUTE) \
+$(eval $(call stage_inputs,msl_top/drt,$(FLOW_DIR)/msl_top/grt.hash,$(COMMON_ROUTE_ROUTER), \
+  $(msl_top_ROUTE_ARGS)))
+$(eval $(call stage_inputs,msl_top/route,$(FLOW_DIR)/msl_top/drt.hash,$(COMMON_ROUTE) $(COMMON_ROUTE_AFTER) $(COMMON_ECO_ROUTE) \
   flow/msl_top/global_route.tcl flow/msl_top/clock_routing.tcl flow/msl_top/eco_root.tcl \
   flow/msl_top/eco_scan_clock.tcl,$(msl_top_ROUTE_ARGS)))
 # Clock pins over 50 ps of slew at TT (the limit is 60) get a leaf buffer
