@@ -203,6 +203,141 @@ about as much as a marker iteration. The session ended at about 15:30,
 before the second part ended; ``drt.done`` and ``5_2_route_part.odb``
 stand, so the next build starts from the second part.
 
+The rebuild from an empty build folder
+--------------------------------------
+
+The build folder was lost before the next session, so the same commit
+(``fe01ed2``) rebuilt both levels from an empty one, on a faster machine
+than the one above (the partition's route took 22 minutes against 53, and
+the top's iterations 0 to 2 took 73 minutes against 251). ``make route-section NUM_CORES=8`` and
+``make views-section NUM_CORES=14`` gave the partition run 10's database
+again (``6_final.odb``, md5 ``358e71d2cb0f``), and its sign-off
+(``signoff run signoff/msl_section.toml -j 1``, 23:40 to 00:35) printed
+``SIGNOFF PASS msl_section: 28 passed`` with the figures above (setup
++54.762 ps, hold +1.721 ps, 14,386 endpoints, cell area 2213.5 um2).
+The top's placement (33,281 cells, no placement violation), clock tree
+and global route (no overflow, 927,383 um, 115 hold buffers) equalled
+the figures above.
+
+The first part of the detailed route ran from 00:19 to 01:34 (router
+4,504 s), with the same markers as before: 24,633, 3,720 and 2,782 after
+iterations 0 to 2 (21, 26 and 26 minutes). The second part's markers
+(``FLW-0972`` and ``FLW-0973`` lines of ``5_2_route.log``):
+
+============== =========== ===== ==== ==== ==== ==== ==== ====
+step           incremental 3     4    5    6    7    8    9
+============== =========== ===== ==== ==== ==== ==== ==== ====
+markers        6,696       478   80   22   20   19   19   --
+seconds        1,493       1,557 391  735  446  426  446  --
+============== =========== ===== ==== ==== ==== ==== ==== ====
+
+The incremental pass more than doubled the markers that the first part
+had left, and from iteration 6 on each iteration of about 7.5 minutes
+left 19 or 20: the single-step mode has no stubborn-tile passes, which
+the route in one call has. The session ended by a restart of the machine
+at about 03:20, in iteration 9, and nothing of it was kept. Since the
+route in one call went from the same 2,782 markers to none by its
+iteration 7, the top's detailed route is one call again from commit
+``dd63e7e`` (``do-5_2_route`` from the global route's stage); at that
+commit the two-part stages stayed in the Makefile for a level that sets
+``_ROUTE_PART``, and no level set it.
+
+The detailed route in one call (commit ``dd63e7e``)
+---------------------------------------------------
+
+The next session began with the build folder of the rebuild above gone
+again, so commit ``dd63e7e`` rebuilt both levels from an empty one, on a
+machine somewhat slower than the rebuild's. The partition (``make
+route-section NUM_CORES=8``, 03:33 to 04:05, and ``make views-section
+NUM_CORES=14``, 04:05 to 05:00) again gave ``6_final.odb`` with md5
+``358e71d2cb0f``, and its sign-off (``signoff run
+signoff/msl_section.toml -j 1``, 05:01 to 06:27) printed ``SIGNOFF PASS
+msl_section: 28 passed`` with the same setup, hold and endpoint figures.
+The top's placement (05:00 to 05:10), clock tree (to 05:31) and global
+route (to 05:52) again equalled the figures above. The detailed route in
+one call (``do-5_2_route`` from ``5_1_grt.odb``, 14 threads) ran from
+05:52:
+
+============ ======= ======= ======= ===== ===== ===== ===== ========
+iteration    0       1       2       3     4     5     6     7
+============ ======= ======= ======= ===== ===== ===== ===== ========
+markers      24,633  3,720   2,782   325   77    11    11    0
+minutes      27      41      22      13    6     5     3     about 20
+============ ======= ======= ======= ===== ===== ===== ===== ========
+
+The router ended with 0 markers after iteration 7 (``Took 7782
+seconds``, ``5_2_route.log``), the same markers as the route in one call
+above, in 2 h 10 min. The session ended soon after; nothing of its build
+folder survived, and what is left of its logs does not show whether the
+steps after the router ended. The router's database is therefore now
+written as soon as the router ends (next section).
+
+The router as a stage of its own (commit ``ab5b140``)
+-----------------------------------------------------
+
+From commit ``ab5b140`` the top's detailed router is a make stage of its
+own (``drt.done``, ``flow/common/route_router.tcl``): the flow's own call
+of the router, with the arguments of its ``detail_route.tcl``, from the
+global route's database, which writes ``5_2_route_drt.odb`` when the
+router ends. The route stage (``route.done``,
+``flow/common/route_after.tcl``) then takes the flow's later steps on that
+database, in the flow's order: antenna repair, the marker-net reroute
+(``route_markers.tcl``), the antenna report, the check for unrouted nets
+and ``5_2_route.odb``, then fill cells. On the flow's ``gcd`` design
+(asap7, 4 threads) the two scripts gave a ``5_2_route.odb`` with the same
+md5 as ``do-5_2_route`` (``20b18a11a70f``), and the second failed, as it
+must, with the router's database missing (``ORD-0007``). The two-part
+route of ``route_part.tcl`` and ``route_rest.tcl`` was removed at that
+commit.
+
+The build folder was lost once more, so commit ``ab5b140`` rebuilt both
+levels from an empty one. ``make route-section NUM_CORES=8`` (15:02 to
+15:27) and ``make views-section NUM_CORES=14`` (15:27 to 16:19) gave
+``6_final.odb`` with md5 ``358e71d2cb0f`` again. The top's placement
+(16:19 to 16:26; 33,281 cells, 0 placement violations, 3.2% SLVT, +14.8
+ps of setup on core_clk at SS with ideal clocks), clock tree (16:26 to
+16:42) and global route (16:42 to 17:01; no overflow, 927,383 um, 115
+hold buffers) equalled the figures above. The router stage (``make
+final-top NUM_CORES=14``, ``5_2_route_drt.log``) ran from 17:01 to
+19:21, with the same markers again:
+
+============ ======= ======= ======= ===== ===== ===== ===== =====
+iteration    0       1       2       3     4     5     6     7
+============ ======= ======= ======= ===== ===== ===== ===== =====
+markers      24,633  3,720   2,782   325   77    11    11    0
+minutes      27      40      24      19    7     6     3     13
+============ ======= ======= ======= ===== ===== ===== ===== =====
+
+The router ended with 0 markers after iteration 7 (``Took 8403
+seconds``) and wrote ``5_2_route_drt.odb`` at 19:20:50 (``drt.done``).
+The route stage took under a minute on it (``5_2_route.log``): the
+antenna check found 0 net and 0 pin violations, so no repair and no
+further router call ran, the router's report named no marker net, and
+it wrote ``5_2_route.odb``; with fill cells, ``route.done`` stood at
+19:21:48. Design area 58,543 um2, 63% utilization.
+
+The partition's sign-off on this rebuild (``nice -n 19 signoff run
+signoff/msl_section.toml -j 1``, 16:33 to 17:40, beside the top's
+stages) printed, as before:
+
+.. code-block:: text
+
+   figures: ... cell_area_um2=2213.5 ... setup_slack_ns=0.054762 hold_slack_ns=0.001721 timed_endpoints=14386 ...
+   SIGNOFF PASS msl_section: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The ECO (``make final-top``, from the route stage) began at 19:22. Its
+schedule trim on the routed top (``5_4_eco_before.log``) read the worst
+scheduled pin 20.4 ps from plan and wrote 19 edits for 17.5 ps; its shift
+step put 5 stages (90.5 ps) at the cfg mux's scan input for the 92.6 ps
+between the modes, and its edit step routed them with 0 markers. The
+measurements of both modes and corners ran from 19:36 to 19:41. The
+repair (``5_5_eco_repair.log``) made 437 new or resized cells, moved or
+copied 2 cfg row gates over the clock slew limit, and routed 1,156 changed
+nets, held, in 1,350 s with 46 markers left; its marker rounds took 79
+nets to 6 markers (500 s) and then took 10 nets again. The run was
+stopped there, at about 20:40, so that the session could end, and no ECO
+database was written; the next build starts again from ``route.done``.
+
 Sign-off's gate-level simulation on the synthesized netlist of the mended
 RTL (``signoff run signoff/msl_top.toml --only gatesim -j 1``, 02:44 to
 02:51) passed all twelve runs of the top bench from three random starts
@@ -240,13 +375,29 @@ top, route, first part      09:34 to 13:48         iterations 0 to 2, 2,782 mark
 top, route, second part     from 13:48             not ended when the session ended
 =========================== ====================== ==========================================
 
+The rebuild at commit ``ab5b140`` (the router as a stage of its own):
+
+=========================== ====================== ==========================================
+stage                       time                   note
+=========================== ====================== ==========================================
+partition, to route         15:02 to 15:27         8 threads
+partition, ECO to views     15:27 to 16:19         14 threads; md5 ``358e71d2cb0f``
+partition, sign-off         16:33 to 17:40         ``-j 1``, beside the top's stages
+top, synthesis to placement 16:19 to 16:26         12 threads
+top, clock tree             16:26 to 16:42         14 threads
+top, global route           16:42 to 17:01         no overflow, 927,383 um
+top, detailed router        17:01 to 19:21         0 markers after iteration 7, 8,403 s
+top, route stage            19:21 to 19:22         no antenna violation, no marker
+top, ECO                    from 19:22             stopped before it ended
+=========================== ====================== ==========================================
+
 Not done in this run
 --------------------
 
-- The second part of the top's detailed route, its ECO
-  and final stage, its sign-off in both modes, and its own checks
+- The end of the top's ECO, its final stage, its sign-off in both modes,
+  the gate-level simulation of its final netlist, and its own checks
   (targets, flat timing and the scan shift on the routed top), on the
-  mended RTL. The gate-level simulation of the final netlist.
-- The top's hold-buffer share by the new count, which needs the routed
-  top.
+  mended RTL. The hand-off views and the layout picture of the new top.
+- The top's hold-buffer share by the new count, which needs the top's
+  final stage.
 - The README's top figures, which stay those of release 1.0's layout.

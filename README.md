@@ -25,19 +25,24 @@ divider that runs through every reset so that the AXI outputs are 0 in the
 power-up reset). Each has a test that fails on the earlier RTL
 (`runs/23-top-rtl-mends.rst`). Every layout, sign-off and own-check figure
 of the top in this README is of release 1.0's layout, built from the RTL
-before these mends. Run 23 lays the top out again from the mended RTL: it
-is placed (33,281 cells), has its clock tree, and is globally routed
-without overflow (927,383 um). Its detailed route runs in two make stages:
-the router's iterations 0 to 2 (done, 2,782 markers left,
-`5_2_route_part.odb`), then its later iterations one by one on that
-database (`flow/common/route_rest.tcl`); the second has not yet ended. Its
-ECO, final stage, sign-off and own checks have not run. Sign-off's gate-
+before these mends: the delivered top does not have them, and its last
+finished layout is release 1.0's (runs 20 and 21, built at commit
+`73eb7e9`). Run 23 lays the top out again from the mended RTL, at
+commit `ab5b140`: placed (33,281 cells, 3.2% SLVT), clock tree, global
+route without overflow (927,383 um), and detailed route. The detailed
+router is a make stage of its own that writes its database as soon as
+the router ends (`drt.done`, `flow/common/route_router.tcl`); it ended
+with 0 markers after its iteration 7 in 8,403 s, and the route stage
+after it (`flow/common/route_after.tcl`) found no antenna violation and
+no marker (`route.done`). Its ECO ran from 19:22 and had not ended when the run was stopped at the session's end (run 23). The final stage, the
+top's sign-off in func and shift and its own checks have not run on the
+new layout. Sign-off's gate-
 level simulation of the synthesized netlist of the mended RTL passes all
 twelve bench runs from three random starts and from all ones. The
 partition does not change: run 23 rebuilt it to run 10's database (the
 same checksum), and its sign-off, whose testbench is the top's, passed
 again with the mended top RTL: `SIGNOFF PASS msl_section: 28 passed` at
-commit `9f565aa`.
+commits `9f565aa` and `ab5b140`.
 
 **Release 1.0** is the commit that records run 21, the release run: both
 levels built from a fresh clone with an empty build folder and an empty
@@ -92,12 +97,12 @@ Closed:
 Open:
 
 - The top on its current RTL (commit `341792f`): run 23's new layout
-  has the first part of its detailed route (iterations 0 to 2) and needs
-  the second (`make route-top`), ECO and final stage (`make final-top`).
-  The top's sign-off and own checks have not been run on it, and every
+  is routed (`route.done`) and needs its ECO and final stage
+  (`make final-top`). The top's sign-off, the gate-level simulation of
+  its final netlist and its own checks have not been run on it, and every
   top figure below is of release 1.0's layout, of the earlier RTL.
-- The top's hold-buffer share by the target check's count, which needs
-  run 23's routed top (4.90% on run 20 by instance name, without the
+- The top's hold-buffer share by the target check's count, not measured:
+  it needs run 23's top after its ECO and final stage (4.90% on run 20 by instance name, without the
   final stage's 88 `again_hold` stages and the ECO's `eco_start` stages).
 - On runs 20 and 21 the top's own targets miss (`make check-targets-top` and the
   clock part of `make check-flat`): core skew across the hierarchy
