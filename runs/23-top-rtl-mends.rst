@@ -334,9 +334,16 @@ measurements of both modes and corners ran from 19:36 to 19:41. The
 repair (``5_5_eco_repair.log``) made 437 new or resized cells, moved or
 copied 2 cfg row gates over the clock slew limit, and routed 1,156 changed
 nets, held, in 1,350 s with 46 markers left; its marker rounds took 79
-nets to 6 markers (500 s) and then took 10 nets again. The run was
-stopped there, at about 20:40, so that the session could end, and no ECO
-database was written; the next build starts again from ``route.done``.
+nets to 6 markers (500 s), 10 nets and then 2 nets to 0 markers. The
+step after it (``5_6_eco_after.log``, ``eco_shorts.tcl``) found, in the
+router's rule check, 0 shorts between signal nets and 234 corner-spacing
+errors, which the final stage's corner patches are there for. The ECO
+ended at 20:22:31 (``eco.done``). The final stage began at once with its
+measurements of the ECO's database, one session a mode and corner, which
+ended by 20:26 (``FLW-0823``: 17,549, 19,851, 18,794 and 26,945 records
+for func and shift at SS and FF; the resizer's sizing pass changed 1
+cell), and was stopped at 20:27 so that the session could end; it wrote
+no database, and the next build starts again from ``eco.done``.
 
 Sign-off's gate-level simulation on the synthesized netlist of the mended
 RTL (``signoff run signoff/msl_top.toml --only gatesim -j 1``, 02:44 to
@@ -388,13 +395,14 @@ top, clock tree             16:26 to 16:42         14 threads
 top, global route           16:42 to 17:01         no overflow, 927,383 um
 top, detailed router        17:01 to 19:21         0 markers after iteration 7, 8,403 s
 top, route stage            19:21 to 19:22         no antenna violation, no marker
-top, ECO                    from 19:22             stopped before it ended
+top, ECO                    19:22 to 20:22         0 markers; 234 corner-spacing errors, 0 shorts
+top, final stage            20:22 to 20:27         stopped after its measurements
 =========================== ====================== ==========================================
 
 Not done in this run
 --------------------
 
-- The end of the top's ECO, its final stage, its sign-off in both modes,
+- The top's final stage, its sign-off in both modes,
   the gate-level simulation of its final netlist, and its own checks
   (targets, flat timing and the scan shift on the routed top), on the
   mended RTL. The hand-off views and the layout picture of the new top.

@@ -34,10 +34,12 @@ router is a make stage of its own that writes its database as soon as
 the router ends (`drt.done`, `flow/common/route_router.tcl`); it ended
 with 0 markers after its iteration 7 in 8,403 s, and the route stage
 after it (`flow/common/route_after.tcl`) found no antenna violation and
-no marker (`route.done`). Its ECO ran from 19:22 and had not ended when the run was stopped at the session's end (run 23). The final stage, the
-top's sign-off in func and shift and its own checks have not run on the
-new layout. Sign-off's gate-
-level simulation of the synthesized netlist of the mended RTL passes all
+no marker (`route.done`). Its ECO ended (`eco.done`) with 0 markers
+after its held routes, and with 234 corner-spacing errors and no short in
+the router's rule check, which the final stage's corner patches are for.
+The final stage has not run to its end, and the top's sign-off in func
+and shift, the gate-level simulation of its final netlist and its own
+checks have not run on the new layout. Sign-off's gate-level simulation of the synthesized netlist of the mended RTL passes all
 twelve bench runs from three random starts and from all ones. The
 partition does not change: run 23 rebuilt it to run 10's database (the
 same checksum), and its sign-off, whose testbench is the top's, passed
@@ -97,12 +99,12 @@ Closed:
 Open:
 
 - The top on its current RTL (commit `341792f`): run 23's new layout
-  is routed (`route.done`) and needs its ECO and final stage
+  is routed and through its ECO (`eco.done`) and needs its final stage
   (`make final-top`). The top's sign-off, the gate-level simulation of
   its final netlist and its own checks have not been run on it, and every
   top figure below is of release 1.0's layout, of the earlier RTL.
 - The top's hold-buffer share by the target check's count, not measured:
-  it needs run 23's top after its ECO and final stage (4.90% on run 20 by instance name, without the
+  it needs run 23's top after its final stage (4.90% on run 20 by instance name, without the
   final stage's 88 `again_hold` stages and the ECO's `eco_start` stages).
 - On runs 20 and 21 the top's own targets miss (`make check-targets-top` and the
   clock part of `make check-flat`): core skew across the hierarchy
