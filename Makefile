@@ -424,10 +424,11 @@ msl_top_ECO_ARGS := ECO_MARGIN=8 ECO_CLOCK_SLEW=50 \
                     ECO_SETUP_MARGIN=10 ECO_SETUP_WINDOW=300 ECO_ROUTE_HELD=1 ROUTE_MARKERS_HELD=1 \
                     ECO_TCL=flow/msl_top/eco_edits.tcl $(msl_top_ECO_EDIT_ARGS)
 msl_top_ECO_CORNERS := slow fast
-# The held route's marker rounds can end with markers (2 shorts in the
-# sign-off of run 12): a last step finds shorts between nets with the
-# router's rule check, routes both nets of each again, held, and stops the
-# stage when one remains (review R53).
+# The held routes can end with markers. A last step finds shorts between
+# nets with the router's rule check and routes them again, held, in up to
+# three rounds, each of which frees more of the wiring around the shorts,
+# and stops the stage when one remains (flow/msl_top/eco_shorts.tcl,
+# review R53 and R72).
 msl_top_ECO_AFTER   := flow/msl_top/eco_shorts.tcl
 # The trim of the skew schedule on the routed top (flow/msl_top/eco_trim.tcl)
 # measures and decides in one session and makes and routes its edits in a
@@ -512,6 +513,14 @@ early-section: $(msl_section_DIR)/place.done
 # The partition through placement, held to its constraints, floorplan and
 # scan targets
 ci-flow: check-flow-msl_section check-floorplan-msl_section early-section
+
+# The shorts step of the top's ECO and final stage on the flow's gcd
+# design: a short that its first round removes, its wider rounds taken at
+# once, and a short that no round removes, on which it must stop
+# (tests/flow/shorts_test.sh; about 25 minutes on 2 threads, outside CI).
+.PHONY: test-shorts
+test-shorts:
+	NUM_CORES=$(NUM_CORES) tests/flow/shorts_test.sh $(FLOW_DIR)/shorts_test
 
 # ============================================================================
 # Switchover model check (outside CI)
