@@ -49,6 +49,9 @@ step "signoff top early" make early-top-ci NUM_CORES="$cores"
 # Four-state reset check
 step "four-state reset" make check-xprop
 
+# The sign-off script's steps, on stand-in tools
+step "sign-off script steps" tests/flow/signoff_steps_test.sh
+
 for name in "${failures[@]}"; do
   echo "failed: $name"
 done
