@@ -1091,3 +1091,40 @@ or the reason for none, and the test or run that covers it.
        check-flat-bad-coverage`` runs the shift session at FF with the
        flow's own libraries and must fail on coverage.
      - run 20 (``make check-flat``, ``make check-flat-bad-coverage``)
+   * - R72
+     - The shorts step (flow/msl_top/eco_shorts.tcl, R53 and R66) gave
+       each of its rounds the same nets on the same guides, with the same
+       wiring held around them. The router repeats itself at a fixed
+       thread count, so a short that its first round left stayed through
+       the others, and the top's final stage stopped with FLW-0893 (1
+       short after the rounds) in a clean checkout of commit ``6812fa8``
+       on two machines.
+     - serious
+     - Each round after the first frees more of the wiring around the
+       shorts: round k also routes again every signal net with a wire
+       shape within k um of a short's box on its layer or the layers
+       next to it, and the guides of every net of the round get strips
+       of each routing layer from M2 up over the short's box grown by k
+       gcells. The first round is unchanged, and the stage still stops
+       when a short remains after the last. Each short's box is in the
+       step's log (FLW-0899). Not yet run on the top: the final stage of
+       the clean checkout was not reached again (run 24).
+     - ``make test-shorts`` on the flow's gcd design (run 24): a short
+       removed in round 0, the wider rounds taken at once (183 nets
+       within 2 um, short removed), and a short on a pin that no round
+       can free, on which the step stops with FLW-0893
+   * - R73
+     - ``make signoff`` (scripts/signoff.sh) stopped at the first layout
+       stage that failed, before any sign-off: with the top's final
+       stage stopped, the partition, whose layout had ended, was neither
+       signed off nor checked.
+     - serious
+     - Each level's layout, sign-off and own checks are steps of their
+       own; a step whose inputs a failed step should have made is not
+       run and counts as a failure with its reason, and the script exits
+       non-zero when any step failed or was not run. The partition is
+       laid out, signed off and checked before the top.
+     - ``tests/flow/signoff_steps_test.sh`` in ``make ci`` (run 24): the
+       script on stand-in tools with every call passing, with the top's
+       layout failing and with the partition's failing; the earlier
+       script fails its two failing cases

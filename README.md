@@ -40,7 +40,15 @@ the router's rule check, which the final stage's corner patches are for.
 The final stage has not run to its end, and the top's sign-off in func
 and shift, the gate-level simulation of its final netlist and its own
 checks have not run on the new layout. Sign-off's gate-level simulation of the synthesized netlist of the mended RTL passes all
-twelve bench runs from three random starts and from all ones. The
+twelve bench runs from three random starts and from all ones. `make signoff` from a clean checkout of commit `6812fa8` stops in the
+top's final stage: its shorts step ends its rounds with one short between
+signal nets (FLW-0893). The shorts step now frees more of the wiring
+around a short in each round after its first (review R72), and `make
+signoff` signs off and checks the partition whatever becomes of the top
+(review R73). Both are tested (run 24: `make test-shorts` on the flow's
+small gcd design, and the sign-off script's steps in `make ci`); the new
+rounds have not run on the top, whose final stage was not reached again.
+The
 partition does not change: run 23 rebuilt it to run 10's database (the
 same checksum), and its sign-off, whose testbench is the top's, passed
 again with the mended top RTL: `SIGNOFF PASS msl_section: 28 passed` at
@@ -103,6 +111,10 @@ Open:
   (`make final-top`). The top's sign-off, the gate-level simulation of
   its final netlist and its own checks have not been run on it, and every
   top figure below is of release 1.0's layout, of the earlier RTL.
+- The shorts step's wider rounds have run only on the flow's gcd design
+  (run 24), not on the top's final-stage database, where the short of
+  the clean checkout of commit `6812fa8` lay; whether they remove it is
+  not known.
 - The top's hold-buffer share by the target check's count, not measured:
   it needs run 23's top after its final stage (4.90% on run 20 by instance name, without the
   final stage's 88 `again_hold` stages and the ECO's `eco_start` stages).
@@ -194,14 +206,15 @@ CI needs from Debian's packages.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs: the bench, its coverage and mutants at both levels (`signoff run --only lock,design,bench,coverage,mutants`), the partition through global placement with its flow, floorplan and early sign-off checks, the top's early sign-off on its synthesized netlist, and the four-state reset check |
+| `make ci` | the test command that CI runs: the bench, its coverage and mutants at both levels (`signoff run --only lock,design,bench,coverage,mutants`), the partition through global placement with its flow, floorplan and early sign-off checks, the top's early sign-off on its synthesized netlist, the four-state reset check, and the sign-off script's steps on stand-in tools |
 | `make place-section place-top` | both levels through placement |
 | `make final-section views-section` | the partition through clock tree, routing, the routed-database ECO and GDS, and its views for the top |
 | `make final-top` | the top through clock tree, routing, the routed-database ECO and GDS |
-| `make signoff` | both levels from RTL to GDS, `signoff run` at each, then the own scripts (hours, outside CI); each layout stage runs at the thread count that built the signed-off databases (8 and 14 for the partition, 12 and 14 for the top), since the placer and router repeat exactly only at the same count, and `NUM_CORES` sets the sign-off command's jobs |
+| `make signoff` | both levels from RTL to GDS, `signoff run` at each, then the own scripts (hours, outside CI); the partition's layout, sign-off and target check run before the top's, and a step whose inputs a failed step should have made counts as failed, not run; each layout stage runs at the thread count that built the signed-off databases (8 and 14 for the partition, 12 and 14 for the top), since the placer and router repeat exactly only at the same count, and `NUM_CORES` sets the sign-off command's jobs |
 | `make check-targets-section check-targets-top check-flat` | the own target checks and flat timing across the hierarchy; `make check-flat-bad check-flat-bad-coverage` show the flat check failing on a missing net's parasitics and on untimed endpoints |
 | `make check-scan check-xprop` | the scan shift simulation and the four-state reset check |
 | `make handoff` | after `make signoff`, the hand-off views of both levels under build/handoff (GDS, LEF, Liberty at three corners, netlists, SPEF, stand-alone SDC, manifest), each read back by the tool that uses it; `make handoff-bad` shows the read-back failing on a misspelled port |
+| `make test-shorts` | the top's shorts step on the flow's gcd design: a short that its first round removes, its wider rounds, and a short that no round removes, on which it must stop (about 25 minutes, outside CI) |
 | `make pictures` | the layout pictures of both levels, drawn again from their GDS |
 | `make model` | the switchover model check (outside CI) |
 | `make -C tests/unit` | the unit benches |
@@ -220,4 +233,4 @@ stage reruns when the content of its inputs changes.
 | `scripts/` | the project's own checks: floorplan, scan shift, four-state reset, targets, flat timing |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the table of decisive runs and a record of each |
-| `tests/` | unit benches and test inputs |
+| `tests/` | unit benches, test inputs, and tests of the flow's scripts (`tests/flow/`) |
