@@ -1112,7 +1112,9 @@ or the reason for none, and the test or run that covers it.
      - ``make test-shorts`` on the flow's gcd design (run 24): a short
        removed in round 0, the wider rounds taken at once (183 nets
        within 2 um, short removed), and a short on a pin that no round
-       can free, on which the step stops with FLW-0893
+       can free, on which the step stops with FLW-0893; a 2 um round on
+       the partition's routed database (run 24: short removed, 146 nets
+       in 53 minutes at 2 threads, corner-spacing errors 15 to 50)
    * - R73
      - ``make signoff`` (scripts/signoff.sh) stopped at the first layout
        stage that failed, before any sign-off: with the top's final

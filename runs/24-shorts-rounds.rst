@@ -77,6 +77,28 @@ exits 0). The blocked case is the bad input on which the step is seen to
 fail. The wider rounds raise the corner-spacing errors (1 to 6 in the wide
 case), which the final stage's corner patches after the step are for.
 
+The same wide round on the partition's routed database (run 24's
+rebuild, ``5_3_fillcell.odb``, with a piece of M2 of ``_00000_`` laid
+over ``_00001_`` by the same injection), ``SHORTS_FIRST_ROUND=2`` at 2
+threads beside the partition's ECO at 14 (15:01 to 15:59):
+
+.. code-block:: text
+
+   [INFO FLW-0894] Rule check 0: 1 shorts between signal nets, on 2 nets; 15 corner spacing errors between signal nets; 328 s.
+   [INFO FLW-0892] Short round 0: 2 nets of the shorts and of the last markers, 144 nets within 2.0 um, guides grown by 2 gcells around the shorts.
+   scratch: [INFO FLW-0926] 13293 routed nets held as 148238 special shapes in a window of 2571 um2, 9043 cells and 2508 supply shapes outside it removed, 146 changed nets to route.
+   [INFO FLW-0940] Held route of 146 changed nets: 146 wires copied back after 3171.3 s, 8 markers (8 on changed nets) ...
+   [INFO FLW-0891] Short round 0: 8 markers of the held route between two nets, on 3 nets.
+   [INFO FLW-0894] Rule check 1: 0 shorts between signal nets, on 0 nets; 50 corner spacing errors between signal nets; 264 s.
+
+The short is gone, but the window of the held route covers 2,571 of the
+partition's 3,434 um2, since the near nets' own guides reach far from the
+short, and its router took 10 iterations (398 violations after the first,
+8 after the last). The corner-spacing errors rose from 15 to 50. On the
+top, a round that widens by 2 um can therefore cost tens of minutes and
+leave tens of corner-spacing errors more for the final stage's corner
+patches; neither has been measured there.
+
 The sign-off script's steps
 ---------------------------
 
@@ -92,13 +114,18 @@ The top's final stage from an empty build folder
 ------------------------------------------------
 
 The build folder was empty at the start. The chain of ``make signoff``'s
-layout stages at its thread counts began at 13:11 (``make route-section
-NUM_CORES=8``). On this machine (15 cores, Intel Xeon at 2.00 GHz) the
-partition's detailed route took 13 to 19 minutes an iteration, against
-25 minutes for the partition's whole ``route-section`` in run 23; at
-that pace the top's router alone (8,403 s in run 23) would outlast the
-session, so the top's final stage, where the short lay, was not reached
-again, and the new rounds have not run on the top.
+layout stages at its thread counts began at 13:11 from commit
+``6812fa8``: ``make route-section NUM_CORES=8`` took 13:11 to 14:24 (73
+minutes, against 25 in run 23; its detailed route 13 to 19 minutes an
+iteration), and ``make views-section NUM_CORES=14`` began at 14:24 and
+had not ended when this record was written. On this machine (15 cores,
+Intel Xeon at 2.00 GHz) the top's router alone (8,403 s in run 23) would
+outlast the session, so the top's final stage, where the short lay, was
+not reached again, and the new rounds have not run on the top.
+
+CI: ``.ci/run`` in a fresh clone of commit ``22b9d69`` with an empty
+HOME, on seven cores beside the partition's layout (14:21 to 14:48):
+``ci: 6 passed, 0 failed``.
 
 Not done
 --------

@@ -46,7 +46,8 @@ signal nets (FLW-0893). The shorts step now frees more of the wiring
 around a short in each round after its first (review R72), and `make
 signoff` signs off and checks the partition whatever becomes of the top
 (review R73). Both are tested (run 24: `make test-shorts` on the flow's
-small gcd design, and the sign-off script's steps in `make ci`); the new
+small gcd design, a wide round on the partition's routed database, and
+the sign-off script's steps in `make ci`); the new
 rounds have not run on the top, whose final stage was not reached again.
 The
 partition does not change: run 23 rebuilt it to run 10's database (the
@@ -92,9 +93,10 @@ Closed:
 - The four-state reset check: `make check-xprop` passes at both levels on
   the mended RTL and `make check-xprop-bad` fails both bad inputs (run 23).
 - The scan shift simulation of release 1.0's routed top (runs 20 and 21).
-- CI: `make ci` in a fresh clone with an empty HOME passed 5 of 5 steps at
-  commit `73eb7e9`, the partition testbench included (24 minutes on three
-  cores beside a layout run; 8 minutes on the whole machine at `37e6f91`).
+- CI: `.ci/run` (`make ci`) in a fresh clone with an empty HOME passed 6
+  of 6 steps at commit `22b9d69`, the sign-off script's steps included
+  (27 minutes on seven cores beside a layout run; 8 minutes on the whole
+  machine at `37e6f91`).
 - Sign-off of both levels on the RTL before commit `341792f` (runs 10 and
   20, and again in the release run 21 from a fresh clone), and of the
   partition again with the mended top RTL in its testbench (run 23).
@@ -111,10 +113,12 @@ Open:
   (`make final-top`). The top's sign-off, the gate-level simulation of
   its final netlist and its own checks have not been run on it, and every
   top figure below is of release 1.0's layout, of the earlier RTL.
-- The shorts step's wider rounds have run only on the flow's gcd design
-  (run 24), not on the top's final-stage database, where the short of
-  the clean checkout of commit `6812fa8` lay; whether they remove it is
-  not known.
+- The shorts step's wider rounds have run only on injected shorts, in the
+  flow's gcd design and in the partition's routed database (run 24), not
+  on the top's final-stage database, where the short of the clean
+  checkout of commit `6812fa8` lay; whether they remove it, and what they
+  cost there in time and corner-spacing errors (15 to 50 on the
+  partition in a 2 um round of 53 minutes at 2 threads), is not known.
 - The top's hold-buffer share by the target check's count, not measured:
   it needs run 23's top after its final stage (4.90% on run 20 by instance name, without the
   final stage's 88 `again_hold` stages and the ECO's `eco_start` stages).
