@@ -49,11 +49,17 @@ signoff` signs off and checks the partition whatever becomes of the top
 small gcd design, a wide round on the partition's routed database, and
 the sign-off script's steps in `make ci`); the new
 rounds have not run on the top, whose final stage was not reached again.
+Run 25 took the layout up again at commit `e6d950a` from the partition's
+detailed route: the partition's ECO and views, the top's placement
+(33,281 cells), clock tree and global route (no overflow, 927,383 um)
+ended with run 23's figures; the top's detailed router, whose iteration 0
+took 68 minutes against 27 in run 23's rebuild at commit `ab5b140`, had
+not ended when its record was written (`runs/25-top-rebuild.rst`).
 The
-partition does not change: run 23 rebuilt it to run 10's database (the
+partition does not change: runs 23 and 25 rebuilt it to run 10's database (the
 same checksum), and its sign-off, whose testbench is the top's, passed
 again with the mended top RTL: `SIGNOFF PASS msl_section: 28 passed` at
-commits `9f565aa` and `ab5b140`.
+commits `9f565aa`, `ab5b140` and `e6d950a` (run 25).
 
 **Release 1.0** is the commit that records run 21, the release run: both
 levels built from a fresh clone with an empty build folder and an empty
@@ -109,8 +115,10 @@ Closed:
 Open:
 
 - The top on its current RTL (commit `341792f`): run 23's new layout
-  is routed and through its ECO (`eco.done`) and needs its final stage
-  (`make final-top`). The top's sign-off, the gate-level simulation of
+  was routed and went through its ECO (`eco.done`) but never through its
+  final stage; run 25 reached its detailed router again. On a machine
+  of run 25's pace the router alone took 5 h 47 min in run 23, and `make
+  final-top` then still needs the ECO and the final stage. The top's sign-off, the gate-level simulation of
   its final netlist and its own checks have not been run on it, and every
   top figure below is of release 1.0's layout, of the earlier RTL.
 - The shorts step's wider rounds have run only on injected shorts, in the
